@@ -1,0 +1,400 @@
+mdet: MIMO MMSE detector specification
+======================================
+
+``mdet`` is the 2x2 MIMO MMSE detector of the Wi-Fi 4 client chip. It sits
+between the receive FFT and the decoder. It takes both antennas' FFT output of
+a 40 MHz HT packet, estimates a 2x2 channel for each of the 114 tones from the
+two HT-LTF symbols, factors that channel for MMSE with pipelined CORDIC Givens
+rotations, tracks the common phase error and the sampling-offset slope from the
+six pilots of every data symbol, equalizes every tone and sends max-log LLRs
+for two spatial streams to the decoder. It is one flat block in IHP SG13G2 at
+140 MHz with ten SRAM macros.
+
+The ports and registers, and every outcome that a user can see, are in the
+interface specification (doc/interface.rst). This document describes how the
+block works inside and why its sizes are what they are.
+
+.. contents::
+   :local:
+   :depth: 1
+
+
+Data flow
+---------
+
+A packet is HT-LTF1, HT-LTF2 and then data symbols. The FFT writes each symbol
+into one half of the two symbol buffers (one per antenna, 128 words a half)
+on ``fft_clk``. The core processes a half once it is complete and then
+releases it. Tones are indexed -58 to -2 and 2 to 58 and arrive in ascending
+order. Pilots sit at -53, -25, -11, 11, 25 and 53. The symbol-buffer address of
+tone k is ``{half, k[6:0]}``, the tone index in two's complement, so no
+arithmetic is needed on either side.
+
+.. list-table:: Processing steps
+   :header-rows: 1
+
+   * - step
+     - unit
+     - operation
+     - rate
+   * - LTF1
+     - ``chan_est``
+     - copies both antennas' LTF1 into the raw-channel memory of the packet bank
+     - 1 tone a cycle
+   * - LTF2
+     - ``chan_est``
+     - combines LTF2 with the stored LTF1 into H (four complex values), pilot
+       tones first, and writes H back as two columns
+     - 1 tone per 4 cycles at most
+   * - QR
+     - ``qr_unit``
+     - reads H, factors [H; sigma I] into R by CORDIC Givens rotations, forms
+       Q1 = H R^-1, the unbiased coefficients and the SINR scales, and writes the
+       Q, R and SINR memories
+     - 1 tone per 6 cycles, pilots first
+   * - pilot pass
+     - ``tone_issue``, ``rotator``, ``equalizer``, ``pilot_track``
+     - the six pilots are rotated by the predicted phase and equalized; the
+       tracker strips pattern and polarity, measures the residual phase and
+       slope, and updates the loop filter
+     - 6 tones, then at most 32 cycles to the new phase
+   * - data pass
+     - ``tone_issue``, ``rotator``, ``equalizer``, ``demapper``
+     - every data tone is rotated by theta_k = cpe + k * slope, equalized as
+       x = R^-1 Q1^H y with unbiased coefficients, demapped to max-log LLRs and
+       written to the LLR FIFOs
+     - 1 tone every 3 cycles (``EQ_MULTS`` = 3) or 2 cycles (4)
+
+The QR and the combine process tones in one fixed order, the QR order: the six
+pilots in ascending tone order, then the 108 data tones in ascending order. A
+tone's position in that order is its QR position (0 to 113).
+
+
+Channel estimation and the QR factorization
+-------------------------------------------
+
+HT-LTF mapping
+  The two streams are sent in HT-LTF1 and HT-LTF2 with the first two rows and
+  columns of the standard's P matrix: stream 1 with +1 then -1, stream 2 with
+  +1 then +1. With L_k the HT-LTF value (+1 or -1) of tone k, antenna a
+  receives y1 = (H_a1 + H_a2) L_k and y2 = (H_a2 - H_a1) L_k, so
+  H_a1 = L_k (y1 - y2) / 2 and H_a2 = L_k (y1 + y2) / 2. The values L_k are the
+  IEEE 802.11 HT-LTF sequence for 40 MHz (IEEE 802.11-2020, clause 19.3.9.4.6)
+  and are given in the table of constants below.
+
+Noise
+  ``fft_noise_var`` is sampled with the last sample of HT-LTF1. ``chan_est``
+  takes sigma = sqrt(noise variance) once per packet and floors sigma squared at
+  one LSB, so that the diagonal of R is never zero.
+
+MMSE factorization
+  [H; sigma I] = [Q1; Q2] R with R upper triangular and real on its diagonal.
+  Then the MMSE estimate is R^-1 Q1^H y. It is biased by
+  beta_i = SINR_i / (1 + SINR_i) per stream, with
+  SINR_2 = r22^2 / sigma^2 - 1 and
+  SINR_1 = 1 / (sigma^2 (1/r11^2 + |r12|^2 / (r11^2 r22^2))) - 1.
+  The QR stores unbiased coefficients beta2 r12, 1/(beta1 r11) and
+  1/(beta2 r22), so the equalizer computes
+
+  * z = Q1^H y (four complex products),
+  * x2 = z2 / (beta2 r22) (one complex-by-real product),
+  * x1 = (z1 - (beta2 r12) x2) / (beta1 r11) (one complex product, one
+    complex-by-real product),
+
+  which is seven operations, and its output is unbiased. Reciprocals and SINR
+  scales saturate at their format's maximum. A singular or zero channel gives
+  zero SINR and so zero LLRs, never wrapped ones (DR-08).
+
+
+Memory words
+------------
+
+Every complex value is stored as two signed 16-bit halves, real part in the
+upper half. Tone k of bank b is at address ``{b, k[6:0]}`` in every core memory.
+
+.. list-table:: Core memory words
+   :header-rows: 1
+
+   * - memory
+     - word [63:48]
+     - [47:32]
+     - [31:16]
+     - [15:0]
+   * - ``u_chraw0`` after LTF1
+     - y0 re
+     - y0 im
+     - y1 re
+     - y1 im
+   * - ``u_chraw0`` after LTF2 (H column 1)
+     - H11 re
+     - H11 im
+     - H21 re
+     - H21 im
+   * - ``u_chraw1`` (H column 2)
+     - H12 re
+     - H12 im
+     - H22 re
+     - H22 im
+   * - ``u_qmem0`` (Q1 column 1)
+     - q11 re
+     - q11 im
+     - q21 re
+     - q21 im
+   * - ``u_qmem1`` (Q1 column 2)
+     - q12 re
+     - q12 im
+     - q22 re
+     - q22 im
+   * - ``u_rmem``
+     - beta2 r12 re
+     - beta2 r12 im
+     - 1/(beta1 r11)
+     - 1/(beta2 r22)
+   * - ``u_sinrmem`` (32 bits)
+     -
+     -
+     - SINR 1
+     - SINR 2
+
+H_ij is the channel from stream j to antenna i. Samples, H and r12 are in
+sample units (the FFT's integer scale). Q1 is Q1.14 (16384 is 1.0).
+
+The reciprocals and SINR values use a small floating format so that a 40 dB
+range of channel gain fits in 16 bits: bits [15:12] are an exponent e and bits
+[11:0] a mantissa m, normalized to m >= 2048 unless the value is zero.
+
+* A reciprocal scales a value z in sample units to the equalizer's output
+  format: x = (z * m) >>> (e + 4), rounded.
+* A SINR value is m * 2^(e - 16).
+
+The equalizer's output x is signed Q3.12 per real part (4096 is 1.0), in a
+constellation of unit average power.
+
+Symbol-buffer words (both macros, both halves) hold one sample each,
+``{I[15:0], Q[15:0]}``. LLR FIFO words hold ``{last, stream LLRs[29:0]}``.
+
+
+Memory access and arbitration
+-----------------------------
+
+Every SRAM sits behind a wrapper (``mdet_sram_1p_256x64``,
+``mdet_sram_1p_256x32``, ``mdet_sram_2p_256x32``). A wrapper ties A_DLY and
+B_DLY to 1 and the bit masks to all ones, registers DOUT right at the macro and
+registers it once more for the user. A read request presented in cycle c (from
+flops) returns its data in cycle c + 3. Clock-to-DOUT is 5.2 ns at the slow
+corner against a 7.14 ns period, so nothing but the wrapper's first register may
+follow DOUT.
+
+The single-port wrappers give a read port priority over a write port. The
+write port is a valid/ready pair: ``wr_ready`` is low in a cycle with a read, and
+the writer holds address and data until a cycle with ``wr_ready``. Each writer
+keeps a queue of four entries in front of that port. The reader that sets the
+throughput owns the read port (the equalizer for Q and R, the demapper for
+SINR), and the writer (``qr_unit``) fills the other slots. Reads and writes of
+one packet bank do meet in time. Their order is kept by the tone count, not by
+timing.
+
+While ``block`` is high a wrapper forces every functional enable low. The
+sequencer raises it around BIST and during a flush.
+
+
+Tone count and channel-valid bits
+---------------------------------
+
+The QR publishes ``qr_busy``, ``qr_bank`` and ``qr_count``, the number of tones
+of ``qr_bank``, in QR order, whose Q, R and SINR writes have all left its write
+queues. ``tone_issue`` issues the tone at QR position p of bank b only when
+``!(qr_busy && qr_bank == b) || p < qr_count``. The bench asserts at the
+memory ports that no Q, R or SINR word is read before it was written in the
+current packet (DR-01).
+
+Each bank has a channel-valid bit in the sequencer. It is cleared when the
+bank's HT-LTF1 is accepted and set when the matching HT-LTF2 is accepted, so a
+packet's first data symbol is never lost to the QR's latency; the tone count
+alone orders its reads. Both bits are cleared by a core reset, an FFT reset,
+a BIST run, and an HT-LTF that was dropped at the ingress. A data symbol that
+meets an invalid bank is released at once, counted, and gives no LLRs.
+
+Modulation and loop-filter gains are taken from the registers when a bank's
+HT-LTF1 is accepted and are stored with the bank. Every tone carries its bank,
+modulation and symbol number through the rotator, equalizer and demapper, so
+a register write in mid-packet never changes a packet in progress.
+
+
+Clocks and crossings
+--------------------
+
+.. list-table:: Clocks
+   :header-rows: 1
+
+   * - clock
+     - port
+     - frequency
+     - logic
+   * - core
+     - ``core_clk``
+     - 140 MHz
+     - channel, QR, tracking, equalizer, demapper, LLR FIFOs, SRAM read side,
+       memory BIST
+   * - FFT
+     - ``fft_clk``
+     - 80 MHz
+     - sample ingress, symbol-buffer write port
+   * - fabric
+     - ``fabric_clk``
+     - 50 MHz
+     - AHB-Lite registers, test access port
+
+The three clocks are asynchronous to each other. Every crossing is a level or
+toggle through a two-flop synchronizer (``mdet_sync``), with any data behind it
+held stable until the far side has taken it (qualified data).
+
+.. list-table:: Crossings
+   :header-rows: 1
+
+   * - from
+     - to
+     - signal
+     - scheme
+   * - FFT
+     - core
+     - ``half_full_toggle[1:0]`` with the half's type, noise variance, symbol
+       number and drop flags
+     - toggle, data held until the half is released
+   * - core
+     - FFT
+     - ``half_free_toggle[1:0]``
+     - toggle
+   * - FFT
+     - core
+     - ingress counters (dropped, truncated)
+     - request/acknowledge snapshot
+   * - fabric
+     - core
+     - modulation, loop gains, status clear
+     - request/acknowledge, data held
+   * - core
+     - fabric
+     - status snapshot
+     - request/acknowledge, data held
+   * - core
+     - FFT
+     - ``bist_hold`` (hold A_MEN low, drop samples)
+     - level, acknowledged by ``bist_hold_ack``
+   * - fabric
+     - core
+     - BIST start
+     - toggle
+   * - core
+     - fabric
+     - BIST status
+     - request/acknowledge snapshot
+   * - any
+     - partner
+     - reset in progress
+     - level, four-phase handshake (see Resets)
+
+
+Resets
+------
+
+Each domain has its own active-low reset (``core_rst_n``, ``fft_rst_n``,
+``fabric_rst_n``), asserted asynchronously and released through that domain's
+reset synchronizer (``mdet_reset_sync``, bypassed by ``test_mode``).
+
+A reset of one domain alone must not leave the two ends of a crossing out of
+step. A domain in reset never touches the flops of a running domain
+asynchronously, because the running side would sample them as they change.
+Instead, for every pair of domains that share a crossing, each side publishes a
+level ``busy`` that its reset sets asynchronously in its own flop. The partner
+synchronizes it and, while it is high, holds its own end of every crossing
+in a synchronous clear and echoes an acknowledge. The resetting side clears
+``busy`` only after its reset has been released and the acknowledge has
+arrived, and it accepts no transfer until the acknowledge has fallen again.
+This is a four-phase handshake, so either order of release is safe.
+
+What each reset does on its own:
+
+* ``fft_rst_n``: the ingress drops the symbol in progress and frees both halves.
+  The core abandons any half it holds (the pass in progress is flushed and no
+  more LLRs of that symbol are written), clears both channel-valid bits, and
+  accepts data again only after a complete HT-LTF1 and HT-LTF2.
+* ``core_rst_n``: every core unit, the LLR FIFOs' pointers and both
+  channel-valid bits are cleared. The ingress frees both halves and drops
+  samples until the handshake completes, so the symbol in progress is dropped.
+  The BIST status seen by the TAP returns to its reset value.
+* ``fabric_rst_n``: the registers return to their reset values. The core keeps
+  its bank settings and finishes the packet in progress. A BIST run in progress
+  finishes, and its result is lost.
+
+The minimum length of every reset is 60 ns, three periods of the slowest clock
+that shares a crossing with it (``fabric_clk``). No port accepts a transfer while
+the logic behind it is in reset or in the handshake that follows it.
+
+
+Clock gating and modes
+----------------------
+
+Idle power is met by root clock gates on the core clock (``mdet_clock_gate``,
+around ``sg13g2_slgcp_1``), one per unit group, opened by the sequencer and
+closed when the group's pipeline is empty. ``scan_en`` opens every gate's test
+enable.
+
+.. list-table:: Root clock gates
+   :header-rows: 1
+
+   * - gate
+     - clocks
+     - open while
+   * - ``u_cg_front``
+     - ``chan_est``, ``qr_unit``, ``u_chraw0``, ``u_chraw1``
+     - a combine or a QR is busy, or BIST runs
+   * - ``u_cg_back``
+     - ``tone_issue``, ``rotator``, ``equalizer``, ``pilot_track``,
+       ``demapper``, LLR FIFO write side, symbol buffers' read port, Q, R and
+       SINR memories
+     - any core pass or QR is busy, or BIST runs
+   * - ``u_cg_bist``
+     - the March engine of ``mbist``
+     - BIST runs
+
+Only the synchronizers, the sequencer, the BIST controller's start logic and the
+LLR output side run ungated. The FFT and fabric register groups use enables.
+
+.. list-table:: Modes
+   :header-rows: 1
+
+   * - mode
+     - clocks
+     - held
+     - timed for
+   * - ``func``
+     - 140, 80, 50 MHz
+     - ``test_mode`` 0, ``scan_en`` 0
+     - everything
+   * - ``shift``
+     - all three at 25 MHz
+     - ``test_mode`` 1, ``scan_en`` 1
+     - scan shift
+   * - ``capture``
+     - 140, 80, 50 MHz
+     - ``test_mode`` 1, ``scan_en`` 0
+     - at-speed capture
+   * - ``mbist``
+     - 140, 80, 50 MHz
+     - ``test_mode`` 0, ``scan_en`` 0, BIST_EN at 1
+     - the BIST paths into the macros at 140 MHz
+
+
+Units
+-----
+
+The units are described in the sections below, each with its ports, pipeline
+and timing.
+
+.. include:: units/ports.rst
+.. include:: units/control.rst
+.. include:: units/qr.rst
+.. include:: units/track.rst
+.. include:: units/detect.rst
+.. include:: units/test.rst
