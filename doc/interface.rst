@@ -436,5 +436,5 @@ snapshot of the core's status taken at Capture-DR.
 A BIST run holds the ingress, flushes the core, clears both channel-valid bits
 and the LLR FIFOs, runs March C- on all ten macros at the core clock, and then
 returns the block to idle. After BIST, data symbols are released without LLRs
-until the next complete HT-LTF1 and HT-LTF2. A run takes about 25,000 core
-cycles.
+until the next complete HT-LTF1 and HT-LTF2. A run takes about 2,600 core
+cycles (2,560 March accesses and the entry and exit handshakes).

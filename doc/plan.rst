@@ -284,7 +284,7 @@ held stable until the far side has taken it (qualified data).
    * - fabric
      - core
      - BIST start
-     - toggle
+     - pulse of one ``fabric_clk`` cycle, synchronized
    * - core
      - fabric
      - BIST status
@@ -325,7 +325,8 @@ What each reset does on its own:
   The BIST status seen by the TAP returns to its reset value.
 * ``fabric_rst_n``: the registers return to their reset values. The core keeps
   its bank settings and finishes the packet in progress. A BIST run in progress
-  finishes, and its result is lost.
+  finishes, and its status is sent to the TAP again once the fabric is out of
+  reset.
 
 The minimum length of every reset is 60 ns, three periods of the slowest clock
 that shares a crossing with it (``fabric_clk``). No port accepts a transfer while
