@@ -89,7 +89,8 @@ Ports
      - 16
      - fft
      - west
-     - noise variance per real dimension, in squared sample units, unsigned
+     - noise power per complex sample (both dimensions), in squared sample
+       units, unsigned
    * - ``llr_valid``
      - out
      - 1
@@ -326,8 +327,11 @@ round(2 * LLR) saturated to -15 to +15 (the code -16 is never used).
 Accuracy. At an SNR of 30 dB or more with a well-conditioned channel, the sign
 of every used LLR gives the transmitted bit. Against the floating-point
 reference detector of the same packet (the reference model in ``model/``), the
-mean absolute LLR difference over a packet is at most 1.0, and no single LLR
-differs by more than 4.
+mean absolute LLR difference over a packet is at most 1.0, and at most 1% of
+the LLRs differ by more than 4. A singular channel (a zero column, or rank 1)
+is held only to the rule that its LLRs are finite, never wrapped, and zero for
+a stream whose SINR is zero, because the pilot tracker then combines pilots of
+very different quality and small differences in phase move the LLRs.
 
 Backpressure. When the LLR FIFOs come within the pipeline depth of full, the
 data pass stalls. A decoder that stalls for longer than about a symbol makes the

@@ -399,3 +399,5 @@ and timing.
 .. include:: units/track.rst
 .. include:: units/detect.rst
 .. include:: units/test.rst
+
+.. include:: model.rst

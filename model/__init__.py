@@ -1,0 +1,1 @@
+"""Reference model of the mdet detector and the generator of its test cases."""

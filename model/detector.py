@@ -1,0 +1,383 @@
+"""Reference detector: floating point, with an optional fixed-point view of the stored words."""
+
+from dataclasses import dataclass, field
+
+import numpy as np
+
+from model import tables
+
+TONES = np.array(tables.DATA_AND_PILOT_TONES)
+PILOT_POSITIONS = np.array([tables.DATA_AND_PILOT_TONES.index(k) for k in tables.PILOT_TONES])
+DATA_POSITIONS = np.array([tables.DATA_AND_PILOT_TONES.index(k) for k in tables.DATA_TONES])
+PILOT_INDICES = np.array(tables.PILOT_TONES, dtype=float)
+LTF = np.array([tables.ltf_value(k) for k in tables.DATA_AND_PILOT_TONES], dtype=float)
+
+DEFAULT_LOOP = 0x3020
+LLR_LIMIT = 15
+
+# Memory word formats
+Q1_FRACTION_BITS = 14
+OUTPUT_FRACTION_BITS = 12
+OUTPUT_MAX = 8.0 - 2.0 ** -OUTPUT_FRACTION_BITS
+MANTISSA_MIN = 2048
+MANTISSA_MAX = 4095
+EXPONENT_MAX = 15
+
+# Largest values of the exponent-mantissa formats
+RECIPROCAL_MAX = MANTISSA_MAX * 2.0 ** -16
+SINR_MAX = MANTISSA_MAX * 2.0 ** (EXPONENT_MAX - 16)
+
+# Binary angles: cpe in 2^-16 turn, slope in 2^-24 turn per tone
+CPE_UNIT = 2.0 * np.pi / 2 ** 16
+SLOPE_UNIT = 2.0 * np.pi / 2 ** 24
+SLOPE_MAX = 32767 * SLOPE_UNIT
+
+
+def loop_shifts(loop):
+    return {
+        "phase_p": loop & 0xF,
+        "phase_i": (loop >> 4) & 0xF,
+        "slope_p": (loop >> 8) & 0xF,
+        "slope_i": (loop >> 12) & 0xF,
+    }
+
+
+def noise_sigma2(noise_var):
+    """fft_noise_var is the complex noise power per sample, floored at one LSB."""
+    return max(float(noise_var), 1.0)
+
+
+# Fixed-point helpers
+
+def round_half_away(value):
+    value = np.asarray(value, dtype=float)
+    return np.sign(value) * np.floor(np.abs(value) + 0.5)
+
+
+def saturate(value, bits):
+    limit = 2 ** (bits - 1)
+    return np.clip(value, -limit, limit - 1)
+
+
+def quantize_complex(value, fraction_bits, bits=16):
+    scale = 2.0 ** fraction_bits
+    real = saturate(round_half_away(np.real(value) * scale), bits)
+    imag = saturate(round_half_away(np.imag(value) * scale), bits)
+    return (real + 1j * imag) / scale
+
+
+def encode_reciprocal(value):
+    """Coefficient per sample unit to (e, m) with value = m * 2^-(e + 16)."""
+    if not np.isfinite(value) or value >= RECIPROCAL_MAX:
+        return 0, MANTISSA_MAX
+    if value <= 0.0:
+        return 0, 0
+    exponent = -5 - int(np.floor(np.log2(value)))
+    exponent = max(exponent, 0)
+    if exponent > EXPONENT_MAX:
+        return 0, 0
+    mantissa = int(round_half_away(value * 2.0 ** (exponent + 16)))
+    if mantissa > MANTISSA_MAX:
+        if exponent == 0:
+            return 0, MANTISSA_MAX
+        exponent -= 1
+        mantissa = int(round_half_away(value * 2.0 ** (exponent + 16)))
+    return exponent, mantissa
+
+
+def decode_reciprocal(exponent, mantissa):
+    return mantissa * 2.0 ** -(exponent + 16)
+
+
+def encode_sinr(value):
+    """SINR to (e, m) with value = m * 2^(e - 16); below 2^-5 it is zero."""
+    if value >= SINR_MAX:
+        return EXPONENT_MAX, MANTISSA_MAX
+    if value < 2.0 ** -5:
+        return 0, 0
+    exponent = int(np.floor(np.log2(value))) + 5
+    mantissa = int(round_half_away(value * 2.0 ** (16 - exponent)))
+    if mantissa > MANTISSA_MAX:
+        if exponent == EXPONENT_MAX:
+            return EXPONENT_MAX, MANTISSA_MAX
+        exponent += 1
+        mantissa = int(round_half_away(value * 2.0 ** (16 - exponent)))
+    return exponent, mantissa
+
+
+def decode_sinr(exponent, mantissa):
+    return mantissa * 2.0 ** (exponent - 16)
+
+
+def wrap_angle(angle):
+    return (np.asarray(angle) + np.pi) % (2.0 * np.pi) - np.pi
+
+
+# Channel estimation and factorization
+
+def estimate_channel(ltf1, ltf2):
+    """H[tone, antenna, stream] from the two HT-LTFs, each [antenna, tone]."""
+    ltf1 = np.asarray(ltf1, dtype=complex)
+    ltf2 = np.asarray(ltf2, dtype=complex)
+    channel = np.empty((len(TONES), 2, 2), dtype=complex)
+    channel[:, :, 0] = (LTF * (ltf1 - ltf2) / 2.0).T
+    channel[:, :, 1] = (LTF * (ltf1 + ltf2) / 2.0).T
+    return channel
+
+
+@dataclass
+class Factor:
+    q1: np.ndarray          # [tone, antenna, stream]
+    r11: np.ndarray
+    r12: np.ndarray
+    r22: np.ndarray
+    sinr: np.ndarray        # [tone, stream]
+    beta2_r12: np.ndarray
+    reciprocal: np.ndarray  # [tone, stream], 1/(beta r), saturated
+    sigma2: float
+    words: dict = field(default_factory=dict)
+
+
+def factorize(channel, sigma2, fixed=False):
+    """MMSE QR of [H; sigma I] by Gram-Schmidt, with unbiased coefficients and SINR."""
+    sigma = np.sqrt(sigma2)
+    h1 = channel[:, :, 0]
+    h2 = channel[:, :, 1]
+
+    r11 = np.sqrt(np.sum(np.abs(h1) ** 2, axis=1) + sigma2)
+    q1_col1 = h1 / r11[:, None]
+    r12 = np.sum(np.conj(q1_col1) * h2, axis=1)
+    v_top = h2 - r12[:, None] * q1_col1
+    v_sigma1 = -r12 * sigma / r11
+    r22 = np.sqrt(np.sum(np.abs(v_top) ** 2, axis=1) + np.abs(v_sigma1) ** 2 + sigma2)
+    q1_col2 = v_top / r22[:, None]
+
+    sinr2 = r22 ** 2 / sigma2 - 1.0
+    sinr1 = 1.0 / (sigma2 * (1.0 / r11 ** 2 + np.abs(r12) ** 2 / (r11 ** 2 * r22 ** 2))) - 1.0
+    sinr = np.maximum(np.stack([sinr1, sinr2], axis=1), 0.0)
+    beta = sinr / (1.0 + sinr)
+    sinr = np.minimum(sinr, SINR_MAX)
+
+    with np.errstate(divide="ignore"):
+        reciprocal = np.stack([1.0 / (beta[:, 0] * r11), 1.0 / (beta[:, 1] * r22)], axis=1)
+    reciprocal = np.minimum(reciprocal, RECIPROCAL_MAX)
+    beta2_r12 = beta[:, 1] * r12
+    q1 = np.stack([q1_col1, q1_col2], axis=2)
+
+    factor = Factor(q1, r11, r12, r22, sinr, beta2_r12, reciprocal, sigma2)
+    if fixed:
+        quantize_factor(factor)
+    return factor
+
+
+def quantize_factor(factor):
+    """Replace the stored values by what the Q, R and SINR memory words hold."""
+    factor.q1 = quantize_complex(factor.q1, Q1_FRACTION_BITS)
+    factor.beta2_r12 = quantize_complex(factor.beta2_r12, 0)
+    codes = np.zeros(factor.reciprocal.shape + (2,), dtype=int)
+    for tone in range(factor.reciprocal.shape[0]):
+        for stream in range(2):
+            e, m = encode_reciprocal(factor.reciprocal[tone, stream])
+            factor.reciprocal[tone, stream] = decode_reciprocal(e, m)
+            codes[tone, stream] = (e, m)
+            e, m = encode_sinr(factor.sinr[tone, stream])
+            factor.sinr[tone, stream] = decode_sinr(e, m)
+    factor.words["reciprocal_codes"] = codes
+
+
+# Equalizer
+
+def saturate_output(x):
+    """The equalizer output saturates at the range of Q3.12, in the reference as well."""
+    return np.clip(x.real, -OUTPUT_MAX, OUTPUT_MAX) + 1j * np.clip(x.imag, -OUTPUT_MAX, OUTPUT_MAX)
+
+
+def equalize(samples, factor, positions, fixed=False):
+    """Unbiased x[stream, tone] for rotated samples [antenna, tone] at the given tone positions."""
+    q1 = factor.q1[positions]
+    z1 = np.sum(np.conj(q1[:, :, 0]) * samples.T, axis=1)
+    z2 = np.sum(np.conj(q1[:, :, 1]) * samples.T, axis=1)
+    if fixed:
+        z1 = quantize_complex(z1, 0, bits=20)
+        z2 = quantize_complex(z2, 0, bits=20)
+    x2 = saturate_output(z2 * factor.reciprocal[positions, 1])
+    if fixed:
+        x2 = quantize_complex(x2, OUTPUT_FRACTION_BITS)
+    cancel = factor.beta2_r12[positions] * x2
+    if fixed:
+        cancel = quantize_complex(cancel, 0, bits=20)
+    x1 = saturate_output((z1 - cancel) * factor.reciprocal[positions, 0])
+    if fixed:
+        x1 = quantize_complex(x1, OUTPUT_FRACTION_BITS)
+    return np.stack([x1, x2])
+
+
+# Pilot tracking
+
+class Tracker:
+    """Common phase and slope loop filter, carried across the data symbols of one packet."""
+
+    def __init__(self, loop=DEFAULT_LOOP, fixed=False):
+        self.shifts = loop_shifts(loop)
+        self.fixed = fixed
+        self.reset()
+
+    def reset(self):
+        self.phase = 0.0
+        self.phase_rate = 0.0
+        self.slope = 0.0
+        self.slope_rate = 0.0
+        self.last_symbol = None
+
+    def predict(self, symbol_number):
+        if self.last_symbol is None:
+            return 0.0, 0.0
+        gap = symbol_number - self.last_symbol
+        return self.phase + self.phase_rate * gap, self.slope + self.slope_rate * gap
+
+    def update(self, symbol_number, phase, slope, phase_error, slope_error):
+        s = self.shifts
+        if self.fixed:
+            phase_error = round_half_away(phase_error / CPE_UNIT)
+            slope_error = round_half_away(slope_error / SLOPE_UNIT)
+            phase = round_half_away(phase / CPE_UNIT) + np.floor(phase_error / 2 ** s["phase_p"])
+            slope = round_half_away(slope / SLOPE_UNIT) + np.floor(slope_error / 2 ** s["slope_p"])
+            self.phase_rate += np.floor(phase_error / 2 ** s["phase_i"]) * CPE_UNIT
+            self.slope_rate += np.floor(slope_error / 2 ** s["slope_i"]) * SLOPE_UNIT
+            self.phase = float(wrap_angle(phase * CPE_UNIT))
+            self.slope = float(saturate(slope, 16) * SLOPE_UNIT)
+        else:
+            self.phase = float(wrap_angle(phase + phase_error * 2.0 ** -s["phase_p"]))
+            self.slope = float(np.clip(slope + slope_error * 2.0 ** -s["slope_p"], -SLOPE_MAX, SLOPE_MAX))
+            self.phase_rate += phase_error * 2.0 ** -s["phase_i"]
+            self.slope_rate += slope_error * 2.0 ** -s["slope_i"]
+        self.last_symbol = symbol_number
+
+
+def measure_pilots(pilots, symbol_number, weights=None):
+    """Residual common phase and slope from equalized pilots [stream, pilot].
+
+    With weights [stream, pilot], each stripped pilot is scaled by its weight and
+    the slope fit is weighted by the pilot's total weight.
+    """
+    stripped = pilots * tables.pilot_values(symbol_number)
+    if weights is None:
+        fit_weights = np.ones(len(PILOT_INDICES))
+    else:
+        stripped = stripped * weights
+        fit_weights = weights.sum(axis=0)
+    combined = stripped.sum(axis=0)
+    total = combined.sum()
+    phase_error = float(np.angle(total)) if total != 0 else 0.0
+    per_pilot = np.array([np.angle(c) if c != 0 else 0.0 for c in combined])
+    deviation = wrap_angle(per_pilot - phase_error)
+    normal = np.sum(fit_weights * PILOT_INDICES ** 2)
+    slope_error = float(np.sum(fit_weights * PILOT_INDICES * deviation) / normal) if normal > 0 else 0.0
+    return phase_error, slope_error
+
+
+def rotation(phase, slope, positions, fixed=False):
+    tones = TONES[positions]
+    if fixed:
+        cpe = round_half_away(phase / CPE_UNIT)
+        slope_code = saturate(round_half_away(slope / SLOPE_UNIT), 16)
+        theta = (cpe + np.floor(tones * slope_code / 2 ** 8)) * CPE_UNIT
+    else:
+        theta = phase + tones * slope
+    return np.exp(-1j * theta)
+
+
+def rotate(samples, phase, slope, positions, fixed=False):
+    rotated = samples[:, positions] * rotation(phase, slope, positions, fixed)
+    if fixed:
+        rotated = quantize_complex(rotated, 0)
+    return rotated
+
+
+# Demapper
+
+def bit_llrs(x, sinr, modulation):
+    """Max-log LLRs [bit] of one stream's unbiased estimate, positive for 1."""
+    _, count, per_axis, scale = tables.MODULATIONS[modulation]
+    levels, level_bits = tables.axis_levels(per_axis)
+    points = levels * scale
+    axes = [x.real] if modulation == 0 else [x.real, x.imag]
+    llrs = []
+    for value in axes:
+        distance = (value - points) ** 2
+        for bit in range(per_axis):
+            d0 = distance[level_bits[:, bit] == 0].min()
+            d1 = distance[level_bits[:, bit] == 1].min()
+            llrs.append(sinr * (d0 - d1))
+    return np.array(llrs[:count])
+
+
+def llr_codes(llrs):
+    return saturate(round_half_away(2.0 * np.asarray(llrs)), 6).clip(-LLR_LIMIT, LLR_LIMIT).astype(int)
+
+
+def pack_word(codes):
+    """codes[stream][bit] to the 60-bit llr_data word; unused bits stay zero."""
+    word = 0
+    for stream in range(2):
+        for bit, code in enumerate(codes[stream]):
+            word |= (int(code) & 0x1F) << (30 * stream + 5 * bit)
+    return word
+
+
+# Packet
+
+@dataclass
+class Result:
+    factor: Factor
+    symbol_numbers: list
+    llr: np.ndarray        # [symbol, data tone, stream, bit], unrounded, unused bits 0
+    codes: np.ndarray      # [symbol, data tone, stream, bit]
+    words: list            # [symbol][data tone]
+    phases: list           # (cpe, slope) after update, per symbol
+    equalized: np.ndarray  # [symbol, stream, data tone]
+
+
+def detect_packet(ltf1, ltf2, data, noise_var, modulation, loop=DEFAULT_LOOP,
+                  symbol_numbers=None, fixed=False, weighting=None):
+    """Detect one packet: data is a list of [antenna, tone] sample arrays."""
+    if symbol_numbers is None:
+        symbol_numbers = list(range(len(data)))
+    if fixed:
+        channel = quantize_complex(estimate_channel(ltf1, ltf2), 0)
+    else:
+        channel = estimate_channel(ltf1, ltf2)
+    factor = factorize(channel, noise_sigma2(noise_var), fixed)
+    tracker = Tracker(loop, fixed)
+
+    count = len(data)
+    llr = np.zeros((count, len(DATA_POSITIONS), 2, 6))
+    codes = np.zeros((count, len(DATA_POSITIONS), 2, 6), dtype=int)
+    equalized = np.zeros((count, 2, len(DATA_POSITIONS)), dtype=complex)
+    words, phases = [], []
+    bits = tables.MODULATIONS[modulation][1]
+
+    for index, (samples, number) in enumerate(zip(data, symbol_numbers)):
+        samples = np.asarray(samples, dtype=complex)
+        phase, slope = tracker.predict(number)
+        pilots = equalize(rotate(samples, phase, slope, PILOT_POSITIONS, fixed),
+                          factor, PILOT_POSITIONS, fixed)
+        weights = None if weighting is None else factor.sinr[PILOT_POSITIONS].T
+        phase_error, slope_error = measure_pilots(pilots, number, weights)
+        tracker.update(number, phase, slope, phase_error, slope_error)
+        phases.append((tracker.phase, tracker.slope))
+
+        x = equalize(rotate(samples, tracker.phase, tracker.slope, DATA_POSITIONS, fixed),
+                     factor, DATA_POSITIONS, fixed)
+        equalized[index] = x
+        symbol_words = []
+        for tone in range(len(DATA_POSITIONS)):
+            position = DATA_POSITIONS[tone]
+            for stream in range(2):
+                values = bit_llrs(x[stream, tone], factor.sinr[position, stream], modulation)
+                llr[index, tone, stream, :bits] = values
+                codes[index, tone, stream, :bits] = llr_codes(values)
+            symbol_words.append(pack_word(codes[index, tone]))
+        words.append(symbol_words)
+
+    return Result(factor, list(symbol_numbers), llr, codes, words, phases, equalized)
