@@ -1,0 +1,65 @@
+// Single-port 256x64 SRAM with registered read data and a BIST port
+
+module mdet_sram_1p_256x64 (
+  input  logic        clk,
+  input  logic        block,
+
+  input  logic        rd_en,
+  input  logic [7:0]  rd_addr,
+  output logic [63:0] rd_data,
+
+  input  logic        wr_en,
+  input  logic [7:0]  wr_addr,
+  input  logic [63:0] wr_data,
+  output logic        wr_ready,
+
+  input  logic        bist_en,
+  input  logic        bist_men,
+  input  logic        bist_wen,
+  input  logic        bist_ren,
+  input  logic [7:0]  bist_addr,
+  input  logic [63:0] bist_din,
+  output logic [63:0] bist_dout
+);
+
+  logic        men;
+  logic [7:0]  addr;
+  logic [63:0] dout;
+
+  // reads take the port, a write waits for a free cycle
+  assign wr_ready = !rd_en && !block;
+  assign men = (rd_en || wr_en) && !block;
+  assign addr = rd_en ? rd_addr : wr_addr;
+
+  RM_IHPSG13_1P_256x64_c2_bm_bist u_macro (
+    .A_CLK       (clk),
+    .A_MEN       (men),
+    .A_WEN       (!rd_en),
+    .A_REN       (rd_en),
+    .A_ADDR      (addr),
+    .A_DIN       (wr_data),
+    .A_DLY       (1'b1),
+    .A_DOUT      (dout),
+    .A_BM        ({64{1'b1}}),
+    .A_BIST_CLK  (clk),
+    .A_BIST_EN   (bist_en),
+    .A_BIST_MEN  (bist_men),
+    .A_BIST_WEN  (bist_wen),
+    .A_BIST_REN  (bist_ren),
+    .A_BIST_ADDR (bist_addr),
+    .A_BIST_DIN  (bist_din),
+    .A_BIST_BM   ({64{1'b1}})
+  );
+
+  // Only this register may follow DOUT, because clock-to-DOUT leaves
+  // under 2 ns of the period. It also returns the BIST read data.
+  always_ff @(posedge clk) begin
+    bist_dout <= dout;
+  end
+
+  // DOUT holds between reads, so the second register needs no enable
+  always_ff @(posedge clk) begin
+    rd_data <= bist_dout;
+  end
+
+endmodule
