@@ -2,14 +2,16 @@ Reference model
 ===============
 
 The reference model in ``model/`` computes, for a packet of FFT samples, the
-LLR words that the detector must deliver. It is written in Python with numpy
-and works in floating point. A fixed-point view of the same detector rounds
-and saturates every value that the plan stores in a memory word, so that we can
-see how much of the LLR error budget the word formats take. Neither is
-bit-accurate to the RTL: CORDIC iterations, internal widths and the order of
-roundings inside the units are not modeled. The bench therefore compares the
-block with the floating-point model under the accuracy rule of the interface
-specification, not word for word.
+LLR words that the detector must deliver. It is written in Python with numpy.
+The channel estimate, the QR, the equalizer and the demapper work in floating
+point, and the pilot tracker is the specified one in its own integer formats.
+A fixed-point view of the same detector rounds and saturates every value that
+the plan stores in a memory word, so that we can see how much of the LLR error
+budget the word formats take. Apart from the tracker, neither is bit-accurate
+to the RTL: the CORDIC iterations of the QR and the rotator, internal widths
+and the order of roundings inside the units are not modeled. The bench
+therefore compares the block with the floating-point model under the accuracy
+rule of the interface specification, not word for word.
 
 The same package generates the test packets and writes the case files that
 the testbench reads (``python3 -m model.cases``, whose format is described in
@@ -37,10 +39,7 @@ together) in squared sample units. The MMSE regularization uses it directly:
    sigma^2 = max(fft_noise_var, 1)
 
 The floor of one squared sample unit keeps R's diagonal above zero when the
-port reads 0. Note that this doubling is a choice of the model where the plan
-only says sigma = sqrt(noise variance). Without it the regularization is half
-the right value and every SINR is twice too large, which moves unsaturated
-LLRs by a factor of two.
+port reads 0.
 
 
 Algorithm
@@ -63,7 +62,7 @@ Factorization and coefficients
 same R as the CORDIC Givens rotations with a real, positive diagonal. From it:
 
 * SINR_2 = r22^2 / sigma^2 - 1
-* SINR_1 = 1 / (sigma^2 (1/r11^2 + |r12|^2 / (r11^2 r22^2))) - 1
+* SINR_1 = 1 / (sigma^2 (1/r11^2 + abs(r12)^2 / (r11^2 r22^2))) - 1
 * beta_i = SINR_i / (1 + SINR_i)
 * stored coefficients beta2 r12, 1/(beta1 r11) and 1/(beta2 r22)
 
@@ -90,31 +89,32 @@ Data symbols are numbered n = 0, 1, ... after each HT-LTF2, dropped ones
 included. Pilot j of symbol n (j = 0 for tone -53) on stream s carries
 p_(n+3) Psi_s((n + j) mod 6).
 
-For each processed data symbol the tracker does the following:
+The model's tracker (``SpecifiedTracker``) is the pilot tracker of the
+specification (section "Pilot tracking and phase rotation") in its integer
+formats, step for step. It advances over the gap in symbol numbers modulo 128,
+keeps the pilot pattern as two rotating 6-bit registers and the polarity as
+the scrambler state, strips the pilots into the sums S and T, takes the
+residual phase from the vectoring CORDIC on S / 8 iteration by iteration and
+the residual slope as 128 T saturated to 24 bits, and runs the loop filter
+with its shifts, wraps and saturations. Both the pilots and the data tones are
+rotated by theta_k = cpe + ((k * slope) >>> 8) from the 16-bit phase outputs,
+but by an exact exp(-j theta_k) rather than the rotator's CORDIC.
 
-1. Predict the phase from the last processed symbol m of the packet:
-   cpe = cpe_m + rate_m (n - m) and slope = slope_m + slope_rate_m (n - m).
-   At the first processed symbol of a packet all four states are zero, so
-   the prediction is zero.
-2. Rotate the six pilot tones by theta_k = cpe + k slope (each sample is
-   multiplied by exp(-j theta_k)) and equalize them.
-3. Strip pattern and polarity: multiply each stream's equalized pilot by its
-   known value, then add the two streams per pilot tone, giving c_j.
-4. Phase error e = arg(sum of c_j), with arg(0) = 0.
-5. Slope error d = sum(k_j w_j) / sum(k_j^2), with w_j = arg(c_j) - e
-   wrapped into [-pi, pi). The pilot indices are symmetric, so this is the
-   least-squares slope, and sum(k_j^2) = 7110.
-6. Loop filter with the packet's ``LOOP`` shifts:
-   cpe = cpe + e 2^-PP, rate = rate + e 2^-PI,
-   slope = slope + d 2^-SP, slope_rate = slope_rate + d 2^-SI.
-   The proportional term corrects this symbol. The integral term is a
-   per-symbol rate that only acts through the next prediction.
-7. Rotate every data tone by theta_k = cpe + k slope with the updated values,
-   equalize and demap.
+The tracker takes the equalized pilots in Q3.12. In the floating-point model
+they are rounded to Q3.12, half away from zero, and saturated for the tracker
+alone, while the data tones stay in floating point. When S is zero, as with a
+zero channel, every CORDIC iteration takes y = 0 as positive and the residual
+phase is 18162 units of 2^-16 turn (99.8 degrees). The LLRs of such a packet
+are zero anyway.
 
-The phase wraps at a full turn. The slope saturates at the range of its
-16-bit format (32767 * 2^-24 turn per tone, 0.0123 rad per tone). The default
-``LOOP`` 0x3020 gives PP = 0, PI = 2, SP = 0 and SI = 3.
+For the accuracy study, ``detect_packet(..., tracker="float")`` uses a
+floating-point tracker instead. It takes e = arg(sum of c_j), where c_j is the
+sum of both streams' stripped pilots at tone k_j, and the least-squares slope
+d = sum(k_j w_j) / sum(k_j^2) over the deviations w_j = arg(c_j) - e, wrapped
+into [-pi, pi). Its loop follows the same equations in real numbers, with the
+slope clipped at the range of its 16-bit output. ``tracker="sinr"``
+additionally weights each stream's stripped pilot by the SINR of its tone and
+each pilot in the slope fit by its total SINR.
 
 Demapper
 ^^^^^^^^
@@ -299,27 +299,22 @@ all to nearest, half away from zero, with saturation:
      - integer sample units, 20 bits per part
    * - equalizer output x
      - Q3.12
-   * - cpe, its rate and the phase error
-     - 2^-16 turn
-   * - slope, its rate and the slope error
-     - 2^-24 turn per tone, slope 16 bits signed
-   * - loop filter shifts
-     - arithmetic shifts (rounding down)
-   * - theta_k
-     - cpe + ((k slope) >>> 8), in 2^-16 turn
 
-The arctangents, the slope fit and the LLR arithmetic stay in floating point.
+The tracker is the same in both views, and the LLR arithmetic stays in
+floating point.
 
 
 Accuracy
 --------
 
-The study compares the fixed-point view with the floating-point model on the
-same packets, 20 packets of 6 data symbols per condition, with
-``python3 -m model.accuracy --packets 20`` (seed 7). Differences are in output
-codes, over the used LLRs.
+The study runs 20 packets of 6 data symbols per condition through the model
+in several variants, with ``python3 -m model.accuracy --packets 20`` (seed 7).
+Differences are in output codes, over the used LLRs.
 
-.. list-table::
+The first table compares the fixed-point view with the floating-point model,
+both with the specified tracker.
+
+.. list-table:: Word formats, fixed-point view against the floating-point model
    :header-rows: 1
 
    * - modulation
@@ -333,79 +328,79 @@ codes, over the used LLRs.
      - 10
      - Rayleigh
      - 0.003
-     - 0.013
-     - 2
+     - 0.009
+     - 1
      - 0
    * - QPSK
      - 15
      - Rayleigh
-     - 0.002
-     - 0.004
+     - 0.003
+     - 0.006
      - 1
      - 0
    * - 16-QAM
      - 10
      - Rayleigh
+     - 0.014
      - 0.018
-     - 0.076
-     - 5
-     - 0.003%
+     - 1
+     - 0
    * - 16-QAM
      - 20
      - Rayleigh
-     - 0.007
-     - 0.103
-     - 26
-     - 0.026%
+     - 0.005
+     - 0.012
+     - 2
+     - 0
    * - 16-QAM
      - 30
      - Rayleigh
-     - 0.0004
-     - 0.003
+     - 0.0005
+     - 0.002
      - 1
      - 0
    * - 64-QAM
      - 16
      - Rayleigh
+     - 0.013
      - 0.023
-     - 0.196
-     - 11
-     - 0.023%
+     - 1
+     - 0
    * - 64-QAM
      - 25
      - Rayleigh
-     - 0.004
-     - 0.006
-     - 1
+     - 0.005
+     - 0.018
+     - 4
      - 0
    * - 64-QAM
      - 30
      - Rayleigh
-     - 0.002
-     - 0.005
-     - 1
-     - 0
+     - 0.003
+     - 0.008
+     - 5
+     - 0.001%
    * - 64-QAM
      - 40
      - Rician
-     - 0.0000
-     - 0.0005
+     - 0
+     - 0.0004
      - 1
      - 0
    * - 64-QAM
      - 30
      - rank 1
-     - 0.097
-     - 0.336
-     - 30
-     - 0.197%
+     - 0.012
+     - 0.021
+     - 12
+     - 0.001%
    * - 16-QAM
      - 30
      - second column zero
-     - 0.561
-     - 3.022
+     - 0.043
+     - 0.100
      - 30
-     - 1.930%
+     - 0.270%
    * - 64-QAM
      - noiseless
      - Rayleigh
@@ -414,36 +409,255 @@ codes, over the used LLRs.
      - 0
      - 0
 
-The word formats themselves cost little. Where the tracker is steady they move
-an LLR by at most one code, and the mean over a packet stays below 0.01 (see
-the weighted tracker below). The large differences all come from the pilot
-tracker. The
-tracker adds the stripped pilots of both streams with equal weight and fits
-the slope with equal weight per pilot, so a pilot of low SINR, whose unbiased
-estimate is mostly noise, can dominate the phase or the slope. The loop then
-reacts with full gain (proportional shifts 0), and a rounding difference
-decides between two rather different phase estimates. At high SINR a
-difference of 0.03 rad in phase already moves a 64-QAM LLR by about four
-codes.
+The word formats cost little. On full-rank channels no packet mean exceeds
+0.03 and no LLR moves by more than 5 codes. The singular channels move more.
+With the second column zero, the estimate of the absent stream is noise
+amplified up to the Q3.12 limit, and it enters the pilot sums with the same
+weight as the present stream, so a rounding can shift the measured phase.
+Even there 0.27% of the LLRs move by more than 4 and the worst packet mean is
+0.10.
 
-So the rule of the interface specification (mean at most 1.0 per packet, no
-LLR off by more than 4) is reachable on every packet whose pilots are well
-received, but not with the tracker as planned when a stream is weak on pilot
-tones. The mean rule fails outright when one stream is absent (second column
-zero, worst packet 3.0), and the rule on single LLRs fails in low-SNR and
-rank-1 packets. Two changes would fix this:
+The second table compares the specified tracker with the floating-point
+tracker and the SINR-weighted one, all three in the floating-point model. The
+phase error is the theta_k applied to a data tone minus the phase that the
+generator put on it, and a wrong decision is a used bit whose LLR has the
+wrong sign.
 
-* Weight each stream's stripped pilot by the SINR of its tone, and weight the
-  slope fit by each pilot's total SINR, whose normalizing sum is constant for
-  a packet and can be formed once after the QR. With that weighting,
-  ``python3 -m model.accuracy --packets 20 --pilot-weights sinr`` gives a
-  worst packet mean of 0.13 and a largest difference of 1 in every
-  condition but rank 1 (largest 15, 0.04% of LLRs over 4).
-* Apply the rule on single LLRs only to packets whose channel has full rank
-  on every tone, and hold the rank-1 case (``channel_rank1``) to the mean
-  rule alone.
+.. list-table:: Trackers, rms phase error on the data tones and wrong decisions
+   :header-rows: 1
 
-The cases in the next section use the tracker as planned, without weights.
+   * - modulation
+     - SNR (dB)
+     - channel
+     - specified (degrees)
+     - float (degrees)
+     - SINR-weighted (degrees)
+     - specified wrong
+     - float wrong
+     - SINR-weighted wrong
+   * - BPSK
+     - 10
+     - Rayleigh
+     - 9.86
+     - 10.96
+     - 7.74
+     - 2.41%
+     - 2.44%
+     - 2.42%
+   * - QPSK
+     - 15
+     - Rayleigh
+     - 7.49
+     - 8.06
+     - 5.11
+     - 2.41%
+     - 2.48%
+     - 2.36%
+   * - 16-QAM
+     - 10
+     - Rayleigh
+     - 11.78
+     - 12.56
+     - 7.58
+     - 17.17%
+     - 17.40%
+     - 16.35%
+   * - 16-QAM
+     - 20
+     - Rayleigh
+     - 4.09
+     - 4.91
+     - 3.03
+     - 2.94%
+     - 3.09%
+     - 2.79%
+   * - 16-QAM
+     - 30
+     - Rayleigh
+     - 1.56
+     - 1.67
+     - 0.78
+     - 0.30%
+     - 0.30%
+     - 0.29%
+   * - 64-QAM
+     - 16
+     - Rayleigh
+     - 7.74
+     - 8.50
+     - 3.66
+     - 15.20%
+     - 15.42%
+     - 13.96%
+   * - 64-QAM
+     - 25
+     - Rayleigh
+     - 2.94
+     - 2.88
+     - 1.41
+     - 4.24%
+     - 4.23%
+     - 3.84%
+   * - 64-QAM
+     - 30
+     - Rayleigh
+     - 1.61
+     - 1.70
+     - 0.80
+     - 1.10%
+     - 1.13%
+     - 1.03%
+   * - 64-QAM
+     - 40
+     - Rician
+     - 0.29
+     - 0.29
+     - 0.29
+     - 0.00%
+     - 0.00%
+     - 0.00%
+   * - 64-QAM
+     - 30
+     - rank 1
+     - 19.11
+     - 23.56
+     - 14.22
+     - 38.58%
+     - 39.01%
+     - 37.92%
+   * - 16-QAM
+     - 30
+     - second column zero
+     - 47.29
+     - 48.18
+     - 0.76
+     - 35.08%
+     - 35.11%
+     - 24.86%
+   * - 64-QAM
+     - noiseless
+     - Rayleigh
+     - 0.065
+     - 0.003
+     - 0.003
+     - 0
+     - 0
+     - 0
+
+The specified tracker is as good as the floating-point least-squares fit.
+Its phase error and its share of wrong decisions are lower in every noisy
+Rayleigh condition but 64-QAM at 25 dB, where both are within 2% of the
+floating-point tracker's, and about equal on the Rician channel. Without noise
+it keeps 0.065 degree, which is the 16-bit phase output and the arctangent's
+error. SINR weights lower the phase error on every Rayleigh channel and halve
+it for 64-QAM (0.80 against 1.61 degrees at 30 dB), and they cut the wrong
+decisions of 64-QAM by 6 to 10%. With one column zero they still track
+(0.76 degree against 47), because the absent stream gets almost no weight.
+
+The third table shows how far the LLRs move when the model's tracker is
+replaced by one of the floating-point ones.
+
+.. list-table:: Trackers, LLR codes against those of the specified tracker
+   :header-rows: 1
+
+   * - modulation
+     - SNR (dB)
+     - channel
+     - float, worst packet mean
+     - float, share over 4
+     - SINR-weighted, worst packet mean
+     - SINR-weighted, share over 4
+   * - BPSK
+     - 10
+     - Rayleigh
+     - 0.115
+     - 0.08%
+     - 0.348
+     - 0.41%
+   * - QPSK
+     - 15
+     - Rayleigh
+     - 0.465
+     - 0.33%
+     - 0.543
+     - 0.87%
+   * - 16-QAM
+     - 10
+     - Rayleigh
+     - 1.260
+     - 1.54%
+     - 2.355
+     - 5.63%
+   * - 16-QAM
+     - 20
+     - Rayleigh
+     - 0.753
+     - 0.34%
+     - 0.569
+     - 1.09%
+   * - 16-QAM
+     - 30
+     - Rayleigh
+     - 0.023
+     - 0.00%
+     - 0.091
+     - 0.04%
+   * - 64-QAM
+     - 16
+     - Rayleigh
+     - 1.410
+     - 1.50%
+     - 2.268
+     - 6.35%
+   * - 64-QAM
+     - 25
+     - Rayleigh
+     - 0.169
+     - 0.11%
+     - 0.896
+     - 1.44%
+   * - 64-QAM
+     - 30
+     - Rayleigh
+     - 0.245
+     - 0.07%
+     - 0.303
+     - 0.35%
+   * - 64-QAM
+     - 40
+     - Rician
+     - 0.001
+     - 0
+     - 0.001
+     - 0
+   * - 64-QAM
+     - 30
+     - rank 1
+     - 1.038
+     - 2.56%
+     - 1.588
+     - 4.79%
+   * - 16-QAM
+     - 30
+     - second column zero
+     - 3.086
+     - 5.41%
+     - 5.655
+     - 11.11%
+   * - 64-QAM
+     - noiseless
+     - Rayleigh
+     - 0
+     - 0
+     - 0
+     - 0
+
+At low SNR a different tracker moves many LLRs. Had the expected LLRs come
+from the floating-point tracker, a block that tracks exactly as specified
+would miss the accuracy rule of the interface specification (section "LLRs")
+for 16-QAM at 10 dB and 64-QAM at 16 dB, so the test cases use the specified
+tracker. SINR weights would move the LLRs further still, so they would have
+to change in the specification, the RTL and the model together.
 
 
 Packet generator
@@ -515,7 +729,8 @@ Test cases
 ----------
 
 ``python3 -m model.cases --out tests/cases`` writes every case, with the
-seeds below. Each packet is HT-LTF1, HT-LTF2 and its data symbols.
+seeds below. Each packet is HT-LTF1, HT-LTF2 and its data symbols. The
+expected LLRs come from the floating-point model with the specified tracker.
 
 .. list-table::
    :header-rows: 1
@@ -592,8 +807,8 @@ What the model leaves out
 
 * Timing: the model knows nothing of cycles, clocks, backpressure, the tone
   count, resets or BIST. It gives only what leaves the block.
-* The CORDIC precision of the QR, the rotator and the arctangent, and every
-  internal width other than the stored words above.
+* The CORDIC precision of the QR and the rotator, and every internal width
+  other than the stored words above and the tracker's.
 * Ingress rules other than a truncated data symbol: dropped HT-LTFs, symbols
   of type 0, and the channel-valid bits.
 * Channel estimation error as a subject of its own. The LTFs are as noisy as

@@ -1,4 +1,4 @@
-"""Reference detector: floating point, with an optional fixed-point view of the stored words."""
+"""Reference detector: floating point with the specified pilot tracker, and a fixed-point view of the stored words."""
 
 from dataclasses import dataclass, field
 
@@ -214,44 +214,163 @@ def equalize(samples, factor, positions, fixed=False):
 
 # Pilot tracking
 
-class Tracker:
-    """Common phase and slope loop filter, carried across the data symbols of one packet."""
+TRACKERS = ("specified", "float", "sinr")
 
-    def __init__(self, loop=DEFAULT_LOOP, fixed=False):
+# Tracker state widths; the phase outputs are the upper 16 bits
+CPE_BITS = 24
+SLOPE_BITS = 24
+SLOPE_RATE_BITS = 20
+OUTPUT_SHIFT = 8
+ANGLE_BITS = 16
+SYMBOL_MODULO = 128
+
+# Slope fit weights by tone magnitude, and the shift from T to 2^-32 turn per tone
+FIT_WEIGHT = {53: 5, 25: 2, 11: 1}
+FIT_WEIGHTS = np.array([int(np.sign(k)) * FIT_WEIGHT[abs(k)] for k in tables.PILOT_TONES])
+FIT_SHIFT = 7
+
+# Arctangent: atan(2^-i) in 2^-16 turn and the width of y after iteration i
+ARCTAN_STEPS = (8192, 4836, 2555, 1297, 651, 326, 163, 81, 41, 20)
+ARCTAN_Y_BITS = (19, 19, 18, 17, 16, 15, 14, 13, 12, 11)
+ARCTAN_HOLD_X = 5
+QUARTER_TURN = 2 ** 14
+
+# Pilot patterns with a bit set for -1, and the scrambler state that gives p_3
+PATTERN_START = tuple(sum(1 << j for j, value in enumerate(row) if value < 0)
+                      for row in tables.PILOT_PSI_2SS_40)
+SCRAMBLER_START = 0b1111000
+
+
+def wrap_signed(value, bits):
+    value &= (1 << bits) - 1
+    return value - (1 << bits) if value >> (bits - 1) else value
+
+
+def limit_signed(value, bits):
+    top = (1 << (bits - 1)) - 1
+    return max(-top - 1, min(top, value))
+
+
+def vector_angle(x, y):
+    """Angle of (x, y) in 2^-16 turn, step for step as the tracker's vectoring CORDIC."""
+    # one guard bit
+    x, y = 2 * x, 2 * y
+
+    # quarter-turn pre-rotation
+    angle = 0
+    if x < 0:
+        x, y, angle = (y, -x, QUARTER_TURN) if y >= 0 else (-y, x, -QUARTER_TURN)
+
+    for step, (constant, y_bits) in enumerate(zip(ARCTAN_STEPS, ARCTAN_Y_BITS)):
+        turn = 1 if y >= 0 else -1
+        grown_x = x + turn * (y >> step)
+        y = wrap_signed(y - turn * (x >> step), y_bits)
+        angle = wrap_signed(angle + turn * constant, ANGLE_BITS)
+        if step < ARCTAN_HOLD_X:
+            x = grown_x
+    return angle
+
+
+class SpecifiedTracker:
+    """The pilot tracker of the specification in its own integer formats."""
+
+    def __init__(self, loop=DEFAULT_LOOP):
         self.shifts = loop_shifts(loop)
-        self.fixed = fixed
-        self.reset()
+        self.symbol = None
+        self.cpe = 0
+        self.frequency = 0
+        self.slope = 0
+        self.slope_rate = 0
+        self.patterns = PATTERN_START
+        self.scrambler = SCRAMBLER_START
 
-    def reset(self):
+    def polarity(self):
+        return ((self.scrambler >> 6) ^ (self.scrambler >> 3)) & 1
+
+    def start(self, symbol_number):
+        number = symbol_number % SYMBOL_MODULO
+        gap = number if self.symbol is None else (number - self.symbol) % SYMBOL_MODULO
+        self.symbol = number
+        for _ in range(gap):
+            self.cpe = (self.cpe + self.frequency) % 2 ** CPE_BITS
+            self.slope = limit_signed(self.slope + self.slope_rate, SLOPE_BITS)
+            self.patterns = tuple((pattern >> 1) | ((pattern & 1) << 5) for pattern in self.patterns)
+            self.scrambler = ((self.scrambler << 1) | self.polarity()) & 0x7F
+
+    def pilot_values(self):
+        """Pilot values [stream, pilot] of the current symbol."""
+        polarity = self.polarity()
+        return np.array([[1 - 2 * (((pattern >> j) & 1) ^ polarity) for j in range(len(tables.PILOT_TONES))]
+                         for pattern in self.patterns])
+
+    def outputs(self):
+        """phase_cpe and phase_slope, truncated from the state."""
+        return self.cpe >> OUTPUT_SHIFT, self.slope >> OUTPUT_SHIFT
+
+    def angles(self, positions):
+        cpe, slope = self.outputs()
+        codes = (cpe + ((TONES[positions] * slope) >> 8)) % 2 ** ANGLE_BITS
+        return codes * CPE_UNIT
+
+    def measure(self, pilots):
+        """Residual phase (2^-16 turn) and slope (2^-32 turn per tone) of the equalized pilots [stream, pilot]."""
+        codes = quantize_complex(pilots, OUTPUT_FRACTION_BITS) * 2 ** OUTPUT_FRACTION_BITS
+        stripped = (self.pilot_values() * codes).sum(axis=0)
+        common = stripped.sum()
+        weighted = int(np.sum(FIT_WEIGHTS * stripped.imag))
+        phase_error = vector_angle(int(common.real) >> 3, int(common.imag) >> 3)
+        slope_error = limit_signed(weighted << FIT_SHIFT, SLOPE_BITS)
+        return phase_error, slope_error
+
+    def update(self, pilots):
+        phase_error, slope_error = self.measure(pilots)
+        s = self.shifts
+        phase_term = phase_error << OUTPUT_SHIFT
+        self.cpe = (self.cpe + (phase_term >> s["phase_p"])) % 2 ** CPE_BITS
+        self.slope = limit_signed(self.slope + (slope_error >> s["slope_p"]), SLOPE_BITS)
+        self.frequency = (self.frequency + (phase_term >> s["phase_i"])) % 2 ** CPE_BITS
+        self.slope_rate = limit_signed(self.slope_rate + (slope_error >> s["slope_i"]), SLOPE_RATE_BITS)
+
+
+class FloatTracker:
+    """Floating-point tracker with a least-squares slope over the pilot phases."""
+
+    def __init__(self, loop=DEFAULT_LOOP, weights=None):
+        self.shifts = loop_shifts(loop)
+        self.weights = weights
+        self.symbol = None
         self.phase = 0.0
         self.phase_rate = 0.0
         self.slope = 0.0
         self.slope_rate = 0.0
-        self.last_symbol = None
 
-    def predict(self, symbol_number):
-        if self.last_symbol is None:
-            return 0.0, 0.0
-        gap = symbol_number - self.last_symbol
-        return self.phase + self.phase_rate * gap, self.slope + self.slope_rate * gap
+    def start(self, symbol_number):
+        if self.symbol is not None:
+            gap = symbol_number - self.symbol
+            self.phase = float(wrap_angle(self.phase + gap * self.phase_rate))
+            self.slope = float(np.clip(self.slope + gap * self.slope_rate, -SLOPE_MAX, SLOPE_MAX))
+        self.symbol = symbol_number
 
-    def update(self, symbol_number, phase, slope, phase_error, slope_error):
+    def angles(self, positions):
+        return self.phase + TONES[positions] * self.slope
+
+    def update(self, pilots):
+        phase_error, slope_error = measure_pilots(pilots, self.symbol, self.weights)
         s = self.shifts
-        if self.fixed:
-            phase_error = round_half_away(phase_error / CPE_UNIT)
-            slope_error = round_half_away(slope_error / SLOPE_UNIT)
-            phase = round_half_away(phase / CPE_UNIT) + np.floor(phase_error / 2 ** s["phase_p"])
-            slope = round_half_away(slope / SLOPE_UNIT) + np.floor(slope_error / 2 ** s["slope_p"])
-            self.phase_rate += np.floor(phase_error / 2 ** s["phase_i"]) * CPE_UNIT
-            self.slope_rate += np.floor(slope_error / 2 ** s["slope_i"]) * SLOPE_UNIT
-            self.phase = float(wrap_angle(phase * CPE_UNIT))
-            self.slope = float(saturate(slope, 16) * SLOPE_UNIT)
-        else:
-            self.phase = float(wrap_angle(phase + phase_error * 2.0 ** -s["phase_p"]))
-            self.slope = float(np.clip(slope + slope_error * 2.0 ** -s["slope_p"], -SLOPE_MAX, SLOPE_MAX))
-            self.phase_rate += phase_error * 2.0 ** -s["phase_i"]
-            self.slope_rate += slope_error * 2.0 ** -s["slope_i"]
-        self.last_symbol = symbol_number
+        self.phase = float(wrap_angle(self.phase + phase_error * 2.0 ** -s["phase_p"]))
+        self.slope = float(np.clip(self.slope + slope_error * 2.0 ** -s["slope_p"], -SLOPE_MAX, SLOPE_MAX))
+        self.phase_rate += phase_error * 2.0 ** -s["phase_i"]
+        self.slope_rate += slope_error * 2.0 ** -s["slope_i"]
+
+
+def make_tracker(kind, loop, factor):
+    if kind == "specified":
+        return SpecifiedTracker(loop)
+    if kind == "float":
+        return FloatTracker(loop)
+    if kind == "sinr":
+        return FloatTracker(loop, factor.sinr[PILOT_POSITIONS].T)
+    raise ValueError(f"unknown tracker {kind}")
 
 
 def measure_pilots(pilots, symbol_number, weights=None):
@@ -276,19 +395,9 @@ def measure_pilots(pilots, symbol_number, weights=None):
     return phase_error, slope_error
 
 
-def rotation(phase, slope, positions, fixed=False):
-    tones = TONES[positions]
-    if fixed:
-        cpe = round_half_away(phase / CPE_UNIT)
-        slope_code = saturate(round_half_away(slope / SLOPE_UNIT), 16)
-        theta = (cpe + np.floor(tones * slope_code / 2 ** 8)) * CPE_UNIT
-    else:
-        theta = phase + tones * slope
-    return np.exp(-1j * theta)
-
-
-def rotate(samples, phase, slope, positions, fixed=False):
-    rotated = samples[:, positions] * rotation(phase, slope, positions, fixed)
+def rotate(samples, angles, positions, fixed=False):
+    """Turn the samples [antenna, tone] at the given positions by -theta_k."""
+    rotated = samples[:, positions] * np.exp(-1j * angles)
     if fixed:
         rotated = quantize_complex(rotated, 0)
     return rotated
@@ -334,12 +443,12 @@ class Result:
     llr: np.ndarray        # [symbol, data tone, stream, bit], unrounded, unused bits 0
     codes: np.ndarray      # [symbol, data tone, stream, bit]
     words: list            # [symbol][data tone]
-    phases: list           # (cpe, slope) after update, per symbol
+    angles: np.ndarray     # [symbol, data tone], theta_k applied to the data tones
     equalized: np.ndarray  # [symbol, stream, data tone]
 
 
 def detect_packet(ltf1, ltf2, data, noise_var, modulation, loop=DEFAULT_LOOP,
-                  symbol_numbers=None, fixed=False, weighting=None):
+                  symbol_numbers=None, fixed=False, tracker="specified"):
     """Detect one packet: data is a list of [antenna, tone] sample arrays."""
     if symbol_numbers is None:
         symbol_numbers = list(range(len(data)))
@@ -348,27 +457,25 @@ def detect_packet(ltf1, ltf2, data, noise_var, modulation, loop=DEFAULT_LOOP,
     else:
         channel = estimate_channel(ltf1, ltf2)
     factor = factorize(channel, noise_sigma2(noise_var), fixed)
-    tracker = Tracker(loop, fixed)
+    tracking = make_tracker(tracker, loop, factor)
 
     count = len(data)
     llr = np.zeros((count, len(DATA_POSITIONS), 2, 6))
     codes = np.zeros((count, len(DATA_POSITIONS), 2, 6), dtype=int)
+    angles = np.zeros((count, len(DATA_POSITIONS)))
     equalized = np.zeros((count, 2, len(DATA_POSITIONS)), dtype=complex)
-    words, phases = [], []
+    words = []
     bits = tables.MODULATIONS[modulation][1]
 
     for index, (samples, number) in enumerate(zip(data, symbol_numbers)):
         samples = np.asarray(samples, dtype=complex)
-        phase, slope = tracker.predict(number)
-        pilots = equalize(rotate(samples, phase, slope, PILOT_POSITIONS, fixed),
+        tracking.start(number)
+        pilots = equalize(rotate(samples, tracking.angles(PILOT_POSITIONS), PILOT_POSITIONS, fixed),
                           factor, PILOT_POSITIONS, fixed)
-        weights = None if weighting is None else factor.sinr[PILOT_POSITIONS].T
-        phase_error, slope_error = measure_pilots(pilots, number, weights)
-        tracker.update(number, phase, slope, phase_error, slope_error)
-        phases.append((tracker.phase, tracker.slope))
+        tracking.update(pilots)
+        angles[index] = tracking.angles(DATA_POSITIONS)
 
-        x = equalize(rotate(samples, tracker.phase, tracker.slope, DATA_POSITIONS, fixed),
-                     factor, DATA_POSITIONS, fixed)
+        x = equalize(rotate(samples, angles[index], DATA_POSITIONS, fixed), factor, DATA_POSITIONS, fixed)
         equalized[index] = x
         symbol_words = []
         for tone in range(len(DATA_POSITIONS)):
@@ -380,4 +487,4 @@ def detect_packet(ltf1, ltf2, data, noise_var, modulation, loop=DEFAULT_LOOP,
             symbol_words.append(pack_word(codes[index, tone]))
         words.append(symbol_words)
 
-    return Result(factor, list(symbol_numbers), llr, codes, words, phases, equalized)
+    return Result(factor, list(symbol_numbers), llr, codes, words, angles, equalized)

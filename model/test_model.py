@@ -162,14 +162,88 @@ def test_tracking_follows_drift_and_gaps():
     spec = PacketSpec(3, 12, None, "rician", phase_rate=0.05, slope_rate=2e-4, phase_noise=0.0)
     packet = generate_packet(spec, np.random.default_rng(3))
     kept = [n for n in range(12) if n not in (4, 5, 6)]
-    result = detector.detect_packet(packet.ltf1, packet.ltf2, [packet.data[n] for n in kept],
-                                    packet.noise_var, 3, symbol_numbers=kept)
-    for (phase, slope), n in zip(result.phases, kept):
-        true_phase, true_slope = packet.phases[n]
-        error = detector.wrap_angle(true_phase + true_slope * detector.TONES - phase - slope * detector.TONES)
-        assert np.max(np.abs(error)) < 0.02, (n, np.max(np.abs(error)))
-    hard = (result.codes[..., :6] > 0).astype(int)
-    assert np.array_equal(hard, packet.bits[kept][..., :6])
+    tones = detector.TONES[detector.DATA_POSITIONS]
+    for tracker in detector.TRACKERS:
+        result = detector.detect_packet(packet.ltf1, packet.ltf2, [packet.data[n] for n in kept],
+                                        packet.noise_var, 3, symbol_numbers=kept, tracker=tracker)
+        for angles, n in zip(result.angles, kept):
+            true_phase, true_slope = packet.phases[n]
+            error = detector.wrap_angle(true_phase + true_slope * tones - angles)
+            assert np.max(np.abs(error)) < 0.02, (tracker, n, np.max(np.abs(error)))
+        hard = (result.codes[..., :6] > 0).astype(int)
+        assert np.array_equal(hard, packet.bits[kept][..., :6]), tracker
+
+
+def test_tracker_pilot_values_follow_the_scrambler():
+    tracker = detector.SpecifiedTracker()
+    numbers = [0, 1, 2, 3, 9, 10, 60, 126, 127, 128, 129, 200, 250, 251, 300]
+    for n in numbers:
+        tracker.start(n)
+        assert np.array_equal(tracker.pilot_values(), tables.pilot_values(n)), n
+
+
+def test_slope_fit_weights_and_scale():
+    tracker = detector.SpecifiedTracker()
+    tracker.start(0)
+    values = tracker.pilot_values()
+
+    def measured(phases):
+        return tracker.measure(values * np.exp(1j * np.asarray(phases)))
+
+    # A linear phase gives its slope in 2^-32 turn per tone; one weight off moves it by 1.7% or more.
+    slope = 1e-3
+    gain = measured(slope * detector.PILOT_INDICES)[1] / (slope * 2 ** 32 / (2 * np.pi))
+    assert abs(gain - 1) < 0.006, gain
+
+    # Each pilot pair alone, tilted by the same angle, in proportion to its weight
+    pairs = {}
+    for magnitude in (11, 25, 53):
+        tilt = np.where(np.abs(detector.PILOT_INDICES) == magnitude, 0.05 * np.sign(detector.PILOT_INDICES), 0.0)
+        pairs[magnitude] = measured(tilt)[1]
+    assert pairs[11] > 0 and pairs[25] == 2 * pairs[11] and pairs[53] == 5 * pairs[11], pairs
+
+    # A common phase gives no slope, and its angle is within the arctangent's error
+    phase_error, slope_error = measured(np.full(6, 0.3))
+    assert slope_error == 0
+    assert abs(phase_error - 0.3 * 2 ** 16 / (2 * np.pi)) <= 25
+
+
+def test_arctangent_error():
+    # S / 8 of six unit pilots is 6144; the error bound holds from 4096 up.
+    rng = np.random.default_rng(41)
+    worst = 0.0
+    for _ in range(2000):
+        radius = rng.uniform(4096, 65535)
+        exact = rng.uniform(-np.pi, np.pi)
+        x = int(np.clip(np.rint(radius * np.cos(exact)), -65536, 65535))
+        y = int(np.clip(np.rint(radius * np.sin(exact)), -65536, 65535))
+        error = detector.vector_angle(x, y) - np.arctan2(y, x) * 2 ** 16 / (2 * np.pi)
+        worst = max(worst, abs((error + 2 ** 15) % 2 ** 16 - 2 ** 15))
+    assert worst <= 25, worst
+
+
+def test_rotation_angle_formats():
+    tracker = detector.SpecifiedTracker()
+    tracker.cpe = 0x0000FF
+    tracker.slope = -3 * 256 - 1
+    assert tracker.outputs() == (0, -4)
+    positions = np.array([detector.tables.DATA_AND_PILOT_TONES.index(k) for k in (-58, -2, 2, 58)])
+    codes = np.rint(tracker.angles(positions) / detector.CPE_UNIT).astype(int)
+    # cpe + ((k * slope) >>> 8), wrapped at a full turn
+    assert list(codes) == [0, 0, 0xFFFF, 0xFFFF]
+
+
+def test_slope_saturates():
+    tracker = detector.SpecifiedTracker(0x0000)
+    tracker.start(0)
+    tracker.slope = 2 ** 23 - 100
+    tracker.slope_rate = 2 ** 19 - 1
+    tracker.start(3)
+    assert tracker.slope == 2 ** 23 - 1 and tracker.outputs()[1] == 32767
+    tracker.slope_rate = -2 ** 19
+    for n in range(4, 40):
+        tracker.start(n)
+    assert tracker.slope == -2 ** 23 and tracker.outputs()[1] == -32768
 
 
 # Fixed-point view
