@@ -102,8 +102,9 @@ MMSE factorization
     complex-by-real product),
 
   which is seven operations, and its output is unbiased. Reciprocals and SINR
-  scales saturate at their format's maximum. A singular or zero channel gives
-  zero SINR and so zero LLRs, never wrapped ones (DR-08).
+  scales saturate at their format's maximum. A zero channel gives zero SINR and
+  so zero LLRs, never wrapped ones (DR-08). A rank-1 channel gives each stream
+  the exact MMSE SINR, which is below 1, so its LLRs are small but finite.
 
 
 Memory words
@@ -187,11 +188,12 @@ follow DOUT.
 
 The single-port wrappers give a read port priority over a write port. The
 write port is a valid/ready pair: ``wr_ready`` is low in a cycle with a read, and
-the writer holds address and data until a cycle with ``wr_ready``. Each writer
-keeps a queue of four entries in front of that port. The reader that sets the
+the writer holds address and data until a cycle with ``wr_ready``. The reader that sets the
 throughput owns the read port (the equalizer for Q and R, the demapper for
-SINR), and the writer (``qr_unit``) fills the other slots. Reads and writes of
-one packet bank do meet in time. Their order is kept by the tone count, not by
+SINR), and the writer (``qr_unit``) fills the other slots from a one-word
+buffer per memory. The reader takes at most every second cycle and the QR
+writes one word per memory every six cycles, so one word always leaves in
+time. Reads and writes of one packet bank do meet in time. Their order is kept by the tone count, not by
 timing.
 
 While ``block`` is high a wrapper forces every functional enable low. The
@@ -203,7 +205,7 @@ Tone count and channel-valid bits
 
 The QR publishes ``qr_busy``, ``qr_bank`` and ``qr_count``, the number of tones
 of ``qr_bank``, in QR order, whose Q, R and SINR writes have all left its write
-queues. ``tone_issue`` issues the tone at QR position p of bank b only when
+buffers. ``tone_issue`` issues the tone at QR position p of bank b only when
 ``!(qr_busy && qr_bank == b) || p < qr_count``. The bench asserts at the
 memory ports that no Q, R or SINR word is read before it was written in the
 current packet (DR-01).
