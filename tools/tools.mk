@@ -1,0 +1,23 @@
+# Tools of the mdet flow, for the repository's Makefile
+
+# synthesis
+SYNTH = gatesyn
+SYNTH_VERSION = $(SYNTH) --version
+# $(SYNTH_RUN) OUT_DIR FILE_LIST SDC
+SYNTH_RUN = SYNTH_THREADS=$(THREADS) $(SYNTH) tools/synth.tcl
+
+# place and route, also the stock flow's OPENROAD_EXE
+PNR = /usr/local/bin/laypnr
+PNR_VERSION = $(PNR) -version
+# $(PNR_RUN) SCRIPT
+PNR_RUN = $(PNR) -exit -no_splash -threads $(THREADS)
+
+# simulation
+SIM = poppy
+SIM_VERSION = $(SIM) --version
+
+# equivalence
+EQUIV = eqcheck
+EQUIV_VERSION = $(EQUIV) --version
+# $(EQUIV_RUN) WORK_DIR NETLIST FILE_LIST STAGES_DIR
+EQUIV_RUN = THREADS=$(THREADS) EQUIV=$(EQUIV) SYNTH=$(SYNTH) tools/equiv.sh
