@@ -1,0 +1,117 @@
+# mdet build
+include tools/tools.mk
+
+THREADS ?= 6
+FLOW_HOME ?= /opt/orfs/flow
+PDK_ROOT ?= /opt/pdk
+export FLOW_HOME PDK_ROOT
+
+RTL_FILES ?= rtl/files.f
+RTL_SOURCES = $(shell sed -e 's://.*::' -e '/^ *[#+-]/d' $(RTL_FILES))
+BUILD = build/flow
+PLACED_DEF = $(BUILD)/mdet_placed.def
+PLACED_NETLIST = $(BUILD)/mdet_placed.v
+PICTURE = $(BUILD)/mdet_placed.png
+
+# synthesis
+SYNTH_DIR = $(BUILD)/synth
+SYNTH_NETLIST = $(SYNTH_DIR)/mdet.v
+
+.PHONY: synth
+synth: $(SYNTH_NETLIST)
+
+$(SYNTH_NETLIST): $(RTL_FILES) $(RTL_SOURCES) $(wildcard constraints/*.sdc) tools/synth.tcl
+	mkdir -p $(SYNTH_DIR)
+	$(SYNTH_RUN) $(SYNTH_DIR) $(RTL_FILES) constraints/mdet_flow.sdc > $(SYNTH_DIR)/synth.log 2>&1 \
+		|| (tail -20 $(SYNTH_DIR)/synth.log; exit 1)
+	cat $(SYNTH_DIR)/results.rpt
+
+# cell count by module, from a synthesis that keeps each cell with its module
+.PHONY: synth-by-module
+synth-by-module:
+	mkdir -p $(BUILD)/synth_by_module
+	SYNTH_BY_MODULE=1 $(SYNTH_RUN) $(BUILD)/synth_by_module $(RTL_FILES) constraints/mdet_flow.sdc \
+		> $(BUILD)/synth_by_module/synth.log 2>&1 || (tail -20 $(BUILD)/synth_by_module/synth.log; exit 1)
+	grep -E '^=== | cells$$' $(BUILD)/synth_by_module/cells.rpt
+
+# layout through global placement, in the stock flow
+# The flow gets the netlist and constraints as its own synthesis results, and
+# make's -o keeps it from rebuilding them. A new netlist clears all later stages.
+FLOW_WORK = $(abspath $(BUILD)/orfs)
+FLOW_RESULTS = $(FLOW_WORK)/results/ihp-sg13g2/mdet/base
+FLOW = $(MAKE) -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(abspath flow/config.mk) \
+	WORK_HOME=$(FLOW_WORK) NUM_CORES=$(THREADS) OPENROAD_EXE=$(PNR) \
+	MDET_SYNTH_NETLIST=$(abspath $(SYNTH_NETLIST)) \
+	-o $(FLOW_RESULTS)/1_2_yosys.v -o $(FLOW_RESULTS)/1_2_yosys.sdc
+
+$(FLOW_RESULTS)/1_2_yosys.v: $(SYNTH_NETLIST) $(wildcard constraints/*.sdc) flow/config.mk $(wildcard flow/scripts/*.tcl)
+	rm -rf $(FLOW_WORK)
+	mkdir -p $(FLOW_RESULTS)
+	cp $(SYNTH_NETLIST) $(FLOW_RESULTS)/1_2_yosys.v
+	cp constraints/mdet_flow.sdc $(FLOW_RESULTS)/1_2_yosys.sdc
+
+.PHONY: floorplan place
+floorplan: $(FLOW_RESULTS)/1_2_yosys.v
+	$(FLOW) floorplan
+
+place: $(FLOW_RESULTS)/3_place.odb
+
+$(FLOW_RESULTS)/3_place.odb: $(FLOW_RESULTS)/1_2_yosys.v
+	$(FLOW) place
+
+# views of the placed design
+$(PLACED_DEF) $(PLACED_NETLIST): $(FLOW_RESULTS)/3_place.odb
+	MDET_ODB=$< MDET_DEF=$(PLACED_DEF) MDET_NETLIST=$(PLACED_NETLIST) \
+		$(PNR_RUN) flow/scripts/write_views.tcl > $(BUILD)/write_views.log 2>&1 \
+		|| (tail -20 $(BUILD)/write_views.log; exit 1)
+
+.PHONY: picture
+picture: $(PLACED_DEF)
+	QT_QPA_PLATFORM=offscreen MDET_DEF=$(PLACED_DEF) MDET_PICTURE=$(PICTURE) \
+		openroad -exit -no_splash flow/scripts/picture.tcl > $(BUILD)/picture.log 2>&1 \
+		|| (tail -20 $(BUILD)/picture.log; exit 1)
+
+# checks of the placed design
+.PHONY: check-place check-floorplan timing equiv early
+check-place: $(FLOW_RESULTS)/3_place.odb
+	MDET_ODB=$< MDET_SDC=constraints/mdet_flow.sdc \
+		$(PNR_RUN) flow/scripts/check_place.tcl > $(BUILD)/check_place.log 2>&1; \
+		status=$$?; grep -E '^(check|FAIL)' $(BUILD)/check_place.log; exit $$status
+
+check-floorplan: $(PLACED_DEF)
+	python3 scripts/check_floorplan.py $(PLACED_DEF) flow/config.mk
+
+MODES = func shift capture mbist
+timing: $(FLOW_RESULTS)/3_place.odb
+	for mode in $(MODES); do \
+		MDET_ODB=$< MDET_SDC=constraints/mdet_$$mode.sdc \
+			$(PNR_RUN) flow/scripts/report_mode.tcl > $(BUILD)/timing_$$mode.log 2>&1 \
+			|| { tail -20 $(BUILD)/timing_$$mode.log; exit 1; }; \
+		grep '^mode' $(BUILD)/timing_$$mode.log; \
+	done
+
+equiv: $(PLACED_NETLIST)
+	$(EQUIV_RUN) $(BUILD)/equiv $(PLACED_NETLIST) $(RTL_FILES) $(SYNTH_DIR)/stages
+
+early: $(PLACED_DEF)
+	signoff run signoff/mdet.toml --early $(PLACED_DEF)
+
+# synthesis through global placement, with the checks that CI runs on them
+.PHONY: ci-flow
+ci-flow: synth place check-place check-floorplan equiv
+
+.PHONY: clean-flow
+clean-flow:
+	rm -rf $(BUILD)/orfs $(BUILD)/synth $(BUILD)/equiv $(PLACED_DEF) $(PLACED_NETLIST) $(PICTURE)
+
+# later stages, outside CI
+.PHONY: cts groute
+cts: $(FLOW_RESULTS)/3_place.odb
+	$(FLOW) cts
+
+groute: $(FLOW_RESULTS)/3_place.odb
+	$(FLOW) grt
+
+.PHONY: tool-versions
+tool-versions:
+	$(SYNTH_VERSION); $(PNR_VERSION); $(SIM_VERSION); $(EQUIV_VERSION)

@@ -1,0 +1,379 @@
+mdet floorplan, power grid and clock plan
+=========================================
+
+``mdet`` is laid out flat on a 2,787.84 x 1,859.76 um die (3:2). The ten SRAM
+macros sit in five rows along the north and south edges, every one at the end
+of its row, so that every row leaves at least 1,158 um open in the middle. The core
+logic fills the band between the macro rows and those gaps, and flows west to
+east from the FFT pins to the LLR pins. The supply comes in at five TopMetal2
+taps per rail on the north and south edges.
+
+The figures below come from the run recorded as "First placement of the RTL"
+in runs/, on the RTL of that run. The flow's settings are in ``flow/config.mk`` and its
+scripts in ``flow/scripts/``.
+
+
+Size and die
+------------
+
+We size the die for 52% utilization at the final layout, counted as standard
+cells (fill and decap aside) plus macros over the core.
+
+.. list-table:: Cell area by step
+   :header-rows: 1
+
+   * - step
+     - cell area (um2)
+     - source
+   * - synthesis, 85,195 cells, 11,640 registers
+     - 1,274,474
+     - synthesis report
+   * - placed, with scan flops and the placer's buffers
+     - 1,521,354
+     - placed DEF
+   * - clock tree, timing and hold repair at global route
+     - 1,585,187
+     - global route stage
+   * - final, with routing repair (estimate, +4%)
+     - 1,650,000
+     -
+
+Each scan flop costs 14.5 um2 more than the plain one (a ``sg13g2_sdfrbpq_1``
+is 16.80 um wide against 12.96), which is 0.17 mm2 over 11,640 flops.
+
+The macros take 900,458 um2 (from the kit's LEF files):
+
+.. list-table:: Macros
+   :header-rows: 1
+
+   * - macro
+     - size (um)
+     - count
+     - instances
+   * - RM_IHPSG13_2P_256x32_c2_bm_bist
+     - 702.83 x 136.97
+     - 4
+     - ``u_symbuf0``, ``u_symbuf1``, ``u_llrfifo0``, ``u_llrfifo1``
+   * - RM_IHPSG13_1P_256x64_c2_bm_bist
+     - 784.48 x 118.78
+     - 5
+     - ``u_chraw0``, ``u_chraw1``, ``u_qmem0``, ``u_qmem1``, ``u_rmem``
+   * - RM_IHPSG13_1P_256x32_c2_bm_bist
+     - 416.64 x 118.78
+     - 1
+     - ``u_sinrmem``
+
+All their signal pins are on the bottom edge (Metal2), and their supplies
+(``VDD!``, ``VDDARRAY!``, ``VSS!``) are Metal4 columns.
+
+The core therefore needs (1.650 + 0.900) / 0.52 = 4.905 mm2. The ring around
+it takes a margin of 30.24 um on every side, a whole number of both the
+0.48 um column pitch and the 0.42 um track pitch, so the core stays on the
+cells' routing grid. At 3:2 this gives the die below. The core is 5,682 sites
+by 476 rows.
+
+.. list-table:: Outline
+   :header-rows: 1
+
+   * - item
+     - x (um)
+     - y (um)
+     - area (mm2)
+   * - die
+     - 0 to 2,787.84
+     - 0 to 1,859.76
+     - 5.185
+   * - core
+     - 30.24 to 2,757.60
+     - 30.24 to 1,829.52
+     - 4.907
+
+That is 52.0% at the estimated final area. The placed design sits at 49.4%
+and the globally routed one at 50.7%.
+
+
+Macro rows
+----------
+
+A macro row blocks north-south routing on every signal layer (Metal1 to
+Metal3 are obstructed, Metal4 carries its supply and Metal5 runs east-west),
+so a row between a set of pins and their logic must leave a gap for them. The
+86 AHB pins and the two fabric clock and reset pins need about 150 um of it.
+
+Four rows would fit at this width with three macros in each of the two outer
+rows (two-port, 256x64, two-port, 2,190 um with two channels), but the middle
+macro would then cut the gap that the AHB pins, the test pins and the datapath
+use. With five rows of two, every macro sits at a row end, and every row
+leaves the same middle stretch open. The data flow sets the order: the symbol
+buffers in the outer rows by the FFT pins in the west, the LLR FIFOs at the
+east ends, and the channel, Q, R and SINR memories in the inner rows.
+
+.. list-table:: Rows (placed)
+   :header-rows: 1
+
+   * - row
+     - y (um)
+     - west macro (x)
+     - east macro (x)
+     - orientation
+   * - north 1
+     - 1,689.66 to 1,826.63
+     - ``u_symbuf0`` (30.24 to 733.07)
+     - ``u_llrfifo0`` (2,054.40 to 2,757.23)
+     - R0
+   * - north 2
+     - 1,508.22 to 1,627.00
+     - ``u_chraw0`` (30.24 to 814.72)
+     - ``u_qmem0`` (1,972.80 to 2,757.28)
+     - R0
+   * - north 3
+     - 1,326.78 to 1,445.56
+     - ``u_rmem`` (30.24 to 814.72)
+     - ``u_sinrmem`` (2,340.96 to 2,757.60)
+     - R0
+   * - south 2
+     - 230.58 to 349.36
+     - ``u_chraw1`` (30.24 to 814.72)
+     - ``u_qmem1`` (1,972.80 to 2,757.28)
+     - MX
+   * - south 1
+     - 30.24 to 167.21
+     - ``u_symbuf1`` (30.24 to 733.07)
+     - ``u_llrfifo1`` (2,054.40 to 2,757.23)
+     - MX
+
+North rows keep their pins on the bottom edge and south rows are mirrored, so
+every pin edge faces the core or a channel. Rows are placed from the core
+edges inwards on the row grid, with a channel of at least 60 um between
+stacked rows (62.66 um in the north, 63.37 um in the south). An outer macro's
+wrapper registers its read data right at the pins, inside that channel, since
+clock-to-DOUT (5.2 ns of 7.14) leaves room for nothing else. Its wiring leaves
+through the two ends of the channel, so a soft placement blockage of 70 um
+(the keep-out plus one channel height) covers each end; there are twelve.
+The placement rows are cut 10 um round every macro as a keep-out.
+
+The core band between the rows runs from y = 349.36 to 1,326.78 um (977 um),
+and the middle gap of all five rows from x = 814.72 to 1,972.80 um.
+
+
+Pins
+----
+
+.. list-table:: Pin sides
+   :header-rows: 1
+
+   * - edge
+     - ports
+     - pins
+     - layer
+     - window (um)
+   * - west
+     - ``core_clk``, ``fft_clk``, ``fft_rst_n``, ``fft_*``
+     - 93
+     - Metal3
+     - y 718.6 to 958.0
+   * - east
+     - ``llr_*``
+     - 63
+     - Metal3
+     - y 718.6 to 958.0
+   * - north
+     - ``fabric_clk``, ``fabric_rst_n``, ``ahb_*``
+     - 88
+     - Metal2
+     - x 1,274.4 to 1,513.4
+   * - south
+     - ``core_rst_n``, ``test_mode``, ``scan_en``, ``scan_in``, ``scan_out``, ``tap_*``
+     - 22
+     - Metal2
+     - x 1,274.4 to 1,513.4
+
+Each window is 240 um wide and centred in its free stretch: the middle gap of
+the macro rows for the north and south pins, the core band for the east and
+west ones. The placer orders the pins inside a window. At a 0.96 um spacing
+(two tracks) the 88 north pins need 84 um.
+
+
+Power grid
+----------
+
+In this kit TopMetal2 runs east-west and TopMetal1 north-south. The chip grid
+lands on TopMetal2 edge straps along the north and south edges, TopMetal1
+straps carry the current north-south into the core, TopMetal2 straps spread
+it east-west, and Metal1 rails feed the cells. Metal5 is used only over the
+SRAMs, to cross their Metal4 supply columns, so the datapath keeps Metal5
+everywhere else.
+
+.. list-table:: Grid
+   :header-rows: 1
+
+   * - layer
+     - shape
+     - width (um)
+     - pitch (um)
+   * - TopMetal2
+     - ring sides along the north and south edges (the edge straps)
+     - 12
+     - VDD outside, VSS 15 um in
+   * - TopMetal1
+     - ring sides along the east and west edges
+     - 12
+     -
+   * - TopMetal1
+     - north-south straps, one VDD and one VSS per pitch
+     - 8
+     - 80
+   * - TopMetal1
+     - second set within 200 um of each south tap
+     - 8
+     - 80, 20 um off the first
+   * - TopMetal2
+     - east-west straps
+     - 8
+     - 80
+   * - Metal5
+     - east-west straps over each SRAM and 2 um round it
+     - 2.2
+     - 20
+   * - Metal1
+     - rails on every cell row
+     - 0.44
+     - 3.78
+
+Vias join Metal1 to TopMetal1 at every crossing, TopMetal1 to TopMetal2, and
+over the SRAMs Metal4 to Metal5 and Metal5 to TopMetal1.
+
+The taps are the block's only supply pins, 20 um wide on each rail's edge
+strap, so that drop is judged from the real feed points.
+
+.. list-table:: Supply taps (centres, um)
+   :header-rows: 1
+
+   * - edge
+     - x
+     - VDD y
+     - VSS y
+   * - north
+     - 464.64, 1,393.92, 2,323.20
+     - 1,853.52
+     - 1,838.52
+   * - south
+     - 929.28, 1,858.56
+     - 6.24
+     - 21.24
+
+Those x are one sixth, one half and five sixths of the die width in the north,
+and one third and two thirds in the south.
+
+IR drop estimate
+^^^^^^^^^^^^^^^^
+
+A vectorless power estimate of the globally routed run, at a toggle rate of
+0.2 on every net and the typical corner, gives 199 mW (72 mW of it in the
+macros). This is only an estimate until the power-virus run gives the
+activity. At the slow corner's 1.08 V that is 185 mA a rail. We take the
+south taps to carry a quarter of it each (46 mA) and the north taps a sixth,
+as the plan's split of current does.
+
+* Along the edge strap, half of a south tap's current runs each way over half
+  the tap spacing (465 um) and leaves it evenly into the TopMetal1 straps. A
+  12 um TopMetal2 strap has 1.21 mOhm/um, so the drop is
+  23 mA x 1.21 mOhm/um x 465 um / 2 = 6.5 mV.
+* Across the core, the TopMetal1 straps of one rail act as a sheet of
+  0.021 x 80 / 8 = 0.21 Ohm/sq north-south, fed from both edges. With the
+  current drawn evenly, the drop at mid-height is
+  I x 0.21 x 1,799 / (8 x 2,727) = 3.2 mV.
+* A Metal1 rail between two vias 80 um apart carries about 12 uA, which is
+  under 0.1 mV.
+
+That makes about 10 mV a rail, 0.9% of 1.08 V, against the specification's
+1.6% (17 mV) at power-virus power, so the grid holds with the power up to
+about 1.7 times this estimate. The first routed run's drop map replaces this
+estimate.
+
+
+Clock tree plan
+---------------
+
+``core_clk`` enters at the west edge at mid-height and has 11,125 sinks: the
+registers behind the three root gates (``u_cg_front``, ``u_cg_back``,
+``u_bist.u_cg_bist``), the ungated registers and the ten SRAMs' clock pins.
+The kit's fanout limit of 8 holds on clocks too, so the leaves take at most
+eight sinks each (``CTS_CLUSTER_SIZE``), which is at least 1,391 leaf buffers
+and four more levels above them. From the pin to the far east corner is about
+3.7 mm of wire, buffered every 150 um. The target is 3.0 ns of insertion and
+0.6 ns of skew at the slow corner, with the SRAM clock pins balanced with the
+registers. ``fft_clk`` (257 sinks) and ``fabric_clk`` (286) are small and local
+to the west edge and the north and south pins.
+
+The first tree, built by the stock step with these settings, had 1,943 leaf
+buffers on ``core_clk``, and its skew report puts a register
+(``u_seq.back_enable``) at 3.26 ns, so the 3.0 ns target is not met yet. The
+clock tree is the next step of the flow.
+
+
+Scan
+----
+
+Every flop is swapped for its scan twin right after the floorplan
+(``sg13g2_dfrbpq_1`` to ``sg13g2_sdfrbpq_1`` and so on), with its name and
+connections kept and SCE on ``scan_en``. After the first global placement
+the chains are stitched by place.
+
+.. list-table:: Chains (placed run)
+   :header-rows: 1
+
+   * - chain
+     - ports
+     - clock
+     - flops
+   * - 0 to 5
+     - ``scan_in[0:5]``, ``scan_out[0:5]``
+     - ``core_clk``
+     - 1,847 to 1,853 each
+   * - 6
+     - ``scan_in[6]``, ``scan_out[6]``
+     - ``fft_clk``
+     - 255
+   * - 7
+     - ``scan_in[7]``, ``scan_out[7]``
+     - ``fabric_clk``
+     - 286
+
+Each chain stays within one clock, so no lockup latch is needed. A clock's
+flops are cut into strips of equal count from west to east, one strip a
+chain, and each chain climbs the west half of its strip and comes back down
+the east half, so that both ends lie near the south pins. The first stage of
+a synchronizer (a flop whose D comes from another clock, or a tied flop whose
+reset comes straight from a pin) is stitched right ahead of its second stage,
+so that its output still feeds one flop, and no chain ends on it. The RTL
+ties ``scan_out`` low; the flow drives each one through an AND gate with
+``test_mode``, so the port stays low in functional mode as the interface
+promises.
+
+
+Routing layers
+--------------
+
+Signals route on Metal2 to Metal5 (Metal1 is used for pin access only), which
+keeps them within the specification's Metal1 to Metal5. Global routing derates
+Metal2 to 0.65 and Metal3 to 0.5 of its tracks, and the layers above to 0.15.
+The tracks are made on the cells' own grid, 0.48 um in x and 0.42 um in y on
+Metal1 to Metal5.
+
+
+Checks
+------
+
+``make ci-flow`` holds every placed run to this plan with two checks. The
+placed-design check fails on a constraint that matches nothing, an
+unconstrained endpoint, an unclocked register or loop, a macro that is not
+fixed, is turned other than R0 or MX, lies outside the core, is off the grid
+or overlaps another, an illegal cell placement, and a supply pin off its net
+or a grid in pieces. ``scripts/check_floorplan.py`` reads the placed DEF and
+the flow settings and fails unless the die is 3:2 and on the grid, the
+placed utilization lies between 44% and 52%, the ten macros are where and as
+this page says, no cell is within the keep-out, every channel mouth is
+blocked, every pin is on its edge and in its window, the taps are where the
+table says, Metal5 straps lie only over the SRAMs, the routing layers stay
+within Metal1 to Metal5, and the eight chains run as planned.
