@@ -24,5 +24,5 @@ EQUIV_RUN = THREADS=$(THREADS) EQUIV=$(EQUIV) SYNTH=$(SYNTH) tools/equiv.sh
 
 # $(SIM_UNIT) FILE_LIST TOP SEED LOG [OPTIONS]: one unit-bench run
 SIM_UNIT = tools/sim_unit.sh
-# $(SIM_PARAM)NAME=VALUE: a parameter of the bench's top
-SIM_PARAM = -G 
+# $(SIM_PARAM) NAME=VALUE: a parameter of the bench's top
+SIM_PARAM = -G
