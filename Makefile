@@ -115,3 +115,32 @@ groute: $(FLOW_RESULTS)/3_place.odb
 .PHONY: tool-versions
 tool-versions:
 	$(SYNTH_VERSION); $(PNR_VERSION); $(SIM_VERSION); $(EQUIV_VERSION)
+
+# unit benches
+UNIT_LOGS = build/unit
+.PHONY: unit
+unit:
+	mkdir -p $(UNIT_LOGS)
+	$(SIM_UNIT) tests/unit/control.f control_tb 1 $(UNIT_LOGS)/control.log
+	$(SIM_UNIT) tests/unit/qr.f qr_tb 1 $(UNIT_LOGS)/qr.log
+	$(SIM_UNIT) tests/unit/track.f track_tb 1 $(UNIT_LOGS)/track.log
+	$(SIM_UNIT) tests/unit/detect.f detect_tb 1 $(UNIT_LOGS)/detect3.log $(SIM_PARAM) EQ_MULTS=3 +seed=1
+	$(SIM_UNIT) tests/unit/detect.f detect_tb 2 $(UNIT_LOGS)/detect4.log $(SIM_PARAM) EQ_MULTS=4 +seed=2
+	$(SIM_UNIT) tests/unit/test.f test_tb 1 $(UNIT_LOGS)/test.log
+
+# reference model
+PYTHON ?= python3
+.PHONY: model-check
+model-check:
+	$(PYTHON) model/test_model.py
+	$(PYTHON) -m model.cases --out tests/cases --check
+
+# sign-off groups that need only the sources
+SIGNOFF_FUNCTION = lock,design,bench
+.PHONY: signoff-function
+signoff-function:
+	signoff run signoff/mdet.toml --only $(SIGNOFF_FUNCTION) --out build/signoff/function
+
+# continuous integration: the README's test command
+.PHONY: ci
+ci: model-check unit signoff-function ci-flow early

@@ -2,9 +2,9 @@ include = "signoff/mdet.limits.toml"
 design = "design.json"
 
 [files]
-synth = "build/flow/results/mdet/base/1_2_yosys.v"
-def = "build/flow/results/mdet/base/6_final.def"
-gds = "build/flow/results/mdet/base/6_final.gds"
+synth = "build/flow/synth/mdet.v"
+def = "build/flow/orfs/results/ihp-sg13g2/mdet/base/6_final.def"
+gds = "build/flow/orfs/results/ihp-sg13g2/mdet/base/6_final.gds"
 
 [[mode]]
 name = "func"
@@ -21,3 +21,22 @@ sdc = ["constraints/mdet_capture.sdc"]
 [[mode]]
 name = "mbist"
 sdc = ["constraints/mdet_mbist.sdc"]
+
+[[macro]]
+name = "RM_IHPSG13_2P_256x32_c2_bm_bist"
+model = ["tests/models/RM_IHPSG13_2P_256x32_c2_bm_bist.v"]
+
+[[macro]]
+name = "RM_IHPSG13_1P_256x64_c2_bm_bist"
+model = ["tests/models/RM_IHPSG13_1P_256x64_c2_bm_bist.v"]
+
+[[macro]]
+name = "RM_IHPSG13_1P_256x32_c2_bm_bist"
+model = ["tests/models/RM_IHPSG13_1P_256x32_c2_bm_bist.v"]
+
+# scan
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "the flow swaps every flop for a scan flop after the floorplan and stitches eight chains by location after global placement"
