@@ -6,8 +6,8 @@ into 108 LLR words. ``tone_issue`` reads the symbol's tones and feeds them to
 the rotator, the ``equalizer`` applies Q1^H and the back-substitution, the
 ``demapper`` turns each equalized tone into max-log LLRs, and ``llr_fifo``
 buffers the words for the decoder. A data tone entering the rotator in cycle
-t leaves as ``llr_valid`` in cycle t + 39 when nothing waits (10 in the
-rotator, 18 in the equalizer, 9 in the demapper and 2 in the FIFO).
+t leaves as ``llr_valid`` in cycle t + 43 when nothing waits (10 in the
+rotator, 19 in the equalizer, 12 in the demapper and 2 in the FIFO).
 
 Every unit has ``clk`` (``clk_out`` in ``llr_fifo``), ``rst_n`` and ``flush`` as
 in the unit boundaries. ``flush`` empties every pipeline and queue of the four
@@ -21,21 +21,25 @@ tone_issue
 its last LLR word. It reads the six pilots and then the 108 data tones in QR
 order (pilots -53, -25, -11, 11, 25, 53, then data tones ascending), so the
 issue count of a tone is its QR position and the QR interlock needs no table.
-Reads go into a queue of three entries, and a read is issued only while the
-queue has a free entry for it, counting the reads still in flight. Tones
-leave the queue for the rotator under these conditions:
+Reads go into a queue of four entries, and a read is issued only while the
+queue has a free entry for it, counting the reads still in flight. The read
+decision looks at registers only, not at the issue in the same cycle, so the
+read side near the symbol buffers and the issue side near the rotator can be
+placed apart; the fourth entry keeps the reads ahead of a tone every two
+cycles. Tones leave the queue for the rotator under these conditions:
 
 * a pilot, once the tracker has dropped and raised ``trk_phase_ready`` since
   ``trk_sym_start``;
 * a data tone, in the cycle of ``trk_done`` or any later one, while
-  ``llr_space_ok`` is high;
+  ``llr_space_ok`` was high in the cycle before (``tone_issue`` registers
+  the flag, which comes from the far side of the block);
 * every tone at QR position p of bank b, only when
   ``!(qr_busy && qr_bank == b) || p < qr_count``;
 * every tone a whole number of issue periods after the previous one (3
   cycles with ``EQ_MULTS`` = 3, 2 with 4), which the equalizer's schedule
   relies on.
 
-The queue keeps reading while the tracker works, so three data tones wait in
+The queue keeps reading while the tracker works, so four data tones wait in
 it when ``trk_done`` arrives and the first one enters the rotator in the next
 cycle. The period rule is waived for that tone: the last pilot has already
 left the equalizer when the tracker answers, so the equalizer is empty.
@@ -124,13 +128,20 @@ with ``EQ_MULTS`` complex multipliers (``eq_cmul``). Each multiplier forms
 in three register stages: pre-adders, products, post-adders. A complex-by-real
 operation is the same with d = 0. The operands are 16 bits on the data side
 and 17 on the coefficient side, so that the conjugate of -32768 cannot wrap.
+A rounded data operand comes as its saturated value and a half-up bit per
+part, and the multiplier adds the bit in its pre-adders, so the rounding of
+z2, x2 and w needs no carry chain of its own in the cycle before.
 
 The Q words are read in the cycle that the tone arrives from the rotator,
-straight from the rotator's registers, and return in cycle 3; the R word is
-read in cycle 4 and returns in cycle 7, when X2 needs it. Every operation
-has a fixed issue cycle and multiplier, and because tones arrive whole issue
-periods apart, no two operations ever meet on one multiplier. An assertion
-checks this.
+straight from the rotator's registers, and return in cycle 3, where they are
+registered as conj(q) with 17-bit imaginary parts. The R word is read in
+cycle 3, returns in cycle 6 and is registered for cycle 7, when z2 is summed.
+Both memories sit far from the multipliers, so no logic follows their data
+before a register. Every operation has a fixed issue cycle and multiplier,
+and because tones arrive whole issue periods apart, no two operations ever
+meet on one multiplier. Each multiplier registers the flags of its own
+operations a cycle ahead from the tone's valid line, and an assertion checks
+that at most one is set.
 
 .. list-table:: Operation schedule (cycle after the tone arrives)
    :header-rows: 1
@@ -141,44 +152,51 @@ checks this.
      - multiplier, 3 multipliers (cycle mod 3)
      - multiplier, 4 multipliers (cycle mod 2)
    * - P1 conj(q11) y0
-     - 3
-     - 6
-     - 0 (0)
-     - 0 (1)
-   * - P3 conj(q12) y0
-     - 3
-     - 6
-     - 1 (0)
-     - 1 (1)
-   * - P4 conj(q22) y1
-     - 3
-     - 6
-     - 2 (0)
-     - 2 (1)
-   * - P2 conj(q21) y1
      - 4
      - 7
      - 0 (1)
      - 0 (0)
-   * - X2 z2 * inv22
+   * - P3 conj(q12) y0
+     - 4
      - 7
-     - 10
      - 1 (1)
-     - 3 (1)
-   * - C (beta2 r12) x2
-     - 10
-     - 13
+     - 1 (0)
+   * - P4 conj(q22) y1
+     - 4
+     - 7
      - 2 (1)
      - 2 (0)
-   * - X1 (z1 - c) * inv11
-     - 14
-     - 17
+   * - P2 conj(q21) y1
+     - 5
+     - 8
      - 0 (2)
-     - 1 (0)
+     - 0 (1)
+   * - X2 z2 * inv22
+     - 8
+     - 11
+     - 1 (2)
+     - 3 (0)
+   * - C (beta2 r12) x2
+     - 11
+     - 14
+     - 2 (2)
+     - 2 (1)
+   * - X1 (z1 - c) * inv11
+     - 15
+     - 18
+     - 0 (0)
+     - 1 (1)
 
 With three multipliers the table fills 7 of the 9 slots of a 3-cycle period
-(multiplier 1 and 2 are idle in residue 2), with four it fills 7 of the 8
-slots of a 2-cycle period (multiplier 3 is idle in residue 0).
+(multiplier 1 and 2 are idle in residue 0), with four it fills 7 of the 8
+slots of a 2-cycle period (multiplier 3 is idle in residue 1). The whole
+schedule is one cycle later than the Q data by the register behind the Q
+memories, which keeps every residue apart as before.
+
+The operand paths into the pre-adders are kept short. z2 is shifted by the
+multiple of 4 in e22 while it is summed and by the rest at X2, z1 is added in
+two halves over two cycles (it is not needed before the cancellation), and
+the rounding of r12 x2 to 2^-7 goes into the subtraction for w as a carry.
 
 Fixed point
   z is kept in 2^-14 sample units from the products. z2 is rounded to
@@ -221,11 +239,11 @@ saturates.
    * - ``rmem_rd_en``, ``rmem_rd_addr``, ``rmem_rd_data``
      - out, out, in
      - 1, 8, 64
-     - ``u_rmem``, read 4 cycles after the tone arrives
+     - ``u_rmem``, read 3 cycles after the tone arrives
    * - ``eq_out_valid``, ``eq_out_x0``, ``eq_out_x1``, ``eq_out_tag``
      - out
      - 1, 32, 32, 12
-     - x of stream 1 and 2 in Q3.12, 18 cycles after the tone arrived
+     - x of stream 1 and 2 in Q3.12, 19 cycles after the tone arrived
 
 
 demapper
@@ -309,9 +327,13 @@ Fixed point
   saturated to -15..15; negating a code for the sign therefore negates the LLR.
 
 The SINR word is read when the tone arrives and returns in cycle 4. Stream 0
-(``eq_out_x0`` with SINR 1) then passes four stages in cycles 4 to 7 and
-stream 1 follows a cycle behind, which the two-cycle tone spacing allows.
-The word is written in cycle 9 with ``llr_wr_last`` from the tag. Pilots are
+(``eq_out_x0`` with SINR 1) then passes seven stages in cycles 4 to 10 (scale,
+products, P and Q, their multiples 12P, 3Q, 5Q and 6Q, the bit values kP - oQ,
+the rounded and saturated codes, and the word) and stream 1 follows a cycle
+behind, which the two-cycle tone spacing allows. Each stage holds one adder
+or product at most. The codes are registered before the word because the
+word sits at the LLR FIFO's write port. The word is written in cycle 12 with
+``llr_wr_last`` from the tag. Pilots are
 not demapped. Against max-log LLRs computed in floating point from the
 demapper's own input, every code is within one step.
 
@@ -341,13 +363,18 @@ llr_fifo
 
 The FIFO stores a word as two SRAM words at one address: ``u_llrfifo0`` holds
 ``{0, last, stream 0 LLRs}`` and ``u_llrfifo1`` holds ``{00, stream 1 LLRs}``.
-Behind the SRAMs sit a prefetch queue of three words and the output register.
-A read is issued only while the queue can take its data, counting the reads in
-flight, and the queue then needs 5 cycles to turn an entry around, so the
-SRAM side delivers 0.6 words a cycle, more than the 0.5 that the equalizer can
-produce. When the SRAMs and the reads in flight are empty, a word bypasses
-the SRAMs into the queue and is presented two cycles after its write, so
-without backpressure the LLR spacing is the equalizer's.
+Behind the SRAMs sit a prefetch queue of three words and a two-entry output
+stage, the output register and a skid register behind it. A word leaves the
+queue whenever the skid register is empty, into the output register if that
+is free and into the skid register otherwise, so ``llr_ready`` only enables
+loads of the output stage and reaches no pointer or queue logic. This keeps
+its path inside the 3.9 ns that its 3.2 ns port budget leaves. A read is
+issued only while the queue can take its data, counting the reads in flight,
+and the queue then needs 5 cycles to turn an entry around, so the SRAM side
+delivers 0.6 words a cycle, more than the 0.5 that the equalizer can produce.
+When the SRAMs and the reads in flight are empty, a word bypasses the SRAMs
+into the queue and is presented two cycles after its write, so without
+backpressure the LLR spacing is the equalizer's.
 
 All state of the FIFO runs on the ungated core clock (``clk_out``). The
 demapper's write signals come from flops of the gated domain and are stable
@@ -356,11 +383,13 @@ pointers together even when the back gate is closed. The SRAMs' write port
 can stay on the gated clock.
 
 ``llr_space_ok`` is a register, low while 224 or more words are in the SRAMs
-(a margin of 32). A data tone is issued in the cycle after tone_issue last saw
-it high and writes its word 38 cycles later, so when the flag falls at most 19
-more words can arrive at two cycles a tone: the SRAMs never hold more than
-243 words, and the margin still covers a rotator of up to 30 cycles. The
-bench's long stall reaches 243 with four multipliers.
+(a margin of 32). ``tone_issue`` registers it once more, so a data tone can
+still be issued two cycles after the count reaches 224, and a tone writes its
+word 42 cycles after its issue (1 to the rotator, 10 in it, 19 in the
+equalizer, 12 in the demapper). The tones of those 44 cycles bring at most 22
+more words at two cycles a tone, so the SRAMs never hold more than 246 words,
+and the margin still covers 20 more cycles of pipeline. The bench's long
+stall reaches 246 with four multipliers.
 
 .. list-table:: llr_fifo ports
    :header-rows: 1
@@ -420,10 +449,10 @@ Latencies
      - 1
    * - ``rot_out_valid``
      - ``eq_out_valid``
-     - 18
+     - 19
    * - ``eq_out_valid``
      - ``llr_wr_valid``
-     - 9
+     - 12
    * - ``llr_wr_valid`` into an empty FIFO
      - ``llr_valid``
      - 2
@@ -431,10 +460,11 @@ Latencies
      - ``busy`` low
      - 1
 
-With the 10-cycle rotator, a tracker that raises ``trk_phase_ready`` 13
-cycles after ``trk_sym_start`` and pulses ``trk_done`` 25 cycles after the last
-pilot leaves the equalizer, the unit bench measures 449 cycles from ``start``
-to the last LLR word of a symbol with three multipliers and 336 with four.
+With a 10-cycle rotator, as the real one, a tracker that raises
+``trk_phase_ready`` 13 cycles after ``trk_sym_start`` and pulses ``trk_done``
+25 cycles after the last pilot leaves the equalizer, the unit bench
+(``make unit``) measures 454 cycles from ``start`` to the last LLR word of a
+symbol with three multipliers and 341 with four.
 
 
 Verification
@@ -480,7 +510,7 @@ Size and timing
 
 Each unit was synthesized alone against the slow-corner Liberty
 (1.08 V, 125 C) with the technology LEF and a 7.143 ns clock, keeping the
-hierarchy. The counts below include the registers.
+hierarchy for the equalizer. The counts below include the registers.
 
 .. list-table:: Cells per unit
    :header-rows: 1
@@ -489,33 +519,68 @@ hierarchy. The counts below include the registers.
      - ``EQ_MULTS`` = 3
      - ``EQ_MULTS`` = 4
    * - ``eq_cmul``, each
-     - 4,380 to 4,460
-     - 4,380 to 4,410 (3,220 for the one doing X2 alone)
+     - 4,557 to 4,586
+     - 4,440 to 4,582 (3,308 for the one doing X2 alone)
    * - ``equalizer`` without the multipliers
-     - 4,710
-     - 4,860
+     - 5,026
+     - 5,063
    * - ``equalizer`` in all
-     - 18,011
-     - 21,278
+     - 18,748
+     - 21,951
    * - ``demapper``
-     - 5,601
-     - 5,601
+     - 5,501
+     - 5,501
    * - ``tone_issue``
-     - 1,425
-     - 1,419
+     - 1,721
+     - 1,699
    * - ``llr_fifo``
-     - 1,262
-     - 1,262
+     - 1,611
+     - 1,611
 
 The equalizer is well above the 7,000 cells first estimated for it. A
-complex multiplier of three 17 by 17 bit products comes to about 4,400 cells
-in this kit, which has no full adder, 270 of them registers, and about 1,550
-more registers carry the samples, the R fields, z1 and x2 through the
-18-cycle schedule.
+complex multiplier of three 17 by 17 bit products comes to about 4,500 cells
+in this kit, which has no full adder, 274 of them registers, and about 1,870
+more registers carry the samples, the Q and R fields, z1 and x2 through the
+19-cycle schedule.
 
-Synthesis estimates the slowest paths with wires and a clock tree at 0.06 to
-0.08 ns of slack in the equalizer (the z1 rounding behind the P2 product),
-0.09 ns in the demapper (the offset product), 0.26 ns in tone_issue and
-0.19 ns in the FIFO, with every input taken at a fifth of the period. Static timing of the same netlists at
-the slow corner with ideal clocks, 3% uncertainty and inputs at 1.43 ns gives
-at least 0.84 ns of slack in every unit.
+The netlists of the same synthesis without the kept hierarchy were timed with
+OpenSTA at the slow corner with ideal clocks, 0.214 ns uncertainty, a 5% late
+derate, inputs and outputs at 1.43 ns and ``llr_ready`` at its 3.2 ns budget.
+The last column is the worst setup slack of any path that ends in the unit
+after global placement of the whole block (``make place``), timed at the slow
+corner with the functional constraints and placement parasitics.
+
+.. list-table:: Worst setup slack
+   :header-rows: 1
+
+   * - unit
+     - alone
+     - placed
+     - worst path when placed
+   * - ``equalizer`` (``EQ_MULTS`` = 3)
+     - 0.66 ns
+     - -0.03 ns
+     - a post-adder of a multiplier
+   * - ``equalizer`` (``EQ_MULTS`` = 4)
+     - 0.61 ns
+     -
+     -
+   * - ``demapper``
+     - 0.89 ns
+     - 0.47 ns
+     - the P product
+   * - ``tone_issue``
+     - 2.11 ns
+     - 2.52 ns
+     - the queue to ``rot_in_y1``
+   * - ``llr_fifo``
+     - 2.37 ns
+     - 1.48 ns
+     - ``llr_ready`` to ``llr_data``
+
+Every signal that comes from another unit or from a memory is registered
+before any logic, because placement adds long wires between the units to
+what synthesis estimates: the Q and R words, the LLR space flag into
+``tone_issue``, and the LLR word at the FIFO's write port. Synthesis still builds every other path to fill the cycle by its own
+estimate, so the multipliers' products and post-adders are left with the
+least slack after placement.

@@ -109,7 +109,7 @@ Rotator
    * - ``out_valid``
      - out
      - 1
-     - the rotated tone, exactly 9 cycles after its ``in_valid``
+     - the rotated tone, exactly 10 cycles after its ``in_valid``
    * - ``out_y0``, ``out_y1``
      - out
      - 32
@@ -120,18 +120,24 @@ Rotator
      - the tone's tag, unchanged
 
 The rotation runs through one CORDIC pipeline that both antennas share.
-Antenna 0 enters it in the cycle after ``in_valid`` and antenna 1 one cycle
+Antenna 0 enters it two cycles after ``in_valid`` and antenna 1 one cycle
 later, which the rule of at most one tone every two cycles allows. The angle
 path is computed once per tone and runs alongside. Because the held angle
 stays the same for both lane cycles, every stage sees the same residual angle
 for both antennas, and no direction bits have to be stored.
 
-The tone angle is formed in the ``in_valid`` cycle itself, with a 7 x 16-bit
-product, and we add an eighth of a turn to it so that its top two bits give
-the nearest quadrant. The quadrant rotation is exact (swap and negate) and
-leaves a residual angle within 1/8 turn, which iterations 1 to 11 turn away.
-Iteration 0 is never needed, because 45 degrees is already covered by the
-quadrant.
+The 7 x 16-bit product k * slope is registered in the ``in_valid`` cycle,
+together with the samples, the tag and ``phase_cpe``, because its operands
+come from ``tone_issue`` and ``pilot_track``, which are placed apart from the
+rotator. The
+tone angle is summed in the next cycle, and we add an eighth of a turn to it
+so that its top two bits give the nearest quadrant. They are registered as
+the three controls of the quadrant rotation (swap, negate x, negate y), and a
+lane register presents antenna 0 and then antenna 1 to the first stage, so no
+select with a wide fan-out sits in front of it. The quadrant rotation is exact
+(swap and negate) and leaves a residual angle within 1/8 turn, which
+iterations 1 to 11 turn away. Iteration 0 is never needed, because 45 degrees
+is already covered by the quadrant.
 
 .. list-table:: Rotator pipeline (antenna 1 one cycle behind antenna 0)
    :header-rows: 1
@@ -139,16 +145,18 @@ quadrant.
    * - cycle
      - work for antenna 0
    * - t
-     - ``in_valid``. Tone angle plus 1/8 turn, samples, angle and tag registered.
+     - ``in_valid``. k * slope, ``phase_cpe``, samples and tag registered.
    * - t+1
+     - tone angle plus 1/8 turn, quadrant controls and antenna 0 registered
+   * - t+2
      - quadrant rotation by a multiple of -90 degrees, iteration 1
-   * - t+2 to t+6
+   * - t+3 to t+7
      - iterations 2 and 3, 4 and 5, 6 and 7, 8 and 9, 10 and 11
-   * - t+7
-     - gain 55/64, round half up, saturate, antenna 0 and the tag registered
    * - t+8
-     - the same for antenna 1, ``out_valid`` registered
+     - gain 55/64, round half up, saturate, antenna 0 and the tag registered
    * - t+9
+     - the same for antenna 1, ``out_valid`` registered
+   * - t+10
      - ``out_valid`` high with both antennas
 
 The data path is 19 bits wide. Its 17 integer bits hold a full-scale vector
@@ -341,7 +349,9 @@ least-squares weights 53, 25 and 11 with an efficiency of
 652^2 / (60 x 7110) = 99.65%, and they need only one adder (5u = 4u + u). The
 small-angle form loses gain as cos(phi), and as sin(ks)/(ks) when the
 prediction is far off, which the loop makes up on the next symbols. T holds
-after the sixth pilot, so the slope path is combinational from the T register.
+after the sixth pilot, so the slope lane's proportional and integral terms
+(the residual slope shifted by P_s and by I_s) are registered from it while
+the arctangent runs.
 
 Loop filter
 ^^^^^^^^^^^
@@ -392,28 +402,36 @@ Tracker timing
      - work
      - planned
    * - c
-     - sixth pilot on ``pil_valid``. Strip.
+     - sixth pilot on ``pil_valid``, registered as it arrives
      - strip and combine 2
    * - c+1
+     - pattern and polarity signs looked up and registered with the pilot
+     -
+   * - c+2
+     - strip
+     -
+   * - c+3
      - combine into S and T
      -
-   * - c+2 to c+6
-     - arctangent, two iterations a cycle. Slope from T, combinational.
+   * - c+4 to c+8
+     - arctangent, two iterations a cycle. Slope terms registered from T.
      - arctangent 9, slope fit 4
-   * - c+7
+   * - c+9
      - loop, proportional terms into ``cpe`` and ``slope``
      - loop filter 4
-   * - c+8
+   * - c+10
      - loop, integral terms into ``frequency`` and ``slope_rate``
      -
-   * - c+9
+   * - c+11
      - ``trk_done`` high, ``phase_cpe`` and ``phase_slope`` hold the new phase
      - first-tone phase 2, registers 3
 
-The turnaround is 9 cycles against the 24 of the plan and the 32 of the
-requirement. The plan's first-tone phase and output registers fall away
-because the rotator forms theta_k itself and the outputs are the state
-registers.
+The turnaround is 11 cycles against the 24 of the plan and the 32 of the
+requirement. The two input cycles are there because the equalizer is placed
+far from the tracker: the pilot crosses that distance from register to
+register, and the sign lookup and the strip adder each get a cycle of their
+own. The plan's first-tone phase and output registers fall away because the
+rotator forms theta_k itself and the outputs are the state registers.
 
 Special cases
 ^^^^^^^^^^^^^
@@ -448,7 +466,7 @@ It runs in the simulator and in Verilator.
        theta_k, saturated, per antenna and component
      - 2.5 LSB plus 0.1% of the sample's magnitude
    * - rotator latency and tag
-     - exactly 9 cycles, tag unchanged
+     - exactly 10 cycles, tag unchanged
    * - corrected phase at tones -58, 0 and 58 against the true phase, from the
        fourth symbol of a packet (eighth with LOOP = 0x3121)
      - 5 degrees
@@ -460,7 +478,8 @@ It runs in the simulator and in Verilator.
    * - ``trk_phase_ready`` low in the cycle after a symbol start
      - exact
    * - no rotator output after a flush at any pipeline depth, no ``trk_done``
-       after a flush during a measurement, outputs low in reset
+       or ``trk_phase_ready`` after a flush in any cycle from the sixth pilot's
+       arrival to ``trk_done``, outputs low in reset
      - exact
    * - turnaround, printed as ``FIGURE tracking_turnaround_cycles``
      - 32 cycles
@@ -475,7 +494,7 @@ symbols in which the symbol number wraps.
    * - figure
      - value
    * - rotator outputs checked
-     - 24,769
+     - 24,835
    * - largest rotator error, as a share of its bound
      - 0.83
    * - largest corrected phase error after settling
@@ -483,17 +502,20 @@ symbols in which the symbol number wraps.
    * - largest predicted phase error after settling
      - 3.23 degrees
    * - turnaround
-     - 9 cycles
+     - 11 cycles
 
 
 Size and timing
 ^^^^^^^^^^^^^^^
 
 Each unit was synthesized alone with the slow-corner library (1.08 V, 125 C),
-a 7.143 ns clock and one thread (the synthesis tool is named in
+the technology LEF and a 7.143 ns clock (the synthesis tool is named in
 ``tools/README.rst``), and its netlist timed with OpenSTA at the same corner,
-with 0.214 ns setup uncertainty, 0.5 ns of input and output delay and no
-wires.
+with 0.214 ns setup uncertainty, a 5% late derate, 1.43 ns of input and output
+delay and no wires. The last column is the worst setup slack of any path that
+ends in the unit after global placement of the whole block
+(``make place``), timed at the slow corner with the functional constraints and
+placement parasitics.
 
 .. list-table:: Cell counts and slack
    :header-rows: 1
@@ -501,28 +523,34 @@ wires.
    * - unit
      - cells
      - registers
-     - worst setup slack
+     - slack alone
+     - slack placed
      - plan
    * - ``rotator``
-     - 4,176
-     - 530
-     - 0.82 ns
+     - 4,484
+     - 595
+     - 0.38 ns
+     - 0.49 ns
      - 2,500
    * - ``pilot_track`` (with ``track_arctan``)
-     - 4,053
-     - 440
-     - 0.98 ns
+     - 4,864
+     - 632
+     - 0.70 ns
+     - 0.47 ns
      - 3,500
    * - ``track_arctan`` alone
-     - 1,871
+     - 1,891
      - 192
-     - 0.85 ns
+     - 0.36 ns
+     -
      -
 
 Most of the rotator is the shared CORDIC, with 22 adders of 19 bits and six
 stages of registers, and the 7 x 16-bit product for theta_k is its largest
-single operator. Its worst path runs from ``in_tag`` and ``phase_slope``
-through that product into the held angle, so the rotator must be placed close
-to ``tone_issue`` and ``pilot_track``. In the tracker the arctangent takes
-1,871 of the 4,053 cells, and the loop filter's two shifters and two lane
-adders most of the rest.
+single operator. Alone, its worst path is that product from the inputs, which
+the 1.43 ns input delay makes look later than it is; placed, the CORDIC
+stages are the worst. In the tracker the arctangent takes 1,891 of the 4,864
+cells, and the loop filter's two shifters and two lane adders most of the
+rest. Synthesis fills each cycle up to its own estimate of the layout, and
+placement adds long wires between units to that, so every signal that comes
+from another unit is registered before any logic.
