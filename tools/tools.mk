@@ -11,6 +11,8 @@ PNR = /usr/local/bin/laypnr
 PNR_VERSION = $(PNR) -version
 # $(PNR_RUN) SCRIPT
 PNR_RUN = $(PNR) -exit -no_splash -threads $(THREADS)
+# settings of its own for the stock flow
+PNR_FLOW_SETTINGS = PRE_FLOORPLAN_TCL=$(abspath tools/pnr_settings.tcl)
 
 # simulation
 SIM = poppy
@@ -26,3 +28,7 @@ EQUIV_RUN = THREADS=$(THREADS) EQUIV=$(EQUIV) SYNTH=$(SYNTH) tools/equiv.sh
 SIM_UNIT = tools/sim_unit.sh
 # $(SIM_PARAM) NAME=VALUE: a parameter of the bench's top
 SIM_PARAM = -G
+
+# $(call SIM_ACTIVITY,SAIF,SCOPE,FROM_PS): options that write the net activity
+# below SCOPE, from FROM_PS to the end of the run, as SAIF
+SIM_ACTIVITY = --activity $(1) --activity-scope $(2) --activity-from $(3)
