@@ -41,10 +41,10 @@ FLOW_WORK = $(abspath $(BUILD)/orfs)
 FLOW_RESULTS = $(FLOW_WORK)/results/ihp-sg13g2/mdet/base
 FLOW = $(MAKE) -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(abspath flow/config.mk) \
 	WORK_HOME=$(FLOW_WORK) NUM_CORES=$(THREADS) OPENROAD_EXE=$(PNR) \
-	MDET_SYNTH_NETLIST=$(abspath $(SYNTH_NETLIST)) \
+	MDET_SYNTH_NETLIST=$(abspath $(SYNTH_NETLIST)) $(PNR_FLOW_SETTINGS) \
 	-o $(FLOW_RESULTS)/1_2_yosys.v -o $(FLOW_RESULTS)/1_2_yosys.sdc
 
-$(FLOW_RESULTS)/1_2_yosys.v: $(SYNTH_NETLIST) $(wildcard constraints/*.sdc) flow/config.mk $(wildcard flow/scripts/*.tcl)
+$(FLOW_RESULTS)/1_2_yosys.v: $(SYNTH_NETLIST) $(wildcard constraints/*.sdc) flow/config.mk $(wildcard flow/scripts/*.tcl) $(wildcard tools/pnr_*.tcl)
 	rm -rf $(FLOW_WORK)
 	mkdir -p $(FLOW_RESULTS)
 	cp $(SYNTH_NETLIST) $(FLOW_RESULTS)/1_2_yosys.v
@@ -105,12 +105,81 @@ clean-flow:
 	rm -rf $(BUILD)/orfs $(BUILD)/synth $(BUILD)/equiv $(PLACED_DEF) $(PLACED_NETLIST) $(PICTURE)
 
 # later stages, outside CI
-.PHONY: cts groute
+.PHONY: cts groute route gds
 cts: $(FLOW_RESULTS)/3_place.odb
 	$(FLOW) cts
 
 groute: $(FLOW_RESULTS)/3_place.odb
 	$(FLOW) grt
+
+# detailed routing and fill cells
+route: $(FLOW_RESULTS)/5_route.odb
+
+$(FLOW_RESULTS)/5_route.odb: $(FLOW_RESULTS)/3_place.odb
+	$(FLOW) route
+
+# final database, DEF, netlist, SPEF and the merged GDS
+gds: $(FLOW_RESULTS)/6_final.gds
+
+$(FLOW_RESULTS)/6_final.gds: $(FLOW_RESULTS)/5_route.odb
+	$(FLOW) finish
+
+# hand-off views: GDS, LEF, Liberty at each corner, netlist, SPEF and SDC
+FINAL = $(FLOW_RESULTS)/6_final
+VIEWS = $(BUILD)/views
+VIEW_CORNERS = slow typ fast
+VIEW_RUN = MDET_ODB=$(FINAL).odb MDET_SPEF=$(FINAL).spef $(PNR_RUN) flow/scripts/views.tcl
+.PHONY: views
+views: $(addprefix $(VIEWS)/mdet,.gds .lef .v .spef .sdc $(foreach corner,$(VIEW_CORNERS),_$(corner).lib))
+
+$(VIEWS)/mdet.gds $(VIEWS)/mdet.v $(VIEWS)/mdet.spef: $(VIEWS)/mdet.%: $(FLOW_RESULTS)/6_final.gds
+	mkdir -p $(VIEWS)
+	cp $(FINAL).$* $@
+
+$(VIEWS)/mdet_%.lib: $(FLOW_RESULTS)/6_final.gds constraints/mdet_views.sdc flow/scripts/views.tcl
+	mkdir -p $(VIEWS)
+	MDET_CORNER=$* MDET_SDC=constraints/mdet_views.sdc MDET_LIB=$@ $(VIEW_RUN) > $(VIEWS)/mdet_$*.log 2>&1 \
+		|| (tail -20 $(VIEWS)/mdet_$*.log; exit 1)
+
+$(VIEWS)/mdet.lef: $(FLOW_RESULTS)/6_final.gds flow/scripts/views.tcl
+	mkdir -p $(VIEWS)
+	MDET_CORNER=slow MDET_SDC=constraints/mdet_views.sdc MDET_LEF=$@ $(VIEW_RUN) > $(VIEWS)/mdet_lef.log 2>&1 \
+		|| (tail -20 $(VIEWS)/mdet_lef.log; exit 1)
+
+$(VIEWS)/mdet.sdc: $(FLOW_RESULTS)/6_final.gds $(wildcard constraints/*.sdc) flow/scripts/views.tcl
+	mkdir -p $(VIEWS)
+	MDET_CORNER=slow MDET_SDC=constraints/mdet_func.sdc MDET_SDC_OUT=$@ $(VIEW_RUN) > $(VIEWS)/mdet_sdc.log 2>&1 \
+		|| (tail -20 $(VIEWS)/mdet_sdc.log; exit 1)
+
+# core clock insertion and skew, after the tree (CLOCK_STAGE=cts) or on the
+# extracted final layout
+CLOCK_STAGE ?= final
+CLOCK_ODB_cts = $(FLOW_RESULTS)/4_cts.odb
+CLOCK_ODB_final = $(FINAL).odb
+CLOCK_SPEF_final = $(FINAL).spef
+.PHONY: clock-report
+clock-report: $(CLOCK_ODB_$(CLOCK_STAGE))
+	MDET_ODB=$< MDET_SPEF=$(CLOCK_SPEF_$(CLOCK_STAGE)) MDET_SDC=constraints/mdet_func.sdc \
+		$(PNR_RUN) scripts/clock_report.tcl > $(BUILD)/clock_report_$(CLOCK_STAGE).log 2>&1; \
+		status=$$?; grep -E '^(clock|FAIL)' $(BUILD)/clock_report_$(CLOCK_STAGE).log; exit $$status
+
+# picture of the final layout, for the run records
+LAYOUT_PICTURE = runs/mdet_layout.png
+.PHONY: layout-picture
+layout-picture: $(FLOW_RESULTS)/6_final.gds
+	QT_QPA_PLATFORM=offscreen MDET_DEF=$(FINAL).def MDET_PICTURE=$(LAYOUT_PICTURE) MDET_RESOLUTION=4.0 \
+		openroad -exit -no_splash flow/scripts/picture.tcl > $(BUILD)/layout_picture.log 2>&1 \
+		|| (tail -20 $(BUILD)/layout_picture.log; exit 1)
+
+# the whole sign-off: the command on the final layout, then the project's own
+# checks of the targets that it does not measure
+.PHONY: signoff
+signoff: $(FLOW_RESULTS)/6_final.gds views
+	status=0; \
+	signoff run signoff/mdet.toml -j $(THREADS) --out build/signoff/mdet || status=1; \
+	$(MAKE) clock-report CLOCK_STAGE=final || status=1; \
+	python3 scripts/check_floorplan.py $(FINAL).def flow/config.mk || status=1; \
+	exit $$status
 
 .PHONY: tool-versions
 tool-versions:
@@ -144,3 +213,6 @@ signoff-function:
 # continuous integration: the README's test command
 .PHONY: ci
 ci: model-check unit signoff-function ci-flow early
+
+# own checks of what sign-off does not measure
+include mk/own_checks.mk

@@ -1,0 +1,153 @@
+Reset, scan and idle-power checks
+=================================
+
+Three checks cover what the sign-off command does not measure. One shows that
+no control output of ``mdet`` is unknown after reset, one shifts a pattern
+through every scan chain of the layout's netlist, and one compares idle power
+with power-virus power against the 15% target. Each is a make target that
+exits non-zero on a miss. It also fails when it cannot run: a missing netlist,
+DEF, SPEF, case file or tool runner, a crash, or a run past ``OWN_TIMEOUT``
+(1,800 s). Work files go to ``build/own/``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - target
+     - files
+     - runs on
+     - passes when
+   * - ``make reset-x``
+     - ``tests/reset_x/``
+     - RTL and the netlist
+     - every control output is 0 or 1 for 5 us after the resets end
+   * - ``make scan-flush``
+     - ``tests/scan/``
+     - the netlist
+     - every chain delivers its pattern after exactly its length
+   * - ``make power-idle``
+     - ``tests/power/``, ``scripts/power_idle.tcl``
+     - the netlist, DEF and parasitics
+     - idle standard-cell power is at most 15% of virus standard-cell power
+
+The netlist is the placed one (``build/flow/mdet_placed.v``) by default.
+With ``CHECK_LAYOUT=routed`` the checks take ``6_final.v``, ``6_final.def``
+and ``6_final.spef`` of the flow instead. ``make own-checks`` runs all three.
+Netlists are simulated from X with the kit's cell models, without specify
+blocks, and with the kit's SRAM models (``FUNCTIONAL`` defined).
+
+
+Reset
+-----
+
+The bench drives all three clocks at their functional rates and unrelated
+phases, holds the three resets low together for 60 ns from before the first
+clock edge, and keeps every input at its idle value (no FFT samples, AHB
+idle, ``llr_ready`` high, ``tap_tms`` high, ``test_mode`` and ``scan_en``
+low). For 5 us after the release it samples ``llr_valid``, ``llr_data``,
+``llr_last`` and ``scan_out`` at every falling edge of ``core_clk``, and
+``ahb_hreadyout``, ``ahb_hresp``, ``ahb_hrdata`` and ``tap_tdo`` at every
+falling edge of ``fabric_clk``. Any X or Z fails the run, and the log names
+each output with its first unknown sample.
+
+It was also seen to fail on a fault put in on purpose. In a copy of the
+placed netlist with ``ahb_hreadyout`` left open (its tie cell disconnected),
+the run reported ``ahb_hreadyout unknown in 250 samples`` and exited 1.
+
+
+Scan
+----
+
+``tests/scan/chains.py`` traces each chain in the netlist from
+``scan_in[i]`` through buffers and inverters to the SCD pin of each scan flop
+and on from its Q, until it reaches the AND gate in front of ``scan_out[i]``.
+It fails when a net feeds two scan inputs, a chain breaks, a chain mixes
+clocks, or a scan flop is on no chain. It writes each chain's length and
+polarity as plusargs for the bench.
+
+The bench holds ``test_mode`` high, runs all three clocks at 40 ns, pulses
+the resets, raises ``scan_en`` and shifts a pseudo-random bit stream into
+every ``scan_in[i]`` for the longest chain's length plus 64 cycles. At the
+falling edge after rising edge n, ``scan_out[i]`` must equal the bit sent
+before rising edge n - L + 1, where L is chain i's length. An off-by-one
+length or an unknown fails.
+
+It was seen to fail twice. With the length of chain 3 given one too long,
+35 of 69 checked cycles were wrong. With SCE of the first flop of chain 3
+tied low in a copy of the placed netlist (which the tracer still accepts),
+every checked cycle of chain 3 read X.
+
+
+Idle power
+----------
+
+Two simulations of the same netlist give the activity. The idle run
+(``tests/power/idle_tb.sv``) is the reset bench's set-up without checks. It
+releases the resets and records 10 us from 3 us on. The virus run is the
+top-level testbench's ``workload`` run (``tests/cases/virus.stim``, four
+back-to-back 64-QAM packets), recorded from 10 us to its end at about 76 us.
+That run must pass its own LLR checks. The simulator writes net activity
+only, so ``tests/power/saif_pins.py`` copies each net's figures onto the pins
+of every cell on it. It fails if fewer than 99% of the connected pins find
+their net, which catches an activity file from another netlist.
+
+``scripts/power_idle.tcl`` reads the DEF, the slow-corner Liberty files
+(1.08 V, 125 C, the corner of the targets) and ``constraints/mdet_func.sdc``.
+It reads the SPEF when one is given and otherwise estimates parasitics from
+placement. It then reports power for each activity. Standard-cell power is the
+total less the macro and pad groups. The script prints both figures and the
+ratio, and exits 1 above 15%.
+
+Both activities come from zero-delay runs, so glitches are not counted, and
+the virus window ends with about 3 us of drain and register reads. Both
+effects lower the virus figure, so the ratio errs high. The placed netlist
+has no clock tree, so its idle figure lacks the tree's power. The routed
+figure is the one that counts.
+
+To see it fail, the enables of the three root clock gates were tied high in
+a copy of the placed netlist. Idle standard-cell power rose to 37.129 mW
+against 78.395 mW for the virus, 47.36%, and the target exited 1. Without a
+``SIM_ACTIVITY`` runner in ``tools/tools.mk`` it exits 1 before any run.
+
+
+Results
+-------
+
+The figures below come from these commands, run with
+``BUILD=build/own/flow`` so that synthesis and layout were rebuilt from the
+same checkout.
+
+.. list-table::
+   :header-rows: 1
+
+   * - command
+     - result
+     - run time
+   * - ``make reset-x``
+     - FAIL: ``llr_data`` unknown in all 700 samples, on the RTL and on the
+       placed netlist, until the first LLR word. Every other output is
+       known.
+     - 0.3 s
+   * - ``make reset-x CHECK_LAYOUT=routed``
+     - FAIL, the same on the routed netlist
+     - 0.3 s
+   * - ``make scan-flush``
+     - PASS: chains 0 to 5 (``core_clk``) of 2,009, 2,017, 2,012, 2,013,
+       2,010 and 2,010 flops, chain 6 (``fft_clk``) of 255 and chain 7
+       (``fabric_clk``) of 286. All 12,612 scan flops are on a chain.
+     - 2.5 s
+   * - ``make scan-flush CHECK_LAYOUT=routed``
+     - PASS, the same chains
+     - 2.6 s
+   * - ``make power-idle``
+     - PASS: idle 2.815 mW, virus 47.470 mW, 5.93% (placed, estimated
+       parasitics)
+     - 25 s
+   * - ``make power-idle CHECK_LAYOUT=routed``
+     - PASS: idle 5.890 mW, virus 59.130 mW, 9.96% (routed, extracted
+       parasitics)
+     - 31 s
+
+The run times leave out the layout build. ``llr_data`` is not reset in
+``llr_fifo``, so it stays unknown until the first word is loaded. A reset
+of that register, or a load of zero while in reset, clears the miss. A copy
+of the RTL with that reset added passes the RTL run.

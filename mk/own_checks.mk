@@ -1,0 +1,71 @@
+# Reset, scan and idle-power checks on the RTL and the layout's netlist
+
+OWN_BUILD = build/own
+OWN_TIMEOUT ?= 1800
+
+# CHECK_LAYOUT=routed takes the final netlist, DEF and SPEF instead of the
+# placed views.
+CHECK_LAYOUT ?= placed
+ifeq ($(CHECK_LAYOUT),routed)
+CHECK_NETLIST = $(FLOW_RESULTS)/6_final.v
+CHECK_DEF = $(FLOW_RESULTS)/6_final.def
+CHECK_SPEF = $(FLOW_RESULTS)/6_final.spef
+$(CHECK_NETLIST) $(CHECK_DEF) $(CHECK_SPEF): $(FLOW_RESULTS)/6_final.gds ;
+else
+CHECK_NETLIST = $(PLACED_NETLIST)
+CHECK_DEF = $(PLACED_DEF)
+CHECK_SPEF =
+endif
+
+# a run that exceeds its time limit fails
+define own_run
+timeout $(OWN_TIMEOUT) $(1); status=$$?; \
+	if [ $$status -eq 124 ]; then echo "FAIL $(2): no result after $(OWN_TIMEOUT) s"; fi; \
+	[ $$status -eq 0 ]
+endef
+
+.PHONY: reset-x scan-flush power-idle own-checks
+own-checks: reset-x scan-flush power-idle
+
+# control outputs known after a reset of all domains, RTL and netlist
+reset-x: $(RTL_FILES) $(RTL_SOURCES) $(CHECK_NETLIST)
+	mkdir -p $(OWN_BUILD)/reset_x
+	status=0; \
+	{ $(call own_run,$(SIM_UNIT) tests/reset_x/rtl.f reset_x_tb 1 $(OWN_BUILD)/reset_x/rtl.log -f $(RTL_FILES),reset-x rtl); } || status=1; \
+	{ $(call own_run,$(SIM_UNIT) tests/reset_x/netlist.f reset_x_tb 1 $(OWN_BUILD)/reset_x/netlist.log \
+		$(CHECK_NETLIST),reset-x netlist); } || status=1; \
+	exit $$status
+
+# a pattern shifted through every scan chain, lengths read from the netlist
+SCAN_ARGS = $(OWN_BUILD)/scan/chains.args
+scan-flush: $(CHECK_NETLIST)
+	mkdir -p $(OWN_BUILD)/scan
+	rm -f $(SCAN_ARGS)
+	$(PYTHON) tests/scan/chains.py $(CHECK_NETLIST) --args $(SCAN_ARGS)
+	{ $(call own_run,$(SIM_UNIT) tests/scan/netlist.f scan_tb 1 $(OWN_BUILD)/scan/scan.log $(CHECK_NETLIST) \
+		$$(cat $(SCAN_ARGS)),scan-flush); }; status=$$?; \
+		grep -E '^(scan )?chain ' $(OWN_BUILD)/scan/scan.log; exit $$status
+
+# idle against power-virus standard-cell power, from two runs of the netlist
+IDLE_LIMIT = 0.15
+IDLE_SETTLE_NS = 3000
+IDLE_WINDOW_NS = 10000
+VIRUS_FROM_PS = 10000000
+POWER_DIR = $(OWN_BUILD)/power
+power-idle: $(CHECK_NETLIST) $(CHECK_DEF) $(CHECK_SPEF)
+	@$(if $(value SIM_ACTIVITY),true,echo "FAIL power-idle: tools/tools.mk gives no SIM_ACTIVITY"; false)
+	mkdir -p $(POWER_DIR)
+	rm -f $(POWER_DIR)/*.saif
+	$(call own_run,$(SIM_UNIT) tests/power/idle.f idle_tb 1 $(POWER_DIR)/idle.log $(CHECK_NETLIST) \
+		+settle_ns=$(IDLE_SETTLE_NS) +window_ns=$(IDLE_WINDOW_NS) \
+		$(call SIM_ACTIVITY,$(POWER_DIR)/idle_nets.saif,idle_tb.dut,$(IDLE_SETTLE_NS)000),power-idle idle run)
+	$(call own_run,$(SIM_UNIT) tests/power/virus.f mdet_tb 1 $(POWER_DIR)/virus.log $(CHECK_NETLIST) +test=workload \
+		$(call SIM_ACTIVITY,$(POWER_DIR)/virus_nets.saif,mdet_tb.dut,$(VIRUS_FROM_PS)),power-idle virus run)
+	$(PYTHON) tests/power/saif_pins.py $(CHECK_NETLIST) $(POWER_DIR)/idle_nets.saif $(POWER_DIR)/idle.saif
+	$(PYTHON) tests/power/saif_pins.py $(CHECK_NETLIST) $(POWER_DIR)/virus_nets.saif $(POWER_DIR)/virus.saif
+	MDET_DEF=$(CHECK_DEF) MDET_SPEF=$(CHECK_SPEF) MDET_SDC=constraints/mdet_func.sdc \
+		MDET_IDLE_SAIF=$(POWER_DIR)/idle.saif MDET_IDLE_SCOPE=idle_tb/dut \
+		MDET_VIRUS_SAIF=$(POWER_DIR)/virus.saif MDET_VIRUS_SCOPE=mdet_tb/dut MDET_IDLE_LIMIT=$(IDLE_LIMIT) \
+		$(PNR_RUN) scripts/power_idle.tcl > $(POWER_DIR)/power.log 2>&1; \
+		status=$$?; grep -E '^(parasitics|case|idle|virus|PASS|FAIL)' $(POWER_DIR)/power.log; \
+		[ $$status -eq 0 ] && grep -q '^PASS power' $(POWER_DIR)/power.log
