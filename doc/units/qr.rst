@@ -205,7 +205,7 @@ Writes wait in a queue of two entries, and a read is issued only when its
 result will find a free entry. The QR's reads of H take the read ports first,
 and a write goes out in a cycle with no read. Alone, the combine takes 290
 cycles for 114 tones (2.5 cycles a tone). While the QR reads at its full rate
-it takes 437 cycles (3.8 cycles a tone), because then three of every six
+it takes 438 cycles (3.8 cycles a tone), because then three of every six
 cycles of ``u_chraw0`` belong to the QR. Both figures come from the unit
 bench (packet 0 and packets 1 to 9).
 
@@ -215,11 +215,12 @@ The factorization
 
 For each tone the QR rotates [H; sigma I] to upper triangular form with ten
 CORDIC passes. A vectoring CORDIC turns its input onto the positive x axis
-and hands the direction of every micro-rotation to a rotation CORDIC started
-in the same cycle, which turns another vector by the same angle. No angle is
-ever formed. Engine A is a vectoring CORDIC with one rotation CORDIC behind
-it, engine B a vectoring CORDIC alone. With u, v = the rotated column 2 and
-w = -u sigma / r11:
+and hands the direction of every micro-rotation to a rotation CORDIC, which
+turns another vector by the same angle. The rotation CORDIC runs one cycle
+behind and takes the directions through registers, so no adder of one engine
+lies on a path of the other. No angle is ever formed. Engine A is a vectoring
+CORDIC with one rotation CORDIC behind it, engine B a vectoring CORDIC alone.
+With u, v = the rotated column 2 and w = -u sigma / r11:
 
 .. list-table:: CORDIC passes per tone
    :header-rows: 1
@@ -318,8 +319,10 @@ happens at a fixed step, so a unit does the same operation in the same slot
 (step modulo 6) for every tone. The table lists every unit's operation by
 slot with its step. A result that is needed more than six cycles after it
 appears moves down a chain of registers, one per six cycles. Latencies are 8
-cycles for a CORDIC pass, 10 for the divider, 4 for a real product and 5 for
-a complex product, each counting the scaling register after the unit.
+cycles for a vectoring pass and 9 for the values it rotates, 10 for the
+divider, 4 for a real product and 5 for a complex product, each counting the
+scaling register after the unit. A rotation takes its operands one cycle
+after the vectoring operands of the same pass.
 
 .. list-table:: Operations by slot (step in parentheses)
    :header-rows: 1
@@ -338,7 +341,7 @@ a complex product, each counting the scaling register after the unit.
      - SINR2 (84)
      - rho22^2 (78)
      - k3^2 (78)
-     - q11 r12 (66)
+     - q12 (78)
      - H (0)
    * - 1
      - P5 (25)
@@ -346,15 +349,15 @@ a complex product, each counting the scaling register after the unit.
      - 1/(beta2 r22) (85)
      - rho11^2 (79)
      - kb^2 (79)
-     - q21 r12 (67)
-     -
+     - q22 (79)
+     - column 2 (67)
    * - 2
      - P6 (26)
      - P9 (44)
      - SINR1 (92)
      - sigma d22 (74)
      - abs(w) d22 (74)
-     - q12 (74)
+     - q11 r12 (68)
      -
    * - 3
      - P3 (15)
@@ -362,12 +365,12 @@ a complex product, each counting the scaling register after the unit.
      - 1/r22 (63)
      - sigma d11 (75)
      - b d22 (75)
-     - q22 (75)
-     - column 2 (69)
+     - q21 r12 (69)
+     -
    * - 4
      - P4 (16)
      - idle
-     - 1/(beta1 r11) (94)
+     - 1/r11 (34)
      - beta2 r12 imaginary (88)
      - idle
      - q11 (58)
@@ -375,26 +378,59 @@ a complex product, each counting the scaling register after the unit.
    * - 5
      - P1 (5)
      - P8 (35)
-     - 1/r11 (35)
+     - 1/(beta1 r11) (89)
      - beta2 r12 real (83)
      - (1 - rho11^2) k3^2 (83)
      - q21 (59)
      - column 1 (53)
 
-The Q1 column 1 word is written at step 64, the column 2 word at step 80 and
-the R and SINR words at step 104. Each memory has a write buffer of one
-word. A reader takes at most every second cycle and a tone comes every six,
-so a buffered word always leaves within two cycles, before the next one
-arrives. An assertion checks this. ``qr_count`` is the smallest of the four
-memories' counts of words taken, registered once more.
+The results of q11 r12 and q21 r12 leave the complex multiplier at once as
+the rests h12 - q11 r12 and h22 - q21 r12, which are the operands of q12 and
+q22. Each memory has a write buffer of one word. The Q1 column 1 word is
+pushed into its buffer at step 64, the column 2 word at step 84 and the R
+and SINR words at step 103. A reader takes at most every second cycle, so a
+buffered word leaves within two cycles of its push, and from then on the
+next tone may fill the buffer. Parts that are ready early go in as soon as
+it is free: q12 at step 83, q22 at 84, SINR2 at 99 and 1/(beta2 r22) at 100.
+An assertion checks that no push or part meets a word that is still waiting.
+``qr_count`` is the smallest of the four memories' counts of words taken,
+registered once more.
 
-H is read three times per tone (steps 0, 53 and 69) rather than carried
+H is read three times per tone (steps 0, 53 and 67) rather than carried
 through the pipeline. The later reads bring each column back in the cycles
 that the complex multiplier needs it, which costs no registers. The tone
 index and a valid bit travel along a chain of 18 registers, one per six
 cycles. A tone whose H is not yet written at its step 0 leaves its slot
 empty, and its reads and writes are skipped.
 
+Pipeline
+^^^^^^^^
+
+The slot is a one-hot ring, and the unit keeps twelve identical copies of
+it, one for each group of users: the control, the H capture, the operands
+and results of each CORDIC engine, of the divider, of the two real
+multipliers and of the complex multiplier. Every select and enable is thus a
+register bit near its logic, with a fanout of a few tens, and no slot is
+decoded on a long path. The complex multiplier's operands are selected by
+source, from one-hot selects registered a cycle ahead.
+
+A few more registers keep each path to one step of arithmetic after a
+register:
+
+* the shift of each scaled product is registered before the product
+  appears, and the rounding of the complex products and of beta2 r12 is
+  added in the multiplier's last adder,
+* the operand of k3 and kb is aligned a cycle ahead, and the alignment of
+  abs(w) takes the exponent of 1/r22 from a second output register of the
+  divider,
+* the complex multiplier takes 1/r22 from a copy of its own,
+* every part of a memory word goes into its buffer from a register of its
+  own, because the buffers lie next to the memories.
+
+Values that are used only in the cycle after they appear share one register
+without an enable: r11 and r22 for the divider, the real parts of v and w for
+engine B, rho22 and rho11, k3 and kb, q12 and q22, and every quotient in each
+of the two scale-word formats.
 
 Fixed-point formats
 ^^^^^^^^^^^^^^^^^^^
@@ -460,10 +496,11 @@ Latency and rate
 A new tone enters every six cycles, so the QR writes a tone every six cycles
 (114 tones in 684 cycles) when ``chan_est`` is ahead. The unit bench measures
 6.00 cycles a tone. From ``start`` to the first tone counted in ``qr_count``
-it measures 108 cycles, when H is already written: 2 cycles to the first
-read, 104 to the last write of the tone into its buffer, and 2 to the count.
-While the combine runs alongside, the QR follows it at its own rate of six
-cycles a tone, and the first tone is counted 114 cycles after the start.
+it measures 107 cycles, when H is already written: 2 cycles to the first
+read, 103 to the push of the tone's last words into their buffers, and 2 to
+the count. While the combine runs alongside, the QR follows it at its own
+rate of six cycles a tone, and the first tone is counted 113 or 114 cycles
+after the start.
 
 
 HT-LTF sequence
@@ -522,8 +559,16 @@ units, H = 0, two rank-one channels and noise variance 0, at variances from
 * at every read, that the tone's four result words have been written since
   the QR started (the bench reads them like the equalizer, at most every
   second cycle, each tone once ``qr_count`` has passed it),
+* at every memory, that a waiting write keeps its address and data until the
+  memory takes it,
 * that the QR takes no more than six cycles a tone and the combine no more
   than four.
+
+In packets 1 to 9 the bench also reads the other bank while it waits for
+the tone count, at random cycles picked by a shift register of its own, as
+the equalizer does with the previous packet. The QR's writes then wait in
+every phase of its schedule, while the channels stay independent of the
+QR's timing.
 
 It prints ``QR cycles per tone`` and ``QR latency cycles`` and ends with
 ``BENCH PASS`` or ``BENCH FAIL``. A watchdog ends it with ``BENCH FAIL`` after
@@ -545,68 +590,120 @@ word may be saturated or zero only where the reference, with its tolerance,
 lies beyond the format. Over 60 random seeds in Verilator the largest error
 was 0.89 of its tolerance, in Q1.
 
-The bench was seen to fail on three bad inputs, each in a copy of the files:
+The bench was seen to fail on five bad inputs, each in a copy of the files:
 a reference SINR2 5% too high (160 errors), one sign flipped in the RTL's
-HT-LTF table (72 errors, starting with the raw H of tone -38), and a tone
-count one ahead of the writes (1,101 errors, every read before its write).
-With ``ce_count`` held at zero the watchdog ended the run. Each run ended with
-``BENCH FAIL`` and a non-zero exit in the simulator and in Verilator.
+HT-LTF table (72 errors, starting with the raw H of tone -38), a tone
+count one ahead of the writes (1,101 errors, every read before its write),
+SINR2 copied into its buffer one cycle early (79 errors, one of them a
+waiting write that changed), and q22 copied into its buffer in the cycle
+after the push (1,838 errors, and the buffer assertion failed). With
+``ce_count`` held at zero the watchdog ended the run. Each run ended with
+``BENCH FAIL`` or the failed assertion and a non-zero exit in the simulator
+and in Verilator.
 
 
 Size and timing
 ^^^^^^^^^^^^^^^
 
-Cell counts come from synthesis of each module alone at the slow corner
-(1.08 V, 125 C) with a 7.143 ns clock, two threads, and the timing estimates
-from static timing of those netlists with the slow library, ideal clocks and
-no wires.
+Cell counts come from synthesis of ``qr_unit`` with the settings of the
+block's synthesis script (registers kept, the same cell restrictions) and a
+7.143 ns clock with the block's 0.2143 ns uncertainty and 5% derating, at the
+slow corner (1.08 V, 125 C). The module counts come from a second run with
+the hierarchy kept. Slacks in the unit come from static timing of the flat
+netlist with the slow library, ideal clocks and no wires. Slacks after
+placement come from ``make place`` and ``make timing`` for the whole block in
+functional mode, whose worst path lay in the QR in both runs below, and the
+endpoint counts from a report of the same placed database limited to the
+QR's registers. The earlier design, with the slot decoded from a three-bit
+count, is given for comparison.
 
-.. list-table:: Synthesis of the units
+.. list-table:: Synthesis of ``qr_unit``
    :header-rows: 1
 
    * - module
      - cells
      - registers
-     - worst register-to-register slack
-   * - ``cordic_vector`` (one engine, 22 bits, 12 iterations)
-     - 3,491
-     - 307
-     - 1.13 ns
+   * - ``cordic_vector``, engine A
+     - 3,521
+     - 285
+   * - ``cordic_vector``, engine B
+     - 2,805
+     - 285
    * - ``cordic_rotate``
-     - 3,868
-     - 350
-     -
+     - 3,768
+     - 319
+   * - ``cordic_gain``, four stages
+     - 1,482
+     - 86
    * - ``qr_complex_multiplier``
-     - 5,908
-     - 494
-     - 1.24 ns
-   * - ``qr_multiplier`` (each of two)
-     - 1,681
-     - 133
-     -
+     - 6,991
+     - 498
+   * - ``qr_multiplier``, X and Y
+     - 3,769
+     - 248
    * - ``qr_divider``
-     - 2,569
-     - 437
-     -
-   * - ``chan_est``
-     - 2,884
-     - 416
-     - 1.53 ns
-   * - ``qr_unit``
-     - 35,650
-     - 4,653
-     - 1.23 ns
+     - 3,085
+     - 458
+   * - own logic of ``qr_unit``
+     - 11,138
+     - 2,430
+   * - ``qr_unit`` flat
+     - 36,697
+     - 4,609
 
-With its hierarchy kept, ``qr_unit`` splits into the three CORDIC engines with
-their gain stages (11,600), the complex multiplier (6,400), the divider
-(2,700), the two real multipliers (3,300) and its own logic (13,300, of which
-2,500 are registers, mostly the chains that carry results across the
-schedule, and about 4,000 the operand selection of the shared units). That
-is three times the 11,000 of the plan's size estimate. The estimate's
-parts do not hold at this precision: three 22-bit CORDICs alone take 11,000,
-and a complex multiplier for 20 by 18 bits takes 6,000. The worst paths are
-the two micro-rotations of a CORDIC stage and the combine's adders into the
-write queue, both with more than a nanosecond to spare before wires.
+.. list-table:: Before and after
+   :header-rows: 1
+
+   * - figure
+     - decoded slot
+     - slot rings
+   * - cells, flat
+     - 37,139
+     - 36,697
+   * - registers
+     - 4,717
+     - 4,609
+   * - area
+     - 556,701 um^2
+     - 533,906 um^2
+   * - latency to the first count
+     - 108 cycles
+     - 107 cycles
+   * - worst slack in the unit, QR's own logic
+     - 1.40 ns
+     - 1.46 ns
+   * - worst slack in the unit, arithmetic stages
+     - 1.07 ns
+     - 1.04 ns
+   * - QR endpoints below 0 after placement
+     - 267
+     - 2
+   * - QR endpoints below 0.5 ns after placement
+     - 569
+     - 94
+   * - worst QR slack after placement
+     - -2.05 ns
+     - -0.10 ns
+
+The unit figures did not show the fault. After placement the decoders of the
+slot count reached hundreds of multiplexer inputs across the QR, and the
+paths from the slot through the shifts of the scaled products lost more than
+2 ns in buffer trees and long wires. Now no path decodes the slot, and the
+worst QR paths after placement are single pipeline stages of the CORDIC
+engines and multipliers, within 0.2 ns of zero from one netlist to the next.
+Synthesis sizes every adder to its own estimate of the layout, so these
+stages show 1.0 to 1.5 ns in the unit whatever their depth. A stage with a
+single 22-bit addition shows the same, so further pipelining would only add
+registers. A margin in synthesis does raise them: with the clock taken
+0.9 ns shorter for synthesis alone, every register-to-register path of the
+unit showed at least 1.75 ns, for 2% more cells.
+
+The QR is three times the 11,000 cells of the plan's size estimate. The
+estimate's parts do not hold at this precision: three 22-bit CORDICs with
+their gain stages take 11,600, and a complex multiplier for 20 by 18 bits
+takes 7,000. Most of the own logic's registers carry results across the
+schedule for as long as their last user needs them, r12 and 1/r11 above all,
+whose users wait for r22 at the end of engine B's four passes.
 
 Known limits
 ^^^^^^^^^^^^

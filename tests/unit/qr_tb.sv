@@ -615,16 +615,32 @@ module qr_tb;
     ce_start <= 1'b0;
   endtask
 
-  // The bench reads the result memories like the equalizer, one read at
-  // least every second cycle, each tone only once the tone count has
-  // passed it, and checks that all four words were written by this QR.
-  int reader_done;
+  // The bench reads the result memories like the equalizer, at most every
+  // second cycle, each tone only once the tone count has passed it, and
+  // checks that all four words were written by this QR. While it waits it
+  // can read the other bank at random, as the equalizer does with the
+  // previous packet, so that the QR's writes wait in every phase of its
+  // schedule. Packet 0, which gives the latency and rate figures, has no
+  // such reads. A shift register of its own picks them, so the channels do
+  // not depend on the QR's timing.
+  int          reader_done;
+  logic [15:0] background = 16'hace1;
 
-  task automatic read_results(input logic bank);
+  always @(posedge clk) begin
+    background <= {background[14:0], background[15] ^ background[13] ^ background[12] ^ background[10]};
+  end
+
+  task automatic read_results(input logic bank, input logic other_bank);
     for (int p = 0; p < TONES; p++) begin
       logic [7:0] addr;
       addr = {bank, 7'(address(qr_tone[p]))};
       while (!(qr_busy && qr_bank == bank && 7'(p) < qr_count) && qr_busy) begin
+        if (other_bank && background[0]) begin
+          q_rd_en <= 1'b1;
+          q_rd_addr <= {!bank, background[7:1]};
+          @(negedge clk);
+          q_rd_en <= 1'b0;
+        end
         @(negedge clk);
       end
       if (!(u_qmem0.written[addr] && u_qmem1.written[addr] && u_rmem.written[addr] && u_sinrmem.written[addr])) begin
@@ -696,7 +712,7 @@ module qr_tb;
     first_count_cycle = 0;
     last_count_cycle = 0;
     fork
-      read_results(bank);
+      read_results(bank, overlap);
       begin
         wait (qr_count != 0);
         first_count_cycle = cycle;
@@ -767,6 +783,10 @@ module qr_tb;
     end
     if (measured_rate > 6.0) begin
       fail("QR slower than six cycles per tone");
+    end
+    if (u_chraw0.write_changes + u_chraw1.write_changes + u_qmem0.write_changes + u_qmem1.write_changes
+        + u_rmem.write_changes + u_sinrmem.write_changes != 0) begin
+      fail("a waiting write changed before the memory took it");
     end
     $display("QR cycles per tone %0.2f", measured_rate);
     $display("QR latency cycles %0d", measured_latency);

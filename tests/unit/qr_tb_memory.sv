@@ -1,6 +1,7 @@
 // Behavioral stand-in for the single-port SRAM wrappers in the QR bench:
 // read data three cycles after the request, reads ahead of writes. It also
-// marks every word written since the marks of its bank were last cleared.
+// marks every word written since the marks of its bank were last cleared,
+// and counts writes that changed or left while they waited.
 
 module qr_tb_memory #(
   parameter int WIDTH = 64
@@ -44,6 +45,21 @@ module qr_tb_memory #(
       end else if (wr_en && wr_ready && int'(wr_addr) == a) begin
         written[a] <= 1'b1;
       end
+    end
+  end
+
+  // A waiting write must keep its address and data until it is taken.
+  int               write_changes = 0;
+  logic             waiting = 1'b0;
+  logic [7:0]       waiting_addr;
+  logic [WIDTH-1:0] waiting_data;
+
+  always_ff @(posedge clk) begin
+    waiting <= wr_en && !wr_ready;
+    waiting_addr <= wr_addr;
+    waiting_data <= wr_data;
+    if (waiting && (!wr_en || wr_addr != waiting_addr || wr_data != waiting_data)) begin
+      write_changes <= write_changes + 1;
     end
   end
 
