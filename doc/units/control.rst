@@ -138,6 +138,13 @@ the LLR FIFO write (17 + 15 + 6 + 3 = 41 cycles with three multipliers).
 ``done`` pulse must rise no later than the edge at which its busy falls,
 or the gate may close while the pulse is high and hold it there.
 
+``mdet`` ORs ``BIST_EN`` into both enables at the gate. ``BIST_EN`` is also a
+flop on the ungated clock, and it is high only inside the BIST sequence, where
+the gates are open anyway. A core reset in mid-run clears the sequencer's
+enables at once, while ``BIST_EN`` falls only at the third core clock edge of
+the reset, so the term keeps the macros' gated clocks running for the idle
+edges before that change (Memory BIST in the test unit's section).
+
 Resets
 ^^^^^^
 
@@ -226,6 +233,13 @@ access in the cycle before and after ``BIST_EN`` changes. The ingress holds
 ``A_MEN`` of both symbol buffers low from its acknowledge on, and symbols that
 arrive in that time are dropped and counted. After BIST the channel is
 invalid until the next HT-LTF1 and HT-LTF2.
+
+A core reset in mid-run skips these steps: the engine's accesses stop at
+once, and ``BIST_EN`` falls at the third core clock edge of the reset. Port A
+stays quiet over that change although the reset clears ``bist_hold`` at once,
+because the ingress's acknowledge needs three or four ``fft_clk`` edges to
+fall, and by then the reset handshake has taken the ingress's ``ready`` low.
+It stays low until the handshake ends, long after ``BIST_EN`` fell.
 
 ``flush`` is a registered output, high during the BIST flush and run and while
 the FFT side is in reset or its handshake. It is also the ``block`` input of

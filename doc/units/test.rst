@@ -102,7 +102,7 @@ Sequence
   core clock. The March engine (``mbist_march``) runs on its own gated clock
   from ``u_cg_bist``, which is open only while the controller is in its run
   state. The engine's flops keep their values while the gate is closed, and
-  the engine is idle with every BIST enable low whenever it closes.
+  the engine is idle with its access enables low whenever it closes.
 
 .. csv-table:: BIST run in core cycles
    :header: "step", "cycles", "what happens"
@@ -128,6 +128,18 @@ cycle after the last access before it falls, so no macro sees an access at a
 clock edge next to a change. ``bist_req`` falls three cycles after ``BIST_EN``,
 which keeps that rule even if the sequencer opens the functional enables in
 the next cycle.
+
+``BIST_EN`` is a flop of ``mbist`` on the ungated core clock, set by the
+launch and cleared when the engine leaves its drain step. A core reset in
+mid-run clears the engine at once, so its accesses stop, but ``BIST_EN`` has
+no asynchronous reset: the reset passes a two-flop synchronizer
+(``u_reset_seen``), and ``BIST_EN`` falls at the third core clock edge of the
+reset, after two idle edges. A flop whose reset pulled it low between edges
+would change it next to the last access and switch the symbol buffers'
+port-A clock at no edge at all. ``mdet`` ORs ``BIST_EN`` into both root gate
+enables, so the macros' gated clocks carry those two edges although the
+sequencer's enables fall with the reset. At power-up ``BIST_EN`` is unknown
+until the third core clock edge of the reset.
 
 Compare
   A read issued in cycle c returns ``bist_dout`` from the wrappers' first DOUT
@@ -173,7 +185,8 @@ ignored.
    "``status_data``", "out", "12", "to ``src_data`` of ``u_status_xfer``"
 
 Every output comes from a flop except ``bist_req`` and ``status_data``, which
-are decodes of flops. The two-port wrappers' ``bist_clk`` is the gated
+are decodes of flops. ``bist_en`` and the two flops of ``u_reset_seen`` are
+the unit's only flops without an asynchronous reset. The two-port wrappers' ``bist_clk`` is the gated
 clock in the wrapper clock table of the control unit's section, which the
 sequencer opens during BIST.
 
@@ -270,7 +283,10 @@ bench checks:
   so that run must fail ``u_chraw1`` and the second must not,
 * a fabric reset and a core reset alone at 60 ns, with an AHB read in the
   first cycle after the fabric reset, the configuration sent again after each,
-  and the BIST status kept over a fabric reset and cleared by a core reset.
+  and the BIST status kept over a fabric reset and cleared by a core reset,
+* a core reset in mid-run, 1.3 ns after a clock edge once 1,000 March
+  accesses have passed: no access in the reset, ``BIST_EN`` low four edges into
+  it, no model error, the status cleared, and a full run after it.
 
 The expected fail flags come from the same ``+sram_fault`` plusarg as the
 models, so the bench is run once without it and once with a macro named. The
@@ -290,7 +306,9 @@ the cycle after the last access and the first access right after BIST_EN rises
 first-snapshot rule, a sticky bit set by a return to zero, the configuration
 resend, the status resend, fail flags that show while running or are not
 cleared at launch, a start taken while running, IDCODE, TDO one cycle late, and
-a March with the wrong direction.
+a March with the wrong direction. With ``BIST_EN`` reset asynchronously
+together with the engine, the core reset in mid-run gives one model error in
+each of the ten macros.
 
 Size
 ^^^^

@@ -350,6 +350,10 @@ module test_tb;
       errors++;
       $display("%0t ERROR BIST access with BIST_EN low", $time);
     end
+    if (bist_men && !core_rst_n) begin
+      errors++;
+      $display("%0t ERROR BIST access in a core reset", $time);
+    end
     if (bist_en) begin
       en_cycles++;
     end
@@ -732,6 +736,26 @@ module test_tb;
     bist_status_read(status);
     check("BIST status after a core reset", {20'd0, status}, 32'd0);
     bist_run("run after a core reset", expect_fail);
+
+    // Core reset in mid-run, between clock edges. The accesses stop at once,
+    // and BIST_EN falls at a clock edge behind idle cycles, so no model sees
+    // an access next to its change.
+    operation = 0;
+    tap_shift_ir(4'b0010, captured);
+    tap_shift_dr(1, 32'd1, data);
+    wait (operation >= 1000);
+    @(posedge core_clk);
+    #1.3ns;
+    core_rst_n = 1'b0;
+    repeat (4) @(posedge core_clk);
+    #0.1ns;
+    check("BIST_EN four cycles into a core reset in mid-run", {31'd0, bist_en}, 32'd0);
+    #35ns;
+    core_rst_n = 1'b1;
+    repeat (40) @(posedge fabric_clk);
+    bist_status_read(status);
+    check("BIST status after a core reset in mid-run", {20'd0, status}, 32'd0);
+    bist_run("run after a core reset in mid-run", expect_fail);
 
     errors += u_symbuf0.u_macro.violations + u_symbuf1.u_macro.violations;
     errors += u_chraw0.u_macro.violations + u_chraw1.u_macro.violations;
