@@ -25,16 +25,19 @@ First review
      - The QR counts tones whose writes have left its queues, and the passes
        issue a tone only once it is counted (Specification, Tone count and
        channel-valid bits).
-     - Assertion ``mdet_rw_order_check`` in every bench run; detection unit
-       bench at ``EQ_MULTS`` 3 and 4.
+     - Assertion in ``mdet_rw_order_check`` during every run of the testbench;
+       detection unit bench at ``EQ_MULTS`` 3 and 4 (read-before-write check
+       against its stand-in memories); QR unit bench.
    * - DR-02
      - high
      - A reset of one domain alone in mid-traffic leaves the two ends of the
        half handover out of step.
      - Four-phase reset handshake between every pair of domains that share a
        crossing; minimum reset length 60 ns (Specification, Resets).
-     - Bench runs for each reset alone, all together from a random start, and
-       swept across a crossing transfer.
+     - Testbench runs ``reset_alone`` (each reset alone at 60 ns in mid-traffic,
+       an access in the first cycle after it) and ``reset_all`` (all together
+       from random traffic, edges stepped across the handover); control unit
+       bench.
    * - DR-03
      - high
      - In ``mbist`` mode the BIST logic and the SRAM clocks sit behind closed
@@ -42,49 +45,52 @@ First review
        BIST_EN change.
      - BIST start logic is ungated and a running BIST opens every gate toward
        an SRAM; BIST entry holds the ingress first.
-     - Bench BIST run through the TAP with FFT traffic, on RTL and netlist.
+     - Testbench runs ``bist`` and ``bist +sram_fault=u_qmem1`` on the RTL;
+       on netlists by sign-off's gate-level runs (not run yet).
    * - DR-04
      - medium
      - The biased MMSE estimate puts 64-QAM levels on the wrong side of the
        demapper's thresholds at low SINR.
      - The QR stores unbiased coefficients.
-     - Model self-test against an unbiased floating-point detector; bench
-       packets at low SINR in 16- and 64-QAM.
+     - Model self-test against an unbiased floating-point detector; testbench
+       run ``modulations`` with the low-SINR 16- and 64-QAM cases.
    * - DR-05
      - medium
      - One complex multiplier leaves no slots for the SINR scales; the QR
        would take 8 cycles a tone and miss the latency.
      - The QR has two real multipliers of its own.
-     - QR unit bench (cycles per tone and latency); the bench's latency figure.
+     - QR unit bench (6.00 cycles a tone, 107-cycle latency); the workload's
+       latency figure (436 cycles).
    * - DR-06
      - medium
      - The stated virus (next packet's QR over the current data) cannot occur
        with legal FFT timing and no stalls.
      - The virus is back-to-back short-GI 64-QAM packets, each QR overlapping
        its own first data symbol.
-     - Workload run; power over packet lengths (not run yet).
+     - Testbench run ``workload``; power over packet lengths (not run yet; the
+       cases ``virus_len1`` and ``virus_len8`` exist for it).
    * - DR-07
      - medium
      - After a core reset or a dropped HT-LTF2 later data symbols are detected
        with another packet's channel.
      - A channel-valid bit per bank; data meeting an invalid bank is released
        and counted.
-     - Bench runs with a core reset in mid-packet and a dropped HT-LTF2.
+     - Testbench run ``nochan``.
    * - DR-08
      - medium
      - Noise variance 0, H = 0 or a rank-1 H divide by zero, wrap scales or
        carry X to ``llr_data``.
      - Sigma squared floored at one LSB; saturating reciprocals; zero LLRs on a
        singular channel.
-     - Bench cases with noise variance 0, H = 0 and rank-1 H; four-state reset
-       simulation (not run yet).
+     - Testbench run ``degenerate``; QR unit bench; the four-state reset
+       simulation (``make reset-x``).
    * - DR-09
      - medium
      - Without a full-adder cell the design may be 45,000 to 55,000 cells, which
        moves the die, rows and taps.
      - A CORDIC engine and a complex multiplier synthesized first; EQ_MULTS set
        at the first synthesis.
-     - First synthesis cell report by unit in runs/.
+     - Cell report by unit in runs (first placement and pipelining records).
    * - DR-10
      - medium
      - TopMetal2 runs east-west in this kit, so north-south straps on it
@@ -97,19 +103,21 @@ First review
      - Clocking the SRAMs early spends the skew budget where DOUT setup has
        slack, while input hold needs delay cells either way.
      - SRAM clock pins balanced with the flops; hold cells counted.
-     - Own insertion and skew script over all core-clock sinks (not run yet).
+     - Own insertion and skew script over all core-clock sinks
+       (``scripts/clock_report.tcl``).
    * - DR-12
      - medium
      - The tracking turnaround had no start point and its stages summed to 27
        to 32 cycles.
      - It runs from the last equalized pilot at the tracker to the new phase
        at the rotator; stages sum to 24.
-     - Tracker unit bench measuring the turnaround.
+     - Tracker unit bench (``FIGURE tracking_turnaround_cycles`` 11, limit 32).
    * - DR-13
      - medium
      - Every four-row macro arrangement leaves no gap for the 86 AHB pins.
      - Macro rows leave pin-access gaps; rows chosen from the first synthesis.
-     - Floorplan check in CI; first global route's congestion map.
+     - Floorplan check in CI (``scripts/check_floorplan.py``); first global
+       route's overflow (runs).
 
 Second review
 -------------
@@ -127,31 +135,34 @@ Second review
        a reset lose its first data symbol.
      - The bit is cleared at the bank's HT-LTF1 and set when its HT-LTF2 is
        accepted; the tone count orders the reads.
-     - Bench: first packet after reset gives LLRs for every data symbol.
+     - Testbench runs ``reset_alone`` and ``nochan`` (a fresh packet after a
+       reset decodes from its first data symbol).
    * - R2-2
      - A stalled last symbol of one packet is demapped with the next packet's
        modulation.
      - Modulation and gains are stored per bank and carried with each tone.
-     - Bench: backpressure across a modulation change.
+     - Testbench run ``backpressure`` (short stalls across modulation changes).
    * - R2-3
      - A partner domain's reset clears flops of a running domain
        asynchronously.
      - Foreign resets arrive only as synchronized levels used as synchronous
        clears, with a four-phase handshake.
-     - Bench reset runs; crossing check at sign-off (not run yet).
+     - Testbench reset runs; sign-off's crossing check (not run yet).
    * - R2-4
      - After an FFT reset across an LTF, data is equalized with the previous
        packet's channel.
      - An FFT reset clears both channel-valid bits.
-     - Bench: FFT reset across the LTFs of a packet.
+     - Testbench run ``nochan`` (FFT reset between the HT-LTFs).
    * - R2-5
      - BIST entry during a data pass leaves the core's own SRAM traffic
        running and the channel-valid bits set.
      - BIST entry flushes the core, the LLR FIFOs and the valid bits, and
        blocks functional SRAM enables, before BIST_EN rises.
-     - Bench BIST run started during a data pass.
+     - Testbench run ``bist`` (BIST started through the TAP during a data pass,
+       and a core reset in mid-BIST); test unit bench.
    * - R2-6
      - A dropped data symbol puts the pilot polarity out of step.
      - Data symbols are numbered at the ingress from HT-LTF2, dropped ones
        included.
-     - Bench backpressure run with a dropped data symbol; tracker unit bench.
+     - Testbench run ``backpressure`` (long stall drops symbols); tracker unit
+       bench (skipped symbol numbers).
