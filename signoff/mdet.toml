@@ -40,3 +40,8 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "the flow swaps every flop for a scan flop after the floorplan and stitches eight chains by location after global placement"
+
+# The kit's extra DRC rules run on one core and take hours on a die of this
+# size; a release of over 10,000 cells leaves them out as well.
+[decks]
+extra_rules = false
