@@ -102,7 +102,7 @@ ci-flow: synth place check-place check-floorplan equiv
 
 .PHONY: clean-flow
 clean-flow:
-	rm -rf $(BUILD)/orfs $(BUILD)/synth $(BUILD)/equiv $(PLACED_DEF) $(PLACED_NETLIST) $(PICTURE)
+	rm -rf $(BUILD)/orfs $(BUILD)/synth $(BUILD)/equiv $(BUILD)/views $(PLACED_DEF) $(PLACED_NETLIST) $(PICTURE)
 
 # later stages, outside CI
 .PHONY: cts groute route gds
@@ -172,13 +172,15 @@ layout-picture: $(FLOW_RESULTS)/6_final.gds
 		|| (tail -20 $(BUILD)/layout_picture.log; exit 1)
 
 # the whole sign-off: the command on the final layout, then the project's own
-# checks of the targets that it does not measure
+# checks of the targets that it does not measure, all run whatever fails
 .PHONY: signoff
 signoff: $(FLOW_RESULTS)/6_final.gds views
 	status=0; \
 	signoff run signoff/mdet.toml -j $(THREADS) --out build/signoff/mdet || status=1; \
 	$(MAKE) clock-report CLOCK_STAGE=final || status=1; \
-	python3 scripts/check_floorplan.py $(FINAL).def flow/config.mk || status=1; \
+	$(PYTHON) scripts/check_floorplan.py $(FINAL).def flow/config.mk || status=1; \
+	$(MAKE) own-checks CHECK_LAYOUT=routed || status=1; \
+	$(MAKE) unit || status=1; \
 	exit $$status
 
 .PHONY: tool-versions
@@ -212,7 +214,7 @@ signoff-function:
 
 # continuous integration: the README's test command
 .PHONY: ci
-ci: model-check unit signoff-function ci-flow early
+ci: model-check unit signoff-function ci-flow early reset-x scan-flush
 
 # own checks of what sign-off does not measure
 include mk/own_checks.mk

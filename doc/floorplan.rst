@@ -8,8 +8,10 @@ logic fills the band between the macro rows and those gaps, and flows west to
 east from the FFT pins to the LLR pins. The supply comes in at five TopMetal2
 taps per rail on the north and south edges.
 
-The figures below come from the run recorded as "First placement of the RTL"
-in runs/, on the RTL of that run. The flow's settings are in ``flow/config.mk`` and its
+The size, macro and pin figures below come from the run recorded as "First
+placement of the RTL" in runs/, on the RTL of that run, and those of the clock
+tree, timing repair and routing from the run recorded as "Clock tree, routing
+and hand-off views". The flow's settings are in ``flow/config.mk`` and its
 scripts in ``flow/scripts/``.
 
 
@@ -37,6 +39,9 @@ cells (fill and decap aside) plus macros over the core.
    * - final, with routing repair (estimate, +4%)
      - 1,650,000
      -
+   * - routed, 87,129 cells from synthesis, 12,612 registers
+     - 1,625,450
+     - sign-off placement figures of the routed run
 
 Each scan flop costs 14.5 um2 more than the plain one (a ``sg13g2_sdfrbpq_1``
 is 16.80 um wide against 12.96), which is 0.17 mm2 over 11,640 flops.
@@ -89,7 +94,8 @@ by 476 rows.
      - 4.907
 
 That is 52.0% at the estimated final area. The placed design sits at 49.4%
-and the globally routed one at 50.7%.
+and the globally routed one at 50.7%. The routed run, on a later and larger
+RTL, came to 51.5%.
 
 
 Macro rows
@@ -292,24 +298,112 @@ about 1.7 times this estimate. The first routed run's drop map replaces this
 estimate.
 
 
-Clock tree plan
----------------
+Clock tree
+----------
 
-``core_clk`` enters at the west edge at mid-height and has 11,125 sinks: the
-registers behind the three root gates (``u_cg_front``, ``u_cg_back``,
-``u_bist.u_cg_bist``), the ungated registers and the ten SRAMs' clock pins.
-The kit's fanout limit of 8 holds on clocks too, so the leaves take at most
-eight sinks each (``CTS_CLUSTER_SIZE``), which is at least 1,391 leaf buffers
-and four more levels above them. From the pin to the far east corner is about
-3.7 mm of wire, buffered every 150 um. The target is 3.0 ns of insertion and
-0.6 ns of skew at the slow corner, with the SRAM clock pins balanced with the
-registers. ``fft_clk`` (257 sinks) and ``fabric_clk`` (286) are small and local
-to the west edge and the north and south pins.
+``core_clk`` enters at the west edge at mid-height and, in the routed run, has
+12,097 sinks: 12,071 registers, behind the three root gates (``u_cg_front``,
+``u_cg_back``, ``u_bist.u_cg_bist``) or ungated, and 26 SRAM clock pins
+(``A_CLK``, ``B_CLK`` and the BIST clocks).
+The target is 3.0 ns of insertion and 0.6 ns of skew over all of them at the
+slow corner, with the SRAM clock pins balanced with the registers.
 
-The first tree, built by the stock step with these settings, had 1,943 leaf
-buffers on ``core_clk``, and its skew report puts a register
-(``u_seq.back_enable``) at 3.26 ns, so the 3.0 ns target is not met yet. The
-clock tree is the next step of the flow.
+The three root gates take ``core_clk`` straight from its port, so they are
+fixed side by side in the row nearest the pin before global placement
+(``flow/scripts/clock_gates.tcl``), at x = 30.24 to 54.7 um, y = 899.64 um.
+Each gated tree then starts at the root, and the gates add only their own
+delay (about 0.2 ns at the slow corner) to the insertion.
+
+From the pin to the far east corner is about 3.7 mm. The kit's fanout limit
+of 8 holds on clocks too, so the leaves drive at most eight sinks. With a
+repeater every 151 um, the least the tree builder takes, the trunk was up to
+46 cells deep and the tree 3.45 ns long. With ``CTS_BUF_DISTANCE`` at 600 um
+the trunk runs on strong buffers over the upper layers, and the registers
+are reached in 1.8 to 1.95 ns. ``-max_skew 0.25`` keeps the tree builder from
+spending skew on timing.
+
+The tree builder gives macro clock pins short branches of their own, which
+reached the SRAMs up to 0.8 ns ahead of the registers. So the SRAM clock
+pins are taken off their nets before the tree is built
+(``flow/scripts/pre_cts.tcl``) and hung on it afterwards
+(``flow/scripts/sram_clocks.tcl``): each group of an SRAM's clock pins that
+shared a net gets a copy of the nearest register leaf cell of that net's
+tree, driven from the same parent net, whose fanout stays within 8.
+
+.. list-table:: Core clock at the slow corner, extracted (routed run)
+   :header-rows: 1
+
+   * - sinks
+     - count
+     - arrival (ns)
+   * - behind ``u_cg_back``
+     - 5,907
+     - 1.798 to 1.914
+   * - behind ``u_cg_front``
+     - 5,296
+     - 1.792 to 1.949
+   * - behind ``u_bist.u_cg_bist``
+     - 45
+     - 1.880 to 1.925
+   * - ungated registers
+     - 823
+     - 1.826 to 1.930
+   * - SRAM clock pins
+     - 26
+     - 1.816 to 2.004
+
+That is 2.004 ns of insertion and 0.212 ns of skew. ``make clock-report``
+measures both on the extracted final layout (``CLOCK_STAGE=cts`` after the
+tree, with placement estimates) and fails on a miss. ``fft_clk`` (255 sinks)
+and ``fabric_clk`` (286) are local to the west edge and the north and south
+pins, with 1.16 and 0.76 ns of latency.
+
+
+Timing repair
+-------------
+
+Port budgets count from the mean clock arrival, which exists only once the
+tree is built. The tree step therefore skips its own repair, reads the
+constraints again after the tree and repairs there, at the slow and the fast
+corner together. Hold repair keeps 0.1 ns in hand (``HOLD_SLACK_MARGIN``),
+which the SRAM inputs need: their hold time is about 0.35 ns at the fast
+corner, and after extraction the routed run's worst hold, into
+``u_chraw1``'s data inputs, kept only 17 ps of it. The router's noise cures, which
+buffer nets against crosstalk that no limit of this block asks for, are off
+(``tools/pnr_settings.tcl``).
+
+
+Routing and fill
+----------------
+
+Signals route on Metal2 to Metal5 (see Routing layers below), first in
+global routing with derated capacities, then in detailed routing, with antenna diodes inserted
+after each. Fill cells (``sg13g2_fill_1`` to ``_8``, no decap cells) close
+the rows before the final database, DEF, netlist and SPEF are written and
+the GDS is merged with the cells' and SRAMs' layouts. In the routed run the
+global router left no edge short of tracks, but 740 tracks on 437 edges are
+over the derated capacity. They lie at two places: the 30 um die margin
+west of the north macro column (x < 30, y = 1,300 to 1,500 um), which carries
+the FFT samples and the ``u_symbuf0`` and ``u_chraw0`` read data round the
+inner rows, and the east mouth of the channel under ``u_chraw0`` (x = 700 to
+900 um, y = 1,400 to 1,500 um). Detailed routing ends with no violation.
+
+The merged GDS holds each pin on its layer's pin datatype (2) with a label on
+the text datatype (25), which the kit's decks read. The routed run's GDS
+passed the kit's DRC, extra rules included, and LVS against the database.
+No metal fill is drawn, and the density rules have not been checked.
+
+
+Views
+-----
+
+``make views`` writes the hand-off views to ``build/flow/views/``: the merged
+GDS, an abstract LEF, a timing model at each of the slow, typical and fast
+corners, the routed netlist, its SPEF and the functional constraints as
+resolved after the tree. Each timing model is written in a session of its
+own, from ``constraints/mdet_views.sdc``, which is the functional mode
+without a driving cell on the inputs, because the model would otherwise
+count that cell into every arc.
 
 
 Scan
@@ -356,8 +450,9 @@ Routing layers
 --------------
 
 Signals route on Metal2 to Metal5 (Metal1 is used for pin access only), which
-keeps them within the specification's Metal1 to Metal5. Global routing derates
-Metal2 to 0.65 and Metal3 to 0.5 of its tracks, and the layers above to 0.15.
+keeps them within the specification's Metal1 to Metal5. Global routing holds
+back 65% of the Metal2 tracks and 50% of the Metal3 tracks for pin access, and
+15% of the layers above.
 The tracks are made on the cells' own grid, 0.48 um in x and 0.42 um in y on
 Metal1 to Metal5.
 
@@ -376,4 +471,7 @@ placed utilization lies between 44% and 52%, the ten macros are where and as
 this page says, no cell is within the keep-out, every channel mouth is
 blocked, every pin is on its edge and in its window, the taps are where the
 table says, Metal5 straps lie only over the SRAMs, the routing layers stay
-within Metal1 to Metal5, and the eight chains run as planned.
+within Metal1 to Metal5, and the eight chains run as planned. The chains are
+traced through buffers, delay cells and pairs of inverters, which timing
+repair puts in, so the same check also reads the routed DEF; ``make signoff``
+runs it there, together with the clock report.

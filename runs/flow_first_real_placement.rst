@@ -65,12 +65,9 @@ Constraint changes
 ------------------
 
 The flow's constraints leave ``test_mode`` and ``scan_en`` free, so that
-shift paths and the reset bypass are repaired. The first run through global
-routing then reported::
-
-    [INFO LPN-0116] The worst path runs from test_mode to scan_out[7], with slack -8.800.
-
-That path goes through the scan output gate of chain 7, from the core clock
+shift paths and the reset bypass are repaired. In the first run through
+global routing the worst path ran from ``test_mode`` to ``scan_out[7]``, with
+a slack of -8.800 ns. That path goes through the scan output gate of chain 7, from the core clock
 of ``test_mode``'s input delay to the fabric clock of ``scan_out[7]``, and it
 is no timing path in any mode. A false path from the two pins was tried
 next. On ``scan_en`` it left every SCE pin unconstrained, which the
@@ -83,11 +80,9 @@ since they change only between test patterns.
 
 The resets had an input delay of 40% of their clock's period and a bound of
 one period from the pin. In the bypass that test mode selects, the pin drives
-every flop of its domain, and after global routing::
-
-    [INFO LPN-0116] The worst path runs from core_rst_n to u_trk.slope_rate\[9\]$_DFFE_PP0P_/RESET_B, with slack -1.056.
-
-A reset is asynchronous, so its input delay means nothing. The resets now
+every flop of its domain, and after global routing the worst path ran from
+``core_rst_n`` to ``u_trk.slope_rate[9]``'s reset pin, with a slack of
+-1.056 ns. A reset is asynchronous, so its input delay means nothing. The resets now
 have none, and the bound of one period covers the whole distribution. The
 early sign-off run reports them as timed by that bound alone and passes.
 

@@ -41,7 +41,7 @@ Test mode held in the layout steps
 ----------------------------------
 
 With ``test_mode`` under case analysis in the flow's constraints, repair left
-its net over the fanout limit (11 pins, RSZ-9702), and the reset bypass was
+its net over the fanout limit (11 pins), and the reset bypass was
 not timed. The flow's constraints now leave ``test_mode`` free, as they do
 ``scan_en``.
 

@@ -3,3 +3,7 @@ flow_standin_bringup,placement,0.147,0.00,-0.213,,,1602511
 flow_first_real_placement,placement,-2.304,-269.68,-0.242,,,2421812
 flow_first_real_placement,global route,0.352,0.00,0.103,539,,2485645
 flow_rtl_pipelining,placement,0.056,0.00,-0.266,,,2484222
+flow_clock_tree_and_routing,clock tree (stock tree),-0.136,-0.40,0.100,,,2487149
+flow_clock_tree_and_routing,clock tree (root gates; SRAM pins on the tree),0.334,0.00,0.100,,,2503369
+flow_clock_tree_and_routing,detailed route (first),0.075,0.00,0.004,797,0,2505380
+flow_clock_tree_and_routing,detailed route (final),0.180,0.00,0.017,740,0,2525908

@@ -138,7 +138,9 @@ class Def:
     def nets_section(self, body):
         for statement in self.statements(body):
             name = statement.split()[1]
-            self.nets[name] = re.findall(r"\( (\S+) (\S+) \)", statement)
+            # connections only: a routed DEF follows them with its wires
+            connections = re.split(r"\s\+ ", statement)[0]
+            self.nets[name] = re.findall(r"\( (\S+) (\S+) \)", connections)
 
     def special_section(self, body):
         for statement in self.statements(body):
@@ -384,31 +386,40 @@ def check_scan(design, settings):
         return design.components[name][0]
 
     def is_buffer(name):
-        return re.match(r"sg13g2_buf_", master(name)) is not None
+        """Buffers, and the delay cells that hold repair puts into chains."""
+        return re.match(r"sg13g2_(buf|dlygate)", master(name)) is not None
+
+    def is_inverter(name):
+        return re.match(r"sg13g2_inv_", master(name)) is not None
 
     def forward(net, wanted):
-        """Cells that read net on pin wanted, also behind buffers."""
-        found, todo, visited = [], [net], set()
+        """Cells that read net on pin wanted, also behind buffers and pairs
+        of inverters, which timing repair puts in."""
+        found, todo, visited = [], [(net, False)], set()
         while todo:
-            net = todo.pop()
-            if net is None or net in visited:
+            net, inverted = todo.pop()
+            if net is None or (net, inverted) in visited:
                 continue
-            visited.add(net)
+            visited.add((net, inverted))
             for owner, pin in readers[net]:
-                if pin == wanted:
+                if pin == wanted and not inverted:
                     found.append(owner)
                 elif pin == "A" and is_buffer(owner):
-                    todo.append(pins_of[owner].get("X"))
+                    todo.append((pins_of[owner].get("X"), inverted))
+                elif pin == "A" and is_inverter(owner):
+                    todo.append((pins_of[owner].get("Y"), not inverted))
         return found
 
     def backward(net):
-        """The driver of net, behind buffers."""
+        """The driver of net, behind buffers and pairs of inverters."""
+        inverted = False
         for _ in range(64):
             if net not in driver:
                 return None
             owner = driver[net][0]
-            if owner == "PIN" or not is_buffer(owner):
-                return owner
+            if owner == "PIN" or not (is_buffer(owner) or is_inverter(owner)):
+                return None if inverted else owner
+            inverted ^= is_inverter(owner)
             net = pins_of[owner].get("A")
         return None
 
@@ -449,7 +460,7 @@ def check_scan(design, settings):
                 return domain[owner] != domain[name]
             if "tie" in master(owner):
                 return backward(pins_of[name].get("RESET_B")) == "PIN"
-            if not re.search(r"_(buf|inv)_", master(owner)):
+            if not re.search(r"_(buf|inv|dlygate)", master(owner)):
                 return False
             net = pins_of[owner].get("A")
         return False
