@@ -207,7 +207,7 @@ model-check:
 	$(PYTHON) -m model.cases --out tests/cases --check
 
 # sign-off groups that need only the sources
-SIGNOFF_FUNCTION = lock,design,bench,mutants
+SIGNOFF_FUNCTION = lock,design,bench,mutants,coverage
 .PHONY: signoff-function
 signoff-function:
 	signoff run signoff/mdet.toml --only $(SIGNOFF_FUNCTION) --out build/signoff/function
