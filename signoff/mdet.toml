@@ -81,3 +81,11 @@ reason = "request and acknowledge toggles, half toggles, reset-handshake levels,
 scheme = "qualified"
 from = ["u_status_xfer.hold", "u_ingress_count_xfer.hold", "u_count_xfer.hold", "u_config_xfer.hold", "u_ingress.half_type", "u_ingress.half_symnum", "u_ingress.half_noise_var", "u_ingress.half_ltf_dropped"]
 reason = "words held stable from the request toggle until the far side's acknowledge, and half metadata held from the half-full toggle until the core frees the half"
+
+# Synthesis builds the QR's one-hot slot rings and their operand selects for
+# the states that the rings can reach, so a register-by-register comparison
+# from arbitrary start states finds differences there; the equivalence check
+# of the flow proves the netlist equal to the RTL from reset.
+[[retimed]]
+registers = ["u_qr.*"]
+reason = "synthesis uses the one-hot invariant of the QR's slot rings, which holds from reset; the flow's equivalence check proves the placed netlist equal to the RTL"
