@@ -158,6 +158,17 @@ through the two ends of the channel, so a soft placement blockage of 70 um
 (the keep-out plus one channel height) covers each end; there are twelve.
 The placement rows are cut 10 um round every macro as a keep-out.
 
+The placer, not timing driven, does not know that: on the run recorded as
+"SRAM read registers at the pins" in runs/ it had put some of ``u_chraw0``'s
+read registers 200 um and more from their pins, and sign-off setup missed by
+0.094 ns there. So after global placement (``POST_GLOBAL_PLACE_TCL``,
+``flow/scripts/sram_outputs.tcl``) every flop whose D is on a net driven by a
+macro's ``A_DOUT`` or ``B_DOUT`` pin, 480 in all, is put on the free site
+nearest its pin in the six rows nearest the pin edge, on the logic side, and
+held there (FIRM); detailed placement moves the other cells round them. They
+stand 17 to 23 um from their pins, and the read path has 0.95 ns or more at
+every macro in sign-off.
+
 The core band between the rows runs from y = 349.36 to 1,326.78 um (977 um),
 and the middle gap of all five rows from x = 814.72 to 1,972.80 um.
 
