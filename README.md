@@ -11,28 +11,31 @@ ten SRAM macros, memory BIST and a TAP.
 ![placed layout](runs/mdet_layout.png)
 
 **Status: not signed off.** The design reaches a routed, DRC- and LVS-clean
-GDS. The last whole sign-off run (`make signoff` on commit 3e85893, recorded
-in [runs/signoff_first_full.rst](runs/signoff_first_full.rst)) passed 24
-checks and failed six; the misses and their causes are listed in
-`signoff/pending`. RTL freeze has not been declared.
+GDS. The last whole sign-off run (`make signoff` on commit 0393e46, recorded
+in [runs/signoff_second_full.rst](runs/signoff_second_full.rst)) passed every
+check but one: a single net over the 300 fF capacitance limit, which stands in
+`signoff/pending`. The project's own checks all passed on that layout. RTL
+freeze has not been declared.
 
 | target (slow corner 1.08 V 125 C, 5% OCV) | goal | measured | run |
 |---|---|---|---|
-| setup, func / capture / mbist, slow | >= 0 ns | -0.094 ns (3 SRAM DOUT endpoints) | first full sign-off |
-| setup, shift, slow | >= 0 ns | +19.89 ns | first full sign-off |
-| hold, every mode, fast | >= 0 ns | +0.012 ns | first full sign-off |
-| slew, capacitance, fanout | Liberty and SDC limits | 3 slew and 1 capacitance misses | first full sign-off |
-| core clock insertion / skew | <= 3.0 / 0.6 ns | 1.99 / 0.25 ns | first full sign-off |
-| static IR drop per rail at virus power | <= 1.6% | 0.45% (VDD), 0.25% (VSS) | [runs/ir_first_routed.rst](runs/ir_first_routed.rst) |
-| power at virus activity (typical corner) | | 99.5 mW | first full sign-off |
-| idle / virus standard-cell power | <= 15% | 9.96% | `make power-idle` on the routed netlist, doc/verification_own.rst |
+| setup, func / capture / mbist | >= 0 ns | +0.739 (slow), +2.189 (typical), +2.742 (fast) | second full sign-off |
+| setup, shift at 25 MHz | >= 0 ns | +19.675 (slow) | second full sign-off |
+| hold, every mode | >= 0 ns | +0.018 (fast), +0.075 (typical), +0.140 (slow) | second full sign-off |
+| slew, capacitance, fanout | Liberty and SDC limits | one net at 365 fF against 300 fF | second full sign-off |
+| core clock insertion / skew over all sinks | <= 3.0 / 0.6 ns | 2.316 / 0.215 ns | `make clock-report`, same layout |
+| static IR drop per rail at virus power | <= 1.6% | 0.46% (VDD), 0.25% (VSS) | second full sign-off; map in [runs/ir_first_routed.rst](runs/ir_first_routed.rst) |
+| power at virus activity (typical corner) | | 100.0 mW | second full sign-off |
+| idle / virus standard-cell power | <= 15% | 9.26% (5.52 / 59.60 mW, slow corner) | `make power-idle CHECK_LAYOUT=routed`, same layout |
 | tone rate (workload) | >= 46.6 Mtones/s | 46.67 | testbench, `+test=workload` |
 | symbol latency (workload) | <= 504 cycles | 436 | testbench, `+test=workload` |
 | tracking turnaround | <= 32 cycles | 11 | tracker unit bench |
-| utilization, aspect | 52%, 3:2 | 51.5%, 2787.84 x 1859.76 um | first full sign-off |
+| utilization, aspect | 52%, 3:2 | 51.8%, 2787.84 x 1859.76 um | second full sign-off |
 | cells (synthesis) | plan 32,000, size limit 96,000 | 87,101 (EQ_MULTS 3) | [runs/synthesis_by_unit.rst](runs/synthesis_by_unit.rst) |
-| DRC, LVS, antennas, routing | clean | clean | first full sign-off |
-| testbench, gate-level runs, coverage, mutants | pass | pass (mutants 27/30 and 18/20) | first full sign-off |
+| DRC, LVS, antennas, routing | clean | clean | second full sign-off |
+| testbench on RTL and netlists, coverage, mutants | pass | pass (mutants 27 of 30 and 18 of 20) | second full sign-off |
+| BIST and TAP on the final netlist, ten macros | pass | pass, and the faulty-bit run fails `u_qmem1` | gate-level runs of the second full sign-off |
+| reset to known outputs, scan flush of 8 chains | pass | pass on RTL and final netlist | `make reset-x scan-flush CHECK_LAYOUT=routed` |
 
 ## Using it
 
