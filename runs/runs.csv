@@ -9,4 +9,4 @@ flow_clock_tree_and_routing,detailed route (first),0.075,0.00,0.004,797,0,250538
 flow_clock_tree_and_routing,detailed route (final),0.180,0.00,0.017,740,0,2525908
 flow_sram_output_registers,detailed route (read registers at the pins),0.739,0.00,0.018,1190,0,2540781
 flow_sram_pin_repair,detailed route (SRAM pin nets repaired),-0.301,-0.59,0.006,900,0,2527601
-signoff_second_full,GDS,0.739,0.00,0.018,,0,2547451
+signoff_second_full,GDS,0.739,0.00,0.018,,0,2540781
