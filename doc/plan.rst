@@ -389,6 +389,26 @@ LLR output side run ungated. The FFT and fabric register groups use enables.
      - the BIST paths into the macros at 140 MHz
 
 
+Known limitations
+-----------------
+
+These follow from the formats above and are not handled by the design:
+
+* The slope is 16 bits of 2^-24 turn per tone, so it saturates at 0.0123 rad
+  per tone. A 40 ppm sampling offset reaches that after about 43 short-GI
+  symbols of one packet.
+* ``fft_noise_var`` holds at most 65535 squared sample units, which at a
+  quarter of full scale covers SNRs of about 27 dB and more; the FFT must
+  scale its output down for lower SNRs.
+* A zero combined pilot sum (a zero channel) gives the tracker an angle of
+  about 100 degrees rather than 0. The channel's LLRs are zero in that case,
+  so nothing reaches the decoder, but the tracker state of that packet is
+  meaningless.
+* On singular channels the tracker combines pilots of very different quality.
+  The model's study (Reference model) shows that SINR-weighted pilots would
+  cut the phase error from 47 to under 1 degree with one channel column zero.
+
+
 Units
 -----
 
