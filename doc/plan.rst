@@ -389,6 +389,35 @@ LLR output side run ungated. The FFT and fabric register groups use enables.
      - the BIST paths into the macros at 140 MHz
 
 
+Outline and supply taps
+-----------------------
+
+The outline is fixed at RTL freeze from the final layout of the whole sign-off
+of commit 0393e46 (floorplan derivation in doc/floorplan.rst). Standard cells
+without fill or decap take 1,640,323 um2 and the macros 900,458 um2, so a core
+of 4,907,284 um2 gives 51.8%, the nearest that the placement grid allows to
+52%.
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - value (um)
+   * - die
+     - 0 0 2787.84 1859.76 (aspect 1.499)
+   * - core
+     - 30.24 30.24 2757.60 1829.52
+   * - north taps, x
+     - 464.64, 1393.92, 2323.20 (one sixth, one half, five sixths)
+   * - south taps, x
+     - 929.28, 1858.56 (one third, two thirds)
+   * - tap y, VDD / VSS
+     - 1853.52 / 1838.52 on the north edge, 6.24 / 21.24 on the south edge
+
+Each tap is a 20 um TopMetal2 pin on its rail's edge strap, and these are the
+block's only supply pins.
+
+
 Known limitations
 -----------------
 

@@ -14,8 +14,12 @@ ten SRAM macros, memory BIST and a TAP.
 GDS. The last whole sign-off run (`make signoff` on commit 0393e46, recorded
 in [runs/signoff_second_full.rst](runs/signoff_second_full.rst)) passed every
 check but one: a single net over the 300 fF capacitance limit, which stands in
-`signoff/pending`. The project's own checks all passed on that layout. RTL
-freeze has not been declared.
+`signoff/pending`. The project's own checks all passed on that layout.
+
+**RTL freeze** is declared at commit 3213c79, the last change under `rtl/`.
+Later RTL changes need a reason from a report, a review or a failing test. The
+outline and the supply taps that follow from it are in the specification
+(doc/plan.rst, Outline and supply taps).
 
 | target (slow corner 1.08 V 125 C, 5% OCV) | goal | measured | run |
 |---|---|---|---|
