@@ -213,8 +213,12 @@ signoff-function:
 	signoff run signoff/mdet.toml --only $(SIGNOFF_FUNCTION) --out build/signoff/function
 
 # continuous integration: the README's test command
-.PHONY: ci
-ci: model-check unit signoff-function ci-flow early reset-x scan-flush
+CI_STEPS = model-check unit signoff-function ci-flow early reset-x scan-flush
+.PHONY: ci ci-steps
+ci: $(CI_STEPS)
+
+ci-steps:
+	@echo $(CI_STEPS)
 
 # own checks of what sign-off does not measure
 include mk/own_checks.mk
