@@ -47,7 +47,7 @@ def noise_sigma2(noise_var):
     return max(float(noise_var), 1.0)
 
 
-# Fixed-point helpers
+# Fixed-point rounding and saturation
 
 def round_half_away(value):
     value = np.asarray(value, dtype=float)
