@@ -1,10 +1,15 @@
 include = "signoff/mdet.limits.toml"
 design = "design.json"
 
+# The layout under judgement: the release build by default, another build
+# folder of the same flow with -D build=FOLDER.
+[vars]
+build = "build/flow"
+
 [files]
-synth = "build/flow/synth/mdet.v"
-def = "build/flow/orfs/results/ihp-sg13g2/mdet/base/6_final.def"
-gds = "build/flow/orfs/results/ihp-sg13g2/mdet/base/6_final.gds"
+synth = "$build/synth/mdet.v"
+def = "$build/orfs/results/ihp-sg13g2/mdet/base/6_final.def"
+gds = "$build/orfs/results/ihp-sg13g2/mdet/base/6_final.gds"
 
 [[mode]]
 name = "func"
