@@ -1,0 +1,71 @@
+#!/usr/bin/env python3
+"""Whether each supply tap is a local low of its rail's static drop.
+
+Reads one rail's per-pin voltages from the sign-off command's ir check
+(NET.voltage.csv) and the tap points of that rail, and for each tap compares
+the drop at the pins within the near radius of it with the drop at the pins
+in the ring from the near radius to the far radius around it. A tap is a
+local low when the mean drop near it is below the mean drop of the ring, and
+when the least drop near it is below the least drop of the ring. Prints a
+line for each tap and exits 1 when any tap is not a local low, or when a tap
+has no pins near it or in its ring, so that it cannot be judged.
+"""
+import argparse
+import csv
+import math
+import sys
+
+
+def read_pins(path):
+    pins = []
+    with open(path, newline="") as handle:
+        for row in csv.DictReader(handle):
+            pins.append((float(row["X location"]), float(row["Y location"]), float(row["Voltage"])))
+    if not pins:
+        sys.exit(f"{path}: no pin voltages")
+    return pins
+
+
+def main():
+    parser = argparse.ArgumentParser()
+    parser.add_argument("voltages", help="NET.voltage.csv of the sign-off run's ir check")
+    parser.add_argument("--supply", type=float, required=True, help="rail voltage at the taps")
+    parser.add_argument("--ground", action="store_true", help="the rail is a ground: drop is V - 0")
+    parser.add_argument("--tap", action="append", required=True, metavar="X,Y",
+                        help="a tap point in um; give one for each tap")
+    parser.add_argument("--near", type=float, default=200.0, help="near radius in um")
+    parser.add_argument("--far", type=float, default=500.0, help="outer radius of the ring in um")
+    args = parser.parse_args()
+
+    pins = read_pins(args.voltages)
+    failed = 0
+    for text in args.tap:
+        try:
+            x, y = (float(part) for part in text.split(","))
+        except ValueError:
+            sys.exit(f"tap {text!r}: expected X,Y in um")
+        near, ring = [], []
+        for px, py, volts in pins:
+            drop = volts if args.ground else args.supply - volts
+            distance = math.hypot(px - x, py - y)
+            if distance <= args.near:
+                near.append(drop)
+            elif distance <= args.far:
+                ring.append(drop)
+        if not near or not ring:
+            print(f"FAIL tap ({x:.2f}, {y:.2f}): {len(near)} pins near, {len(ring)} in the ring; cannot judge")
+            failed += 1
+            continue
+        near_mean = sum(near) / len(near)
+        ring_mean = sum(ring) / len(ring)
+        low = near_mean < ring_mean and min(near) < min(ring)
+        print(f"{'low ' if low else 'FAIL'} tap ({x:.2f}, {y:.2f}): near {len(near)} pins mean "
+              f"{1000 * near_mean:.3f} least {1000 * min(near):.3f} mV; ring {len(ring)} pins mean "
+              f"{1000 * ring_mean:.3f} least {1000 * min(ring):.3f} mV")
+        failed += not low
+    print(f"{len(args.tap) - failed} of {len(args.tap)} taps are local lows")
+    sys.exit(1 if failed else 0)
+
+
+if __name__ == "__main__":
+    main()
