@@ -125,7 +125,34 @@ $(FLOW_RESULTS)/6_final.gds: $(FLOW_RESULTS)/5_route.odb
 	$(FLOW) finish
 
 # hand-off views: GDS, LEF, Liberty at each corner, netlist, SPEF and SDC
-FINAL = $(FLOW_RESULTS)/6_final
+# The layout that the views, the clock report, the own checks and sign-off
+# read: the flow's own (VARIANT=base) or the one the ECO stage repaired
+# (VARIANT=eco).
+VARIANT ?= base
+BASE_FINAL = $(FLOW_RESULTS)/6_final
+FINAL = $(FLOW_WORK)/results/ihp-sg13g2/mdet/$(VARIANT)/6_final
+
+# ECO on the routed database (flow/eco/eco.tcl). With no capacitance,
+# slew, fanout or hold miss it only reports; with misses it repairs them into
+# the flow variant "eco", whose report and GDS stages the stock flow then
+# runs; 'make signoff VARIANT=eco' (with the views removed) judges that.
+ECO_DIR = $(BUILD)/eco
+ECO_RESULTS = $(FLOW_WORK)/results/ihp-sg13g2/mdet/eco
+FLOW_SETTING = $(shell sed -n 's/^export $(1) = //p' flow/config.mk)
+.PHONY: eco
+eco:
+	test -f $(BASE_FINAL).odb || { echo "eco: no routed database $(BASE_FINAL).odb"; exit 1; }
+	rm -rf $(ECO_DIR) $(ECO_RESULTS)
+	mkdir -p $(ECO_DIR) $(ECO_RESULTS)
+	MDET_ODB=$(BASE_FINAL).odb MDET_SPEF=$(BASE_FINAL).spef MDET_SDC=constraints/mdet_flow.sdc \
+		MDET_ECO_ODB=$(ECO_RESULTS)/6_1_fill.odb MDET_ECO_SDC=$(ECO_RESULTS)/6_1_fill.sdc \
+		MIN_ROUTING_LAYER="$(call FLOW_SETTING,MIN_ROUTING_LAYER)" \
+		MAX_ROUTING_LAYER="$(call FLOW_SETTING,MAX_ROUTING_LAYER)" \
+		FILL_CELLS="$(call FLOW_SETTING,FILL_CELLS)" \
+		$(PNR_RUN) flow/eco/eco.tcl > $(ECO_DIR)/eco.log 2>&1 \
+		|| { tail -20 $(ECO_DIR)/eco.log; exit 1; }
+	grep '^eco' $(ECO_DIR)/eco.log
+	if test -f $(ECO_RESULTS)/6_1_fill.odb; then $(FLOW) FLOW_VARIANT=eco do-6_report do-gds; fi
 VIEWS = $(BUILD)/views
 VIEW_CORNERS = slow typ fast
 VIEW_RUN = MDET_ODB=$(FINAL).odb MDET_SPEF=$(FINAL).spef $(PNR_RUN) flow/scripts/views.tcl
@@ -176,7 +203,7 @@ layout-picture: $(FLOW_RESULTS)/6_final.gds
 .PHONY: signoff
 signoff: $(FLOW_RESULTS)/6_final.gds views
 	status=0; \
-	signoff run signoff/mdet.toml -j $(THREADS) --out build/signoff/mdet || status=1; \
+	signoff run signoff/mdet.toml -j $(THREADS) -D variant=$(VARIANT) --out build/signoff/mdet || status=1; \
 	$(MAKE) clock-report CLOCK_STAGE=final || status=1; \
 	$(PYTHON) scripts/check_floorplan.py $(FINAL).def flow/config.mk || status=1; \
 	$(MAKE) own-checks CHECK_LAYOUT=routed || status=1; \

@@ -7,9 +7,9 @@ OWN_TIMEOUT ?= 1800
 # placed views.
 CHECK_LAYOUT ?= placed
 ifeq ($(CHECK_LAYOUT),routed)
-CHECK_NETLIST = $(FLOW_RESULTS)/6_final.v
-CHECK_DEF = $(FLOW_RESULTS)/6_final.def
-CHECK_SPEF = $(FLOW_RESULTS)/6_final.spef
+CHECK_NETLIST = $(FINAL).v
+CHECK_DEF = $(FINAL).def
+CHECK_SPEF = $(FINAL).spef
 $(CHECK_NETLIST) $(CHECK_DEF) $(CHECK_SPEF): $(FLOW_RESULTS)/6_final.gds ;
 else
 CHECK_NETLIST = $(PLACED_NETLIST)

@@ -2,14 +2,16 @@ include = "signoff/mdet.limits.toml"
 design = "design.json"
 
 # The layout under judgement: the release build by default, another build
-# folder of the same flow with -D build=FOLDER.
+# folder of the same flow with -D build=FOLDER, and the layout that the ECO
+# stage repaired with -D variant=eco.
 [vars]
 build = "build/flow"
+variant = "base"
 
 [files]
 synth = "$build/synth/mdet.v"
-def = "$build/orfs/results/ihp-sg13g2/mdet/base/6_final.def"
-gds = "$build/orfs/results/ihp-sg13g2/mdet/base/6_final.gds"
+def = "$build/orfs/results/ihp-sg13g2/mdet/$variant/6_final.def"
+gds = "$build/orfs/results/ihp-sg13g2/mdet/$variant/6_final.gds"
 
 [[mode]]
 name = "func"
