@@ -9,6 +9,12 @@ local low when the mean drop near it is below the mean drop of the ring, and
 when the least drop near it is below the least drop of the ring. Prints a
 line for each tap and exits 1 when any tap is not a local low, or when a tap
 has no pins near it or in its ring, so that it cannot be judged.
+
+With --currents NET.current.csv (the same check's segment currents) it also
+prints each tap's share of the current that leaves the taps: the current in
+every segment, along the edge strap or down a via, from a node on
+TopMetal2 within the tap's pin (a square of the pin's width round the tap
+point) to one outside it. A tap that no segment leaves fails too.
 """
 import argparse
 import csv
@@ -35,6 +41,8 @@ def main():
                         help="a tap point in um; give one for each tap")
     parser.add_argument("--near", type=float, default=200.0, help="near radius in um")
     parser.add_argument("--far", type=float, default=500.0, help="outer radius of the ring in um")
+    parser.add_argument("--currents", help="NET.current.csv of the same run")
+    parser.add_argument("--pin", type=float, default=20.0, help="tap pin width in um")
     args = parser.parse_args()
 
     pins = read_pins(args.voltages)
@@ -64,7 +72,40 @@ def main():
               f"{1000 * ring_mean:.3f} least {1000 * min(ring):.3f} mV")
         failed += not low
     print(f"{len(args.tap) - failed} of {len(args.tap)} taps are local lows")
+    if args.currents:
+        failed += feeds(args.currents, args.tap, args.pin)
     sys.exit(1 if failed else 0)
+
+
+def feeds(path, taps, pin):
+    """Each tap's share of the current leaving all taps; the number of taps
+    that could not be measured."""
+    points = [tuple(float(part) for part in text.split(",")) for text in taps]
+    amps = [0.0] * len(points)
+    crossed = [0] * len(points)
+
+    def inside(layer, x, y, tap):
+        return (layer == "TopMetal2" and abs(x - tap[0]) <= pin / 2 + 1e-6
+                and abs(y - tap[1]) <= pin / 2 + 1e-6)
+
+    with open(path, newline="") as handle:
+        for row in csv.DictReader(handle):
+            ends = [(row[f"Node{i} Layer"], float(row[f"Node{i} X location"]),
+                     float(row[f"Node{i} Y location"])) for i in (0, 1)]
+            for index, tap in enumerate(points):
+                if inside(*ends[0], tap) != inside(*ends[1], tap):
+                    amps[index] += abs(float(row["Current"]))
+                    crossed[index] += 1
+    total = sum(amps)
+    missing = 0
+    for (x, y), current, count in zip(points, amps, crossed):
+        if count == 0 or total <= 0:
+            print(f"FAIL tap ({x:.2f}, {y:.2f}): no segment leaves its pin")
+            missing += 1
+            continue
+        print(f"feed tap ({x:.2f}, {y:.2f}): {1000 * current:.2f} mA in {count} segments, "
+              f"{100 * current / total:.1f}% of the taps' current")
+    return missing
 
 
 if __name__ == "__main__":
