@@ -97,14 +97,19 @@ First review
        cannot be built.
      - TopMetal2 edge and east-west straps, TopMetal1 north-south straps, Metal5
        only over the SRAMs.
-     - First routed run's drop map (not run yet).
+     - Sign-off's ir check at the slow corner, fed only at the ten taps, on
+       the signed-off run (commit 26a3e32: 0.299% VDD, 0.297% VSS); drop maps
+       and the tap check (``scripts/ir_taps.py``: each tap a local low) in
+       the record "Power grid faults in the drop maps".
    * - DR-11
      - medium
      - Clocking the SRAMs early spends the skew budget where DOUT setup has
        slack, while input hold needs delay cells either way.
      - SRAM clock pins balanced with the flops; hold cells counted.
      - Own insertion and skew script over all core-clock sinks
-       (``scripts/clock_report.tcl``).
+       (``scripts/clock_report.tcl``: 2.197 ns, 0.202 ns on the signed-off
+       run); sign-off's hold at the fast corner, whose worst path ends at an
+       SRAM data input (+0.039 ns).
    * - DR-12
      - medium
      - The tracking turnaround had no start point and its stages summed to 27
@@ -116,8 +121,10 @@ First review
      - medium
      - Every four-row macro arrangement leaves no gap for the 86 AHB pins.
      - Macro rows leave pin-access gaps; rows chosen from the first synthesis.
-     - Floorplan check in CI (``scripts/check_floorplan.py``); first global
-       route's overflow (runs).
+     - Floorplan check in CI (``scripts/check_floorplan.py``); global
+       route's overflow, 169 tracks over derated capacity and none short of
+       real tracks on the signed-off run (record "Routing over derated
+       capacity").
 
 Second review
 -------------

@@ -11,8 +11,11 @@ taps per rail on the north and south edges.
 The size, macro and pin figures below come from the run recorded as "First
 placement of the RTL" in runs/, on the RTL of that run, and those of the clock
 tree, timing repair and routing from the run recorded as "Clock tree, routing
-and hand-off views". The flow's settings are in ``flow/config.mk`` and its
-scripts in ``flow/scripts/``.
+and hand-off views", except where a paragraph names the signed-off run
+(record "Third whole sign-off run", commit 26a3e32), whose floorplan, grid
+and SRAM register placement are the ones described here. The flow's settings
+are in ``flow/config.mk`` and its scripts in ``flow/scripts/``; the ECO
+stage is ``flow/eco/eco.tcl``.
 
 
 Size and die
@@ -112,7 +115,10 @@ macro would then cut the gap that the AHB pins, the test pins and the datapath
 use. With five rows of two, every macro sits at a row end, and every row
 leaves the same middle stretch open. The data flow sets the order: the symbol
 buffers in the outer rows by the FFT pins in the west, the LLR FIFOs at the
-east ends, and the channel, Q, R and SINR memories in the inner rows.
+east ends, and the channel, Q, R and SINR memories in the inner rows. In the
+third north row the narrow SINR memory stands west and the R memory east, so
+that the channel under ``u_chraw0`` opens into the core over 367 um (x =
+446.88 to 814.72 um) instead of only at its two ends (see Routing and fill).
 
 .. list-table:: Rows (placed)
    :header-rows: 1
@@ -134,8 +140,8 @@ east ends, and the channel, Q, R and SINR memories in the inner rows.
      - R0
    * - north 3
      - 1,326.78 to 1,445.56
-     - ``u_rmem`` (30.24 to 814.72)
-     - ``u_sinrmem`` (2,340.96 to 2,757.60)
+     - ``u_sinrmem`` (30.24 to 446.88)
+     - ``u_rmem`` (1,972.80 to 2,757.28)
      - R0
    * - south 2
      - 230.58 to 349.36
@@ -151,23 +157,38 @@ east ends, and the channel, Q, R and SINR memories in the inner rows.
 North rows keep their pins on the bottom edge and south rows are mirrored, so
 every pin edge faces the core or a channel. Rows are placed from the core
 edges inwards on the row grid, with a channel of at least 60 um between
-stacked rows (62.66 um in the north, 63.37 um in the south). An outer macro's
-wrapper registers its read data right at the pins, inside that channel, since
-clock-to-DOUT (5.2 ns of 7.14) leaves room for nothing else. Its wiring leaves
-through the two ends of the channel, so a soft placement blockage of 70 um
-(the keep-out plus one channel height) covers each end; there are twelve.
-The placement rows are cut 10 um round every macro as a keep-out.
+stacked rows (62.66 um in the north, 63.37 um in the south). Its wiring
+leaves through the two ends of the channel, so a soft placement blockage of
+70 um (the keep-out plus one channel height) covers each end; there are
+twelve. The placement rows are cut 10 um round every macro as a keep-out.
 
-The placer, not timing driven, does not know that: on the run recorded as
-"SRAM read registers at the pins" in runs/ it had put some of ``u_chraw0``'s
-read registers 200 um and more from their pins, and sign-off setup missed by
-0.094 ns there. So after global placement (``POST_GLOBAL_PLACE_TCL``,
-``flow/scripts/sram_outputs.tcl``) every flop whose D is on a net driven by a
-macro's ``A_DOUT`` or ``B_DOUT`` pin, 480 in all, is put on the free site
-nearest its pin in the six rows nearest the pin edge, on the logic side, and
-held there (FIRM); detailed placement moves the other cells round them. They
-stand 17 to 23 um from their pins, and the read path has 0.95 ns or more at
-every macro in sign-off.
+The SRAMs block Metal1 to Metal4, so a driver or load that the placer puts
+anywhere but by a macro's pin edge reaches the pin only round the macro row.
+On the second whole sign-off run the address register
+``u_chan.chraw1_rd_addr[0]`` stood in the core and drove 365 fF into
+``u_chraw1``'s address pin round its row, and on the run recorded as "SRAM
+pin nets after the clock tree" 771 SRAM inputs needed a buffer at the macro
+edge. So before the first global placement
+(``PRE_GLOBAL_PLACE_SKIP_IO_TCL``, ``flow/scripts/sram_registers.tcl``) two
+kinds of registers are put on the free sites nearest their pins in the 12
+rows by the pin edge, on the logic side, and held there (FIRM):
+
+* every flop whose D is on a net driven by an ``A_DOUT`` or ``B_DOUT`` pin
+  (480), since clock-to-DOUT (5.2 ns of 7.14) leaves room for nothing else;
+* every flop that reaches the macro's functional address, write-data and
+  control pins (``ADDR``, ``DIN``, ``MEN``, ``WEN``, ``REN`` of either port)
+  through at most three logic cells and whose output reaches nothing but
+  those pins and other such flops of the same macro (480): the write data
+  registers and the address counters with their own next-state logic.
+
+A flop that also feeds other logic, or the pins of a second macro (the LLR
+write data and the symbol buffers' read addresses, which serve a north and a
+south macro), stays with that logic; the log lists them by name. The placer
+then pulls each register's logic after it, and scan is stitched from where
+the registers stand. The read registers stand 17 to 23 um from their pins,
+the input registers up to 40 um. The BIST pins come from the shared
+controller; they, and the other inputs whose drivers stand over 100 um away,
+get a buffer at the macro edge after the tree (389 pins on the release run).
 
 The core band between the rows runs from y = 349.36 to 1,326.78 um (977 um),
 and the middle gap of all five rows from x = 814.72 to 1,972.80 um.
@@ -230,11 +251,11 @@ everywhere else.
      - pitch (um)
    * - TopMetal2
      - ring sides along the north and south edges (the edge straps)
-     - 12
+     - 8
      - VDD outside, VSS 15 um in
    * - TopMetal1
      - ring sides along the east and west edges
-     - 12
+     - 8
      -
    * - TopMetal1
      - north-south straps, one VDD and one VSS per pitch
@@ -259,6 +280,23 @@ everywhere else.
 
 Vias join Metal1 to TopMetal1 at every crossing, TopMetal1 to TopMetal2, and
 over the SRAMs Metal4 to Metal5 and Metal5 to TopMetal1.
+
+The rings are as wide as the straps, so that every TopMetal1 strap meets its
+edge strap in a square 8 x 8 um via array, as at the crossings inside the
+core, and each VSS TopMetal1 strap (and TopMetal1 side of the VSS ring) runs
+4 um further south than its ring, into the gap between the two rings
+(``flow/scripts/strap_ends.tcl``). Both serve the static drop analysis,
+which builds its resistor network from the shapes: it kept each 8 x 12 um
+via of the former 12 um rings as a cluster of nodes beside the strap's
+centre line, joined to the strap only through the strap's full length, so
+that the south edge straps fed the core only through the rings' corners;
+and it splits a strap where a via row lies exactly on the strap's centre
+line, which the VSS rail at 929.88 um, the core's mid-height, did on every
+VSS strap. The metal was continuous in both cases; the network was not, and
+the first routed run's drop maps showed it (south VDD taps carrying 8% of
+the current each, a step in VSS along mid-height). The run recorded as
+"Power grid faults in the drop maps" in runs/ gives the cause and the maps
+after the change.
 
 The taps are the block's only supply pins, 20 um wide on each rail's edge
 strap, so that drop is judged from the real feed points.
@@ -293,9 +331,10 @@ south taps to carry a quarter of it each (46 mA) and the north taps a sixth,
 as the plan's split of current does.
 
 * Along the edge strap, half of a south tap's current runs each way over half
-  the tap spacing (465 um) and leaves it evenly into the TopMetal1 straps. A
-  12 um TopMetal2 strap has 1.21 mOhm/um, so the drop is
-  23 mA x 1.21 mOhm/um x 465 um / 2 = 6.5 mV.
+  the tap spacing (465 um) and leaves it evenly into the TopMetal1 straps.
+  The 8 um TopMetal2 edge strap has 1.81 mOhm/um, so the drop is
+  23 mA x 1.81 mOhm/um x 465 um / 2 = 9.7 mV (6.5 mV with the 12 um ring
+  of the first layouts).
 * Across the core, the TopMetal1 straps of one rail act as a sheet of
   0.021 x 80 / 8 = 0.21 Ohm/sq north-south, fed from both edges. With the
   current drawn evenly, the drop at mid-height is
@@ -303,10 +342,11 @@ as the plan's split of current does.
 * A Metal1 rail between two vias 80 um apart carries about 12 uA, which is
   under 0.1 mV.
 
-That makes about 10 mV a rail, 0.9% of 1.08 V, against the specification's
+That makes about 13 mV a rail, 1.2% of 1.08 V, against the specification's
 1.6% (17 mV) at power-virus power, so the grid holds with the power up to
-about 1.7 times this estimate. The first routed run's drop map replaces this
-estimate.
+about 1.3 times this estimate. The sign-off's drop maps replace this
+estimate: at the power virus's 83 mW at the slow corner the release run
+drops 3.3 mV (see the run table in the README).
 
 
 Clock tree
@@ -378,8 +418,12 @@ tree is built. The tree step therefore skips its own repair, reads the
 constraints again after the tree and repairs there, at the slow and the fast
 corner together. Hold repair keeps 0.1 ns in hand (``HOLD_SLACK_MARGIN``),
 which the SRAM inputs need: their hold time is about 0.35 ns at the fast
-corner, and after extraction the routed run's worst hold, into
-``u_chraw1``'s data inputs, kept only 17 ps of it. The router's noise cures, which
+corner, and after extraction the worst hold of the signed-off run, into
+``u_llrfifo1``'s data inputs, keeps 39 ps of it (17 ps into ``u_chraw1`` on
+the routed run). The routed database then goes through the ECO stage
+(``make eco``, ``flow/eco/eco.tcl``), which repairs any capacitance, slew,
+fanout or hold miss that is left and routes the touched nets again; on the
+signed-off run it found none. The router's noise cures, which
 buffer nets against crosstalk that no limit of this block asks for, are off
 (``tools/pnr_settings.tcl``).
 
@@ -391,13 +435,16 @@ Signals route on Metal2 to Metal5 (see Routing layers below), first in
 global routing with derated capacities, then in detailed routing, with antenna diodes inserted
 after each. Fill cells (``sg13g2_fill_1`` to ``_8``, no decap cells) close
 the rows before the final database, DEF, netlist and SPEF are written and
-the GDS is merged with the cells' and SRAMs' layouts. In the routed run the
-global router left no edge short of tracks, but 740 tracks on 437 edges are
-over the derated capacity. They lie at two places: the 30 um die margin
-west of the north macro column (x < 30, y = 1,300 to 1,500 um), which carries
-the FFT samples and the ``u_symbuf0`` and ``u_chraw0`` read data round the
-inner rows, and the east mouth of the channel under ``u_chraw0`` (x = 700 to
-900 um, y = 1,400 to 1,500 um). Detailed routing ends with no violation.
+the GDS is merged with the cells' and SRAMs' layouts. On the signed-off run
+the global router left no edge short of tracks, but 169 tracks on 147 edges
+over the derated capacity: in the 30 um die margin east of the north macro
+column, where ``u_qmem0``'s and ``u_llrfifo0``'s read data leave their
+channels, and at the west mouth of the channel under ``u_qmem0`` (x = 1,800
+to 2,100 um). On the second whole run it was 1,190 tracks, most of it
+``u_chraw0``'s read data in the west die margin and at the east mouth of the
+channel under ``u_chraw0``; the SRAM register placement and the third north
+row's order (SINR memory west) removed those. The record "Routing over
+derated capacity" gives the runs, and why the rest stays. Detailed routing ends with no violation.
 
 The merged GDS holds each pin on its layer's pin datatype (2) with a label on
 the text datatype (25), which the kit's decks read. The routed run's GDS

@@ -151,3 +151,26 @@ The run times leave out the layout build. ``llr_data`` is not reset in
 ``llr_fifo``, so it stays unknown until the first word is loaded. A reset
 of that register, or a load of zero while in reset, clears the miss. A copy
 of the RTL with that reset added passes the RTL run.
+
+
+Supply taps
+-----------
+
+``scripts/ir_taps.py`` reads one rail's per-pin voltages and segment
+currents from the sign-off command's ir check (``ir/NET.voltage.csv``,
+``ir/NET.current.csv``) and judges the grid's feed: each tap must be a local
+low of the rail's drop (mean and least drop of the pins within 200 um below
+those of the pins from 200 to 500 um), every tap pin must carry current
+(``--currents``, which prints each tap's share), and with ``--joins Y0,Y1``
+every TopMetal1 strap must join the edge strap's band through a segment
+under 200 um. ``--step Y`` prints the mean drop just below and above a line.
+It exits 1 on a miss, and when a tap has no pins near it or in its ring, or
+a band no segment. It is not part of ``make own-checks``, since it reads the
+sign-off run's files; the record "Power grid faults in the drop maps" gives
+its lines for the signed-off run (10 of 10 taps local lows, 46 of 46 straps
+joined at each edge strap).
+
+It was seen to fail on the second whole run's files (commit 0393e46): the two
+south VDD taps were not local lows (5.155 against 5.171 mV mean drop at x =
+929.28 um), and ``--joins 0,11`` found 44 VDD straps joined to the south edge
+strap only through their full length; both exited 1.

@@ -10,3 +10,10 @@ flow_clock_tree_and_routing,detailed route (final),0.180,0.00,0.017,740,0,252590
 flow_sram_output_registers,detailed route (read registers at the pins),0.739,0.00,0.018,1190,0,2540781
 flow_sram_pin_repair,detailed route (SRAM pin nets repaired),-0.301,-0.59,0.006,900,0,2527601
 signoff_second_full,GDS,0.739,0.00,0.018,,0,2540781
+flow_pdn_rings,global route (8 um rings; read registers after global placement),0.93,0.00,0.28,1795,,2540684
+flow_sram_registers,global route (SRAM registers before global placement; old macro order),0.51,0.00,0.38,442,,2541189
+flow_sram_registers,detailed route (sign-off electrical and slack groups),0.512,0.00,0.044,,0,
+flow_west_corridor,global route (west macros 40 um in),0.69,0.00,0.24,441,,2538785
+flow_row_swap,global route (u_sinrmem west in the third north row),0.51,0.00,0.38,169,,2542522
+eco_second_layout,ECO on the 0393e46 layout (sign-off electrical and slack groups),0.739,0.00,0.018,,0,
+signoff_third_full,GDS,0.506,0.00,0.039,169,0,2542588

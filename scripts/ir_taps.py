@@ -15,6 +15,15 @@ prints each tap's share of the current that leaves the taps: the current in
 every segment, along the edge strap or down a via, from a node on
 TopMetal2 within the tap's pin (a square of the pin's width round the tap
 point) to one outside it. A tap that no segment leaves fails too.
+
+With --joins Y0,Y1 it counts the TopMetal1 straps whose nodes within the
+edge strap's band (y0 to y1) join the rest of the strap through a segment
+under 200 um long, and fails when some strap joins it only through a longer
+one.
+
+With --step Y it prints the mean drop in the 20 um bands just below and
+above y = Y over the core's middle (x = 800 to 2,000 um), the measure of a
+step in the map along that line.
 """
 import argparse
 import csv
@@ -43,6 +52,12 @@ def main():
     parser.add_argument("--far", type=float, default=500.0, help="outer radius of the ring in um")
     parser.add_argument("--currents", help="NET.current.csv of the same run")
     parser.add_argument("--pin", type=float, default=20.0, help="tap pin width in um")
+    parser.add_argument("--joins", metavar="Y0,Y1",
+                        help="with --currents: count the TopMetal1 straps whose nodes in the edge strap's band "
+                             "y0 to y1 join the rest of the strap within 200 um")
+    parser.add_argument("--step", type=float, metavar="Y",
+                        help="also print the mean drop in the 20 um bands just below and above this y, "
+                             "over x = 800 to 2,000 um")
     args = parser.parse_args()
 
     pins = read_pins(args.voltages)
@@ -74,7 +89,43 @@ def main():
     print(f"{len(args.tap) - failed} of {len(args.tap)} taps are local lows")
     if args.currents:
         failed += feeds(args.currents, args.tap, args.pin)
+    if args.joins:
+        if not args.currents:
+            sys.exit("--joins needs --currents")
+        failed += joins(args.currents, *(float(part) for part in args.joins.split(",")))
+    if args.step is not None:
+        below = [args.supply - v if not args.ground else v for x, y, v in pins
+                 if 800 <= x <= 2000 and args.step - 20 <= y < args.step - 0.5]
+        above = [args.supply - v if not args.ground else v for x, y, v in pins
+                 if 800 <= x <= 2000 and args.step + 0.5 < y <= args.step + 20]
+        if not below or not above:
+            print(f"FAIL step at y {args.step}: no pins in a band")
+            failed += 1
+        else:
+            low, high = sum(below) / len(below), sum(above) / len(above)
+            print(f"step at y {args.step:.2f}: mean drop {1000 * low:.3f} mV below, {1000 * high:.3f} mV above, "
+                  f"{1000 * (high - low):+.3f} mV")
     sys.exit(1 if failed else 0)
+
+
+def joins(path, low, high):
+    """Prints how many TopMetal1 straps join the band low..high locally;
+    returns 1 when some strap reaches it only through a long segment."""
+    short, long_only = set(), set()
+    with open(path, newline="") as handle:
+        for row in csv.DictReader(handle):
+            if row["Node0 Layer"] != "TopMetal1" or row["Node1 Layer"] != "TopMetal1":
+                continue
+            y0, y1 = float(row["Node0 Y location"]), float(row["Node1 Y location"])
+            if (low <= y0 <= high) == (low <= y1 <= high):
+                continue
+            strap = round((float(row["Node0 X location"]) + float(row["Node1 X location"])) / 20) * 10
+            (short if abs(y1 - y0) < 200 else long_only).add(strap)
+    long_only -= short
+    print(f"joins y {low:g} to {high:g}: {len(short)} TopMetal1 straps within 200 um, "
+          f"{len(long_only)} only through a longer segment"
+          + (f" (x {', '.join(str(x) for x in sorted(long_only))})" if long_only else ""))
+    return 1 if long_only or not short else 0
 
 
 def feeds(path, taps, pin):

@@ -40,7 +40,8 @@ def main():
     for index, line in enumerate(lines):
         if line.startswith(("Startpoint:", "Endpoint:", "Path Group:", "Path Type:")):
             keep.append(line)
-            if line.startswith(("Startpoint:", "Endpoint:")) and index + 1 < len(lines):
+            if (line.startswith(("Startpoint:", "Endpoint:")) and index + 1 < len(lines)
+                    and lines[index + 1].startswith(" ")):
                 keep.append(lines[index + 1])
         elif re.search(r"data arrival time", line) and index and not keep[-1:] == [lines[index - 1]]:
             keep.append(lines[index - 1])

@@ -8,37 +8,43 @@ pilots of every data symbol, equalizes every tone and sends max-log LLRs for
 two streams to the decoder. It is one flat block in IHP SG13G2 at 140 MHz with
 ten SRAM macros, memory BIST and a TAP.
 
-![placed layout](runs/mdet_layout.png)
+![routed layout](runs/mdet_layout.png)
 
-**Status: not signed off.** The design reaches a routed, DRC- and LVS-clean
-GDS. The last whole sign-off run (`make signoff` on commit 0393e46, recorded
-in [runs/signoff_second_full.rst](runs/signoff_second_full.rst)) passed every
-check but one: a single net over the 300 fF capacitance limit, which stands in
-`signoff/pending`. The project's own checks all passed on that layout.
+**Status: signed off.** The whole sign-off run on commit 26a3e32
+(`make gds views THREADS=8`, then `signoff run signoff/mdet.toml --record -j 8`,
+recorded in [runs/signoff_third_full.rst](runs/signoff_third_full.rst) and
+`runs/signoff.csv`) ended with SIGNOFF PASS: 29 checks passed, none failed,
+`signoff/pending` empty. The project's own checks of `make signoff` all passed
+on that layout, and the ECO stage (`make eco`) found nothing to repair.
 
 **RTL freeze** is declared at commit 3213c79, the last change under `rtl/`.
 Later RTL changes need a reason from a report, a review or a failing test. The
 outline and the supply taps that follow from it are in the specification
 (doc/plan.rst, Outline and supply taps).
 
+Every figure below is from that run (commit 26a3e32) unless its row names
+another.
+
 | target (slow corner 1.08 V 125 C, 5% OCV) | goal | measured | run |
 |---|---|---|---|
-| setup, func / capture / mbist | >= 0 ns | +0.739 (slow), +2.189 (typical), +2.742 (fast) | second full sign-off |
-| setup, shift at 25 MHz | >= 0 ns | +19.675 (slow) | second full sign-off |
-| hold, every mode | >= 0 ns | +0.018 (fast), +0.075 (typical), +0.140 (slow) | second full sign-off |
-| slew, capacitance, fanout | Liberty and SDC limits | one net at 365 fF against 300 fF | second full sign-off |
-| core clock insertion / skew over all sinks | <= 3.0 / 0.6 ns | 2.316 / 0.215 ns | `make clock-report`, same layout |
-| static IR drop per rail at virus power | <= 1.6% | 0.46% (VDD), 0.25% (VSS) | second full sign-off; map in [runs/ir_first_routed.rst](runs/ir_first_routed.rst) |
-| power at virus activity (typical corner) | | 100.0 mW | second full sign-off |
-| idle / virus standard-cell power | <= 15% | 9.26% (5.52 / 59.60 mW, slow corner) | `make power-idle CHECK_LAYOUT=routed`, same layout |
-| tone rate (workload) | >= 46.6 Mtones/s | 46.67 | testbench, `+test=workload` |
-| symbol latency (workload) | <= 504 cycles | 436 | testbench, `+test=workload` |
+| setup, func / capture / mbist | >= 0 ns | +0.506 (slow), +2.219 (typical), +2.772 (fast) | third full sign-off |
+| setup, shift at 25 MHz | >= 0 ns | +19.596 (slow) | third full sign-off |
+| hold, every mode | >= 0 ns | +0.039 (fast), +0.125 (typical), +0.182 (slow) | third full sign-off |
+| slew, capacitance, fanout | Liberty and SDC limits | no pin over | third full sign-off |
+| core clock insertion / skew over all sinks | <= 3.0 / 0.6 ns | 2.197 / 0.202 ns | `make clock-report`, same layout |
+| static IR drop per rail at virus power, func, slow corner, fed at the five taps | <= 1.6% | 0.299% (VDD, 3.23 mV), 0.297% (VSS, 3.21 mV) | third full sign-off; maps and tap check in [runs/closure_power_grid.rst](runs/closure_power_grid.rst) |
+| power at virus activity (slow corner) | | 82.5 mW | third full sign-off |
+| idle / virus standard-cell power | <= 15% | 9.35% (5.79 / 68.89 mW, slow corner) | `make power-idle CHECK_LAYOUT=routed`, same layout |
+| tone rate (workload) | >= 46.6 Mtones/s | 46.666 | testbench, `+test=workload`, in the same run |
+| symbol latency (workload, `bench_symbol_latency_cycles`) | <= 504 cycles | 436 | testbench, `+test=workload`, in the same run |
 | tracking turnaround | <= 32 cycles | 11 | tracker unit bench |
-| utilization, aspect | 52%, 3:2 | 51.8%, 2787.84 x 1859.76 um | second full sign-off |
+| die area, aspect | 5,180,000 to 5,190,000 um2, 1.49 to 1.51 | 5,184,710 um2, 1.499 (2787.84 x 1859.76 um) | third full sign-off |
+| utilization | 52% | 51.8% | third full sign-off |
 | cells (synthesis) | plan 32,000, size limit 96,000 | 87,101 (EQ_MULTS 3) | [runs/synthesis_by_unit.rst](runs/synthesis_by_unit.rst) |
-| DRC, LVS, antennas, routing | clean | clean | second full sign-off |
-| testbench on RTL and netlists, coverage, mutants | pass | pass (mutants 27 of 30 and 18 of 20) | second full sign-off |
-| BIST and TAP on the final netlist, ten macros | pass | pass, and the faulty-bit run fails `u_qmem1` | gate-level runs of the second full sign-off |
+| global routing over derated capacity | | 169 tracks, none short of real tracks | flow log of the same layout; [runs/closure_routing.rst](runs/closure_routing.rst) |
+| DRC, LVS, antennas, routing | clean | clean | third full sign-off |
+| testbench on RTL and netlists, coverage, mutants | pass | pass (mutants 27 of 30 and 18 of 20) | third full sign-off |
+| BIST and TAP on the final netlist, ten macros | pass | pass, and the faulty-bit run fails `u_qmem1` | gate-level runs of the third full sign-off |
 | reset to known outputs, scan flush of 8 chains | pass | pass on RTL and final netlist | `make reset-x scan-flush CHECK_LAYOUT=routed` |
 
 ## Using it
@@ -72,6 +78,7 @@ checks.
 | `make signoff-function` | `signoff` lock, design and bench groups |
 | `make early` | `signoff --early` on the placed DEF |
 | `make route gds views` | clock tree, routing, GDS, hand-off views (LEF, Liberty per corner, netlist, SPEF, SDC) |
+| `make eco` | ECO on the routed database: checks capacitance, slew, fanout and hold, and repairs any miss into the flow variant `eco` (then `make signoff VARIANT=eco`) |
 | `make signoff` | the whole sign-off and the own checks |
 | `make reset-x scan-flush power-idle clock-report` | own checks of what sign-off does not measure |
 
