@@ -414,8 +414,9 @@ of 4,907,284 um2 gives 51.8%, the nearest that the placement grid allows to
    * - tap y, VDD / VSS
      - 1853.52 / 1838.52 on the north edge, 6.24 / 21.24 on the south edge
 
-Each tap is a 20 um TopMetal2 pin on its rail's edge strap, and these are the
-block's only supply pins.
+Each tap is a 20 um TopMetal2 pin on its rail's 8 um edge strap, and these are
+the block's only supply pins. Sign-off judges static drop at the slow corner
+fed at exactly these ten points.
 
 
 Known limitations
