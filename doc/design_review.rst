@@ -67,8 +67,15 @@ First review
        with legal FFT timing and no stalls.
      - The virus is back-to-back short-GI 64-QAM packets, each QR overlapping
        its own first data symbol.
-     - Testbench run ``workload``; power over packet lengths (not run yet; the
-       cases ``virus_len1`` and ``virus_len8`` exist for it).
+     - Testbench run ``workload``; power over packet lengths by ``make
+       power-lengths CHECK_LAYOUT=routed`` on the signed-off layout (slow
+       corner, from 10 us to each run's end): 68.9 mW for the virus, 79.2 mW
+       for packets of one data symbol (``virus_len1``) and 63.1 mW for eight
+       (``virus_len8``). The stated virus is therefore not the highest-power
+       workload: one-symbol packets draw 15% more. Still open: the
+       specification's virus and the sign-off's workload are unchanged, and
+       the drop at 1.15 times the signed-off power would be about 0.35%
+       against 1.6% (scaled, not run).
    * - DR-07
      - medium
      - After a core reset or a dropped HT-LTF2 later data symbols are detected

@@ -174,3 +174,26 @@ It was seen to fail on the second whole run's files (commit 0393e46): the two
 south VDD taps were not local lows (5.155 against 5.171 mV mean drop at x =
 929.28 um), and ``--joins 0,11`` found 44 VDD straps joined to the south edge
 strap only through their full length; both exited 1.
+
+
+Power against packet length
+---------------------------
+
+``make power-lengths CHECK_LAYOUT=routed`` runs the testbench's workload on
+the final netlist three times, on the power virus (``virus``: 4 packets of 3
+data symbols) and on ``virus_len1`` (8 packets of 1) and ``virus_len8`` (3
+packets of 8) through ``+workload_case``, records each run's activity from
+10 us to its end, and reports the average power over that window at the slow
+corner with the extracted parasitics (``scripts/power_cases.tcl``), with
+the window and the energy for each data symbol. It judges nothing: it fails
+only when a run fails or a file or figure is missing. It is not part of
+``make own-checks``. On the signed-off layout (commit 26a3e32)::
+
+   case         cells (mW) macros (mW) total (mW)  window (us)    nJ/symbol
+   virus            59.927      8.960     68.888        66.26        380.4
+   virus_len1       68.582     10.597     79.179        80.68        798.5
+   virus_len8       54.484      8.631     63.115       102.26        268.9
+
+The windows end after each run's drain and register reads, which weigh a
+little more on the shorter runs; one-symbol packets draw the most power
+even so, since every packet runs the channel estimate and the QR once.

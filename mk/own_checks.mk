@@ -69,3 +69,28 @@ power-idle: $(CHECK_NETLIST) $(CHECK_DEF) $(CHECK_SPEF)
 		$(PNR_RUN) scripts/power_idle.tcl > $(POWER_DIR)/power.log 2>&1; \
 		status=$$?; grep -E '^(parasitics|case|idle|virus|PASS|FAIL)' $(POWER_DIR)/power.log; \
 		[ $$status -eq 0 ] && grep -q '^PASS power' $(POWER_DIR)/power.log
+
+# power against packet length: the workload run on the power virus and on
+# the cases of 1 and 8 data symbols a packet, on the same netlist, each from
+# VIRUS_FROM_PS to the run's end (not part of own-checks; it judges nothing)
+POWER_CASES = virus:12 virus_len1:8 virus_len8:24
+.PHONY: power-lengths
+power-lengths: $(CHECK_NETLIST) $(CHECK_DEF) $(CHECK_SPEF)
+	@$(if $(value SIM_ACTIVITY),true,echo "FAIL power-lengths: tools/tools.mk gives no SIM_ACTIVITY"; false)
+	@$(if $(CHECK_SPEF),true,echo "FAIL power-lengths: needs CHECK_LAYOUT=routed"; false)
+	mkdir -p $(POWER_DIR)/lengths
+	rm -f $(POWER_DIR)/lengths/*
+	status=0; pids=; for entry in $(POWER_CASES); do \
+		name=$${entry%%:*}; \
+		( $(call own_run,$(SIM_UNIT) tests/power/virus.f mdet_tb 1 $(POWER_DIR)/lengths/$$name.log $(CHECK_NETLIST) \
+			+test=workload +workload_case=$$name \
+			$(call SIM_ACTIVITY,$(POWER_DIR)/lengths/$${name}_nets.saif,mdet_tb.dut,$(VIRUS_FROM_PS)),power-lengths $$name run) ) & \
+		pids="$$pids $$!"; \
+	done; for pid in $$pids; do wait $$pid || status=1; done; [ $$status -eq 0 ]
+	for entry in $(POWER_CASES); do name=$${entry%%:*}; \
+		$(PYTHON) tests/power/saif_pins.py $(CHECK_NETLIST) $(POWER_DIR)/lengths/$${name}_nets.saif \
+			$(POWER_DIR)/lengths/$$name.saif || exit 1; done
+	MDET_DEF=$(CHECK_DEF) MDET_SPEF=$(CHECK_SPEF) MDET_SDC=constraints/mdet_func.sdc \
+		MDET_CASES="$(foreach entry,$(POWER_CASES),$(word 1,$(subst :, ,$(entry))) $(POWER_DIR)/lengths/$(word 1,$(subst :, ,$(entry))).saif $(word 2,$(subst :, ,$(entry))))" \
+		$(PNR_RUN) scripts/power_cases.tcl > $(POWER_DIR)/lengths/power.log 2>&1; \
+		status=$$?; grep -E '^(case|virus|FAIL)' $(POWER_DIR)/lengths/power.log; [ $$status -eq 0 ] && ! grep -q '^FAIL' $(POWER_DIR)/lengths/power.log

@@ -81,6 +81,7 @@ checks.
 | `make eco` | ECO on the routed database: checks capacitance, slew, fanout and hold, and repairs any miss into the flow variant `eco` (then `make signoff VARIANT=eco`) |
 | `make signoff` | the whole sign-off and the own checks |
 | `make reset-x scan-flush power-idle clock-report` | own checks of what sign-off does not measure |
+| `make power-lengths CHECK_LAYOUT=routed` | power of the final netlist on the virus and on packets of 1 and 8 data symbols |
 
 ## Documents
 
