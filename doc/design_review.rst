@@ -72,10 +72,11 @@ First review
        corner, from 10 us to each run's end): 68.9 mW for the virus, 79.2 mW
        for packets of one data symbol (``virus_len1``) and 63.1 mW for eight
        (``virus_len8``). The stated virus is therefore not the highest-power
-       workload: one-symbol packets draw 15% more. Still open: the
-       specification's virus and the sign-off's workload are unchanged, and
-       the drop at 1.15 times the signed-off power would be about 0.35%
-       against 1.6% (scaled, not run).
+       workload: one-symbol packets draw 15% more. Sign-off's power and ir
+       checks on that workload (``signoff/mdet_len1.toml``, ``--only
+       power,ir``, same layout): 94.3 mW, drop 0.330% VDD and 0.311% VSS
+       against 1.6%. Still open: the specification's virus and the main
+       sign-off's workload are unchanged.
    * - DR-07
      - medium
      - After a core reset or a dropped HT-LTF2 later data symbols are detected

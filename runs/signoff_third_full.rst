@@ -121,6 +121,25 @@ their highs in the equalizer's multipliers near (2,400, 720) um. The record
 "Power grid faults in the drop maps" gives the tap check and each tap's
 share of the current.
 
+Drop on the highest-power workload
+----------------------------------
+
+``make power-lengths CHECK_LAYOUT=routed`` on this layout found that packets
+of one data symbol (case ``virus_len1``) draw more power than the specified
+power virus (79.2 against 68.9 mW by the own script, doc/verification_own.rst,
+Power against packet length). ``signoff run signoff/mdet_len1.toml --only
+power,ir -j 8``, the same configuration with that workload, then gave on the
+same layout:
+
+.. code-block:: text
+
+   power total   94.3 mW on the run test=workload +workload_case=virus_len1, mode func, corner slow_1p08V_125C
+   drop/VDD      0.33019 % (at most 1.6), 3.57 mV at clkbuf_0__000662_ (46.517, 903.872)
+   drop/VSS      0.31065 % (at most 1.6), 3.35 mV at _140757_ (497.909, 906.928)
+
+Both rails stay within the limit at that power too. The main configuration
+still signs off on the specified virus.
+
 Own checks on the routed layout
 -------------------------------
 
