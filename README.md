@@ -34,6 +34,7 @@ another.
 | core clock insertion / skew over all sinks | <= 3.0 / 0.6 ns | 2.197 / 0.202 ns | `make clock-report`, same layout |
 | static IR drop per rail at virus power, func, slow corner, fed at the five taps | <= 1.6% | 0.299% (VDD, 3.23 mV), 0.297% (VSS, 3.21 mV) | third full sign-off; maps and tap check in [runs/closure_power_grid.rst](runs/closure_power_grid.rst) |
 | power at virus activity (slow corner) | | 82.5 mW | third full sign-off |
+| static IR drop and power on one-symbol packets, the highest-power workload found | <= 1.6% | 0.330% (VDD), 0.311% (VSS) at 94.3 mW | `signoff run signoff/mdet_len1.toml --only power,ir`, same layout; [runs/signoff_third_full.rst](runs/signoff_third_full.rst) |
 | idle / virus standard-cell power | <= 15% | 9.35% (5.79 / 68.89 mW, slow corner) | `make power-idle CHECK_LAYOUT=routed`, same layout |
 | tone rate (workload) | >= 46.6 Mtones/s | 46.666 | testbench, `+test=workload`, in the same run |
 | symbol latency (workload, `bench_symbol_latency_cycles`) | <= 504 cycles | 436 | testbench, `+test=workload`, in the same run |
