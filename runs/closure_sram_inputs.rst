@@ -106,7 +106,7 @@ Results
      - +0.512
      - +0.506
    * - electrical
-     - 36 of 37
+     - failed: 1 capacitance miss
      - 37 of 37 (the pending row aside)
      - 37 of 37
 

@@ -140,6 +140,27 @@ same layout:
 Both rails stay within the limit at that power too. The main configuration
 still signs off on the specified virus.
 
+Rebuild from a clean checkout
+-----------------------------
+
+``make signoff THREADS=8`` ran on commit d5f2248 from an empty build folder
+on a replaced machine: synthesis, the whole flow to GDS and the views, the
+whole sign-off command and the own checks, 24 min 8 s in all. Every
+recorded figure equalled this run's to the printed digits (setup
++0.50619 ns, hold +0.039069 ns, 82.518 mW, drop 0.29917% VDD and 0.29741%
+VSS, clock insertion 2.197 ns, idle/virus 9.35%), and ``record`` now applies,
+since ``runs/signoff.csv`` exists, and passes. Global routing ended at 160
+tracks over derated capacity on 134 gcell edges, none short of real tracks
+(169 in the flow log behind this run's figures); the layout was not compared
+shape by shape with that run's, whose build folder is gone.
+
+.. code-block:: text
+
+   PASS  record       18 of 18 items passed, 0 s
+   SIGNOFF PASS mdet: 30 passed; not applicable: frozen, rebuilt, levels, faults
+
+``make eco`` on that layout again found nothing to repair.
+
 Own checks on the routed layout
 -------------------------------
 

@@ -15,7 +15,11 @@ ten SRAM macros, memory BIST and a TAP.
 recorded in [runs/signoff_third_full.rst](runs/signoff_third_full.rst) and
 `runs/signoff.csv`) ended with SIGNOFF PASS: 29 checks passed, none failed,
 `signoff/pending` empty. The project's own checks of `make signoff` all passed
-on that layout, and the ECO stage (`make eco`) found nothing to repair.
+on that layout, and the ECO stage (`make eco`) found nothing to repair. A
+clean rebuild with `make signoff THREADS=8` on commit d5f2248 (24 min 8 s,
+from an empty build folder) ended with SIGNOFF PASS again, 30 checks passed,
+`record` among them, with every recorded figure unchanged (record "Rebuild
+from a clean checkout" in the same file).
 
 **RTL freeze** is declared at commit 3213c79, the last change under `rtl/`.
 Later RTL changes need a reason from a report, a review or a failing test. The
@@ -42,7 +46,7 @@ another.
 | die area, aspect | 5,180,000 to 5,190,000 um2, 1.49 to 1.51 | 5,184,710 um2, 1.499 (2787.84 x 1859.76 um) | third full sign-off |
 | utilization | 52% | 51.8% | third full sign-off |
 | cells (synthesis) | plan 32,000, size limit 96,000 | 87,101 (EQ_MULTS 3) | [runs/synthesis_by_unit.rst](runs/synthesis_by_unit.rst) |
-| global routing over derated capacity | | 169 tracks, none short of real tracks | flow log of the same layout; [runs/closure_routing.rst](runs/closure_routing.rst) |
+| global routing over derated capacity | | 169 tracks (160 in the clean rebuild), none short of real tracks | flow logs of the same flow; [runs/closure_routing.rst](runs/closure_routing.rst) |
 | DRC, LVS, antennas, routing | clean | clean | third full sign-off |
 | testbench on RTL and netlists, coverage, mutants | pass | pass (mutants 27 of 30 and 18 of 20) | third full sign-off |
 | BIST and TAP on the final netlist, ten macros | pass | pass, and the faulty-bit run fails `u_qmem1` | gate-level runs of the third full sign-off |
