@@ -46,7 +46,9 @@ First review
      - BIST start logic is ungated and a running BIST opens every gate toward
        an SRAM; BIST entry holds the ingress first.
      - Testbench runs ``bist`` and ``bist +sram_fault=u_qmem1`` on the RTL;
-       on netlists by sign-off's gate-level runs (not run yet).
+       on the final netlist by sign-off's gate-level runs (``gatesim``,
+       passed in the third full sign-off, commit 26a3e32, and again in its
+       clean rebuild on d5f2248).
    * - DR-04
      - medium
      - The biased MMSE estimate puts 64-QAM levels on the wrong side of the
@@ -162,7 +164,9 @@ Second review
        asynchronously.
      - Foreign resets arrive only as synchronized levels used as synchronous
        clears, with a four-phase handshake.
-     - Testbench reset runs; sign-off's crossing check (not run yet).
+     - Testbench reset runs; sign-off's crossing check (``crossings``,
+       passed in the third full sign-off, commit 26a3e32, and again in its
+       clean rebuild on d5f2248).
    * - R2-4
      - After an FFT reset across an LTF, data is equalized with the previous
        packet's channel.
