@@ -69,7 +69,11 @@ the overflow it was meant for.
 The signed-off run (26a3e32, ``THREADS=8``) routed globally as
 ``build/swap`` did: 169 tracks over derated capacity, none short of real
 tracks, worst setup slack 0.51 ns at global route, and detailed routing
-with no violation.
+with no violation. The clean rebuild of the same flow on commit d5f2248
+(``make signoff THREADS=8``, another machine) ended global routing at 160
+tracks on 134 gcell edges, none short of real tracks, with every sign-off
+figure equal to the signed-off run's; why the router's last count differs
+by 9 tracks between the two was not traced.
 
 The router's log lines for both are in ``tools/log_excerpts.rst``.
 
