@@ -779,6 +779,11 @@ expected LLRs come from the floating-point model with the specified tracker.
      - 1401
      - 3 of 6 symbols, 16-QAM, ``LOOP`` 0x0000, 0x4141, 0x2312
      - loop filter shifts, fast drift
+   * - ``slope_ramp``
+     - 1402
+     - 1 of 32 symbols, 64-QAM, Rician, 35 dB, ``LOOP`` 0x6520, slope drift
+       2.8e-4 rad per tone per symbol
+     - integral path of the slope loop
    * - ``drop_data``
      - 1501
      - 1 of 6 symbols, symbol 2 cut after 40 samples
@@ -800,6 +805,18 @@ data symbols is therefore
 which falls with N when P_first + 2 P_ltf is above 3 P_data and rises
 otherwise. The three virus cases (1, 3 and 8 symbols) bracket the choice, and
 the power runs on them decide it.
+
+In most cases the slope gain is 1, so the data tones take each symbol's own
+slope measurement and ``slope_rate`` serves only the pilots' prediction.
+``slope_ramp`` lowers the slope gain to 1/32 with a rate gain of 1/64, which
+leaves the data tones to the loop's estimate. It drives the loop with the 40
+ppm sampling offset that the specification takes for its slope format (Angle
+formats), and after 32 symbols the slope is 9.0e-3 rad per tone, below the
+0.0123 at which it saturates. The specified loop stays within 6.6 degrees of
+the true phase at tones -58 and 58. A loop without its slope integral would
+fall 18.6 degrees behind there by the last symbol, and its LLRs would miss the
+accuracy rule (a mean difference of 0.96, and 3.4% of the codes more than 4
+away).
 
 
 What the model leaves out

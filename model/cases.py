@@ -48,6 +48,8 @@ CASES = [
          [PacketSpec(2, 6, 30.0, "rician", loop=0x0000, phase_rate=0.08, slope_rate=3e-4),
           PacketSpec(2, 6, 30.0, "rician", loop=0x4141, phase_rate=-0.08, slope_rate=-3e-4),
           PacketSpec(2, 6, 30.0, "rician", loop=0x2312)]),
+    Case("slope_ramp", "sampling-offset ramp of 40 ppm over 32 64-QAM symbols, slope gains 1/32 and 1/64", 1402,
+         [PacketSpec(3, 32, 35.0, "rician", loop=0x6520, slope_rate=2.8e-4)]),
     Case("drop_data", "data symbol 2 ends early after 40 samples and is dropped", 1501,
          [PacketSpec(3, 6, 30.0, "rician", truncate={2: 40})]),
     Case("long", "one long 64-QAM packet for backpressure", 1601,
