@@ -395,7 +395,9 @@ counts them (the FFT reset for the ingress's drops, the core reset for the
 rest). They reach the registers as a snapshot that is at most 16
 ``fabric_clk`` cycles old. A ``STATUS`` bit is set in the cycle in which a new
 snapshot shows its counter advanced and is cleared by writing 1. If both meet
-in one cycle, the set wins.
+in one cycle, the set wins. A fabric reset clears ``STATUS``, and the first
+snapshot after it sets no bit, so that counts made before the reset never set
+one.
 
 ``MOD`` and ``LOOP`` are taken into the core when a packet's HT-LTF1 is accepted
 and hold for that packet. A write that reaches the core while an HT-LTF1 is
