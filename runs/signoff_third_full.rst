@@ -161,6 +161,20 @@ shape by shape with that run's, whose build folder is gone.
 
 ``make eco`` on that layout again found nothing to repair.
 
+Probe with a stricter antenna deck
+----------------------------------
+
+The kit's antenna deck counts a driver as a diode on a net even where only a
+higher metal joins it to the gate, so it can pass a long lower-metal antenna
+that the fab would see before that metal exists. As a probe, a run-time copy
+of the kit's antenna deck, in which a diode (over 0.16 um2) counts only on
+the part of the net built up to the layer being judged, was run by KLayout in batch mode on the GDS of the
+clean rebuild (d5f2248). It read the whole layout (5,629,885 Activ and
+9,245,789 Metal1 polygons) and reported no violation of any antenna rule, in
+19 minutes. This is a probe and not one of the project's checks: it is not
+part of ``make signoff``, and it was not run on a layout with a known
+violation.
+
 Own checks on the routed layout
 -------------------------------
 
