@@ -161,6 +161,23 @@ shape by shape with that run's, whose build folder is gone.
 
 ``make eco`` on that layout again found nothing to repair.
 
+Sign-off after the testbench additions
+--------------------------------------
+
+The testbench then gained the ``slope_ramp`` packet in the registers run and
+sixteen fabric resets across the counter transfer in ``reset_alone`` (see the
+testbench's notes on surviving mutants). ``make signoff THREADS=8`` on commit
+c873a31 reused the layout and ran the whole sign-off and the own checks in
+22 min 2 s: SIGNOFF PASS, 30 passed, every figure as before. The mutant check
+now catches the slope-rate mutant.
+
+.. code-block:: text
+
+   PASS  mutants      2 of 2 items passed, 1057 s
+   90 % (at least 85), 27 of 30 caught (1 others proved equivalent)
+   95 % (at least 70), 19 of 20 caught (1 others proved equivalent)
+   SIGNOFF PASS mdet: 30 passed; not applicable: frozen, rebuilt, levels, faults
+
 Probe with a stricter antenna deck
 ----------------------------------
 

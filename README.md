@@ -19,7 +19,10 @@ on that layout, and the ECO stage (`make eco`) found nothing to repair. A
 clean rebuild with `make signoff THREADS=8` on commit d5f2248 (24 min 8 s,
 from an empty build folder) ended with SIGNOFF PASS again, 30 checks passed,
 `record` among them, with every recorded figure unchanged (record "Rebuild
-from a clean checkout" in the same file).
+from a clean checkout" in the same file). After the testbench gained the
+`slope_ramp` packet and the fabric-reset sweep, `make signoff THREADS=8` on
+commit c873a31 (22 min 3 s, same layout) ended with SIGNOFF PASS, 30 passed,
+and every own check passing.
 
 **RTL freeze** is declared at commit 3213c79, the last change under `rtl/`.
 Later RTL changes need a reason from a report, a review or a failing test. The
@@ -48,7 +51,7 @@ another.
 | cells (synthesis) | plan 32,000, size limit 96,000 | 87,101 (EQ_MULTS 3) | [runs/synthesis_by_unit.rst](runs/synthesis_by_unit.rst) |
 | global routing over derated capacity | | 169 tracks (160 in the clean rebuild), none short of real tracks | flow logs of the same flow; [runs/closure_routing.rst](runs/closure_routing.rst) |
 | DRC, LVS, antennas, routing | clean | clean | third full sign-off |
-| testbench on RTL and netlists, coverage, mutants | pass | pass (mutants 27 of 30 and 18 of 20) | third full sign-off |
+| testbench on RTL and netlists, coverage, mutants | pass | pass (lines 99.5%, branches 98.6%, mutants 27 of 30 and 19 of 20; survivors in [tb/README.rst](tb/README.rst)) | `make signoff` on c873a31 |
 | BIST and TAP on the final netlist, ten macros | pass | pass, and the faulty-bit run fails `u_qmem1` | gate-level runs of the third full sign-off |
 | reset to known outputs, scan flush of 8 chains | pass | pass on RTL and final netlist | `make reset-x scan-flush CHECK_LAYOUT=routed` |
 
