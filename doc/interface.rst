@@ -3,7 +3,7 @@ mdet interface specification
 
 This document gives everything that can be seen at the ports and registers of
 ``mdet``, so that the block can be verified from it alone. How the block works
-inside is in the specification (doc/plan.rst).
+inside is in the specification (mdet: MIMO MMSE detector specification).
 
 
 Ports

@@ -11,7 +11,7 @@ for two spatial streams to the decoder. It is one flat block in IHP SG13G2 at
 140 MHz with ten SRAM macros.
 
 The ports and registers, and every outcome that a user can see, are in the
-interface specification (doc/interface.rst). This document describes how the
+interface specification (mdet interface specification). This document describes how the
 block works inside and why its sizes are what they are.
 
 .. contents::
@@ -393,7 +393,7 @@ Outline and supply taps
 -----------------------
 
 The outline is fixed at RTL freeze from the final layout of the whole sign-off
-of commit 0393e46 (floorplan derivation in doc/floorplan.rst). Standard cells
+of commit 0393e46 (derivation in "mdet floorplan, power grid and clock plan"). Standard cells
 without fill or decap take 1,640,323 um2 and the macros 900,458 um2, so a core
 of 4,907,284 um2 gives 51.8%, the nearest that the placement grid allows to
 52%.
