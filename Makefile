@@ -190,13 +190,19 @@ clock-report: $(CLOCK_ODB_$(CLOCK_STAGE))
 		$(PNR_RUN) scripts/clock_report.tcl > $(BUILD)/clock_report_$(CLOCK_STAGE).log 2>&1; \
 		status=$$?; grep -E '^(clock|FAIL)' $(BUILD)/clock_report_$(CLOCK_STAGE).log; exit $$status
 
-# picture of the final layout, for the run records
+# pictures of the final layout: cells by unit for the README, and the supply grid
+# They read whatever final DEF is there and rebuild nothing, so that
+# FLOW_WORK can point at another build's flow folder.
 LAYOUT_PICTURE = runs/mdet_layout.png
-.PHONY: layout-picture
-layout-picture: $(FLOW_RESULTS)/6_final.gds
-	QT_QPA_PLATFORM=offscreen MDET_DEF=$(FINAL).def MDET_PICTURE=$(LAYOUT_PICTURE) MDET_RESOLUTION=4.0 \
-		openroad -exit -no_splash flow/scripts/picture.tcl > $(BUILD)/layout_picture.log 2>&1 \
-		|| (tail -20 $(BUILD)/layout_picture.log; exit 1)
+GRID_PICTURE = runs/mdet_supply_grid.png
+.PHONY: layout-picture grid-picture
+layout-picture:
+	test -f $(FINAL).def || { echo "layout-picture: no final layout $(FINAL).def"; exit 1; }
+	$(PYTHON) scripts/layout_pictures.py units $(FINAL).def $(LAYOUT_PICTURE)
+
+grid-picture:
+	test -f $(FINAL).def || { echo "grid-picture: no final layout $(FINAL).def"; exit 1; }
+	$(PYTHON) scripts/layout_pictures.py grid $(FINAL).def $(GRID_PICTURE)
 
 # the whole sign-off: the command on the final layout, then the project's own
 # checks of the targets that it does not measure, all run whatever fails

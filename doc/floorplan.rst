@@ -281,6 +281,13 @@ everywhere else.
 Vias join Metal1 to TopMetal1 at every crossing, TopMetal1 to TopMetal2, and
 over the SRAMs Metal4 to Metal5 and Metal5 to TopMetal1.
 
+.. image:: ../runs/mdet_supply_grid.png
+
+The picture shows the signed-off grid over the macro outlines, VDD in red and
+VSS in blue: the rings and straps on TopMetal2 and TopMetal1, the Metal5
+straps over the SRAMs and the ten taps, without the Metal1 rails and the vias.
+``make grid-picture`` draws it from the final DEF.
+
 The rings are as wide as the straps, so that every TopMetal1 strap meets its
 edge strap in a square 8 x 8 um via array, as at the crossings inside the
 core, and each VSS TopMetal1 strap (and TopMetal1 side of the VSS ring) runs

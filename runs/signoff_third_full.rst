@@ -212,5 +212,5 @@ from sign-off's by 17 ps.
 .. image:: mdet_layout.png
 
 The layout picture (``make layout-picture``) shows the five macro rows, with
-the SINR memory at the west end of the third north row, the pins and the
-routed design.
+the SINR memory at the west end of the third north row, the pins, the supply
+taps and the placed cells by unit.

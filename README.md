@@ -8,7 +8,15 @@ pilots of every data symbol, equalizes every tone and sends max-log LLRs for
 two streams to the decoder. It is one flat block in IHP SG13G2 at 140 MHz with
 ten SRAM macros, memory BIST and a TAP.
 
-![routed layout](runs/mdet_layout.png)
+![signed-off layout, cells coloured by unit](runs/mdet_layout.png)
+
+The signed-off layout, with the standard cells coloured by unit among the ten
+SRAM macros, and the signal pins and the ten supply taps on the die edge.
+Synthesis flattens the design and keeps the unit only in the names of
+registers and clock gates, so every other cell is shown in the unit of the
+nearest named register or SRAM that it feeds. `make layout-picture` draws it
+from the final DEF (`scripts/layout_pictures.py`), and `make grid-picture`
+draws the supply grid in [runs/mdet_supply_grid.png](runs/mdet_supply_grid.png).
 
 **Status: signed off.** The whole sign-off run on commit 26a3e32
 (`make gds views THREADS=8`, then `signoff run signoff/mdet.toml --record -j 8`,
@@ -61,7 +69,8 @@ The tools the project needs are the installed sign-off command `signoff`, the
 team's synthesis, place-and-route, simulation and equivalence tools (see
 [tools/README.rst](tools/README.rst) for names, versions and which one runs
 each step), OpenROAD-flow-scripts in `$FLOW_HOME`, the IHP SG13G2 PDK in
-`$PDK_ROOT`, Verilator and Python 3 with numpy.
+`$PDK_ROOT`, Verilator and Python 3 with numpy, and KLayout's Python module
+for the layout pictures.
 
 The test command, which CI runs, is:
 
@@ -90,6 +99,7 @@ checks.
 | `make signoff` | the whole sign-off and the own checks |
 | `make reset-x scan-flush power-idle clock-report` | own checks of what sign-off does not measure |
 | `make power-lengths CHECK_LAYOUT=routed` | power of the final netlist on the virus and on packets of 1 and 8 data symbols |
+| `make layout-picture grid-picture` | the pictures of the final layout in runs/: cells by unit, and the supply grid |
 
 ## Documents
 
