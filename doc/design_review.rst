@@ -69,16 +69,14 @@ First review
        with legal FFT timing and no stalls.
      - The virus is back-to-back short-GI 64-QAM packets, each QR overlapping
        its own first data symbol.
-     - Testbench run ``workload``; power over packet lengths by ``make
-       power-lengths CHECK_LAYOUT=routed`` on the signed-off layout (slow
-       corner, from 10 us to each run's end): 68.9 mW for the virus, 79.2 mW
-       for packets of one data symbol (``virus_len1``) and 63.1 mW for eight
-       (``virus_len8``). The stated virus is therefore not the highest-power
-       workload: one-symbol packets draw 15% more. Sign-off's power and ir
-       checks on that workload (``signoff/mdet_len1.toml``, ``--only
-       power,ir``, same layout): 94.3 mW, drop 0.330% VDD and 0.311% VSS
-       against 1.6%. Still open: the specification's virus and the main
-       sign-off's workload are unchanged.
+     - Testbench run ``workload``; power over packet lengths and decoder
+       stalls by ``make power-lengths CHECK_LAYOUT=routed`` on the signed-off
+       layout (slow corner, from 10 us to each run's end): 79.2 mW for
+       packets of one data symbol (``virus_len1``), 68.9 mW for three
+       (``virus``), 63.1 mW for eight (``virus_len8``), and 79.2 mW for one
+       with decoder stalls of 1 to 8 cycles. Back-to-back one-symbol packets
+       are therefore the power virus: the ``workload`` run plays them, and
+       sign-off's power and ir checks judge them.
    * - DR-07
      - medium
      - After a core reset or a dropped HT-LTF2 later data symbols are detected

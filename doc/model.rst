@@ -742,11 +742,11 @@ expected LLRs come from the floating-point model with the specified tracker.
    * - ``virus``
      - 1001
      - 4 of 3 symbols, 64-QAM, Rayleigh, 30 dB
-     - power virus and sustained workload
+     - power against packet length
    * - ``virus_len1``
      - 1002
      - 8 of 1 symbol, otherwise as ``virus``
-     - power against packet length
+     - power virus and sustained workload (``workload`` run)
    * - ``virus_len8``
      - 1003
      - 3 of 8 symbols, otherwise as ``virus``
@@ -804,7 +804,13 @@ data symbols is therefore
 
 which falls with N when P_first + 2 P_ltf is above 3 P_data and rises
 otherwise. The three virus cases (1, 3 and 8 symbols) bracket the choice, and
-the power runs on them decide it.
+the power runs on them decided it. On the routed netlist at the slow corner
+(``make power-lengths CHECK_LAYOUT=routed``) packets of one data symbol draw
+79.2 mW, three 68.9 mW and eight 63.1 mW, so P(N) falls with N and the power
+virus is the shortest legal packet, one data symbol, played back to back
+(``virus_len1``). Decoder stalls of 1 to 8 cycles on that case left its power
+at 79.2 mW, because the LLR output of one-symbol packets is far below the
+port's rate.
 
 In most cases the slope gain is 1, so the data tones take each symbol's own
 slope measurement and ``slope_rate`` serves only the pilots' prediction.

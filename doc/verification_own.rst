@@ -83,8 +83,10 @@ Idle power
 Two simulations of the same netlist give the activity. The idle run
 (``tests/power/idle_tb.sv``) is the reset bench's set-up without checks. It
 releases the resets and records 10 us from 3 us on. The virus run is the
-top-level testbench's ``workload`` run (``tests/cases/virus.stim``, four
-back-to-back 64-QAM packets), recorded from 10 us to its end at about 76 us.
+top-level testbench's ``workload`` run (``tests/cases/virus_len1.stim``,
+eight back-to-back 64-QAM packets of one data symbol), recorded from 10 us to
+its end at about 91 us. Up to commit c873a31 it played ``virus.stim``, four
+packets of three data symbols, to about 76 us.
 That run must pass its own LLR checks. The simulator writes net activity
 only, so ``tests/power/saif_pins.py`` copies each net's figures onto the pins
 of every cell on it. It fails if fewer than 99% of the connected pins find

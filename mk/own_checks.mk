@@ -70,10 +70,12 @@ power-idle: $(CHECK_NETLIST) $(CHECK_DEF) $(CHECK_SPEF)
 		status=$$?; grep -E '^(parasitics|case|idle|virus|PASS|FAIL)' $(POWER_DIR)/power.log; \
 		[ $$status -eq 0 ] && grep -q '^PASS power' $(POWER_DIR)/power.log
 
-# power against packet length: the workload run on the power virus and on
-# the cases of 1 and 8 data symbols a packet, on the same netlist, each from
-# VIRUS_FROM_PS to the run's end (not part of own-checks; it judges nothing)
-POWER_CASES = virus:12 virus_len1:8 virus_len8:24
+# power against packet length and decoder stalls: the workload run on the
+# cases of 1, 3 and 8 data symbols a packet, and on 1 with ready low for 1 to
+# 8 cycles at random, on the same netlist, each from VIRUS_FROM_PS to the
+# run's end (not part of own-checks; it judges nothing)
+# Entries are NAME:CASE:DATA_SYMBOLS:LONGEST_STALL.
+POWER_CASES = len1:virus_len1:8:0 len3:virus:12:0 len8:virus_len8:24:0 len1_stalls:virus_len1:8:8
 .PHONY: power-lengths
 power-lengths: $(CHECK_NETLIST) $(CHECK_DEF) $(CHECK_SPEF)
 	@$(if $(value SIM_ACTIVITY),true,echo "FAIL power-lengths: tools/tools.mk gives no SIM_ACTIVITY"; false)
@@ -81,9 +83,10 @@ power-lengths: $(CHECK_NETLIST) $(CHECK_DEF) $(CHECK_SPEF)
 	mkdir -p $(POWER_DIR)/lengths
 	rm -f $(POWER_DIR)/lengths/*
 	status=0; pids=; for entry in $(POWER_CASES); do \
-		name=$${entry%%:*}; \
+		name=$$(echo $$entry | cut -d: -f1); source_case=$$(echo $$entry | cut -d: -f2); \
+		stall=$$(echo $$entry | cut -d: -f4); \
 		( $(call own_run,$(SIM_UNIT) tests/power/virus.f mdet_tb 1 $(POWER_DIR)/lengths/$$name.log $(CHECK_NETLIST) \
-			+test=workload +workload_case=$$name \
+			+test=workload +workload_case=$$source_case +workload_stalls=$$stall \
 			$(call SIM_ACTIVITY,$(POWER_DIR)/lengths/$${name}_nets.saif,mdet_tb.dut,$(VIRUS_FROM_PS)),power-lengths $$name run) ) & \
 		pids="$$pids $$!"; \
 	done; for pid in $$pids; do wait $$pid || status=1; done; [ $$status -eq 0 ]
@@ -91,6 +94,6 @@ power-lengths: $(CHECK_NETLIST) $(CHECK_DEF) $(CHECK_SPEF)
 		$(PYTHON) tests/power/saif_pins.py $(CHECK_NETLIST) $(POWER_DIR)/lengths/$${name}_nets.saif \
 			$(POWER_DIR)/lengths/$$name.saif || exit 1; done
 	MDET_DEF=$(CHECK_DEF) MDET_SPEF=$(CHECK_SPEF) MDET_SDC=constraints/mdet_func.sdc \
-		MDET_CASES="$(foreach entry,$(POWER_CASES),$(word 1,$(subst :, ,$(entry))) $(POWER_DIR)/lengths/$(word 1,$(subst :, ,$(entry))).saif $(word 2,$(subst :, ,$(entry))))" \
+		MDET_CASES="$(foreach entry,$(POWER_CASES),$(word 1,$(subst :, ,$(entry))) $(POWER_DIR)/lengths/$(word 1,$(subst :, ,$(entry))).saif $(word 3,$(subst :, ,$(entry))))" \
 		$(PNR_RUN) scripts/power_cases.tcl > $(POWER_DIR)/lengths/power.log 2>&1; \
-		status=$$?; grep -E '^(case|virus|FAIL)' $(POWER_DIR)/lengths/power.log; [ $$status -eq 0 ] && ! grep -q '^FAIL' $(POWER_DIR)/lengths/power.log
+		status=$$?; grep -E '^(case|len|FAIL)' $(POWER_DIR)/lengths/power.log; [ $$status -eq 0 ] && ! grep -q '^FAIL' $(POWER_DIR)/lengths/power.log
