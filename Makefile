@@ -178,6 +178,12 @@ $(VIEWS)/mdet.sdc: $(FLOW_RESULTS)/6_final.gds $(wildcard constraints/*.sdc) flo
 	MDET_CORNER=slow MDET_SDC=constraints/mdet_func.sdc MDET_SDC_OUT=$@ $(VIEW_RUN) > $(VIEWS)/mdet_sdc.log 2>&1 \
 		|| (tail -20 $(VIEWS)/mdet_sdc.log; exit 1)
 
+# pin tables of the integration notes, from the hand-off LEF
+.PHONY: pin-table
+pin-table:
+	$(PYTHON) scripts/pin_table.py $(VIEWS)/mdet.lef > doc/integration_pins.rst.new
+	mv doc/integration_pins.rst.new doc/integration_pins.rst
+
 # core clock insertion and skew, after the tree (CLOCK_STAGE=cts) or on the
 # extracted final layout
 CLOCK_STAGE ?= final

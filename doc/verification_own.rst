@@ -1,13 +1,15 @@
-Reset, scan and idle-power checks
-=================================
+Reset, scan, idle-power and view checks
+=======================================
 
-Three checks cover what the sign-off command does not measure. One shows that
+Four checks cover what the sign-off command does not measure. One shows that
 no control output of ``mdet`` is unknown after reset, one shifts a pattern
-through every scan chain of the layout's netlist, and one compares idle power
-with power-virus power against the 15% target. Each is a make target that
-exits non-zero on a miss. It also fails when it cannot run: a missing netlist,
-DEF, SPEF, case file or tool runner, a crash, or a run past ``OWN_TIMEOUT``
-(1,800 s). Work files go to ``build/own/``.
+through every scan chain of the layout's netlist, one compares idle power
+with power-virus power against the 15% target, and one holds the hand-off
+views to the netlist, the pin plan and the constraints. Each is a make target
+that exits non-zero on a miss. It also fails when it cannot run: a missing
+netlist, DEF, SPEF, view, case file or tool runner, a line that its parser
+does not know, a crash, or a run past ``OWN_TIMEOUT`` (1,800 s). Work files
+go to ``build/own/``.
 
 .. list-table::
    :header-rows: 1
@@ -28,10 +30,15 @@ DEF, SPEF, case file or tool runner, a crash, or a run past ``OWN_TIMEOUT``
      - ``tests/power/``, ``scripts/power_idle.tcl``
      - the netlist, DEF and parasitics
      - idle standard-cell power is at most 15% of virus standard-cell power
+   * - ``make views-check``
+     - ``scripts/check_views.py``
+     - the hand-off views and the final DEF
+     - every port has its pin, edge, layer and clock arcs, and the LEF is the
+       die's size
 
 The netlist is the placed one (``build/flow/mdet_placed.v``) by default.
 With ``CHECK_LAYOUT=routed`` the checks take ``6_final.v``, ``6_final.def``
-and ``6_final.spef`` of the flow instead. ``make own-checks`` runs all three.
+and ``6_final.spef`` of the flow instead. ``make own-checks`` runs all four.
 Netlists are simulated from X with the kit's cell models, without specify
 blocks, and with the kit's SRAM models (``FUNCTIONAL`` defined).
 
@@ -107,6 +114,111 @@ To see it fail, the enables of the three root clock gates were tied high in
 a copy of the placed netlist. Idle standard-cell power rose to 37.129 mW
 against 78.395 mW for the virus, 47.36%, and the target exited 1. Without a
 ``SIM_ACTIVITY`` runner in ``tools/tools.mk`` it exits 1 before any run.
+
+
+Hand-off views
+--------------
+
+``scripts/check_views.py`` reads the views that ``make views`` writes
+(``build/flow/views/``), the final DEF and ``flow/config.mk``, and checks
+six things.
+
+* The LEF holds one macro ``mdet`` of class BLOCK, whose SIZE equals both
+  the DEF's DIEAREA and the flow's ``DIE_AREA``.
+* The LEF's signal pins are exactly the netlist's top-level ports, bit for
+  bit and with the same directions.
+* Each pin lies on the edge that the floorplan check's pin sides give it, on
+  the layer that the flow's pin placer uses for that edge (``IO_PLACER_H``
+  on the west and east edges, ``IO_PLACER_V`` on the north and south). The
+  pins of one edge spread over no more than ``PIN_SPAN``.
+* VDD (USE POWER) and VSS (USE GROUND) have one TopMetal2 shape at each of
+  the floorplan check's five tap points and no other shape, and there is no
+  other supply pin.
+* Each timing model (slow, typical and fast) has every port bit with the
+  netlist's direction and the pg pins VDD and VSS. It marks each clock of
+  the hand-off SDC as a clock and gives it clock tree path arcs.
+* Every other input has setup and hold arcs, and every other output a
+  clock-to-output arc, related to the one clock that the SDC's input or
+  output delay names for that port and to no other.
+
+Four kinds of port carry no arc, and the script names them with the reason.
+The ports that the constraints hold with ``set_case_analysis``
+(``test_mode``, ``scan_en``) are static. The resets are bounded by
+``set_max_delay`` from the port and have no input delay. The model marks
+``ahb_hreadyout``, ``ahb_hresp`` and ``scan_out`` as constant in the
+functional mode. No cell of the netlist reads ``ahb_htrans[0]`` and
+``ahb_hwdata[31:16]``. The first two kinds are read from the constraints and
+the others from the netlist and the models, so there is no typed list of
+ports. The pin sides and tap points come from ``scripts/check_floorplan.py``
+and the layers, pin span and die from ``flow/config.mk``, so the plan is
+written in one place.
+
+``make views-check`` runs it on ``$(VIEWS)`` and ``$(FINAL).def``
+(``VIEWS_DEF``). No view is a prerequisite of the target, so a missing view
+fails the check instead of starting the layout flow.
+
+It was seen to fail on seven broken copies of the signed-off views in the
+build folder, each with the unchanged views linked beside it, through
+``make views-check VIEWS=build/views_NAME VIEWS_DEF=...``. Every run exited
+non-zero with these lines:
+
+.. list-table::
+   :header-rows: 1
+
+   * - copy
+     - change
+     - lines
+   * - ``pin_edge``
+     - ``llr_valid`` moved to the west edge of the LEF
+     - ``FAIL pin llr_valid lies on the west edge, plan east``
+   * - ``pin_removed``
+     - ``tap_tdo`` removed from the LEF
+     - ``FAIL ports without a LEF pin: tap_tdo``
+   * - ``lef_size``
+     - LEF one site wider
+     - ``FAIL LEF SIZE 2788.32 x 1859.76 um differs from the DEF DIEAREA
+       2787.84 x 1859.76 um``, and the same against ``DIE_AREA``
+   * - ``lib_port``
+     - ``llr_ready`` removed from the slow model
+     - ``FAIL mdet_slow.lib: ports missing: llr_ready``
+   * - ``lib_clock``
+     - ``related_pin`` removed from ``llr_valid``'s arcs in the fast model
+     - ``FAIL mdet_fast.lib: llr_valid has a timing arc without a related
+       pin`` and ``FAIL mdet_fast.lib: output llr_valid has no
+       clock-to-output arc from core_clk``
+   * - ``missing``
+     - no typical model
+     - ``FAIL build/views_missing/mdet_typ.lib is missing or empty``
+   * - ``unparsed``
+     - a ``PROPERTY`` line in the first LEF pin
+     - ``FAIL build/views_unparsed/mdet.lef line 16: unparsed in pin:
+       PROPERTY mdet_side "north" ;``
+
+On the views of the signed-off layout (the whole sign-off of commit c873a31)
+it passes in 1.4 s:
+
+.. code-block:: text
+
+   check netlist: 266 port bits, 17 inputs read by no cell
+   check lef size: 2787.84 x 1859.76 um against the die 2787.84 x 1859.76 um
+   check lef pins west: 93 on Metal3, 718.6 to 958.0 um
+   check lef pins east: 63 on Metal3, 718.6 to 770.7 um
+   check lef pins north: 88 on Metal2, 1274.4 to 1513.4 um
+   check lef pins south: 22 on Metal2, 1274.4 to 1513.4 um
+   check lef supply VDD: 5 TopMetal2 taps
+   check lef supply VSS: 5 TopMetal2 taps
+   check sdc: 3 clocks, 260 ports with a delay, 3 bounded resets, 2 held ports
+   check liberty mdet_slow.lib: 266 ports, 3 clocks, 231 with arcs to their clock
+   check liberty mdet_slow.lib: scan_en test_mode exempt, static
+   check liberty mdet_slow.lib: core_rst_n fabric_rst_n fft_rst_n exempt, reset
+   check liberty mdet_slow.lib: ahb_hreadyout ahb_hresp scan_out[0:7] exempt, constant
+   check liberty mdet_slow.lib: ahb_htrans[0] ahb_hwdata[16:31] exempt, unread
+   (the same for mdet_typ.lib and mdet_fast.lib, then the reason for each kind)
+   check passed
+
+The check compares the views with each other and with the plan. It does not
+compare the LEF's pins with the DEF's or the GDS's shapes, and it does not
+judge the figures in the timing models.
 
 
 Results

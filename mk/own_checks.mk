@@ -1,4 +1,5 @@
-# Reset, scan and idle-power checks on the RTL and the layout's netlist
+# Reset, scan, idle-power and hand-off view checks on the RTL, the layout's
+# netlist and the views
 
 OWN_BUILD = build/own
 OWN_TIMEOUT ?= 1800
@@ -24,8 +25,8 @@ timeout $(OWN_TIMEOUT) $(1); status=$$?; \
 	[ $$status -eq 0 ]
 endef
 
-.PHONY: reset-x scan-flush power-idle own-checks
-own-checks: reset-x scan-flush power-idle
+.PHONY: reset-x scan-flush power-idle views-check own-checks
+own-checks: reset-x scan-flush power-idle views-check
 
 # control outputs known after a reset of all domains, RTL and netlist
 reset-x: $(RTL_FILES) $(RTL_SOURCES) $(CHECK_NETLIST)
@@ -69,6 +70,14 @@ power-idle: $(CHECK_NETLIST) $(CHECK_DEF) $(CHECK_SPEF)
 		$(PNR_RUN) scripts/power_idle.tcl > $(POWER_DIR)/power.log 2>&1; \
 		status=$$?; grep -E '^(parasitics|case|idle|virus|PASS|FAIL)' $(POWER_DIR)/power.log; \
 		[ $$status -eq 0 ] && grep -q '^PASS power' $(POWER_DIR)/power.log
+
+# hand-off views against the netlist's ports, the pin plan, the die and the
+# constraints' clocks
+# No view is a prerequisite, so that a missing one fails here instead of
+# starting the layout flow.
+VIEWS_DEF ?= $(FINAL).def
+views-check:
+	$(call own_run,$(PYTHON) scripts/check_views.py $(VIEWS) $(VIEWS_DEF) flow/config.mk,views-check)
 
 # power against packet length: the workload run on the power virus and on
 # the cases of 1 and 8 data symbols a packet, on the same netlist, each from

@@ -1,0 +1,645 @@
+mdet integration notes
+======================
+
+``mdet`` is the 2x2 MIMO MMSE detector of the Wi-Fi 4 client chip, a flat
+hard block of 2,787.84 x 1,859.76 um in IHP SG13G2 with ten SRAM macros. FFT
+samples come in on ``fft_clk`` at the west edge and LLRs leave on
+``core_clk`` at the east edge. The AHB-Lite registers are on ``fabric_clk``
+at the north edge, and the resets of the core, the scan ports and the test
+access port are at the south edge. These notes give what the chip team needs
+to place, supply, clock, constrain and test the block. What the block does,
+and every outcome at its ports, are described in the specification (mdet:
+MIMO MMSE detector specification) and the interface specification (mdet
+interface specification).
+
+Unless a figure names another source, it comes from the whole sign-off of
+commit c873a31 (SIGNOFF PASS), and every view below was written from that
+layout.
+
+
+Hand-off views
+--------------
+
+``make views`` writes the views to ``build/flow/views/``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - view
+     - file
+     - contents
+   * - layout
+     - ``mdet.gds``
+     - merged GDS with the cells and SRAMs, pins on each layer's pin
+       datatype with a label
+   * - abstract
+     - ``mdet.lef``
+     - size, signal pins, the ten supply taps, obstructions
+   * - timing
+     - ``mdet_slow.lib``, ``mdet_typ.lib``, ``mdet_fast.lib``
+     - functional mode at 1.08 V 125 C, 1.20 V 25 C and 1.32 V -40 C, with
+       the extracted parasitics
+   * - netlist
+     - ``mdet.v``
+     - routed netlist, without supply ports
+   * - parasitics
+     - ``mdet.spef``
+     - extracted from the routed layout
+   * - constraints
+     - ``mdet.sdc``
+     - functional mode as resolved after the clock tree
+
+The abstract obstructs every layer from Metal1 to TopMetal2 over the whole
+block, so no chip wiring may cross it. The timing models are written without
+a driving cell on the inputs, so the chip's own drivers set the transition at
+each pin. The views cover the functional mode only, and the budgets of the
+test modes are given under Port budgets below.
+``make views-check`` holds the views to the netlist, the pin plan, the die
+and the constraints (Reset, scan, idle-power and view checks, section
+Hand-off views).
+
+
+Pins
+----
+
+Every signal pin sits on the die edge in a window of at most 240 um. The
+north and south windows are centred in the stretch that the macro rows leave
+free, and the west and east windows between the macro rows (mdet floorplan,
+power grid and clock plan, section Pins). Pins on the west and east edges
+are on Metal3 and those on the north and south edges on Metal2.
+
+.. include:: integration_pins.rst
+
+The meaning, width and clock of each port are in the interface specification
+(section Ports).
+
+
+Supply taps
+-----------
+
+The block has one supply, VDD, and its ground, VSS. Each rail has five pins,
+which are its only connection to the chip. Every pin is a 20 x 8 um
+rectangle on TopMetal2, on the rail's edge strap along the north or south
+edge. The block's sign-off fed each rail at exactly its five pins, as the
+chip grid must.
+
+.. list-table:: Supply taps, with the current each carries at the slow corner
+   :header-rows: 1
+
+   * - rail
+     - edge
+     - centre x (um)
+     - pin y (um)
+     - power virus (mA)
+     - one-symbol packets (mA)
+   * - VDD
+     - north
+     - 464.64
+     - 1,849.52 to 1,857.52
+     - 13.23
+     - 15.88
+   * - VDD
+     - north
+     - 1,393.92
+     - 1,849.52 to 1,857.52
+     - 13.93
+     - 15.63
+   * - VDD
+     - north
+     - 2,323.20
+     - 1,849.52 to 1,857.52
+     - 13.71
+     - 14.49
+   * - VDD
+     - south
+     - 929.28
+     - 2.24 to 10.24
+     - 16.82
+     - 21.01
+   * - VDD
+     - south
+     - 1,858.56
+     - 2.24 to 10.24
+     - 18.71
+     - 20.31
+   * - VSS
+     - north
+     - 464.64
+     - 1,834.52 to 1,842.52
+     - 13.53
+     - 16.27
+   * - VSS
+     - north
+     - 1,393.92
+     - 1,834.52 to 1,842.52
+     - 13.15
+     - 14.71
+   * - VSS
+     - north
+     - 2,323.20
+     - 1,834.52 to 1,842.52
+     - 13.76
+     - 14.49
+   * - VSS
+     - south
+     - 929.28
+     - 17.24 to 25.24
+     - 17.68
+     - 22.04
+   * - VSS
+     - south
+     - 1,858.56
+     - 17.24 to 25.24
+     - 18.29
+     - 19.80
+
+The pins span x ± 10 um about their centres. The currents come from
+``scripts/ir_taps.py --currents`` on the static drop analysis of each run:
+the power virus in the whole sign-off of commit c873a31 (82.5 mW, 76.4 mA a
+rail), and packets of one data symbol, the highest-power legal input found,
+in the sign-off power and ir on the one-symbol workload, same layout
+(94.3 mW, 87.3 mA a rail). The specification's drop limit is set at 1.25
+times virus power, where the currents scale to 16.4 to 23.4 mA a tap (an
+estimate by scaling, not a run).
+
+The VDD pins are on the outer edge strap, 2.24 um inside the die edge, so a
+chip TopMetal2 strap can reach them straight from outside the block. The VSS
+pins are on the inner edge strap, 15 um further in, behind the VDD edge strap
+on the same layer. A chip strap that comes to a VSS pin on TopMetal2 from
+outside would cross VDD. The chip must therefore bring VSS in on TopMetal1,
+which runs north-south in this kit and passes under the VDD edge strap, and
+via up onto the pin. The block's own TopMetal1 in those corridors is listed
+below (from the final DEF). The abstract obstructs TopMetal1 over the whole
+block, so these joins must be drawn by the chip's grid script, or the
+obstruction cut back over them (see Open points).
+
+.. list-table:: Block TopMetal1 between the die edge and each VSS pin
+   :header-rows: 1
+
+   * - VSS pin
+     - block TopMetal1 across the pin's x range
+     - free x range (um)
+   * - north 464.64
+     - none
+     - 454.64 to 474.64
+   * - north 1,393.92
+     - VDD strap at x 1,386.24 to 1,394.24, up to y 1,857.52
+     - 1,394.24 to 1,403.92
+   * - north 2,323.20
+     - none
+     - 2,313.20 to 2,333.20
+   * - south 929.28
+     - the VSS strap's own end at x 926.24 to 934.24
+     - 919.28 to 939.28 (VSS only)
+   * - south 1,858.56
+     - VDD straps at x 1,846.24 to 1,854.24 and 1,866.24 to 1,874.24, from
+       y 2.24
+     - 1,854.24 to 1,866.24
+
+The spacing rules of the kit still apply inside the free ranges.
+
+Static drop
+^^^^^^^^^^^
+
+The block's sign-off judged static drop at the slow corner with ideal
+supplies at the ten pins. The chip grid's own drop up to the pins adds to the
+block's, so the two levels share the specification's 2% a rail at 1.25 times
+virus power.
+
+.. list-table::
+   :header-rows: 1
+
+   * - workload
+     - power (mW)
+     - worst drop VDD
+     - worst drop VSS
+     - source
+   * - power virus
+     - 82.5
+     - 3.23 mV (0.299%)
+     - 3.21 mV (0.297%)
+     - whole sign-off of commit c873a31
+   * - one-symbol packets
+     - 94.3
+     - 3.57 mV (0.330%)
+     - 3.35 mV (0.311%)
+     - sign-off power and ir on the one-symbol workload, same layout
+   * - 1.25 times virus power
+     - 103.1
+     - 4.04 mV (0.374%)
+     - 4.01 mV (0.372%)
+     - the virus figures scaled, an estimate
+
+Static drop scales with the current, so at 1.25 times virus power the block
+keeps about 0.37% of the 2%. That leaves the chip grid about 1.6% of 1.08 V
+(17.6 mV) a rail from its source to the pins, if the chip holds the whole
+2% at the block's cells.
+
+
+Clocks
+------
+
+The block has three clocks, asynchronous to one another. Every crossing
+between them is inside the block, so the chip's constraints must treat them
+as asynchronous and time no path between them through the block.
+
+.. list-table:: Clock pins (from the LEF)
+   :header-rows: 1
+
+   * - clock
+     - frequency
+     - edge
+     - pin centre (um)
+     - flops
+   * - ``core_clk``
+     - 140 MHz
+     - west
+     - y 907.62
+     - 12,073, and 26 SRAM clock pins
+   * - ``fft_clk``
+     - 80 MHz
+     - west
+     - y 908.46
+     - 255
+   * - ``fabric_clk``
+     - 50 MHz, also TCK
+     - north
+     - x 1,338.72
+     - 286
+
+``core_clk`` reaches the three root clock gates first, which sit beside its
+pin, and then a tree over the whole die (mdet floorplan, power grid and clock
+plan, section Clock tree). ``fft_clk`` and ``fabric_clk`` serve only the
+logic near the west edge and near the north and south pins.
+
+The chip balances its clock tree against the block's insertion delay. Two
+figures are given for each clock and corner.
+
+* The timing models' clock tree path arcs give the earliest and latest
+  arrival at the block's sinks as a function of the transition at the clock
+  pin. The table gives them for a rising edge at 0.097 ns, one of the table
+  points (hand-off timing views of the same layout).
+* The sign-off measured the mean arrival at the block's registers, with each
+  clock pin driven by a ``sg13g2_buf_2``. The port budgets below count from
+  this mean. The buffer adds its own delay (about 0.1 ns at the slow corner
+  and less at the others), so these figures lie above the models' latest
+  arrival.
+
+.. list-table:: Insertion delay (ns)
+   :header-rows: 1
+
+   * - clock
+     - corner
+     - model, earliest to latest
+     - sign-off mean arrival
+   * - ``core_clk``
+     - slow
+     - 1.890 to 2.092
+     - 2.207
+   * - ``core_clk``
+     - typical
+     - 1.224 to 1.355
+     - 1.405
+   * - ``core_clk``
+     - fast
+     - 0.839 to 0.927
+     - 0.948
+   * - ``fft_clk``
+     - slow
+     - 1.161 to 1.215
+     - 1.333
+   * - ``fft_clk``
+     - typical
+     - 0.755 to 0.787
+     - 0.843
+   * - ``fft_clk``
+     - fast
+     - 0.521 to 0.539
+     - 0.567
+   * - ``fabric_clk``
+     - slow
+     - 0.564 to 0.570
+     - 0.687
+   * - ``fabric_clk``
+     - typical
+     - 0.374 to 0.379
+     - 0.437
+   * - ``fabric_clk``
+     - fast
+     - 0.261 to 0.266
+     - 0.295
+
+``make clock-report`` in the same sign-off measured ``core_clk`` at the slow
+corner on the extracted layout, driven as in the sign-off: 12,099 sinks
+(SRAM clock pins included) from 1.995 to 2.197 ns, a skew of 0.202 ns against
+the specification's 3.0 ns and 0.6 ns. The registers behind the ports stay
+within 0.041 ns of their clock's mean arrival at every corner.
+
+
+Port budgets
+------------
+
+Each input delay is the time that the chip's logic outside the block may
+take after the clock edge, and each output delay the time that it needs
+before the next edge. Both count from the clock edge as it arrives at the
+block's registers, which is the mean arrival above, not from the edge at the
+clock pin. For example, an FFT sample launched by a chip flop on ``fft_clk``
+must reach its pin within 5.0 ns of the ``fft_clk`` edge as the block's
+registers see it, 1.333 ns after the edge at the pin at the slow corner. The
+minimum delays are 0, so the chip must also hold each input until that edge
+has passed. The figures are those of the block's constraints in the
+functional, capture and mbist modes.
+
+.. list-table::
+   :header-rows: 1
+
+   * - ports
+     - clock
+     - input delay, max / min (ns)
+     - output delay, max / min (ns)
+   * - ``fft_valid``, ``fft_data0``, ``fft_data1``, ``fft_tone``,
+       ``fft_symbol``, ``fft_noise_var``
+     - ``fft_clk``
+     - 5.0 / 0
+     -
+   * - ``llr_ready``, and ``llr_valid``, ``llr_data``, ``llr_last``
+     - ``core_clk``
+     - 3.2 / 0
+     - 3.2 / 0
+   * - ``ahb_*`` inputs, and ``ahb_hrdata``
+     - ``fabric_clk``
+     - 10.0 / 0
+     - 10.0 / 0
+   * - ``tap_tms``, ``tap_tdi``, and ``tap_tdo``
+     - ``fabric_clk``
+     - 8.0 / 0
+     - 8.0 / 0
+   * - ``scan_in[0:5]``, ``scan_out[0:5]``
+     - ``core_clk``
+     - 2.857 / 0
+     - 2.857 / 0
+   * - ``scan_in[6]``, ``scan_out[6]``
+     - ``fft_clk``
+     - 5.0 / 0
+     - 5.0 / 0
+   * - ``scan_in[7]``, ``scan_out[7]``
+     - ``fabric_clk``
+     - 8.0 / 0
+     - 8.0 / 0
+
+In scan shift every clock runs at 25 MHz, and every port's budget is 40% of
+the period, 16 ns each way. The sign-off drives every input from a
+``sg13g2_buf_2`` and loads every output with 20 fF. ``ahb_hreadyout`` and
+``ahb_hresp`` are tied (1 and 0), ``ahb_htrans[0]`` and ``ahb_hwdata[31:16]``
+are read by nothing, and ``scan_out`` is held low outside test mode.
+
+``test_mode`` and ``scan_en`` are static. Each mode holds them at fixed
+values, and they may change only between patterns. The resets have no
+budget. They are asserted asynchronously, and each is released inside the
+block through its domain's synchronizer. In test mode those synchronizers are
+bypassed, and each reset pin must then reach its flops within one period of
+its own clock from the pin, which the constraints bound and the sign-off
+met.
+
+
+Resets
+------
+
+There is one active-low reset for each clock domain: ``core_rst_n`` at the
+south edge, ``fft_rst_n`` at the west edge and ``fabric_rst_n`` (which also
+resets the TAP) at the north edge. The chip may assert and release them in
+any order, together or one alone. A four-phase handshake between each pair
+of domains keeps every crossing in step whatever the order (mdet: MIMO MMSE
+detector specification, section Resets).
+
+* Every reset must be held low for at least 60 ns, three periods of
+  ``fabric_clk``, with the clocks running. ``BIST_EN`` of the macros falls
+  only at the third ``core_clk`` edge of a core reset, so ``core_clk`` must
+  run during every core reset.
+* At power-up all three resets are held low together until every clock runs,
+  and then for at least 60 ns more.
+* After the later release of a pair of domains, the handshake takes about
+  three cycles of each clock. Until it ends ``llr_valid`` stays low and FFT
+  samples are ignored.
+
+.. list-table:: What each reset alone does
+   :header-rows: 1
+
+   * - reset
+     - effect
+   * - ``fft_rst_n``
+     - the symbol in progress is dropped, the core abandons any half it
+       holds, and LLRs resume after the next complete HT-LTF1 and HT-LTF2
+   * - ``core_rst_n``
+     - every core unit and both LLR FIFOs are cleared, the symbol in
+       progress is dropped, and the BIST status returns to its reset value
+   * - ``fabric_rst_n``
+     - the registers and the TAP return to their reset values, while the
+       core finishes the packet in progress and keeps the result of a BIST
+       run
+
+The testbench applies each reset alone at 60 ns in mid-traffic and all
+three together, with an access in the first cycle after each ends, on the
+RTL and on the final netlist.
+
+
+Test modes
+----------
+
+.. list-table:: Modes
+   :header-rows: 1
+
+   * - mode
+     - clocks
+     - ``test_mode``
+     - ``scan_en``
+   * - functional
+     - 140, 80 and 50 MHz
+     - 0
+     - 0
+   * - scan shift
+     - all three at 25 MHz
+     - 1
+     - 1
+   * - scan capture
+     - 140, 80 and 50 MHz
+     - 1
+     - 0
+   * - memory BIST
+     - 140, 80 and 50 MHz
+     - 0
+     - 0
+
+Every mode was signed off at the slow, typical and fast corners.
+
+Scan
+^^^^
+
+Every flop of the block is a scan flop on one of eight chains, and each chain
+stays within one clock, so no lockup latch is needed. ``test_mode`` bypasses
+the reset synchronizers, so the reset pins drive the flops' resets directly,
+and ``scan_en`` opens the test enable of every root clock gate. The resets
+are held static and high during shift and capture, as the block's
+clock-domain crossing check assumes.
+
+.. list-table:: Scan chains of the final netlist
+   :header-rows: 1
+
+   * - chain
+     - ports
+     - clock
+     - flops
+   * - 0
+     - ``scan_in[0]``, ``scan_out[0]``
+     - ``core_clk``
+     - 2,010
+   * - 1
+     - ``scan_in[1]``, ``scan_out[1]``
+     - ``core_clk``
+     - 2,017
+   * - 2
+     - ``scan_in[2]``, ``scan_out[2]``
+     - ``core_clk``
+     - 2,016
+   * - 3
+     - ``scan_in[3]``, ``scan_out[3]``
+     - ``core_clk``
+     - 2,010
+   * - 4
+     - ``scan_in[4]``, ``scan_out[4]``
+     - ``core_clk``
+     - 2,010
+   * - 5
+     - ``scan_in[5]``, ``scan_out[5]``
+     - ``core_clk``
+     - 2,010
+   * - 6
+     - ``scan_in[6]``, ``scan_out[6]``
+     - ``fft_clk``
+     - 255
+   * - 7
+     - ``scan_in[7]``, ``scan_out[7]``
+     - ``fabric_clk``
+     - 286
+
+No chain inverts. A bit applied at ``scan_in[i]`` before rising edge n of the
+chain's clock appears at ``scan_out[i]`` after rising edge n + L - 1, where L
+is the chain's length. The lengths come from the scan flush of the final
+netlist in ``make signoff`` on commit c873a31 (``make scan-flush
+CHECK_LAYOUT=routed``), which shifted a pattern through all eight chains with
+no wrong bit. They change with every layout, because the chains are stitched
+by place.
+
+Memory BIST through the TAP
+^^^^^^^^^^^^^^^^^^^^^^^^^^^
+
+The test access port is an IEEE 1149.1 state machine with ``fabric_clk`` as
+TCK, ``tap_tms``, ``tap_tdi`` and ``tap_tdo``, and no TRST pin of its own
+(``fabric_rst_n`` or five TCK cycles with ``tap_tms`` high reset it). Its
+instruction register has 4 bits.
+
+.. list-table::
+   :header-rows: 1
+
+   * - code
+     - instruction
+     - data register
+   * - 0001
+     - ``IDCODE``
+     - 32 bits, 0x0D3E0001, the instruction after Test-Logic-Reset
+   * - 0010
+     - ``BIST_CTRL``
+     - 1 bit, a 1 in Update-DR starts a run
+   * - 0011
+     - ``BIST_STATUS``
+     - 12 bits, [0] done, [1] running, [11:2] fail flags
+   * - others
+     - ``BYPASS``
+     - 1 bit
+
+A run goes as follows, in the functional clock setting with ``test_mode`` and
+``scan_en`` low.
+
+1. Load ``BIST_CTRL``, shift a 1 into its data register and pass
+   Update-DR. The start request crosses into the core clock domain, and
+   ``running`` shows in the status five TCK cycles later.
+2. The block holds the FFT ingress, flushes the core and runs March C- on
+   all ten macros in parallel at 140 MHz: 2,560 accesses on each macro
+   (256 words, ten operations each), 18.3 us. With the entry and exit
+   handshakes a run takes about 2,590 ``core_clk`` cycles, 18.5 us, from the
+   start request to ``done``, the same for every macro. That figure is the
+   specification's (mdet: MIMO MMSE detector specification, section Memory
+   BIST), and the unit bench measured 2,572
+   cycles with a sequencer that grants in four cycles.
+3. Load ``BIST_STATUS`` and shift out its 12 bits (bit 0 first), which
+   Capture-DR takes as a snapshot. Repeat until ``done`` is 1 and
+   ``running`` is 0. Each fail flag is 1 when its macro
+   failed, in the order ``u_symbuf0`` (bit 2), ``u_symbuf1``, ``u_chraw0``,
+   ``u_chraw1``, ``u_qmem0``, ``u_qmem1``, ``u_rmem``, ``u_sinrmem``,
+   ``u_llrfifo0``, ``u_llrfifo1`` (bit 11).
+
+Every flop of the TAP changes on the rising edge of TCK, ``tap_tdo``
+included, so the tester must sample ``tap_tdo`` on the rising edge of TCK
+rather than the falling edge that the standard assumes (interface
+specification, section Test access port). Samples that arrive during a run
+are dropped and counted, and after a run the block gives no LLRs until the
+next complete HT-LTF1 and HT-LTF2. The sign-off's gate-level simulation of
+the final netlist passes the BIST test, and with a stuck bit in ``u_qmem1``
+it passes with exactly that macro's flag set.
+
+
+Power
+-----
+
+.. list-table:: Power at the slow corner (1.08 V, 125 C)
+   :header-rows: 1
+
+   * - activity
+     - total (mW)
+     - of it
+     - source
+   * - power virus: back-to-back short-GI 64-QAM packets
+     - 82.5
+     - 16.7 clock, 8.6 macros, 0.10 leakage
+     - whole sign-off of commit c873a31
+   * - packets of one data symbol, the highest-power legal input found
+     - 94.3
+     - 19.1 clock, 10.2 macros, 0.10 leakage
+     - sign-off power and ir on the one-symbol workload, same layout
+   * - idle: listening, no packet, resets released
+     - 5.79
+     - 5.61 standard cells, 0.18 macros
+     - ``make power-idle CHECK_LAYOUT=routed`` in ``make signoff`` on commit
+       c873a31
+
+The idle figure is 9.35% of the standard-cell power of the virus measured by
+the same script (5.61 of 59.93 mW), against the specification's 15%. That
+script averages the virus run from 10 us to its end, and its virus total
+(68.9 mW) is not the sign-off's 82.5 mW, which comes from the sign-off's own
+simulation and power report. We judge the idle target within one script and
+do not compare totals across the two. Both simulations run without cell
+delays, so glitch power is left out. Power has been reported at the slow
+corner only.
+
+
+Open points and estimates
+-------------------------
+
+* The VSS pins can be reached only on TopMetal1 under the VDD edge strap
+  (see Supply taps), and the abstract obstructs TopMetal1 over the whole
+  block. The chip's grid script must draw these joins, or the abstract must
+  be written with an opening over each corridor. Neither has been tried.
+* The tap currents and the drop at 1.25 times virus power are scaled from
+  the virus run, not analysed. The drop is static only. Dynamic drop has not
+  been analysed at any level.
+* The power figures rest on zero-delay activity, which leaves out glitch
+  power.
+* The timing models leave out the constraints' path exceptions that use
+  ``-through`` or ``-to`` (the model writer warns of this). In the block's
+  constraints these are the bounds between its clocks, and every port arc of
+  the models stays within one clock (the view check holds this), so we
+  expect no effect. Where there is one, the model is tighter than the block.
+* No metal fill is drawn, and the density rules have not been checked on the
+  block. The chip's fill must respect the block's obstruction.
+* The scan chain lengths and the pin positions belong to this layout. A new
+  layout must be followed by ``make views pin-table`` and a new scan flush.

@@ -88,7 +88,8 @@ checks.
 | `make route gds views` | clock tree, routing, GDS, hand-off views (LEF, Liberty per corner, netlist, SPEF, SDC) |
 | `make eco` | ECO on the routed database: checks capacitance, slew, fanout and hold, and repairs any miss into the flow variant `eco` (then `make signoff VARIANT=eco`) |
 | `make signoff` | the whole sign-off and the own checks |
-| `make reset-x scan-flush power-idle clock-report` | own checks of what sign-off does not measure |
+| `make reset-x scan-flush power-idle views-check clock-report` | own checks of what sign-off does not measure |
+| `make pin-table` | the integration notes' pin tables, from the hand-off LEF |
 | `make power-lengths CHECK_LAYOUT=routed` | power of the final netlist on the virus and on packets of 1 and 8 data symbols |
 
 ## Documents
@@ -101,5 +102,7 @@ checks.
   plan with their derivation.
 - [doc/design_review.rst](doc/design_review.rst): review findings and the test
   that covers each.
+- [doc/integration.rst](doc/integration.rst): integration notes for the chip
+  team (pins, supply taps, clocks, port budgets, resets, test modes, power).
 - [runs/](runs/): the table of runs and a record of each run that decided
   something.
