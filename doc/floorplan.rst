@@ -356,6 +356,32 @@ estimate: at the power virus's 94 mW at the slow corner the signed-off
 layout drops 3.6 mV (see the run table in the README).
 
 
+Hot spots
+^^^^^^^^^
+
+A grid fed at ten taps on two edges has a smooth drop map: low at the taps,
+highest in the core's middle and at the west and east edges at mid-height,
+which lie furthest from them. A hot spot is a place where the drop stands
+clearly above that smooth map. We bin the map in 20 um squares, take the
+worst pin drop of each, and compare it with the median of the bins in the
+400 um square around it, leaving out its own bin and the eight next to it.
+A bin is hot when it exceeds that median by at least 10% and by at least
+0.2 mV, and touching hot bins form one hot spot. On the signed-off layout's
+maps, the bins' excess over their surroundings has a spread of 4.5% (one
+standard deviation) and a 99.9th percentile of 8%, so 10% picks out the few
+bins that do not follow the grid. ``scripts/ir_hot_spots.py`` applies this
+rule to a rail's per-pin voltages from sign-off's ir check and exits 1 while
+any hot spot is left. The middle of the core is not a hot spot in this sense,
+and its drop is followed separately as the mean drop within 150 um of a
+point.
+
+Each hot spot is fixed by its cause. Current crowding under a cluster of
+clock buffers calls for spreading them, and a long path to the taps for
+straps or vias. TopMetal1 and TopMetal2 carry no signal wires, but each
+TopMetal1 strap takes a column of Metal2 to Metal4 tracks with its stacked
+vias down to the Metal1 rails, and Metal5 belongs to the datapath's buses
+over the core.
+
 Clock tree
 ----------
 

@@ -18,3 +18,4 @@ flow_row_swap,global route (u_sinrmem west in the third north row),0.51,0.00,0.3
 eco_second_layout,ECO on the 0393e46 layout (sign-off electrical and slack groups),0.739,0.00,0.018,,0,
 signoff_third_full,GDS,0.506,0.00,0.039,169,0,2542588
 signoff_rebuild_d5f2248,GDS (clean rebuild of the signed-off flow),0.506,0.00,0.039,160,0,2542588
+flow_root_gates_spread,detailed route (sign-off power ir slack electrical),0.067,0.00,0.050,192,,2534417

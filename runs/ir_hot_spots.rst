@@ -1,0 +1,195 @@
+Static drop hot spots on the power virus
+========================================
+
+The hot-spot rule is in the floorplan document (mdet floorplan, power grid and
+clock plan, Hot spots): a 20 um bin whose worst pin drop stands at least 10%
+and 0.2 mV above the median of the 400 um square around it.
+``scripts/ir_hot_spots.py`` applies it to sign-off's per-pin voltages. Every
+map here is sign-off's ir check at the slow corner (1.08 V, 125 C) in
+``func``, each rail fed only at its five TopMetal2 taps, on the power virus
+(back-to-back one-symbol packets, design review finding DR-06).
+
+Three layouts were judged, each with ``signoff run signoff/mdet.toml --only
+power,ir`` (and ``slack,electrical`` on the last) with the sign-off
+configuration of commit 7d54bc8 and later, whose workload is the power virus:
+
+* the first routed layout (commit 3e85893, rebuilt with ``make gds``), before
+  the grid fixes of the closure work;
+* the signed-off layout (commits 26a3e32 to c873a31), after them;
+* the same flow with the root clock gates spread (commit e46816b).
+
+Hot spots
+---------
+
+.. list-table::
+   :header-rows: 1
+
+   * - place (um)
+     - rail
+     - drop before
+     - cause
+     - fix
+     - drop after
+   * - (20, 900) to (60, 920), west edge at mid-height
+     - VDD
+     - 3.566 mV, 0.343 mV (10.6%) over its surroundings, the die's worst
+       pin (``clkbuf_leaf_1_core_clk``)
+     - the three root clock gates side by side in one row by the clock pin,
+       with the first buffers of their three trees round them (8 clock
+       buffers, four of them ``buf_8`` and larger, in 60 x 20 um)
+     - gates five rows apart (``flow/scripts/clock_gates.tcl``), so that
+       each tree's first buffers gather round its own gate
+     - 3.370 mV, 0.220 mV (7.0%) over its surroundings: cleared. The VDD
+       worst moved into the datapath, 3.43 mV at (295, 578)
+   * - (700, 180) to (760, 200), east mouth of the channel between
+       ``u_symbuf1`` and ``u_chraw1``
+     - VSS
+     - 2.545 mV, 0.307 mV (13.7%) over
+     - the SRAM registers packed in the rows by the macros' pin edges (here
+       ``u_ingress.sb_wr_data1``), where the channel opens into the core
+       next to the south tap at x 929; not present in the first routed
+       layout, whose registers stood in the core
+     - none yet
+     - 2.481 mV, 0.297 mV (13.6%) over: open
+   * - (2020, 160) to (2100, 220), west mouth of the channel between
+       ``u_llrfifo1`` and ``u_qmem1``
+     - VDD and VSS
+     - VDD 2.430 mV, 0.243 mV (11.1%) over; VSS 2.356 mV, 0.218 mV (10.2%)
+       over
+     - as above, ``u_llrfifo1.bist_dout`` and the write registers of
+       ``u_qmem1`` by the south tap at x 1,858
+     - none yet
+     - VDD 2.370 mV, 0.240 mV (11.3%); VSS 2.317 and 2.507 mV, 0.232 and
+       0.250 mV over (two touching spots): open
+
+The rule finds no hot spot on either rail of the first routed layout. Its
+worst points, which the first record of the drop named at the typical corner,
+are not hot spots at the slow corner either:
+
+.. code-block:: text
+
+   first routed layout, VDD: worst pin drop 6.009 mV, mean bin 4.771 mV
+   bin at (2177, 646): worst 5.425 mV at u_eq.g_cmul\[1\].u_cmul.k1\[12\]$_DFF_P_, surrounding 5.327 mV, excess 0.098 mV (1.8%)
+   first routed layout, VSS: worst pin drop 2.859 mV, mean bin 2.209 mV
+   bin at (2167, 976): worst 2.742 mV at FILLER_249_4456, surrounding 2.537 mV, excess 0.205 mV (8.1%)
+   PASS hot spots: none
+
+Its drop was high everywhere on VDD (6.0 mV) because the two south VDD taps fed
+almost nothing (record "Power grid faults in the drop maps"), a fault of the
+whole grid rather than of a spot.
+
+The middle of the core
+----------------------
+
+The statement of work names the middle of the core, far from the edge taps,
+as the place where drop collects. It is the top of the smooth map rather than
+a hot spot, and it is followed as the mean bin drop within 150 um of two
+points:
+
+.. list-table::
+   :header-rows: 1
+
+   * - point (um)
+     - rail
+     - first routed
+     - signed off
+     - root gates spread
+   * - (2200, 780), equalizer
+     - VDD / VSS
+     - 5.199 / 2.246 mV
+     - 3.214 / 3.154 mV
+     - 3.128 / 3.066 mV
+   * - (1393, 930), die centre
+     - VDD / VSS
+     - 5.249 / 2.559 mV
+     - 3.303 / 3.199 mV
+     - 3.223 / 3.122 mV
+   * - die mean bin
+     - VDD / VSS
+     - 4.771 / 2.209 mV
+     - 2.886 / 2.782 mV
+     - 2.812 / 2.710 mV
+
+The middle lies 0.3 to 0.4 mV above the die's mean, under a fifth of the
+drop. No strap was added there: its drop is 0.3% of the supply against 1.6%,
+and each TopMetal1 strap would take a column of Metal2 to Metal4 tracks under
+the equalizer, where the datapath's buses run.
+
+Figures
+-------
+
+.. list-table::
+   :header-rows: 1
+
+   * - layout
+     - power
+     - worst VDD
+     - worst VSS
+     - setup / hold (slow / fast)
+   * - first routed (3e85893)
+     - 93.5 mW
+     - 6.01 mV (0.556%)
+     - 2.86 mV (0.265%)
+     - not judged
+   * - signed off (c873a31)
+     - 94.3 mW
+     - 3.57 mV (0.330%)
+     - 3.35 mV (0.311%)
+     - +0.506 / +0.039 ns
+   * - root gates spread (e46816b)
+     - 91.9 mW
+     - 3.43 mV (0.318%)
+     - 3.30 mV (0.306%)
+     - +0.067 / +0.050 ns
+
+.. code-block:: text
+
+   root gates spread (e46816b), signoff run ... --only power,ir,slack,electrical
+   PASS  power        5 of 5 items passed
+   total 91.89 mW on the run test=workload, mode func, corner slow_1p08V_125C
+   PASS  electrical   37 of 37 items passed
+   PASS  slack        78 of 78 items passed
+   setup/func/slow_1p08V_125C 0.066855 ns (at least 0), u_qmem0.rd_data[33]$_DFF_P_/Q to u_eq.q11_im[15]$_DFFE_PP_/D
+   PASS  ir           2 of 2 items passed
+   drop/VDD 0.31787 % (at most 1.6), 3.43 mV at _095560_ (291.983, 578.696)
+   drop/VSS 0.30574 % (at most 1.6), 3.3 mV at _088446_ (440.14, 794.09)
+
+Static drop grows in proportion to the current, so at 1.25 times virus power
+the worst drop would be 0.397% on VDD and 0.382% on VSS, against the
+statement of work's 2% (scaled, not a run).
+
+Moving the gates changed the whole global placement. The slow-corner setup
+slack fell from +0.506 to +0.067 ns on a read of ``u_qmem0`` into the
+equalizer, which the repair now drives through two ``buf_1`` buffers on
+about 100 fF each (0.58 and 0.69 ns). Global route had read +0.87 ns. It is
+positive in every mode and corner, but the margin is thin.
+
+Maps
+----
+
+Each map is one rail's worst pin drop per 20 um bin, from blue for none to
+red at its own worst (``scripts/ir_map.py``), north at the top, black where no
+pin lies.
+
+.. list-table::
+   :header-rows: 1
+
+   * - rail
+     - signed off (c873a31)
+     - root gates spread (e46816b)
+   * - VDD
+     - .. image:: ir/hot_spots_before_vdd.png
+     - .. image:: ir/hot_spots_after_vdd.png
+   * - VSS
+     - .. image:: ir/hot_spots_before_vss.png
+     - .. image:: ir/hot_spots_after_vss.png
+
+Not done
+--------
+
+The three spots at the south channel mouths stay. Spreading the SRAM
+registers there over more rows would lengthen the wires to the pins that the
+closure work shortened, and a local TopMetal1 strap would take tracks at the
+channel mouths, which the SRAM pins' wires use. Neither was tried in this
+run. The hot-spot rule was seen to fail on the signed-off layout's maps (two
+spots on each rail, exit 1).
