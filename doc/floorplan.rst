@@ -352,8 +352,8 @@ as the plan's split of current does.
 That makes about 13 mV a rail, 1.2% of 1.08 V, against the specification's
 1.6% (17 mV) at power-virus power, so the grid holds with the power up to
 about 1.3 times this estimate. The sign-off's drop maps replace this
-estimate: at the power virus's 94 mW at the slow corner the signed-off
-layout drops 3.6 mV (see the run table in the README).
+estimate: at the power virus's 92 mW at the slow corner the signed-off
+layout drops 3.4 mV (see the run table in the README).
 
 
 Hot spots
