@@ -13,8 +13,10 @@ MIMO MMSE detector specification) and the interface specification (mdet
 interface specification).
 
 Unless a figure names another source, it comes from the whole sign-off of
-commit c873a31 (SIGNOFF PASS), and every view below was written from that
-layout.
+commit 5c35fcf (SIGNOFF PASS, 29 checks passed, worst setup slack +0.067 ns
+at the slow corner and worst hold slack +0.050 ns at the fast corner), and
+every view below was written from that layout. Power, supply currents and
+drop are those of the power virus (see Power).
 
 
 Hand-off views
@@ -83,84 +85,72 @@ rectangle on TopMetal2, on the rail's edge strap along the north or south
 edge. The block's sign-off fed each rail at exactly its five pins, as the
 chip grid must.
 
-.. list-table:: Supply taps, with the current each carries at the slow corner
+.. list-table:: Supply taps, with the current each carries on the power virus at the slow corner
    :header-rows: 1
 
    * - rail
      - edge
      - centre x (um)
      - pin y (um)
-     - power virus (mA)
-     - one-symbol packets (mA)
+     - current (mA)
    * - VDD
      - north
      - 464.64
      - 1,849.52 to 1,857.52
-     - 13.23
-     - 15.88
+     - 15.46
    * - VDD
      - north
      - 1,393.92
      - 1,849.52 to 1,857.52
-     - 13.93
-     - 15.63
+     - 15.20
    * - VDD
      - north
      - 2,323.20
      - 1,849.52 to 1,857.52
-     - 13.71
-     - 14.49
+     - 14.09
    * - VDD
      - south
      - 929.28
      - 2.24 to 10.24
-     - 16.82
-     - 21.01
+     - 20.52
    * - VDD
      - south
      - 1,858.56
      - 2.24 to 10.24
-     - 18.71
-     - 20.31
-   * - VSS
-     - north
-     - 464.64
-     - 1,834.52 to 1,842.52
-     - 13.53
-     - 16.27
-   * - VSS
-     - north
-     - 1,393.92
-     - 1,834.52 to 1,842.52
-     - 13.15
-     - 14.71
-   * - VSS
-     - north
-     - 2,323.20
-     - 1,834.52 to 1,842.52
-     - 13.76
-     - 14.49
-   * - VSS
-     - south
-     - 929.28
-     - 17.24 to 25.24
-     - 17.68
-     - 22.04
-   * - VSS
-     - south
-     - 1,858.56
-     - 17.24 to 25.24
-     - 18.29
      - 19.80
+   * - VSS
+     - north
+     - 464.64
+     - 1,834.52 to 1,842.52
+     - 15.85
+   * - VSS
+     - north
+     - 1,393.92
+     - 1,834.52 to 1,842.52
+     - 14.31
+   * - VSS
+     - north
+     - 2,323.20
+     - 1,834.52 to 1,842.52
+     - 14.09
+   * - VSS
+     - south
+     - 929.28
+     - 17.24 to 25.24
+     - 21.53
+   * - VSS
+     - south
+     - 1,858.56
+     - 17.24 to 25.24
+     - 19.30
 
 The pins span x ± 10 um about their centres. The currents come from
-``scripts/ir_taps.py --currents`` on the static drop analysis of each run:
-the power virus in the whole sign-off of commit c873a31 (82.5 mW, 76.4 mA a
-rail), and packets of one data symbol, the highest-power legal input found,
-in the sign-off power and ir on the one-symbol workload, same layout
-(94.3 mW, 87.3 mA a rail). The specification's drop limit is set at 1.25
-times virus power, where the currents scale to 16.4 to 23.4 mA a tap (an
-estimate by scaling, not a run).
+``scripts/ir_taps.py --currents`` on the static drop analysis of the whole
+sign-off (91.9 mW, 85.1 mA a rail). The two south taps of each rail carry
+47 to 48% of its current, and the three north taps the rest. The
+specification's drop limit is set at 1.25 times virus power, where the
+currents scale to 17.6 to 26.9 mA a tap (an estimate by scaling, not a
+run).
 
 The VDD pins are on the outer edge strap, 2.24 um inside the die edge, so a
 chip TopMetal2 strap can reach them straight from outside the block. The VSS
@@ -209,30 +199,25 @@ virus power.
 .. list-table::
    :header-rows: 1
 
-   * - workload
+   * - case
      - power (mW)
      - worst drop VDD
      - worst drop VSS
      - source
    * - power virus
-     - 82.5
-     - 3.23 mV (0.299%)
-     - 3.21 mV (0.297%)
-     - whole sign-off of commit c873a31
-   * - one-symbol packets
-     - 94.3
-     - 3.57 mV (0.330%)
-     - 3.35 mV (0.311%)
-     - sign-off power and ir on the one-symbol workload, same layout
+     - 91.9
+     - 3.43 mV (0.318%)
+     - 3.30 mV (0.306%)
+     - whole sign-off of commit 5c35fcf
    * - 1.25 times virus power
-     - 103.1
-     - 4.04 mV (0.374%)
-     - 4.01 mV (0.372%)
+     - 114.9
+     - 4.29 mV (0.397%)
+     - 4.13 mV (0.382%)
      - the virus figures scaled, an estimate
 
 Static drop scales with the current, so at 1.25 times virus power the block
-keeps about 0.37% of the 2%. That leaves the chip grid about 1.6% of 1.08 V
-(17.6 mV) a rail from its source to the pins, if the chip holds the whole
+keeps about 0.4% of the 2%. That leaves the chip grid about 1.6% of 1.08 V
+(17.3 mV) a rail from its source to the pins, if the chip holds the whole
 2% at the block's cells.
 
 
@@ -267,10 +252,13 @@ as asynchronous and time no path between them through the block.
      - x 1,338.72
      - 286
 
-``core_clk`` reaches the three root clock gates first, which sit beside its
-pin, and then a tree over the whole die (mdet floorplan, power grid and clock
-plan, section Clock tree). ``fft_clk`` and ``fabric_clk`` serve only the
-logic near the west edge and near the north and south pins.
+``core_clk`` reaches the three root clock gates first, and then a tree over
+the whole die (mdet floorplan, power grid and clock plan, section Clock
+tree). The gates stand beside its pin at the west edge, at x 30.24 um and
+five rows apart (y 888.30, 907.20 and 926.10 um), so that the first buffers
+of the three trees do not crowd one spot of the supply grid. ``fft_clk`` and
+``fabric_clk`` serve only the logic near the west edge and near the north
+and south pins.
 
 The chip balances its clock tree against the block's insertion delay. Two
 figures are given for each clock and corner.
@@ -281,9 +269,9 @@ figures are given for each clock and corner.
   points (hand-off timing views of the same layout).
 * The sign-off measured the mean arrival at the block's registers, with each
   clock pin driven by a ``sg13g2_buf_2``. The port budgets below count from
-  this mean. The buffer adds its own delay (about 0.1 ns at the slow corner
-  and less at the others), so these figures lie above the models' latest
-  arrival.
+  this mean. The buffer adds its own delay, so these figures lie above the
+  models' latest arrival, by 0.10 to 0.18 ns at the slow corner and 0.03 to
+  0.11 ns at the others.
 
 .. list-table:: Insertion delay (ns)
    :header-rows: 1
@@ -294,46 +282,46 @@ figures are given for each clock and corner.
      - sign-off mean arrival
    * - ``core_clk``
      - slow
-     - 1.890 to 2.092
-     - 2.207
+     - 1.587 to 1.786
+     - 1.930
    * - ``core_clk``
      - typical
-     - 1.224 to 1.355
-     - 1.405
+     - 1.036 to 1.189
+     - 1.279
    * - ``core_clk``
      - fast
-     - 0.839 to 0.927
-     - 0.948
+     - 0.718 to 0.844
+     - 0.904
    * - ``fft_clk``
      - slow
-     - 1.161 to 1.215
-     - 1.333
+     - 0.787 to 0.828
+     - 1.003
    * - ``fft_clk``
      - typical
-     - 0.755 to 0.787
-     - 0.843
+     - 0.529 to 0.554
+     - 0.663
    * - ``fft_clk``
      - fast
-     - 0.521 to 0.539
-     - 0.567
+     - 0.381 to 0.399
+     - 0.472
    * - ``fabric_clk``
      - slow
-     - 0.564 to 0.570
-     - 0.687
+     - 0.468 to 0.475
+     - 0.578
    * - ``fabric_clk``
      - typical
-     - 0.374 to 0.379
-     - 0.437
+     - 0.315 to 0.321
+     - 0.372
    * - ``fabric_clk``
      - fast
-     - 0.261 to 0.266
-     - 0.295
+     - 0.223 to 0.228
+     - 0.253
 
-``make clock-report`` in the same sign-off measured ``core_clk`` at the slow
+``make clock-report`` on the same layout measured ``core_clk`` at the slow
 corner on the extracted layout, driven as in the sign-off: 12,099 sinks
-(SRAM clock pins included) from 1.995 to 2.197 ns, a skew of 0.202 ns against
+(SRAM clock pins included) from 1.715 to 1.915 ns, a skew of 0.199 ns against
 the specification's 3.0 ns and 0.6 ns. The registers behind the ports stay
-within 0.041 ns of their clock's mean arrival at every corner.
+within 0.080 ns of their clock's mean arrival at every corner.
 
 
 Port budgets
@@ -345,7 +333,7 @@ before the next edge. Both count from the clock edge as it arrives at the
 block's registers, which is the mean arrival above, not from the edge at the
 clock pin. For example, an FFT sample launched by a chip flop on ``fft_clk``
 must reach its pin within 5.0 ns of the ``fft_clk`` edge as the block's
-registers see it, 1.333 ns after the edge at the pin at the slow corner. The
+registers see it, 1.003 ns after the edge at the pin at the slow corner. The
 minimum delays are 0, so the chip must also hold each input until that edge
 has passed. The figures are those of the block's constraints in the
 functional, capture and mbist modes.
@@ -524,11 +512,10 @@ clock-domain crossing check assumes.
 
 No chain inverts. A bit applied at ``scan_in[i]`` before rising edge n of the
 chain's clock appears at ``scan_out[i]`` after rising edge n + L - 1, where L
-is the chain's length. The lengths come from the scan flush of the final
-netlist in ``make signoff`` on commit c873a31 (``make scan-flush
-CHECK_LAYOUT=routed``), which shifted a pattern through all eight chains with
-no wrong bit. They change with every layout, because the chains are stitched
-by place.
+is the chain's length. The lengths come from the scan flush (``make
+scan-flush CHECK_LAYOUT=routed``) of the final netlist of the whole sign-off,
+which shifted a pattern through all eight chains with no wrong bit. They
+change with every layout, because the chains are stitched by place.
 
 Memory BIST through the TAP
 ^^^^^^^^^^^^^^^^^^^^^^^^^^^
@@ -583,9 +570,31 @@ included, so the tester must sample ``tap_tdo`` on the rising edge of TCK
 rather than the falling edge that the standard assumes (interface
 specification, section Test access port). Samples that arrive during a run
 are dropped and counted, and after a run the block gives no LLRs until the
-next complete HT-LTF1 and HT-LTF2. The sign-off's gate-level simulation of
-the final netlist passes the BIST test, and with a stuck bit in ``u_qmem1``
-it passes with exactly that macro's flag set.
+next complete HT-LTF1 and HT-LTF2.
+
+The sign-off's gate-level simulation ran both BIST tests of the testbench on
+the final netlist, each from four start states of the registers (three
+random seeds and all ones). The testbench starts a run through the TAP
+during traffic, polls ``BIST_STATUS`` every 2 us and checks every flag.
+
+.. list-table:: BIST on the final netlist
+   :header-rows: 1
+
+   * - run
+     - ``done`` seen after the start request
+     - final ``BIST_STATUS``
+     - result
+   * - ``bist``, every macro good
+     - 19.8 us
+     - 0x001 (done, no flag)
+     - pass from all four start states
+   * - ``bist,sram_fault=u_qmem1``, one bit of ``u_qmem1`` stuck
+     - 19.8 us
+     - 0x081 (done, flag of ``u_qmem1``)
+     - pass from all four start states
+
+The 19.8 us includes the TAP accesses and the 2 us polling step, so it lies
+above the run's 18.5 us. The same runs pass on the synthesized netlist.
 
 
 Power
@@ -598,24 +607,28 @@ Power
      - total (mW)
      - of it
      - source
-   * - power virus: back-to-back short-GI 64-QAM packets
-     - 82.5
-     - 16.7 clock, 8.6 macros, 0.10 leakage
-     - whole sign-off of commit c873a31
-   * - packets of one data symbol, the highest-power legal input found
-     - 94.3
-     - 19.1 clock, 10.2 macros, 0.10 leakage
-     - sign-off power and ir on the one-symbol workload, same layout
+   * - power virus: back-to-back short-GI 64-QAM packets of one data symbol
+     - 91.9
+     - 16.4 clock, 10.2 macros, 0.10 leakage
+     - whole sign-off of commit 5c35fcf
    * - idle: listening, no packet, resets released
-     - 5.79
-     - 5.61 standard cells, 0.18 macros
-     - ``make power-idle CHECK_LAYOUT=routed`` in ``make signoff`` on commit
-       c873a31
+     - 5.63
+     - 5.45 standard cells, 0.18 macros
+     - ``make power-idle CHECK_LAYOUT=routed`` on the same layout
 
-The idle figure is 9.35% of the standard-cell power of the virus measured by
-the same script (5.61 of 59.93 mW), against the specification's 15%. That
+The power virus is the testbench's ``workload`` run, eight packets with
+random channels and data, each packet's QR overlapping the data of the one
+before, and no decoder stalls. Packets of one data symbol draw the most
+because every packet runs the channel estimate and the QR once. On the
+routed netlist of the layout before the root clock gates were spread (commit
+c873a31), ``make power-lengths`` gave 79.2 mW for one data symbol a packet,
+68.9 mW for three and 63.1 mW for eight, and 79.2 mW for one with decoder
+stalls of 1 to 8 cycles.
+
+The idle figure is 8.25% of the standard-cell power of the virus measured by
+the same script (5.45 of 66.10 mW), against the specification's 15%. That
 script averages the virus run from 10 us to its end, and its virus total
-(68.9 mW) is not the sign-off's 82.5 mW, which comes from the sign-off's own
+(76.7 mW) is not the sign-off's 91.9 mW, which comes from the sign-off's own
 simulation and power report. We judge the idle target within one script and
 do not compare totals across the two. Both simulations run without cell
 delays, so glitch power is left out. Power has been reported at the slow

@@ -196,8 +196,7 @@ non-zero with these lines:
      - ``FAIL build/views_unparsed/mdet.lef line 16: unparsed in pin:
        PROPERTY mdet_side "north" ;``
 
-On the views of the signed-off layout (the whole sign-off of commit c873a31)
-it passes in 1.4 s:
+On the views of the whole sign-off of commit 5c35fcf it passes in 1.4 s:
 
 .. code-block:: text
 
@@ -226,9 +225,11 @@ judge the figures in the timing models.
 Results
 -------
 
-The figures below come from these commands, run with
-``BUILD=build/own/flow`` so that synthesis and layout were rebuilt from the
-same checkout.
+The figures below come from the targets' commands with
+``CHECK_LAYOUT=routed``, run on the final netlist, DEF and parasitics of the
+whole sign-off of commit 5c35fcf, and from the views check on that run's
+views. The placed netlist of that commit was not built for them, so the
+default runs on it are not part of this table.
 
 .. list-table::
    :header-rows: 1
@@ -236,35 +237,26 @@ same checkout.
    * - command
      - result
      - run time
-   * - ``make reset-x``
-     - FAIL: ``llr_data`` unknown in all 700 samples, on the RTL and on the
-       placed netlist, until the first LLR word. Every other output is
-       known.
-     - 0.3 s
    * - ``make reset-x CHECK_LAYOUT=routed``
-     - FAIL, the same on the routed netlist
-     - 0.3 s
-   * - ``make scan-flush``
-     - PASS: chains 0 to 5 (``core_clk``) of 2,009, 2,017, 2,012, 2,013,
-       2,010 and 2,010 flops, chain 6 (``fft_clk``) of 255 and chain 7
-       (``fabric_clk``) of 286. All 12,612 scan flops are on a chain.
-     - 2.5 s
+     - PASS: every control output known in all 3,800 samples, on the RTL and
+       on the routed netlist
+     - RTL 0.2 s, netlist 0.6 s
    * - ``make scan-flush CHECK_LAYOUT=routed``
-     - PASS, the same chains
-     - 2.6 s
-   * - ``make power-idle``
-     - PASS: idle 2.815 mW, virus 47.470 mW, 5.93% (placed, estimated
-       parasitics)
-     - 25 s
+     - PASS: chains 0 to 5 (``core_clk``) of 2,010, 2,017, 2,016, 2,010,
+       2,010 and 2,010 flops, chain 6 (``fft_clk``) of 255 and chain 7
+       (``fabric_clk``) of 286. All 12,614 scan flops are on a chain.
+     - 3.4 s
    * - ``make power-idle CHECK_LAYOUT=routed``
-     - PASS: idle 5.890 mW, virus 59.130 mW, 9.96% (routed, extracted
-       parasitics)
-     - 31 s
+     - PASS: idle 5.453 mW, virus 66.096 mW, 8.25% (extracted parasitics)
+     - 36 s, the two simulations side by side
+   * - ``make views-check``
+     - PASS, as listed under Hand-off views
+     - 1.4 s
 
-The run times leave out the layout build. ``llr_data`` is not reset in
-``llr_fifo``, so it stays unknown until the first word is loaded. A reset
-of that register, or a load of zero while in reset, clears the miss. A copy
-of the RTL with that reset added passes the RTL run.
+The run times leave out the layout build. The first runs of ``make
+reset-x``, before commit 535e694, failed on ``llr_data``, which was not reset
+in ``llr_fifo`` and stayed unknown on the RTL and both netlists until the
+first LLR word. That commit gave the LLR output word a reset.
 
 
 Supply taps
@@ -294,20 +286,27 @@ Power against packet length
 ---------------------------
 
 ``make power-lengths CHECK_LAYOUT=routed`` runs the testbench's workload on
-the final netlist three times, on the power virus (``virus``: 4 packets of 3
-data symbols) and on ``virus_len1`` (8 packets of 1) and ``virus_len8`` (3
-packets of 8) through ``+workload_case``, records each run's activity from
-10 us to its end, and reports the average power over that window at the slow
-corner with the extracted parasitics (``scripts/power_cases.tcl``), with
-the window and the energy for each data symbol. It judges nothing: it fails
-only when a run fails or a file or figure is missing. It is not part of
-``make own-checks``. On the signed-off layout (commit 26a3e32)::
+the final netlist four times through ``+workload_case`` and
+``+workload_stalls``: on the power virus (``len1``, case ``virus_len1``, 8
+packets of 1 data symbol), on ``virus`` (``len3``, 4 packets of 3) and
+``virus_len8`` (``len8``, 3 packets of 8), and on the power virus with
+``llr_ready`` dropped for 1 to 8 cycles at random (``len1_stalls``). It
+records each run's activity from 10 us to its end, and reports the average
+power over that window at the slow corner with the extracted parasitics
+(``scripts/power_cases.tcl``), with the window and the energy for each data
+symbol. It judges nothing: it fails only when a run fails or a file or
+figure is missing. It is not part of ``make own-checks``. On the layout
+signed off at commit c873a31 it gave::
 
    case         cells (mW) macros (mW) total (mW)  window (us)    nJ/symbol
-   virus            59.927      8.960     68.888        66.26        380.4
-   virus_len1       68.582     10.597     79.179        80.68        798.5
-   virus_len8       54.484      8.631     63.115       102.26        268.9
+   len1             68.582     10.597     79.179        80.68        798.5
+   len3             59.927      8.960     68.888        66.26        380.4
+   len8             54.484      8.631     63.115       102.26        268.9
+   len1_stalls      68.579     10.597     79.176        80.68        798.5
 
 The windows end after each run's drain and register reads, which weigh a
-little more on the shorter runs; one-symbol packets draw the most power
-even so, since every packet runs the channel estimate and the QR once.
+little more on the shorter runs. One-symbol packets draw the most power even
+so, since every packet runs the channel estimate and the QR once. The stalls
+change nothing, because the LLR output of one-symbol packets is far below the
+port's rate. ``make power-lengths`` has not been run on the layout of commit
+5c35fcf.

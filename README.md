@@ -114,5 +114,8 @@ checks.
   that covers each.
 - [doc/integration.rst](doc/integration.rst): integration notes for the chip
   team (pins, supply taps, clocks, port budgets, resets, test modes, power).
+- [doc/verification_own.rst](doc/verification_own.rst): the project's own
+  checks of what sign-off does not measure (reset to known outputs, scan
+  flush, idle power, hand-off views, supply taps) and their results.
 - [runs/](runs/): the table of runs and a record of each run that decided
   something.
