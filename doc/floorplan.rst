@@ -393,10 +393,13 @@ The target is 3.0 ns of insertion and 0.6 ns of skew over all of them at the
 slow corner, with the SRAM clock pins balanced with the registers.
 
 The three root gates take ``core_clk`` straight from its port, so they are
-fixed side by side in the row nearest the pin before global placement
-(``flow/scripts/clock_gates.tcl``), at x = 30.24 to 54.7 um, y = 899.64 um.
-Each gated tree then starts at the root, and the gates add only their own
-delay (about 0.2 ns at the slow corner) to the insertion.
+fixed at the core's west edge by the pin before global placement
+(``flow/scripts/clock_gates.tcl``), five rows apart at y = 888.30, 907.20 and
+926.10 um. Each gated tree then starts at the root, and the gates add only
+their own delay (about 0.2 ns at the slow corner) to the insertion. Side by
+side in one row, as in the layouts up to commit c873a31, they and the first
+buffers of their trees made the worst spot of the VDD drop map (record
+"Static drop hot spots on the power virus").
 
 From the pin to the far east corner is about 3.7 mm. The kit's fanout limit
 of 8 holds on clocks too, so the leaves drive at most eight sinks. With a
