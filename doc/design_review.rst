@@ -47,8 +47,8 @@ First review
        an SRAM; BIST entry holds the ingress first.
      - Testbench runs ``bist`` and ``bist +sram_fault=u_qmem1`` on the RTL;
        on the final netlist by sign-off's gate-level runs (``gatesim``,
-       passed in the third full sign-off, commit 26a3e32, and again in its
-       clean rebuild on d5f2248).
+       passed in the third full sign-off, commit 26a3e32, again in its
+       clean rebuild on d5f2248, and in release 1.0, commit 5c35fcf).
    * - DR-04
      - medium
      - The biased MMSE estimate puts 64-QAM levels on the wrong side of the
@@ -106,9 +106,12 @@ First review
      - TopMetal2 edge and east-west straps, TopMetal1 north-south straps, Metal5
        only over the SRAMs.
      - Sign-off's ir check at the slow corner, fed only at the ten taps, on
-       the signed-off run (commit 26a3e32: 0.299% VDD, 0.297% VSS); drop maps
-       and the tap check (``scripts/ir_taps.py``: each tap a local low) in
-       the record "Power grid faults in the drop maps".
+       the signed-off run (commit 26a3e32: 0.299% VDD, 0.297% VSS on the
+       three-symbol workload) and on release 1.0 (commit 5c35fcf: 0.318% VDD,
+       0.306% VSS on the power virus); drop maps and the tap check
+       (``scripts/ir_taps.py``: each tap a local low) in the record "Power
+       grid faults in the drop maps", hot spots in the record "Static drop
+       hot spots on the power virus".
    * - DR-11
      - medium
      - Clocking the SRAMs early spends the skew budget where DOUT setup has
@@ -163,8 +166,8 @@ Second review
      - Foreign resets arrive only as synchronized levels used as synchronous
        clears, with a four-phase handshake.
      - Testbench reset runs; sign-off's crossing check (``crossings``,
-       passed in the third full sign-off, commit 26a3e32, and again in its
-       clean rebuild on d5f2248).
+       passed in the third full sign-off, commit 26a3e32, again in its
+       clean rebuild on d5f2248, and in release 1.0, commit 5c35fcf).
    * - R2-4
      - After an FFT reset across an LTF, data is equalized with the previous
        packet's channel.

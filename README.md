@@ -18,50 +18,73 @@ nearest named register or SRAM that it feeds. `make layout-picture` draws it
 from the final DEF (`scripts/layout_pictures.py`), and `make grid-picture`
 draws the supply grid in [runs/mdet_supply_grid.png](runs/mdet_supply_grid.png).
 
-**Status: signed off.** The whole sign-off run on commit 26a3e32
-(`make gds views THREADS=8`, then `signoff run signoff/mdet.toml --record -j 8`,
-recorded in [runs/signoff_third_full.rst](runs/signoff_third_full.rst) and
-`runs/signoff.csv`) ended with SIGNOFF PASS: 29 checks passed, none failed,
-`signoff/pending` empty. The project's own checks of `make signoff` all passed
-on that layout, and the ECO stage (`make eco`) found nothing to repair. A
-clean rebuild with `make signoff THREADS=8` on commit d5f2248 (24 min 8 s,
-from an empty build folder) ended with SIGNOFF PASS again, 30 checks passed,
-`record` among them, with every recorded figure unchanged (record "Rebuild
-from a clean checkout" in the same file). After the testbench gained the
-`slope_ramp` packet and the fabric-reset sweep, `make signoff THREADS=8` on
-commit c873a31 (22 min 3 s, same layout) ended with SIGNOFF PASS, 30 passed,
-and every own check passing.
+**Release 1.0: signed off.** Release 1.0 is commit 5c35fcf, tagged `v1.0`.
+On a clean checkout of it, `make signoff THREADS=8` from an empty build
+folder (22 min 57 s: synthesis, the layout to GDS, the hand-off views, the
+whole sign-off and the own checks) ended with SIGNOFF PASS, 30 checks passed,
+and every own check passing. `signoff run signoff/mdet.toml --release -j 8`
+on that build then ended with SIGNOFF PASS, 30 checks passed, in 20 min 47 s
+(the kit's extra DRC rules are left out of a release of over 10,000 cells).
+`signoff/pending` is empty. The record is
+[runs/release_1_0.rst](runs/release_1_0.rst), and `runs/signoff.csv` holds the
+recorded figures of the same layout.
+
+Closed in this release: every target of the table below; the power virus
+taken as the highest-power legal input (back-to-back packets of one data
+symbol, DR-06); the drop hot spot at the clock root
+([runs/ir_hot_spots.rst](runs/ir_hot_spots.rst)); the hand-off views with
+their own check; the integration notes.
+
+Open in this release:
+
+- Three small drop hot spots at the mouths of the south SRAM channels, next
+  to the south taps (0.22 to 0.30 mV over their surroundings, drop 2.3 to
+  2.5 mV against the die's worst of 3.43 mV), not fixed
+  ([runs/ir_hot_spots.rst](runs/ir_hot_spots.rst)).
+- The VSS taps lie on the inner edge strap, behind the VDD edge strap on the
+  same TopMetal2 layer, so the chip can reach them only on TopMetal1, where
+  the abstract obstructs the whole block (integration notes, Supply taps).
+- Setup slack at the slow corner is +0.067 ns, down from +0.506 ns before
+  the root clock gates moved, on a read of `u_qmem0` into the equalizer.
+- 192 tracks over derated capacity at global route, none short of real
+  tracks; detailed routing is clean.
+- Four surviving mutants, each with its reason (tb/README.rst).
+- The own idle-power script puts the virus at 76.7 mW in total where sign-off
+  puts the same run at 91.9 mW; the cause was not traced.
 
 **RTL freeze** is declared at commit 3213c79, the last change under `rtl/`.
 Later RTL changes need a reason from a report, a review or a failing test. The
 outline and the supply taps that follow from it are in the specification
 (doc/plan.rst, Outline and supply taps).
 
-Every figure below is from that run (commit 26a3e32) unless its row names
-another.
+Every figure below is from the release run (clean checkout of commit 5c35fcf)
+unless its row names another.
 
 | target (slow corner 1.08 V 125 C, 5% OCV) | goal | measured | run |
 |---|---|---|---|
-| setup, func / capture / mbist | >= 0 ns | +0.506 (slow), +2.219 (typical), +2.772 (fast) | third full sign-off |
-| setup, shift at 25 MHz | >= 0 ns | +19.596 (slow) | third full sign-off |
-| hold, every mode | >= 0 ns | +0.039 (fast), +0.125 (typical), +0.182 (slow) | third full sign-off |
-| slew, capacitance, fanout | Liberty and SDC limits | no pin over | third full sign-off |
-| core clock insertion / skew over all sinks | <= 3.0 / 0.6 ns | 2.197 / 0.202 ns | `make clock-report`, same layout |
-| static IR drop per rail at virus power, func, slow corner, fed at the five taps | <= 1.6% | 0.299% (VDD, 3.23 mV), 0.297% (VSS, 3.21 mV) | third full sign-off; maps and tap check in [runs/closure_power_grid.rst](runs/closure_power_grid.rst) |
-| power at virus activity (slow corner) | | 82.5 mW | third full sign-off |
-| static IR drop and power on one-symbol packets, the highest-power workload found | <= 1.6% | 0.330% (VDD), 0.311% (VSS) at 94.3 mW | `signoff run signoff/mdet_len1.toml --only power,ir`, same layout; [runs/signoff_third_full.rst](runs/signoff_third_full.rst) |
-| idle / virus standard-cell power | <= 15% | 9.35% (5.79 / 68.89 mW, slow corner) | `make power-idle CHECK_LAYOUT=routed`, same layout |
-| tone rate (workload) | >= 46.6 Mtones/s | 46.666 | testbench, `+test=workload`, in the same run |
-| symbol latency (workload, `bench_symbol_latency_cycles`) | <= 504 cycles | 436 | testbench, `+test=workload`, in the same run |
+| setup, func / capture / mbist | >= 0 ns | +0.067 (slow), +2.182 (typical), +2.699 (fast) | release |
+| setup, shift at 25 MHz | >= 0 ns | +19.643 (slow) | release |
+| hold, every mode | >= 0 ns | +0.050 (fast), +0.125 (typical), +0.201 (slow) | release |
+| slew, capacitance, fanout | Liberty and SDC limits | no pin over | release |
+| core clock insertion / skew over all sinks | <= 3.0 / 0.6 ns | 1.915 / 0.199 ns | `make clock-report`, release |
+| power on the power virus (back-to-back one-symbol 64-QAM packets) | | 91.9 mW | release |
+| static IR drop per rail at virus power, func, fed at the five taps | <= 1.6% | 0.318% (VDD, 3.43 mV), 0.306% (VSS, 3.30 mV) | release; [runs/ir_hot_spots.rst](runs/ir_hot_spots.rst) |
+| static IR drop at 1.25 times virus power (statement of work) | <= 2% | 0.397% (VDD), 0.382% (VSS) | the release figures scaled, not a run |
+| drop hot spots (rule in doc/floorplan.rst, Hot spots) | none | 3 left at the south channel mouths, clock-root spot cleared | `scripts/ir_hot_spots.py` on the release layout's maps |
+| power virus against other legal inputs | highest | 79.2 mW against 68.9 (3 symbols a packet), 63.1 (8), 79.2 (with decoder stalls) | `make power-lengths`, c873a31 layout |
+| idle / virus standard-cell power | <= 15% | 8.25% (5.45 / 66.10 mW) | `make power-idle`, release |
+| tone rate (workload) | >= 46.6 Mtones/s | 46.666 | release, testbench `+test=workload` |
+| symbol latency (workload, `bench_symbol_latency_cycles`) | <= 504 cycles | 436 | release, testbench `+test=workload` |
 | tracking turnaround | <= 32 cycles | 11 | tracker unit bench |
-| die area, aspect | 5,180,000 to 5,190,000 um2, 1.49 to 1.51 | 5,184,710 um2, 1.499 (2787.84 x 1859.76 um) | third full sign-off |
-| utilization | 52% | 51.8% | third full sign-off |
+| die area, aspect | 5,180,000 to 5,190,000 um2, 1.49 to 1.51 | 5,184,710 um2, 1.499 (2787.84 x 1859.76 um) | release |
+| utilization | 52% | 51.6% (cells and macros 2,534,417 um2) | release |
 | cells (synthesis) | plan 32,000, size limit 96,000 | 87,101 (EQ_MULTS 3) | [runs/synthesis_by_unit.rst](runs/synthesis_by_unit.rst) |
-| global routing over derated capacity | | 169 tracks (160 in the clean rebuild), none short of real tracks | flow logs of the same flow; [runs/closure_routing.rst](runs/closure_routing.rst) |
-| DRC, LVS, antennas, routing | clean | clean | third full sign-off |
-| testbench on RTL and netlists, coverage, mutants | pass | pass (lines 99.5%, branches 98.6%, mutants 27 of 30 and 19 of 20; survivors in [tb/README.rst](tb/README.rst)) | `make signoff` on c873a31 |
-| BIST and TAP on the final netlist, ten macros | pass | pass, and the faulty-bit run fails `u_qmem1` | gate-level runs of the third full sign-off |
-| reset to known outputs, scan flush of 8 chains | pass | pass on RTL and final netlist | `make reset-x scan-flush CHECK_LAYOUT=routed` |
+| global routing over derated capacity | | 192 tracks, none short of real tracks | flow log of the release build |
+| DRC, LVS, antennas, routing | clean | clean | release |
+| testbench on RTL and netlists, coverage, mutants | pass | pass (lines 99.5%, branches 98.6%, mutants 27 of 30 and 19 of 20; survivors in [tb/README.rst](tb/README.rst)) | release |
+| BIST and TAP on the final netlist, ten macros | pass | pass from four start states, and the faulty-bit run flags `u_qmem1` | release, gate-level runs |
+| reset to known outputs, scan flush of 8 chains | pass | pass on RTL and final netlist | `make reset-x scan-flush`, release |
+| hand-off views against ports, pin plan, die and clocks | pass | pass | `make views-check`, release |
 
 ## Using it
 
