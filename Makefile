@@ -216,6 +216,7 @@ grid-picture:
 signoff: $(FLOW_RESULTS)/6_final.gds views
 	status=0; \
 	signoff run signoff/mdet.toml -j $(THREADS) -D variant=$(VARIANT) --out build/signoff/mdet || status=1; \
+	$(MAKE) tap-check IR_DIR=build/signoff/mdet/ir || status=1; \
 	$(MAKE) clock-report CLOCK_STAGE=final || status=1; \
 	$(PYTHON) scripts/check_floorplan.py $(FINAL).def flow/config.mk || status=1; \
 	$(MAKE) own-checks CHECK_LAYOUT=routed || status=1; \

@@ -71,6 +71,41 @@ power-idle: $(CHECK_NETLIST) $(CHECK_DEF) $(CHECK_SPEF)
 		status=$$?; grep -E '^(parasitics|case|idle|virus|PASS|FAIL)' $(POWER_DIR)/power.log; \
 		[ $$status -eq 0 ] && grep -q '^PASS power' $(POWER_DIR)/power.log
 
+# supply taps in sign-off's static drop analysis: each feed point of the
+# limits on its pin in the abstract, and each tap carrying at least
+# TAP_FLOOR percent of its rail's current (doc/floorplan.rst, Supply taps)
+TAP_FLOOR = 8
+TAP_SUPPLY = 1.08
+IR_DIR ?= build/signoff/mdet/ir
+TAP_LEF ?= $(VIEWS)/mdet.lef
+TAP_RUN = $(PYTHON) scripts/ir_taps.py --limits signoff/mdet.limits.toml --lef $(TAP_LEF) --floor $(TAP_FLOOR) \
+	--supply $(TAP_SUPPLY)
+.PHONY: tap-check tap-check-fault
+tap-check:
+	status=0; \
+	$(TAP_RUN) --net VDD $(IR_DIR)/VDD.voltage.csv --currents $(IR_DIR)/VDD.current.csv || status=1; \
+	$(TAP_RUN) --net VSS --ground $(IR_DIR)/VSS.voltage.csv --currents $(IR_DIR)/VSS.current.csv || status=1; \
+	exit $$status
+
+# the tap check on its bad input: the final layout with the west south VSS
+# pin cut off from its rail (tests/taps/remove_join.tcl), judged by sign-off's
+# power and ir groups; passes when the tap check fails there (not part of
+# own-checks)
+TAP_FAULT = $(FLOW_WORK)/results/ihp-sg13g2/mdet/tapfault
+tap-check-fault:
+	test -f $(BASE_FINAL).odb || { echo "tap-check-fault: no routed database $(BASE_FINAL).odb"; exit 1; }
+	rm -rf $(TAP_FAULT)
+	mkdir -p $(TAP_FAULT)
+	MDET_ODB=$(BASE_FINAL).odb MDET_DEF=$(TAP_FAULT)/6_final.def $(PNR_RUN) tests/taps/remove_join.tcl \
+		> $(TAP_FAULT)/remove_join.log 2>&1 || { tail -20 $(TAP_FAULT)/remove_join.log; exit 1; }
+	grep '^remove_join' $(TAP_FAULT)/remove_join.log
+	cp $(BASE_FINAL).gds $(TAP_FAULT)/6_final.gds
+	signoff run signoff/mdet.toml --only power,ir -j $(THREADS) -D variant=tapfault --out build/signoff/tapfault \
+		|| echo "tap-check-fault: sign-off's power and ir groups did not pass on the fault layout"
+	if $(MAKE) tap-check IR_DIR=build/signoff/tapfault/ir; then \
+		echo "FAIL tap-check-fault: the tap check passed with a VSS pin cut off"; exit 1; \
+	else echo "PASS tap-check-fault: the tap check failed with a VSS pin cut off"; fi
+
 # hand-off views against the netlist's ports, the pin plan, the die and the
 # constraints' clocks
 # No view is a prerequisite, so that a missing one fails here instead of

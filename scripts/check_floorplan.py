@@ -34,6 +34,9 @@ MACROS = {
     "u_llrfifo1": "RM_IHPSG13_2P_256x32_c2_bm_bist",
 }
 TAPS = {"N": [1 / 6, 1 / 2, 5 / 6], "S": [1 / 3, 2 / 3]}
+# each VSS pin 40 um east of its VDD pin, both centred 6.24 um from the die edge
+TAP_EAST = {"VDD": 0.0, "VSS": 40.0}
+TAP_EDGE = 6.24
 SCAN_PLAN = ["core_clk"] * 6 + ["fft_clk", "fabric_clk"]
 SITE = (0.48, 3.78)
 OUTPUT_PINS = {"Q", "Q_N", "X", "Y", "GCLK", "L_HI", "L_LO"}
@@ -325,7 +328,8 @@ def main():
             fail("%s has no pins" % net)
             continue
         ports = design.pins[net][1]
-        expected = [(side, die[0] + share * die_width) for side, shares in TAPS.items() for share in shares]
+        expected = [(side, die[0] + share * die_width + TAP_EAST[net]) for side, shares in TAPS.items()
+                    for share in shares]
         for side, x in expected:
             y = die[3] if side == "N" else die[1]
             if not any(layer == "TopMetal2" and abs(px - x) < 1.0 and abs(py - y) < 30.0 for layer, px, py in ports):

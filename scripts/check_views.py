@@ -10,7 +10,7 @@ import sys
 from collections import defaultdict
 
 sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
-from check_floorplan import SIDES, TAPS, read_settings  # noqa: E402
+from check_floorplan import SIDES, TAP_EAST, TAP_EDGE, TAPS, read_settings  # noqa: E402
 
 TOP = "mdet"
 CORNERS = ("slow", "typ", "fast")
@@ -150,7 +150,7 @@ def read_lef(path):
             if key == "UNITS":
                 state = "units"
             elif key == "MACRO" and len(words) == 2:
-                macro = {"size": None, "origin": (0.0, 0.0), "pins": {}, "class": None}
+                macro = {"size": None, "origin": (0.0, 0.0), "pins": {}, "class": None, "obs": []}
                 macros[words[1]] = macro
                 state = "macro"
             elif words == ["END", "LIBRARY"]:
@@ -180,6 +180,7 @@ def read_lef(path):
                 pin_name = words[1]
                 state = "pin"
             elif key == "OBS":
+                layer = None
                 state = "obs"
             elif key == "END":
                 state = "top"
@@ -216,8 +217,17 @@ def read_lef(path):
             else:
                 stop(unparsed)
         elif state == "obs":
-            if key in ("LAYER", "RECT", "POLYGON", "VIA"):
-                continue
+            if key == "LAYER":
+                layer = words[1]
+            elif key == "RECT" and len(words) == 5 and layer:
+                x1, y1, x2, y2 = (float(v) for v in words[1:])
+                macro["obs"].append((layer, min(x1, x2), min(y1, y2), max(x1, x2), max(y1, y2)))
+            elif key == "POLYGON" and layer:
+                values = [float(v) for v in words[1:]]
+                xs, ys = values[0::2], values[1::2]
+                macro["obs"].append((layer, min(xs), min(ys), max(xs), max(ys)))
+            elif key == "VIA":
+                stop("%s line %d: a via in the obstructions, which this check does not read" % (path, number))
             elif words == ["END"]:
                 state = "macro"
             else:
@@ -227,6 +237,11 @@ def read_lef(path):
     if state not in ("top", "end"):
         stop("%s: ends inside %s" % (path, state))
     return macros
+
+
+def overlap(a, b):
+    """Whether two rectangles share an area, not only an edge."""
+    return a[0] < b[2] - TOLERANCE and b[0] < a[2] - TOLERANCE and a[1] < b[3] - TOLERANCE and b[1] < a[3] - TOLERANCE
 
 
 def def_die(path):
@@ -327,17 +342,40 @@ def check_lef(lef, ports, die, settings):
         shapes = pin["shapes"]
         for side, shares in TAPS.items():
             for share in shares:
-                x = die[0] + share * width
-                edge_y = die[3] if side == "N" else die[1]
+                x = die[0] + share * width + TAP_EAST[net]
+                y = die[3] - TAP_EDGE if side == "N" else die[1] + TAP_EDGE
                 found = [s for s in shapes if s[0] == "TopMetal2" and abs((s[1] + s[3]) / 2 - x) < 1.0
-                         and abs((s[2] + s[4]) / 2 - edge_y) < 30.0]
+                         and s[1] <= x <= s[3] and s[2] <= y <= s[4]]
                 if len(found) != 1:
-                    fail("%s has %d TopMetal2 taps at x=%.2f on the %s edge, plan 1"
-                         % (net, len(found), x, EDGE_NAMES[side]))
+                    fail("%s has %d TopMetal2 pins on the tap point (%.2f, %.2f) on the %s edge, plan 1"
+                         % (net, len(found), x, y, EDGE_NAMES[side]))
         planned_taps = sum(len(shares) for shares in TAPS.values())
         if len(shapes) != planned_taps:
             fail("%s has %d shapes, plan %d taps" % (net, len(shapes), planned_taps))
         print("check lef supply %s: %d TopMetal2 taps" % (net, len(shapes)))
+
+    # Each supply pin must be reachable on TopMetal2 from the die edge that
+    # it faces: over the pin's width, between the pin and that edge, no
+    # obstruction and no pin of the other rail.
+    reachable = 0
+    for net in SUPPLIES:
+        other = [s for n in SUPPLIES if n != net and n in pins for s in pins[n]["shapes"] if s[0] == "TopMetal2"]
+        for layer, x1, y1, x2, y2 in pins.get(net, {"shapes": []})["shapes"]:
+            if layer != "TopMetal2":
+                continue
+            if (y1 + y2) / 2 < (die[1] + die[3]) / 2:
+                way, edge = (x1, die[1], x2, y1), "south"
+            else:
+                way, edge = (x1, y2, x2, die[3]), "north"
+            blocked = [s for s in macro["obs"] + other if s[0] == "TopMetal2" and overlap(s[1:], way)]
+            if blocked:
+                fail("%s pin (%.2f %.2f %.2f %.2f) has no way out to the %s edge on TopMetal2: %s"
+                     % (net, x1, y1, x2, y2, edge,
+                        "; ".join("%s %.2f %.2f %.2f %.2f" % (("obstruction" if s in macro["obs"] else "other rail",)
+                                                              + s[1:]) for s in blocked[:3])))
+            else:
+                reachable += 1
+    print("check lef supply ways out: %d TopMetal2 pins open to their die edge" % reachable)
     for name, pin in pins.items():
         if name not in SUPPLIES and pin["use"] in ("POWER", "GROUND"):
             fail("supply pin %s is not in the plan" % name)

@@ -16,6 +16,13 @@ every segment, along the edge strap or down a via, from a node on
 TopMetal2 within the tap's pin (a square of the pin's width round the tap
 point) to one outside it. A tap that no segment leaves fails too.
 
+With --limits LIMITS.toml --lef ABSTRACT.lef --net NAME it takes the taps
+from the feed points that the limits give the net ([power] sources), fails
+when a feed point lies on no TopMetal2 shape of the net's pin in the
+abstract, and measures each tap's current at the edges of its pin's shape
+instead of a square. With --floor PERCENT it fails when a tap carries less
+than that share of the current that leaves the taps.
+
 With --joins Y0,Y1 it counts the TopMetal1 straps whose nodes within the
 edge strap's band (y0 to y1) join the rest of the strap through a segment
 under 200 um long, and fails when some strap joins it only through a longer
@@ -28,7 +35,12 @@ step in the map along that line.
 import argparse
 import csv
 import math
+import os
 import sys
+import tomllib
+
+sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
+from check_views import read_lef  # noqa: E402
 
 
 def read_pins(path):
@@ -46,8 +58,12 @@ def main():
     parser.add_argument("voltages", help="NET.voltage.csv of the sign-off run's ir check")
     parser.add_argument("--supply", type=float, required=True, help="rail voltage at the taps")
     parser.add_argument("--ground", action="store_true", help="the rail is a ground: drop is V - 0")
-    parser.add_argument("--tap", action="append", required=True, metavar="X,Y",
+    parser.add_argument("--tap", action="append", default=[], metavar="X,Y",
                         help="a tap point in um; give one for each tap")
+    parser.add_argument("--limits", help="the limits file: take the taps from its feed points of --net")
+    parser.add_argument("--lef", help="with --limits: the abstract whose pin shapes the feed points must lie on")
+    parser.add_argument("--net", help="with --limits: the supply net")
+    parser.add_argument("--floor", type=float, help="with --currents: least share of the taps' current, in percent")
     parser.add_argument("--near", type=float, default=200.0, help="near radius in um")
     parser.add_argument("--far", type=float, default=500.0, help="outer radius of the ring in um")
     parser.add_argument("--currents", help="NET.current.csv of the same run")
@@ -60,8 +76,16 @@ def main():
                              "over x = 800 to 2,000 um")
     args = parser.parse_args()
 
-    pins = read_pins(args.voltages)
     failed = 0
+    shapes = None
+    if args.limits:
+        if not args.lef or not args.net:
+            sys.exit("--limits needs --lef and --net")
+        args.tap, shapes, failed = feed_points(args.limits, args.lef, args.net)
+    if not args.tap:
+        sys.exit("no taps: give --tap or --limits")
+    pins = read_pins(args.voltages)
+    lows = 0
     for text in args.tap:
         try:
             x, y = (float(part) for part in text.split(","))
@@ -86,9 +110,12 @@ def main():
               f"{1000 * near_mean:.3f} least {1000 * min(near):.3f} mV; ring {len(ring)} pins mean "
               f"{1000 * ring_mean:.3f} least {1000 * min(ring):.3f} mV")
         failed += not low
-    print(f"{len(args.tap) - failed} of {len(args.tap)} taps are local lows")
+        lows += low
+    print(f"{lows} of {len(args.tap)} taps are local lows")
     if args.currents:
-        failed += feeds(args.currents, args.tap, args.pin)
+        failed += feeds(args.currents, args.tap, args.pin, shapes, args.floor)
+    elif args.floor is not None:
+        sys.exit("--floor needs --currents")
     if args.joins:
         if not args.currents:
             sys.exit("--joins needs --currents")
@@ -128,23 +155,57 @@ def joins(path, low, high):
     return 1 if long_only or not short else 0
 
 
-def feeds(path, taps, pin):
+def feed_points(limits, lef, net):
+    """The net's feed points from the limits as X,Y texts, the pin shape
+    that each lies on, and the number of points on no shape."""
+    with open(limits, "rb") as handle:
+        sources = tomllib.load(handle).get("power", {}).get("sources", {}).get(net)
+    if not sources:
+        sys.exit(f"{limits}: no [power] sources for {net}")
+    macros = read_lef(lef)
+    if len(macros) != 1:
+        sys.exit(f"{lef}: {len(macros)} macros, expected the block alone")
+    pin = next(iter(macros.values()))["pins"].get(net)
+    if pin is None:
+        sys.exit(f"{lef}: no pin {net}")
+    taps, shapes, missing = [], [], 0
+    for layer, x, y in sources:
+        on = [s[1:] for s in pin["shapes"] if s[0] == layer and s[1] <= x <= s[3] and s[2] <= y <= s[4]]
+        if len(on) != 1:
+            print(f"FAIL feed point {layer} ({x:.2f}, {y:.2f}) lies on {len(on)} shapes of the {net} pin, not one")
+            missing += 1
+            on = [None]
+        else:
+            box = on[0]
+            print(f"feed point {layer} ({x:.2f}, {y:.2f}) on the {net} pin shape "
+                  f"({box[0]:.2f} {box[1]:.2f} {box[2]:.2f} {box[3]:.2f})")
+        taps.append(f"{x},{y}")
+        shapes.append(on[0])
+    return taps, shapes, missing
+
+
+def feeds(path, taps, pin, shapes=None, floor=None):
     """Each tap's share of the current leaving all taps; the number of taps
-    that could not be measured."""
+    that could not be measured or carry less than the floor."""
     points = [tuple(float(part) for part in text.split(",")) for text in taps]
     amps = [0.0] * len(points)
     crossed = [0] * len(points)
+    boxes = []
+    for index, (x, y) in enumerate(points):
+        box = shapes[index] if shapes else None
+        boxes.append(box or (x - pin / 2, y - pin / 2, x + pin / 2, y + pin / 2))
 
-    def inside(layer, x, y, tap):
-        return (layer == "TopMetal2" and abs(x - tap[0]) <= pin / 2 + 1e-6
-                and abs(y - tap[1]) <= pin / 2 + 1e-6)
+    def inside(layer, x, y, index):
+        box = boxes[index]
+        return (layer == "TopMetal2" and box[0] - 1e-6 <= x <= box[2] + 1e-6
+                and box[1] - 1e-6 <= y <= box[3] + 1e-6)
 
     with open(path, newline="") as handle:
         for row in csv.DictReader(handle):
             ends = [(row[f"Node{i} Layer"], float(row[f"Node{i} X location"]),
                      float(row[f"Node{i} Y location"])) for i in (0, 1)]
-            for index, tap in enumerate(points):
-                if inside(*ends[0], tap) != inside(*ends[1], tap):
+            for index in range(len(points)):
+                if inside(*ends[0], index) != inside(*ends[1], index):
                     amps[index] += abs(float(row["Current"]))
                     crossed[index] += 1
     total = sum(amps)
@@ -154,8 +215,11 @@ def feeds(path, taps, pin):
             print(f"FAIL tap ({x:.2f}, {y:.2f}): no segment leaves its pin")
             missing += 1
             continue
-        print(f"feed tap ({x:.2f}, {y:.2f}): {1000 * current:.2f} mA in {count} segments, "
-              f"{100 * current / total:.1f}% of the taps' current")
+        share = 100 * current / total
+        low = floor is not None and share < floor
+        print(f"{'FAIL' if low else 'feed'} tap ({x:.2f}, {y:.2f}): {1000 * current:.2f} mA in {count} segments, "
+              f"{share:.1f}% of the taps' current" + (f", under the floor of {floor:g}%" if low else ""))
+        missing += low
     return missing
 
 
