@@ -186,3 +186,59 @@ Second review
        included.
      - Testbench run ``backpressure`` (long stall drops symbols); tracker unit
        bench (skipped symbol numbers).
+
+Review of the supply tap change
+-------------------------------
+
+The integration notes of release 1.0 showed each VSS pin at the x of a VDD
+pin, 15 um behind it on TopMetal2, so the chip could reach no VSS pin on
+its top layer. The plan moved each VSS pin 40 um east of its VDD pin, both in
+the outermost 8 um band, and the limits' VSS feed points moved with them. A
+review of that change, by reading and recomputation, gave these cases.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 8 30 30 26
+
+   * - id
+     - severity
+     - failing case
+     - fix
+     - covered by
+   * - DR-14
+     - high
+     - Release 1.0: the VSS pin at (464.64, 1838.52) lies behind the VDD pin
+       at (464.64, 1853.52) on TopMetal2, a chip TopMetal2 shape to it
+       crosses VDD, and the abstract obstructs TopMetal1 over the whole
+       block.
+     - VSS pins 40 um east of the VDD pins, both in the outermost band; the
+       abstract leaves TopMetal2 open over each supply pin and its way out to
+       the die edge (Specification, Outline and supply taps).
+     - ``make views-check``: every supply pin on its tap point and reachable
+       from its die edge on TopMetal2 with no obstruction and no pin of the
+       other rail in the way. It failed on the release 1.0 abstract with 15
+       findings and passes on release 1.1.
+   * - DR-15
+     - high
+     - A VSS pin cut into the VDD ring band sits 7 um from the VSS ring
+       across empty spacing. The taps are 11.616 strap pitches apart, so at
+       most two of the five VSS pins would have a VSS TopMetal1 strap under
+       them, and the others join nothing.
+     - Each VSS pin is a 20 um TopMetal2 shape from the VSS edge strap across
+       the ring spacing and out through the break in the VDD edge strap; a
+       TopMetal1 bridge joins the VDD strap pieces under it (floorplan
+       document, Supply taps).
+     - Sign-off's grid, DRC, LVS and ir groups on the new edge, and the drop
+       maps before and after in the record "Supply taps the chip can reach";
+       the tap check below.
+   * - DR-16
+     - medium
+     - A pin that joins nothing still holds its own feed point, so it lies on
+       its rail's wires, the grid check passes and the drop rises by only 1 to
+       2 mV against a 17.3 mV limit.
+     - Every tap must carry a share of its rail's current in the drop
+       analysis, and the feed points must lie on the pins' shapes.
+     - ``make tap-check`` in ``make signoff``: each feed point of the limits
+       on its pin in the abstract, each of the ten taps at 8% or more of its
+       rail's current. ``make tap-check-fault`` cuts the west south VSS pin
+       off its rail and sees the check fail.

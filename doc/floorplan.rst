@@ -262,7 +262,8 @@ everywhere else.
      - 8
      - 80
    * - TopMetal1
-     - second set within 200 um of each south tap
+     - second set near each south tap pair (x 690 to 1,050 and 1,650 to
+       2,010)
      - 8
      - 80, 20 um off the first
    * - TopMetal2
@@ -305,27 +306,67 @@ the current each, a step in VSS along mid-height). The run recorded as
 "Power grid faults in the drop maps" in runs/ gives the cause and the maps
 after the change.
 
-The taps are the block's only supply pins, 20 um wide on each rail's edge
-strap, so that drop is judged from the real feed points.
+Supply taps
+^^^^^^^^^^^
+
+The taps are the block's only supply pins, so that drop is judged from the
+real feed points. They come in VDD/VSS pairs at one sixth, one half and five
+sixths of the die width in the north and one third and two thirds in the
+south, the VSS pin 40 um east of the VDD pin. The chip brings both rails in
+on TopMetal2, so both pins of a pair are centred 6.24 um from the die edge,
+in the band of the VDD edge strap, and a chip strap reaches either pin from
+outside without crossing the other rail.
 
 .. list-table:: Supply taps (centres, um)
    :header-rows: 1
 
    * - edge
-     - x
-     - VDD y
-     - VSS y
+     - VDD x
+     - VSS x
+     - y, both rails
    * - north
      - 464.64, 1,393.92, 2,323.20
+     - 504.64, 1,433.92, 2,363.20
      - 1,853.52
-     - 1,838.52
    * - south
      - 929.28, 1,858.56
+     - 969.28, 1,898.56
      - 6.24
-     - 21.24
 
-Those x are one sixth, one half and five sixths of the die width in the north,
-and one third and two thirds in the south.
+Each VDD pin is a 20 x 8 um piece of the VDD edge strap. Each VSS pin is a
+20 um wide TopMetal2 shape from the VSS edge strap, 15 um further in, across
+the 7 um ring spacing and out through a break in the VDD edge strap, 23 um
+long in all, so that it joins VSS on TopMetal2 itself. The taps are
+929.28 um apart, no multiple of the 80 um strap pitch, so a VSS TopMetal1
+strap under a pin can't be relied on for that join. The break leaves 5 um of
+TopMetal2 on either side of the pin, the kit's space beside lines wider than
+5 um (rule TM2.bR), and takes with it any VDD via whose TopMetal2 plate falls
+in it (three, at x 506, 966 and 2,346 um).
+
+A TopMetal1 bridge, 8 um wide in the VDD band, runs under each VSS pin and
+joins the two pieces of the VDD edge strap through a via at each end, or
+through the via of a VDD strap that ends there. The VSS TopMetal1 straps stop
+3 um short of that band, so the bridge crosses no VSS metal. Without the
+bridges each VDD tap fed only the edge strap on its own side of the break, and
+the first run with the breaks put the worst VDD drop at 4.88 mV, against
+3.43 mV before the taps moved (runs/, "Supply taps the chip can reach").
+``flow/scripts/supply_taps.tcl`` finds the edge straps, the breaks and the
+vias by query.
+
+The abstract obstructs every layer that the block uses over the whole die,
+but on TopMetal2 it leaves out each supply pin and the strip from it to its
+die edge, as wide as the pin, so the chip's straps can land.
+
+Every tap must carry its share of the rail's current, because a pin that
+joins nothing still holds its own feed point, and the drop check alone would
+pass with it. The plan gives each south tap about a third more current than a
+north one, so with three north and two south taps a north tap carries
+3/17 (17.6%) of its rail's current and a south tap 4/17 (23.5%). A tap whose
+join is lost carries nothing, and one joined only through stray TopMetal1
+much less than its share. ``make tap-check`` therefore fails when any of the
+ten taps carries under 8% of its rail's current in sign-off's drop analysis,
+less than half a north tap's planned share, or when a feed point of the limits
+lies on no shape of its pin in the abstract.
 
 IR drop estimate
 ^^^^^^^^^^^^^^^^

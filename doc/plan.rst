@@ -407,16 +407,30 @@ of 4,907,284 um2 gives 51.8%, the nearest that the placement grid allows to
      - 0 0 2787.84 1859.76 (aspect 1.499)
    * - core
      - 30.24 30.24 2757.60 1829.52
-   * - north taps, x
+   * - north VDD taps, x
      - 464.64, 1393.92, 2323.20 (one sixth, one half, five sixths)
-   * - south taps, x
+   * - north VSS taps, x
+     - 504.64, 1433.92, 2363.20 (40 um east of each VDD tap)
+   * - south VDD taps, x
      - 929.28, 1858.56 (one third, two thirds)
-   * - tap y, VDD / VSS
-     - 1853.52 / 1838.52 on the north edge, 6.24 / 21.24 on the south edge
+   * - south VSS taps, x
+     - 969.28, 1898.56 (40 um east of each VDD tap)
+   * - tap y, both rails
+     - 1853.52 on the north edge, 6.24 on the south edge
 
-Each tap is a 20 um TopMetal2 pin on its rail's 8 um edge strap, and these are
-the block's only supply pins. Sign-off judges static drop at the slow corner
-fed at exactly these ten points.
+The taps come in VDD/VSS pairs, and these ten pins are the block's only
+supply pins. The chip brings both rails in on TopMetal2, the top layer, so
+both pins of a pair lie in the outermost 8 um band of the edge, the VSS pin
+40 um east of the VDD pin, and a chip TopMetal2 shape reaches either one
+from outside the die without crossing the other rail. Each VDD pin is a
+20 x 8 um piece of the VDD edge strap. Each VSS pin is 20 um wide and runs
+from the VSS edge strap, 15 um further in, across the ring spacing and out
+through a break in the VDD edge strap, so that it joins VSS on TopMetal2
+itself (20 x 23 um). The abstract leaves TopMetal2 open over every pin and
+over the strip from it to its die edge. Sign-off judges static drop at the
+slow corner fed at exactly these ten points, and each tap must carry at
+least 8% of its rail's current there (derivation in "mdet floorplan, power
+grid and clock plan", Supply taps).
 
 
 Known limitations
