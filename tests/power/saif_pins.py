@@ -28,8 +28,11 @@ def saif_unescape(text):
     return re.sub(r"\\(.)", r"\1", text)
 
 
+# Only the brackets of a flat name are escaped. OpenROAD's SAIF reader finds
+# no cell whose name carries an escaped dot or dollar, and bare brackets
+# would read as a bus bit.
 def saif_escape(text):
-    return re.sub(r"([^A-Za-z0-9_])", r"\\\1", text)
+    return re.sub(r"([][])", r"\\\1", text)
 
 
 def main():
