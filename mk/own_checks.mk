@@ -53,6 +53,10 @@ IDLE_SETTLE_NS = 3000
 IDLE_WINDOW_NS = 10000
 VIRUS_FROM_PS = 10000000
 POWER_DIR = $(OWN_BUILD)/power
+# Power is reported by OpenROAD, whose engine the sign-off command uses. The
+# place-and-route tool's own report weighs the scan flops' state-dependent
+# clock-pin power differently and gave a third less sequential power.
+POWER_RUN = openroad -exit -no_splash -threads $(THREADS)
 power-idle: $(CHECK_NETLIST) $(CHECK_DEF) $(CHECK_SPEF)
 	@$(if $(value SIM_ACTIVITY),true,echo "FAIL power-idle: tools/tools.mk gives no SIM_ACTIVITY"; false)
 	mkdir -p $(POWER_DIR)
@@ -67,8 +71,8 @@ power-idle: $(CHECK_NETLIST) $(CHECK_DEF) $(CHECK_SPEF)
 	MDET_DEF=$(CHECK_DEF) MDET_SPEF=$(CHECK_SPEF) MDET_SDC=constraints/mdet_func.sdc \
 		MDET_IDLE_SAIF=$(POWER_DIR)/idle.saif MDET_IDLE_SCOPE=idle_tb/dut \
 		MDET_VIRUS_SAIF=$(POWER_DIR)/virus.saif MDET_VIRUS_SCOPE=mdet_tb/dut MDET_IDLE_LIMIT=$(IDLE_LIMIT) \
-		$(PNR_RUN) scripts/power_idle.tcl > $(POWER_DIR)/power.log 2>&1; \
-		status=$$?; grep -E '^(parasitics|case|idle|virus|PASS|FAIL)' $(POWER_DIR)/power.log; \
+		$(call own_run,$(POWER_RUN) scripts/power_idle.tcl > $(POWER_DIR)/power.log 2>&1,power-idle power); \
+		status=$$?; grep -E '^(activity|parasitics|case|idle|virus|PASS|FAIL)' $(POWER_DIR)/power.log; \
 		[ $$status -eq 0 ] && grep -q '^PASS power' $(POWER_DIR)/power.log
 
 # hand-off views against the netlist's ports, the pin plan, the die and the

@@ -44,9 +44,29 @@ if {$spef ne ""} {
 # Standard-cell power is the total less the macros and pads. design_power
 # gives internal, switching, leakage and total for the whole design, then
 # for the sequential, combinational, clock, macro and pad groups.
+# A pin that the file does not reach would be left at a guessed activity, so
+# fewer than 99% of the connected pins taken from the file (or, on the
+# ungated clock tree, from the constraints' clocks) fail the run.
 proc cell_power {saif scope} {
     read_saif -scope $scope $saif
-    set power [sta::design_power [sta::cmd_corner]]
+    set pins 0
+    set annotated 0
+    foreach inst [sta::network_leaf_instances] {
+        if {[$inst liberty_cell] eq "NULL"} continue
+        foreach pin [get_pins -quiet -of_objects $inst] {
+            if {[$pin is_pwr_gnd] || [$pin net] eq "NULL"} continue
+            incr pins
+            if {[lindex [get_property $pin activity] 2] in {saif clock}} {
+                incr annotated
+            }
+        }
+    }
+    puts "activity: $annotated of $pins connected pins from [file tail $saif] or a clock"
+    if {$pins == 0 || $annotated < 0.99 * $pins} {
+        puts "FAIL power: $saif gives too few pins their activity"
+        exit 1
+    }
+    set power [sta::design_power [sta::cmd_scene]]
     if {[llength $power] < 24} {
         puts "FAIL power: the power report has [llength $power] fields"
         exit 1
@@ -58,9 +78,9 @@ proc cell_power {saif scope} {
 }
 
 lassign [cell_power $::env(MDET_IDLE_SAIF) $::env(MDET_IDLE_SCOPE)] idle idle_macro idle_total
-report_power
+report_power -digits 4
 lassign [cell_power $::env(MDET_VIRUS_SAIF) $::env(MDET_VIRUS_SCOPE)] virus virus_macro virus_total
-report_power
+report_power -digits 4
 
 if {!($virus > 0.0)} {
     puts "FAIL power: virus standard-cell power is $virus W"
