@@ -48,9 +48,11 @@ scan-flush: $(CHECK_NETLIST)
 		grep -E '^(scan )?chain ' $(OWN_BUILD)/scan/scan.log; exit $$status
 
 # idle against power-virus standard-cell power, from two runs of the netlist
+# The virus window is the whole run, as in the sign-off's power check.
 IDLE_LIMIT = 0.15
 IDLE_SETTLE_NS = 3000
 IDLE_WINDOW_NS = 10000
+IDLE_VIRUS_FROM_PS = 0
 VIRUS_FROM_PS = 10000000
 POWER_DIR = $(OWN_BUILD)/power
 # Power is reported by OpenROAD, whose engine the sign-off command uses. The
@@ -65,7 +67,7 @@ power-idle: $(CHECK_NETLIST) $(CHECK_DEF) $(CHECK_SPEF)
 		+settle_ns=$(IDLE_SETTLE_NS) +window_ns=$(IDLE_WINDOW_NS) \
 		$(call SIM_ACTIVITY,$(POWER_DIR)/idle_nets.saif,idle_tb.dut,$(IDLE_SETTLE_NS)000),power-idle idle run)
 	$(call own_run,$(SIM_UNIT) tests/power/virus.f mdet_tb 1 $(POWER_DIR)/virus.log $(CHECK_NETLIST) +test=workload \
-		$(call SIM_ACTIVITY,$(POWER_DIR)/virus_nets.saif,mdet_tb.dut,$(VIRUS_FROM_PS)),power-idle virus run)
+		$(call SIM_ACTIVITY,$(POWER_DIR)/virus_nets.saif,mdet_tb.dut,$(IDLE_VIRUS_FROM_PS)),power-idle virus run)
 	$(PYTHON) tests/power/saif_pins.py $(CHECK_NETLIST) $(POWER_DIR)/idle_nets.saif $(POWER_DIR)/idle.saif
 	$(PYTHON) tests/power/saif_pins.py $(CHECK_NETLIST) $(POWER_DIR)/virus_nets.saif $(POWER_DIR)/virus.saif
 	MDET_DEF=$(CHECK_DEF) MDET_SPEF=$(CHECK_SPEF) MDET_SDC=constraints/mdet_func.sdc \
