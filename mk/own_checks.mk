@@ -4,14 +4,19 @@
 OWN_BUILD = build/own
 OWN_TIMEOUT ?= 1800
 
-# CHECK_LAYOUT=routed takes the final netlist, DEF and SPEF instead of the
-# placed views.
+# CHECK_LAYOUT=routed takes the final netlist and DEF instead of the placed
+# views, with the slow-corner parasitics that the sign-off command extracted
+# from that DEF. The flow's own SPEF has 7.5% less wire capacitance, which
+# left the combinational power 3% under the sign-off figure.
 CHECK_LAYOUT ?= placed
+SIGNOFF_SPEF = build/signoff/mdet/parasitics/slow_1p08V_125C.spef
 ifeq ($(CHECK_LAYOUT),routed)
 CHECK_NETLIST = $(FINAL).v
 CHECK_DEF = $(FINAL).def
-CHECK_SPEF = $(FINAL).spef
-$(CHECK_NETLIST) $(CHECK_DEF) $(CHECK_SPEF): $(FLOW_RESULTS)/6_final.gds ;
+CHECK_SPEF = $(SIGNOFF_SPEF)
+$(CHECK_NETLIST) $(CHECK_DEF): $(FLOW_RESULTS)/6_final.gds ;
+# a missing SPEF fails in the power scripts, not here
+$(CHECK_SPEF): ;
 else
 CHECK_NETLIST = $(PLACED_NETLIST)
 CHECK_DEF = $(PLACED_DEF)
