@@ -91,31 +91,55 @@ Two simulations of the same netlist give the activity. The idle run
 (``tests/power/idle_tb.sv``) is the reset bench's set-up without checks. It
 releases the resets and records 10 us from 3 us on. The virus run is the
 top-level testbench's ``workload`` run (``tests/cases/virus_len1.stim``,
-eight back-to-back 64-QAM packets of one data symbol), recorded from 10 us to
-its end at about 91 us. Up to commit c873a31 it played ``virus.stim``, four
-packets of three data symbols, to about 76 us.
-That run must pass its own LLR checks. The simulator writes net activity
-only, so ``tests/power/saif_pins.py`` copies each net's figures onto the pins
-of every cell on it. It fails if fewer than 99% of the connected pins find
-their net, which catches an activity file from another netlist.
+eight back-to-back 64-QAM packets of one data symbol), recorded over the
+whole run to its end at about 91 us, as the sign-off's power check records
+it. Up to commit c873a31 it played ``virus.stim``, four packets of three
+data symbols, to about 76 us, and up to the release it was recorded from
+10 us on. That run must pass its own LLR checks. The simulator writes net
+activity only, so ``tests/power/saif_pins.py`` copies each net's figures
+onto the pins of every cell on it. It fails if fewer than 99% of the
+connected pins find their net, which catches an activity file from another
+netlist.
 
-``scripts/power_idle.tcl`` reads the DEF, the slow-corner Liberty files
-(1.08 V, 125 C, the corner of the targets) and ``constraints/mdet_func.sdc``.
-It reads the SPEF when one is given and otherwise estimates parasitics from
-placement. It then reports power for each activity. Standard-cell power is the
-total less the macro and pad groups. The script prints both figures and the
-ratio, and exits 1 above 15%.
+``scripts/power_idle.tcl`` runs in OpenROAD, whose power engine the
+sign-off command uses. It reads the DEF, the slow-corner Liberty files
+(1.08 V, 125 C, the corner of the targets) and
+``constraints/mdet_func.sdc``. With ``CHECK_LAYOUT=routed`` it reads the
+slow-corner SPEF that the sign-off run extracted from the same DEF
+(``build/signoff/mdet/parasitics/slow_1p08V_125C.spef``). Otherwise it
+estimates parasitics from placement. It then reports power for each
+activity. Standard-cell power is the total less the macro and pad groups.
+The script prints both figures and the ratio, and exits 1 above 15%. It
+also fails when fewer than 99% of the connected pins take their activity
+from the file, or, on the ungated part of the clock tree, from the
+constraints' clocks.
 
-Both activities come from zero-delay runs, so glitches are not counted, and
-the virus window ends with about 3 us of drain and register reads. Both
-effects lower the virus figure, so the ratio errs high. The placed netlist
-has no clock tree, so its idle figure lacks the tree's power. The routed
-figure is the one that counts.
+The engine, the window and the parasitics all matter. On the release layout
+the script first ran in the place-and-route tool, on the flow's SPEF and
+from 10 us on, and put the virus at 76.7 mW against the sign-off's 91.9 mW.
+That tool weighs the scan flops' conditional clock-pin power differently
+(16 mW less sequential power), the first 10 us switch less than the rest
+(3% on the virus), and the flow's SPEF has 7.5% less wire capacitance than
+the sign-off's slow-corner extraction (2.9% on the combinational group).
+With all three aligned, the virus figure agrees with the sign-off's within
+1% in every group (record "Idle-power script against the sign-off's power
+analysis").
 
-To see it fail, the enables of the three root clock gates were tied high in
-a copy of the placed netlist. Idle standard-cell power rose to 37.129 mW
-against 78.395 mW for the virus, 47.36%, and the target exited 1. Without a
-``SIM_ACTIVITY`` runner in ``tools/tools.mk`` it exits 1 before any run.
+Both activities come from zero-delay runs, so glitches are not counted. The
+virus window holds the reset and the first microsecond before the first
+packet, and ends with about 3 us of drain and register reads. These lower
+the virus figure, so the ratio errs high. The placed netlist has no clock
+tree, so its idle figure lacks the tree's power. The routed figure is the
+one that counts.
+
+The check was seen to fail three ways on the release layout, each with exit
+1. With the enables of the three root clock gates tied to a constant one in
+a copy of the final netlist, idle standard-cell power rose to 81.920 mW
+against 104.109 mW for the virus, 78.69%. Activity files written with every
+special character escaped (as before the fix) reached only 273,648 of the
+354,656 connected pins, and the script failed on that count. A missing SPEF
+failed before any power was reported. Without a ``SIM_ACTIVITY`` runner in
+``tools/tools.mk`` the target exits 1 before any run.
 
 
 Hand-off views
@@ -247,8 +271,10 @@ default runs on it are not part of this table.
        (``fabric_clk``) of 286. All 12,614 scan flops are on a chain.
      - 3.4 s
    * - ``make power-idle CHECK_LAYOUT=routed``
-     - PASS: idle 5.453 mW, virus 66.096 mW, 8.25% (extracted parasitics)
-     - 36 s, the two simulations side by side
+     - PASS: idle 8.075 mW, virus 81.393 mW, 9.92% (the sign-off's
+       slow-corner parasitics). This row is the fixed script on the same
+       files. The script as released gave 5.453 against 66.096 mW, 8.25%.
+     - 1 min 36 s
    * - ``make views-check``
      - PASS, as listed under Hand-off views
      - 1.4 s
@@ -294,7 +320,9 @@ packets of 1 data symbol), on ``virus`` (``len3``, 4 packets of 3) and
 records each run's activity from 10 us to its end, and reports the average
 power over that window at the slow corner with the extracted parasitics
 (``scripts/power_cases.tcl``), with the window and the energy for each data
-symbol. It judges nothing: it fails only when a run fails or a file or
+symbol. It reports with the place-and-route tool's power engine, which
+gives about 16% less than the sign-off's on these runs (see Idle power), so
+its figures serve to compare the cases only. It judges nothing: it fails only when a run fails or a file or
 figure is missing. It is not part of ``make own-checks``. On the layout
 signed off at commit c873a31 it gave::
 

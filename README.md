@@ -49,8 +49,12 @@ Open in this release:
 - 192 tracks over derated capacity at global route, none short of real
   tracks; detailed routing is clean.
 - Four surviving mutants, each with its reason (tb/README.rst).
-- The own idle-power script puts the virus at 76.7 mW in total where sign-off
-  puts the same run at 91.9 mW; the cause was not traced.
+- The own idle-power script put the virus at 76.7 mW in total where sign-off
+  put the same run at 91.9 mW. Traced after the release
+  ([runs/power_idle_trace.rst](runs/power_idle_trace.rst)): the script now
+  reports power with the sign-off's engine, over the whole run and on the
+  sign-off's parasitics, and gives 91.5 mW, within 1% of sign-off in every
+  group. `make power-lengths` still reports about 16% low.
 
 **RTL freeze** is declared at commit 3213c79, the last change under `rtl/`.
 Later RTL changes need a reason from a report, a review or a failing test. The
@@ -72,7 +76,7 @@ unless its row names another.
 | static IR drop at 1.25 times virus power (statement of work) | <= 2% | 0.397% (VDD), 0.382% (VSS) | the release figures scaled, not a run |
 | drop hot spots (rule in doc/floorplan.rst, Hot spots) | none | 3 left at the south channel mouths, clock-root spot cleared | `scripts/ir_hot_spots.py` on the release layout's maps |
 | power virus against other legal inputs | highest | 79.2 mW against 68.9 (3 symbols a packet), 63.1 (8), 79.2 (with decoder stalls) | `make power-lengths`, c873a31 layout |
-| idle / virus standard-cell power | <= 15% | 8.25% (5.45 / 66.10 mW) | `make power-idle`, release |
+| idle / virus standard-cell power | <= 15% | 9.92% (8.08 / 81.39 mW) | `make power-idle` after the fix on the release layout ([runs/power_idle_trace.rst](runs/power_idle_trace.rst)) |
 | tone rate (workload) | >= 46.6 Mtones/s | 46.666 | release, testbench `+test=workload` |
 | symbol latency (workload, `bench_symbol_latency_cycles`) | <= 504 cycles | 436 | release, testbench `+test=workload` |
 | tracking turnaround | <= 32 cycles | 11 | tracker unit bench |
