@@ -4,14 +4,19 @@
 OWN_BUILD = build/own
 OWN_TIMEOUT ?= 1800
 
-# CHECK_LAYOUT=routed takes the final netlist, DEF and SPEF instead of the
-# placed views.
+# CHECK_LAYOUT=routed takes the final netlist and DEF instead of the placed
+# views, with the slow-corner parasitics that the sign-off command extracted
+# from that DEF. The flow's own SPEF has 7.5% less wire capacitance, which
+# left the combinational power 3% under the sign-off figure.
 CHECK_LAYOUT ?= placed
+SIGNOFF_SPEF = build/signoff/mdet/parasitics/slow_1p08V_125C.spef
 ifeq ($(CHECK_LAYOUT),routed)
 CHECK_NETLIST = $(FINAL).v
 CHECK_DEF = $(FINAL).def
-CHECK_SPEF = $(FINAL).spef
-$(CHECK_NETLIST) $(CHECK_DEF) $(CHECK_SPEF): $(FLOW_RESULTS)/6_final.gds ;
+CHECK_SPEF = $(SIGNOFF_SPEF)
+$(CHECK_NETLIST) $(CHECK_DEF): $(FLOW_RESULTS)/6_final.gds ;
+# a missing SPEF fails in the power scripts, not here
+$(CHECK_SPEF): ;
 else
 CHECK_NETLIST = $(PLACED_NETLIST)
 CHECK_DEF = $(PLACED_DEF)
@@ -48,11 +53,17 @@ scan-flush: $(CHECK_NETLIST)
 		grep -E '^(scan )?chain ' $(OWN_BUILD)/scan/scan.log; exit $$status
 
 # idle against power-virus standard-cell power, from two runs of the netlist
+# The virus window is the whole run, as in the sign-off's power check.
 IDLE_LIMIT = 0.15
 IDLE_SETTLE_NS = 3000
 IDLE_WINDOW_NS = 10000
+IDLE_VIRUS_FROM_PS = 0
 VIRUS_FROM_PS = 10000000
 POWER_DIR = $(OWN_BUILD)/power
+# Power is reported by OpenROAD, whose engine the sign-off command uses. The
+# place-and-route tool's own report weighs the scan flops' state-dependent
+# clock-pin power differently and gave a third less sequential power.
+POWER_RUN = openroad -exit -no_splash -threads $(THREADS)
 power-idle: $(CHECK_NETLIST) $(CHECK_DEF) $(CHECK_SPEF)
 	@$(if $(value SIM_ACTIVITY),true,echo "FAIL power-idle: tools/tools.mk gives no SIM_ACTIVITY"; false)
 	mkdir -p $(POWER_DIR)
@@ -61,14 +72,14 @@ power-idle: $(CHECK_NETLIST) $(CHECK_DEF) $(CHECK_SPEF)
 		+settle_ns=$(IDLE_SETTLE_NS) +window_ns=$(IDLE_WINDOW_NS) \
 		$(call SIM_ACTIVITY,$(POWER_DIR)/idle_nets.saif,idle_tb.dut,$(IDLE_SETTLE_NS)000),power-idle idle run)
 	$(call own_run,$(SIM_UNIT) tests/power/virus.f mdet_tb 1 $(POWER_DIR)/virus.log $(CHECK_NETLIST) +test=workload \
-		$(call SIM_ACTIVITY,$(POWER_DIR)/virus_nets.saif,mdet_tb.dut,$(VIRUS_FROM_PS)),power-idle virus run)
+		$(call SIM_ACTIVITY,$(POWER_DIR)/virus_nets.saif,mdet_tb.dut,$(IDLE_VIRUS_FROM_PS)),power-idle virus run)
 	$(PYTHON) tests/power/saif_pins.py $(CHECK_NETLIST) $(POWER_DIR)/idle_nets.saif $(POWER_DIR)/idle.saif
 	$(PYTHON) tests/power/saif_pins.py $(CHECK_NETLIST) $(POWER_DIR)/virus_nets.saif $(POWER_DIR)/virus.saif
 	MDET_DEF=$(CHECK_DEF) MDET_SPEF=$(CHECK_SPEF) MDET_SDC=constraints/mdet_func.sdc \
 		MDET_IDLE_SAIF=$(POWER_DIR)/idle.saif MDET_IDLE_SCOPE=idle_tb/dut \
 		MDET_VIRUS_SAIF=$(POWER_DIR)/virus.saif MDET_VIRUS_SCOPE=mdet_tb/dut MDET_IDLE_LIMIT=$(IDLE_LIMIT) \
-		$(PNR_RUN) scripts/power_idle.tcl > $(POWER_DIR)/power.log 2>&1; \
-		status=$$?; grep -E '^(parasitics|case|idle|virus|PASS|FAIL)' $(POWER_DIR)/power.log; \
+		$(call own_run,$(POWER_RUN) scripts/power_idle.tcl > $(POWER_DIR)/power.log 2>&1,power-idle power); \
+		status=$$?; grep -E '^(activity|parasitics|case|idle|virus|PASS|FAIL)' $(POWER_DIR)/power.log; \
 		[ $$status -eq 0 ] && grep -q '^PASS power' $(POWER_DIR)/power.log
 
 # supply taps in sign-off's static drop analysis: each feed point of the
