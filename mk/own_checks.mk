@@ -57,8 +57,7 @@ scan-flush: $(CHECK_NETLIST)
 IDLE_LIMIT = 0.15
 IDLE_SETTLE_NS = 3000
 IDLE_WINDOW_NS = 10000
-IDLE_VIRUS_FROM_PS = 0
-VIRUS_FROM_PS = 10000000
+VIRUS_FROM_PS = 0
 POWER_DIR = $(OWN_BUILD)/power
 # Power is reported by OpenROAD, whose engine the sign-off command uses. The
 # place-and-route tool's own report weighs the scan flops' state-dependent
@@ -72,7 +71,7 @@ power-idle: $(CHECK_NETLIST) $(CHECK_DEF) $(CHECK_SPEF)
 		+settle_ns=$(IDLE_SETTLE_NS) +window_ns=$(IDLE_WINDOW_NS) \
 		$(call SIM_ACTIVITY,$(POWER_DIR)/idle_nets.saif,idle_tb.dut,$(IDLE_SETTLE_NS)000),power-idle idle run)
 	$(call own_run,$(SIM_UNIT) tests/power/virus.f mdet_tb 1 $(POWER_DIR)/virus.log $(CHECK_NETLIST) +test=workload \
-		$(call SIM_ACTIVITY,$(POWER_DIR)/virus_nets.saif,mdet_tb.dut,$(IDLE_VIRUS_FROM_PS)),power-idle virus run)
+		$(call SIM_ACTIVITY,$(POWER_DIR)/virus_nets.saif,mdet_tb.dut,$(VIRUS_FROM_PS)),power-idle virus run)
 	$(PYTHON) tests/power/saif_pins.py $(CHECK_NETLIST) $(POWER_DIR)/idle_nets.saif $(POWER_DIR)/idle.saif
 	$(PYTHON) tests/power/saif_pins.py $(CHECK_NETLIST) $(POWER_DIR)/virus_nets.saif $(POWER_DIR)/virus.saif
 	MDET_DEF=$(CHECK_DEF) MDET_SPEF=$(CHECK_SPEF) MDET_SDC=constraints/mdet_func.sdc \
@@ -127,8 +126,9 @@ views-check:
 
 # power against packet length and decoder stalls: the workload run on the
 # cases of 1, 3 and 8 data symbols a packet, and on 1 with ready low for 1 to
-# 8 cycles at random, on the same netlist, each from VIRUS_FROM_PS to the
-# run's end (not part of own-checks; it judges nothing)
+# 8 cycles at random, on the same netlist, each over the whole run as the
+# sign-off's power check takes its workload (not part of own-checks; it
+# judges nothing)
 # Entries are NAME:CASE:DATA_SYMBOLS:LONGEST_STALL.
 POWER_CASES = len1:virus_len1:8:0 len3:virus:12:0 len8:virus_len8:24:0 len1_stalls:virus_len1:8:8
 .PHONY: power-lengths
@@ -150,5 +150,5 @@ power-lengths: $(CHECK_NETLIST) $(CHECK_DEF) $(CHECK_SPEF)
 			$(POWER_DIR)/lengths/$$name.saif || exit 1; done
 	MDET_DEF=$(CHECK_DEF) MDET_SPEF=$(CHECK_SPEF) MDET_SDC=constraints/mdet_func.sdc \
 		MDET_CASES="$(foreach entry,$(POWER_CASES),$(word 1,$(subst :, ,$(entry))) $(POWER_DIR)/lengths/$(word 1,$(subst :, ,$(entry))).saif $(word 3,$(subst :, ,$(entry))))" \
-		$(PNR_RUN) scripts/power_cases.tcl > $(POWER_DIR)/lengths/power.log 2>&1; \
+		$(POWER_RUN) scripts/power_cases.tcl > $(POWER_DIR)/lengths/power.log 2>&1; \
 		status=$$?; grep -E '^(case|len|FAIL)' $(POWER_DIR)/lengths/power.log; [ $$status -eq 0 ] && ! grep -q '^FAIL' $(POWER_DIR)/lengths/power.log
