@@ -82,13 +82,13 @@ power-idle: $(CHECK_NETLIST) $(CHECK_DEF) $(CHECK_SPEF)
 		[ $$status -eq 0 ] && grep -q '^PASS power' $(POWER_DIR)/power.log
 
 # supply taps in sign-off's static drop analysis: each feed point of the
-# limits on its pin in the abstract, and each tap carrying at least
+# limits on its pin in the judged layout, and each tap carrying at least
 # TAP_FLOOR percent of its rail's current (doc/floorplan.rst, Supply taps)
 TAP_FLOOR = 8
 TAP_SUPPLY = 1.08
 IR_DIR ?= build/signoff/mdet/ir
-TAP_LEF ?= $(VIEWS)/mdet.lef
-TAP_RUN = $(PYTHON) scripts/ir_taps.py --limits signoff/mdet.limits.toml --lef $(TAP_LEF) --floor $(TAP_FLOOR) \
+TAP_DEF ?= $(FINAL).def
+TAP_RUN = $(PYTHON) scripts/ir_taps.py --limits signoff/mdet.limits.toml --def $(TAP_DEF) --floor $(TAP_FLOOR) \
 	--supply $(TAP_SUPPLY)
 .PHONY: tap-check tap-check-fault
 tap-check:
@@ -112,7 +112,8 @@ tap-check-fault:
 	cp $(BASE_FINAL).gds $(TAP_FAULT)/6_final.gds
 	signoff run signoff/mdet.toml --only power,ir -j $(THREADS) -D variant=tapfault --out build/signoff/tapfault \
 		|| echo "tap-check-fault: sign-off's power and ir groups did not pass on the fault layout"
-	if $(MAKE) tap-check IR_DIR=build/signoff/tapfault/ir; then \
+	test -f build/signoff/tapfault/ir/VSS.current.csv || { echo "FAIL tap-check-fault: no drop analysis of VSS"; exit 1; }
+	if $(MAKE) tap-check IR_DIR=build/signoff/tapfault/ir TAP_DEF=$(TAP_FAULT)/6_final.def; then \
 		echo "FAIL tap-check-fault: the tap check passed with a VSS pin cut off"; exit 1; \
 	else echo "PASS tap-check-fault: the tap check failed with a VSS pin cut off"; fi
 

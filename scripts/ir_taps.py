@@ -16,11 +16,11 @@ every segment, along the edge strap or down a via, from a node on
 TopMetal2 within the tap's pin (a square of the pin's width round the tap
 point) to one outside it. A tap that no segment leaves fails too.
 
-With --limits LIMITS.toml --lef ABSTRACT.lef --net NAME it takes the taps
+With --limits LIMITS.toml --def LAYOUT.def --net NAME it takes the taps
 from the feed points that the limits give the net ([power] sources), fails
-when a feed point lies on no TopMetal2 shape of the net's pin in the
-abstract, and measures each tap's current at the edges of its pin's shape
-instead of a square. With --floor PERCENT it fails when a tap carries less
+when a feed point lies on no TopMetal2 shape of the net's pin in the layout
+that sign-off judged, and measures each tap's current at the edges of its
+pin's shape instead of a square. With --floor PERCENT it fails when a tap carries less
 than that share of the current that leaves the taps.
 
 With --joins Y0,Y1 it counts the TopMetal1 straps whose nodes within the
@@ -35,12 +35,9 @@ step in the map along that line.
 import argparse
 import csv
 import math
-import os
+import re
 import sys
 import tomllib
-
-sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
-from check_views import read_lef  # noqa: E402
 
 
 def read_pins(path):
@@ -61,7 +58,8 @@ def main():
     parser.add_argument("--tap", action="append", default=[], metavar="X,Y",
                         help="a tap point in um; give one for each tap")
     parser.add_argument("--limits", help="the limits file: take the taps from its feed points of --net")
-    parser.add_argument("--lef", help="with --limits: the abstract whose pin shapes the feed points must lie on")
+    parser.add_argument("--def", dest="def_path",
+                        help="with --limits: the judged layout, whose pin shapes the feed points must lie on")
     parser.add_argument("--net", help="with --limits: the supply net")
     parser.add_argument("--floor", type=float, help="with --currents: least share of the taps' current, in percent")
     parser.add_argument("--near", type=float, default=200.0, help="near radius in um")
@@ -79,9 +77,9 @@ def main():
     failed = 0
     shapes = None
     if args.limits:
-        if not args.lef or not args.net:
-            sys.exit("--limits needs --lef and --net")
-        args.tap, shapes, failed = feed_points(args.limits, args.lef, args.net)
+        if not args.def_path or not args.net:
+            sys.exit("--limits needs --def and --net")
+        args.tap, shapes, failed = feed_points(args.limits, args.def_path, args.net)
     if not args.tap:
         sys.exit("no taps: give --tap or --limits")
     pins = read_pins(args.voltages)
@@ -155,22 +153,50 @@ def joins(path, low, high):
     return 1 if long_only or not short else 0
 
 
-def feed_points(limits, lef, net):
+def def_pin_shapes(path, net):
+    """The shapes of the pin NET in a DEF's PINS section, as (layer, x0, y0,
+    x1, y1) in um; each PORT's LAYER box is placed at its FIXED or PLACED
+    point, in orientation N."""
+    with open(path) as handle:
+        text = handle.read()
+    units = re.search(r"^UNITS DISTANCE MICRONS (\d+)", text, re.M)
+    section = re.search(r"^PINS \d+ ;(.*?)^END PINS", text, re.M | re.S)
+    if not units or not section:
+        sys.exit(f"{path}: no UNITS or PINS section")
+    scale = float(units.group(1))
+    shapes = []
+    for entry in section.group(1).split("\n    - ")[1:]:
+        if entry.split()[0] != net:
+            continue
+        ports = re.split(r"\+ PORT", entry) if "+ PORT" in entry else [entry]
+        for port in ports:
+            box = re.search(r"\+ LAYER (\S+) \( (-?\d+) (-?\d+) \) \( (-?\d+) (-?\d+) \)", port)
+            place = re.search(r"\+ (?:FIXED|PLACED) \( (-?\d+) (-?\d+) \) (\S+)", port)
+            if not box and not place:
+                continue
+            if not box or not place:
+                sys.exit(f"{path}: pin {net} has a port without a LAYER box or a place")
+            if place.group(3) != "N":
+                sys.exit(f"{path}: pin {net} has a port in orientation {place.group(3)}, which this check does not read")
+            x, y = int(place.group(1)), int(place.group(2))
+            x0, y0, x1, y1 = (int(v) for v in box.groups()[1:])
+            shapes.append((box.group(1), (x + x0) / scale, (y + y0) / scale, (x + x1) / scale, (y + y1) / scale))
+    if not shapes:
+        sys.exit(f"{path}: no pin {net}")
+    return shapes
+
+
+def feed_points(limits, def_path, net):
     """The net's feed points from the limits as X,Y texts, the pin shape
     that each lies on, and the number of points on no shape."""
     with open(limits, "rb") as handle:
         sources = tomllib.load(handle).get("power", {}).get("sources", {}).get(net)
     if not sources:
         sys.exit(f"{limits}: no [power] sources for {net}")
-    macros = read_lef(lef)
-    if len(macros) != 1:
-        sys.exit(f"{lef}: {len(macros)} macros, expected the block alone")
-    pin = next(iter(macros.values()))["pins"].get(net)
-    if pin is None:
-        sys.exit(f"{lef}: no pin {net}")
+    pin_shapes = def_pin_shapes(def_path, net)
     taps, shapes, missing = [], [], 0
     for layer, x, y in sources:
-        on = [s[1:] for s in pin["shapes"] if s[0] == layer and s[1] <= x <= s[3] and s[2] <= y <= s[4]]
+        on = [s[1:] for s in pin_shapes if s[0] == layer and s[1] <= x <= s[3] and s[2] <= y <= s[4]]
         if len(on) != 1:
             print(f"FAIL feed point {layer} ({x:.2f}, {y:.2f}) lies on {len(on)} shapes of the {net} pin, not one")
             missing += 1

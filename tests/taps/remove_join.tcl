@@ -1,6 +1,9 @@
 # The final layout with one VSS pin cut off from its rail: the tap check's bad input
 # The west south VSS pin keeps only its part inside the break of the VDD
-# edge strap, so it joins nothing but still holds its feed point.
+# edge strap, and its wire goes, so it joins nothing but still holds its
+# feed point, and the rest of VSS stays in one piece. (Cutting the wire back
+# with the pin leaves an island, which the sign-off's own grid and drop
+# checks already refuse.)
 read_db $::env(MDET_ODB)
 set block [ord::get_db_block]
 set dbu [expr {double([$block getDbUnitsPerMicron])}]
@@ -39,9 +42,7 @@ foreach swire [$vss getSWires] {
     foreach wire [$swire getWires] {
         if {![$wire isVia] && [$wire getTechLayer] eq $layer && [$wire xMin] == $x0 && [$wire xMax] == $x1
             && [$wire yMin] == $y0} {
-            set type [$wire getWireShapeType]
             odb::dbSBox_destroy $wire
-            odb::dbSBox_create $swire $layer $x0 $y0 $x1 $band_top $type
             incr cut
         }
     }
@@ -51,5 +52,5 @@ odb::dbBox_create $pin $layer $x0 $y0 $x1 $band_top
 if {$cut != 1} {
     error "$cut VSS pin shapes at x [expr {$x0 / $dbu}] um, expected 1"
 }
-puts "remove_join: VSS pin at x [expr {$x0 / $dbu}] to [expr {$x1 / $dbu}] um now ends at y [expr {$band_top / $dbu}] um"
+puts "remove_join: VSS pin at x [expr {$x0 / $dbu}] to [expr {$x1 / $dbu}] um now ends at y [expr {$band_top / $dbu}] um, without its wire"
 write_def $::env(MDET_DEF)
