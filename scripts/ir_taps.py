@@ -35,6 +35,7 @@ step in the map along that line.
 import argparse
 import csv
 import math
+import os
 import re
 import sys
 import tomllib
@@ -42,6 +43,9 @@ import tomllib
 
 def read_pins(path):
     pins = []
+    if not os.path.isfile(path):
+        print(f"FAIL {path} cannot be read: the drop analysis wrote no pin voltages")
+        sys.exit(1)
     with open(path, newline="") as handle:
         for row in csv.DictReader(handle):
             pins.append((float(row["X location"]), float(row["Y location"]), float(row["Voltage"])))
