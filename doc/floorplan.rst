@@ -456,7 +456,19 @@ corner together. Hold repair keeps 0.1 ns in hand (``HOLD_SLACK_MARGIN``),
 which the SRAM inputs need: their hold time is about 0.35 ns at the fast
 corner, and after extraction the worst hold of the signed-off run, into
 ``u_llrfifo1``'s data inputs, keeps 39 ps of it (17 ps into ``u_chraw1`` on
-the routed run). The routed database then goes through the ECO stage
+the routed run).
+
+Wires that cross a macro row go round it through a channel mouth, often
+1 mm for 200 um of height, and the estimates before detailed routing take
+them at about 60 fF where extraction finds 100 fF. The kit's slew limit of
+2.5 ns never binds on such a wire, so repair left ``sg13g2_buf_1`` buffers
+and x1 gates on them, at 0.6 ns or more a stage (record "Setup margin at the
+slow corner"). Repair after the tree therefore holds every net to 1.0 ns of
+slew (``set_max_transition`` in the flow's constraints only, kept through
+global routing), and setup repair there may not use ``sg13g2_buf_1``. The
+tree is built before either takes effect.
+
+The routed database then goes through the ECO stage
 (``make eco``, ``flow/eco/eco.tcl``), which repairs any capacitance, slew,
 fanout or hold miss that is left and routes the touched nets again; on the
 signed-off run it found none. The router's noise cures, which
