@@ -465,8 +465,8 @@ them at about 60 fF where extraction finds 100 fF. The kit's slew limit of
 and x1 gates on them, at 0.6 ns or more a stage (record "Setup margin at the
 slow corner"). Repair after the tree therefore holds every net to 1.0 ns of
 slew (``set_max_transition`` in the flow's constraints only, kept through
-global routing), and setup repair there may not use ``sg13g2_buf_1``. The
-tree is built before either takes effect.
+global routing), and the tree step's repairs may not use ``sg13g2_buf_1``.
+The tree is built before either takes effect.
 
 The routed database then goes through the ECO stage
 (``make eco``, ``flow/eco/eco.tcl``), which repairs any capacitance, slew,

@@ -116,8 +116,9 @@ Fix
 Repair after the tree now holds every net to 1.0 ns of slew, by
 ``set_max_transition`` in the flow's constraints after they are read in
 ``flow/scripts/post_cts.tcl``; the written constraints carry the bound into
-global routing's repair, and sign-off's constraints do not have it. Setup
-repair after the tree may not use ``sg13g2_buf_1``. On the ``base`` layout
+global routing's repair, and sign-off's constraints do not have it. The
+repairs of the tree step, after the tree is built, may not use
+``sg13g2_buf_1``. On the ``base`` layout
 with sign-off's parasitics, 179 pins had more than 1.0 ns of slew, the
 150 fF and 168 fF nets above among them, and 845 more than 0.8 ns. After
 the tree, repair_design keeps a fifth of each limit in hand, so the bound
@@ -152,7 +153,7 @@ placement and global route estimates.
      - +0.671 / +0.072
      - 156
    * - ``e3``
-     - ``sg13g2_buf_1`` barred in setup repair after the tree only
+     - ``sg13g2_buf_1`` barred in the tree step's repairs only
      - +0.416 / +0.745
      - +0.492 / +0.052
      - 180
@@ -244,6 +245,22 @@ now ``scan_in[4]`` into the scan input of ``u_dmap.value_in_phase[19]``
 (+0.053 ns at the fast corner, in every mode); the release's was
 ``u_llr.write_pointer[3]`` into ``u_llrfifo1``'s address (+0.050 ns).
 
+Path excerpts
+-------------
+
+``scripts/path_excerpt.py`` now keeps every stage of the data path with its
+fanout, load, slew and delay, and finds the launch point by the startpoint's
+name. It had quoted the first clock pin of a path as its launch, which for a
+port whose input delay counts from a register's clock pin
+(``-reference_pin``) is that register's: the shift excerpt of
+``runs/signoff_third_full_paths.txt`` names ``tap_tms`` and quotes
+``u_count_xfer.dst_data[78]``'s clock pin. That run's reports are gone, so
+the fault was shown on the release's shift report, where the former script
+quotes ``u_count_xfer.dst_data[66]``. ``scripts/test_path_excerpt.py`` cuts
+that path and a register-to-SRAM hold path from the release reports
+(``tests/cases/path_reports.rpt``): the former script fails both cases, the
+new one passes them and fails on a report cut short.
+
 Open
 ----
 
@@ -254,7 +271,9 @@ Open
   fixed SRAM registers need to stand, would take these crossings away; it
   was not tried, as the SRAM register placement is being changed for the
   drop hot spots.
-* Not run on this layout: power and static drop (the slew bound and the
-  stronger buffers add cells), the rest of the sign-off command (DRC, LVS,
-  antennas, routing, gate-level simulation, equivalence) and the own checks
-  beyond the clock report and the floorplan check, which both pass.
+* Not run on this layout: power, idle power and static drop (the slew bound
+  and the stronger buffers add 8,405 um2 of cells), the rest of the sign-off
+  command (DRC, LVS, antennas, routing, gate-level simulation, equivalence),
+  ``make eco`` and the own checks beyond the clock report and the floorplan
+  check, which both pass. Detailed routing reported no violation in its own
+  log.
