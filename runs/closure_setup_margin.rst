@@ -102,13 +102,13 @@ again:
      - 106, 108, 89
 
 Over all 1,151 wire length buffer nets of the release layout the flow's own
-extraction reads a median of 1.07 times the global route estimate; one net
-in ten reads over 1.53 times, and the nets round a macro row are among
-these. The kit's slew limit is 2.5 ns, so neither repair saw a limit
+extraction reads a median of 1.07 times the global route estimate and one
+net in ten over 1.53 times; the three nets of the worst path read 1.50,
+1.65 and 1.16 times. The kit's slew limit is 2.5 ns, so neither repair saw a limit
 broken. The release layout held 1,043 wire length buffers, 3,524 slew
 buffers and 3,050 fanout buffers as ``sg13g2_buf_1``. The third whole run's
-layout (+0.506 ns) was not read again, as its build is gone; the root gates'
-new places moved the placement, and with it the nets that cross the row.
+layout (+0.506 ns) was not read again, as its build is gone, so how the root
+gates' new places brought these nets to the top was not traced.
 
 Fix
 ---
@@ -118,8 +118,7 @@ Repair after the tree now holds every net to 1.0 ns of slew, by
 ``flow/scripts/post_cts.tcl``; the written constraints carry the bound into
 global routing's repair, and sign-off's constraints do not have it. The
 repairs of the tree step, after the tree is built, may not use
-``sg13g2_buf_1``. On the ``base`` layout
-with sign-off's parasitics, 179 pins had more than 1.0 ns of slew, the
+``sg13g2_buf_1``. On the ``base`` layout with sign-off's parasitics, 179 pins had more than 1.0 ns of slew, the
 150 fF and 168 fF nets above among them, and 845 more than 0.8 ns. After
 the tree, repair_design keeps a fifth of each limit in hand, so the bound
 works there as 0.8 ns on the placement estimate.
