@@ -270,9 +270,17 @@ Open
   fixed SRAM registers need to stand, would take these crossings away; it
   was not tried, as the SRAM register placement is being changed for the
   drop hot spots.
-* Not run on this layout: power, idle power and static drop (the slew bound
-  and the stronger buffers add 8,405 um2 of cells), the rest of the sign-off
-  command (DRC, LVS, antennas, routing, gate-level simulation, equivalence),
-  ``make eco`` and the own checks beyond the clock report and the floorplan
-  check, which both pass. Detailed routing reported no violation in its own
-  log.
+* ``signoff run signoff/mdet.toml --only power,ir -j 4 --out
+  build/signoff/power_ir`` gave 91.9 mW on the power virus (release 91.9)
+  and a VDD drop of 0.318%, 3.43 mV (release 0.318%). The VSS drop could not
+  run: the locked limits now place the VSS feed points 40 um east of the VDD
+  pins, on the grid edge that is being changed in parallel, and this
+  branch's grid, the release one, has no VSS wire there (``error drop/VSS:
+  power.sources: ['TopMetal2', 504.64, 1853.52] lies on no wire of VSS``).
+* ``make eco`` found nothing to repair (no capacitance, slew or fanout miss,
+  worst hold +0.076 ns on the flow's own extraction), and the clock report
+  and the floorplan check pass. Detailed routing reported no violation in
+  its own log.
+* Not run on this layout: idle power, the rest of the sign-off command (DRC,
+  LVS, antennas, routing, gate-level simulation, equivalence) and the other
+  own checks.
