@@ -269,6 +269,10 @@ everywhere else.
      - east-west straps
      - 8
      - 80
+   * - TopMetal2
+     - second set over the south macro rows (y 90 to 370 um)
+     - 8
+     - 80, 20 um off the first
    * - Metal5
      - east-west straps over each SRAM and 2 um round it
      - 2.2
@@ -377,7 +381,21 @@ point.
 
 Each hot spot is fixed by its cause. Current crowding under a cluster of
 clock buffers calls for spreading them, and a long path to the taps for
-straps or vias. TopMetal1 and TopMetal2 carry no signal wires, but each
+straps or vias.
+
+The mouths of the channels between the south macro rows are the typical
+case of the second kind. A channel has no TopMetal2 strap of its own rail,
+so it sits at the voltage of the TopMetal1 straps over the macros, which
+carry the current of the south-west or south-east core down to the edge
+strap. From there the current runs east-west along the TopMetal2 straps of
+the band to the south tap, and in the release 1.0 grid the drop fell by about
+5 uV per um toward the tap. A mouth bin, with macros on one side and the open
+core near the tap on the other, then stood 0.23 to 0.33 mV above the median
+around it, although it drew less current than that open core. A second set
+of TopMetal2 straps over the south band (the grid table above) nearly halves
+the east-west resistance there, and brings every mouth under 0.19 mV and 9%.
+The record "Static drop hot spots on the power virus" in runs/ gives the
+figures, with the VSS taps at their present place. TopMetal1 and TopMetal2 carry no signal wires, but each
 TopMetal1 strap takes a column of Metal2 to Metal4 tracks with its stacked
 vias down to the Metal1 rails, and Metal5 belongs to the datapath's buses
 over the core.

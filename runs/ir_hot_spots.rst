@@ -187,9 +187,161 @@ pin lies.
 Not done
 --------
 
-The three spots at the south channel mouths stay. Spreading the SRAM
+The three spots at the south channel mouths stayed in release 1.0 (they are
+cleared in the section South channel mouths below). Spreading the SRAM
 registers there over more rows would lengthen the wires to the pins that the
 closure work shortened, and a local TopMetal1 strap would take tracks at the
 channel mouths, which the SRAM pins' wires use. Neither was tried in this
 run. The hot-spot rule was seen to fail on the signed-off layout's maps (two
 spots on each rail, exit 1).
+
+South channel mouths
+--------------------
+
+The three spots left open above were cleared with a second set of TopMetal2
+straps over the south macro rows. Three layouts were judged with ``signoff
+run signoff/mdet.toml --only power,ir`` on the power virus, at the slow
+corner in ``func``:
+
+* release 1.0 (commit 5c35fcf), from its release sign-off;
+* the layout with the VSS taps moved 40 um east of the VDD taps and the
+  TopMetal1 bridges under the breaks of the VDD edge strap (commit 3c732dc);
+* the same with the south-band straps (this change), built with ``make gds
+  views THREADS=4``.
+
+Cause
+^^^^^
+
+The earlier diagnosis, SRAM registers packed at the mouths, does not hold up
+against the placement. The three hot bins at the west mouth contain 14 cells
+and one flop, drawing 4.7 uW, which is 1.6 uW per bin against 3.2 uW in the
+open core between the mouth and the tap. The worst pins are a filler cell and
+a BIST register. At the east mouth 37 cells draw 56.6 uW in twelve bins, and
+36 uW of that is one clock buffer (``clkbuf_12_5__f_core_clk``). The SRAM
+registers run along the whole pin edge of each macro (7 to 13 flops in every
+100 um of the west channel, 3 in its last 33 um at the mouth).
+
+The drop maps show a gradient instead. The channel between two south macro
+rows holds no TopMetal2 strap of its own rail, so it sits at the voltage of
+the TopMetal1 straps that run over the macros. Those straps carry the current
+of the south-west (or south-east) core down to the edge strap, and from
+there it flows along the edge strap and the TopMetal2 straps of the band to
+the tap. At the west mouth that is 2.7 mA in the VSS edge strap, 2.0 mA in
+the strap at y = 70 um and 1.4 mA in the one at y = 150 um, so the drop falls
+by about 5 uV per um toward the tap. In release 1.0 the VSS rail at
+y = 181.44 um reads 2.50 mV at the mouth (x = 737 um) and 2.22 mV 42 um
+further east. The 400 um square around a mouth bin holds macros, which have
+no pins, on the far side and open core near the tap on the other, so its
+median is low and the mouth stands out. Moving the VSS taps changed the
+figures but not the pattern: the west VSS spot grew to 0.328 mV with its tap
+40 um further away, and the east VDD spot to 0.285 mV.
+
+Fix
+^^^
+
+``flow/scripts/pdn.tcl`` adds four TopMetal2 straps per rail over the south
+band (VSS at y = 90, 170, 250 and 330 um, VDD at 130, 210, 290 and 370 um),
+20 um off the first set, across the whole width. That nearly halves the
+east-west resistance between the channels and the taps. TopMetal2 carries no
+signal, and the new straps join the grid only through TopMetal1-to-TopMetal2
+vias, so they take no routing track and leave Metal5 to the datapath. We did
+not spread the SRAM registers, since the density did not call for it and it
+would lengthen the wires that the SRAM input work shortened.
+
+.. list-table:: Worst bin of each spot and its excess over the surrounding median (rule in the floorplan document, Hot spots)
+   :header-rows: 1
+
+   * - bin (um)
+     - rail
+     - release 1.0
+     - VSS taps moved (3c732dc)
+     - south-band straps
+   * - (740, 180) to (760, 200), west mouth
+     - VSS
+     - 2.481 mV, +0.297 (13.6%), hot
+     - 2.500 mV, +0.328 (15.1%), hot
+     - 2.324 mV, +0.189 (8.9%)
+   * - (720, 180) to (740, 200), west mouth
+     - VDD
+     - 2.602 mV, +0.175 (7.2%)
+     - 2.946 mV, +0.154 (5.5%)
+     - 2.833 mV, +0.066 (2.4%)
+   * - (2040, 160) to (2060, 180), east mouth
+     - VDD
+     - 2.370 mV, +0.240 (11.3%), hot
+     - 2.902 mV, +0.285 (10.9%), hot
+     - 2.782 mV, +0.172 (6.6%)
+   * - (2040, 180) to (2060, 200), east mouth
+     - VSS
+     - 2.317 mV, +0.232 (11.1%), hot
+     - 2.005 mV, +0.169 (9.2%)
+     - 1.928 mV, +0.077 (4.2%)
+   * - (2080, 200) to (2100, 220), east mouth
+     - VSS
+     - 2.507 mV, +0.250 (11.1%), hot
+     - 2.218 mV, +0.229 (11.5%), hot
+     - 2.131 mV, +0.145 (7.3%)
+
+.. list-table:: Whole rails
+   :header-rows: 1
+
+   * - layout
+     - hot spots VDD / VSS
+     - worst VDD
+     - worst VSS
+     - mean bin VDD / VSS
+   * - release 1.0 (5c35fcf)
+     - 1 / 3
+     - 3.43 mV (0.318%)
+     - 3.30 mV (0.306%)
+     - 2.812 / 2.710 mV
+   * - VSS taps moved (3c732dc)
+     - 1 / 2
+     - 3.83 mV (0.355%)
+     - 3.25 mV (0.301%)
+     - 3.233 / 2.577 mV
+   * - south-band straps
+     - 0 / 0
+     - 3.79 mV (0.351%)
+     - 3.16 mV (0.293%)
+     - 3.187 / 2.527 mV
+
+.. code-block:: text
+
+   south-band straps, signoff run signoff/mdet.toml --only power,ir -j 4
+   PASS  power        5 of 5 items passed
+   PASS  ir           2 of 2 items passed
+   drop/VDD 0.3513 % (at most 1.6), 3.79 mV at _102664_ (1347.95, 941.551)
+   drop/VSS 0.29269 % (at most 1.6), 3.16 mV at _088446_ (440.14, 794.09)
+   scripts/ir_hot_spots.py VDD.voltage.csv --supply 1.08
+   PASS hot spots: none
+   scripts/ir_hot_spots.py VSS.voltage.csv --supply 1.08 --ground
+   PASS hot spots: none
+
+The margin at the west mouth is small (0.189 mV against 0.2, 8.9% against
+10%). The mouths now lie among the ordinary bins of the map: with the rule
+lowered to 0.15 mV and 6%, five spots show on each rail, spread over the
+core and most of them round clock buffers, and one mouth is among them on
+each rail.
+
+The worst VDD drop rose from 3.43 to 3.83 mV with the moved taps, over the
+whole die and not at the mouths, and the south-band straps take it to
+3.79 mV. That rise belongs to the tap change and is not followed here.
+
+Maps
+^^^^
+
+.. list-table:: Drop per 20 um bin, blue for none to red at each map's worst, black where no pin lies
+   :header-rows: 1
+
+   * - rail
+     - VSS taps moved (3c732dc)
+     - south-band straps
+   * - VDD
+     - .. image:: ir/taps_moved_vdd.png
+     - .. image:: ir/south_band_vdd.png
+   * - VSS
+     - .. image:: ir/taps_moved_vss.png
+     - .. image:: ir/south_band_vss.png
+
+The maps are drawn by ``scripts/ir_map.py`` from each run's per-pin voltages.
