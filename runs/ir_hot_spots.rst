@@ -318,6 +318,39 @@ would lengthen the wires that the SRAM input work shortened.
    scripts/ir_hot_spots.py VSS.voltage.csv --supply 1.08 --ground
    PASS hot spots: none
 
+Timing holds, but with less margin. ``signoff run signoff/mdet.toml --only
+slack,electrical -j 4`` passed on this layout with 78 of 78 slack items and 37
+of 37 electrical items. The same check on the moved-tap layout without the
+straps, built the same way, passed too.
+
+.. list-table:: Slow-corner setup and fast-corner hold (ns)
+   :header-rows: 1
+
+   * - layout
+     - setup
+     - hold
+     - worst setup path
+   * - release 1.0 (5c35fcf)
+     - +0.067
+     - +0.050
+     - ``u_qmem0.rd_data[33]`` to ``u_eq.q11_im[15]``
+   * - VSS taps moved (3c732dc)
+     - +0.093
+     - +0.060
+     -
+   * - south-band straps
+     - +0.014
+     - +0.054
+     - ``u_qr.slot[0][4]`` to ``u_qr.qmem0_wr_data[13]``
+
+The straps add no shape below TopMetal1, yet 2,285 standard cells stand
+elsewhere than in the layout without them, and the worst path moved to a
+write register of ``u_qmem0`` in the QR. The flow itself repeats exactly (a
+second build of the moved-tap layout placed every cell as the first), so the
+straps, through the database, change the placement. Setup stays positive in
+every mode and corner, but at +0.014 ns the margin is thinner than in
+release 1.0.
+
 The margin at the west mouth is small (0.189 mV against 0.2, 8.9% against
 10%). The mouths now lie among the ordinary bins of the map: with the rule
 lowered to 0.15 mV and 6%, five spots show on each rail, spread over the
@@ -327,6 +360,13 @@ each rail.
 The worst VDD drop rose from 3.43 to 3.83 mV with the moved taps, over the
 whole die and not at the mouths, and the south-band straps take it to
 3.79 mV. That rise belongs to the tap change and is not followed here.
+
+Only the power, ir, slack and electrical groups were run on this layout. The
+grid, DRC, LVS and antenna checks were not. The detailed router reports one
+TopMetal1 spacing violation on VDD at (1874.24, 2.24) to (1875.56, 10.24) um,
+by the east south VDD tap, in this layout and in the moved-tap layout
+without the straps alike, so it comes with the bridges under the VDD edge
+strap and not with the straps at y = 90 um and above.
 
 Maps
 ^^^^

@@ -20,3 +20,4 @@ signoff_third_full,GDS,0.506,0.00,0.039,169,0,2542588
 signoff_rebuild_d5f2248,GDS (clean rebuild of the signed-off flow),0.506,0.00,0.039,160,0,2542588
 flow_root_gates_spread,detailed route (sign-off power ir slack electrical),0.067,0.00,0.050,192,,2534417
 release_1_0,GDS (clean checkout of 5c35fcf; make signoff and signoff --release),0.067,0.00,0.050,192,0,2534417
+ir_south_band_straps,GDS (merge of the moved VSS taps; sign-off power ir slack electrical),0.014,0.00,0.054,167,1,2534154
