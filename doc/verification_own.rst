@@ -147,7 +147,7 @@ Hand-off views
 
 ``scripts/check_views.py`` reads the views that ``make views`` writes
 (``build/flow/views/``), the final DEF and ``flow/config.mk``, and checks
-six things.
+seven things.
 
 * The LEF holds one macro ``mdet`` of class BLOCK, whose SIZE equals both
   the DEF's DIEAREA and the flow's ``DIE_AREA``.
@@ -157,9 +157,13 @@ six things.
   the layer that the flow's pin placer uses for that edge (``IO_PLACER_H``
   on the west and east edges, ``IO_PLACER_V`` on the north and south). The
   pins of one edge spread over no more than ``PIN_SPAN``.
-* VDD (USE POWER) and VSS (USE GROUND) have one TopMetal2 shape at each of
-  the floorplan check's five tap points and no other shape, and there is no
-  other supply pin.
+* VDD (USE POWER) and VSS (USE GROUND) have one TopMetal2 shape on each of
+  their five tap points (the VSS points 40 um east of the VDD points, both
+  6.24 um from the die edge) and no other shape, and there is no other
+  supply pin.
+* Every supply pin can be reached on TopMetal2 from the die edge that it
+  faces: over the pin's width, between the pin and that edge, the LEF has no
+  TopMetal2 obstruction and no TopMetal2 pin of the other rail.
 * Each timing model (slow, typical and fast) has every port bit with the
   netlist's direction and the pg pins VDD and VSS. It marks each clock of
   the hand-off SDC as a clock and gives it clock tree path arcs.
@@ -241,6 +245,16 @@ On the views of the whole sign-off of commit 5c35fcf it passes in 1.4 s:
    (the same for mdet_typ.lib and mdet_fast.lib, then the reason for each kind)
    check passed
 
+On the release 1.0 views the supply pin checks gave 15 findings: the five
+VSS pins not on the present tap points, and all ten pins without a way out,
+for example::
+
+   FAIL VSS pin (919.28 17.24 939.28 25.24) has no way out to the south edge on TopMetal2:
+        obstruction 0.00 0.00 2787.84 1859.76; other rail 919.28 2.24 939.28 10.24
+
+On the views of release 1.1 it passed, with ``check lef supply ways out: 10
+TopMetal2 pins open to their die edge``.
+
 The check compares the views with each other and with the plan. It does not
 compare the LEF's pins with the DEF's or the GDS's shapes, and it does not
 judge the figures in the timing models.
@@ -288,24 +302,46 @@ first LLR word. That commit gave the LLR output word a reset.
 Supply taps
 -----------
 
-``scripts/ir_taps.py`` reads one rail's per-pin voltages and segment
-currents from the sign-off command's ir check (``ir/NET.voltage.csv``,
-``ir/NET.current.csv``) and judges the grid's feed: each tap must be a local
-low of the rail's drop (mean and least drop of the pins within 200 um below
-those of the pins from 200 to 500 um), every tap pin must carry current
-(``--currents``, which prints each tap's share), and with ``--joins Y0,Y1``
-every TopMetal1 strap must join the edge strap's band through a segment
-under 200 um. ``--step Y`` prints the mean drop just below and above a line.
-It exits 1 on a miss, and when a tap has no pins near it or in its ring, or
-a band no segment. It is not part of ``make own-checks``, since it reads the
-sign-off run's files; the record "Power grid faults in the drop maps" gives
-its lines for the signed-off run (10 of 10 taps local lows, 46 of 46 straps
-joined at each edge strap).
+``make tap-check``, which ``make signoff`` runs after the sign-off command,
+reads each rail's per-pin voltages and segment currents from the command's
+ir check (``ir/NET.voltage.csv``, ``ir/NET.current.csv``) and the final DEF,
+and runs ``scripts/ir_taps.py`` once per rail. It takes the taps from the
+feed points of the limits (``[power] sources``) and fails when:
 
-It was seen to fail on the second whole run's files (commit 0393e46): the two
-south VDD taps were not local lows (5.155 against 5.171 mV mean drop at x =
-929.28 um), and ``--joins 0,11`` found 44 VDD straps joined to the south edge
-strap only through their full length; both exited 1.
+* a feed point lies on no TopMetal2 shape of its rail's pin in the DEF;
+* no segment leaves a tap's pin shape, or a tap carries under 8% of the
+  current that leaves all five taps of its rail (the floor is derived in
+  the floorplan document, Supply taps);
+* a tap is not a local low of its rail's drop (mean and least drop of the
+  pins within 200 um below those of the pins from 200 to 500 um);
+* a file is missing or a tap has no pins near it, so that it cannot be
+  judged.
+
+A tap's current is the sum over the segments with one end on TopMetal2
+inside the pin's shape and the other outside. ``--joins Y0,Y1`` (not in
+``make tap-check``) also asks every TopMetal1 strap to join the edge strap's
+band through a segment under 200 um, and ``--step Y`` prints the mean drop
+just below and above a line.
+
+It was seen to fail four ways (record "Supply taps the chip can reach"):
+
+* the release 1.0 layout and drop analysis against the present limits: the
+  five VSS feed points lie on no pin, and no segment leaves the pins there;
+* the VSS currents of the layout with the edge-strap bridges, with the two
+  segments that leave the west south VSS pin scaled to a fifth: 6.1%, under
+  the floor;
+* ``make tap-check-fault``, the final layout with the west south VSS pin cut
+  back to the VDD band and its wire removed: the sign-off command's ir check
+  refused it ("VSS is not in one piece") and wrote no VSS analysis, and the
+  tap check failed for want of it;
+* the second whole run's files (commit 0393e46): the two south VDD taps were
+  not local lows (5.155 against 5.171 mV mean drop at x = 929.28 um), and
+  ``--joins 0,11`` found 44 VDD straps joined to the south edge strap only
+  through their full length.
+
+The floor was not seen to fail on a layout that the sign-off command
+accepts, because the only loose-pin layout tried was refused by the command
+first.
 
 
 Power against packet length
