@@ -385,3 +385,63 @@ Maps
      - .. image:: ir/south_band_vss.png
 
 The maps are drawn by ``scripts/ir_map.py`` from each run's per-pin voltages.
+
+On the released layout
+^^^^^^^^^^^^^^^^^^^^^^
+
+Release 1.1 carries the south-band straps together with the TopMetal1 notch
+fix at the bridges and the timing repair of the record "Slow-corner setup
+margin", so its placement differs again. The hot-spot rule on its final
+maps (whole sign-off of release 1.1, slow corner, power virus) finds no hot
+spot on either rail:
+
+.. list-table::
+   :header-rows: 1
+
+   * - bin (um)
+     - rail
+     - worst (mV)
+     - excess over the surrounding median
+   * - (740,180)-(760,200)
+     - VDD
+     - 2.830
+     - +0.040 mV (1.5%)
+   * - (740,180)-(760,200)
+     - VSS
+     - 2.313
+     - +0.178 mV (8.3%)
+   * - (2040,160)-(2060,180)
+     - VDD
+     - 2.893
+     - +0.186 mV (6.9%)
+   * - (2040,180)-(2060,200)
+     - VSS
+     - 1.923
+     - +0.075 mV (4.1%)
+   * - (2080,200)-(2100,220)
+     - VDD
+     - 3.025
+     - +0.125 mV (4.3%)
+   * - (2080,200)-(2100,220)
+     - VSS
+     - 2.148
+     - +0.159 mV (8.0%)
+
+.. code-block:: text
+
+   scripts/ir_hot_spots.py VDD.voltage.csv --supply 1.08 --at 750,190 2050,170 2090,210
+   PASS hot spots: none
+   scripts/ir_hot_spots.py VSS.voltage.csv --supply 1.08 --ground --at 750,190 2050,190 2090,210
+   PASS hot spots: none
+
+The worst drops are 3.81 mV (0.353%, VDD, a clock buffer at (1427.8,
+1190.2) um) and 3.16 mV (0.293%, VSS). The west mouth on VSS (8.3%,
+0.178 mV) and the east mouth on VDD (0.186 mV) stay the nearest to the rule.
+
+.. list-table:: Release 1.1 drop maps
+   :header-rows: 1
+
+   * - VDD
+     - VSS
+   * - .. image:: ir/release_1_1_vdd.png
+     - .. image:: ir/release_1_1_vss.png
