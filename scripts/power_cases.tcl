@@ -50,7 +50,25 @@ foreach {name saif symbols} $::env(MDET_CASES) {
         exit 1
     }
     read_saif -scope mdet_tb/dut $saif
-    set power [sta::design_power [sta::cmd_corner]]
+
+    # every connected pin from the file or, on the ungated clock tree, a clock
+    set pins 0
+    set annotated 0
+    foreach inst [sta::network_leaf_instances] {
+        if {[$inst liberty_cell] eq "NULL"} continue
+        foreach pin [get_pins -quiet -of_objects $inst] {
+            if {[$pin is_pwr_gnd] || [$pin net] eq "NULL"} continue
+            incr pins
+            if {[lindex [get_property $pin activity] 2] in {saif clock}} {
+                incr annotated
+            }
+        }
+    }
+    if {$pins == 0 || $annotated < 0.99 * $pins} {
+        puts "FAIL power: $saif gives $annotated of $pins connected pins their activity"
+        exit 1
+    }
+    set power [sta::design_power [sta::cmd_scene]]
     if {[llength $power] < 24} {
         puts "FAIL power: the power report has [llength $power] fields"
         exit 1
