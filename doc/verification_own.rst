@@ -353,24 +353,27 @@ the final netlist four times through ``+workload_case`` and
 packets of 1 data symbol), on ``virus`` (``len3``, 4 packets of 3) and
 ``virus_len8`` (``len8``, 3 packets of 8), and on the power virus with
 ``llr_ready`` dropped for 1 to 8 cycles at random (``len1_stalls``). It
-records each run's activity from 10 us to its end, and reports the average
-power over that window at the slow corner with the extracted parasitics
-(``scripts/power_cases.tcl``), with the window and the energy for each data
-symbol. It reports with the place-and-route tool's power engine, which
-gives about 16% less than the sign-off's on these runs (see Idle power), so
-its figures serve to compare the cases only. It judges nothing: it fails only when a run fails or a file or
-figure is missing. It is not part of ``make own-checks``. On the layout
-signed off at commit c873a31 it gave::
+records each whole run's activity, as the sign-off's power check takes its
+workload, and reports the average power over the run at the slow corner in
+OpenROAD, with the sign-off's extracted parasitics and the same annotation
+floor as the idle-power check (``scripts/power_cases.tcl``), with the window
+and the energy for each data symbol. It judges nothing: it fails only when a
+run fails, a file or figure is missing or too few pins are annotated. It is
+not part of ``make own-checks``. On the release 1.1 layout (the build of the
+record "Release 1.1") it gave::
 
    case         cells (mW) macros (mW) total (mW)  window (us)    nJ/symbol
-   len1             68.582     10.597     79.179        80.68        798.5
-   len3             59.927      8.960     68.888        66.26        380.4
-   len8             54.484      8.631     63.115       102.26        268.9
-   len1_stalls      68.579     10.597     79.176        80.68        798.5
+   len1             81.408     10.143     91.552        90.68       1037.8
+   len3             71.468      8.592     80.060        76.26        508.8
+   len8             65.807      8.321     74.128       112.26        346.7
+   len1_stalls      81.405     10.143     91.548        90.68       1037.7
 
-The windows end after each run's drain and register reads, which weigh a
-little more on the shorter runs. One-symbol packets draw the most power even
-so, since every packet runs the channel estimate and the QR once. The stalls
-change nothing, because the LLR output of one-symbol packets is far below the
-port's rate. ``make power-lengths`` has not been run on the layout of commit
-5c35fcf.
+``len1`` is the sign-off's workload run, and its 91.55 mW lies within 0.4% of
+the sign-off's 91.91 mW. The windows include each run's reset, drain and
+register reads, which weigh a little more on the shorter runs. One-symbol
+packets draw the most power even so, since every packet runs the channel
+estimate and the QR once. The stalls change almost nothing (0.004 mW less),
+because the LLR output of one-symbol packets is far below the port's rate.
+The former version of the script, with the place-and-route tool's engine and
+windows from 10 us, gave 79.2, 68.9, 63.1 and 79.2 mW on the layout of
+commit c873a31, in the same order.
