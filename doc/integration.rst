@@ -13,10 +13,11 @@ MIMO MMSE detector specification) and the interface specification (mdet
 interface specification).
 
 Unless a figure names another source, it comes from the whole sign-off of
-commit 5c35fcf (SIGNOFF PASS, 29 checks passed, worst setup slack +0.067 ns
-at the slow corner and worst hold slack +0.050 ns at the fast corner), and
-every view below was written from that layout. Power, supply currents and
-drop are those of the power virus (see Power).
+release 1.1 (commit RELEASE_COMMIT), which ended with SIGNOFF PASS and 30
+checks passed, a worst setup slack of +0.741 ns at the slow corner and a
+worst hold slack of +0.061 ns at the fast corner. Every view below was
+written from that layout. Power, supply currents and drop are those of the
+power virus (see Power).
 
 
 Hand-off views
@@ -52,13 +53,16 @@ Hand-off views
      - functional mode as resolved after the clock tree
 
 The abstract obstructs every layer from Metal1 to TopMetal2 over the whole
-block, so no chip wiring may cross it. The timing models are written without
+block, with one exception. On TopMetal2 it leaves open each supply pin and
+the strip from the pin to its die edge, as wide as the pin, so that the
+chip's supply straps can land (see Supply taps). No other chip wiring may
+cross the block. The timing models are written without
 a driving cell on the inputs, so the chip's own drivers set the transition at
 each pin. The views cover the functional mode only, and the budgets of the
 test modes are given under Port budgets below.
 ``make views-check`` holds the views to the netlist, the pin plan, the die
-and the constraints (Reset, scan, idle-power and view checks, section
-Hand-off views).
+and the constraints, and checks that every supply pin is open to its die
+edge (Reset, scan, idle-power and view checks, section Hand-off views).
 
 
 Pins
