@@ -83,11 +83,25 @@ The meaning, width and clock of each port are in the interface specification
 Supply taps
 -----------
 
-The block has one supply, VDD, and its ground, VSS. Each rail has five pins,
-which are its only connection to the chip. Every pin is a 20 x 8 um
-rectangle on TopMetal2, on the rail's edge strap along the north or south
-edge. The block's sign-off fed each rail at exactly its five pins, as the
-chip grid must.
+The block has one supply, VDD, and its ground, VSS. Each rail has five pins
+on TopMetal2, which are its only connection to the chip, and the block's
+sign-off fed each rail at these five pins alone, as the chip grid must. The
+pins come in VDD/VSS pairs, three on the north edge and two on the south,
+with the VSS pin 40 um east of its VDD pin (mdet floorplan, power grid and
+clock plan, section Supply taps).
+
+Both pins of a pair lie in the outermost 8 um band of the block, from 2.24
+to 10.24 um inside the die edge, where the VDD edge strap runs. Each VDD pin
+is a 20 x 8 um piece of that strap. Each VSS pin is a 20 x 23 um shape that
+runs from the VSS edge strap, 15 um further in, through a break in the VDD
+edge strap and out to the same band. A TopMetal1 bridge under each break
+joins the two pieces of the VDD edge strap, so each VDD tap still feeds
+the strap on both sides of the break.
+The abstract leaves TopMetal2 open over each pin and over the strip between
+the pin and its die edge. The chip can therefore reach every pin on
+TopMetal2 straight from outside the die without crossing the other rail.
+The pins of a pair are 20 um apart, well over the kit's TopMetal2 spacing,
+so chip straps as wide as the pins fit side by side.
 
 .. list-table:: Supply taps, with the current each carries on the power virus at the slow corner
    :header-rows: 1
@@ -95,102 +109,77 @@ chip grid must.
    * - rail
      - edge
      - centre x (um)
+     - pin x (um)
      - pin y (um)
      - current (mA)
    * - VDD
      - north
      - 464.64
-     - 1,849.52 to 1,857.52
-     - 15.46
-   * - VDD
-     - north
-     - 1,393.92
-     - 1,849.52 to 1,857.52
-     - 15.20
-   * - VDD
-     - north
-     - 2,323.20
-     - 1,849.52 to 1,857.52
-     - 14.09
-   * - VDD
-     - south
-     - 929.28
-     - 2.24 to 10.24
-     - 20.52
-   * - VDD
-     - south
-     - 1,858.56
-     - 2.24 to 10.24
-     - 19.80
-   * - VSS
-     - north
-     - 464.64
-     - 1,834.52 to 1,842.52
-     - 15.85
-   * - VSS
-     - north
-     - 1,393.92
-     - 1,834.52 to 1,842.52
-     - 14.31
-   * - VSS
-     - north
-     - 2,323.20
-     - 1,834.52 to 1,842.52
-     - 14.09
-   * - VSS
-     - south
-     - 929.28
-     - 17.24 to 25.24
-     - 21.53
-   * - VSS
-     - south
-     - 1,858.56
-     - 17.24 to 25.24
-     - 19.30
-
-The pins span x ± 10 um about their centres. The currents come from
-``scripts/ir_taps.py --currents`` on the static drop analysis of the whole
-sign-off (91.9 mW, 85.1 mA a rail). The two south taps of each rail carry
-47 to 48% of its current, and the three north taps the rest. The
-specification's drop limit is set at 1.25 times virus power, where the
-currents scale to 17.6 to 26.9 mA a tap (an estimate by scaling, not a
-run).
-
-The VDD pins are on the outer edge strap, 2.24 um inside the die edge, so a
-chip TopMetal2 strap can reach them straight from outside the block. The VSS
-pins are on the inner edge strap, 15 um further in, behind the VDD edge strap
-on the same layer. A chip strap that comes to a VSS pin on TopMetal2 from
-outside would cross VDD. The chip must therefore bring VSS in on TopMetal1,
-which runs north-south in this kit and passes under the VDD edge strap, and
-via up onto the pin. The block's own TopMetal1 in those corridors is listed
-below (from the final DEF). The abstract obstructs TopMetal1 over the whole
-block, so these joins must be drawn by the chip's grid script, or the
-obstruction cut back over them (see Open points).
-
-.. list-table:: Block TopMetal1 between the die edge and each VSS pin
-   :header-rows: 1
-
-   * - VSS pin
-     - block TopMetal1 across the pin's x range
-     - free x range (um)
-   * - north 464.64
-     - none
      - 454.64 to 474.64
-   * - north 1,393.92
-     - VDD strap at x 1,386.24 to 1,394.24, up to y 1,857.52
-     - 1,394.24 to 1,403.92
-   * - north 2,323.20
-     - none
+     - 1,849.52 to 1,857.52
+     - 15.05
+   * - VDD
+     - north
+     - 1,393.92
+     - 1,383.92 to 1,403.92
+     - 1,849.52 to 1,857.52
+     - 15.54
+   * - VDD
+     - north
+     - 2,323.20
      - 2,313.20 to 2,333.20
-   * - south 929.28
-     - the VSS strap's own end at x 926.24 to 934.24
-     - 919.28 to 939.28 (VSS only)
-   * - south 1,858.56
-     - VDD straps at x 1,846.24 to 1,854.24 and 1,866.24 to 1,874.24, from
-       y 2.24
-     - 1,854.24 to 1,866.24
+     - 1,849.52 to 1,857.52
+     - 14.38
+   * - VDD
+     - south
+     - 929.28
+     - 919.28 to 939.28
+     - 2.24 to 10.24
+     - 20.43
+   * - VDD
+     - south
+     - 1,858.56
+     - 1,848.56 to 1,868.56
+     - 2.24 to 10.24
+     - 19.70
+   * - VSS
+     - north
+     - 504.64
+     - 494.64 to 514.64
+     - 1,834.52 to 1,857.52
+     - 15.65
+   * - VSS
+     - north
+     - 1,433.92
+     - 1,423.92 to 1,443.92
+     - 1,834.52 to 1,857.52
+     - 14.60
+   * - VSS
+     - north
+     - 2,363.20
+     - 2,353.20 to 2,373.20
+     - 1,834.52 to 1,857.52
+     - 13.23
+   * - VSS
+     - south
+     - 969.28
+     - 959.28 to 979.28
+     - 2.24 to 25.24
+     - 21.00
+   * - VSS
+     - south
+     - 1,898.56
+     - 1,888.56 to 1,908.56
+     - 2.24 to 25.24
+     - 20.62
 
-The spacing rules of the kit still apply inside the free ranges.
+The currents come from the tap check (``make tap-check``, which runs
+``scripts/ir_taps.py``) on the static drop analysis of the whole sign-off
+(91.9 mW, 85.1 mA a rail). Every tap carries 15.5 to 24.7% of its rail's
+current. The two south taps of each rail carry 47% (VDD) and 49% (VSS) of
+it, and the three north taps the rest. The specification's drop limit is set
+at 1.25 times virus power, where the currents scale to 16.5 to 26.3 mA a tap
+(an estimate by scaling, not a run).
 
 Static drop
 ^^^^^^^^^^^
@@ -210,19 +199,22 @@ virus power.
      - source
    * - power virus
      - 91.9
-     - 3.43 mV (0.318%)
-     - 3.30 mV (0.306%)
-     - whole sign-off of commit 5c35fcf
+     - 3.81 mV (0.353%)
+     - 3.16 mV (0.293%)
+     - whole sign-off of release 1.1
    * - 1.25 times virus power
      - 114.9
-     - 4.29 mV (0.397%)
-     - 4.13 mV (0.382%)
+     - 4.76 mV (0.441%)
+     - 3.95 mV (0.366%)
      - the virus figures scaled, an estimate
 
 Static drop scales with the current, so at 1.25 times virus power the block
-keeps about 0.4% of the 2%. That leaves the chip grid about 1.6% of 1.08 V
-(17.3 mV) a rail from its source to the pins, if the chip holds the whole
-2% at the block's cells.
+keeps under 0.45% of the 2%. That leaves the chip grid about 1.55% of
+1.08 V (16.8 mV) a rail from its source to the pins, if the chip holds the
+whole 2% at the block's cells. The worst VDD drop is 0.38 mV above that of
+release 1.0 (3.43 mV), and the rise is spread over the whole die. It comes
+from the TopMetal1 bridges, through which half of each VDD tap's current
+now passes (record "Supply taps the chip can reach").
 
 
 Clocks
