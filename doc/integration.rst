@@ -266,8 +266,8 @@ figures are given for each clock and corner.
 * The sign-off measured the mean arrival at the block's registers, with each
   clock pin driven by a ``sg13g2_buf_2``. The port budgets below count from
   this mean. The buffer adds its own delay, so these figures lie above the
-  models' latest arrival, by 0.10 to 0.18 ns at the slow corner and 0.03 to
-  0.11 ns at the others.
+  models' latest arrival, by 0.10 to 0.19 ns at the slow corner and 0.02 to
+  0.12 ns at the others.
 
 .. list-table:: Insertion delay (ns)
    :header-rows: 1
@@ -278,46 +278,46 @@ figures are given for each clock and corner.
      - sign-off mean arrival
    * - ``core_clk``
      - slow
-     - 1.587 to 1.786
-     - 1.930
+     - 1.591 to 1.780
+     - 1.935
    * - ``core_clk``
      - typical
-     - 1.036 to 1.189
-     - 1.279
+     - 1.043 to 1.185
+     - 1.281
    * - ``core_clk``
      - fast
-     - 0.718 to 0.844
-     - 0.904
+     - 0.720 to 0.841
+     - 0.906
    * - ``fft_clk``
      - slow
-     - 0.787 to 0.828
-     - 1.003
+     - 0.785 to 0.825
+     - 1.012
    * - ``fft_clk``
      - typical
-     - 0.529 to 0.554
-     - 0.663
+     - 0.528 to 0.553
+     - 0.670
    * - ``fft_clk``
      - fast
-     - 0.381 to 0.399
-     - 0.472
+     - 0.380 to 0.399
+     - 0.478
    * - ``fabric_clk``
      - slow
-     - 0.468 to 0.475
-     - 0.578
+     - 0.467 to 0.474
+     - 0.577
    * - ``fabric_clk``
      - typical
      - 0.315 to 0.321
-     - 0.372
+     - 0.371
    * - ``fabric_clk``
      - fast
      - 0.223 to 0.228
-     - 0.253
+     - 0.252
 
 ``make clock-report`` on the same layout measured ``core_clk`` at the slow
 corner on the extracted layout, driven as in the sign-off: 12,099 sinks
-(SRAM clock pins included) from 1.715 to 1.915 ns, a skew of 0.199 ns against
+(SRAM clock pins included) from 1.720 to 1.909 ns, a skew of 0.189 ns against
 the specification's 3.0 ns and 0.6 ns. The registers behind the ports stay
-within 0.080 ns of their clock's mean arrival at every corner.
+within 0.075 ns of their clock's mean arrival at every corner.
 
 
 Port budgets
@@ -329,7 +329,7 @@ before the next edge. Both count from the clock edge as it arrives at the
 block's registers, which is the mean arrival above, not from the edge at the
 clock pin. For example, an FFT sample launched by a chip flop on ``fft_clk``
 must reach its pin within 5.0 ns of the ``fft_clk`` edge as the block's
-registers see it, 1.003 ns after the edge at the pin at the slow corner. The
+registers see it, 1.012 ns after the edge at the pin at the slow corner. The
 minimum delays are 0, so the chip must also hold each input until that edge
 has passed. The figures are those of the block's constraints in the
 functional, capture and mbist modes.
