@@ -606,38 +606,32 @@ Power
    * - power virus: back-to-back short-GI 64-QAM packets of one data symbol
      - 91.9
      - 16.4 clock, 10.2 macros, 0.10 leakage
-     - whole sign-off of commit 5c35fcf
+     - whole sign-off of release 1.1
    * - idle: listening, no packet, resets released
-     - 5.63
-     - 5.45 standard cells, 0.18 macros
+     - 8.27
+     - 8.09 standard cells, 0.18 macros
      - ``make power-idle CHECK_LAYOUT=routed`` on the same layout
 
 The power virus is the testbench's ``workload`` run, eight packets with
 random channels and data, each packet's QR overlapping the data of the one
 before, and no decoder stalls. Packets of one data symbol draw the most
-because every packet runs the channel estimate and the QR once. On the
-routed netlist of the layout before the root clock gates were spread (commit
-c873a31), ``make power-lengths`` gave 79.2 mW for one data symbol a packet,
-68.9 mW for three and 63.1 mW for eight, and 79.2 mW for one with decoder
-stalls of 1 to 8 cycles.
+because every packet runs the channel estimate and the QR once.
+POWER_LENGTHS
 
-The idle figure is 8.25% of the standard-cell power of the virus measured by
-the same script (5.45 of 66.10 mW), against the specification's 15%. That
-script averages the virus run from 10 us to its end, and its virus total
-(76.7 mW) is not the sign-off's 91.9 mW, which comes from the sign-off's own
-simulation and power report. We judge the idle target within one script and
-do not compare totals across the two. Both simulations run without cell
-delays, so glitch power is left out. Power has been reported at the slow
-corner only.
+The idle figure is 9.93% of the standard-cell power of the virus measured by
+the same script (8.09 of 81.41 mW), against the specification's 15%. The
+script reports power with the sign-off's engine (OpenROAD), over the whole
+virus run and on the sign-off's slow-corner parasitics, so its virus total
+of 91.55 mW is within 0.4% of the sign-off's 91.9 mW, and every group within
+1% (record "Idle-power script against the sign-off's power analysis"). The
+idle run is recorded for 10 us from 3 us after the resets are released.
+Both simulations run without cell delays, so glitch power is left out. Power
+has been reported at the slow corner only.
 
 
 Open points and estimates
 -------------------------
 
-* The VSS pins can be reached only on TopMetal1 under the VDD edge strap
-  (see Supply taps), and the abstract obstructs TopMetal1 over the whole
-  block. The chip's grid script must draw these joins, or the abstract must
-  be written with an opening over each corridor. Neither has been tried.
 * The tap currents and the drop at 1.25 times virus power are scaled from
   the virus run, not analysed. The drop is static only. Dynamic drop has not
   been analysed at any level.
