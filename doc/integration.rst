@@ -56,11 +56,10 @@ The abstract obstructs every layer from Metal1 to TopMetal2 over the whole
 block, with one exception. On TopMetal2 it leaves open each supply pin and
 the strip from the pin to its die edge, as wide as the pin, so that the
 chip's supply straps can land (see Supply taps). No other chip wiring may
-cross the block. The timing models are written without
-a driving cell on the inputs, so the chip's own drivers set the transition at
-each pin. The views cover the functional mode only, and the budgets of the
-test modes are given under Port budgets below.
-``make views-check`` holds the views to the netlist, the pin plan, the die
+cross the block. The timing models are written without a driving cell on
+the inputs, so the chip's own drivers set the transition at each pin. The
+views cover the functional mode only, and the budgets of the test modes are
+given under Port budgets below. ``make views-check`` holds the views to the netlist, the pin plan, the die
 and the constraints, and checks that every supply pin is open to its die
 edge (Reset, scan, idle-power and view checks, section Hand-off views).
 
@@ -95,13 +94,13 @@ to 10.24 um inside the die edge, where the VDD edge strap runs. Each VDD pin
 is a 20 x 8 um piece of that strap. Each VSS pin is a 20 x 23 um shape that
 runs from the VSS edge strap, 15 um further in, through a break in the VDD
 edge strap and out to the same band. A TopMetal1 bridge under each break
-joins the two pieces of the VDD edge strap, so each VDD tap still feeds
-the strap on both sides of the break.
-The abstract leaves TopMetal2 open over each pin and over the strip between
-the pin and its die edge. The chip can therefore reach every pin on
-TopMetal2 straight from outside the die without crossing the other rail.
-The pins of a pair are 20 um apart, well over the kit's TopMetal2 spacing,
-so chip straps as wide as the pins fit side by side.
+joins the two pieces of the VDD edge strap, so each VDD tap still feeds the
+strap on both sides of the break. Since the abstract is open on TopMetal2
+over each pin and its way to the die edge (see Hand-off views), the chip
+reaches every pin on TopMetal2 straight from outside the die without
+crossing the other rail. The pins of a pair are 20 um apart, well over the
+kit's TopMetal2 spacing, so chip straps as wide as the pins fit side by
+side.
 
 .. list-table:: Supply taps, with the current each carries on the power virus at the slow corner
    :header-rows: 1
