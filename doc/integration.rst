@@ -13,10 +13,11 @@ MIMO MMSE detector specification) and the interface specification (mdet
 interface specification).
 
 Unless a figure names another source, it comes from the whole sign-off of
-commit 5c35fcf (SIGNOFF PASS, 29 checks passed, worst setup slack +0.067 ns
-at the slow corner and worst hold slack +0.050 ns at the fast corner), and
-every view below was written from that layout. Power, supply currents and
-drop are those of the power virus (see Power).
+release 1.1 (commit RELEASE_COMMIT), which ended with SIGNOFF PASS and 30
+checks passed, a worst setup slack of +0.741 ns at the slow corner and a
+worst hold slack of +0.061 ns at the fast corner. Every view below was
+written from that layout. Power, supply currents and drop are those of the
+power virus (see Power).
 
 
 Hand-off views
@@ -52,13 +53,15 @@ Hand-off views
      - functional mode as resolved after the clock tree
 
 The abstract obstructs every layer from Metal1 to TopMetal2 over the whole
-block, so no chip wiring may cross it. The timing models are written without
-a driving cell on the inputs, so the chip's own drivers set the transition at
-each pin. The views cover the functional mode only, and the budgets of the
-test modes are given under Port budgets below.
-``make views-check`` holds the views to the netlist, the pin plan, the die
-and the constraints (Reset, scan, idle-power and view checks, section
-Hand-off views).
+block, with one exception. On TopMetal2 it leaves open each supply pin and
+the strip from the pin to its die edge, as wide as the pin, so that the
+chip's supply straps can land (see Supply taps). No other chip wiring may
+cross the block. The timing models are written without a driving cell on
+the inputs, so the chip's own drivers set the transition at each pin. The
+views cover the functional mode only, and the budgets of the test modes are
+given under Port budgets below. ``make views-check`` holds the views to the netlist, the pin plan, the die
+and the constraints, and checks that every supply pin is open to its die
+edge (Reset, scan, idle-power and view checks, section Hand-off views).
 
 
 Pins
@@ -79,11 +82,25 @@ The meaning, width and clock of each port are in the interface specification
 Supply taps
 -----------
 
-The block has one supply, VDD, and its ground, VSS. Each rail has five pins,
-which are its only connection to the chip. Every pin is a 20 x 8 um
-rectangle on TopMetal2, on the rail's edge strap along the north or south
-edge. The block's sign-off fed each rail at exactly its five pins, as the
-chip grid must.
+The block has one supply, VDD, and its ground, VSS. Each rail has five pins
+on TopMetal2, which are its only connection to the chip, and the block's
+sign-off fed each rail at these five pins alone, as the chip grid must. The
+pins come in VDD/VSS pairs, three on the north edge and two on the south,
+with the VSS pin 40 um east of its VDD pin (mdet floorplan, power grid and
+clock plan, section Supply taps).
+
+Both pins of a pair lie in the outermost 8 um band of the block, from 2.24
+to 10.24 um inside the die edge, where the VDD edge strap runs. Each VDD pin
+is a 20 x 8 um piece of that strap. Each VSS pin is a 20 x 23 um shape that
+runs from the VSS edge strap, 15 um further in, through a break in the VDD
+edge strap and out to the same band. A TopMetal1 bridge under each break
+joins the two pieces of the VDD edge strap, so each VDD tap still feeds the
+strap on both sides of the break. Since the abstract is open on TopMetal2
+over each pin and its way to the die edge (see Hand-off views), the chip
+reaches every pin on TopMetal2 straight from outside the die without
+crossing the other rail. The pins of a pair are 20 um apart, well over the
+kit's TopMetal2 spacing, so chip straps as wide as the pins fit side by
+side.
 
 .. list-table:: Supply taps, with the current each carries on the power virus at the slow corner
    :header-rows: 1
@@ -91,102 +108,77 @@ chip grid must.
    * - rail
      - edge
      - centre x (um)
+     - pin x (um)
      - pin y (um)
      - current (mA)
    * - VDD
      - north
      - 464.64
-     - 1,849.52 to 1,857.52
-     - 15.46
-   * - VDD
-     - north
-     - 1,393.92
-     - 1,849.52 to 1,857.52
-     - 15.20
-   * - VDD
-     - north
-     - 2,323.20
-     - 1,849.52 to 1,857.52
-     - 14.09
-   * - VDD
-     - south
-     - 929.28
-     - 2.24 to 10.24
-     - 20.52
-   * - VDD
-     - south
-     - 1,858.56
-     - 2.24 to 10.24
-     - 19.80
-   * - VSS
-     - north
-     - 464.64
-     - 1,834.52 to 1,842.52
-     - 15.85
-   * - VSS
-     - north
-     - 1,393.92
-     - 1,834.52 to 1,842.52
-     - 14.31
-   * - VSS
-     - north
-     - 2,323.20
-     - 1,834.52 to 1,842.52
-     - 14.09
-   * - VSS
-     - south
-     - 929.28
-     - 17.24 to 25.24
-     - 21.53
-   * - VSS
-     - south
-     - 1,858.56
-     - 17.24 to 25.24
-     - 19.30
-
-The pins span x ± 10 um about their centres. The currents come from
-``scripts/ir_taps.py --currents`` on the static drop analysis of the whole
-sign-off (91.9 mW, 85.1 mA a rail). The two south taps of each rail carry
-47 to 48% of its current, and the three north taps the rest. The
-specification's drop limit is set at 1.25 times virus power, where the
-currents scale to 17.6 to 26.9 mA a tap (an estimate by scaling, not a
-run).
-
-The VDD pins are on the outer edge strap, 2.24 um inside the die edge, so a
-chip TopMetal2 strap can reach them straight from outside the block. The VSS
-pins are on the inner edge strap, 15 um further in, behind the VDD edge strap
-on the same layer. A chip strap that comes to a VSS pin on TopMetal2 from
-outside would cross VDD. The chip must therefore bring VSS in on TopMetal1,
-which runs north-south in this kit and passes under the VDD edge strap, and
-via up onto the pin. The block's own TopMetal1 in those corridors is listed
-below (from the final DEF). The abstract obstructs TopMetal1 over the whole
-block, so these joins must be drawn by the chip's grid script, or the
-obstruction cut back over them (see Open points).
-
-.. list-table:: Block TopMetal1 between the die edge and each VSS pin
-   :header-rows: 1
-
-   * - VSS pin
-     - block TopMetal1 across the pin's x range
-     - free x range (um)
-   * - north 464.64
-     - none
      - 454.64 to 474.64
-   * - north 1,393.92
-     - VDD strap at x 1,386.24 to 1,394.24, up to y 1,857.52
-     - 1,394.24 to 1,403.92
-   * - north 2,323.20
-     - none
+     - 1,849.52 to 1,857.52
+     - 15.05
+   * - VDD
+     - north
+     - 1,393.92
+     - 1,383.92 to 1,403.92
+     - 1,849.52 to 1,857.52
+     - 15.54
+   * - VDD
+     - north
+     - 2,323.20
      - 2,313.20 to 2,333.20
-   * - south 929.28
-     - the VSS strap's own end at x 926.24 to 934.24
-     - 919.28 to 939.28 (VSS only)
-   * - south 1,858.56
-     - VDD straps at x 1,846.24 to 1,854.24 and 1,866.24 to 1,874.24, from
-       y 2.24
-     - 1,854.24 to 1,866.24
+     - 1,849.52 to 1,857.52
+     - 14.38
+   * - VDD
+     - south
+     - 929.28
+     - 919.28 to 939.28
+     - 2.24 to 10.24
+     - 20.43
+   * - VDD
+     - south
+     - 1,858.56
+     - 1,848.56 to 1,868.56
+     - 2.24 to 10.24
+     - 19.70
+   * - VSS
+     - north
+     - 504.64
+     - 494.64 to 514.64
+     - 1,834.52 to 1,857.52
+     - 15.65
+   * - VSS
+     - north
+     - 1,433.92
+     - 1,423.92 to 1,443.92
+     - 1,834.52 to 1,857.52
+     - 14.60
+   * - VSS
+     - north
+     - 2,363.20
+     - 2,353.20 to 2,373.20
+     - 1,834.52 to 1,857.52
+     - 13.23
+   * - VSS
+     - south
+     - 969.28
+     - 959.28 to 979.28
+     - 2.24 to 25.24
+     - 21.00
+   * - VSS
+     - south
+     - 1,898.56
+     - 1,888.56 to 1,908.56
+     - 2.24 to 25.24
+     - 20.62
 
-The spacing rules of the kit still apply inside the free ranges.
+The currents come from the tap check (``make tap-check``, which runs
+``scripts/ir_taps.py``) on the static drop analysis of the whole sign-off
+(91.9 mW, 85.1 mA a rail). Every tap carries 15.5 to 24.7% of its rail's
+current. The two south taps of each rail carry 47% (VDD) and 49% (VSS) of
+it, and the three north taps the rest. The specification's drop limit is set
+at 1.25 times virus power, where the currents scale to 16.5 to 26.3 mA a tap
+(an estimate by scaling, not a run).
 
 Static drop
 ^^^^^^^^^^^
@@ -206,19 +198,22 @@ virus power.
      - source
    * - power virus
      - 91.9
-     - 3.43 mV (0.318%)
-     - 3.30 mV (0.306%)
-     - whole sign-off of commit 5c35fcf
+     - 3.81 mV (0.353%)
+     - 3.16 mV (0.293%)
+     - whole sign-off of release 1.1
    * - 1.25 times virus power
      - 114.9
-     - 4.29 mV (0.397%)
-     - 4.13 mV (0.382%)
+     - 4.76 mV (0.441%)
+     - 3.95 mV (0.366%)
      - the virus figures scaled, an estimate
 
 Static drop scales with the current, so at 1.25 times virus power the block
-keeps about 0.4% of the 2%. That leaves the chip grid about 1.6% of 1.08 V
-(17.3 mV) a rail from its source to the pins, if the chip holds the whole
-2% at the block's cells.
+keeps under 0.45% of the 2%. That leaves the chip grid about 1.55% of
+1.08 V (16.8 mV) a rail from its source to the pins, if the chip holds the
+whole 2% at the block's cells. The worst VDD drop is 0.38 mV above that of
+release 1.0 (3.43 mV), and the rise is spread over the whole die. It comes
+from the TopMetal1 bridges, through which half of each VDD tap's current
+now passes (record "Supply taps the chip can reach").
 
 
 Clocks
@@ -270,8 +265,8 @@ figures are given for each clock and corner.
 * The sign-off measured the mean arrival at the block's registers, with each
   clock pin driven by a ``sg13g2_buf_2``. The port budgets below count from
   this mean. The buffer adds its own delay, so these figures lie above the
-  models' latest arrival, by 0.10 to 0.18 ns at the slow corner and 0.03 to
-  0.11 ns at the others.
+  models' latest arrival, by 0.10 to 0.19 ns at the slow corner and 0.02 to
+  0.12 ns at the others.
 
 .. list-table:: Insertion delay (ns)
    :header-rows: 1
@@ -282,46 +277,46 @@ figures are given for each clock and corner.
      - sign-off mean arrival
    * - ``core_clk``
      - slow
-     - 1.587 to 1.786
-     - 1.930
+     - 1.591 to 1.780
+     - 1.935
    * - ``core_clk``
      - typical
-     - 1.036 to 1.189
-     - 1.279
+     - 1.043 to 1.185
+     - 1.281
    * - ``core_clk``
      - fast
-     - 0.718 to 0.844
-     - 0.904
+     - 0.720 to 0.841
+     - 0.906
    * - ``fft_clk``
      - slow
-     - 0.787 to 0.828
-     - 1.003
+     - 0.785 to 0.825
+     - 1.012
    * - ``fft_clk``
      - typical
-     - 0.529 to 0.554
-     - 0.663
+     - 0.528 to 0.553
+     - 0.670
    * - ``fft_clk``
      - fast
-     - 0.381 to 0.399
-     - 0.472
+     - 0.380 to 0.399
+     - 0.478
    * - ``fabric_clk``
      - slow
-     - 0.468 to 0.475
-     - 0.578
+     - 0.467 to 0.474
+     - 0.577
    * - ``fabric_clk``
      - typical
      - 0.315 to 0.321
-     - 0.372
+     - 0.371
    * - ``fabric_clk``
      - fast
      - 0.223 to 0.228
-     - 0.253
+     - 0.252
 
 ``make clock-report`` on the same layout measured ``core_clk`` at the slow
 corner on the extracted layout, driven as in the sign-off: 12,099 sinks
-(SRAM clock pins included) from 1.715 to 1.915 ns, a skew of 0.199 ns against
+(SRAM clock pins included) from 1.720 to 1.909 ns, a skew of 0.189 ns against
 the specification's 3.0 ns and 0.6 ns. The registers behind the ports stay
-within 0.080 ns of their clock's mean arrival at every corner.
+within 0.075 ns of their clock's mean arrival at every corner.
 
 
 Port budgets
@@ -333,7 +328,7 @@ before the next edge. Both count from the clock edge as it arrives at the
 block's registers, which is the mean arrival above, not from the edge at the
 clock pin. For example, an FFT sample launched by a chip flop on ``fft_clk``
 must reach its pin within 5.0 ns of the ``fft_clk`` edge as the block's
-registers see it, 1.003 ns after the edge at the pin at the slow corner. The
+registers see it, 1.012 ns after the edge at the pin at the slow corner. The
 minimum delays are 0, so the chip must also hold each input until that edge
 has passed. The figures are those of the block's constraints in the
 functional, capture and mbist modes.
@@ -610,38 +605,32 @@ Power
    * - power virus: back-to-back short-GI 64-QAM packets of one data symbol
      - 91.9
      - 16.4 clock, 10.2 macros, 0.10 leakage
-     - whole sign-off of commit 5c35fcf
+     - whole sign-off of release 1.1
    * - idle: listening, no packet, resets released
-     - 5.63
-     - 5.45 standard cells, 0.18 macros
+     - 8.27
+     - 8.09 standard cells, 0.18 macros
      - ``make power-idle CHECK_LAYOUT=routed`` on the same layout
 
 The power virus is the testbench's ``workload`` run, eight packets with
 random channels and data, each packet's QR overlapping the data of the one
 before, and no decoder stalls. Packets of one data symbol draw the most
-because every packet runs the channel estimate and the QR once. On the
-routed netlist of the layout before the root clock gates were spread (commit
-c873a31), ``make power-lengths`` gave 79.2 mW for one data symbol a packet,
-68.9 mW for three and 63.1 mW for eight, and 79.2 mW for one with decoder
-stalls of 1 to 8 cycles.
+because every packet runs the channel estimate and the QR once.
+POWER_LENGTHS
 
-The idle figure is 8.25% of the standard-cell power of the virus measured by
-the same script (5.45 of 66.10 mW), against the specification's 15%. That
-script averages the virus run from 10 us to its end, and its virus total
-(76.7 mW) is not the sign-off's 91.9 mW, which comes from the sign-off's own
-simulation and power report. We judge the idle target within one script and
-do not compare totals across the two. Both simulations run without cell
-delays, so glitch power is left out. Power has been reported at the slow
-corner only.
+The idle figure is 9.93% of the standard-cell power of the virus measured by
+the same script (8.09 of 81.41 mW), against the specification's 15%. The
+script reports power with the sign-off's engine (OpenROAD), over the whole
+virus run and on the sign-off's slow-corner parasitics, so its virus total
+of 91.55 mW is within 0.4% of the sign-off's 91.9 mW, and every group within
+1% (record "Idle-power script against the sign-off's power analysis"). The
+idle run is recorded for 10 us from 3 us after the resets are released.
+Both simulations run without cell delays, so glitch power is left out. Power
+has been reported at the slow corner only.
 
 
 Open points and estimates
 -------------------------
 
-* The VSS pins can be reached only on TopMetal1 under the VDD edge strap
-  (see Supply taps), and the abstract obstructs TopMetal1 over the whole
-  block. The chip's grid script must draw these joins, or the abstract must
-  be written with an opening over each corridor. Neither has been tried.
 * The tap currents and the drop at 1.25 times virus power are scaled from
   the virus run, not analysed. The drop is static only. Dynamic drop has not
   been analysed at any level.
