@@ -615,7 +615,9 @@ The power virus is the testbench's ``workload`` run, eight packets with
 random channels and data, each packet's QR overlapping the data of the one
 before, and no decoder stalls. Packets of one data symbol draw the most
 because every packet runs the channel estimate and the QR once.
-POWER_LENGTHS
+On the same routed netlist ``make power-lengths`` gave 91.6 mW for one data
+symbol a packet, 80.1 mW for three and 74.1 mW for eight, and 91.5 mW for
+one with decoder stalls of 1 to 8 cycles, each over its whole run.
 
 The idle figure is 9.93% of the standard-cell power of the virus measured by
 the same script (8.09 of 81.41 mW), against the specification's 15%. The
