@@ -13,7 +13,7 @@ MIMO MMSE detector specification) and the interface specification (mdet
 interface specification).
 
 Unless a figure names another source, it comes from the whole sign-off of
-release 1.1 (commit RELEASE_COMMIT), which ended with SIGNOFF PASS and 30
+release 1.1 (commit 635d43a), which ended with SIGNOFF PASS and 30
 checks passed, a worst setup slack of +0.741 ns at the slow corner and a
 worst hold slack of +0.061 ns at the fast corner. Every view below was
 written from that layout. Power, supply currents and drop are those of the

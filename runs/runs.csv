@@ -23,3 +23,5 @@ release_1_0,GDS (clean checkout of 5c35fcf; make signoff and signoff --release),
 power_idle_trace,own idle-power check on the release layout (no new layout; virus 91.54 mW against 91.89 at sign-off; idle/virus 9.92%),,,,,,2534417
 closure_setup_margin,GDS (slow-corner setup margin; sign-off slack electrical),0.749,0.00,0.053,101,0,2542822
 ir_south_band_straps,GDS (merge of the moved VSS taps; sign-off power ir slack electrical),0.014,0.00,0.054,167,1,2534154
+supply_taps,GDS (VSS taps 40 um east with TopMetal1 bridges; sign-off grid drc power ir only; drop 3.88/3.25 mV),,,,,0,
+release_1_1,GDS (clean checkout of 635d43a; make signoff and signoff --release),0.741,0.00,0.061,104,0,2542600
