@@ -30,7 +30,7 @@ record is [runs/release_1_1.rst](runs/release_1_1.rst), and
 `runs/signoff.csv` holds the figures that `signoff run --record` gave on the
 same layout.
 
-Release 1.0 is commit 5c35fcf, tagged `v1.0`, and still builds from it
+Release 1.0 is commit 5c35fcf, tagged `v1.0`, and is rebuilt from that commit
 ([runs/release_1_0.rst](runs/release_1_0.rst)). Release 1.1 keeps its RTL
 and changes the layout:
 
