@@ -1,11 +1,11 @@
 #!/bin/bash
 # Prove the placed netlist equal to the RTL with eqcheck.
-# tools/equiv.sh WORK_DIR NETLIST FILE_LIST STAGES_DIR
+# tools/equiv.sh WORK_DIR NETLIST FILE_LIST HINTS_DIR
 set -euo pipefail
 work=$1
 netlist=$2
 file_list=$3
-stages=$4
+hints=$4
 lib=$FLOW_HOME/platforms/ihp-sg13g2/lib/sg13g2_stdcell_slow_1p08V_125C.lib
 sram=$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/lib
 
@@ -52,7 +52,7 @@ cp "$lib" "$work/in/cells.lib"
 for macro in 1P_256x64 1P_256x32 2P_256x32; do
     cp "$sram/RM_IHPSG13_${macro}_c2_bm_bist_slow_1p08V_125C.lib" "$work/in/sram_${macro}.lib"
 done
-cp -r "$stages" "$work/in/stages"
+cp -r "$hints" "$work/in/hints"
 sed -e "s/@THREADS@/${THREADS:-6}/" -e "s/@GOLDEN_X@/$golden_x/" tools/equiv.yaml.in > "$work/job.yaml"
 
 cd "$work"
