@@ -22,7 +22,7 @@ synth: $(SYNTH_NETLIST)
 
 $(SYNTH_NETLIST): $(RTL_FILES) $(RTL_SOURCES) $(wildcard constraints/*.sdc) tools/synth.tcl
 	mkdir -p $(SYNTH_DIR)
-	$(SYNTH_RUN) $(SYNTH_DIR) $(RTL_FILES) constraints/mdet_flow.sdc > $(SYNTH_DIR)/synth.log 2>&1 \
+	$(SYNTH_RUN) $(SYNTH_DIR) $(RTL_FILES) constraints/mdet_synth.sdc > $(SYNTH_DIR)/synth.log 2>&1 \
 		|| (tail -20 $(SYNTH_DIR)/synth.log; exit 1)
 	cat $(SYNTH_DIR)/results.rpt
 
@@ -30,7 +30,7 @@ $(SYNTH_NETLIST): $(RTL_FILES) $(RTL_SOURCES) $(wildcard constraints/*.sdc) tool
 .PHONY: synth-by-module
 synth-by-module:
 	mkdir -p $(BUILD)/synth_by_module
-	SYNTH_BY_MODULE=1 $(SYNTH_RUN) $(BUILD)/synth_by_module $(RTL_FILES) constraints/mdet_flow.sdc \
+	SYNTH_BY_MODULE=1 $(SYNTH_RUN) $(BUILD)/synth_by_module $(RTL_FILES) constraints/mdet_synth.sdc \
 		> $(BUILD)/synth_by_module/synth.log 2>&1 || (tail -20 $(BUILD)/synth_by_module/synth.log; exit 1)
 	grep -E '^=== | cells$$' $(BUILD)/synth_by_module/cells.rpt
 
@@ -91,7 +91,7 @@ timing: $(FLOW_RESULTS)/3_place.odb
 	done
 
 equiv: $(PLACED_NETLIST)
-	$(EQUIV_RUN) $(BUILD)/equiv $(PLACED_NETLIST) $(RTL_FILES) $(SYNTH_DIR)/stages
+	$(EQUIV_RUN) $(BUILD)/equiv $(PLACED_NETLIST) $(RTL_FILES) $(SYNTH_DIR)/hints
 
 early: $(PLACED_DEF)
 	signoff run signoff/mdet.toml --early $(PLACED_DEF)
