@@ -41,6 +41,13 @@ model = ["tests/models/RM_IHPSG13_1P_256x64_c2_bm_bist.v"]
 name = "RM_IHPSG13_1P_256x32_c2_bm_bist"
 model = ["tests/models/RM_IHPSG13_1P_256x32_c2_bm_bist.v"]
 
+# Power on the power virus, release 1.2: at most 15% under release 1.1's
+# 91.9 mW, by register-level clock gating (Specification, Clock gating and
+# modes)
+[[goal]]
+figure = "power_mw"
+max = 78.1
+
 # scan
 [[inserted]]
 hold = { scan_en = 0 }
