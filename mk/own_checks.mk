@@ -81,6 +81,29 @@ power-idle: $(CHECK_NETLIST) $(CHECK_DEF) $(CHECK_SPEF)
 		status=$$?; grep -E '^(activity|parasitics|case|idle|virus|PASS|FAIL)' $(POWER_DIR)/power.log; \
 		[ $$status -eq 0 ] && grep -q '^PASS power' $(POWER_DIR)/power.log
 
+# power by unit, cell group and register, on the idle and virus activity of
+# power-idle (not part of own-checks)
+# The simulations run only when this build's POWER_DIR has no activity files.
+# No layout file is a prerequisite, so that the target can be pointed at
+# another build's DEF, SPEF and POWER_DIR without starting the flow here, and
+# a missing input fails in the script.
+POWER_GROUPS_DIR = $(OWN_BUILD)/power
+POWER_GROUPS_RUNS = idle:idle_tb/dut virus:mdet_tb/dut
+.PHONY: power-groups
+power-groups:
+	if [ "$(POWER_DIR)" = "$(OWN_BUILD)/power" ] && \
+		{ [ ! -f $(POWER_DIR)/idle.saif ] || [ ! -f $(POWER_DIR)/virus.saif ]; }; then \
+		$(MAKE) power-idle || echo "power-groups: power-idle did not pass"; fi
+	mkdir -p $(POWER_GROUPS_DIR)
+	failed=0; for run in $(POWER_GROUPS_RUNS); do name=$${run%%:*}; \
+		rm -f $(POWER_GROUPS_DIR)/groups_$$name.csv; \
+		MDET_DEF=$(CHECK_DEF) MDET_SPEF=$(CHECK_SPEF) MDET_SDC=constraints/mdet_func.sdc \
+			MDET_SAIF=$(POWER_DIR)/$$name.saif MDET_SCOPE=$${run#*:} MDET_OUT=$(POWER_GROUPS_DIR)/groups_$$name.csv \
+			$(call own_run,$(POWER_RUN) scripts/power_groups.tcl > $(POWER_GROUPS_DIR)/groups_$$name.log 2>&1,power-groups $$name) \
+			|| failed=1; \
+		echo "power-groups $$name:"; grep -v -E '^\[(INFO|WARNING)' $(POWER_GROUPS_DIR)/groups_$$name.log; \
+	done; exit $$failed
+
 # supply taps in sign-off's static drop analysis: each feed point of the
 # limits on its pin in the judged layout, and each tap carrying at least
 # TAP_FLOOR percent of its rail's current (doc/floorplan.rst, Supply taps)
