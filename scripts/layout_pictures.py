@@ -24,7 +24,8 @@ UNITS = [
     ("test", "registers, BIST, TAP (u_ahb, u_bist, u_tap)", 0xB6992D, r"u_(ahb|bist|tap)$"),
     ("wrapper", "SRAM wrappers and their input logic", 0xA0CBE8, r"u_(symbuf[01]|chraw[01]|qmem[01]|rmem|sinrmem|llrfifo[01])$"),
     ("clock", "clock tree buffers", 0x303030, r"clkbuf_"),
-    ("top", "crossings, resets, clock gates", 0x79706E, r"u_\w+$|scan_out_gate_\d+$"),
+    ("gate", "register-level clock gates (drawn 8 um wider)", 0xD4145A, r"(?!)"),
+    ("top", "crossings, resets, root clock gates", 0x79706E, r"u_\w+$|scan_out_gate_\d+$"),
 ]
 
 # scan and reset pins of the flops
@@ -37,6 +38,7 @@ TEXT_SIZE = 30000
 MARGIN = 160000
 PIN_LENGTH = 30000
 TAP_GROWTH = 5000
+GATE_GROWTH = 4000
 LEGEND_GAP = 110000
 LEGEND_ROW = 56000
 LEGEND_SPACE = 60000
@@ -353,17 +355,26 @@ def units_picture(design, sizes, outputs, inputs, path, width):
     # cells by unit
     layers = {key: picture.layer(color) for key, _, color, _ in UNITS}
     counts = collections.Counter()
+    gates = []
     for component in design["components"]:
         key = unit.get(component[0])
-        if key and not component[1].startswith("RM_"):
+        if component[1] == "sg13g2_slgcp_1" and not component[0].endswith(".u_cell"):
+            gates.append(component)
+            counts["gate"] += 1
+        elif key and not component[1].startswith("RM_"):
             picture.add(layers[key], box_of(component, sizes))
             counts[key] += 1
+
+    # The register-level gates are a few microns wide, so they are drawn
+    # grown, on top of the units.
+    for component in gates:
+        picture.add(layers["gate"], box_of(component, sizes).enlarged(GATE_GROWTH, GATE_GROWTH))
     print("cells by unit: " + ", ".join("%s %d" % (key, counts[key]) for key, *_ in UNITS))
 
     # legend, the big units first
     entry = {key: (layers[key], words) for key, words, _, _ in UNITS}
     columns = [[entry[key] for key in ("chan", "qr", "trk", "rot", "issue", "eq")],
-               [entry[key] for key in ("dmap", "llr", "clock")] + [(macro_layer, "SRAM macro"), (pin_layer, "signal pins")],
+               [entry[key] for key in ("dmap", "llr", "clock", "gate")] + [(macro_layer, "SRAM macro"), (pin_layer, "signal pins")],
                taps + [entry[key] for key in ("control", "test", "wrapper", "top")]]
     bottom, right = draw_legend(picture, die, columns)
     right = max(right, die.right + MARGIN)
