@@ -55,6 +55,8 @@ scan-flush: $(CHECK_NETLIST)
 # idle against power-virus standard-cell power, from two runs of the netlist
 # The virus window is the whole run, as in the sign-off's power check.
 IDLE_LIMIT = 0.15
+# idle standard-cell power, release 1.2: 20% under release 1.1's 8.09 mW
+IDLE_MAX_MW = 6.47
 IDLE_SETTLE_NS = 3000
 IDLE_WINDOW_NS = 10000
 VIRUS_FROM_PS = 0
@@ -77,9 +79,10 @@ power-idle: $(CHECK_NETLIST) $(CHECK_DEF) $(CHECK_SPEF)
 	MDET_DEF=$(CHECK_DEF) MDET_SPEF=$(CHECK_SPEF) MDET_SDC=constraints/mdet_func.sdc \
 		MDET_IDLE_SAIF=$(POWER_DIR)/idle.saif MDET_IDLE_SCOPE=idle_tb/dut \
 		MDET_VIRUS_SAIF=$(POWER_DIR)/virus.saif MDET_VIRUS_SCOPE=mdet_tb/dut MDET_IDLE_LIMIT=$(IDLE_LIMIT) \
+		MDET_IDLE_MAX_MW=$(IDLE_MAX_MW) \
 		$(call own_run,$(POWER_RUN) scripts/power_idle.tcl > $(POWER_DIR)/power.log 2>&1,power-idle power); \
 		status=$$?; grep -E '^(activity|parasitics|case|idle|virus|PASS|FAIL)' $(POWER_DIR)/power.log; \
-		[ $$status -eq 0 ] && grep -q '^PASS power' $(POWER_DIR)/power.log
+		[ $$status -eq 0 ] && ! grep -q '^FAIL' $(POWER_DIR)/power.log
 
 # power by unit, cell group and register, on the idle and virus activity of
 # power-idle (not part of own-checks)

@@ -62,6 +62,7 @@ def main():
 
     gates = {}
     clock_of = {}
+    buffer_input = {}
     for master, instance, pins in INSTANCE.findall(netlist):
         instance = name(instance)
         connections = {pin: name(net) for pin, net in PIN.findall(pins)}
@@ -69,6 +70,16 @@ def main():
             gates[instance] = connections
         elif FLOP.match(master):
             clock_of[instance] = connections.get("CLK")
+        elif re.match(r"sg13g2_(buf|inv)_", master) and ("X" in connections or "Y" in connections):
+            buffer_input[connections.get("X", connections.get("Y"))] = connections.get("A")
+
+    # a routed netlist has tree buffers between a gate and its registers
+    for flop, clock in clock_of.items():
+        for _ in range(64):
+            if clock not in buffer_input:
+                break
+            clock = buffer_input[clock]
+        clock_of[flop] = clock
     if not gates or not clock_of:
         print(f"FAIL gate shares: {options.netlist} has no clock gates or no flip-flops")
         return 1
@@ -122,6 +133,18 @@ def main():
                     shares.append("1.0000")
             writer.writerow([register_name, register_name.split(".")[0], group["domain"], group["bits"],
                              group["gated_bits"], len(group["gates"])] + shares)
+
+    # each gate counts once, in the unit of its registers
+    unit_gates = collections.defaultdict(set)
+    unit_bits = collections.Counter()
+    unit_gated = collections.Counter()
+    for register_name, group in groups.items():
+        unit = register_name.split(".")[0]
+        unit_gates[unit] |= group["gates"]
+        unit_bits[unit] += group["bits"]
+        unit_gated[unit] += group["gated_bits"]
+    for unit in sorted(unit_bits, key=lambda name: (-unit_gated[name], name)):
+        print(f"unit {unit}: {len(unit_gates[unit])} gates, {unit_gated[unit]} of {unit_bits[unit]} bits gated")
 
     total_bits = sum(group["bits"] for group in groups.values())
     gated_bits = sum(group["gated_bits"] for group in groups.values())

@@ -3,6 +3,7 @@ set platform $::env(FLOW_HOME)/platforms/ihp-sg13g2
 set sram $::env(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
 set macros {RM_IHPSG13_1P_256x64_c2_bm_bist RM_IHPSG13_1P_256x32_c2_bm_bist RM_IHPSG13_2P_256x32_c2_bm_bist}
 set limit $::env(MDET_IDLE_LIMIT)
+set idle_max_mw $::env(MDET_IDLE_MAX_MW)
 
 foreach name {MDET_DEF MDET_SDC MDET_IDLE_SAIF MDET_VIRUS_SAIF} {
     if {![file readable $::env($name)]} {
@@ -93,4 +94,6 @@ puts [format "%-28s %12.3f %12.3f %12.3f" idle [expr {$idle * 1e3}] [expr {$idle
 puts [format "%-28s %12.3f %12.3f %12.3f" virus [expr {$virus * 1e3}] [expr {$virus_macro * 1e3}] [expr {$virus_total * 1e3}]]
 set verdict [expr {$ratio <= $limit ? "PASS" : "FAIL"}]
 puts [format "%s power idle/virus %.2f %% (limit %.0f %%)" $verdict [expr {$ratio * 100.0}] [expr {$limit * 100.0}]]
-exit [expr {$verdict eq "PASS" ? 0 : 1}]
+set idle_verdict [expr {$idle * 1e3 <= $idle_max_mw ? "PASS" : "FAIL"}]
+puts [format "%s power idle cells %.3f mW (limit %.2f mW)" $idle_verdict [expr {$idle * 1e3}] $idle_max_mw]
+exit [expr {$verdict eq "PASS" && $idle_verdict eq "PASS" ? 0 : 1}]
