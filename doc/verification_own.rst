@@ -109,10 +109,11 @@ slow-corner SPEF that the sign-off run extracted from the same DEF
 (``build/signoff/mdet/parasitics/slow_1p08V_125C.spef``). Otherwise it
 estimates parasitics from placement. It then reports power for each
 activity. Standard-cell power is the total less the macro and pad groups.
-The script prints both figures and the ratio, and exits 1 above 15%. It
-also fails when fewer than 99% of the connected pins take their activity
-from the file, or, on the ungated part of the clock tree, from the
-constraints' clocks.
+The script prints both figures and the ratio, and exits 1 above 15%, or
+when idle standard-cell power exceeds 6.47 mW (20% under release 1.1's
+8.09 mW, the aim of release 1.2). It also fails when fewer than 99% of the
+connected pins take their activity from the file, or, on the ungated part of
+the clock tree, from the constraints' clocks.
 
 The engine, the window and the parasitics all matter. On the release layout
 the script first ran in the place-and-route tool, on the flow's SPEF and
@@ -139,7 +140,35 @@ against 104.109 mW for the virus, 78.69%. Activity files written with every
 special character escaped (as before the fix) reached only 273,648 of the
 354,656 connected pins, and the script failed on that count. A missing SPEF
 failed before any power was reported. Without a ``SIM_ACTIVITY`` runner in
-``tools/tools.mk`` the target exits 1 before any run.
+``tools/tools.mk`` the target exits 1 before any run. The 6.47 mW limit
+failed on the release 1.1 layout, whose idle standard cells draw 8.088 mW.
+
+Power by group and gate enables
+^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^
+
+``make power-groups`` (``scripts/power_groups.tcl``, not part of the own
+checks) reads the same inputs and activity as the idle check and splits the
+power of each run by unit and group: register clock pins, register data,
+clock tree, clock gates, combinational and macros. A flip-flop's clock-pin
+part is its power with every pin but the clock held still
+(``set_power_activity`` after the activity file), and the data part is the
+rest. The groups add up to the design total within 0.1%, or the script
+fails; on release 1.1 they matched to 0.0001 mW. It failed on an idle file
+read with the virus run's scope (1,944 of 356,284 pins annotated).
+
+``scripts/gate_shares.py`` lists, for a netlist with register-level gates
+and the net activity of its runs, each register group's width, its bits
+behind a gate and the share of time for which its gate's enable is high,
+tracing back through tree buffers to the gate. It fails when a gate enable
+has no activity, which it did on the activity of another netlist (142 of
+804 gate enables missing).
+
+``make gate-paths`` (``scripts/gate_paths.tcl``) reports the worst enable
+path into the register-level gates, setup at the slow corner and hold at the
+fast corner, in each mode, on the final layout with the sign-off's
+parasitics. The sign-off's slack check times the same clock-gating checks;
+this report only names the paths for the records. It fails when the layout
+has no register-level gate, as on release 1.1, or an enable misses.
 
 
 Hand-off views

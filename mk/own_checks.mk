@@ -178,3 +178,23 @@ power-lengths: $(CHECK_NETLIST) $(CHECK_DEF) $(CHECK_SPEF)
 		MDET_CASES="$(foreach entry,$(POWER_CASES),$(word 1,$(subst :, ,$(entry))) $(POWER_DIR)/lengths/$(word 1,$(subst :, ,$(entry))).saif $(word 3,$(subst :, ,$(entry))))" \
 		$(POWER_RUN) scripts/power_cases.tcl > $(POWER_DIR)/lengths/power.log 2>&1; \
 		status=$$?; grep -E '^(case|len|FAIL)' $(POWER_DIR)/lengths/power.log; [ $$status -eq 0 ] && ! grep -q '^FAIL' $(POWER_DIR)/lengths/power.log
+
+# worst enable paths into the register-level clock gates: setup at the slow
+# corner and hold at the fast one, in each mode, on the final layout with the
+# sign-off's parasitics (not part of own-checks; sign-off's slack check holds
+# the same gating checks)
+GATE_PATHS_DIR = $(OWN_BUILD)/gate_paths
+GATE_PATHS_SPEF_DIR ?= $(dir $(SIGNOFF_SPEF))
+GATE_PATHS_DEF ?= $(FINAL).def
+GATE_PATH_RUNS = setup:slow_1p08V_125C hold:fast_1p32V_m40C
+.PHONY: gate-paths
+gate-paths:
+	mkdir -p $(GATE_PATHS_DIR)
+	failed=0; for mode in func shift capture mbist; do for run in $(GATE_PATH_RUNS); do \
+		check=$${run%%:*}; corner=$${run#*:}; \
+		MDET_DEF=$(GATE_PATHS_DEF) MDET_SDC=constraints/mdet_$$mode.sdc MDET_SPEF=$(GATE_PATHS_SPEF_DIR)$$corner.spef \
+		MDET_CORNER=$$corner MDET_CHECK=$$check \
+		$(call own_run,$(POWER_RUN) scripts/gate_paths.tcl > $(GATE_PATHS_DIR)/$${mode}_$$check.rpt 2>&1,gate-paths $$mode $$check) \
+			|| failed=1; \
+		grep -E '^(gate paths|FAIL)' $(GATE_PATHS_DIR)/$${mode}_$$check.rpt | sed "s/^/$$mode: /"; \
+	done; done; exit $$failed

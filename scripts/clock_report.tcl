@@ -55,11 +55,13 @@ foreach inst [$block getInsts] {
     }
 }
 
-# The root gate of a sink is the first clock gate met on the way back to the
-# clock port; sinks with none are ungated.
+# The group of a sink is its root gate, the clock gate nearest the clock
+# port on the way back to it (ungated where there is none), and whether a
+# register-level gate stands between them.
 proc root_gate {block pin_name} {
     set iterm [$block findITerm $pin_name]
     set gate ungated
+    set behind_gate 0
     for {set depth 0} {$depth < 100 && $iterm ne "NULL"} {incr depth} {
         set net [$iterm getNet]
         if {$net eq "NULL"} {
@@ -75,17 +77,23 @@ proc root_gate {block pin_name} {
             break
         }
         set inst [$driver getInst]
-        if {[string match *gcp* [[$inst getMaster] getName]]} {
-            set gate [$inst getName]
-        }
         set iterm NULL
+        if {[string match *gcp* [[$inst getMaster] getName]]} {
+            if {[string match *.u_cell [$inst getName]]} {
+                set gate [$inst getName]
+            } else {
+                set behind_gate 1
+            }
+            set iterm [$inst findITerm CLK]
+            continue
+        }
         foreach input [$inst getITerms] {
-            if {[$input isInputSignal] && [[$input getMTerm] getName] in {A CLK}} {
+            if {[$input isInputSignal] && [[$input getMTerm] getName] eq "A"} {
                 set iterm $input
             }
         }
     }
-    return $gate
+    return [expr {$behind_gate ? "$gate, register-level gate" : $gate}]
 }
 
 # arrivals
@@ -117,7 +125,7 @@ foreach entry $arrivals {
 puts "clock $clock_name at the slow corner, $parasitics: [llength $arrivals] sinks"
 foreach gate [lsort [array names group]] {
     set times $group($gate)
-    puts [format "clock sinks %-28s %6d, %.3f to %.3f ns" $gate [llength $times] \
+    puts [format "clock sinks %-44s %6d, %.3f to %.3f ns" $gate [llength $times] \
         [tcl::mathfunc::min {*}$times] [tcl::mathfunc::max {*}$times]]
 }
 set skew [expr {$latest - $earliest}]
