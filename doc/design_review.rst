@@ -242,3 +242,88 @@ review of that change, by reading and recomputation, gave these cases.
        on its pin in the abstract, each of the ten taps at 8% or more of its
        rail's current. ``make tap-check-fault`` cuts the west south VSS pin
        off its rail and sees the check fail.
+
+Review of register-level clock gating
+-------------------------------------
+
+Release 1.2 gates registers at their own level, below the three root gates and
+on the groups that run outside them, to cut power on the power virus and while
+listening. A review of that change, given the requirements and the changed
+plan with the release 1.1 figures, worked it by reading and recomputation and
+gave these cases.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 8 30 30 26
+
+   * - id
+     - severity
+     - failing case
+     - fix
+     - covered by
+   * - DR-17
+     - high
+     - While listening the root gates are closed, so gates below them save
+       nothing. Of the 8.09 mW idle standard-cell power, 5.19 mW is registers
+       outside the root gates, so the 20% idle aim (1.62 mW) can only come
+       from the FFT-domain ingress, AHB, TAP and LLR output groups, which a
+       choice from the virus alone never picks.
+     - The groups outside the root gates are gated on their own enables,
+       chosen from the idle run, and the power record gives their share.
+     - ``make power-idle`` on the routed netlist before and after, by group
+       (record "Power recovery by register-level clock gating").
+   * - DR-18
+     - high
+     - One gate for a 64-bit ingress or SRAM read register drives 64 clock
+       pins from a drive-1 cell, eight times the kit's fanout limit. The
+       ungated sinks (SRAM clock pins, synchronizers, sequencer) keep 1.72 to
+       1.91 ns, so the gate's delay adds to the 0.189 ns of skew unless the
+       tree balances it.
+     - No gate drives more than eight registers, so an n-bit group takes
+       ceil(n/8) gates on one enable. The tree balances the gate level
+       against the ungated sinks, within 3.0 ns of insertion and 0.6 ns of
+       skew at every sink.
+     - Sign-off's fanout, slew and capacitance checks; ``make clock-report``
+       over every sink of the final layout.
+   * - DR-19
+     - high
+     - A pipeline stage that loaded in every cycle gets an enable for power.
+       Its mutant (enable stuck at 1) gives back the release 1.1 RTL, every
+       port shows the same values, and the fixed testbench cannot catch it.
+     - Enables already in the release 1.1 RTL are gated first. A new enable
+       goes in only where the power report shows its gain. Sign-off replaces
+       such a mutant only with a proof that no output changes, and one left
+       undecided is listed as a survivor with that reason.
+     - Sign-off's mutant check, with its verdict on each mutant of a new
+       enable in the release record and tb/README.rst.
+   * - DR-20
+     - high
+     - If the SRAM wrappers' read registers are gated on the functional read
+       strobe, in ``mbist`` mode the BIST reads through the macros' BIST
+       ports with that strobe low. The gates stay closed, March C-'s first
+       read returns the register's old word, and all ten macros fail BIST on
+       the final netlist.
+     - A running BIST (the wrapper's ``bist_en``) opens both read registers'
+       gates of every wrapper.
+     - The BIST runs of the testbench on the final netlist (sign-off's
+       gatesim, four start states) and the faulty-bit run.
+   * - DR-21
+     - medium
+     - The QR's one complex multiplier fills all six slots of its schedule,
+       so its stage valids are high in every cycle that the QR runs and a
+       gate there costs its own clock power for nothing. The equalizer's
+       multipliers are busy in 7 of 9 slots, so a gate on the tone valid
+       would drop products.
+     - Groups are chosen by the share of virus cycles in which their enable
+       is low. The equalizer's multipliers are gated on their slot valids,
+       stage by stage.
+     - The power report by group on the virus, before and after.
+   * - DR-22
+     - low
+     - A rule that every enable is a register output or a short cone would
+       push enables into RTL retiming. An enable that met its hold
+       multiplexer with 0.741 ns to spare keeps at least 0.741 ns less the
+       gate's setup at the gate.
+     - Each enable is timed by the clock-gating setup and hold checks at its
+       gate in every mode, with no new exception.
+     - Sign-off's setup and hold in every mode and corner.

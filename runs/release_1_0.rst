@@ -1,7 +1,7 @@
 Release 1.0
 ===========
 
-Release 1.0 is commit 5c35fcf, tagged ``v1.0``. Its layout differs from the
+Release 1.0 is commit 5c35fcf. Its layout differs from the
 one signed off up to commit c873a31 only in the places of the three root
 clock gates (record "Static drop hot spots on the power virus"), and its
 power virus is the testbench's ``workload`` run on back-to-back packets of

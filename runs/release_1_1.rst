@@ -1,7 +1,7 @@
 Release 1.1
 ===========
 
-Release 1.1 is commit 635d43a, tagged ``v1.1``. Its RTL is release 1.0's.
+Release 1.1 is commit 635d43a. Its RTL is release 1.0's.
 The layout differs in the supply taps (record "Supply taps the chip can
 reach"), the TopMetal2 straps over the south macro rows (record "Static drop
 hot spots on the power virus", South channel mouths) and the timing repair
