@@ -444,12 +444,15 @@ over the core.
 Clock tree
 ----------
 
-``core_clk`` enters at the west edge at mid-height and, in the routed run, has
-12,097 sinks: 12,071 registers, behind the three root gates (``u_cg_front``,
-``u_cg_back``, ``u_bist.u_cg_bist``) or ungated, and 26 SRAM clock pins
-(``A_CLK``, ``B_CLK`` and the BIST clocks).
-The target is 3.0 ns of insertion and 0.6 ns of skew over all of them at the
-slow corner, with the SRAM clock pins balanced with the registers.
+``core_clk`` enters at the west edge at mid-height and, in release 1.2, has
+12,125 sinks: 12,099 registers and 26 SRAM clock pins (``A_CLK``, ``B_CLK``
+and the BIST clocks). The registers sit behind the three root gates
+(``u_cg_front``, ``u_cg_back``, ``u_bist.u_cg_bist``) or run ungated, and
+6,095 of them also sit behind one of the register-level gates that
+synthesis infers from their enables (``sg13g2_slgcp_1``, at most eight
+registers each). The target is 3.0 ns of insertion and 0.6 ns of skew over
+all of them at the slow corner, with the SRAM clock pins balanced with the
+registers.
 
 The three root gates take ``core_clk`` straight from its port, so they are
 fixed at the core's west edge by the pin before global placement
@@ -458,15 +461,19 @@ fixed at the core's west edge by the pin before global placement
 their own delay (about 0.2 ns at the slow corner) to the insertion. Side by
 side in one row, as in the layouts up to commit c873a31, they and the first
 buffers of their trees made the worst spot of the VDD drop map (record
-"Static drop hot spots on the power virus").
+"Static drop hot spots on the power virus"). The register-level gates on
+``core_clk`` itself (for the sequencer, the LLR output side and the
+crossings) are left to placement, beside their registers.
 
 From the pin to the far east corner is about 3.7 mm. The kit's fanout limit
-of 8 holds on clocks too, so the leaves drive at most eight sinks. With a
-repeater every 151 um, the least the tree builder takes, the trunk was up to
-46 cells deep and the tree 3.45 ns long. With ``CTS_BUF_DISTANCE`` at 600 um
-the trunk runs on strong buffers over the upper layers, and the registers
-are reached in 1.8 to 1.95 ns. ``-max_skew 0.25`` keeps the tree builder from
-spending skew on timing.
+of 8 holds on clocks too, so the leaves drive at most eight sinks, and a
+register-level gate needs no tree below it. With a repeater every 151 um,
+the least the tree builder takes, the trunk was up to 46 cells deep and the
+tree 3.45 ns long. With ``CTS_BUF_DISTANCE`` at 600 um the trunk runs on
+strong buffers over the upper layers. ``-max_skew 0.25`` keeps the tree
+builder from spending skew on timing. The tree builder balances the gate
+level against the ungated sinks: the registers behind register-level gates
+arrive at most 0.1 ns after those without one (table below).
 
 The tree builder gives macro clock pins short branches of their own, which
 reached the SRAMs up to 0.8 ns ahead of the registers. So the SRAM clock
@@ -474,35 +481,55 @@ pins are taken off their nets before the tree is built
 (``flow/scripts/pre_cts.tcl``) and hung on it afterwards
 (``flow/scripts/sram_clocks.tcl``): each group of an SRAM's clock pins that
 shared a net gets a copy of the nearest register leaf cell of that net's
-tree, driven from the same parent net, whose fanout stays within 8.
+tree, driven from the same parent net, whose fanout stays within 8. A leaf
+that drives register-level gates is a gate delay earlier than the registers
+behind them, so with gating the SRAM pins that took such a copy come early,
+and they now set the skew.
 
-.. list-table:: Core clock at the slow corner, extracted (routed run)
+A tree buffer or inverter of drive 8 or 16 whose Metal1 rails reach no strap
+via within 30 um along its row is moved towards the nearest via before the
+cells are legalized (``flow/scripts/post_cts.tcl``). Rows that end at a
+macro row's keep-out can run past the last strap that crosses them, and an
+``sg13g2_inv_16`` of the trunk left 43 um out on such a stub made a VSS drop
+hot spot (record "Power recovery by register-level clock gating").
+
+.. list-table:: Core clock at the slow corner, extracted (release 1.2 layout)
    :header-rows: 1
 
    * - sinks
      - count
      - arrival (ns)
+   * - behind ``u_cg_back``, register-level gate
+     - 2,596
+     - 2.038 to 2.240
    * - behind ``u_cg_back``
-     - 5,907
-     - 1.798 to 1.914
+     - 3,329
+     - 2.009 to 2.136
+   * - behind ``u_cg_front``, register-level gate
+     - 2,743
+     - 1.987 to 2.223
    * - behind ``u_cg_front``
-     - 5,296
-     - 1.792 to 1.949
-   * - behind ``u_bist.u_cg_bist``
-     - 45
-     - 1.880 to 1.925
+     - 2,557
+     - 1.957 to 2.123
+   * - behind ``u_bist.u_cg_bist`` (11 of them also behind a register-level gate)
+     - 44
+     - 2.080 to 2.134
+   * - ungated registers, register-level gate
+     - 745
+     - 2.038 to 2.145
    * - ungated registers
-     - 823
-     - 1.826 to 1.930
+     - 85
+     - 2.022 to 2.123
    * - SRAM clock pins
      - 26
-     - 1.816 to 2.004
+     - 1.711 to 2.098
 
-That is 2.004 ns of insertion and 0.212 ns of skew. ``make clock-report``
-measures both on the extracted final layout (``CLOCK_STAGE=cts`` after the
-tree, with placement estimates) and fails on a miss. ``fft_clk`` (255 sinks)
-and ``fabric_clk`` (286) are local to the west edge and the north and south
-pins, with 1.16 and 0.76 ns of latency.
+That is 2.240 ns of insertion and 0.529 ns of skew, against 2.004 and 0.212
+ns in release 1.1 (1.909 and 0.189 in its release run); the registers alone
+spread over 0.283 ns. ``make clock-report`` measures both on the extracted
+final layout (``CLOCK_STAGE=cts`` after the tree, with placement estimates)
+and fails on a miss. ``fft_clk`` (255 sinks) and ``fabric_clk`` (286) are
+local to the west edge and the north and south pins.
 
 
 Timing repair

@@ -116,69 +116,69 @@ side.
      - 464.64
      - 454.64 to 474.64
      - 1,849.52 to 1,857.52
-     - 15.05
+     - 12.53
    * - VDD
      - north
      - 1,393.92
      - 1,383.92 to 1,403.92
      - 1,849.52 to 1,857.52
-     - 15.54
+     - 12.38
    * - VDD
      - north
      - 2,323.20
      - 2,313.20 to 2,333.20
      - 1,849.52 to 1,857.52
-     - 14.38
+     - 11.25
    * - VDD
      - south
      - 929.28
      - 919.28 to 939.28
      - 2.24 to 10.24
-     - 20.43
+     - 17.10
    * - VDD
      - south
      - 1,858.56
      - 1,848.56 to 1,868.56
      - 2.24 to 10.24
-     - 19.70
+     - 15.73
    * - VSS
      - north
      - 504.64
      - 494.64 to 514.64
      - 1,834.52 to 1,857.52
-     - 15.65
+     - 13.12
    * - VSS
      - north
      - 1,433.92
      - 1,423.92 to 1,443.92
      - 1,834.52 to 1,857.52
-     - 14.60
+     - 11.55
    * - VSS
      - north
      - 2,363.20
      - 2,353.20 to 2,373.20
      - 1,834.52 to 1,857.52
-     - 13.23
+     - 10.28
    * - VSS
      - south
      - 969.28
      - 959.28 to 979.28
      - 2.24 to 25.24
-     - 21.00
+     - 17.69
    * - VSS
      - south
      - 1,898.56
      - 1,888.56 to 1,908.56
      - 2.24 to 25.24
-     - 20.62
+     - 16.36
 
 The currents come from the tap check (``make tap-check``, which runs
-``scripts/ir_taps.py``) on the static drop analysis of the whole sign-off
-(91.9 mW, 85.1 mA a rail). Every tap carries 15.5 to 24.7% of its rail's
-current. The two south taps of each rail carry 47% (VDD) and 49% (VSS) of
-it, and the three north taps the rest. The specification's drop limit is set
-at 1.25 times virus power, where the currents scale to 16.5 to 26.3 mA a tap
-(an estimate by scaling, not a run).
+``scripts/ir_taps.py``) on the static drop analysis of the whole sign-off of
+release 1.2 (74.5 mW, 69.0 mA a rail). Every tap carries 14.9 to 25.6% of its
+rail's current. The two south taps of each rail carry 47.6% (VDD) and 49.3%
+(VSS) of it, and the three north taps the rest. The specification's drop
+limit is set at 1.25 times virus power, where the currents scale to 12.9 to
+22.1 mA a tap (an estimate by scaling, not a run).
 
 Static drop
 ^^^^^^^^^^^
@@ -197,23 +197,21 @@ virus power.
      - worst drop VSS
      - source
    * - power virus
-     - 91.9
-     - 3.81 mV (0.353%)
-     - 3.16 mV (0.293%)
-     - whole sign-off of release 1.1
+     - 74.5
+     - 3.17 mV (0.294%)
+     - 2.62 mV (0.242%)
+     - whole sign-off of release 1.2
    * - 1.25 times virus power
-     - 114.9
-     - 4.76 mV (0.441%)
-     - 3.95 mV (0.366%)
+     - 93.2
+     - 3.97 mV (0.367%)
+     - 3.27 mV (0.303%)
      - the virus figures scaled, an estimate
 
 Static drop scales with the current, so at 1.25 times virus power the block
-keeps under 0.45% of the 2%. That leaves the chip grid about 1.55% of
-1.08 V (16.8 mV) a rail from its source to the pins, if the chip holds the
-whole 2% at the block's cells. The worst VDD drop is 0.38 mV above that of
-release 1.0 (3.43 mV), and the rise is spread over the whole die. It comes
-from the TopMetal1 bridges, through which half of each VDD tap's current
-now passes (record "Supply taps the chip can reach").
+keeps under 0.37% of the 2%. That leaves the chip grid about 1.63% of
+1.08 V (17.6 mV) a rail from its source to the pins, if the chip holds the
+whole 2% at the block's cells. Release 1.1 dropped 3.81 mV (VDD) and
+3.16 mV (VSS) at 91.9 mW; the drop fell with the power.
 
 
 Clocks
@@ -235,7 +233,7 @@ as asynchronous and time no path between them through the block.
      - 140 MHz
      - west
      - y 907.62
-     - 12,073, and 26 SRAM clock pins
+     - 12,099, and 26 SRAM clock pins
    * - ``fft_clk``
      - 80 MHz
      - west
@@ -248,8 +246,8 @@ as asynchronous and time no path between them through the block.
      - 286
 
 ``core_clk`` reaches the three root clock gates first, and then a tree over
-the whole die (mdet floorplan, power grid and clock plan, section Clock
-tree). The gates stand beside its pin at the west edge, at x 30.24 um and
+the whole die, with 804 register-level gates at its leaves (mdet floorplan,
+power grid and clock plan, section Clock tree). The gates stand beside its pin at the west edge, at x 30.24 um and
 five rows apart (y 888.30, 907.20 and 926.10 um), so that the first buffers
 of the three trees do not crowd one spot of the supply grid. ``fft_clk`` and
 ``fabric_clk`` serve only the logic near the west edge and near the north
@@ -461,9 +459,17 @@ Scan
 Every flop of the block is a scan flop on one of eight chains, and each chain
 stays within one clock, so no lockup latch is needed. ``test_mode`` bypasses
 the reset synchronizers, so the reset pins drive the flops' resets directly,
-and ``scan_en`` opens the test enable of every root clock gate. The resets
-are held static and high during shift and capture, as the block's
-clock-domain crossing check assumes.
+and ``scan_en`` opens the test enable of every clock gate, the three root
+gates and the 804 register-level gates alike, so each chain shifts through
+the gated registers. In capture (``scan_en`` 0) the register-level gates
+follow their registers' enables, as in functional mode. The resets are held
+static and high during shift and capture, as the block's clock-domain
+crossing check assumes.
+
+In memory BIST the functional read strobes stay low, because BIST reads
+through the macros' BIST ports. A running BIST therefore opens the gates of
+both read registers in every SRAM wrapper, so each BIST read reaches the
+BIST engine as in release 1.1.
 
 .. list-table:: Scan chains of the final netlist
    :header-rows: 1
@@ -595,7 +601,7 @@ above the run's 18.5 us. The same runs pass on the synthesized netlist.
 Power
 -----
 
-.. list-table:: Power at the slow corner (1.08 V, 125 C)
+.. list-table:: Power at the slow corner (1.08 V, 125 C), release 1.2
    :header-rows: 1
 
    * - activity
@@ -603,31 +609,40 @@ Power
      - of it
      - source
    * - power virus: back-to-back short-GI 64-QAM packets of one data symbol
-     - 91.9
-     - 16.4 clock, 10.2 macros, 0.10 leakage
-     - whole sign-off of release 1.1
+     - 74.5
+     - 16.5 clock (gates included), 10.2 macros, 0.10 leakage
+     - whole sign-off of release 1.2
    * - idle: listening, no packet, resets released
-     - 8.27
-     - 8.09 standard cells, 0.18 macros
+     - 4.02
+     - 3.84 standard cells, 0.18 macros
      - ``make power-idle CHECK_LAYOUT=routed`` on the same layout
+
+Release 1.1 drew 91.9 mW on the virus and 8.09 mW of standard-cell power
+idle. Release 1.2 gates registers at their own level: 804 clock gates, each
+in front of at most eight registers, hold 6,186 of the 12,640 registers
+still in the cycles in which they load nothing. On the virus the registers'
+clock pins fell from 37.4 to 20.4 mW and the clock tree from 16.4 to
+14.9 mW, for 1.6 mW in the gates themselves. Idle, the registers outside
+the root gates fell from 5.1 to 1.4 mW of clock-pin power (record "Power
+recovery by register-level clock gating").
 
 The power virus is the testbench's ``workload`` run, eight packets with
 random channels and data, each packet's QR overlapping the data of the one
 before, and no decoder stalls. Packets of one data symbol draw the most
 because every packet runs the channel estimate and the QR once.
-On the same routed netlist ``make power-lengths`` gave 91.6 mW for one data
-symbol a packet, 80.1 mW for three and 74.1 mW for eight, and 91.5 mW for
-one with decoder stalls of 1 to 8 cycles, each over its whole run.
+On the same routed netlist ``make power-lengths`` gave 74.1 mW for one data
+symbol a packet, 65.2 mW for three and 60.9 mW for eight, and 74.1 mW for
+one with decoder stalls of 1 to 8 cycles, each over its whole run, so the
+virus is still the highest of these inputs with the gates in.
 
-The idle figure is 9.93% of the standard-cell power of the virus measured by
-the same script (8.09 of 81.41 mW), against the specification's 15%. The
-script reports power with the sign-off's engine (OpenROAD), over the whole
-virus run and on the sign-off's slow-corner parasitics, so its virus total
-of 91.55 mW is within 0.4% of the sign-off's 91.9 mW, and every group within
-1% (record "Idle-power script against the sign-off's power analysis"). The
-idle run is recorded for 10 us from 3 us after the resets are released.
-Both simulations run without cell delays, so glitch power is left out. Power
-has been reported at the slow corner only.
+The idle figure is 6.00% of the standard-cell power of the virus measured by
+the same script (3.84 of 63.99 mW), against the specification's 15%, and
+under the 6.47 mW aim of release 1.2. The script reports power with the
+sign-off's engine (OpenROAD), over the whole virus run and on the sign-off's
+slow-corner parasitics, so its virus total of 74.14 mW is within 0.6% of
+the sign-off's 74.52 mW. The idle run is recorded for 10 us from 3 us after
+the resets are released. Both simulations run without cell delays, so
+glitch power is left out. Power has been reported at the slow corner only.
 
 
 Open points and estimates

@@ -362,7 +362,72 @@ enable.
      - BIST runs
 
 Only the synchronizers, the sequencer, the BIST controller's start logic and the
-LLR output side run ungated. The FFT and fabric register groups use enables.
+LLR output side run outside the root gates.
+
+From release 1.2 registers are also gated at their own level. Every register
+enable that the constraints time becomes an ``sg13g2_slgcp_1`` in synthesis,
+below the root gates and in the groups outside them alike, with at most eight
+registers behind each gate (the kit's fanout limit), so an n-bit group takes
+ceil(n/8) gates on one enable. Each gate's test enable is ``scan_en``, so every
+chain shifts through the gated registers, and in capture the gates follow
+their enables. No gate stands in front of an SRAM clock pin. The enables of
+release 1.1 were all kept as gates, since each one is low in most cycles of
+the run that matters for it: below the root gates the power virus, where they
+are high 14% (front) and 4% (back) of the time, and outside them the idle run,
+where almost none is ever high.
+
+Two groups that loaded in every cycle got enables in release 1.2, where the
+power report by register showed the gain (record "Power recovery by
+register-level clock gating"):
+
+* each SRAM wrapper's two read registers load one and two cycles after a
+  read, or in every cycle while BIST runs (``bist_en``), because BIST reads
+  through the macro's BIST port with the functional strobes low;
+* each stage of the equalizer's complex multipliers loads only in the cycle
+  that its slot carries an operation.
+
+Neither changes a port value, since DOUT holds between reads and the
+equalizer reads a product only in its own slot.
+
+.. list-table:: Register-level gates by unit (release 1.2)
+   :header-rows: 1
+
+   * - unit
+     - gates
+     - gated bits
+     - bits
+   * - ``qr_unit``
+     - 274
+     - 2,112
+     - 4,608
+   * - ``equalizer``
+     - 131
+     - 1,024
+     - 2,721
+   * - ``tone_issue``, ``rotator``, ``pilot_track``, ``demapper``
+     - 131
+     - 1,000
+     - 2,620
+   * - ``chan_est``
+     - 48
+     - 375
+     - 432
+   * - SRAM wrappers (ten)
+     - 120
+     - 953
+     - 973
+   * - ``llr_fifo``, ``sequencer``
+     - 67
+     - 478
+     - 518
+   * - ingress, AHB, TAP, crossings, resets, BIST
+     - 33
+     - 244
+     - 768
+   * - all
+     - 804
+     - 6,186
+     - 12,640
 
 .. list-table:: Modes
    :header-rows: 1

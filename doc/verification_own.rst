@@ -294,33 +294,34 @@ Results
 
 The figures below come from the targets' commands with
 ``CHECK_LAYOUT=routed``, run on the final netlist, DEF and parasitics of the
-whole sign-off of commit 5c35fcf, and from the views check on that run's
-views. The placed netlist of that commit was not built for them, so the
-default runs on it are not part of this table.
+whole sign-off of the build of commit a9603aa (the release 1.2 layout), and
+from the views check on that run's views. The rows of release 1.1 were taken
+the same way on the whole sign-off of commit 5c35fcf.
 
 .. list-table::
    :header-rows: 1
 
    * - command
-     - result
-     - run time
+     - result, release 1.2
+     - result, release 1.1
    * - ``make reset-x CHECK_LAYOUT=routed``
-     - PASS: every control output known in all 3,800 samples, on the RTL and
-       on the routed netlist
-     - RTL 0.2 s, netlist 0.6 s
+     - PASS on the RTL and on the routed netlist
+     - PASS: every control output known in all 3,800 samples
    * - ``make scan-flush CHECK_LAYOUT=routed``
-     - PASS: chains 0 to 5 (``core_clk``) of 2,010, 2,017, 2,016, 2,010,
-       2,010 and 2,010 flops, chain 6 (``fft_clk``) of 255 and chain 7
-       (``fabric_clk``) of 286. All 12,614 scan flops are on a chain.
-     - 3.4 s
+     - PASS: chains 0 to 5 (``core_clk``) of 2,014, 2,019, 2,023, 2,014,
+       2,014 and 2,015 flops, chain 6 (``fft_clk``) of 255 and chain 7
+       (``fabric_clk``) of 286, through the 804 register-level gates with
+       ``scan_en`` on their test enables. All 12,640 scan flops are on a
+       chain.
+     - PASS: 12,614 scan flops on the same eight chains
    * - ``make power-idle CHECK_LAYOUT=routed``
-     - PASS: idle 8.075 mW, virus 81.393 mW, 9.92% (the sign-off's
-       slow-corner parasitics). This row is the fixed script on the same
-       files. The script as released gave 5.453 against 66.096 mW, 8.25%.
-     - 1 min 36 s
+     - PASS: idle 3.837 mW, virus 63.992 mW, 6.00% (limits 6.47 mW and
+       15%)
+     - idle 8.075 mW, virus 81.393 mW, 9.92%; the 6.47 mW limit, added for
+       release 1.2, fails on it
    * - ``make views-check``
      - PASS, as listed under Hand-off views
-     - 1.4 s
+     - PASS
 
 The run times leave out the layout build. The first runs of ``make
 reset-x``, before commit 535e694, failed on ``llr_data``, which was not reset
@@ -397,7 +398,19 @@ record "Release 1.1") it gave::
    len8             65.807      8.321     74.128       112.26        346.7
    len1_stalls      81.405     10.143     91.548        90.68       1037.7
 
-``len1`` is the sign-off's workload run, and its 91.55 mW lies within 0.4% of
+On the release 1.2 layout, with register-level clock gating (build of commit
+a9603aa)::
+
+   case         cells (mW) macros (mW) total (mW)  window (us)    nJ/symbol
+   len1             63.992     10.143     74.135        90.68        840.3
+   len3             56.596      8.592     65.188        76.26        414.3
+   len8             52.571      8.321     60.892       112.26        284.8
+   len1_stalls      63.989     10.143     74.133        90.68        840.3
+
+The gating leaves the order as it was, so the power virus is still the
+highest of these inputs.
+
+On release 1.1, ``len1`` is the sign-off's workload run, and its 91.55 mW lies within 0.4% of
 the sign-off's 91.91 mW. The windows include each run's reset, drain and
 register reads, which weigh a little more on the shorter runs. One-symbol
 packets draw the most power even so, since every packet runs the channel

@@ -445,3 +445,25 @@ The worst drops are 3.81 mV (0.353%, VDD, a clock buffer at (1427.8,
      - VSS
    * - .. image:: ir/release_1_1_vdd.png
      - .. image:: ir/release_1_1_vss.png
+
+On the release 1.2 layout
+^^^^^^^^^^^^^^^^^^^^^^^^^
+
+With register-level clock gating the virus draws 74.5 mW, and the drop fell
+to 3.17 mV (VDD) and 2.62 mV (VSS). The first gated layout had one hot spot,
+a trunk ``sg13g2_inv_16`` on a Metal1 rail stub past the last VSS strap via
+at ``u_rmem``'s keep-out (VSS, 2.172 mV, 0.228 mV and 11.7% over its
+surroundings). Strong tree cells are now moved off such stubs after the tree
+(record "Power recovery by register-level clock gating"). The rule on the
+final maps (whole sign-off of the build of commit a9603aa, the release
+layout) finds no hot spot on either rail. The nearest bins are the VDD west
+edge by the root gates, (20, 900) to (60, 920), at +0.212 mV and 7.2%, and
+the former VSS spot, (1920, 1380) to (1940, 1400), at +0.152 mV and 7.8%.
+
+.. list-table:: Release 1.2 drop maps
+   :header-rows: 1
+
+   * - VDD
+     - VSS
+   * - .. image:: ir/release_1_2_vdd.png
+     - .. image:: ir/release_1_2_vss.png
