@@ -397,17 +397,17 @@ all 804 enables are timed in every mode, with no exception of their own.
      - setup, slow corner (ns)
      - hold, fast corner (ns)
    * - ``func``
-     - SETUP_FUNC
-     - HOLD_FUNC
+     - +1.097
+     - +0.182
    * - ``capture``
-     - SETUP_CAPTURE
-     - HOLD_CAPTURE
+     - +1.097
+     - +0.182
    * - ``mbist``
-     - SETUP_MBIST
-     - HOLD_MBIST
+     - +1.097
+     - +0.182
    * - ``shift``
-     - SETUP_SHIFT
-     - HOLD_SHIFT
+     - +20.883
+     - +0.182
 
 The worst setup path runs from ``u_seq.flush`` through a chain of about
 twenty buffers and gates that spread it over the die, to
