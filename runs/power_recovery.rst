@@ -447,11 +447,12 @@ Four of the sign-off's 50 drawn mutants fell on the new enables:
    * - 110: ``rd_en && !block`` stuck at 0 in ``u_rmem.read_done``
      - caught by the ``workload`` run
    * - 98: ``read_done || bist_en`` of ``u_chraw1.bist_dout`` stuck at 1
-     - set aside in the last whole sign-off before the release (it changes
-       only reads that no output uses); a survivor in the one before, where
-       that analysis did not finish (tb/README.rst)
+     - set aside in both release runs (it changes only reads that no output
+       uses); a survivor in the ``--record`` run, in CI and in the first
+       whole sign-off of the gated RTL, where that analysis did not finish
+       (tb/README.rst)
 
-The mutant check passed in both runs (27 of 30, and 19 or 18 of 20).
+The mutant check passed in every run (27 of 30, and 19 or 18 of 20).
 
 What failed or was not checked
 ------------------------------

@@ -18,13 +18,18 @@ nearest named register or SRAM that it feeds. `make layout-picture` draws it
 from the final DEF (`scripts/layout_pictures.py`), and `make grid-picture`
 draws the supply grid in [runs/mdet_supply_grid.png](runs/mdet_supply_grid.png).
 
-**Release 1.2.** The layout of this commit passed the whole sign-off of its
-build (`signoff run signoff/mdet.toml --record -j 6` on the build of commit
-a9603aa, whose layout sources this commit keeps: SIGNOFF PASS, and
-`runs/signoff.csv` holds its figures), the tap check and every own check.
-The clean-checkout release run, `make signoff` from an empty build folder
-and then `signoff run --release`, is recorded in
-[runs/release_1_2.rst](runs/release_1_2.rst). `signoff/pending` is empty.
+**Release 1.2: signed off.** Release 1.2 is commit 99ee314. On a clean
+checkout of it, `make signoff THREADS=8` from an empty build folder
+(34 min 55 s: synthesis, the layout to GDS, the hand-off views, the whole
+sign-off, the tap check and the own checks) ended with SIGNOFF PASS, 30
+checks passed, and every own check passing. `signoff run signoff/mdet.toml
+--release -j 8` on that build then ended with SIGNOFF PASS, 30 checks
+passed, in 25 min 54 s (the kit's extra DRC rules are left out of a release
+of over 10,000 cells). The power goal of `signoff/mdet.toml` (74.5 mW
+against at most 78.1) is judged in both. `signoff/pending` is empty. The
+record is [runs/release_1_2.rst](runs/release_1_2.rst), and
+`runs/signoff.csv` holds the figures that `signoff run --record` gave on the
+same layout.
 
 Release 1.2 gates registers at their own level to cut power, on the same
 floorplan, grid and taps as release 1.1
@@ -97,38 +102,39 @@ commit 3213c79. Later RTL changes need a reason from a report, a review or a
 failing test. The outline and the supply taps that follow from it are in the
 specification (doc/plan.rst, Outline and supply taps).
 
-Every figure below is from the whole sign-off of the build of commit
-a9603aa, the release layout, unless its row names another.
+Every figure below is from the release run (clean checkout of commit
+99ee314) unless its row names another; rows marked "release layout" come
+from the build of commit a9603aa, whose layout is the release's.
 
 | target (slow corner 1.08 V 125 C, 5% OCV) | goal | measured | run |
 |---|---|---|---|
-| setup, func / capture / mbist | >= 0 ns | +0.420 (slow), +2.567 (typical), +2.974 (fast) | sign-off |
-| setup, shift at 25 MHz | >= 0 ns | +19.679 (slow) | sign-off |
-| hold, every mode | >= 0 ns | +0.066 (fast), +0.135 (typical), +0.218 (slow) | sign-off |
+| setup, func / capture / mbist | >= 0 ns | +0.420 (slow), +2.567 (typical), +2.974 (fast) | release |
+| setup, shift at 25 MHz | >= 0 ns | +19.679 (slow) | release |
+| hold, every mode | >= 0 ns | +0.066 (fast), +0.135 (typical), +0.218 (slow) | release |
 | clock-gating setup / hold at the register-level gates, every mode | >= 0 ns | +1.097 (slow) / +0.182 (fast) | `make gate-paths`, release layout |
-| slew, capacitance, fanout | Liberty and SDC limits | no pin over | sign-off |
-| core clock insertion / skew over all sinks | <= 3.0 / 0.6 ns | 2.240 / 0.529 ns | `make clock-report`, sign-off build |
-| power on the power virus (back-to-back one-symbol 64-QAM packets) | <= 78.1 mW (release 1.2 goal) | 74.5 mW | sign-off |
-| idle standard-cell power | <= 6.47 mW (release 1.2 aim) | 3.84 mW | `make power-idle`, sign-off build |
-| idle / virus standard-cell power | <= 15% | 6.00% (3.84 / 63.99 mW) | `make power-idle`, sign-off build |
-| static IR drop per rail at virus power, func, fed at the five taps | <= 1.6% | 0.294% (VDD, 3.17 mV), 0.242% (VSS, 2.62 mV) | sign-off |
-| static IR drop at 1.25 times virus power (statement of work) | <= 2% | 0.367% (VDD), 0.303% (VSS) | the sign-off figures scaled, not a run |
-| every tap carries its share of its rail's current | >= 8% | 14.9% to 25.6% | `make tap-check`, sign-off build |
-| supply pins reachable on TopMetal2 from the die edge | all ten | all ten | `make views-check`, sign-off build |
-| drop hot spots (rule in doc/floorplan.rst, Hot spots) | none | none on either rail | `scripts/ir_hot_spots.py` on the sign-off maps |
+| slew, capacitance, fanout | Liberty and SDC limits | no pin over | release |
+| core clock insertion / skew over all sinks | <= 3.0 / 0.6 ns | 2.240 / 0.529 ns | `make clock-report`, release |
+| power on the power virus (back-to-back one-symbol 64-QAM packets) | <= 78.1 mW (release 1.2 goal) | 74.5 mW | release |
+| idle standard-cell power | <= 6.47 mW (release 1.2 aim) | 3.84 mW | `make power-idle`, release |
+| idle / virus standard-cell power | <= 15% | 6.00% (3.84 / 63.99 mW) | `make power-idle`, release |
+| static IR drop per rail at virus power, func, fed at the five taps | <= 1.6% | 0.294% (VDD, 3.17 mV), 0.242% (VSS, 2.62 mV) | release |
+| static IR drop at 1.25 times virus power (statement of work) | <= 2% | 0.367% (VDD), 0.303% (VSS) | the release figures scaled, not a run |
+| every tap carries its share of its rail's current | >= 8% | 14.9% to 25.6% | `make tap-check`, release |
+| supply pins reachable on TopMetal2 from the die edge | all ten | all ten | `make views-check`, release |
+| drop hot spots (rule in doc/floorplan.rst, Hot spots) | none | none on either rail | `scripts/ir_hot_spots.py` on the release layout's maps |
 | power virus against other legal inputs | highest | 74.1 mW against 65.2 (3 symbols a packet), 60.9 (8), 74.1 (1 symbol with decoder stalls of 1 to 8 cycles) | `make power-lengths`, release layout |
-| tone rate (workload) | >= 46.6 Mtones/s | 46.666 | sign-off, testbench `+test=workload` |
-| symbol latency (workload, `bench_symbol_latency_cycles`) | <= 504 cycles | 436 | sign-off, testbench `+test=workload` |
+| tone rate (workload) | >= 46.6 Mtones/s | 46.666 | release, testbench `+test=workload` |
+| symbol latency (workload, `bench_symbol_latency_cycles`) | <= 504 cycles | 436 | release, testbench `+test=workload` |
 | tracking turnaround | <= 32 cycles | 11 | tracker unit bench |
-| die area, aspect | 5,180,000 to 5,190,000 um2, 1.49 to 1.51 | 5,184,713 um2, 1.499 (2787.84 x 1859.76 um) | sign-off |
-| utilization | 52% | 50.8% (cells and macros 2,495,150 um2) | sign-off |
-| cells (synthesis) | plan 32,000, size limit 96,000 | 77,846 (EQ_MULTS 3) | sign-off |
-| global routing over derated capacity | | 76 tracks on 68 gcell edges, none short of real tracks (release 1.1: 104) | flow log of the sign-off build |
-| DRC, LVS, antennas, routing | clean | clean | sign-off |
-| testbench on RTL and netlists, coverage, mutants | pass | pass (lines 99.5%, branches 98.7%, mutants 27 of 30 and 18 or 19 of 20; survivors in [tb/README.rst](tb/README.rst)) | sign-off |
-| BIST and TAP on the final netlist, ten macros | pass | pass from four start states, and the faulty-bit run flags `u_qmem1` | sign-off, gate-level runs |
-| reset to known outputs, scan flush of 8 chains | pass | pass on RTL and final netlist | `make reset-x scan-flush`, sign-off build |
-| hand-off views against ports, pin plan, die and clocks | pass | pass | `make views-check`, sign-off build |
+| die area, aspect | 5,180,000 to 5,190,000 um2, 1.49 to 1.51 | 5,184,713 um2, 1.499 (2787.84 x 1859.76 um) | release |
+| utilization | 52% | 50.8% (cells and macros 2,495,150 um2) | release |
+| cells (synthesis) | plan 32,000, size limit 96,000 | 77,846 (EQ_MULTS 3) | release |
+| global routing over derated capacity | | 76 tracks on 68 gcell edges, none short of real tracks (release 1.1: 104) | flow log of the release build |
+| DRC, LVS, antennas, routing | clean | clean | release |
+| testbench on RTL and netlists, coverage, mutants | pass | pass (lines 99.5%, branches 98.7%, mutants 27 of 30 and 19 of 20, one set aside; survivors in [tb/README.rst](tb/README.rst)) | release |
+| BIST and TAP on the final netlist, ten macros | pass | pass from four start states, and the faulty-bit run flags `u_qmem1` | release, gate-level runs |
+| reset to known outputs, scan flush of 8 chains | pass | pass on RTL and final netlist | `make reset-x scan-flush`, release |
+| hand-off views against ports, pin plan, die and clocks | pass | pass | `make views-check`, release |
 
 ## Using it
 
