@@ -295,7 +295,8 @@ gave these cases.
        such a mutant only with a proof that no output changes, and one left
        undecided is listed as a survivor with that reason.
      - Sign-off's mutant check, with its verdict on each mutant of a new
-       enable in the release record and tb/README.rst.
+       enable in the record "Power recovery by register-level clock
+       gating" and in tb/README.rst.
    * - DR-20
      - high
      - If the SRAM wrappers' read registers are gated on the functional read

@@ -28,3 +28,4 @@ release_1_1,GDS (clean checkout of 635d43a; make signoff and signoff --release),
 power_recovery_gating_synthesis,synthesis (release 1.1 RTL; 579 register-level gates for 4411 bits; layout constraints gave 12 gates for 91 bits),,,,,,
 power_recovery_read_and_multiplier_enables,GDS (804 gates for 6186 bits; whole sign-off 29 of 30 with record failing; virus 74.524 mW; one VSS drop hot spot),0.435,0.00,0.068,,0,2495180
 power_recovery_rail_stubs,GDS (strong tree cells off rail stubs; whole sign-off 29 of 30 with record failing; virus 74.523 mW; no hot spot),0.420,0.00,0.066,76,0,2495150
+release_1_2,GDS (clean checkout of 99ee314; make signoff and signoff --release),0.420,0.00,0.066,76,0,2495150
