@@ -13,6 +13,8 @@ PNR_VERSION = $(PNR) -version
 PNR_RUN = $(PNR) -exit -no_splash -threads $(THREADS)
 # settings of its own for the stock flow
 PNR_FLOW_SETTINGS = PRE_FLOORPLAN_TCL=$(abspath tools/pnr_settings.tcl)
+# and for the repair of a functional ECO's new cones
+PNR_ECO_SETTINGS = tools/eco_repair_settings.tcl
 
 # simulation
 SIM = poppy
@@ -28,6 +30,8 @@ EQUIV_RUN = THREADS=$(THREADS) EQUIV=$(EQUIV) SYNTH=$(SYNTH) tools/equiv.sh
 SIM_UNIT = tools/sim_unit.sh
 # $(SIM_PARAM) NAME=VALUE: a parameter of the bench's top
 SIM_PARAM = -G
+# $(SIM_THREADS): caps the simulator's threads at $(THREADS)
+SIM_THREADS = --threads $(THREADS)
 
 # $(call SIM_ACTIVITY,SAIF,SCOPE,FROM_PS): options that write the net activity
 # below SCOPE, from FROM_PS to the end of the run, as SAIF
