@@ -210,8 +210,9 @@ grid-picture:
 	test -f $(FINAL).def || { echo "grid-picture: no final layout $(FINAL).def"; exit 1; }
 	$(PYTHON) scripts/layout_pictures.py grid $(FINAL).def $(GRID_PICTURE)
 
-# the whole sign-off: the command on the final layout, then the project's own
-# checks of the targets that it does not measure, all run whatever fails
+# the whole sign-off: the command on the release 1.2 layout, then the
+# project's own checks of the targets that it does not measure, then the ECO
+# of release 1.3 with its own sign-off (mk/eco.mk), all run whatever fails
 .PHONY: signoff
 signoff: $(FLOW_RESULTS)/6_final.gds views
 	status=0; \
@@ -221,6 +222,7 @@ signoff: $(FLOW_RESULTS)/6_final.gds views
 	$(PYTHON) scripts/check_floorplan.py $(FINAL).def flow/config.mk || status=1; \
 	$(MAKE) own-checks CHECK_LAYOUT=routed || status=1; \
 	$(MAKE) unit || status=1; \
+	$(MAKE) eco-signoff || status=1; \
 	exit $$status
 
 .PHONY: tool-versions

@@ -99,3 +99,51 @@ $(ECO_FROZEN): $(ECO_EDITS) eco/frozen_table.py
 
 eco-frozen-table: $(ECO_FROZEN)
 	cp $(ECO_FROZEN) signoff/mdet_eco_frozen.toml
+
+# hand-off views of the ECO layout, which are release 1.3's
+ECO_FINAL = $(ECO_FLOW_RESULTS)/6_final
+ECO_VIEWS = $(ECO_BUILD)/views
+.PHONY: eco-views
+eco-views: $(ECO_FLOW_RESULTS)/6_final.gds
+	rm -rf $(ECO_VIEWS)
+	$(MAKE) views VARIANT=$(ECO_VARIANT) VIEWS=$(ECO_VIEWS)
+
+# The tests of the change must fail on release 1.2: the tracker unit bench,
+# the short case of the top-level bench and the full-length case, each with
+# the failure it is there to show. ECO_RELEASE_RTL names the RTL folder that
+# stands for release 1.2 (the patched copy's makes this check fail).
+ECO_RELEASE_RTL ?= .
+.PHONY: eco-release-fails
+eco-release-fails:
+	status=0; \
+	$(MAKE) eco-unit-release ECO_UNIT_RELEASE_RTL=$(ECO_RELEASE_RTL)/rtl > $(ECO_BUILD)/release_unit.log 2>&1; \
+	if grep -q 'vector symbol .* slope' $(ECO_BUILD)/unit/track_release.log; then \
+		echo "eco-release-fails: tracker unit bench fails on release 1.2: $$(grep -m1 'vector symbol' $(ECO_BUILD)/unit/track_release.log)"; \
+	else echo "FAIL eco-release-fails: the tracker unit bench shows no slope mismatch on release 1.2"; status=1; fi; \
+	$(MAKE) eco-bench ECO_RTL=$(ECO_RELEASE_RTL) ECO_RUNS=$(ECO_CHECKS)/release ECO_BENCH_RUNS=slope_range > $(ECO_BUILD)/release_bench.log 2>&1; \
+	if grep -q 'symbols [0-9]* to [0-9]*: mean LLR difference .* is over' $(ECO_CHECKS)/release/slope_range.log; then \
+		echo "eco-release-fails: short case fails on release 1.2: $$(grep -m1 'symbols [0-9]* to [0-9]*: mean LLR difference .* is over' $(ECO_CHECKS)/release/slope_range.log)"; \
+	else echo "FAIL eco-release-fails: the short case does not break the accuracy rule on release 1.2"; status=1; fi; \
+	$(MAKE) eco-long-check ECO_RTL=$(ECO_RELEASE_RTL) ECO_RUNS=$(ECO_CHECKS)/release > $(ECO_BUILD)/release_long.log 2>&1; \
+	if grep -q 'drift reached .* samples, below' $(ECO_CHECKS)/release/long.log; then \
+		echo "eco-release-fails: full-length case fails on release 1.2: $$(grep -m1 'drift reached with' $(ECO_CHECKS)/release/long.log)"; \
+	else echo "FAIL eco-release-fails: the full-length case reaches its drift on release 1.2"; status=1; fi; \
+	exit $$status
+
+# sign-off of the ECO: the command on the ECO layout, then the project's own
+# checks on it, the tests of the change, and their failure on release 1.2
+ECO_SIGNOFF = build/signoff/mdet_eco
+.PHONY: eco-signoff
+eco-signoff: $(ECO_FLOW_RESULTS)/6_final.gds $(ECO_FROZEN)
+	status=0; \
+	signoff run signoff/mdet_eco.toml -j $(THREADS) --out $(ECO_SIGNOFF) || status=1; \
+	$(MAKE) eco-views || status=1; \
+	$(MAKE) tap-check IR_DIR=$(ECO_SIGNOFF)/ir VARIANT=$(ECO_VARIANT) || status=1; \
+	$(MAKE) clock-report CLOCK_STAGE=final VARIANT=$(ECO_VARIANT) || status=1; \
+	$(PYTHON) scripts/check_floorplan.py $(ECO_FINAL).def flow/config.mk || status=1; \
+	$(MAKE) own-checks CHECK_LAYOUT=routed VARIANT=$(ECO_VARIANT) CHECK_RTL_FILES=$(ECO_FILES) OWN_BUILD=$(ECO_BUILD)/own \
+		SIGNOFF_SPEF=$(ECO_SIGNOFF)/parasitics/slow_1p08V_125C.spef VIEWS=$(ECO_VIEWS) || status=1; \
+	$(MAKE) eco-unit || status=1; \
+	$(MAKE) eco-long-check || status=1; \
+	$(MAKE) eco-release-fails || status=1; \
+	exit $$status

@@ -19,5 +19,6 @@ eco-unit: eco-source $(ECO_UNIT_VECTORS)
 
 # The same bench on the release 1.2 RTL must fail, which shows that it finds
 # the slope limit. Its log is kept for the run record.
+ECO_UNIT_RELEASE_RTL ?= rtl
 eco-unit-release: eco-source $(ECO_UNIT_VECTORS)
-	$(call eco_unit_run,rtl,track_release)
+	$(call eco_unit_run,$(ECO_UNIT_RELEASE_RTL),track_release)

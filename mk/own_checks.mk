@@ -34,10 +34,13 @@ endef
 own-checks: reset-x scan-flush power-idle views-check
 
 # control outputs known after a reset of all domains, RTL and netlist
-reset-x: $(RTL_FILES) $(RTL_SOURCES) $(CHECK_NETLIST)
+# CHECK_RTL_FILES names another RTL (the ECO's patched copy) without making
+# it the flow's.
+CHECK_RTL_FILES ?= $(RTL_FILES)
+reset-x: $(CHECK_RTL_FILES) $(CHECK_NETLIST)
 	mkdir -p $(OWN_BUILD)/reset_x
 	status=0; \
-	{ $(call own_run,$(SIM_UNIT) tests/reset_x/rtl.f reset_x_tb 1 $(OWN_BUILD)/reset_x/rtl.log -f $(RTL_FILES),reset-x rtl); } || status=1; \
+	{ $(call own_run,$(SIM_UNIT) tests/reset_x/rtl.f reset_x_tb 1 $(OWN_BUILD)/reset_x/rtl.log -f $(CHECK_RTL_FILES),reset-x rtl); } || status=1; \
 	{ $(call own_run,$(SIM_UNIT) tests/reset_x/netlist.f reset_x_tb 1 $(OWN_BUILD)/reset_x/netlist.log \
 		$(CHECK_NETLIST),reset-x netlist); } || status=1; \
 	exit $$status
