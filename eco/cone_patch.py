@@ -17,10 +17,13 @@ import argparse
 import json
 import random
 import re
+import subprocess
+import zlib
 import sys
 from collections import defaultdict, deque
 
 SIGNATURE_BITS = 4096
+PROOF_ROUNDS = 20
 INVERTER = "sg13g2_inv_1"
 
 SCAN_TWINS = {
@@ -296,6 +299,174 @@ class Graph:
         return cells, boundary
 
 
+def edge_key(graph, net):
+    """The name by which a cone's input is known in both netlists."""
+    driver = graph.driver.get(net)
+    if driver is None:
+        return ("port", net)
+    return ("register", driver[0].replace("\\", ""), driver[1])
+
+
+def simulate(graph, cone, start_word, mask):
+    words = {}
+
+    def word(net):
+        if net in words:
+            return words[net]
+        if _constant(net):
+            value = mask if net.endswith("1") else 0
+        else:
+            driver = graph.driver.get(net)
+            if driver is None or driver[0] not in cone:
+                value = start_word(net)
+            else:
+                inst, pin = driver
+                master = graph.netlist.insts[inst][0]
+                function = graph.cells[master]["functions"].get(pin)
+                if function is None:
+                    sys.exit(f"{inst}: {master}/{pin} has no function")
+                inputs = {name: word(input_net) for name, input_net in graph.inputs(inst)}
+                value = evaluate(function, inputs, mask)
+        words[net] = value
+        return value
+    return word
+
+
+def sibling_of(name, registers):
+    """The highest bit of the same vector among the given registers."""
+    vector = re.sub(r"\[\d+\]$", "", register_base(name))
+    bits = [other for other in registers if re.sub(r"\[\d+\]$", "", register_base(other)) == vector]
+    if not bits:
+        sys.exit(f"{name}: no register of the same vector in the routed netlist")
+    return max(bits, key=lambda other: int(re.search(r"\[(\d+)\]$", register_base(other)).group(1))
+               if re.search(r"\[(\d+)\]$", register_base(other)) else 0)
+
+
+class Expressions:
+    """Verilog assigns of cell functions, one wire per net of a netlist."""
+
+    def __init__(self, tag, graph, inputs, lines):
+        self.tag = tag
+        self.graph = graph
+        self.inputs = inputs
+        self.lines = lines
+        self.wires = {}
+
+    def input_name(self, key):
+        name = "k_" + re.sub(r"\W", "_", "_".join(key))
+        self.inputs[name] = key
+        return name
+
+    def net(self, net):
+        if net in self.wires:
+            return self.wires[net]
+        if _constant(net):
+            return "1'b1" if net.endswith("1") else "1'b0"
+        wire = f"{self.tag}_{len(self.wires)}"
+        self.wires[net] = wire
+        driver = self.graph.driver.get(net)
+        if driver is None or self.graph.sequential(driver[0]):
+            expression = self.input_name(edge_key(self.graph, net))
+        else:
+            inst, pin = driver
+            master = self.graph.netlist.insts[inst][0]
+            function = self.graph.cells[master]["functions"][pin]
+            expression = self.function(function, dict(self.graph.inputs(inst)))
+        self.lines.append(f"  wire {wire} = {expression};")
+        return wire
+
+    def function(self, function, inputs):
+        text = function.strip()
+        if text in ("0", "1"):
+            return f"1'b{text}"
+        text = re.sub(r"[A-Za-z_]\w*", lambda match: self.net(inputs[match.group(0)]), text)
+        return text.replace("!", "~").replace("*", "&").replace("+", "|")
+
+    def gate_enable(self, register):
+        net = self.graph.pin_net(register, "CLK")
+        while True:
+            inst, _ = self.graph.driver[net]
+            master = self.graph.netlist.insts[inst][0]
+            if "gcp" in master:
+                return self.net(self.graph.pin_net(inst, "GATE"))
+            net = self.graph.pin_net(inst, "A")
+
+
+def prove(old, new, targets, added_registers, siblings, source, inverted, work):
+    """None if the patched cones equal the new synthesis, else a counterexample."""
+    inputs = {}
+    gold_lines = []
+    gate_lines = []
+    gold = Expressions("g", new, inputs, gold_lines)
+    gate_old = Expressions("o", old, inputs, gate_lines)
+    gate_new = Expressions("n", new, inputs, gate_lines)
+    patched = {}
+
+    def patched_net(net):
+        if net in patched:
+            return patched[net]
+        kind, name = source[net]
+        if kind == "old":
+            wire = gate_old.net(name)
+        elif net in inverted:
+            wire = f"(~{gate_old.net(inverted[net])})"
+        elif new.driver[net][0] in added_registers:
+            wire = gate_new.input_name(edge_key(new, net))
+        else:
+            inst, pin = new.driver[net]
+            master = new.netlist.insts[inst][0]
+            function = new.cells[master]["functions"][pin]
+            text = function.strip()
+            if text in ("0", "1"):
+                wire = f"1'b{text}"
+            else:
+                connections = dict(new.inputs(inst))
+                text = re.sub(r"[A-Za-z_]\w*", lambda match: patched_net(connections[match.group(0)]), text)
+                wire = f"p_{len(patched)}"
+                gate_lines.append(f"  wire {wire} = {text.replace('!', '~').replace('*', '&').replace('+', '|')};")
+        patched[net] = wire
+        return wire
+
+    outputs = []
+    for index, name in enumerate(targets):
+        state = gold.input_name(("register", name.replace("\\", ""), "Q"))
+        gold_next = f"({gold.gate_enable(name)} ? {gold.net(new.pin_net(name, 'D'))} : {state})"
+        enable = gate_old.gate_enable(siblings[name] if name in added_registers else name)
+        gate_next = f"({enable} ? {patched_net(new.pin_net(name, 'D'))} : {state})"
+        gold_lines.append(f"  assign next_{index} = {gold_next};")
+        gate_lines.append(f"  assign next_{index} = {gate_next};")
+        outputs.append(f"next_{index}")
+
+    names = sorted(inputs)
+    ports = ", ".join(names + outputs)
+    with open(f"{work}/miter.v", "w") as out:
+        for module, lines in (("gold", gold_lines), ("gate", gate_lines)):
+            out.write(f"module {module}({ports});\n")
+            for name in names:
+                out.write(f"  input {name};\n")
+            for name in outputs:
+                out.write(f"  output {name};\n")
+            out.write("\n".join(lines) + "\n")
+            out.write("endmodule\n")
+    script = ("read_verilog miter.v; miter -equiv -flatten -make_outputs gold gate miter; "
+              "hierarchy -top miter; opt -fast; sat -prove trigger 0 -show-inputs -timeout 600 miter")
+    result = subprocess.run(["yosys", "-q", "-l", "proof.log", "-p", script], cwd=work,
+                            capture_output=True, text=True)
+    log = open(f"{work}/proof.log").read()
+    if "SUCCESS!" in log and result.returncode == 0:
+        return None
+    if "FAIL!" not in log:
+        sys.exit(f"cone_patch: the proof did not finish (see {work}/proof.log)")
+    example = {}
+    for line in log.splitlines():
+        match = re.match(r"\s*\\in_(k_\w+)\s+(\d+)\s", line)
+        if match and match.group(1) in inputs:
+            example[inputs[match.group(1)]] = int(match.group(2)) != 0
+    if not example:
+        sys.exit(f"cone_patch: a failed proof without a counterexample (see {work}/proof.log)")
+    return example
+
+
 def register_base(name):
     return name.split("$", 1)[0]
 
@@ -323,9 +494,11 @@ def main():
     parser.add_argument("--synth", required=True, help="netlist of the new synthesis")
     parser.add_argument("--lib", action="append", required=True)
     parser.add_argument("--registers", required=True, help="file of register name patterns")
+    parser.add_argument("--whole", help="file of patterns of registers whose cones are copied whole")
     parser.add_argument("--prefix", required=True)
     parser.add_argument("--tcl", required=True)
     parser.add_argument("--json", required=True)
+    parser.add_argument("--work", required=True, help="folder for the proof of the pairing")
     args = parser.parse_args()
 
     cells = read_liberty(args.lib)
@@ -384,117 +557,115 @@ def main():
     edge = {net: routed_net(net) for net in boundary}
     new_register_q = {new.pin_net(name, "Q"): odb_name(new.pin_net(name, "Q")) for name in added_registers}
 
-    # Signatures: both cones are simulated on the same random words at
-    # their edges. A new net whose word equals that of an old net (or its
-    # complement) is taken from the old logic instead of being built anew,
-    # so that only the logic that really changed is replaced. Nets that are
-    # almost constant on random words are never paired.
-    rng = random.Random(1)
-    mask = (1 << SIGNATURE_BITS) - 1
-    edge_words = {}
-
-    def edge_word(key):
-        if key not in edge_words:
-            edge_words[key] = rng.getrandbits(SIGNATURE_BITS)
-        return edge_words[key]
-
-    def simulate(graph, cone, start_word):
-        words = {}
-
-        def word(net):
-            if net in words:
-                return words[net]
-            if _constant(net):
-                value = mask if net.endswith("1") else 0
-            else:
-                driver = graph.driver.get(net)
-                if driver is None or driver[0] not in cone:
-                    value = start_word(net)
-                else:
-                    inst, pin = driver
-                    master = graph.netlist.insts[inst][0]
-                    function = graph.cells[master]["functions"].get(pin)
-                    if function is None:
-                        sys.exit(f"{inst}: {master}/{pin} has no function")
-                    inputs = {name: word(input_net) for name, input_net in graph.inputs(inst)}
-                    value = evaluate(function, inputs, mask)
-            words[net] = value
-            return value
-        return word
-
-    old_word = simulate(old, old_cone, lambda net: edge_word(("old", net)))
-
-    def new_start(net):
-        if net in new_register_q:
-            return edge_word(("new", net))
-        mapped = edge.get(net)
-        if mapped is None:
-            sys.exit(f"{net}: no edge net in the routed netlist")
-        return edge_word(("old", mapped))
-
-    new_word = simulate(new, new_cone | reset_ties, new_start)
+    # Cones copied whole, without pairing: their proof against the new
+    # synthesis is then one of equal structure.
+    whole_patterns = []
+    if args.whole:
+        whole_patterns = [line.split("#", 1)[0].strip() for line in open(args.whole)]
+        whole_patterns = [pattern for pattern in whole_patterns if pattern]
+    whole_targets = [name for name in targets if matches(name, whole_patterns)]
+    if whole_patterns and not whole_targets:
+        sys.exit("no register matches the patterns of cones copied whole")
+    whole_cone, _ = new.cone(new.pin_net(name, "D") for name in whole_targets)
+    whole_nets = set(new.driver_nets(whole_cone)) - set(boundary)
     sys.setrecursionlimit(100000)
 
-    low, high = SIGNATURE_BITS // 50, SIGNATURE_BITS - SIGNATURE_BITS // 50
-    old_by_word = {}
-    for net in sorted(set(old.driver_nets(old_cone)) | old_boundary):
-        value = old_word(net)
-        if low <= bin(value).count("1") <= high:
-            old_by_word.setdefault(value, net)
+    # Pairing: both cones are simulated on the same words at their edges. A
+    # new net whose word equals that of an old net (or its complement) is
+    # taken from the old logic instead of being built anew, so that only the
+    # logic that really changed is replaced. Nets that are almost constant
+    # on the words are never paired. Random words can pair nets that differ
+    # only in rare cases, so the result is proved equal to the new
+    # synthesis register by register; a counterexample joins the words and
+    # the pairing is made again.
+    counterexamples = []
+    rounds = 0
+    while True:
+        rounds += 1
+        width = SIGNATURE_BITS + len(counterexamples)
+        mask = (1 << width) - 1
 
-    # what each needed new net becomes
-    kept_old = set()
+        def edge_word(key):
+            value = random.Random(zlib.crc32(repr(key).encode())).getrandbits(SIGNATURE_BITS)
+            for index, example in enumerate(counterexamples):
+                if example.get(key):
+                    value |= 1 << (SIGNATURE_BITS + index)
+            return value
 
-    def keep_old(net):
-        driver = old.driver.get(net)
-        if driver is None or driver[0] not in old_cone or driver[0] in kept_old:
-            return
-        kept_old.add(driver[0])
-        for _, input_net in old.inputs(driver[0]):
-            keep_old(input_net)
+        old_word = simulate(old, old_cone, lambda net: edge_word(edge_key(old, net)), mask)
+        new_word = simulate(new, new_cone | reset_ties, lambda net: edge_word(edge_key(new, net)), mask)
 
-    new_nets = {}
-    copied = set()
-    inverters = []
-    source = {}
+        low, high = width // 50, width - width // 50
+        old_by_word = {}
+        for net in sorted(set(old.driver_nets(old_cone)) | old_boundary):
+            value = old_word(net)
+            if low <= bin(value).count("1") <= high:
+                old_by_word.setdefault(value, net)
 
-    def net_for(net):
-        if net in source:
-            return source[net]
-        if _constant(net):
-            sys.exit(f"constant {net} in the new cone: tie cells are expected")
-        if net in new_register_q:
-            source[net] = ("new", new_register_q[net])
-            return source[net]
-        if net in edge:
-            source[net] = ("old", edge[net])
-            return source[net]
-        value = new_word(net)
-        if low <= bin(value).count("1") <= high:
-            if value in old_by_word:
-                keep_old(old_by_word[value])
-                source[net] = ("old", old_by_word[value])
+        kept_old = set()
+
+        def keep_old(net):
+            driver = old.driver.get(net)
+            if driver is None or driver[0] not in old_cone or driver[0] in kept_old:
+                return
+            kept_old.add(driver[0])
+            for _, input_net in old.inputs(driver[0]):
+                keep_old(input_net)
+
+        new_nets = {}
+        copied = set()
+        inverters = []
+        inverted = {}
+        source = {}
+
+        def net_for(net):
+            if net in source:
                 return source[net]
-            if value ^ mask in old_by_word:
-                keep_old(old_by_word[value ^ mask])
-                name = odb_name(f"{args.prefix}inverted_{len(inverters)}")
-                inverters.append((f"{args.prefix}inverter_{len(inverters)}", old_by_word[value ^ mask], name))
-                new_nets[net] = name
-                source[net] = ("new", name)
+            if _constant(net):
+                sys.exit(f"constant {net} in the new cone: tie cells are expected")
+            if net in new_register_q:
+                source[net] = ("new", new_register_q[net])
                 return source[net]
-        new_nets[net] = odb_name(args.prefix + re.sub(r"[^\w\[\].$]", "_", net))
-        source[net] = ("new", new_nets[net])
-        inst = new.driver[net][0]
-        if inst not in copied:
-            copied.add(inst)
-            for _, input_net in new.inputs(inst):
-                net_for(input_net)
-        return source[net]
+            if net in edge:
+                source[net] = ("old", edge[net])
+                return source[net]
+            value = new_word(net)
+            if net not in whole_nets and low <= bin(value).count("1") <= high:
+                if value in old_by_word:
+                    keep_old(old_by_word[value])
+                    source[net] = ("old", old_by_word[value])
+                    return source[net]
+                if value ^ mask in old_by_word:
+                    keep_old(old_by_word[value ^ mask])
+                    name = odb_name(f"{args.prefix}inverted_{len(inverters)}")
+                    inverters.append((f"{args.prefix}inverter_{len(inverters)}", old_by_word[value ^ mask], name))
+                    inverted[net] = old_by_word[value ^ mask]
+                    new_nets[net] = name
+                    source[net] = ("new", name)
+                    return source[net]
+            new_nets[net] = odb_name(args.prefix + re.sub(r"[^\w\[\].$]", "_", net))
+            source[net] = ("new", new_nets[net])
+            inst = new.driver[net][0]
+            if inst not in copied:
+                copied.add(inst)
+                for _, input_net in new.inputs(inst):
+                    net_for(input_net)
+            return source[net]
 
-    register_d = {name: net_for(new.pin_net(name, "D")) for name in targets}
-    for name in added_registers:
-        if name not in reset_nets and new.pin_net(name, "RESET_B") is not None:
-            net_for(new.pin_net(name, "RESET_B"))
+        register_d = {name: net_for(new.pin_net(name, "D")) for name in targets}
+        for name in added_registers:
+            if name not in reset_nets and new.pin_net(name, "RESET_B") is not None:
+                net_for(new.pin_net(name, "RESET_B"))
+
+        siblings = {name: sibling_of(name, kept_registers) for name in added_registers}
+        example = prove(old, new, targets, added_registers, siblings, source, inverted, args.work)
+        if example is None:
+            break
+        counterexamples.append(example)
+        if rounds >= PROOF_ROUNDS:
+            sys.exit(f"cone_patch: no proof after {rounds} rounds of pairing")
+    print(f"cone_patch: pairing proved in round {rounds}")
+
     rewired = [name for name in kept_registers if register_d[name] != ("old", old.pin_net(name, "D"))]
     unchanged = [name for name in kept_registers if name not in rewired]
 
@@ -539,13 +710,7 @@ def main():
         reset = new.pin_net(name, "RESET_B")
         if reset is not None:
             connections["RESET_B"] = net_for(reset) if name not in reset_nets else None
-        siblings = sorted((other for other in kept_registers
-                           if re.sub(r"\[\d+\]$", "", register_base(other)) == re.sub(r"\[\d+\]$", "", register_base(name))),
-                          key=lambda other: int(re.search(r"\[(\d+)\]$", register_base(other)).group(1))
-                          if re.search(r"\[(\d+)\]$", register_base(other)) else 0)
-        if not siblings:
-            sys.exit(f"{name}: no register of the same vector in the routed netlist")
-        added_flops.append((name, SCAN_TWINS[master], connections, siblings[-1]))
+        added_flops.append((name, SCAN_TWINS[master], connections, siblings[name]))
 
     # old nets that take new loads
     loaded_old = set()

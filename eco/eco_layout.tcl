@@ -373,43 +373,50 @@ proc report_moved {label} {
 report_moved placement
 
 # fanout at the edge of the new cones
-# An edge net that now drives more than eight pins hands the new cones'
-# loads to buffers of their own.
+# A net of the start layout that now drives more than eight pins hands the
+# new loads to buffers of their own.
 set edge_buffers {}
-foreach name $eco_edge_nets {
-    set net [$block findNet $name]
-    set loads {}
-    set new_loads {}
-    foreach iterm [$net getITerms] {
-        if {[$iterm isOutputSignal]} {
+proc split_fanout {nets} {
+    set block [ord::get_db_block]
+    foreach net $nets {
+        set loads {}
+        set new_loads {}
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal]} {
+                continue
+            }
+            lappend loads $iterm
+            if {![dict exists $::start [[$iterm getInst] getName]]} {
+                lappend new_loads $iterm
+            }
+        }
+        if {[llength $loads] <= $::max_sinks} {
             continue
         }
-        lappend loads $iterm
-        if {[string match ${prefix}* [[$iterm getInst] getName]]} {
-            lappend new_loads $iterm
+        while {[llength $new_loads]} {
+            set part [lrange $new_loads 0 [expr {$::max_sinks - 1}]]
+            set new_loads [lrange $new_loads $::max_sinks end]
+            set index [llength $::edge_buffers]
+            set buffer [odb::dbInst_create $block [[ord::get_db] findMaster sg13g2_buf_2] ${::prefix}edge_$index]
+            set buffered [odb::dbNet_create $block ${::prefix}edge_net_$index]
+            [$buffer findITerm A] connect $net
+            [output_of $buffer] connect $buffered
+            set insts {}
+            foreach iterm $part {
+                $iterm disconnect
+                $iterm connect $buffered
+                lappend insts [$iterm getInst]
+            }
+            place_at $buffer [centre $insts]
+            lappend ::edge_buffers $buffer
         }
-    }
-    if {[llength $loads] <= $max_sinks} {
-        continue
-    }
-    set group 0
-    while {[llength $new_loads]} {
-        set part [lrange $new_loads 0 [expr {$max_sinks - 1}]]
-        set new_loads [lrange $new_loads $max_sinks end]
-        set buffer [odb::dbInst_create $block [$db findMaster sg13g2_buf_2] ${prefix}edge_[llength $edge_buffers]]
-        set buffered [odb::dbNet_create $block ${prefix}edge_net_[llength $edge_buffers]]
-        [$buffer findITerm A] connect $net
-        [output_of $buffer] connect $buffered
-        set insts {}
-        foreach iterm $part {
-            $iterm disconnect
-            $iterm connect $buffered
-            lappend insts [$iterm getInst]
-        }
-        place_at $buffer [centre $insts]
-        lappend edge_buffers $buffer
     }
 }
+set nets {}
+foreach name $eco_edge_nets {
+    lappend nets [$block findNet $name]
+}
+split_fanout $nets
 puts "eco fanout: [llength $edge_buffers] buffers on edge nets"
 report_moved "before fanout legalisation"
 foreach inst $locked {
@@ -456,14 +463,40 @@ foreach net $held_nets {
     $net setDoNotTouch 0
 }
 set renamed 0
+set register_names [dict create]
+foreach register $new_registers {
+    dict set register_names [$register getName] 1
+}
 foreach inst [$block getInsts] {
     set name [$inst getName]
-    if {![dict exists $start $name] && ![string match ${prefix}* $name] && ![[$inst getMaster] isFiller]} {
+    if {![dict exists $start $name] && ![dict exists $register_names $name]
+        && ![string match ${prefix}* $name] && ![[$inst getMaster] isFiller]} {
         $inst rename ${prefix}repair_$name
         incr renamed
     }
 }
 puts "eco repair: $renamed cells added by repair"
+
+# Repair can hang new cones on other nets of the start layout too.
+set nets {}
+foreach net [$block getNets] {
+    if {[$net isSpecial] || [$net getSigType] ne "SIGNAL"} {
+        continue
+    }
+    set driver [driver_of $net]
+    if {$driver eq "NULL" || ![dict exists $start [[$driver getInst] getName]]} {
+        continue
+    }
+    foreach iterm [$net getITerms] {
+        if {![dict exists $start [[$iterm getInst] getName]]} {
+            lappend nets $net
+            break
+        }
+    }
+}
+set before_repair_split [llength $edge_buffers]
+split_fanout $nets
+puts "eco fanout after repair: [expr {[llength $edge_buffers] - $before_repair_split}] buffers"
 report_moved "after repair"
 foreach inst $locked {
     $inst setPlacementStatus LOCKED

@@ -51,10 +51,13 @@ SRAM_SLOW_LIBS = $(foreach macro,RM_IHPSG13_1P_256x64_c2_bm_bist RM_IHPSG13_1P_2
 .PHONY: eco-edits
 eco-edits: $(ECO_EDITS)
 
-$(ECO_EDITS): $(ECO_SYNTH_NETLIST) $(BASE_FINAL).gds eco/cone_patch.py eco/$(ECO_NAME)/registers.txt
+$(ECO_EDITS): $(ECO_SYNTH_NETLIST) $(BASE_FINAL).gds eco/cone_patch.py eco/$(ECO_NAME)/registers.txt eco/$(ECO_NAME)/whole.txt
+	rm -rf $(ECO_BUILD)/proof
+	mkdir -p $(ECO_BUILD)/proof
 	$(PYTHON) eco/cone_patch.py --routed $(BASE_FINAL).v --synth $(ECO_SYNTH_NETLIST) \
 		$(foreach lib,$(STDCELL_SLOW_LIB) $(SRAM_SLOW_LIBS),--lib $(lib)) \
-		--registers eco/$(ECO_NAME)/registers.txt --prefix $(ECO_PREFIX) --tcl $@.new --json $(ECO_BUILD)/edits.json
+		--registers eco/$(ECO_NAME)/registers.txt --whole eco/$(ECO_NAME)/whole.txt \
+		--prefix $(ECO_PREFIX) --work $(ECO_BUILD)/proof --tcl $@.new --json $(ECO_BUILD)/edits.json
 	mv $@.new $@
 
 # layout: edits, placement, repair and global routing, then detailed
@@ -63,7 +66,7 @@ $(ECO_EDITS): $(ECO_SYNTH_NETLIST) $(BASE_FINAL).gds eco/cone_patch.py eco/$(ECO
 ECO_VARIANT = $(ECO_NAME)
 ECO_FLOW_RESULTS = $(FLOW_WORK)/results/ihp-sg13g2/mdet/$(ECO_VARIANT)
 ECO_GROUTED = $(ECO_BUILD)/grouted.odb
-ECO_SETUP_MARGIN = 0.2
+ECO_SETUP_MARGIN = 0.5
 ECO_ENV = MIN_ROUTING_LAYER="$(call FLOW_SETTING,MIN_ROUTING_LAYER)" \
 	MAX_ROUTING_LAYER="$(call FLOW_SETTING,MAX_ROUTING_LAYER)" \
 	FILL_CELLS="$(call FLOW_SETTING,FILL_CELLS)" MDET_SDC=constraints/mdet_flow.sdc
