@@ -328,3 +328,80 @@ gave these cases.
      - Each enable is timed by the clock-gating setup and hold checks at its
        gate in every mode, with no new exception.
      - Sign-off's setup and hold in every mode and corner.
+
+Review of the functional ECO of the slope range
+-----------------------------------------------
+
+Release 1.3 widens the pilot tracker's slope by a functional ECO on the
+routed release 1.2 database (Specification, Functional ECO of the slope
+range). A review of the ECO, given the requirements and the whole plan with
+the ECO section as the change, recomputed its figures: 43 symbols to the old limit at
+40 ppm, 11 samples of drift for a 5.484 ms packet at 50 ppm, the 108 and
+97 ppm that the 20-bit rate holds, 0.016 rad a symbol past the old limit, the
+adder and saturation at plus or minus 2^30, the rotator angle at k = -58 with
+the slope at its minimum, and the model's truncation. These held. It gave the
+four cases below, and the plan is fixed for each.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 8 34 30 20
+
+   * - id
+     - severity
+     - failing case
+     - fix
+     - covered by
+   * - DR-23
+     - high
+     - The long case held LLRs to equality with the model. Outside the
+       tracker the model is floating point (channel estimate, QR, equalizer,
+       demapper), so LLR words differ by a code or more from the first data
+       symbol, on release 1.3 as on release 1.2. The test would fail on the
+       fixed design, fail on release 1.2 for the wrong reason, and report a
+       drift near 0.
+     - Top-level cases are held to the interface specification's accuracy
+       rule, over blocks of symbols so that a late failure is not averaged
+       away. The bit-for-bit comparison moves to the tracker and rotator
+       unit testbench, where the model's tracker sees the same pilots.
+     - The tracker unit testbench after every symbol (make eco-unit), and
+       the short case on release 1.2 (fails) and on the ECO (passes), in
+       make eco-release-fails and the ECO's sign-off bench.
+   * - DR-24
+     - high
+     - ``u_trk.slope`` sits on three register-level gates of eight. Joined
+       to them, the seven new bits give gates of 11, 10 and 10 registers
+       against the kit's fanout limit of 8. A fourth gate copied from the
+       new synthesis has its test enable tied low, since the layout's scan
+       swap sets it and the ECO does not run it, so in shift mode the new
+       flops never clock and the scan flush fails.
+     - A new register joins a gate only where that gate drives fewer than
+       eight. Otherwise a new ``sg13g2_slgcp_1`` on the same enable net,
+       beside its registers, with its test enable on ``scan_en``, under the
+       ECO's prefix in the frozen table. The rotator's new product bit is
+       handled the same way, and the clock report is run again.
+     - Sign-off's fanout, slew and capacitance checks on the ECO layout,
+       the scan flush on the ECO netlist and the clock report on the ECO
+       layout (make eco-signoff).
+   * - DR-25
+     - high
+     - A 1,512-symbol case is 5.45 ms of simulated time and about 763,000
+       core cycles. The testbench stops every run at 3 ms, reads at most
+       16,384 lines a case (this one has 172,596) and holds the symbol
+       number in 8 bits, so symbol 256 names an unknown packet. All runs
+       share 40 s, and netlist runs and mutants repeat them.
+     - The ECO's sign-off bench gets a short case that release 1.2 fails:
+       100 ppm over 60 symbols, which saturates release 1.2 after about 17
+       symbols and ends at 0.86 samples of drift. The full-length case is
+       an own check on the patched RTL, with a testbench of its own.
+     - Run slope_range of the ECO's sign-off bench (RTL, netlists,
+       mutants), and make eco-long-check.
+   * - DR-26
+     - medium
+     - A goal of at least 11 samples of drift cannot be met: a 5.484 ms
+       packet at 50 ppm drifts 10.97 samples in all, and its data symbols
+       after the HT-LTFs at most 10.89. A correct ECO would miss it.
+     - The full-length case runs at 60 ppm over 1,512 symbols (13.1
+       samples, a rate of 289,910 units) and fails below 13 samples. It is
+       an own check, not a sign-off goal.
+     - make eco-long-check, and its failure on release 1.2 in make
+       eco-release-fails.

@@ -328,7 +328,13 @@ Accuracy. At an SNR of 30 dB or more with a well-conditioned channel, the sign
 of every used LLR gives the transmitted bit. Against the floating-point
 reference detector of the same packet (the reference model in ``model/``), the
 mean absolute LLR difference over a packet is at most 1.0, and at most 1% of
-the LLRs differ by more than 4. A singular channel (a zero column, or rank 1)
+the LLRs differ by more than 4. A sampling-clock offset drifts the FFT window
+through a packet, and the pilot tracker follows that drift up to 32 samples
+(one long guard interval at 40 MHz) either way. For a packet with such an
+offset the rule also holds over every block of ten data symbols (0 to 9, 10
+to 19 and so on), so that a loss of tracking late in a long packet is not
+averaged away by the symbols before it. Release 1.2 followed the drift only
+up to a quarter of a sample. A singular channel (a zero column, or rank 1)
 is held only to the rule that its LLRs are finite, never wrapped, and zero for
 a stream whose SINR is zero, because the pilot tracker then combines pilots of
 very different quality and small differences in phase move the LLRs.

@@ -96,9 +96,22 @@ keeps the pilot pattern as two rotating 6-bit registers and the polarity as
 the scrambler state, strips the pilots into the sums S and T, takes the
 residual phase from the vectoring CORDIC on S / 8 iteration by iteration and
 the residual slope as 128 T saturated to 24 bits, and runs the loop filter
-with its shifts, wraps and saturations. Both the pilots and the data tones are
-rotated by theta_k = cpe + ((k * slope) >>> 8) from the 16-bit phase outputs,
-but by an exact exp(-j theta_k) rather than the rotator's CORDIC.
+with its shifts, wraps and saturations. Its state has the widths of the
+specification's angle formats, which are 24 bits for ``cpe`` and
+``frequency``, 31 for ``slope`` and 20 for ``slope_rate`` (release 1.2 had 24
+for ``slope``). Both the pilots and the data tones are rotated by
+theta_k = cpe + ((k * slope) >>> 8) from the 16-bit ``phase_cpe`` and the
+23-bit ``phase_slope``, taken modulo one turn as the rotator's bits [23:8] of
+the product are, but by an exact exp(-j theta_k) rather than the rotator's
+CORDIC.
+
+The tracker's unit testbench holds the RTL to this tracker word for word
+(section "Pilot tracking and phase rotation", Verification).
+``tests/unit/track_vectors.py`` runs the model's tracker over pilots that it
+makes up and writes each symbol's pilot words together with the predicted and
+corrected phase outputs and the angles of tones -58 and 58. The bench feeds
+the same pilot words to the RTL and compares every one of those values after
+every symbol, with the slope driven to both of its limits and past them.
 
 The tracker takes the equalized pilots in Q3.12. In the floating-point model
 they are rounded to Q3.12, half away from zero, and saturated for the tracker
@@ -112,7 +125,8 @@ floating-point tracker instead. It takes e = arg(sum of c_j), where c_j is the
 sum of both streams' stripped pilots at tone k_j, and the least-squares slope
 d = sum(k_j w_j) / sum(k_j^2) over the deviations w_j = arg(c_j) - e, wrapped
 into [-pi, pi). Its loop follows the same equations in real numbers, with the
-slope clipped at the range of its 16-bit output. ``tracker="sinr"``
+slope clipped at plus or minus (2^22 - 1) units of 2^-24 turn per tone, the
+range of ``phase_slope``. ``tracker="sinr"``
 additionally weights each stream's stripped pilot by the SINR of its tone and
 each pilot in the slope fit by its total SINR.
 
@@ -309,7 +323,9 @@ Accuracy
 
 The study runs 20 packets of 6 data symbols per condition through the model
 in several variants, with ``python3 -m model.accuracy --packets 20`` (seed 7).
-Differences are in output codes, over the used LLRs.
+Differences are in output codes, over the used LLRs. The tables are those of
+the release 1.3 model, run in the ECO's copy of the sources
+(``build/eco/src``).
 
 The first table compares the fixed-point view with the floating-point model,
 both with the specified tracker.
@@ -327,8 +343,8 @@ both with the specified tracker.
    * - BPSK
      - 10
      - Rayleigh
-     - 0.003
-     - 0.009
+     - 0.004
+     - 0.012
      - 1
      - 0
    * - QPSK
@@ -342,7 +358,7 @@ both with the specified tracker.
      - 10
      - Rayleigh
      - 0.014
-     - 0.018
+     - 0.019
      - 1
      - 0
    * - 16-QAM
@@ -397,10 +413,10 @@ both with the specified tracker.
    * - 16-QAM
      - 30
      - second column zero
-     - 0.043
-     - 0.100
+     - 0.044
+     - 0.106
      - 30
-     - 0.270%
+     - 0.244%
    * - 64-QAM
      - noiseless
      - Rayleigh
@@ -414,8 +430,8 @@ The word formats cost little. On full-rank channels no packet mean exceeds
 With the second column zero, the estimate of the absent stream is noise
 amplified up to the Q3.12 limit, and it enters the pilot sums with the same
 weight as the present stream, so a rounding can shift the measured phase.
-Even there 0.27% of the LLRs move by more than 4 and the worst packet mean is
-0.10.
+Even there 0.24% of the LLRs move by more than 4 and the worst packet mean is
+0.11.
 
 The second table compares the specified tracker with the floating-point
 tracker and the SINR-weighted one, all three in the floating-point model. The
@@ -438,8 +454,8 @@ wrong sign.
    * - BPSK
      - 10
      - Rayleigh
-     - 9.86
-     - 10.96
+     - 9.93
+     - 11.19
      - 7.74
      - 2.41%
      - 2.44%
@@ -456,8 +472,8 @@ wrong sign.
    * - 16-QAM
      - 10
      - Rayleigh
-     - 11.78
-     - 12.56
+     - 11.80
+     - 12.57
      - 7.58
      - 17.17%
      - 17.40%
@@ -466,10 +482,10 @@ wrong sign.
      - 20
      - Rayleigh
      - 4.09
-     - 4.91
+     - 5.45
      - 3.03
      - 2.94%
-     - 3.09%
+     - 3.15%
      - 2.79%
    * - 16-QAM
      - 30
@@ -484,10 +500,10 @@ wrong sign.
      - 16
      - Rayleigh
      - 7.74
-     - 8.50
+     - 8.89
      - 3.66
      - 15.20%
-     - 15.42%
+     - 15.48%
      - 13.96%
    * - 64-QAM
      - 25
@@ -519,20 +535,20 @@ wrong sign.
    * - 64-QAM
      - 30
      - rank 1
-     - 19.11
-     - 23.56
-     - 14.22
-     - 38.58%
-     - 39.01%
-     - 37.92%
+     - 19.29
+     - 38.14
+     - 16.45
+     - 38.61%
+     - 40.00%
+     - 38.07%
    * - 16-QAM
      - 30
      - second column zero
-     - 47.29
-     - 48.18
+     - 50.43
+     - 65.07
      - 0.76
-     - 35.08%
-     - 35.11%
+     - 35.94%
+     - 38.10%
      - 24.86%
    * - 64-QAM
      - noiseless
@@ -552,7 +568,7 @@ it keeps 0.065 degree, which is the 16-bit phase output and the arctangent's
 error. SINR weights lower the phase error on every Rayleigh channel and halve
 it for 64-QAM (0.80 against 1.61 degrees at 30 dB), and they cut the wrong
 decisions of 64-QAM by 6 to 10%. With one column zero they still track
-(0.76 degree against 47), because the absent stream gets almost no weight.
+(0.76 degree against 50), because the absent stream gets almost no weight.
 
 The third table shows how far the LLRs move when the model's tracker is
 replaced by one of the floating-point ones.
@@ -570,9 +586,9 @@ replaced by one of the floating-point ones.
    * - BPSK
      - 10
      - Rayleigh
-     - 0.115
-     - 0.08%
-     - 0.348
+     - 0.146
+     - 0.09%
+     - 0.361
      - 0.41%
    * - QPSK
      - 15
@@ -585,14 +601,14 @@ replaced by one of the floating-point ones.
      - 10
      - Rayleigh
      - 1.260
-     - 1.54%
-     - 2.355
-     - 5.63%
+     - 1.58%
+     - 2.376
+     - 5.64%
    * - 16-QAM
      - 20
      - Rayleigh
-     - 0.753
-     - 0.34%
+     - 1.176
+     - 0.43%
      - 0.569
      - 1.09%
    * - 16-QAM
@@ -605,8 +621,8 @@ replaced by one of the floating-point ones.
    * - 64-QAM
      - 16
      - Rayleigh
-     - 1.410
-     - 1.50%
+     - 1.735
+     - 1.64%
      - 2.268
      - 6.35%
    * - 64-QAM
@@ -633,17 +649,17 @@ replaced by one of the floating-point ones.
    * - 64-QAM
      - 30
      - rank 1
-     - 1.038
-     - 2.56%
-     - 1.588
-     - 4.79%
+     - 2.803
+     - 4.46%
+     - 1.658
+     - 5.10%
    * - 16-QAM
      - 30
      - second column zero
-     - 3.086
-     - 5.41%
-     - 5.655
-     - 11.11%
+     - 6.001
+     - 10.89%
+     - 6.607
+     - 12.06%
    * - 64-QAM
      - noiseless
      - Rayleigh
@@ -655,9 +671,19 @@ replaced by one of the floating-point ones.
 At low SNR a different tracker moves many LLRs. Had the expected LLRs come
 from the floating-point tracker, a block that tracks exactly as specified
 would miss the accuracy rule of the interface specification (section "LLRs")
-for 16-QAM at 10 dB and 64-QAM at 16 dB, so the test cases use the specified
-tracker. SINR weights would move the LLRs further still, so they would have
-to change in the specification, the RTL and the model together.
+for 16-QAM at 10 and 20 dB and 64-QAM at 16 dB, so the test cases use the
+specified tracker. SINR weights would move the LLRs further still, so they
+would have to change in the specification, the RTL and the model together.
+
+The model of release 1.2 clipped the slope at 2^-9 turn per tone in all three
+trackers. That clip also held down the noisy slope estimates of the low-SNR
+and singular conditions, which now range up to a quarter turn per tone, so
+those rows moved while the full-rank rows at 25 dB and more kept their
+figures. With one column zero the specified tracker's phase error was 47.29
+degrees in release 1.2 and the floating-point tracker's 48.18, and on the
+rank-1 channel the floating-point tracker's was 23.56. The floating-point
+tracker of 16-QAM at 20 dB then stayed within the accuracy rule (a worst
+packet mean of 0.753).
 
 
 Packet generator
@@ -731,6 +757,9 @@ Test cases
 ``python3 -m model.cases --out tests/cases`` writes every case, with the
 seeds below. Each packet is HT-LTF1, HT-LTF2 and its data symbols. The
 expected LLRs come from the floating-point model with the specified tracker.
+The cases of the slope range exist only in release 1.3. Its patched model
+writes ``slope_100ppm`` with the others into the ECO's copy of the sources,
+and ``slope_long`` only when it is named with ``--case``.
 
 .. list-table::
    :header-rows: 1
@@ -792,6 +821,18 @@ expected LLRs come from the floating-point model with the specified tracker.
      - 1601
      - 1 of 48 symbols, 64-QAM, Rician, 30 dB
      - decoder backpressure
+   * - ``slope_100ppm``
+     - 1403
+     - 1 of 60 symbols, 64-QAM, Rician, 30 dB, sampling offset of 100 ppm
+       (0.86 samples of drift by the last symbol)
+     - slope range, accuracy rule over every block of 10 symbols
+       (``slope_range`` run)
+   * - ``slope_long``
+     - 1404
+     - 1 of 1,512 symbols (5.484 ms), otherwise as ``slope_100ppm`` at 60 ppm
+       (13.1 samples of drift)
+     - slope range over a packet of the longest duration
+       (``make eco-long-check``)
 
 The power virus is the legal input of highest average power, so its packet
 length matters. Each packet brings two HT-LTF symbols, during which the
@@ -815,14 +856,25 @@ port's rate.
 In most cases the slope gain is 1, so the data tones take each symbol's own
 slope measurement and ``slope_rate`` serves only the pilots' prediction.
 ``slope_ramp`` lowers the slope gain to 1/32 with a rate gain of 1/64, which
-leaves the data tones to the loop's estimate. It drives the loop with the 40
-ppm sampling offset that the specification takes for its slope format (Angle
-formats), and after 32 symbols the slope is 9.0e-3 rad per tone, below the
-0.0123 at which it saturates. The specified loop stays within 6.6 degrees of
-the true phase at tones -58 and 58. A loop without its slope integral would
-fall 18.6 degrees behind there by the last symbol, and its LLRs would miss the
-accuracy rule (a mean difference of 0.96, and 3.4% of the codes more than 4
-away).
+leaves the data tones to the loop's estimate. It drives the loop with a 40 ppm
+sampling offset, and after 32 symbols the slope is 9.0e-3 rad per tone, below
+even the 0.0123 at which release 1.2 saturated. The specified loop stays
+within 6.6 degrees of the true phase at tones -58 and 58. A loop without its
+slope integral would fall 18.6 degrees behind there by the last symbol, and
+its LLRs would miss the accuracy rule (a mean difference of 0.96, and 3.4% of
+the codes more than 4 away).
+
+The two cases of the slope range set ``slope_rate`` from a sampling offset,
+2 pi ppm 10^-6 x 144 / 128 rad per tone per short-GI symbol, which is 483,184
+units of 2^-32 turn per tone at 100 ppm and 289,910 at 60 ppm, and state the
+window's drift per data symbol in their header. With the default gains the
+data tones take each symbol's own slope, so release 1.3 keeps to the
+accuracy rule from the first block on. Release 1.2 saturates after about 17
+symbols at 100 ppm and 29 at 60 ppm, and breaks the rule from the block of
+symbols 20 to 29 of ``slope_100ppm`` on. ``slope_long`` is far beyond the
+top-level testbench's case reader (172,596 stimulus lines against 16,384)
+and its watchdog, so a bench of its own runs it (Functional ECO of the slope
+range), and its symbol fields hold the data symbol number modulo 256.
 
 
 What the model leaves out

@@ -27,8 +27,9 @@ Every tone travels with a 12-bit tag:
      - tone index, signed
 
 Angles are binary: the common phase ``cpe`` is 16 bits for a full turn, and
-the slope is 16 bits signed in units of 2^-24 turn per tone, so
-theta_k = cpe + ((k * slope) >>> 8). Complex values are ``{re, im}``.
+the slope is 23 bits signed in units of 2^-24 turn per tone, so
+theta_k = cpe + ((k * slope) >>> 8) modulo a turn, the low 16 bits of the sum.
+Release 1.2 had a 16-bit slope. Complex values are ``{re, im}``.
 
 SRAM wrappers
 ^^^^^^^^^^^^^
@@ -90,7 +91,7 @@ Detection pipeline
 .. code-block:: text
 
    tone_issue -> rotator:   rot_in_valid, rot_in_y0[31:0], rot_in_y1[31:0], rot_in_tag[11:0]
-   pilot_track -> rotator:  phase_cpe[15:0], phase_slope[15:0]   (sampled with rot_in_valid)
+   pilot_track -> rotator:  phase_cpe[15:0], phase_slope[22:0]   (sampled with rot_in_valid)
    rotator -> equalizer:    rot_out_valid, rot_out_y0, rot_out_y1, rot_out_tag
    equalizer -> pilot_track and demapper:
                             eq_out_valid, eq_out_x0[31:0], eq_out_x1[31:0], eq_out_tag

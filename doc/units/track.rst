@@ -35,7 +35,7 @@ gives every angle that crosses a unit boundary or is kept as state.
      - 2^-16 turn
      - wraps
    * - ``phase_slope`` (output, rotator input)
-     - 16 signed
+     - 23 signed
      - 2^-24 turn per tone
      - saturates
    * - tracker ``cpe``
@@ -47,7 +47,7 @@ gives every angle that crosses a unit boundary or is kept as state.
      - 2^-24 turn per symbol
      - wraps
    * - tracker ``slope``
-     - 24 signed
+     - 31 signed
      - 2^-32 turn per tone
      - saturates
    * - tracker ``slope_rate`` (slope change per symbol)
@@ -67,13 +67,29 @@ gives every angle that crosses a unit boundary or is kept as state.
      - 2^-17 turn
      - within 1/8 turn
 
-The outputs are the upper 16 bits of the tracker's 24-bit state, truncated.
-The 8 lower bits let an integral gain as small as 2^-8 still move the rates.
-The slope saturates at 32767 units of 2^-24 turn per tone, which is 0.0123
-radian per tone or 0.71 radian at tone 58. A sampling offset of 40 ppm with
-the short guard interval grows the slope by 2.8e-4 radian per tone every
-symbol, so it reaches that limit after about 43 symbols. Offsets this large
-must be corrected before the FFT.
+The outputs are the tracker's state without its 8 lower bits, truncated, so
+``phase_cpe`` is ``cpe[23:8]`` and ``phase_slope`` is ``slope[30:8]``. The 8
+lower bits let an integral gain as small as 2^-8 still move the rates.
+
+The slope saturates at plus or minus 2^30 units of 2^-32 turn per tone
+(``phase_slope`` at plus or minus 2^22), which is a quarter turn per tone. A
+slope of d/128 turn per tone is what an FFT window that has drifted by d
+samples sees, so the limit is a drift of 32 samples, one long guard interval
+at 40 MHz, in either direction. Past that the window has left the guard
+interval and no tracker can help, so the guard interval bounds the length of
+a packet, and the slope format does not. A sampling offset of 100 ppm with
+the short guard interval grows the slope by 483,184 units (7.1e-4 radian per
+tone) every symbol and reaches the limit after 2,222 symbols, or 8.0 ms. At
+50 ppm, the largest offset between the two ends of an HT link, the limit is
+16.0 ms away whatever the guard interval, about three times the longest HT
+packet (5.484 ms, which drifts by 11 samples). ``slope_rate`` keeps its 20
+bits and saturates at plus or minus 2^19 units, which holds 108 ppm with the
+short guard interval and 97 ppm with the long one.
+
+Release 1.2 held the slope in 24 bits and gave the rotator its upper 16, so
+it saturated at 2^-9 turn per tone (0.0123 radian per tone, a drift of a
+quarter of a sample). A 40 ppm offset reached that after about 43 short-GI
+symbols, and 100 ppm after about 17.
 
 
 Rotator
@@ -102,10 +118,14 @@ Rotator
      - in
      - 12
      - tone tag. Bits [6:0] give the tone k.
-   * - ``phase_cpe``, ``phase_slope``
+   * - ``phase_cpe``
      - in
      - 16
-     - phase from the tracker, sampled with ``in_valid``
+     - common phase from the tracker, sampled with ``in_valid``
+   * - ``phase_slope``
+     - in
+     - 23
+     - slope from the tracker, sampled with ``in_valid``
    * - ``out_valid``
      - out
      - 1
@@ -126,10 +146,16 @@ path is computed once per tone and runs alongside. Because the held angle
 stays the same for both lane cycles, every stage sees the same residual angle
 for both antennas, and no direction bits have to be stored.
 
-The 7 x 16-bit product k * slope is registered in the ``in_valid`` cycle,
+The 7 x 23-bit product k * slope is registered in the ``in_valid`` cycle,
 together with the samples, the tag and ``phase_cpe``, because its operands
 come from ``tone_issue`` and ``pilot_track``, which are placed apart from the
-rotator. The
+rotator. Only bits [23:8] of the product are kept, the tone's slope angle in
+2^-16 turn. The bits above are whole turns, which a rotation ignores, and the
+16-bit sum with ``phase_cpe`` wraps modulo one turn. At the top limit of the
+slope, for example, tone 58 is turned by 58 (2^22 - 1) / 2^8 units, which is
+14 whole turns and 0x7fff, just short of half a turn, and tone -58 by exactly
+half a turn. Release 1.2 kept bits [22:8] of a 7 x 16-bit product,
+sign-extended to 16 bits, which its smaller slope allowed. The
 tone angle is summed in the next cycle, and we add an eighth of a turn to it
 so that its top two bits give the nearest quadrant. They are registered as
 the three controls of the quadrant rotation (swap, negate x, negate y), and a
@@ -145,7 +171,8 @@ is already covered by the quadrant.
    * - cycle
      - work for antenna 0
    * - t
-     - ``in_valid``. k * slope, ``phase_cpe``, samples and tag registered.
+     - ``in_valid``. Bits [23:8] of k * slope, ``phase_cpe``, samples and tag
+       registered.
    * - t+1
      - tone angle plus 1/8 turn, quadrant controls and antenna 0 registered
    * - t+2
@@ -217,10 +244,14 @@ Pilot tracker
      - in
      - 12
      - tone tag: [11] pilot, [10] sixth pilot, [6:0] tone
-   * - ``phase_cpe``, ``phase_slope``
+   * - ``phase_cpe``
      - out
      - 16
-     - phase for the rotator (see the angle formats)
+     - common phase for the rotator (see the angle formats)
+   * - ``phase_slope``
+     - out
+     - 23
+     - slope for the rotator (see the angle formats)
    * - ``trk_phase_ready``
      - out
      - 1
@@ -377,7 +408,12 @@ and at the next symbol start, over a gap of g symbols:
 The phase lane (``cpe``, ``frequency``) and the slope lane (``slope``,
 ``slope_rate``) each have one shifter and one adder. The first loop cycle uses
 them for the proportional terms, the second for the integral terms, and a gap
-step for the rates.
+step for the rates. The slope lane's adder is 32 bits wide, one bit more than
+``slope``, and its sum saturates to 31 bits for ``slope``. The proportional
+and integral terms keep the 24 bits of the measured residual slope and are
+sign-extended. A sum into ``slope_rate`` adds two operands of at most 24
+bits, so it never leaves 25 bits, and the rate's saturation to 20 bits reads
+only those.
 
 For a constant frequency offset the prediction error e_n of this loop follows
 e_(n+1) = (2 - Kp - Ki) e_n - (1 - Kp) e_(n-1), with Kp = 2^-P and Ki = 2^-I,
@@ -455,7 +491,9 @@ connects the rotator and the tracker through a 15-cycle stand-in for the
 equalizer with an identity channel. It sends packets whose common phase moves
 by 5 to 9 degrees per symbol with a random walk of 0.3 degree, whose slope
 drifts as a sampling offset would, and whose samples carry noise at 30 dB SNR.
-It runs in the simulator and in Verilator.
+It runs in the simulator and in Verilator. Release 1.3 adds the checks of the
+slope range to the bench of its patched copy, which ``make eco-unit`` runs in
+the simulator.
 
 .. list-table:: Unit testbench checks
    :header-rows: 1
@@ -483,32 +521,94 @@ It runs in the simulator and in Verilator.
      - exact
    * - turnaround, printed as ``FIGURE tracking_turnaround_cycles``
      - 32 cycles
+   * - ``phase_cpe`` and ``phase_slope`` after each symbol start (predicted)
+       and at each ``trk_done`` (corrected), against the model's tracker on
+       the same pilot words, every symbol of the vector packets
+     - exact
+   * - rotator tone angle at tones -58 and 58, every symbol of the vector
+       packets
+     - exact
+   * - ``slope`` and ``phase_slope`` in every vector symbol whose model slope
+       is at a limit (2^30 - 1 and 2^22 - 1 at the top, -2^30 and -2^22 at
+       the bottom), in at least two symbols at each limit
+     - exact
+   * - rotator tone angle with ``phase_slope`` at either limit and
+       ``phase_cpe`` at 0x0000, 0x7fff, 0x9000 and 0xffff. Tone -58 is at
+       ``phase_cpe`` plus 0x8000 at both limits, and tone 58 at ``phase_cpe``
+       plus 0x7fff at the top and plus 0x8000 at the bottom, modulo one turn.
+     - exact
 
 The packets cover the default gains, LOOP = 0x3121, a packet that starts at
 symbol 1, a packet with symbols 12, 13 and 17 dropped, and a packet of 140
 symbols in which the symbol number wraps.
 
-.. list-table:: Unit testbench results, simulator, seed 1
+The vector packets come from ``tests/unit/track_vectors.py`` (seed 7), which
+runs the model's tracker (Reference model) and writes, for every symbol, the
+gains, the symbol number, the six equalized pilots of both streams as Q3.12
+words, the predicted and corrected phase and the angles of tones -58 and 58.
+The bench sends those pilot words straight to the tracker, past the
+equalizer's stand-in, so the tracker sees exactly the words that the model
+saw.
+
+.. list-table:: Vector packets
+   :header-rows: 1
+
+   * - packet
+     - symbols
+     - ``LOOP``
+     - covers
+   * - 100 ppm, slope rising
+     - 2,300 in a row
+     - 0x3020
+     - closed-loop tracking with noise and a common phase of 3 degrees a
+       symbol, the top limit from symbol 2,222 on
+   * - 100 ppm, slope falling
+     - 2,300 in a row
+     - 0x3020
+     - the same toward the bottom limit, -4 degrees a symbol
+   * - 50 ppm with dropped symbols
+     - 0 to 39 without 5, 12, 13, 20 to 22 and 30
+     - 0x3121
+     - prediction across gaps at smaller gains
+   * - slope driven to both limits
+     - 71, each 127 numbers after the last
+     - 0x0000
+     - a residual tilt of 0.5 radian at tone 53, which drives the slope to
+       the top limit, then the opposite tilt to the bottom limit, then the
+       first tilt off it
+
+.. list-table:: Unit testbench results, release 1.3, simulator, seed 1
    :header-rows: 1
 
    * - figure
      - value
    * - rotator outputs checked
-     - 24,835
+     - 34,599
    * - largest rotator error, as a share of its bound
      - 0.83
    * - largest corrected phase error after settling
-     - 2.56 degrees
+     - 2.10 degrees
    * - largest predicted phase error after settling
-     - 3.23 degrees
+     - 2.84 degrees
    * - turnaround
      - 11 cycles
+   * - vector symbols equal to the model
+     - 4,704 of 4,704
+   * - vector symbols with the slope held at the top and bottom limit
+     - 82 and 88
+
+Release 1.2's bench gave 24,835 rotator outputs, 0.83, 2.56 and 3.23 degrees
+with the same seed; its random draws differ from the patched bench's. On the
+release 1.2 RTL the patched bench fails as it must, first at symbol 18 of the
+rising 100 ppm packet, where ``phase_slope`` stops at 0x7fff and the model has
+0x845b.
 
 
 Size and timing
 ^^^^^^^^^^^^^^^
 
-Each unit was synthesized alone with the slow-corner library (1.08 V, 125 C),
+The figures below are of release 1.2. Each unit was synthesized alone with
+the slow-corner library (1.08 V, 125 C),
 the technology LEF and a 7.143 ns clock (the synthesis tool is named in
 ``tools/README.rst``), and its netlist timed with OpenSTA at the same corner,
 with 0.214 ns setup uncertainty, a 5% late derate, 1.43 ns of input and output
@@ -547,7 +647,10 @@ placement parasitics.
 
 Most of the rotator is the shared CORDIC, with 22 adders of 19 bits and six
 stages of registers, and the 7 x 16-bit product for theta_k is its largest
-single operator. Alone, its worst path is that product from the inputs, which
+single operator. Release 1.3 widens that product to 7 x 23 bits, of which
+bits [23:8] are kept, and the slope lane's adder from 25 to 32 bits. Each
+must still fit its one cycle at the slow corner, and the ECO layout is timed
+as any other. Alone, its worst path is that product from the inputs, which
 the 1.43 ns input delay makes look later than it is; placed, the CORDIC
 stages are the worst. In the tracker the arctangent takes 1,891 of the 4,864
 cells, and the loop filter's two shifters and two lane adders most of the
