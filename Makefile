@@ -254,8 +254,15 @@ SIGNOFF_FUNCTION = lock,design,bench,mutants,coverage
 signoff-function:
 	signoff run signoff/mdet.toml --only $(SIGNOFF_FUNCTION) --out build/signoff/function
 
+# the ECO's patched copy: its tracker unit bench, and sign-off's design and
+# bench checks of release 1.3
+.PHONY: eco-function
+eco-function: eco-source
+	$(MAKE) eco-unit
+	signoff run signoff/mdet_eco.toml --only design,bench --out build/signoff/eco_function
+
 # continuous integration: the README's test command
-CI_STEPS = model-check unit signoff-function ci-flow early reset-x scan-flush
+CI_STEPS = model-check unit signoff-function eco-function ci-flow early reset-x scan-flush
 .PHONY: ci ci-steps
 ci: $(CI_STEPS)
 
