@@ -396,10 +396,45 @@ proc split_fanout {nets} {
         while {[llength $new_loads]} {
             set part [lrange $new_loads 0 [expr {$::max_sinks - 1}]]
             set new_loads [lrange $new_loads $::max_sinks end]
+
+            # Where the old loads alone fill the net, the buffer hangs on the
+            # net above the driver, with an inverter if the driver inverts.
+            set old_count [expr {[llength $loads] - [llength $part] - [llength $new_loads]}]
+            # Where no buffer drives it either, the buffer also takes over
+            # as many old loads as it must.
+            set tap $net
+            set inverted 0
+            while {$old_count >= $::max_sinks} {
+                set driver [driver_of $tap]
+                if {$driver eq "NULL" || ![clock_buffer [$driver getInst]]} {
+                    set tap $net
+                    set inverted 0
+                    set old_loads {}
+                    foreach iterm $loads {
+                        if {[dict exists $::start [[$iterm getInst] getName]]} {
+                            lappend old_loads $iterm
+                        }
+                    }
+                    set extra [expr {[llength $old_loads] + 1 - $::max_sinks}]
+                    lappend part {*}[lrange $old_loads 0 [expr {$extra - 1}]]
+                    break
+                }
+                if {[string match sg13g2_inv_* [master_of [$driver getInst]]]} {
+                    set inverted [expr {1 - $inverted}]
+                }
+                set tap [[[$driver getInst] findITerm A] getNet]
+                set old_count 0
+                foreach iterm [$tap getITerms] {
+                    if {![$iterm isOutputSignal]} {
+                        incr old_count
+                    }
+                }
+            }
             set index [llength $::edge_buffers]
-            set buffer [odb::dbInst_create $block [[ord::get_db] findMaster sg13g2_buf_2] ${::prefix}edge_$index]
+            set master [expr {$inverted ? "sg13g2_inv_2" : "sg13g2_buf_2"}]
+            set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $master] ${::prefix}edge_$index]
             set buffered [odb::dbNet_create $block ${::prefix}edge_net_$index]
-            [$buffer findITerm A] connect $net
+            [$buffer findITerm A] connect $tap
             [output_of $buffer] connect $buffered
             set insts {}
             foreach iterm $part {
