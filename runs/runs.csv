@@ -30,5 +30,5 @@ power_recovery_read_and_multiplier_enables,GDS (804 gates for 6186 bits; whole s
 power_recovery_rail_stubs,GDS (strong tree cells off rail stubs; whole sign-off 29 of 30 with record failing; virus 74.523 mW; no hot spot),0.420,0.00,0.066,76,0,2495150
 release_1_2,GDS (clean checkout of 99ee314; make signoff and signoff --release),0.420,0.00,0.066,76,0,2495150
 eco_cones_whole,GDS (ECO: cones replaced whole; frozen check only: 2414 rerouted nets),,,,,,
-eco_random_pairing,GDS (ECO: pairing on random words; equiv 30 registers differ; fanout 9 on one pin),-0.039,-0.04,0.066,,0,1596400
-eco_record,GDS (ECO: proved pairing; signoff --record SIGNOFF PASS 31; 1656 rerouted nets; virus 74.541 mW),0.254,0.00,0.066,,0,1596400
+eco_random_pairing,GDS (ECO: pairing on random words; equiv 30 registers differ; fanout 9 on one pin),-0.039,-0.04,0.066,,0,
+eco_record,GDS (ECO: proved pairing; signoff --record SIGNOFF PASS 31; 1656 rerouted nets; virus 74.541 mW),0.254,0.00,0.066,,0,
