@@ -15,15 +15,27 @@ interface specification).
 Unless a figure names another source, it comes from the whole sign-off of
 release 1.1 (commit 635d43a), which ended with SIGNOFF PASS and 30
 checks passed, a worst setup slack of +0.741 ns at the slow corner and a
-worst hold slack of +0.061 ns at the fast corner. Every view below was
-written from that layout. Power, supply currents and drop are those of the
-power virus (see Power).
+worst hold slack of +0.061 ns at the fast corner. Power, supply currents and
+drop are those of the power virus (see Power).
+
+Release 1.3 (commit 3d1156e) is release 1.2 with the tracker's slope range
+widened by a functional ECO on the routed release 1.2 database
+(Specification, Functional ECO of the slope range). Its ports, pins, die,
+supply taps and clock tree are those of release 1.2, which the ECO's
+sign-off holds unchanged, and only cells inside the block moved in or out.
+Its hand-off views come from the ECO database: ``make eco-views`` writes
+them to ``build/eco/views/``. Its sign-off gave a worst setup slack of
++0.254 ns at the slow corner, a worst hold slack of +0.066 ns at the fast
+corner and 74.5 mW on the power virus, with the drop of release 1.2
+(0.294% on VDD).
 
 
 Hand-off views
 --------------
 
-``make views`` writes the views to ``build/flow/views/``.
+``make views`` writes the views of the release 1.2 layout to
+``build/flow/views/``, and ``make eco-views`` those of release 1.3 to
+``build/eco/views/``.
 
 .. list-table::
    :header-rows: 1

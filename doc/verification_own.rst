@@ -419,3 +419,83 @@ because the LLR output of one-symbol packets is far below the port's rate.
 The former version of the script, with the place-and-route tool's engine and
 windows from 10 us, gave 79.2, 68.9, 63.1 and 79.2 mW on the layout of
 commit c873a31, in the same order.
+
+
+Checks of the slope-range ECO
+-----------------------------
+
+Release 1.3 is release 1.2 with a wider tracker slope, made as a functional
+ECO (Specification, Functional ECO of the slope range). ``make eco-signoff``
+runs the four checks above on the ECO layout, with the patched copy's RTL in
+the reset check and the ECO sign-off's parasitics in the power check, and
+three checks of the change itself. A fourth proves the ECO's own netlist
+edits before the layout is touched.
+
+.. list-table::
+   :header-rows: 1
+
+   * - target or step
+     - files
+     - passes when
+   * - ``make eco-unit``
+     - ``tests/unit/track_tb.sv`` and ``tests/unit/track_vectors.py`` as
+       patched by ``eco/slope_range/3_unit.patch``
+     - ``phase_cpe`` and ``phase_slope`` equal the patched model's tracker
+       after every symbol of 4,704, the rotator's angle at tones -58 and 58
+       is exact, and the slope holds at both limits
+   * - ``make eco-long-check``
+     - ``eco/slope_range/long/slope_long_tb.sv``, the case ``slope_long``
+       written by the patched model
+     - the drift reached while every block of 100 symbols keeps the accuracy
+       rule is at least 13 samples
+   * - ``make eco-release-fails``
+     - the two above and the run ``slope_range`` of the copy's top-level
+       testbench, on the release 1.2 RTL
+     - each of the three fails on release 1.2 in its own way (a slope
+       mismatch, a block of 10 symbols over the rule, a drift below 13
+       samples)
+   * - the pairing proof in ``eco/cone_patch.py`` (``make eco-edits``)
+     - yosys SAT on the next state of every changed register
+     - the patched logic equals the new synthesis for every register;
+       otherwise the counterexample joins the simulation words and the
+       pairing is made again, for at most 20 rounds
+
+``eco-release-fails`` was seen to fail when pointed at the patched RTL
+(``ECO_RELEASE_RTL=build/eco/src``): all three tests then pass, and it
+reports each as a miss. The pairing proof was seen to fail on a pairing
+forced wrong on purpose (the D net of ``u_trk.slope[3]`` paired with a
+register output): the first round failed with a counterexample and the
+second proved the corrected pairing.
+
+The results below come from the build of commit a04c66f, whose ECO layout is
+the one of the record run "Release 1.3" (``CHECK_LAYOUT=routed
+VARIANT=slope_range``).
+
+.. list-table::
+   :header-rows: 1
+
+   * - command
+     - result, release 1.3
+   * - ``make eco-unit``
+     - PASS: 4,704 symbols equal the model, the slope held at the top limit
+       in 82 symbols and at the bottom in 88
+   * - ``make eco-long-check``
+     - PASS: 13.064 samples of drift over 1,512 of 1,512 symbols, every
+       block within 0.001 mean difference
+   * - ``make eco-release-fails``
+     - PASS: the unit bench fails at symbol 18 (``phase_slope`` 0x7fff
+       against the model's 0x845b), the short case from symbols 20 to 29
+       (mean difference 2.439), the long case with 0 samples of drift
+   * - ``make reset-x``
+     - PASS on the patched RTL and on the ECO netlist
+   * - ``make scan-flush``
+     - PASS: chains 0 to 5 of 2,014, 2,019, 2,024, 2,021, 2,014 and 2,015
+       flops (the new product bit joined chain 2 and the seven new slope
+       bits chain 3), chains 6 and 7 of 255 and 286, through the two new
+       gates with ``scan_en`` on their test enables
+   * - ``make power-idle``
+     - PASS: idle 3.837 mW, virus 64.010 mW, 5.99% (limits 6.47 mW and 15%)
+   * - ``make views-check`` (on ``build/eco/views``)
+     - PASS
+   * - ``make tap-check``, ``make clock-report``, floorplan check
+     - PASS: taps carry 14.9% to 25.6%; insertion 2.240 ns, skew 0.529 ns

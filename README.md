@@ -18,20 +18,70 @@ nearest named register or SRAM that it feeds. `make layout-picture` draws it
 from the final DEF (`scripts/layout_pictures.py`), and `make grid-picture`
 draws the supply grid in [runs/mdet_supply_grid.png](runs/mdet_supply_grid.png).
 
-**Release 1.2: signed off.** Release 1.2 is commit 99ee314. On a clean
-checkout of it, `make signoff THREADS=8` from an empty build folder
-(34 min 55 s: synthesis, the layout to GDS, the hand-off views, the whole
-sign-off, the tap check and the own checks) ended with SIGNOFF PASS, 30
-checks passed, and every own check passing. `signoff run signoff/mdet.toml
---release -j 8` on that build then ended with SIGNOFF PASS, 30 checks
-passed, in 25 min 54 s (the kit's extra DRC rules are left out of a release
-of over 10,000 cells). The power goal of `signoff/mdet.toml` (74.5 mW
-against at most 78.1) is judged in both. `signoff/pending` is empty. The
-record is [runs/release_1_2.rst](runs/release_1_2.rst), and
-`runs/signoff.csv` holds the figures that `signoff run --record` gave on the
-same layout.
+**Release 1.3: signed off.** Release 1.3 is commit 3d1156e: release 1.2
+with the pilot tracker's slope range widened by a functional ECO on the
+routed release 1.2 database. On a clean checkout of it, `make signoff
+THREADS=8` from an empty build folder (RELEASE_MAKE_TIME: release 1.2
+rebuilt from its own sources and signed off again, then the ECO, its own
+sign-off and the tests of the change) ended with SIGNOFF PASS for both
+configurations (RELEASE_COUNTS) and every own check passing.
+RELEASE_RUN_SENTENCE `signoff/pending` is empty. The record is
+[runs/release_1_3.rst](runs/release_1_3.rst).
 
-Release 1.2 gates registers at their own level to cut power, on the same
+Release 1.2 saturated the slope at 2^-9 turn per tone, a quarter of a
+sample of FFT-window drift, which a long aggregated packet at an ordinary
+sampling offset passes within tens of symbols; the outer 64-QAM tones then
+fail. Release 1.3 holds the slope to plus or minus 1/4 turn per tone, one
+long guard interval of drift (Specification, Known limitations and
+Functional ECO of the slope range; design review DR-23 to DR-26):
+
+| | release 1.2 | release 1.3 |
+|---|---|---|
+| slope register / to the rotator | 24 bits / 16 bits | 31 bits / 23 bits |
+| slope limit | 2^-9 turn per tone (0.25 samples of drift) | 1/4 turn per tone (32 samples) |
+| 100 ppm, 60 symbols (`slope_100ppm`, sign-off bench) | accuracy rule broken from symbols 20 to 29 | every block of 10 symbols within the rule |
+| 60 ppm, 1,512 symbols, 5.484 ms (`make eco-long-check`) | 0 samples of drift with the rule held | 13.064 samples (all 1,512 symbols) |
+| tracker unit bench against the model, bit for bit | fails at symbol 18 | 4,704 symbols equal |
+
+- The release 1.2 sources (`rtl/`, constraints, flow, testbench) are
+  unchanged, and `make` rebuilds the release 1.2 database from them byte for
+  byte. The change is four patches in `eco/slope_range/` (RTL, model, unit
+  bench, test) that `make eco-source` applies to a copy under `build/eco/`.
+- The copy is synthesized with the release's script. `eco/cone_patch.py`
+  replaces the next-state logic of the 76 changed registers in the routed
+  netlist, keeping old logic that a simulation pairs with the new and a SAT
+  proof (yosys) confirms, and copying in only the rest; the product
+  registers take their cones whole. `eco/eco_layout.tcl` and
+  `eco/eco_route.tcl` place the new cells with every start cell locked,
+  give the seven new slope bits and the new product bit new
+  `sg13g2_slgcp_1` gates on their enables (test enable on `scan_en`), join
+  them to the nearest scan chain, repair setup on the new cones only and
+  route incrementally ([runs/eco_slope_range.rst](runs/eco_slope_range.rst)).
+- `signoff/mdet_eco.toml` signs off the ECO layout against the patched RTL
+  with the same locked limits, a frozen table (`signoff/mdet_eco_frozen.toml`,
+  generated) and the ECO's goals: no start cell moved (0), at most 1,813
+  rerouted nets (1,656: 812 cells added, 674 removed), and virus power at
+  most 78.1 mW (74.5 mW).
+- `make eco-release-fails` holds every test of the change to its failure on
+  release 1.2 ([runs/eco_slope_cases.rst](runs/eco_slope_cases.rst)).
+
+Open in this release:
+
+- Setup at the slow corner fell from +0.420 to +0.254 ns. The worst path is
+  now the rotator's new 7 x 23 product (`u_issue.rot_in_tag[1]` to
+  `u_rot.enter_product[15]`), placed by the ECO around locked cells.
+- No mutant of the sign-off's draw falls in the changed slope and product
+  logic; deliberately wrong RTLs (saturation at 2^29, the old product bits,
+  a zero-extended operand) were caught by the tracker unit bench, and the
+  release 1.2 RTL by all three tests of the change.
+- The pairing's proof uses yosys, an open tool outside the four of the team;
+  the sign-off's own equivalence check then proves the layout as well.
+- The model's accuracy study on low-SNR and singular channels is worse with
+  the wider slope range (doc/model.rst), since release 1.2's limit had held
+  noisy slope estimates down.
+
+**Release 1.2** (commit 99ee314, [runs/release_1_2.rst](runs/release_1_2.rst))
+gates registers at their own level to cut power, on the same
 floorplan, grid and taps as release 1.1
 ([runs/power_recovery.rst](runs/power_recovery.rst), design review DR-17 to
 DR-22):
@@ -69,14 +119,12 @@ and the routed netlist's runs; its virus totals are 91.55 and 74.14 mW).
   `scripts/gate_shares.py` (each register group's enable share); `make
   power-idle` also holds idle standard-cell power to 6.47 mW.
 
-Open in this release:
+Open since release 1.2:
 
 - Clock skew is 0.529 ns against the 0.6 ns limit. The SRAM clock pins hang
   on copies of register leaf cells, and where that leaf drives register-level
   gates they come a gate delay early (1.711 ns against 1.957 to 2.240 ns for
   the registers).
-- Setup at the slow corner fell from +0.741 to +0.420 ns; the worst path now
-  runs inside an equalizer multiplier.
 - The enable of `u_chraw1.bist_dout` stuck at 1 (a new power enable) is set
   aside by the mutant check when its analysis finishes and survives when it
   does not; the fixed testbench cannot catch it (tb/README.rst).
