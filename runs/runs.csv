@@ -32,3 +32,4 @@ release_1_2,GDS (clean checkout of 99ee314; make signoff and signoff --release),
 eco_cones_whole,GDS (ECO: cones replaced whole; frozen check only: 2414 rerouted nets),,,,,,
 eco_random_pairing,GDS (ECO: pairing on random words; equiv 30 registers differ; fanout 9 on one pin),-0.039,-0.04,0.066,,0,
 eco_record,GDS (ECO: proved pairing; signoff --record SIGNOFF PASS 31; 1656 rerouted nets; virus 74.541 mW),0.254,0.00,0.066,,0,
+release_1_3,GDS (clean checkout of 3d1156e; make signoff (mdet 30 and mdet_eco 32 passed) and signoff --release on mdet_eco),0.254,0.00,0.066,,0,

@@ -21,11 +21,14 @@ draws the supply grid in [runs/mdet_supply_grid.png](runs/mdet_supply_grid.png).
 **Release 1.3: signed off.** Release 1.3 is commit 3d1156e: release 1.2
 with the pilot tracker's slope range widened by a functional ECO on the
 routed release 1.2 database. On a clean checkout of it, `make signoff
-THREADS=8` from an empty build folder (RELEASE_MAKE_TIME: release 1.2
+THREADS=8` from an empty build folder (68 min 18 s: release 1.2
 rebuilt from its own sources and signed off again, then the ECO, its own
 sign-off and the tests of the change) ended with SIGNOFF PASS for both
-configurations (RELEASE_COUNTS) and every own check passing.
-RELEASE_RUN_SENTENCE `signoff/pending` is empty. The record is
+configurations (30 checks passed for `signoff/mdet.toml`, 32 for
+`signoff/mdet_eco.toml`) and every own check passing.
+`signoff run signoff/mdet_eco.toml --release -j 8` on that build then ended
+with SIGNOFF PASS, 32 checks passed, in about 30 min (the kit's extra DRC
+rules are left out of a release of over 10,000 cells). `signoff/pending` is empty. The record is
 [runs/release_1_3.rst](runs/release_1_3.rst).
 
 Release 1.2 saturated the slope at 2^-9 turn per tone, a quarter of a
@@ -150,36 +153,41 @@ commit 3213c79. Later RTL changes need a reason from a report, a review or a
 failing test. The outline and the supply taps that follow from it are in the
 specification (doc/plan.rst, Outline and supply taps).
 
-Every figure below is from the release run (clean checkout of commit
-99ee314) unless its row names another; rows marked "release layout" come
-from the build of commit a9603aa, whose layout is the release's.
+Every figure below is from `make signoff` on a clean checkout of commit
+3d1156e (release 1.3, the ECO layout; "release" in the last column) unless
+its row names another; rows marked "release 1.2 layout" come from the
+release 1.2 records, for checks that the ECO's cells do not reach or that
+were not run again on it.
 
 | target (slow corner 1.08 V 125 C, 5% OCV) | goal | measured | run |
 |---|---|---|---|
-| setup, func / capture / mbist | >= 0 ns | +0.420 (slow), +2.567 (typical), +2.974 (fast) | release |
+| setup, func / capture / mbist | >= 0 ns | +0.254 (slow), +2.567 (typical), +2.974 (fast) | release |
 | setup, shift at 25 MHz | >= 0 ns | +19.679 (slow) | release |
 | hold, every mode | >= 0 ns | +0.066 (fast), +0.135 (typical), +0.218 (slow) | release |
-| clock-gating setup / hold at the register-level gates, every mode | >= 0 ns | +1.097 (slow) / +0.182 (fast) | `make gate-paths`, release layout |
+| clock-gating setup / hold at the register-level gates, every mode | >= 0 ns | +1.097 (slow) / +0.182 (fast); sign-off's slack check covers the gates in every run | `make gate-paths`, release 1.2 layout |
 | slew, capacitance, fanout | Liberty and SDC limits | no pin over | release |
 | core clock insertion / skew over all sinks | <= 3.0 / 0.6 ns | 2.240 / 0.529 ns | `make clock-report`, release |
-| power on the power virus (back-to-back one-symbol 64-QAM packets) | <= 78.1 mW (release 1.2 goal) | 74.5 mW | release |
+| power on the power virus (back-to-back one-symbol 64-QAM packets) | <= 78.1 mW (release 1.2 goal) | 74.5 mW (74.541) | release |
 | idle standard-cell power | <= 6.47 mW (release 1.2 aim) | 3.84 mW | `make power-idle`, release |
-| idle / virus standard-cell power | <= 15% | 6.00% (3.84 / 63.99 mW) | `make power-idle`, release |
-| static IR drop per rail at virus power, func, fed at the five taps | <= 1.6% | 0.294% (VDD, 3.17 mV), 0.242% (VSS, 2.62 mV) | release |
+| idle / virus standard-cell power | <= 15% | 5.99% (3.84 / 64.01 mW) | `make power-idle`, release |
+| static IR drop per rail at virus power, func, fed at the five taps | <= 1.6% | 0.294% (VDD, 3.18 mV), 0.242% (VSS, 2.62 mV) | release |
 | static IR drop at 1.25 times virus power (statement of work) | <= 2% | 0.367% (VDD), 0.303% (VSS) | the release figures scaled, not a run |
 | every tap carries its share of its rail's current | >= 8% | 14.9% to 25.6% | `make tap-check`, release |
 | supply pins reachable on TopMetal2 from the die edge | all ten | all ten | `make views-check`, release |
-| drop hot spots (rule in doc/floorplan.rst, Hot spots) | none | none on either rail | `scripts/ir_hot_spots.py` on the release layout's maps |
-| power virus against other legal inputs | highest | 74.1 mW against 65.2 (3 symbols a packet), 60.9 (8), 74.1 (1 symbol with decoder stalls of 1 to 8 cycles) | `make power-lengths`, release layout |
+| drop hot spots (rule in doc/floorplan.rst, Hot spots) | none | none on either rail | `scripts/ir_hot_spots.py` on the release 1.2 layout's maps |
+| power virus against other legal inputs | highest | 74.1 mW against 65.2 (3 symbols a packet), 60.9 (8), 74.1 (1 symbol with decoder stalls of 1 to 8 cycles) | `make power-lengths`, release 1.2 layout |
 | tone rate (workload) | >= 46.6 Mtones/s | 46.666 | release, testbench `+test=workload` |
 | symbol latency (workload, `bench_symbol_latency_cycles`) | <= 504 cycles | 436 | release, testbench `+test=workload` |
 | tracking turnaround | <= 32 cycles | 11 | tracker unit bench |
 | die area, aspect | 5,180,000 to 5,190,000 um2, 1.49 to 1.51 | 5,184,713 um2, 1.499 (2787.84 x 1859.76 um) | release |
-| utilization | 52% | 50.8% (cells and macros 2,495,150 um2) | release |
-| cells (synthesis) | plan 32,000, size limit 96,000 | 77,846 (EQ_MULTS 3) | release |
-| global routing over derated capacity | | 76 tracks on 68 gcell edges, none short of real tracks (release 1.1: 104) | flow log of the release build |
+| utilization | 52% | 50.9% | release |
+| cells (synthesis) | plan 32,000, size limit 96,000 | 78,151 (EQ_MULTS 3; release 1.2: 77,846) | release |
+| global routing over derated capacity | | 76 tracks on 68 gcell edges, none short of real tracks (release 1.1: 104) | flow log of the release 1.2 build |
 | DRC, LVS, antennas, routing | clean | clean | release |
-| testbench on RTL and netlists, coverage, mutants | pass | pass (lines 99.5%, branches 98.7%, mutants 27 of 30 and 19 of 20, one set aside; survivors in [tb/README.rst](tb/README.rst)) | release |
+| ECO: start cells moved / rerouted nets | 0 / <= 1,813 (2% of 90,656) | 0 / 1,656 (812 cells added, 674 removed) | release, frozen check |
+| ECO: equivalence of the layout with the patched RTL | proved | proved (equiv and rtl checks) | release |
+| slope limit, drift held within the accuracy rule over a 5.484 ms packet | >= 13 samples | 13.064 | `make eco-long-check`, release |
+| testbench on RTL and netlists (12 runs with `slope_range`), coverage, mutants | pass | pass (lines 99.5%, branches 98.6%, mutants 27 of 30 and 18 of 20; survivors in [tb/README.rst](tb/README.rst)) | release |
 | BIST and TAP on the final netlist, ten macros | pass | pass from four start states, and the faulty-bit run flags `u_qmem1` | release, gate-level runs |
 | reset to known outputs, scan flush of 8 chains | pass | pass on RTL and final netlist | `make reset-x scan-flush`, release |
 | hand-off views against ports, pin plan, die and clocks | pass | pass | `make views-check`, release |
@@ -190,8 +198,9 @@ The tools the project needs are the installed sign-off command `signoff`, the
 team's synthesis, place-and-route, simulation and equivalence tools (see
 [tools/README.rst](tools/README.rst) for names, versions and which one runs
 each step), OpenROAD-flow-scripts in `$FLOW_HOME`, the IHP SG13G2 PDK in
-`$PDK_ROOT`, Verilator and Python 3 with numpy, and KLayout's Python module
-for the layout pictures.
+`$PDK_ROOT`, Verilator and Python 3 with numpy, KLayout's Python module
+for the layout pictures, `patch` for the ECO's source copy, and yosys for the
+proof of the ECO's netlist edits.
 
 The test command, which CI runs, is:
 
@@ -202,9 +211,11 @@ command's lock, design, bench, mutants and coverage checks, the flow through glo
 with its checks (unconstrained endpoints, unmatched constraints, macro
 legality, supply connections, the floorplan check and equivalence of the placed
 netlist with the RTL), the early sign-off on the placed DEF, the four-state
-reset simulation and the scan flush. `make signoff` rebuilds the layout to
-GDS and the hand-off views and runs the whole sign-off and the project's own
-checks.
+reset simulation and the scan flush, and on the ECO's patched copy the
+tracker unit bench and the sign-off command's design and bench checks.
+`make signoff` rebuilds the layout to GDS and the hand-off views, runs the
+whole sign-off and the project's own checks, and then does the same for the
+ECO of release 1.3.
 
 | target | what it does |
 |---|---|
@@ -217,7 +228,12 @@ checks.
 | `make early` | `signoff --early` on the placed DEF |
 | `make route gds views` | clock tree, routing, GDS, hand-off views (LEF, Liberty per corner, netlist, SPEF, SDC) |
 | `make eco` | ECO on the routed database: checks capacitance, slew, fanout and hold, and repairs any miss into the flow variant `eco` (then `make signoff VARIANT=eco`) |
-| `make signoff` | the whole sign-off, the tap check and the own checks |
+| `make signoff` | the whole sign-off of release 1.2 and of release 1.3 (the ECO), the tap checks and the own checks |
+| `make eco-source` | the patched copy of the sources under `build/eco/src` |
+| `make eco-layout` | the ECO: synthesis of the copy, proved netlist edits, layout on the routed release 1.2 database, GDS |
+| `make eco-signoff` | sign-off of the ECO layout (`signoff/mdet_eco.toml`) with its views and own checks, and the tests of the change |
+| `make eco-unit eco-long-check eco-release-fails` | tracker unit bench, full-length case, and both with the short case on release 1.2 (must fail there) |
+| `make eco-frozen-table` | writes the ECO's frozen table and copies it to `signoff/mdet_eco_frozen.toml` |
 | `make tap-check` | each supply tap's feed point on its pin and its share of the rail's current, from the sign-off run's drop analysis |
 | `make tap-check-fault` | the tap check on the final layout with one VSS pin cut off (it must fail) |
 | `make path-excerpts` | the worst paths of the sign-off run's timing reports into runs/ |
