@@ -210,9 +210,8 @@ grid-picture:
 	test -f $(FINAL).def || { echo "grid-picture: no final layout $(FINAL).def"; exit 1; }
 	$(PYTHON) scripts/layout_pictures.py grid $(FINAL).def $(GRID_PICTURE)
 
-# the whole sign-off: the command on the release 1.2 layout, then the
-# project's own checks of the targets that it does not measure, then the ECO
-# of release 1.3 with its own sign-off (mk/eco.mk), all run whatever fails
+# the whole sign-off: the command on the layout, then the project's own
+# checks of the targets that it does not measure, all run whatever fails
 .PHONY: signoff
 signoff: $(FLOW_RESULTS)/6_final.gds views
 	status=0; \
@@ -222,7 +221,7 @@ signoff: $(FLOW_RESULTS)/6_final.gds views
 	$(PYTHON) scripts/check_floorplan.py $(FINAL).def flow/config.mk || status=1; \
 	$(MAKE) own-checks CHECK_LAYOUT=routed || status=1; \
 	$(MAKE) unit || status=1; \
-	$(MAKE) eco-signoff || status=1; \
+	$(MAKE) slope-long || status=1; \
 	exit $$status
 
 .PHONY: tool-versions
@@ -230,13 +229,17 @@ tool-versions:
 	$(SYNTH_VERSION); $(PNR_VERSION); $(SIM_VERSION); $(EQUIV_VERSION)
 
 # unit benches
+# The tracker bench replays the model tracker's pilots and phase, which the
+# vector script writes at build time.
 UNIT_LOGS = build/unit
+TRACK_VECTORS = $(UNIT_LOGS)/track_vectors.txt
 .PHONY: unit
 unit:
 	mkdir -p $(UNIT_LOGS)
+	$(PYTHON) tests/unit/track_vectors.py --out $(TRACK_VECTORS)
 	$(SIM_UNIT) tests/unit/control.f control_tb 1 $(UNIT_LOGS)/control.log
 	$(SIM_UNIT) tests/unit/qr.f qr_tb 1 $(UNIT_LOGS)/qr.log
-	$(SIM_UNIT) tests/unit/track.f track_tb 1 $(UNIT_LOGS)/track.log
+	$(SIM_UNIT) tests/unit/track.f track_tb 1 $(UNIT_LOGS)/track.log +vectors=$(TRACK_VECTORS)
 	$(SIM_UNIT) tests/unit/detect.f detect_tb 1 $(UNIT_LOGS)/detect3.log $(SIM_PARAM) EQ_MULTS=3 +seed=1
 	$(SIM_UNIT) tests/unit/detect.f detect_tb 2 $(UNIT_LOGS)/detect4.log $(SIM_PARAM) EQ_MULTS=4 +seed=2
 	$(SIM_UNIT) tests/unit/test.f test_tb 1 $(UNIT_LOGS)/test.log
@@ -252,17 +255,10 @@ model-check:
 SIGNOFF_FUNCTION = lock,design,bench,mutants,coverage
 .PHONY: signoff-function
 signoff-function:
-	signoff run signoff/mdet.toml --only $(SIGNOFF_FUNCTION) --out build/signoff/function
-
-# the ECO's patched copy: its tracker unit bench, and sign-off's design and
-# bench checks of release 1.3
-.PHONY: eco-function
-eco-function: eco-source
-	$(MAKE) eco-unit
-	signoff run signoff/mdet_eco.toml --only design,bench --out build/signoff/eco_function
+	signoff run signoff/mdet.toml --only $(SIGNOFF_FUNCTION) -j $(THREADS) --out build/signoff/function
 
 # continuous integration: the README's test command
-CI_STEPS = model-check unit signoff-function eco-function ci-flow early reset-x scan-flush
+CI_STEPS = model-check unit signoff-function ci-flow early reset-x scan-flush
 .PHONY: ci ci-steps
 ci: $(CI_STEPS)
 
@@ -271,9 +267,6 @@ ci-steps:
 
 # own checks of what sign-off does not measure
 include mk/own_checks.mk
-include mk/eco.mk
-include mk/eco_unit.mk
-include mk/eco_cases.mk
 
 # worst-path excerpts of a sign-off run's timing reports, for runs/
 # Five worst setup paths of func at the slow corner, then each mode's worst

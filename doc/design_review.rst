@@ -332,15 +332,17 @@ gave these cases.
 Review of the functional ECO of the slope range
 -----------------------------------------------
 
-Release 1.3 widens the pilot tracker's slope by a functional ECO on the
-routed release 1.2 database (Specification, Functional ECO of the slope
-range). A review of the ECO, given the requirements and the whole plan with
+Release 1.3 widened the pilot tracker's slope by a functional ECO on the
+routed release 1.2 database, and release 1.4 folds the change into the
+sources (Specification, Slope range, and RTL freeze and releases). A review of the ECO, given the requirements and the whole plan with
 the ECO section as the change, recomputed its figures: 43 symbols to the old limit at
 40 ppm, 11 samples of drift for a 5.484 ms packet at 50 ppm, the 108 and
 97 ppm that the 20-bit rate holds, 0.016 rad a symbol past the old limit, the
 adder and saturation at plus or minus 2^30, the rotator angle at k = -58 with
 the slope at its minimum, and the model's truncation. These held. It gave the
-four cases below, and the plan is fixed for each.
+four cases below, and the plan is fixed for each. The last column names the
+checks of release 1.4 where they still run, and release 1.3's where the
+check belonged to the ECO alone.
 
 .. list-table::
    :header-rows: 1
@@ -363,9 +365,8 @@ four cases below, and the plan is fixed for each.
        rule, over blocks of symbols so that a late failure is not averaged
        away. The bit-for-bit comparison moves to the tracker and rotator
        unit testbench, where the model's tracker sees the same pilots.
-     - The tracker unit testbench after every symbol (make eco-unit), and
-       the short case on release 1.2 (fails) and on the ECO (passes), in
-       make eco-release-fails and the ECO's sign-off bench.
+     - The tracker unit testbench after every symbol (make unit), and the
+       short case in the sign-off bench, which fails on the release 1.2 RTL.
    * - DR-24
      - high
      - ``u_trk.slope`` sits on three register-level gates of eight. Joined
@@ -379,9 +380,10 @@ four cases below, and the plan is fixed for each.
        beside its registers, with its test enable on ``scan_en``, under the
        ECO's prefix in the frozen table. The rotator's new product bit is
        handled the same way, and the clock report is run again.
-     - Sign-off's fanout, slew and capacitance checks on the ECO layout,
-       the scan flush on the ECO netlist and the clock report on the ECO
-       layout (make eco-signoff).
+     - Release 1.3: sign-off's fanout, slew and capacitance checks on the
+       ECO layout, the scan flush on the ECO netlist and the clock report on
+       the ECO layout. From release 1.4 synthesis gates the new bits like
+       any others.
    * - DR-25
      - high
      - A 1,512-symbol case is 5.45 ms of simulated time and about 763,000
@@ -389,12 +391,12 @@ four cases below, and the plan is fixed for each.
        16,384 lines a case (this one has 172,596) and holds the symbol
        number in 8 bits, so symbol 256 names an unknown packet. All runs
        share 40 s, and netlist runs and mutants repeat them.
-     - The ECO's sign-off bench gets a short case that release 1.2 fails:
-       100 ppm over 60 symbols, which saturates release 1.2 after about 17
-       symbols and ends at 0.86 samples of drift. The full-length case is
-       an own check on the patched RTL, with a testbench of its own.
-     - Run slope_range of the ECO's sign-off bench (RTL, netlists,
-       mutants), and make eco-long-check.
+     - The sign-off bench gets a short case that release 1.2 fails: 100 ppm
+       over 60 symbols, which saturates release 1.2 after about 17 symbols
+       and ends at 0.86 samples of drift. The full-length case is an own
+       check on the RTL, with a testbench of its own.
+     - Run slope_range of the sign-off bench (RTL, netlists, mutants), and
+       make slope-long.
    * - DR-26
      - medium
      - A goal of at least 11 samples of drift cannot be met: a 5.484 ms
@@ -403,5 +405,4 @@ four cases below, and the plan is fixed for each.
      - The full-length case runs at 60 ppm over 1,512 symbols (13.1
        samples, a rate of 289,910 units) and fails below 13 samples. It is
        an own check, not a sign-off goal.
-     - make eco-long-check, and its failure on release 1.2 in make
-       eco-release-fails.
+     - make slope-long, and its failure on the release 1.2 RTL.

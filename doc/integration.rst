@@ -18,24 +18,21 @@ checks passed, a worst setup slack of +0.741 ns at the slow corner and a
 worst hold slack of +0.061 ns at the fast corner. Power, supply currents and
 drop are those of the power virus (see Power).
 
-Release 1.3 (commit 3d1156e) is release 1.2 with the tracker's slope range
-widened by a functional ECO on the routed release 1.2 database
-(Specification, Functional ECO of the slope range). Its ports, pins, die,
-supply taps and clock tree are those of release 1.2, which the ECO's
-sign-off holds unchanged, and only cells inside the block moved in or out.
-Its hand-off views come from the ECO database: ``make eco-views`` writes
-them to ``build/eco/views/``. Its sign-off gave a worst setup slack of
-+0.254 ns at the slow corner, a worst hold slack of +0.066 ns at the fast
-corner and 74.5 mW on the power virus, with the drop of release 1.2
-(0.294% on VDD).
+Release 1.3 (commit 3d1156e) was release 1.2 with the tracker's slope range
+widened by a functional ECO on the routed release 1.2 database, with the
+ports, pins, die, supply taps and clock tree of release 1.2. Its sign-off
+gave a worst setup slack of +0.254 ns at the slow corner, a worst hold slack
+of +0.066 ns at the fast corner and 74.5 mW on the power virus, and its views
+are rebuilt from its own commit. Release 1.4 has the wider slope in its
+sources (Specification, Slope range) and is laid out again. Its layout has
+not been signed off yet, so the figures here are those of earlier releases.
 
 
 Hand-off views
 --------------
 
-``make views`` writes the views of the release 1.2 layout to
-``build/flow/views/``, and ``make eco-views`` those of release 1.3 to
-``build/eco/views/``.
+``make views`` writes the views of the layout that the sources build to
+``build/flow/views/``.
 
 .. list-table::
    :header-rows: 1

@@ -334,10 +334,12 @@ through a packet, and the pilot tracker follows that drift up to 32 samples
 offset the rule also holds over every block of ten data symbols (0 to 9, 10
 to 19 and so on), so that a loss of tracking late in a long packet is not
 averaged away by the symbols before it. Release 1.2 followed the drift only
-up to a quarter of a sample. A singular channel (a zero column, or rank 1)
-is held only to the rule that its LLRs are finite, never wrapped, and zero for
-a stream whose SINR is zero, because the pilot tracker then combines pilots of
-very different quality and small differences in phase move the LLRs.
+up to a quarter of a sample. Release 1.3 widened the range by an ECO, and
+from release 1.4 it is part of the sources. A singular channel (a zero
+column, or rank 1) is held only to the rule that its LLRs are finite, never
+wrapped, and zero for a stream whose SINR is zero, because the pilot tracker
+then combines pilots of very different quality and small differences in
+phase move the LLRs.
 
 Backpressure. When the LLR FIFOs come within the pipeline depth of full, the
 data pass stalls. A decoder that stalls for longer than about a symbol makes the

@@ -323,9 +323,9 @@ Accuracy
 
 The study runs 20 packets of 6 data symbols per condition through the model
 in several variants, with ``python3 -m model.accuracy --packets 20`` (seed 7).
-Differences are in output codes, over the used LLRs. The tables are those of
-the release 1.3 model, run in the ECO's copy of the sources
-(``build/eco/src``).
+Differences are in output codes, over the used LLRs. The tables come from
+the model of release 1.4, whose tracker has the wider slope. Release 1.3's
+patched model gave the same figures.
 
 The first table compares the fixed-point view with the floating-point model,
 both with the specified tracker.
@@ -757,9 +757,8 @@ Test cases
 ``python3 -m model.cases --out tests/cases`` writes every case, with the
 seeds below. Each packet is HT-LTF1, HT-LTF2 and its data symbols. The
 expected LLRs come from the floating-point model with the specified tracker.
-The cases of the slope range exist only in release 1.3. Its patched model
-writes ``slope_100ppm`` with the others into the ECO's copy of the sources,
-and ``slope_long`` only when it is named with ``--case``.
+``slope_long`` is written only when it is named with ``--case``, which
+``make slope-long`` does into the build folder.
 
 .. list-table::
    :header-rows: 1
@@ -832,7 +831,7 @@ and ``slope_long`` only when it is named with ``--case``.
      - 1 of 1,512 symbols (5.484 ms), otherwise as ``slope_100ppm`` at 60 ppm
        (13.1 samples of drift)
      - slope range over a packet of the longest duration
-       (``make eco-long-check``)
+       (``make slope-long``)
 
 The power virus is the legal input of highest average power, so its packet
 length matters. Each packet brings two HT-LTF symbols, during which the
@@ -868,13 +867,13 @@ The two cases of the slope range set ``slope_rate`` from a sampling offset,
 2 pi ppm 10^-6 x 144 / 128 rad per tone per short-GI symbol, which is 483,184
 units of 2^-32 turn per tone at 100 ppm and 289,910 at 60 ppm, and state the
 window's drift per data symbol in their header. With the default gains the
-data tones take each symbol's own slope, so release 1.3 keeps to the
-accuracy rule from the first block on. Release 1.2 saturates after about 17
-symbols at 100 ppm and 29 at 60 ppm, and breaks the rule from the block of
-symbols 20 to 29 of ``slope_100ppm`` on. ``slope_long`` is far beyond the
+data tones take each symbol's own slope, so the wider slope (release 1.3
+on) keeps to the accuracy rule from the first block on. Release 1.2
+saturates after about 17 symbols at 100 ppm and 29 at 60 ppm, and breaks the
+rule from the block of symbols 20 to 29 of ``slope_100ppm`` on. ``slope_long`` is far beyond the
 top-level testbench's case reader (172,596 stimulus lines against 16,384)
-and its watchdog, so a bench of its own runs it (Functional ECO of the slope
-range), and its symbol fields hold the data symbol number modulo 256.
+and its watchdog, so a bench of its own runs it (Slope range), and its
+symbol fields hold the data symbol number modulo 256.
 
 
 What the model leaves out

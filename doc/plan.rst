@@ -429,8 +429,9 @@ equalizer reads a product only in its own slot.
      - 6,186
      - 12,640
 
-Release 1.3 adds the gates that its new registers need (Functional ECO of the
-slope range).
+The eight register bits of the wider slope (Slope range) are gated by
+synthesis like any others from release 1.4 on. In release 1.3 its ECO gave
+them gates in the layout.
 
 .. list-table:: Modes
    :header-rows: 1
@@ -528,24 +529,23 @@ These follow from the formats above and are not handled by the design:
   cut the phase error from 47 to under 1 degree with one channel column zero.
 
 
-Functional ECO of the slope range
----------------------------------
+Slope range
+-----------
 
-Release 1.3 is release 1.2 with a wider slope in the pilot tracker, made as a
-functional ECO on the routed database of release 1.2. Release 1.2 saturated
-the slope at a quarter of a sample of window drift, which a long packet at an
-ordinary sampling offset passes (Known limitations), and long aggregated
-packets are the normal case for a client. The fault was found after the
-layout had been frozen. The sources of release 1.2 therefore stay exactly as
-they are, so that make still rebuilds its database from them, and the change
-lives as patches that make applies to a copy.
+The tracker holds its slope in 31 bits of 2^-32 turn per tone, saturates it
+at plus or minus 2^30 units (a quarter turn per tone, 32 samples of window
+drift) and gives the rotator its upper 23 bits. Release 1.2 saturated at a
+quarter of a sample of drift, which a long packet at an ordinary sampling
+offset passes (Known limitations), and long aggregated packets are the normal
+case for a client. The formats and their limits are derived in the tracker's
+section (Pilot tracking and phase rotation).
 
-.. list-table:: The change
+.. list-table:: Slope formats by release
    :header-rows: 1
 
    * - item
      - release 1.2
-     - release 1.3
+     - release 1.3 (ECO) and from release 1.4
    * - ``pilot_track`` ``slope``
      - 24 bits signed, 2^-32 turn per tone
      - 31 bits signed, same unit, 32-bit adder, saturates at plus or minus
@@ -565,185 +565,19 @@ lives as patches that make applies to a copy.
        modulo one turn
 
 No register of the AHB map holds the slope, no stage is added, and the
-tracking turnaround, the throughput and the latency stay as they are. The
-registers whose next state changes are listed in
-``eco/slope_range/registers.txt``. They are the tracker's ``slope`` and
-``slope_rate``, whose cone changes with the shared adder, the rotator's
-product register ``enter_product`` and the four registers that the tone angle
-feeds (``hold_angle``, ``hold_swap``, ``hold_negate_x``, ``hold_negate_y``).
-Eight of their bits are new registers, ``slope[30:24]`` and
-``enter_product[15]``.
+tracking turnaround, the throughput and the latency are those of release
+1.2. The wider slope adds eight register bits, ``slope[30:24]`` in the
+tracker and ``enter_product[15]`` in the rotator.
 
-Note that this is not the flow's own ECO stage (``make eco``,
-``flow/eco/eco.tcl``), which repairs capacitance, slew, fanout and hold on
-the routed database without a change of function.
-
-Patches and build
-~~~~~~~~~~~~~~~~~
-
-The patches in ``eco/slope_range`` are applied in name order.
-
-.. list-table:: Patches
-   :header-rows: 1
-
-   * - patch
-     - changes
-   * - ``1_rtl.patch``
-     - ``mdet.sv``, ``pilot_track.sv`` and ``rotator.sv``
-   * - ``2_model.patch``
-     - the widths of the model's tracker and its self-test
-   * - ``3_unit.patch``
-     - the tracker's unit testbench and the writer of its vectors
-   * - ``4_test.patch``
-     - the case ``slope_100ppm``, the run ``slope_range`` of the top-level
-       testbench judged over blocks of symbols, and the folder from which
-       that testbench reads its cases
-
-Release 1.3 is built by these make targets, in this order. ``make signoff``
-runs them after the sign-off of release 1.2, all but the copy of the frozen
-table into ``signoff/``, which is made when the edits change.
-
-.. list-table:: Build of release 1.3
-   :header-rows: 1
-
-   * - target
-     - work
-   * - ``eco-source``
-     - copies ``rtl``, ``model``, ``tb``, ``design.json``, ``tests/unit``,
-       ``tests/cases`` and ``tests/models`` to ``build/eco/src``, applies
-       the patches, points the copy's ``design.json`` at the copy, and lets
-       the patched model write every case of the copy again
-   * - ``eco-synth``
-     - synthesis of the copy with the release's synthesis script and
-       constraints
-   * - ``eco-edits``
-     - netlist edits by ``eco/cone_patch.py``
-   * - ``eco-place``
-     - ``eco/eco_layout.tcl`` on the routed database of release 1.2: the
-       edits, clock gates, scan, placement, setup repair and incremental
-       global routing
-   * - ``eco-layout``
-     - ``eco/eco_route.tcl``: detailed routing of the nets without wires,
-       antenna repair and fill, then the flow's report and GDS stages in the
-       flow variant ``slope_range``
-   * - ``eco-frozen-table``
-     - the frozen table of the ECO's sign-off, written by
-       ``eco/frozen_table.py`` into the build folder and copied to
-       ``signoff/mdet_eco_frozen.toml``, which is committed
-   * - ``eco-views``
-     - the hand-off views of release 1.3, from the ECO database
-   * - ``eco-signoff``
-     - the sign-off of release 1.3 and the tests of the change
-
-Netlist edits
-~~~~~~~~~~~~~
-
-``eco/cone_patch.py`` takes, in both the routed netlist of release 1.2 and
-the new synthesis, the fan-in cone of the D pin of every listed register,
-back to registers, macros and ports. Both cones are simulated on the same
-random words of 4,096 bits at their inputs, where an input of the new cone
-gets the word of the register or port of the same name. A net of the new cone
-whose word equals that of an old net is taken from the old logic, and one
-whose word is the complement gets a new inverter on the old net. Only the
-rest of the new cone is copied in, with its cells and nets renamed under the
-prefix ``eco_slope_``, and old cone cells that nothing reads any more are
-removed. Nets that are almost constant on random words are never paired.
-
-An equal word is no proof. In the first ECO layout a net of the old
-saturation logic had the same word as a net of the new one, and differed
-only when the slope stood near its new limit, which random words almost
-never reach. The sign-off's equivalence check found it (30 slope registers
-differed). The script therefore proves what it builds: for every listed
-register it writes the next state of the patched logic (enable from the
-register's clock gate, D from the paired and copied nets) and that of the new
-synthesis as two modules, and has yosys prove them equal by SAT. A
-counterexample becomes one more bit of every simulation word, the pairing is
-made again, and the script stops with an error after 20 rounds. A pairing
-forced wrong on purpose was found in the first round and gone in the second.
-
-The tone product registers (``eco/slope_range/whole.txt``) take their cones
-whole from the new synthesis, with no pairing. Their low bits are the same
-function in both releases, but the old and the new multiplier differ in
-structure, and the sign-off's equivalence check left such a proof undecided.
-Copied whole, the product is proved against a netlist of the same structure.
-The script writes the edits as database commands in Tcl, with a summary in
-JSON that the frozen table is made from.
-
-Layout of the edits
-~~~~~~~~~~~~~~~~~~~
-
-``eco/eco_layout.tcl`` reads the routed database of release 1.2, notes the
-master and place of every cell in it (the start cells), removes the fill and
-applies the edits. A new register is placed two rows above the highest kept
-register of its vector. It takes its clock from the register-level gate above
-that register when the gate then drives at most eight registers, the kit's
-fanout limit. Otherwise the new registers of that gate get a new
-``sg13g2_slgcp_1`` on the same enable net, with copies of the tree cells
-between the old gate and its registers, placed at the centre of the new
-registers and clocked from the nearest leaf net of the old gate's clock tree
-that has room for a sink and the same polarity. Its test enable is the old
-gate's, ``scan_en``. The ECO does not run the layout's scan swap, and a gate
-whose test enable stayed tied low, as in synthesis, would stop the new
-registers in scan shift (DR-24). The three gates of the old 24 slope bits
-drive eight registers each, so the seven new slope bits take a new gate.
-
-The new registers join the scan chain of the register that they were placed
-by, right after it and nearest first, so that chain grows by their number.
-Every other new cell starts at the mean place of the pins that it connects
-to and is then legalised with every start cell locked. An old net at the edge
-of the new cones that now drives more than eight pins hands the new loads to
-buffers of their own, and so does any old net that repair hangs new loads on.
-Setup repair runs with a margin of 0.5 ns on the new cones alone, while every
-start cell is held by ``dont_touch`` and locked in place, and every net
-without a new pin by ``dont_touch``. The cells that repair adds take the
-ECO's prefix, the new registers keep their names. The margin is wide because
-the new cells are placed loosely: at 0.2 ns the extracted layout missed setup
-by 0.039 ns on a product path. Nets
-whose pins were added, removed or moved lose their wires and are routed
-again, by incremental global routing and then detailed routing of the nets
-without wires. Up to three rounds of antenna repair and the fill follow.
-
-Sign-off configuration
-~~~~~~~~~~~~~~~~~~~~~~
-
-``signoff/mdet_eco.toml`` includes the locked ``signoff/mdet.limits.toml``,
-so every limit of release 1.2 holds for release 1.3 as well. Its design is
-the patched copy and its synthesis netlist the copy's, so the equivalence
-check compares the ECO layout with the patched RTL. Its layout is the ECO's,
-and its modes, constraints, macros and exceptions are the release's.
-
-The ``[frozen]`` table (``signoff/mdet_eco_frozen.toml``) is generated from
-the summary of the edits, and the sign-off compares the committed table with
-the one that the build writes. It starts from the rebuilt DEF of release 1.2
-and keeps its ports, pins, pin order, outline, placement and clock tree.
-Under ``except`` it names only what the ECO adds or removes, the cells under
-``eco_slope_`` and the old cone cells that the edits take out.
-
-.. list-table:: Goals of the ECO
-   :header-rows: 1
-
-   * - figure
-     - limit
-     - reason
-   * - ``cells_moved``
-     - 0
-     - no start cell moves
-   * - ``nets_rerouted``
-     - at most 1,813
-     - 2% of the 90,656 signal nets of release 1.2
-   * - ``power_mw``
-     - at most 78.1
-     - the power goal of release 1.2 on the power virus
-
-Tests of the change
-~~~~~~~~~~~~~~~~~~~
+Tests of the slope range
+~~~~~~~~~~~~~~~~~~~~~~~~
 
 Outside the tracker the model is floating point, so the top-level cases hold
 the LLRs to the accuracy rule of the interface specification (section
 "LLRs") and not to equality. The bit-for-bit comparison with the model is
 made in the tracker's unit testbench, where the model's tracker sees the same
-pilots as the RTL (DR-23). Every test must fail on release 1.2, which shows
-that it finds the fault.
+pilots as the RTL (DR-23). Each test fails on the RTL of release 1.2, which
+shows that it finds the fault.
 
 .. list-table:: Tests of the slope range
    :header-rows: 1
@@ -754,20 +588,19 @@ that it finds the fault.
      - on release 1.2
    * - tracker unit testbench (Pilot tracking and phase rotation,
        Verification)
-     - ``make eco-unit``
+     - ``make unit``
      - the phase outputs and the rotator angles equal the model's tracker
        after every symbol, the slope holds at both limits, and the angles of
        tones -58 and 58 are exact at both limits
      - ``phase_slope`` stops at 0x7fff from symbol 18 of the 100 ppm packet
    * - ``slope_100ppm``, 60 symbols at 100 ppm
      - run ``slope_range`` of the top-level testbench, in the sign-off bench
-       on RTL and netlists and in its mutants, and ``make eco-bench``
+       on RTL and netlists and in its mutants
      - the accuracy rule holds over the packet and over every block of 10
        symbols
      - the rule breaks from the block of symbols 20 to 29 on
    * - ``slope_long``, 1,512 symbols at 60 ppm
-     - ``make eco-long-check``, with its own bench
-       (``eco/slope_range/long``)
+     - ``make slope-long``, with its own testbench (``tests/slope_long``)
      - the drift reached while every block of 100 symbols keeps the
        accuracy rule is at least 13 samples
      - the first block breaks the rule, and no drift is reached
@@ -777,18 +610,101 @@ the netlist runs and the mutants repeat it. The full-length case cannot run
 there, because the top-level testbench's watchdog, case reader and symbol
 field are sized for runs under 3 ms (DR-25). Its bar is 13 samples, since a
 5.484 ms packet at 50 ppm drifts only 10.97 samples in all (DR-26).
-``make eco-release-fails`` runs all three on the release 1.2 RTL and passes
-only when each fails in its own way, with a slope mismatch in the unit
-testbench, a block that breaks the rule in the short case and a drift below
-13 samples in the full-length case.
+``make signoff`` runs the unit benches and ``make slope-long`` after the
+sign-off command. How each test was seen to fail on release 1.2 is given in
+"Reset, scan, idle-power and view checks" (Full-length slope case).
 
-``make eco-signoff`` runs the sign-off command on ``signoff/mdet_eco.toml``,
-then the hand-off views, the tap check, the clock report, the floorplan check
-and the project's own checks on the ECO layout, and finally ``eco-unit``,
-``eco-long-check`` and ``eco-release-fails``. The clock report is run again
-because the new gate and tree cells sit on a tree whose skew stood at
-0.529 ns against 0.6 in release 1.2. Release 1.3 is the ECO layout, and its
-hand-off views come from the ECO database.
+
+RTL freeze and releases
+-----------------------
+
+The RTL was frozen at commit ed68aa4, whose last change gave the SRAM
+wrappers' read registers and the equalizer's multiplier stages their enables
+for power (release 1.2). The one RTL change after the freeze is the wider slope of release 1.4
+(Slope range). Its reason is release 1.3's functional ECO, which made the
+same change on the frozen layout of release 1.2 because that release's slope
+saturated within a long packet. Release 1.4 is a new base that is laid out
+again, so the change now lives in the sources. Any further change to the RTL
+needs a reason of the same kind, from a report, a review or a failing test.
+
+.. list-table:: Releases
+   :header-rows: 1
+
+   * - release
+     - commit
+     - what it changed
+   * - 1.2
+     - 99ee314
+     - register-level clock gating; slope limit 2^-9 turn per tone
+   * - 1.3
+     - 3d1156e
+     - the slope range, as a functional ECO on the routed database of
+       release 1.2
+   * - 1.4
+     - this base
+     - the slope range folded into the sources, laid out again
+
+Release 1.3: the functional ECO
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The fault was found after the layout of release 1.2 had been frozen, so
+release 1.3 (commit 3d1156e) made the change as a functional ECO on the
+routed database of release 1.2. The sources of release 1.2 stayed as they
+were, and the RTL, model, unit testbench and test changes were four patches
+that make applied to a copy of the sources in the build folder. The copy was
+synthesized with the release's script. The next-state cones of the changed
+registers were matched against the old logic by simulation, only the
+difference was copied into the routed database, and every changed register
+was proved equal to the new synthesis by SAT. The seven new slope bits took
+a new register-level gate with its test enable on ``scan_en``, because the
+three gates of the old bits already drove eight registers each (DR-24). A
+sign-off configuration of its own held the ECO layout to the same locked
+limits, with a frozen table of the start layout and two goals of its own: no
+start cell moved, and at most 2% of the signal nets routed again. It signed
+off with 0 cells moved and 1,656 nets routed again.
+
+The records "Functional ECO of the slope range: layout closure",
+"Slope-range ECO: sampling-offset cases on release 1.2 and on the ECO" and
+"Release 1.3" give its runs and figures. Release 1.3 is rebuilt from its own
+commit. Release 1.4 takes the four patches into the sources exactly, except
+that the top-level testbench reads its cases from ``tests/cases`` again, and
+the patches, the ECO's sign-off configuration and its make targets were
+removed.
+
+ECO scripts
+~~~~~~~~~~~
+
+The next ECO (release 1.5) changes metal and vias only and rewires the spare
+cells of release 1.4. Three scripts of release 1.3's ECO serve it and stay in
+``eco/``:
+
+.. list-table::
+   :header-rows: 1
+
+   * - script
+     - use in a metal-only ECO
+   * - ``design_copy.py``
+     - points a copied ``design.json`` at the patched copy of the sources, so
+       that the ECO's sign-off configuration judges the patched RTL
+   * - ``eco_libraries.tcl``
+     - reads the standard-cell and SRAM libraries of the slow and fast
+       corners into a script on the routed database
+   * - ``eco_route.tcl``
+     - detailed routing of the nets that the edits left without wires, then
+       the fill-stage database for the flow's report and GDS stages. It adds
+       no cell, so an antenna violation stops it, and a long new net must
+       take a spare diode in the edits instead.
+
+Release 1.5 writes its own edits, which connect spare cells, take the wires
+off every net whose pins change and route those nets globally. Release 1.3
+ran ``eco_route.tcl`` with antenna repair and fill, which add cells. Its
+form without them has not been run yet.
+
+The netlist edit script, the layout script and the writer of the frozen
+table were removed, because each one adds, moves or removes cells. Note that
+the flow's own ECO stage (``make eco``, ``flow/eco/eco.tcl``) is a different
+step. It repairs capacitance, slew, fanout and hold on the routed database
+without a change of function, and it stays.
 
 
 Units

@@ -39,6 +39,8 @@ go to ``build/own/``.
 The netlist is the placed one (``build/flow/mdet_placed.v``) by default.
 With ``CHECK_LAYOUT=routed`` the checks take ``6_final.v``, ``6_final.def``
 and ``6_final.spef`` of the flow instead. ``make own-checks`` runs all four.
+A fifth check runs the full-length slope case on the RTL (``make
+slope-long``, see Full-length slope case).
 Netlists are simulated from X with the kit's cell models, without specify
 blocks, and with the kit's SRAM models (``FUNCTIONAL`` defined).
 
@@ -421,81 +423,62 @@ windows from 10 us, gave 79.2, 68.9, 63.1 and 79.2 mW on the layout of
 commit c873a31, in the same order.
 
 
-Checks of the slope-range ECO
------------------------------
+Full-length slope case
+----------------------
 
-Release 1.3 is release 1.2 with a wider tracker slope, made as a functional
-ECO (Specification, Functional ECO of the slope range). ``make eco-signoff``
-runs the four checks above on the ECO layout, with the patched copy's RTL in
-the reset check and the ECO sign-off's parasitics in the power check, and
-three checks of the change itself. A fourth proves the ECO's own netlist
-edits before the layout is touched.
+``make slope-long`` sends one packet of 1,512 short-GI 64-QAM symbols
+(5.484 ms) with a sampling offset of 60 ppm, 13.1 samples of window drift by
+its last symbol, through the RTL (Specification, Slope range). The top-level
+testbench can't take a packet this long, because its watchdog, case reader
+and symbol field are sized for runs under 3 ms (DR-25), so the case has a
+testbench of its own in ``tests/slope_long/``. It drives the clocks and
+resets as the top-level testbench does, writes ``MOD`` and ``LOOP`` from the
+case, sends the samples at the usual spacing and compares every LLR word with
+the case's expected word. Each block of 100 data symbols is held to the
+accuracy rule of the interface specification (section "LLRs"). The check
+fails when the drift reached while every block so far keeps the rule is below
+13 samples (DR-26), and also on a word out of place, a code of -16, a used
+LLR field that should be zero, a wrong ``DETECTED`` or ``DROPPED`` count, a
+symbol that never arrives, or its watchdog.
 
-.. list-table::
-   :header-rows: 1
+The model writes the case (``slope_long``, seed 1404) into
+``build/own/slope_long/cases`` before the run, since its 10 MB are not
+committed. ``CHECK_RTL_FILES`` names another RTL file list. ``make signoff``
+runs the check after the sign-off command and the unit benches. It is not
+part of ``make own-checks``, which takes the layout's netlist.
 
-   * - target or step
-     - files
-     - passes when
-   * - ``make eco-unit``
-     - ``tests/unit/track_tb.sv`` and ``tests/unit/track_vectors.py`` as
-       patched by ``eco/slope_range/3_unit.patch``
-     - ``phase_cpe`` and ``phase_slope`` equal the patched model's tracker
-       after every symbol of 4,704, the rotator's angle at tones -58 and 58
-       is exact, and the slope holds at both limits
-   * - ``make eco-long-check``
-     - ``eco/slope_range/long/slope_long_tb.sv``, the case ``slope_long``
-       written by the patched model
-     - the drift reached while every block of 100 symbols keeps the accuracy
-       rule is at least 13 samples
-   * - ``make eco-release-fails``
-     - the two above and the run ``slope_range`` of the copy's top-level
-       testbench, on the release 1.2 RTL
-     - each of the three fails on release 1.2 in its own way (a slope
-       mismatch, a block of 10 symbols over the rule, a drift below 13
-       samples)
-   * - the pairing proof in ``eco/cone_patch.py`` (``make eco-edits``)
-     - yosys SAT on the next state of every changed register
-     - the patched logic equals the new synthesis for every register;
-       otherwise the counterexample joins the simulation words and the
-       pairing is made again, for at most 20 rounds
+It was seen to fail on two bad inputs. With the release 1.2 RTL, written from
+commit 99ee314 into a scratch folder (``git show 99ee314:rtl/FILE``) and named
+by ``CHECK_RTL_FILES``, the first block already broke the rule (a mean
+difference of 4.554 and 15.74% of the LLRs more than 4 away in symbols 0 to
+99, and 11.9 to 13.0 and 40% to 44% in every later block), so no drift was reached
+and the bench failed with 17 errors. With ``SLOPE_LONG_MIN_DRIFT=14``, above
+what the packet reaches, it failed on 13.064 samples. The other two tests of
+the slope range (Specification, Tests of the slope range) were run on the
+same release 1.2 RTL. The tracker unit testbench failed first at symbol 18 of
+the rising 100 ppm packet (``phase_slope`` 0x7fff against the model's
+0x845b), and the run ``slope_range`` of the top-level testbench in the
+simulator failed from the block of symbols 20 to 29 (a mean difference of
+2.439).
 
-``eco-release-fails`` was seen to fail when pointed at the patched RTL
-(``ECO_RELEASE_RTL=build/eco/src``): all three tests then pass, and it
-reports each as a miss. The pairing proof was seen to fail on a pairing
-forced wrong on purpose (the D net of ``u_trk.slope[3]`` paired with a
-register output): the first round failed with a counterexample and the
-second proved the corrected pairing.
-
-The results below come from the build of commit a04c66f, whose ECO layout is
-the one of the record run "Release 1.3" (``CHECK_LAYOUT=routed
-VARIANT=slope_range``).
-
-.. list-table::
+.. list-table:: Results of the full-length case, release 1.4 sources
    :header-rows: 1
 
    * - command
-     - result, release 1.3
-   * - ``make eco-unit``
-     - PASS: 4,704 symbols equal the model, the slope held at the top limit
-       in 82 symbols and at the bottom in 88
-   * - ``make eco-long-check``
-     - PASS: 13.064 samples of drift over 1,512 of 1,512 symbols, every
-       block within 0.001 mean difference
-   * - ``make eco-release-fails``
-     - PASS: the unit bench fails at symbol 18 (``phase_slope`` 0x7fff
-       against the model's 0x845b), the short case from symbols 20 to 29
-       (mean difference 2.439), the long case with 0 samples of drift
-   * - ``make reset-x``
-     - PASS on the patched RTL and on the ECO netlist
-   * - ``make scan-flush``
-     - PASS: chains 0 to 5 of 2,014, 2,019, 2,024, 2,021, 2,014 and 2,015
-       flops (the new product bit joined chain 2 and the seven new slope
-       bits chain 3), chains 6 and 7 of 255 and 286, through the two new
-       gates with ``scan_en`` on their test enables
-   * - ``make power-idle``
-     - PASS: idle 3.837 mW, virus 64.010 mW, 5.99% (limits 6.47 mW and 15%)
-   * - ``make views-check`` (on ``build/eco/views``)
-     - PASS
-   * - ``make tap-check``, ``make clock-report``, floorplan check
-     - PASS: taps carry 14.9% to 25.6%; insertion 2.240 ns, skew 0.529 ns
+     - result
+   * - ``make slope-long``
+     - PASS: 13.064 samples of drift with the rule held over 1,512 of 1,512
+       symbols, a mean difference of at most 0.001 in every block, no LLR
+       more than 4 away, the largest difference 6; 36 s with the writing
+       of the case
+   * - ``make slope-long CHECK_RTL_FILES=LIST``, with a list of the release
+       1.2 RTL
+     - FAIL as intended: 0 samples of drift, every block over the rule
+   * - ``make slope-long SLOPE_LONG_MIN_DRIFT=14``
+     - FAIL as intended: 13.064 samples, below 14
+
+Release 1.3 ran the same testbench on its patched copy of the sources and
+reached the same 13.064 samples (record "Release 1.3"). The checks that its
+ECO layout needed in addition, and their results, are in the records
+"Functional ECO of the slope range: layout closure" and "Slope-range ECO:
+sampling-offset cases on release 1.2 and on the ECO".

@@ -1,4 +1,4 @@
-# Detailed routing of the ECO's nets, antennas, fill and the fill-stage database
+# Detailed routing of a metal-only ECO's rewired nets, and the fill-stage database
 source [file dirname [info script]]/eco_libraries.tcl
 read_db $::env(MDET_ECO_GROUTED)
 set ::clock_tree_built 1
@@ -8,17 +8,15 @@ read_sdc $::env(MDET_SDC)
 detailed_route -bottom_routing_layer $::env(MIN_ROUTING_LAYER) -top_routing_layer $::env(MAX_ROUTING_LAYER) \
     -output_drc $::env(MDET_ECO_DIR)/route_drc.rpt -verbose 1
 
-# Rerouted long nets can break the antenna rule again.
-set rounds 0
-while {[check_antennas] && $rounds < 3} {
-    repair_antennas
-    detailed_route -bottom_routing_layer $::env(MIN_ROUTING_LAYER) -top_routing_layer $::env(MAX_ROUTING_LAYER) \
-        -output_drc $::env(MDET_ECO_DIR)/route_drc.rpt -verbose 1
-    incr rounds
+# No diode can be added without new base layers, so a long new net must take
+# its cluster's spare diode in the edits. A violation left here stops the ECO.
+set antenna_nets [check_antennas]
+puts "eco antennas: $antenna_nets nets over the ratio"
+if {$antenna_nets > 0} {
+    error "eco: $antenna_nets nets break the antenna rule"
 }
-puts "eco antennas: $rounds repair rounds"
 
-filler_placement $::env(FILL_CELLS)
+# Every cell and fill cell of the base stays, so the fill needs no change.
 global_connect
 check_placement
 

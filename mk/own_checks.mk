@@ -1,5 +1,5 @@
 # Reset, scan, idle-power and hand-off view checks on the RTL, the layout's
-# netlist and the views
+# netlist and the views, and the full-length slope case on the RTL
 
 OWN_BUILD = build/own
 OWN_TIMEOUT ?= 1800
@@ -34,7 +34,7 @@ endef
 own-checks: reset-x scan-flush power-idle views-check
 
 # control outputs known after a reset of all domains, RTL and netlist
-# CHECK_RTL_FILES names another RTL (the ECO's patched copy) without making
+# CHECK_RTL_FILES names another RTL (an older release's, say) without making
 # it the flow's.
 CHECK_RTL_FILES ?= $(RTL_FILES)
 reset-x: $(CHECK_RTL_FILES) $(CHECK_NETLIST)
@@ -54,6 +54,26 @@ scan-flush: $(CHECK_NETLIST)
 	{ $(call own_run,$(SIM_UNIT) tests/scan/netlist.f scan_tb 1 $(OWN_BUILD)/scan/scan.log $(CHECK_NETLIST) \
 		$$(cat $(SCAN_ARGS)),scan-flush); }; status=$$?; \
 		grep -E '^(scan )?chain ' $(OWN_BUILD)/scan/scan.log; exit $$status
+
+# full-length sampling-offset packet on the RTL: every block of
+# SLOPE_LONG_BLOCK symbols within the accuracy rule, and at least
+# SLOPE_LONG_MIN_DRIFT samples of drift reached while it holds (not part of
+# own-checks, which take the layout's netlist)
+# The case is too large to commit, so the model writes it from its seed.
+SLOPE_LONG_DIR = $(OWN_BUILD)/slope_long
+SLOPE_LONG_CASE = $(SLOPE_LONG_DIR)/cases/slope_long
+SLOPE_LONG_BLOCK = 100
+SLOPE_LONG_MIN_DRIFT = 13
+$(SLOPE_LONG_CASE).stim: $(wildcard model/*.py)
+	mkdir -p $(SLOPE_LONG_DIR)/cases
+	$(PYTHON) -m model.cases --out $(SLOPE_LONG_DIR)/cases --case slope_long
+
+.PHONY: slope-long
+slope-long: $(SLOPE_LONG_CASE).stim $(CHECK_RTL_FILES)
+	{ $(call own_run,$(SIM_UNIT) tests/slope_long/slope_long.f slope_long_tb 1 $(SLOPE_LONG_DIR)/slope_long.log \
+		-f $(CHECK_RTL_FILES) $(SIM_THREADS) +case=$(SLOPE_LONG_CASE) +block=$(SLOPE_LONG_BLOCK) \
+		+min_drift=$(SLOPE_LONG_MIN_DRIFT),slope-long); }; \
+		status=$$?; grep -E '^(block|drift|ERROR)' $(SLOPE_LONG_DIR)/slope_long.log; exit $$status
 
 # idle against power-virus standard-cell power, from two runs of the netlist
 # The virus window is the whole run, as in the sign-off's power check.

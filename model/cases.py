@@ -14,6 +14,10 @@ from model.packets import PacketSpec, generate_packet
 GENERATOR_COMMAND = "python3 -m model.cases --out tests/cases"
 SYMBOL_SPACING = 288
 
+# samples of a short-GI symbol at 40 MHz, and the FFT length
+SHORT_GI_SAMPLES = 144
+FFT_SIZE = 128
+
 
 @dataclass
 class Case:
@@ -21,6 +25,12 @@ class Case:
     title: str
     seed: int
     packets: list
+    drift: bool = False   # header states each packet's FFT window drift per data symbol
+
+
+def sampling_offset(ppm):
+    """Slope rate of a sampling-clock offset, in rad per tone per short-GI symbol."""
+    return 2.0 * np.pi * ppm * 1e-6 * SHORT_GI_SAMPLES / FFT_SIZE
 
 
 def virus(name, seed, packets, symbols):
@@ -54,20 +64,30 @@ CASES = [
          [PacketSpec(3, 6, 30.0, "rician", truncate={2: 40})]),
     Case("long", "one long 64-QAM packet for backpressure", 1601,
          [PacketSpec(3, 48, 30.0, "rician")]),
+    Case("slope_100ppm", "sampling offset of 100 ppm over 60 short-GI 64-QAM symbols, 0.86 samples of drift", 1403,
+         [PacketSpec(3, 60, 30.0, "rician", slope_rate=sampling_offset(100))], drift=True),
+]
+
+# Written only when named with --case. The packet is 5.484 ms long, far
+# beyond the testbench's case reader, and its symbol fields hold the data
+# symbol number modulo 256.
+LONG_CASES = [
+    Case("slope_long", "sampling offset of 60 ppm over 1,512 short-GI 64-QAM symbols, 13.1 samples of drift", 1404,
+         [PacketSpec(3, 1512, 30.0, "rician", slope_rate=sampling_offset(60))], drift=True),
 ]
 
 
 def stimulus_word(packet, symbol, kind, modulation, tone, loop, noise_var, sample0, sample1):
     def iq(sample):
         return ((int(sample.real) & 0xFFFF) << 16) | (int(sample.imag) & 0xFFFF)
-    return (packet << 120 | symbol << 112 | kind << 108 | modulation << 104 | (tone & 0xFF) << 96
+    return (packet << 120 | (symbol & 0xFF) << 112 | kind << 108 | modulation << 104 | (tone & 0xFF) << 96
             | loop << 80 | noise_var << 64 | iq(sample0) << 32 | iq(sample1))
 
 
 def expected_word(packet, symbol, tone, last, modulation, bits, llr_word):
     def pack(stream_bits):
         return sum(int(b) << i for i, b in enumerate(stream_bits))
-    return (packet << 104 | symbol << 96 | (tone & 0xFF) << 88 | last << 84 | modulation << 80
+    return (packet << 104 | (symbol & 0xFF) << 96 | (tone & 0xFF) << 88 | last << 84 | modulation << 80
             | pack(bits[1]) << 72 | pack(bits[0]) << 64 | llr_word)
 
 
@@ -77,10 +97,15 @@ def packet_line(index, spec, packet):
             f" data_symbols {spec.data_symbols} channel {spec.channel} snr_db {snr}")
 
 
+def drift_per_symbol(packet):
+    """FFT window drift in samples from one data symbol to the next."""
+    return packet.phases[0][1] * FFT_SIZE / (2.0 * np.pi)
+
+
 def build(case):
     rng = np.random.default_rng(case.seed)
     header = [f"// mdet case {case.name}: {case.title}",
-              f"// generator: {GENERATOR_COMMAND}",
+              f"// generator: {GENERATOR_COMMAND}" + (f" --case {case.name}" if case in LONG_CASES else ""),
               f"// seed {case.seed}",
               f"// packets {len(case.packets)}",
               f"// symbol_spacing_fft_cycles {SYMBOL_SPACING}"]
@@ -91,6 +116,8 @@ def build(case):
         if packet.clipped:
             raise RuntimeError(f"{case.name} packet {index}: {packet.clipped} samples clipped")
         header.append(packet_line(index, spec, packet))
+        if case.drift:
+            header.append(f"// drift packet {index} samples_per_symbol {drift_per_symbol(packet):.9f}")
         for symbol, count in sorted(spec.truncate.items()):
             header.append(f"// truncated packet {index} symbol {symbol} samples {count}")
 
@@ -134,13 +161,13 @@ def main(argv=None):
     args = parser.parse_args(argv)
 
     names = args.case or [case.name for case in CASES]
-    unknown = set(names) - {case.name for case in CASES}
+    unknown = set(names) - {case.name for case in CASES + LONG_CASES}
     if unknown:
         parser.error(f"unknown case {', '.join(sorted(unknown))}")
 
     out = Path(args.out)
     stale = []
-    for case in CASES:
+    for case in CASES + LONG_CASES:
         if case.name not in names:
             continue
         stim_text, llr_text = build(case)

@@ -30,7 +30,7 @@ SINR_MAX = MANTISSA_MAX * 2.0 ** (EXPONENT_MAX - 16)
 # Binary angles: cpe in 2^-16 turn, slope in 2^-24 turn per tone
 CPE_UNIT = 2.0 * np.pi / 2 ** 16
 SLOPE_UNIT = 2.0 * np.pi / 2 ** 24
-SLOPE_MAX = 32767 * SLOPE_UNIT
+SLOPE_MAX = (2 ** 22 - 1) * SLOPE_UNIT
 
 
 def loop_shifts(loop):
@@ -216,10 +216,11 @@ def equalize(samples, factor, positions, fixed=False):
 
 TRACKERS = ("specified", "float", "sinr")
 
-# Tracker state widths; the phase outputs are the upper 16 bits
+# Tracker state widths; the phase outputs drop the lowest 8 bits
 CPE_BITS = 24
-SLOPE_BITS = 24
+SLOPE_BITS = 31
 SLOPE_RATE_BITS = 20
+RESIDUAL_SLOPE_BITS = 24
 OUTPUT_SHIFT = 8
 ANGLE_BITS = 16
 SYMBOL_MODULO = 128
@@ -309,7 +310,9 @@ class SpecifiedTracker:
 
     def angles(self, positions):
         cpe, slope = self.outputs()
-        codes = (cpe + ((TONES[positions] * slope) >> 8)) % 2 ** ANGLE_BITS
+        # bits [23:8] of k * slope: whole turns drop out
+        products = ((TONES[positions] * slope) >> 8) % 2 ** ANGLE_BITS
+        codes = (cpe + products) % 2 ** ANGLE_BITS
         return codes * CPE_UNIT
 
     def measure(self, pilots):
@@ -319,7 +322,7 @@ class SpecifiedTracker:
         common = stripped.sum()
         weighted = int(np.sum(FIT_WEIGHTS * stripped.imag))
         phase_error = vector_angle(int(common.real) >> 3, int(common.imag) >> 3)
-        slope_error = limit_signed(weighted << FIT_SHIFT, SLOPE_BITS)
+        slope_error = limit_signed(weighted << FIT_SHIFT, RESIDUAL_SLOPE_BITS)
         return phase_error, slope_error
 
     def update(self, pilots):

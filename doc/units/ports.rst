@@ -29,7 +29,9 @@ Every tone travels with a 12-bit tag:
 Angles are binary: the common phase ``cpe`` is 16 bits for a full turn, and
 the slope is 23 bits signed in units of 2^-24 turn per tone, so
 theta_k = cpe + ((k * slope) >>> 8) modulo a turn, the low 16 bits of the sum.
-Release 1.2 had a 16-bit slope. Complex values are ``{re, im}``.
+Release 1.2 had a 16-bit slope. Release 1.3 widened it to 23 bits by an ECO,
+and from release 1.4 the sources have the 23 bits. Complex values are
+``{re, im}``.
 
 SRAM wrappers
 ^^^^^^^^^^^^^

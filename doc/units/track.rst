@@ -86,10 +86,11 @@ packet (5.484 ms, which drifts by 11 samples). ``slope_rate`` keeps its 20
 bits and saturates at plus or minus 2^19 units, which holds 108 ppm with the
 short guard interval and 97 ppm with the long one.
 
-Release 1.2 held the slope in 24 bits and gave the rotator its upper 16, so
-it saturated at 2^-9 turn per tone (0.0123 radian per tone, a drift of a
-quarter of a sample). A 40 ppm offset reached that after about 43 short-GI
-symbols, and 100 ppm after about 17.
+These are the formats of release 1.4, where the wider slope of release 1.3's
+ECO is part of the sources. Release 1.2 held the slope in 24 bits and gave
+the rotator its upper 16, so it saturated at 2^-9 turn per tone (0.0123
+radian per tone, a drift of a quarter of a sample). A 40 ppm offset reached
+that after about 43 short-GI symbols, and 100 ppm after about 17.
 
 
 Rotator
@@ -491,9 +492,9 @@ connects the rotator and the tracker through a 15-cycle stand-in for the
 equalizer with an identity channel. It sends packets whose common phase moves
 by 5 to 9 degrees per symbol with a random walk of 0.3 degree, whose slope
 drifts as a sampling offset would, and whose samples carry noise at 30 dB SNR.
-It runs in the simulator and in Verilator. Release 1.3 adds the checks of the
-slope range to the bench of its patched copy, which ``make eco-unit`` runs in
-the simulator.
+It runs in the simulator and in Verilator. ``make unit`` writes the vector
+file with ``tests/unit/track_vectors.py`` and passes it to the bench with
+``+vectors=PATH``. A run without it fails.
 
 .. list-table:: Unit testbench checks
    :header-rows: 1
@@ -577,7 +578,7 @@ saw.
        the top limit, then the opposite tilt to the bottom limit, then the
        first tilt off it
 
-.. list-table:: Unit testbench results, release 1.3, simulator, seed 1
+.. list-table:: Unit testbench results, release 1.4 (``make unit``), simulator, seed 1
    :header-rows: 1
 
    * - figure
@@ -597,11 +598,12 @@ saw.
    * - vector symbols with the slope held at the top and bottom limit
      - 82 and 88
 
+Release 1.3's patched bench gave the same figures on its patched copy.
 Release 1.2's bench gave 24,835 rotator outputs, 0.83, 2.56 and 3.23 degrees
-with the same seed; its random draws differ from the patched bench's. On the
-release 1.2 RTL the patched bench fails as it must, first at symbol 18 of the
-rising 100 ppm packet, where ``phase_slope`` stops at 0x7fff and the model has
-0x845b.
+with the same seed, and its random draws differ from those of the present
+bench. On the release 1.2 RTL the present bench fails as it must, first at
+symbol 18 of the rising 100 ppm packet, where ``phase_slope`` stops at 0x7fff
+and the model has 0x845b.
 
 
 Size and timing
@@ -647,10 +649,10 @@ placement parasitics.
 
 Most of the rotator is the shared CORDIC, with 22 adders of 19 bits and six
 stages of registers, and the 7 x 16-bit product for theta_k is its largest
-single operator. Release 1.3 widens that product to 7 x 23 bits, of which
+single operator. Release 1.3 widened that product to 7 x 23 bits, of which
 bits [23:8] are kept, and the slope lane's adder from 25 to 32 bits. Each
-must still fit its one cycle at the slow corner, and the ECO layout is timed
-as any other. Alone, its worst path is that product from the inputs, which
+must still fit its one cycle at the slow corner. Release 1.3's ECO layout
+met setup with both, and the layout of release 1.4 is timed as any other. Alone, its worst path is that product from the inputs, which
 the 1.43 ns input delay makes look later than it is; placed, the CORDIC
 stages are the worst. In the tracker the arctangent takes 1,891 of the 4,864
 cells, and the loop filter's two shifters and two lane adders most of the
