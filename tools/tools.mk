@@ -13,8 +13,6 @@ PNR_VERSION = $(PNR) -version
 PNR_RUN = $(PNR) -exit -no_splash -threads $(THREADS)
 # settings of its own for the stock flow
 PNR_FLOW_SETTINGS = PRE_FLOORPLAN_TCL=$(abspath tools/pnr_settings.tcl)
-# and for the repair of a functional ECO's new cones
-PNR_ECO_SETTINGS = tools/eco_repair_settings.tcl
 
 # simulation
 SIM = poppy
