@@ -81,6 +81,36 @@ check-place: $(FLOW_RESULTS)/3_place.odb
 check-floorplan: $(PLACED_DEF)
 	python3 scripts/check_floorplan.py $(PLACED_DEF) flow/config.mk
 
+# spare cells against the plan and their insertion record, on the placed
+# layout or, with SPARE_LAYOUT=final, on the final one
+SPARE_LAYOUT ?= placed
+SPARE_DEF_placed = $(PLACED_DEF)
+SPARE_DEF_final = $(FINAL).def
+SPARE_DEF = $(SPARE_DEF_$(SPARE_LAYOUT))
+SPARE_RECORD = $(FLOW_RESULTS)/spare_cells.csv
+SPARE_FAULT = $(BUILD)/spare_fault
+.PHONY: spare-report spare-report-fault
+spare-report: $(if $(filter placed,$(SPARE_LAYOUT)),$(PLACED_DEF))
+	python3 scripts/spare_report.py $(SPARE_DEF) $(SPARE_RECORD) flow/config.mk
+
+# the report on a copy of the layout with one full cluster taken out; passes
+# when the report fails and names that cluster
+spare-report-fault: $(if $(filter placed,$(SPARE_LAYOUT)),$(PLACED_DEF))
+	rm -rf $(SPARE_FAULT)
+	mkdir -p $(SPARE_FAULT)
+	python3 tests/spares/remove_cluster.py $(SPARE_DEF) $(SPARE_RECORD) $(SPARE_FAULT)/layout.def \
+		> $(SPARE_FAULT)/remove_cluster.log 2>&1 || { cat $(SPARE_FAULT)/remove_cluster.log; exit 1; }
+	cat $(SPARE_FAULT)/remove_cluster.log
+	cluster=$$(sed -n 's/^remove_cluster: \(spare_[^,]*\),.*/\1/p' $(SPARE_FAULT)/remove_cluster.log); \
+	test -n "$$cluster" || { echo "FAIL spare-report-fault: no cluster taken out"; exit 1; }; \
+	if python3 scripts/spare_report.py $(SPARE_FAULT)/layout.def $(SPARE_RECORD) flow/config.mk \
+		> $(SPARE_FAULT)/report.log 2>&1; then \
+		echo "FAIL spare-report-fault: the report passed without $$cluster"; exit 1; fi; \
+	grep '^FAIL' $(SPARE_FAULT)/report.log; \
+	grep -q "^FAIL .*$$cluster " $(SPARE_FAULT)/report.log \
+		|| { echo "FAIL spare-report-fault: the report failed without naming $$cluster"; exit 1; }; \
+	echo "PASS spare-report-fault: the report failed and names $$cluster"
+
 MODES = func shift capture mbist
 timing: $(FLOW_RESULTS)/3_place.odb
 	for mode in $(MODES); do \
@@ -98,7 +128,7 @@ early: $(PLACED_DEF)
 
 # synthesis through global placement, with the checks that CI runs on them
 .PHONY: ci-flow
-ci-flow: synth place check-place check-floorplan equiv
+ci-flow: synth place check-place check-floorplan spare-report equiv
 
 .PHONY: clean-flow
 clean-flow:
@@ -219,6 +249,7 @@ signoff: $(FLOW_RESULTS)/6_final.gds views
 	$(MAKE) tap-check IR_DIR=build/signoff/mdet/ir || status=1; \
 	$(MAKE) clock-report CLOCK_STAGE=final || status=1; \
 	$(PYTHON) scripts/check_floorplan.py $(FINAL).def flow/config.mk || status=1; \
+	$(MAKE) spare-report SPARE_LAYOUT=final || status=1; \
 	$(MAKE) own-checks CHECK_LAYOUT=routed || status=1; \
 	$(MAKE) unit || status=1; \
 	$(MAKE) slope-long || status=1; \

@@ -376,6 +376,116 @@ accepts, because the only loose-pin layout tried was refused by the command
 first.
 
 
+Spare cells
+-----------
+
+``make spare-report`` holds the spare cells of a layout to the spare plan
+and to the record that the insertion writes (``spare_cells.csv`` in the
+flow's results folder, one line per cell with its cluster, master, location,
+orientation and clock). ``scripts/spare_report.py`` reads the DEF, the record
+and ``flow/config.mk``. ``make ci-flow`` runs it on the placed DEF
+(``build/flow/mdet_placed.def``) after the floorplan check, and ``make
+signoff`` runs it on the final DEF (``SPARE_LAYOUT=final``). It prints the
+spare cells by master, the spare flops by clock, the clusters by kind and by
+the clocks of their flops, and the spare area with the utilization with and
+without spares, counted as in the floorplan check. Full clusters are those
+of the grid (``spare_gRR_CC``) and those added where registers would
+otherwise be out of reach (``spare_aNN``). Channel clusters are named
+``spare_cN_K``. Before the clock tree is built, a core spare flop may be
+moved to another core clock net to keep the placed registers covered, so the
+report lists those flops whose core clock differs from the record and does
+not fail on them.
+
+Each register's clock is traced from its CLK pin back through the tree's
+buffers and inverters and the register-level gates to one of five clock
+nets: the ``core_clk`` port, the outputs of the root gates
+``u_cg_front.u_cell`` (``front_clk``) and ``u_cg_back.u_cell``
+(``back_clk``), and the ``fft_clk`` and ``fabric_clk`` ports. The spare flops
+are traced the same way. The 44 registers behind the BIST's root gate count
+as ``core_clk`` registers, because a fix there takes an ungated spare with
+the cluster's multiplexer as its hold path. A channel is the space between
+two stacked macros whose x ranges overlap and whose gap is at most twice
+``MACRO_CHANNEL`` (six in this floorplan), and a channel register is one whose
+centre lies in it. No route crosses a macro, so a channel register counts
+only the spares of its own channel, and every other register only the spares
+outside the channels. Distances are taken between cell centres.
+
+The report fails when:
+
+* a register lies more than 150 um from every spare flop of its clock;
+* a channel register lies more than 150 um from every cluster of its
+  channel (the largest distance from a register outside the channels to a
+  full cluster is only reported, because the plan gives it no limit);
+* a spare tie cell drives more than eight pins;
+* a spare gate input is not on a ``tielo`` output, or a spare flop has D off
+  a ``tielo`` output, RESET_B off a ``tiehi`` output, SCE off ``scan_en``
+  (directly or through buffers), SCD open or CLK on none of the five clocks,
+  a spare gate output drives a pin, or an antenna diode pin is connected;
+* a cluster holds other cells than the plan gives it (two to four flops), a
+  full cluster lies in a channel, or a channel cluster outside its channel;
+* a recorded spare is missing from the layout (removed), has another master
+  (resized) or another location or orientation (moved), a spare flop has
+  left the clock domain of its record (core, FFT or fabric), or a spare in
+  the layout is not in the record;
+* it cannot run: a missing or unreadable DEF, record or setting, a record
+  line that it cannot parse, no spare cells, or no registers on one of the
+  five clocks.
+
+``make spare-report-fault`` takes one full cluster out of a copy of the same
+layout under ``build/flow/spare_fault/`` (``tests/spares/remove_cluster.py``
+deletes its components and their pins from the nets, by default the grid
+cluster nearest the middle of the die) and passes only when the report
+fails and names that cluster.
+
+The first release 1.4 layout with spare cells gave the figures below. The
+placed layout failed on one register. ``u_qmem0.read_done_q`` (``back_clk``)
+sits in the channel under ``u_llrfifo0``, 184.6 um from the one
+``back_clk`` spare flop of that channel. The step before the clock tree then
+moved two core spare flops of that channel to ``back_clk``, and the final
+layout passed.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - placed layout
+     - final layout
+   * - spare cells, clusters
+     - 2,320 cells in 113 clusters (88 on the grid, 7 added, 18 in channels)
+     - the same
+   * - spare flops by clock (core, front, back, FFT, fabric)
+     - 50, 96, 83, 22, 7
+     - 48, 96, 85, 22, 7
+   * - spare area, utilization with and without spares
+     - 33,786 um2, 50.11% and 49.42%
+     - 33,786 um2, 51.90% and 51.22%
+   * - largest distance to a spare flop of the register's clock (core,
+       front, back, FFT, fabric)
+     - 137.3, 131.3, **184.6**, 127.9, 119.6 um
+     - 137.3, 131.3, 137.7, 127.9, 119.6 um
+   * - largest distance to a full cluster, outside the channels
+     - 126.1 um
+     - 126.1 um
+   * - largest distance to a cluster of the own channel
+     - 100.8 to 119.8 um over the six channels
+     - the same
+   * - largest tie fanout
+     - 8
+     - 8
+   * - spare flops on another core clock than recorded
+     - 0
+     - 2
+   * - spares removed, resized, moved, not recorded
+     - 0, 0, 0, 0
+     - 0, 0, 0, 0
+
+``make spare-report-fault`` took out ``spare_g04_06`` on both layouts. On the
+final layout the report then failed with ``spare cluster spare_g04_06
+removed (all 22 recorded cells missing)`` and 27 ``front_clk`` registers
+beyond 150 um of a spare flop of their clock (the worst at 180.2 um), and the
+target passed.
+
+
 Power against packet length
 ---------------------------
 

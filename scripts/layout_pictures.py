@@ -26,6 +26,7 @@ UNITS = [
     ("clock", "clock tree buffers", 0x303030, r"clkbuf_"),
     ("gate", "register-level clock gates (drawn 8 um wider)", 0xD4145A, r"(?!)"),
     ("top", "crossings, resets, root clock gates", 0x79706E, r"u_\w+$|scan_out_gate_\d+$"),
+    ("spare", "spare cells (drawn 4 um wider)", 0x6A0DAD, r"(?!)"),
 ]
 
 # scan and reset pins of the flops
@@ -39,6 +40,7 @@ MARGIN = 160000
 PIN_LENGTH = 30000
 TAP_GROWTH = 5000
 GATE_GROWTH = 4000
+SPARE_GROWTH = 2000
 LEGEND_GAP = 110000
 LEGEND_ROW = 56000
 LEGEND_SPACE = 60000
@@ -98,7 +100,7 @@ def read_def(path, with_nets):
                 continue
 
             if section == "COMPONENTS" and word == "-":
-                match = re.match(r"- (\S+) (\S+) .*\+ (?:PLACED|FIXED) \( (-?\d+) (-?\d+) \) (\w+)", text)
+                match = re.match(r"- (\S+) (\S+) .*\+ (?:PLACED|FIXED|FIRM) \( (-?\d+) (-?\d+) \) (\w+)", text)
                 if match:
                     name, macro, x, y, orient = match.groups()
                     design["components"].append((name, macro, int(x), int(y), orient))
@@ -355,26 +357,29 @@ def units_picture(design, sizes, outputs, inputs, path, width):
     # cells by unit
     layers = {key: picture.layer(color) for key, _, color, _ in UNITS}
     counts = collections.Counter()
-    gates = []
+    grown = []
     for component in design["components"]:
         key = unit.get(component[0])
-        if component[1] == "sg13g2_slgcp_1" and not component[0].endswith(".u_cell"):
-            gates.append(component)
-            counts["gate"] += 1
+        if component[0].startswith("spare_"):
+            grown.append(("spare", component, SPARE_GROWTH))
+        elif component[1] == "sg13g2_slgcp_1" and not component[0].endswith(".u_cell"):
+            grown.append(("gate", component, GATE_GROWTH))
         elif key and not component[1].startswith("RM_"):
             picture.add(layers[key], box_of(component, sizes))
             counts[key] += 1
 
-    # The register-level gates are a few microns wide, so they are drawn
-    # grown, on top of the units.
-    for component in gates:
-        picture.add(layers["gate"], box_of(component, sizes).enlarged(GATE_GROWTH, GATE_GROWTH))
+    # The register-level gates and the spare cells are a few microns wide, so
+    # they are drawn grown, on top of the units.
+    for key, component, growth in grown:
+        picture.add(layers[key], box_of(component, sizes).enlarged(growth, growth))
+        counts[key] += 1
     print("cells by unit: " + ", ".join("%s %d" % (key, counts[key]) for key, *_ in UNITS))
 
     # legend, the big units first
     entry = {key: (layers[key], words) for key, words, _, _ in UNITS}
     columns = [[entry[key] for key in ("chan", "qr", "trk", "rot", "issue", "eq")],
-               [entry[key] for key in ("dmap", "llr", "clock", "gate")] + [(macro_layer, "SRAM macro"), (pin_layer, "signal pins")],
+               [entry[key] for key in ("dmap", "llr", "clock", "gate", "spare")] + [(macro_layer, "SRAM macro"),
+                                                                                  (pin_layer, "signal pins")],
                taps + [entry[key] for key in ("control", "test", "wrapper", "top")]]
     bottom, right = draw_legend(picture, die, columns)
     right = max(right, die.right + MARGIN)

@@ -1,0 +1,508 @@
+#!/usr/bin/env python3
+"""Spare cells of the mdet layout against the spare plan and their insertion record.
+
+Usage: spare_report.py LAYOUT.def spare_cells.csv flow/config.mk
+
+The registers behind the BIST's root clock gate (u_bist.u_cg_bist.u_cell)
+count as ungated core_clk registers. A fix there takes an ungated spare flop
+and uses the cluster's multiplexer as its hold path.
+"""
+import csv
+import glob
+import os
+import re
+import sys
+from collections import Counter, defaultdict
+
+import numpy as np
+
+from check_floorplan import Def, cell_box, lef_sizes, read_settings
+
+# the plan's figures
+REACH = 150.0
+TIE_FANOUT = 8
+CLOCKS = ["core_clk", "front_clk", "back_clk", "fft_clk", "fabric_clk"]
+DOMAIN = {"core_clk": "core", "front_clk": "core", "back_clk": "core", "fft_clk": "fft", "fabric_clk": "fabric"}
+ROOT_GATES = {
+    "u_cg_front.u_cell": "front_clk",
+    "u_cg_back.u_cell": "back_clk",
+    "u_bist.u_cg_bist.u_cell": "core_clk",
+}
+BIST_GATE = "u_bist.u_cg_bist.u_cell"
+FLOP = "sg13g2_sdfrbpq_1"
+GATES = {"sg13g2_inv_2": 2, "sg13g2_nand2_1": 2, "sg13g2_nor2_1": 2, "sg13g2_nand3_1": 1, "sg13g2_a21oi_1": 1,
+         "sg13g2_o21ai_1": 1, "sg13g2_xor2_1": 1, "sg13g2_mux2_1": 1, "sg13g2_buf_2": 2}
+FULL_CLUSTER = dict(GATES, sg13g2_antennanp=2, sg13g2_tielo=4, sg13g2_tiehi=1)
+CHANNEL_CLUSTER = {"sg13g2_mux2_1": 1, "sg13g2_nand2_1": 1, "sg13g2_nor2_1": 1, "sg13g2_inv_2": 1, "sg13g2_buf_2": 1,
+                   "sg13g2_antennanp": 1, "sg13g2_tielo": 2, "sg13g2_tiehi": 1}
+FLOPS_PER_CLUSTER = {"grid": (2, 4), "channel": (2, 4)}
+NOT_PLACEMENT = ("sg13g2_fill", "sg13g2_decap")
+RECORD_HEADER = ["cluster", "kind", "channel", "instance", "master", "x", "y", "orient", "clock"]
+ORIENTS = {"N", "S", "E", "W", "FN", "FS", "FE", "FW"}
+SHOWN = 5
+
+failures = []
+
+
+def fail(text):
+    failures.append(text)
+    print("FAIL", text)
+
+
+def fail_some(kind, items):
+    """Name the first few of a long list, then count them."""
+    for text in items[:SHOWN]:
+        fail(text)
+    if len(items) > SHOWN:
+        fail("%d more %s" % (len(items) - SHOWN, kind))
+
+
+def lef_directions():
+    platform = os.path.join(os.environ.get("FLOW_HOME", "/opt/orfs/flow"), "platforms/ihp-sg13g2/lef")
+    sram = os.path.join(os.environ.get("PDK_ROOT", "/opt/pdk"), "ihp-sg13g2/libs.ref/sg13g2_sram/lef")
+    files = [os.path.join(platform, "sg13g2_stdcell.lef")] + glob.glob(os.path.join(sram, "RM_IHPSG13_*.lef"))
+    directions = defaultdict(dict)
+    for path in files:
+        macro = pin = None
+        for line in open(path):
+            words = line.split()
+            if len(words) < 2:
+                continue
+            if words[0] == "MACRO":
+                macro, pin = words[1], None
+            elif words[0] == "PIN" and macro:
+                pin = words[1]
+            elif words[0] == "DIRECTION" and pin:
+                directions[macro][pin] = words[1]
+    return directions
+
+
+def read_record(path):
+    rows = []
+    with open(path, newline="") as lines:
+        reader = csv.reader(lines)
+        header = next(reader, None)
+        if header != RECORD_HEADER:
+            fail("record %s: header %s, expected %s" % (path, header, ",".join(RECORD_HEADER)))
+            return rows
+        for row in reader:
+            line = reader.line_num
+            if len(row) != len(RECORD_HEADER):
+                fail("record line %d unparsed: %s" % (line, ",".join(row)))
+                continue
+            entry = dict(zip(RECORD_HEADER, row))
+            try:
+                entry["x"], entry["y"] = float(entry["x"]), float(entry["y"])
+            except ValueError:
+                fail("record line %d unparsed: %s" % (line, ",".join(row)))
+                continue
+            if entry["kind"] not in FLOPS_PER_CLUSTER or entry["orient"] not in ORIENTS \
+                    or entry["clock"] not in CLOCKS + ["-"]:
+                fail("record line %d unparsed: %s" % (line, ",".join(row)))
+                continue
+            rows.append(entry)
+    return rows
+
+
+def is_flop(cell):
+    return re.match(r"sg13g2_s?df", cell) is not None
+
+
+def cluster_of(name):
+    match = re.match(r"(spare_(?:g\d+_\d+|c\d+_\d+|a\d+))_\w+$", name)
+    if not match:
+        return None
+    return match.group(1)
+
+
+def nearest(points, targets):
+    """Distance from each point to the nearest target and that target's index."""
+    if not len(targets):
+        return np.full(len(points), np.inf), np.zeros(len(points), dtype=int)
+    points, targets = np.asarray(points), np.asarray(targets)
+    distances, indices = [], []
+    for start in range(0, len(points), 2048):
+        block = points[start:start + 2048]
+        squares = ((block[:, None, :] - targets[None, :, :]) ** 2).sum(axis=2)
+        index = squares.argmin(axis=1)
+        indices.append(index)
+        distances.append(np.sqrt(squares[np.arange(len(block)), index]))
+    return np.concatenate(distances), np.concatenate(indices)
+
+
+def main():
+    if len(sys.argv) != 4:
+        raise SystemExit(__doc__)
+    layout, record_path, settings_path = sys.argv[1:]
+    try:
+        design = Def(layout)
+        settings = read_settings(settings_path)
+        sizes = lef_sizes()
+        directions = lef_directions()
+        record = read_record(record_path)
+    except (OSError, SystemExit, StopIteration, AttributeError) as error:
+        print("FAIL spare report: cannot read its inputs: %s" % error)
+        sys.exit(1)
+    for key in ("CORE_AREA", "MACRO_CHANNEL"):
+        if key not in settings:
+            print("FAIL spare report: the flow settings have no " + key)
+            sys.exit(1)
+
+    # connections
+    pins_of = defaultdict(dict)
+    driver = {}
+    loads = defaultdict(list)
+    for net, connections in design.nets.items():
+        for owner, pin in connections:
+            if pin in pins_of[owner]:
+                fail("pin %s %s is on the nets %s and %s" % (owner, pin, pins_of[owner][pin], net))
+            pins_of[owner][pin] = net
+            if owner == "PIN":
+                output = design.directions.get(pin) == "INPUT"
+            elif owner in design.components:
+                output = directions[design.components[owner][0]].get(pin) == "OUTPUT"
+            else:
+                fail("net %s names an instance %s that is not in the layout" % (net, owner))
+                continue
+            if output:
+                driver[net] = (owner, pin)
+            else:
+                loads[net].append((owner, pin))
+
+    def master(name):
+        return design.components[name][0]
+
+    def clock_of(name):
+        """The clock net behind a CLK pin, through the tree and the
+        register-level gates."""
+        net = pins_of[name].get("CLK")
+        for _ in range(100):
+            if net is None or net not in driver:
+                return None
+            owner, pin = driver[net]
+            if owner == "PIN":
+                return pin if pin in CLOCKS else None
+            if owner in ROOT_GATES:
+                return ROOT_GATES[owner]
+            if master(owner).startswith("sg13g2_slgcp"):
+                net = pins_of[owner].get("CLK")
+            elif re.match(r"sg13g2_(buf|inv)_", master(owner)):
+                net = pins_of[owner].get("A")
+            else:
+                return None
+        return None
+
+    def behind_bist_gate(name):
+        net = pins_of[name].get("CLK")
+        for _ in range(100):
+            if net is None or net not in driver or driver[net][0] == "PIN":
+                return False
+            owner = driver[net][0]
+            if owner == BIST_GATE:
+                return True
+            net = pins_of[owner].get("CLK", pins_of[owner].get("A"))
+        return False
+
+    def from_port(net, port):
+        """net comes from port through buffers and pairs of inverters."""
+        inverted = False
+        for _ in range(64):
+            if net is None or net not in driver:
+                return False
+            owner, pin = driver[net]
+            if owner == "PIN":
+                return pin == port and not inverted
+            if not re.match(r"sg13g2_(buf|inv|dlygate)", master(owner)):
+                return False
+            inverted ^= master(owner).startswith("sg13g2_inv")
+            net = pins_of[owner].get("A")
+        return False
+
+    def net_of(name, pin):
+        return pins_of[name].get(pin, "no net")
+
+    def tie_of(name, pin):
+        net = pins_of[name].get(pin)
+        if net is None or net not in driver or driver[net][0] == "PIN":
+            return None
+        return master(driver[net][0])
+
+    # placement
+    box = {name: cell_box(design, sizes, name) for name, (_, location) in design.components.items() if location}
+    unplaced = [name for name, (cell, _) in design.components.items()
+                if name not in box and (name.startswith("spare_") or is_flop(cell))]
+    fail_some("unplaced cells", ["%s is not placed" % name for name in unplaced])
+
+    def centre(name):
+        b = box[name]
+        return ((b[0] + b[2]) / 2, (b[1] + b[3]) / 2)
+
+    # channels between stacked macros
+    macros = {name.split(".")[0]: box[name] for name, (cell, _) in design.components.items()
+              if cell.startswith("RM_IHPSG13") and name in box}
+    gap = 2 * float(settings["MACRO_CHANNEL"])
+    channels = {}
+    for upper, a in macros.items():
+        for lower, b in macros.items():
+            left, right = max(a[0], b[0]), min(a[2], b[2])
+            if upper != lower and left < right and b[3] <= a[1] <= b[3] + gap:
+                channels[upper + "/" + lower] = (left, b[3], right, a[1])
+
+    def channel_of(point):
+        for name, (x1, y1, x2, y2) in channels.items():
+            if x1 <= point[0] <= x2 and y1 <= point[1] <= y2:
+                return name
+        return None
+
+    # spare cells and clusters
+    spares = sorted(name for name in design.components if name.startswith("spare_"))
+    if not spares:
+        fail("no spare cells in %s" % layout)
+    cluster = {name: cluster_of(name) for name in spares}
+    fail_some("spare cells without a cluster", ["spare cell %s has no cluster in its name" % name
+                                                for name in spares if cluster[name] is None])
+    members = defaultdict(list)
+    for name in spares:
+        if cluster[name]:
+            members[cluster[name]].append(name)
+    kind = {c: "channel" if c.startswith("spare_c") else "grid" for c in members}
+    flops = [name for name in spares if is_flop(master(name))]
+    spare_clock = {name: clock_of(name) for name in flops}
+
+    added = sum(c.startswith("spare_a") for c in members)
+    print("spare cells: %d in %d clusters (%d full on the grid, %d full added, %d channel)"
+          % (len(spares), len(members), sum(k == "grid" for k in kind.values()) - added, added,
+             sum(k == "channel" for k in kind.values())))
+    print("spare cells by type: " + ", ".join("%s %d" % item for item in sorted(Counter(map(master, spares)).items())))
+    by_clock = Counter(spare_clock.values())
+    print("spare flops by clock: " + ", ".join("%s %d" % (c, by_clock[c]) for c in CLOCKS))
+
+    clocks_of_cluster = {c: "+".join(sorted({str(spare_clock[n]) for n in names if n in spare_clock},
+                                            key=lambda c: CLOCKS.index(c) if c in CLOCKS else 9))
+                         for c, names in members.items()}
+    for group in ("grid", "channel"):
+        counts = Counter(clocks_of_cluster[c] for c in members if kind[c] == group)
+        print("spare clusters %s by clock: %s" % (group, ", ".join("%s %d" % item for item in sorted(counts.items()))
+                                                  or "none"))
+
+    # make-up of each cluster
+    findings = []
+    for c, names in sorted(members.items()):
+        plan = FULL_CLUSTER if kind[c] == "grid" else CHANNEL_CLUSTER
+        held = Counter(map(master, names))
+        low, high = FLOPS_PER_CLUSTER[kind[c]]
+        extra = sorted(set(held) - set(plan) - {FLOP})
+        held[FLOP] = sum(count for cell, count in held.items() if is_flop(cell))
+        wrong = ["%s %d of %d" % (cell, held[cell], count) for cell, count in sorted(plan.items()) if held[cell] != count]
+        if not low <= held[FLOP] <= high:
+            wrong.append("%s %d of %d to %d" % (FLOP, held[FLOP], low, high))
+        if wrong or extra:
+            findings.append("cluster %s holds %s" % (c, ", ".join(wrong + ["unplanned " + cell for cell in extra])))
+        where = {channel_of(centre(n)) for n in names if n in box}
+        if kind[c] == "grid" and where != {None}:
+            findings.append("grid cluster %s lies in the channel %s" % (c, ", ".join(sorted(filter(None, where)))))
+        if kind[c] == "channel" and (len(where) != 1 or None in where):
+            findings.append("channel cluster %s lies outside a channel or across two" % c)
+    fail_some("cluster findings", findings)
+
+    # area and utilization, cells without fill and decap, as in the floorplan check
+    core = [float(v) for v in settings["CORE_AREA"].split()]
+    core_area = (core[2] - core[0]) * (core[3] - core[1])
+
+    def area(name):
+        b = box[name]
+        return (b[2] - b[0]) * (b[3] - b[1])
+
+    cell_area = sum(area(n) for n, (cell, _) in design.components.items()
+                    if n in box and not cell.startswith(NOT_PLACEMENT))
+    spare_area = sum(area(n) for n in spares if n in box)
+    print("spare area: %.0f um2; utilization %.2f%% with spares, %.2f%% without"
+          % (spare_area, 100 * cell_area / core_area, 100 * (cell_area - spare_area) / core_area))
+
+    # registers by clock
+    registers = [n for n, (cell, _) in design.components.items()
+                 if is_flop(cell) and not n.startswith("spare_") and n in box]
+    register_clock = {n: clock_of(n) for n in registers}
+    fail_some("registers on no clock", ["register %s: clock not traced to %s" % (n, ", ".join(CLOCKS))
+                                        for n in registers if register_clock[n] is None])
+    bist = sum(behind_bist_gate(n) for n in registers)
+    register_channel = {n: channel_of(centre(n)) for n in registers}
+    flop_channel = {n: channel_of(centre(n)) for n in flops if n in box}
+
+    # nearest spare flop of the same clock, in the register's own channel or
+    # outside every channel
+    for clock in CLOCKS:
+        mine = [n for n in registers if register_clock[n] == clock]
+        spare = [n for n in flops if spare_clock[n] == clock and n in box]
+        if not mine:
+            fail("spare coverage %s: no registers on this clock" % clock)
+            continue
+        if not spare:
+            fail("spare coverage %s: %d registers and no spare flop on this clock" % (clock, len(mine)))
+            continue
+        worst = (-1.0, None, None)
+        beyond = []
+        for where in set(register_channel[n] for n in mine):
+            group = [n for n in mine if register_channel[n] == where]
+            targets = [n for n in spare if flop_channel[n] == where]
+            if not targets:
+                fail("spare coverage %s: %d registers in %s and no spare flop of the clock there"
+                     % (clock, len(group), where or "the core band"))
+                continue
+            distances, indices = nearest([centre(n) for n in group], [centre(n) for n in targets])
+            for n, distance, index in zip(group, distances, indices):
+                target = targets[index]
+                if distance > worst[0]:
+                    worst = (distance, n, target)
+                if distance > REACH:
+                    beyond.append((distance, n, target, where))
+        note = " (%d behind the BIST gate)" % bist if clock == "core_clk" else ""
+        if worst[1] is None:
+            continue
+        print("spare coverage %s: %d registers%s, %d spare flops, largest distance %.1f um (%s to %s)"
+              % (clock, len(mine), note, len(spare), worst[0], worst[1], worst[2]))
+        if beyond:
+            beyond.sort(reverse=True)
+            fail("spare coverage %s: %d registers beyond %.0f um of a spare flop of their clock" % (clock, len(beyond), REACH))
+            fail_some("%s registers beyond reach" % clock, ["spare coverage %s: %s%s lies %.1f um from the nearest spare flop %s"
+                                                 % (clock, n, " in %s" % where if where else "", distance, target)
+                                                 for distance, n, target, where in beyond])
+
+    # nearest full cluster from registers outside channels (a figure only)
+    grid_cells = [n for n in spares if n in box and cluster[n] and kind[cluster[n]] == "grid"]
+    outside = [n for n in registers if register_channel[n] is None]
+    distances, indices = nearest([centre(n) for n in outside], [centre(n) for n in grid_cells])
+    if len(outside) and grid_cells:
+        index = int(distances.argmax())
+        print("spare cluster reach outside channels: %d registers, largest distance to a full cluster %.1f um (%s to %s)"
+              % (len(outside), distances[index], outside[index], cluster[grid_cells[indices[index]]]))
+    else:
+        fail("spare cluster reach outside channels: %d registers, %d full cluster cells" % (len(outside), len(grid_cells)))
+
+    # nearest cluster of its own channel from each channel register
+    for name in sorted(channels):
+        group = [n for n in registers if register_channel[n] == name]
+        cells = [n for n in spares if n in box and channel_of(centre(n)) == name]
+        owners = sorted({cluster[n] for n in cells if cluster[n]})
+        if not group:
+            print("spare channel %s: no registers, %d clusters" % (name, len(owners)))
+            continue
+        if not cells:
+            fail("spare channel %s: %d registers and no cluster" % (name, len(group)))
+            continue
+        distances, indices = nearest([centre(n) for n in group], [centre(n) for n in cells])
+        index = int(distances.argmax())
+        target = cluster[cells[indices[index]]]
+        print("spare channel %s: %d registers, %d clusters, largest distance to a cluster %.1f um (%s to %s)"
+              % (name, len(group), len(owners), distances[index], group[index], target))
+        beyond = sorted(((d, n) for n, d in zip(group, distances) if d > REACH), reverse=True)
+        if beyond:
+            fail("spare channel %s: %d registers beyond %.0f um of a cluster of the channel" % (name, len(beyond), REACH))
+            fail_some("registers of %s beyond reach" % name, ["spare channel %s: %s lies %.1f um from the nearest cluster"
+                                                         % (name, n, d) for d, n in beyond])
+
+    # tie fanout
+    ties = [n for n in spares if master(n) in ("sg13g2_tielo", "sg13g2_tiehi")]
+    fanout = {n: len(loads.get(pins_of[n].get("L_LO", pins_of[n].get("L_HI")), [])) for n in ties}
+    if ties:
+        top = max(ties, key=fanout.get)
+        print("spare ties: %d cells, largest fanout %d (%s)" % (len(ties), fanout[top], top))
+    fail_some("tie cells over their fanout", ["tie %s drives %d pins" % (n, fanout[n])
+                                              for n in ties if fanout[n] > TIE_FANOUT])
+
+    # connections
+    findings = []
+    gates = [n for n in spares if master(n) in GATES]
+    for name in gates:
+        for pin, direction in sorted(directions[master(name)].items()):
+            net = pins_of[name].get(pin)
+            if direction == "INPUT" and tie_of(name, pin) != "sg13g2_tielo":
+                findings.append("spare gate %s: %s is on %s, not a tielo output" % (name, pin, net or "no net"))
+            if direction == "OUTPUT" and net and loads.get(net):
+                findings.append("spare gate %s: %s drives %d pins" % (name, pin, len(loads[net])))
+    for name in flops:
+        if tie_of(name, "D") != "sg13g2_tielo":
+            findings.append("spare flop %s: D is on %s, not a tielo output" % (name, net_of(name, "D")))
+        if tie_of(name, "RESET_B") != "sg13g2_tiehi":
+            findings.append("spare flop %s: RESET_B is on %s, not a tiehi output" % (name, net_of(name, "RESET_B")))
+        if not from_port(pins_of[name].get("SCE"), "scan_en"):
+            findings.append("spare flop %s: SCE is on %s, not scan_en" % (name, net_of(name, "SCE")))
+        if pins_of[name].get("SCD") not in driver:
+            findings.append("spare flop %s: SCD is not on a scan chain" % name)
+        if spare_clock[name] is None:
+            findings.append("spare flop %s: CLK is on %s, not a clock net" % (name, net_of(name, "CLK")))
+    diodes = [n for n in spares if master(n) == "sg13g2_antennanp"]
+    for name in diodes:
+        if pins_of[name]:
+            findings.append("spare diode %s: %s connected" % (name, ", ".join(sorted(pins_of[name]))))
+    print("spare connections: %d gates, %d flops, %d diodes checked, %d findings"
+          % (len(gates), len(flops), len(diodes), len(findings)))
+    fail_some("connection findings", findings)
+
+    # the record against the layout
+    recorded = {}
+    removed, resized, moved, reclocked, findings = [], [], [], [], []
+    for entry in record:
+        name = entry["instance"]
+        if name in recorded:
+            findings.append("record lists %s twice" % name)
+        recorded[name] = entry
+        if entry["cluster"] != cluster_of(name):
+            findings.append("record puts %s in cluster %s" % (name, entry["cluster"]))
+        if name not in design.components:
+            removed.append(entry)
+            continue
+        cell, location = design.components[name]
+        if cell != entry["master"]:
+            resized.append("spare %s is a %s, record %s" % (name, cell, entry["master"]))
+        if location is None or abs(location[0] - entry["x"]) > 5e-4 or abs(location[1] - entry["y"]) > 5e-4 \
+                or location[2] != entry["orient"]:
+            where = "unplaced" if location is None else "at %.3f %.3f %s" % location[:3]
+            moved.append("spare %s is %s, record %.3f %.3f %s" % (name, where, entry["x"], entry["y"], entry["orient"]))
+        if name in spare_clock and entry["clock"] != spare_clock[name]:
+            if DOMAIN.get(spare_clock[name]) == DOMAIN.get(entry["clock"]):
+                reclocked.append(name)
+            else:
+                findings.append("spare flop %s is on %s, record %s" % (name, spare_clock[name] or "no clock", entry["clock"]))
+        if cluster[name] and entry["kind"] != kind[cluster[name]]:
+            findings.append("record gives %s the kind %s" % (name, entry["kind"]))
+        where = channel_of(centre(name)) if name in box else None
+        if entry["kind"] == "channel" and entry["channel"] != where:
+            findings.append("record puts %s in the channel %s, layout %s" % (name, entry["channel"], where))
+    unrecorded = [n for n in spares if n not in recorded]
+
+    # A flow step before the tree may hang a core spare flop on another core
+    # clock net to keep the placed registers covered, so only a change of
+    # domain fails.
+    print("spare flops on another core clock net than at insertion: %d%s"
+          % (len(reclocked), " (%s)" % " ".join(reclocked) if reclocked else ""))
+    print("spare record: %d lines, %d removed, %d resized, %d moved, %d spare cells not recorded"
+          % (len(record), len(removed), len(resized), len(moved), len(unrecorded)))
+    if not record:
+        fail("record %s lists no spare cells" % record_path)
+
+    # a cluster that is gone is named once, other removed cells one by one
+    lost = defaultdict(list)
+    for entry in removed:
+        lost[entry["cluster"]].append(entry["instance"])
+    recorded_size = Counter(entry["cluster"] for entry in record)
+    gone = []
+    for c, names in sorted(lost.items()):
+        if len(names) == recorded_size[c]:
+            gone.append("spare cluster %s removed (all %d recorded cells missing)" % (c, len(names)))
+        else:
+            gone += ["spare %s removed" % name for name in names]
+    fail_some("removed spares", gone)
+    fail_some("resized spares", resized)
+    fail_some("moved spares", moved)
+    fail_some("unrecorded spares", ["spare %s is not in the record" % n for n in unrecorded])
+    fail_some("record findings", findings)
+
+    if failures:
+        print("FAIL %d findings" % len(failures))
+        sys.exit(1)
+    print("spare report passed")
+
+
+if __name__ == "__main__":
+    main()
