@@ -406,3 +406,102 @@ check belonged to the ECO alone.
        samples, a rate of 289,910 units) and fails below 13 samples. It is
        an own check, not a sign-off goal.
      - make slope-long, and its failure on the release 1.2 RTL.
+
+Review of the spare cells (release 1.4)
+---------------------------------------
+
+The plan for release 1.4's spare cells and the release 1.5 change that they
+must carry was reviewed by working that change through the plan: the count
+snapshot's timing and its reset behaviour, the flow's placement steps, the
+SRAM channels' registers and their distance to a legal cluster site, the
+clock nets at both ends of the count transfer, the antenna rule on a long new
+net, and the power of the spare flops. It gave six findings.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 8 34 30 20
+
+   * - id
+     - severity
+     - failing case
+     - fix
+     - covered by
+   * - DR-27
+     - high
+     - The count snapshots run continuously (one is at most 320 ns old) and
+       the planned flag stays 1 from the saturating update to the next
+       packet. A host that clears ``SLOPE`` after a saturation at symbol 200
+       of a 1,512-symbol packet sees it set again within 320 ns, for the
+       remaining 4.7 ms and through the next, unsaturated packet's read. After
+       a fabric reset alone the second snapshot sets ``SLOPE`` from a
+       saturation made before the reset.
+     - ``STATUS[4]`` is set on a rise of the received bit (a primed snapshot
+       shows 1 and the previous one 0), never on its level, with no extra
+       flop. The specification gives the set cycle (Spare cells, Release 1.5
+       through the spares).
+     - Release 1.5, not yet run: its bench cases of a clear after a
+       saturation and of a fabric reset after a saturation.
+   * - DR-28
+     - medium
+     - The chains are stitched in the hook after the first global placement,
+       and the second global placement moves every cell that is not FIRM or
+       FIXED. Spare gates and ties connect only to one another and would
+       float, spare flops would be pulled to their chain neighbours, and the
+       grid, the 150 um coverage and each cluster's clock choice would be
+       lost before legalization.
+     - The spares are created FIRM at their sites in that hook, before the
+       stitch, as the SRAM registers and root clock gates are. The spare
+       report runs after detailed placement and on the final layout, and
+       counts spares moved (Spare cells, Insertion).
+     - The spare report in CI (``make spare-report`` on the placed layout) and
+       under ``make signoff`` (final layout): 0 removed, 0 resized, 0 moved.
+   * - DR-29
+     - medium
+     - Clusters were barred from macro channels. ``u_symbuf0``'s read and
+       input registers stand 17 to 40 um from its B_DOUT pins along 30 to
+       298 um of x, and the nearest legal cluster site is near x 743 um, 450
+       to 700 um away with no route across the macros. About 400 of the 960
+       SRAM wrapper registers are out of reach, and the coverage rule fails
+       on the base by construction.
+     - Small clusters inside each macro channel among the wrapper registers,
+       about every 200 um, on those registers' clock nets; grid rows aligned
+       to the core band's edges (Spare cells, Grid and Channel clusters).
+     - The spare report's distance from each channel register to its
+       channel's cluster: 100.8 to 119.8 um over the six channels.
+   * - DR-30
+     - medium
+     - Coverage was checked per domain. The count transfer's source (ungated
+       ``core_clk``) sits between the AHB registers (fabric) and the tracker
+       (``back_clk``). A release 1.5 hold bit built from a ``back_clk`` spare
+       without a reset keeps a stale 1 through a core reset alone while
+       listening (root gate closed), and the first snapshot after it sets
+       ``STATUS[4]`` with no saturation.
+     - Coverage per clock net (ungated ``core_clk``, ``front_clk``,
+       ``back_clk``, ``fft_clk``, ``fabric_clk``); clusters near ungated core
+       logic get an ungated flop; the release 1.5 hold bit on ungated
+       ``core_clk`` or reset by the core reset (Spare cells, Clock nets of the
+       spare flops).
+     - The spare report per clock net (largest distance 137.7 um of 150).
+       Release 1.5, not yet run: its bench case of a core reset alone after a
+       saturation.
+   * - DR-31
+     - low
+     - A metal-only change can't add an antenna diode, and the base flow
+       needed 18 to 33 after routing. With the kit's cumulative ratio of 200
+       a 0.24 um2 input allows about 240 um of minimum-width wire, and the
+       release 1.5 net from the tracker to the count transfer is several
+       hundred um.
+     - Two ``antennanp`` cells in a full cluster and one in a channel
+       cluster, pins open (Spare cells, Clusters).
+     - Release 1.5, not yet run: sign-off's antenna check on its layout. In
+       release 1.4 the spare report checks that every diode pin is open.
+   * - DR-32
+     - low
+     - The plan claimed 0.5 mW on the virus and nothing while listening.
+       About 190 spare clock pins and their tree leaves come to about 0.9 mW
+       on the virus, and the FFT, fabric and ungated core spares clock while
+       listening (about 0.1 mW). Both targets still hold.
+     - Both figures restated and measured in the two power runs (Spare
+       cells, Power).
+     - Sign-off's power goal and the idle power check on the release 1.4
+       layout; ``make power-groups`` gives the spares' own share.

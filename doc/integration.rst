@@ -18,14 +18,16 @@ checks passed, a worst setup slack of +0.741 ns at the slow corner and a
 worst hold slack of +0.061 ns at the fast corner. Power, supply currents and
 drop are those of the power virus (see Power).
 
-Release 1.3 (commit 3d1156e) was release 1.2 with the tracker's slope range
-widened by a functional ECO on the routed release 1.2 database, with the
-ports, pins, die, supply taps and clock tree of release 1.2. Its sign-off
-gave a worst setup slack of +0.254 ns at the slow corner, a worst hold slack
-of +0.066 ns at the fast corner and 74.5 mW on the power virus, and its views
-are rebuilt from its own commit. Release 1.4 has the wider slope in its
-sources (Specification, Slope range) and is laid out again. Its layout has
-not been signed off yet, so the figures here are those of earlier releases.
+Release 1.4 is a new base: release 1.3's function, with the wider slope in
+its sources (Specification, Slope range), laid out again with spare cells
+for metal-only fixes (see Spare cells). Its whole sign-off gave a worst setup
+slack of +0.586 ns at the slow corner, a worst hold slack of +0.051 ns at the
+fast corner and 77.6 mW on the power virus. Every view of release 1.4 is new:
+the ports, pin positions, die, supply taps and clock pins are those of
+release 1.3, and the layout, netlist, parasitics, timing models and scan
+chains have changed. Where a figure below still names release 1.1 or 1.2,
+it has not been measured again. Release 1.3 (commit 3d1156e) is rebuilt
+from its own commit.
 
 
 Hand-off views
@@ -242,17 +244,17 @@ as asynchronous and time no path between them through the block.
      - 140 MHz
      - west
      - y 907.62
-     - 12,099, and 26 SRAM clock pins
+     - 12,336 (229 of them spare), and 26 SRAM clock pins
    * - ``fft_clk``
      - 80 MHz
      - west
      - y 908.46
-     - 255
+     - 277 (22 spare)
    * - ``fabric_clk``
      - 50 MHz, also TCK
      - north
      - x 1,338.72
-     - 286
+     - 293 (7 spare)
 
 ``core_clk`` reaches the three root clock gates first, and then a tree over
 the whole die, with 804 register-level gates at its leaves (mdet floorplan,
@@ -490,42 +492,43 @@ BIST engine as in release 1.1.
    * - 0
      - ``scan_in[0]``, ``scan_out[0]``
      - ``core_clk``
-     - 2,010
+     - 2,053
    * - 1
      - ``scan_in[1]``, ``scan_out[1]``
      - ``core_clk``
-     - 2,017
+     - 2,061
    * - 2
      - ``scan_in[2]``, ``scan_out[2]``
      - ``core_clk``
-     - 2,016
+     - 2,060
    * - 3
      - ``scan_in[3]``, ``scan_out[3]``
      - ``core_clk``
-     - 2,010
+     - 2,054
    * - 4
      - ``scan_in[4]``, ``scan_out[4]``
      - ``core_clk``
-     - 2,010
+     - 2,054
    * - 5
      - ``scan_in[5]``, ``scan_out[5]``
      - ``core_clk``
-     - 2,010
+     - 2,054
    * - 6
      - ``scan_in[6]``, ``scan_out[6]``
      - ``fft_clk``
-     - 255
+     - 277
    * - 7
      - ``scan_in[7]``, ``scan_out[7]``
      - ``fabric_clk``
-     - 286
+     - 293
 
 No chain inverts. A bit applied at ``scan_in[i]`` before rising edge n of the
 chain's clock appears at ``scan_out[i]`` after rising edge n + L - 1, where L
 is the chain's length. The lengths come from the scan flush (``make
 scan-flush CHECK_LAYOUT=routed``) of the final netlist of the whole sign-off,
-which shifted a pattern through all eight chains with no wrong bit. They
-change with every layout, because the chains are stitched by place.
+which shifted a pattern through all eight chains with no wrong bit. The
+spare flops are on the chains like any flop. The lengths change with every
+layout, because the chains are stitched by place.
 
 Memory BIST through the TAP
 ^^^^^^^^^^^^^^^^^^^^^^^^^^^
@@ -610,7 +613,7 @@ above the run's 18.5 us. The same runs pass on the synthesized netlist.
 Power
 -----
 
-.. list-table:: Power at the slow corner (1.08 V, 125 C), release 1.2
+.. list-table:: Power at the slow corner (1.08 V, 125 C), release 1.4
    :header-rows: 1
 
    * - activity
@@ -618,13 +621,20 @@ Power
      - of it
      - source
    * - power virus: back-to-back short-GI 64-QAM packets of one data symbol
-     - 74.5
-     - 16.5 clock (gates included), 10.2 macros, 0.10 leakage
-     - whole sign-off of release 1.2
+     - 77.6
+     - 18.2 clock (gates included), 10.2 macros, 0.11 leakage; 1.0 the
+       spare cells
+     - whole sign-off of release 1.4; spare cells from ``make power-groups``
    * - idle: listening, no packet, resets released
-     - 4.02
-     - 3.84 standard cells, 0.18 macros
+     - 5.01
+     - 4.83 standard cells, 0.18 macros; 0.31 the spare cells
      - ``make power-idle CHECK_LAYOUT=routed`` on the same layout
+
+The spare flops of release 1.4 clock in every cycle of their clock and
+load a constant. With their tree leaves they add about 2.7 mW on the virus
+and 1.0 mW while listening, where only those on ungated ``core_clk``,
+``fft_clk`` and ``fabric_clk`` clock (record "Spare cells: the new base of
+release 1.4"). The figures below are release 1.2's.
 
 Release 1.1 drew 91.9 mW on the virus and 8.09 mW of standard-cell power
 idle. Release 1.2 gates registers at their own level: 804 clock gates, each
@@ -644,14 +654,31 @@ symbol a packet, 65.2 mW for three and 60.9 mW for eight, and 74.1 mW for
 one with decoder stalls of 1 to 8 cycles, each over its whole run, so the
 virus is still the highest of these inputs with the gates in.
 
-The idle figure is 6.00% of the standard-cell power of the virus measured by
-the same script (3.84 of 63.99 mW), against the specification's 15%, and
-under the 6.47 mW aim of release 1.2. The script reports power with the
+In release 1.2 the idle figure was 6.00% of the standard-cell power of the
+virus measured by the same script (3.84 of 63.99 mW), against the
+specification's 15%, and under the 6.47 mW aim of release 1.2; in release
+1.4 it is 7.19% (4.83 of 67.07 mW). The script reports power with the
 sign-off's engine (OpenROAD), over the whole virus run and on the sign-off's
 slow-corner parasitics, so its virus total of 74.14 mW is within 0.6% of
 the sign-off's 74.52 mW. The idle run is recorded for 10 us from 3 us after
 the resets are released. Both simulations run without cell delays, so
 glitch power is left out. Power has been reported at the slow corner only.
+
+
+Spare cells
+-----------
+
+From release 1.4 the block carries 2,320 spare cells in 113 clusters for
+metal-only fixes (Specification, Spare cells): 95 full clusters on a grid of
+about 200 um over the standard-cell area and 18 small ones in the six
+channels between stacked SRAMs. Their inputs are tied (gates low, flop D
+low, reset high, scan enable on ``scan_en``), their outputs and diode pins
+are open, and the spare flops are clocked and on the scan chains. They are
+in the GDS, the netlist and the SPEF like any cell; in the timing models
+they appear only through the clock tree, which now reaches 258 more flops.
+A metal-only change (release 1.5 is the first) changes the layout, netlist,
+parasitics and timing models again, and the abstract, pins and supply taps
+not at all.
 
 
 Open points and estimates

@@ -707,6 +707,638 @@ step. It repairs capacitance, slew, fanout and hold on the routed database
 without a change of function, and it stays.
 
 
+Spare cells
+-----------
+
+From release 1.4 the layout carries spare gates and flops with their inputs
+tied, so that a fault found after the masks are made can be fixed in metal
+and vias alone. Spares have to be in the base masks, which is why release
+1.4 is a new base. The next change (release 1.5, ``STATUS[4]``) is walked
+through them below.
+
+Clusters
+~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - cluster
+     - cells
+     - area
+   * - full
+     - 2 ``sg13g2_sdfrbpq_1``, 2 ``inv_2``, 2 ``nand2_1``, 2 ``nor2_1``, one
+       each of ``nand3_1``, ``a21oi_1``, ``o21ai_1``, ``xor2_1`` and
+       ``mux2_1``, 2 ``buf_2``, 2 ``antennanp``, 4 ``tielo``, 1 ``tiehi``
+       (22 cells); up to two more flops where a clock net needs them
+     - 296 um2, and 64 um2 a further flop
+   * - channel
+     - 2 flops, one each of ``mux2_1``, ``nand2_1``, ``nor2_1``, ``inv_2``,
+       ``buf_2`` and ``antennanp``, 2 ``tielo``, 1 ``tiehi`` (11 cells); up to
+       two more flops
+     - 203 um2, and 64 um2 a further flop
+
+Every gate input is low and every flop loads a constant: D low, RESET_B
+high, SCE on ``scan_en``, SCD on its scan chain. The 28 low inputs of a full
+cluster take four ``tielo`` cells and its two resets one ``tiehi``, so no
+tie cell drives more than eight pins (the kit's fanout limit); a further
+flop takes the spare inputs of the same ties. The diode pins stay open
+(DR-31). A cluster is two rows of 3.78 um, with the flops at its west end,
+one in each row, and any further flop beside the first; the flops' position
+is the point from which a cluster's reach is planned. Space is kept for four
+flops (68.6 um by 7.56 um) wherever a cluster goes.
+
+Grid
+~~~~
+
+The core band lies between the south macro rows and the north ones, less
+the 10 um keep-out: y = 359.36 to 1,316.78 um. Its 949.9 um, less a
+cluster's height, make five rows 190.0 um apart, the lowest and highest on
+the band's edges (DR-29), and the same pitch continues outside the band: one
+row at y 170 in the south gap between the macro rows and two at y 1,500 and
+1,690 in the north one. The core's 2,727.4 um, less a cluster's width, make
+12 columns 221.6 um apart, and every other row is shifted by half a column,
+so the rows hold 13 and 12 sites. A staggered grid reaches every point within
+127 um (the circumradius of its triangle of 221.6 um and 190 um), where a
+square grid of the same count leaves 140 um, and the coverage rule below is
+150 um. A grid site is dropped where the cluster would lie under a macro, in
+its keep-out, under a blockage or in a macro channel, and otherwise moved to
+the nearest free spot within 50 um (rows, fixed SRAM registers, root clock
+gates and other clusters). A site with no register within 150 um is dropped
+as well (one, in the south gap).
+
+Registers still beyond 140 um of every cluster get an added full cluster at
+the free spot nearest the middle of the largest group of them. Seven were
+added: two in the pocket under ``u_chraw0`` east of ``u_sinrmem`` (x 521 and
+766, y 1,470), one just east of ``u_chraw0`` (x 862, y 1,550), one by
+``u_qmem0``'s west end (x 1,864, y 1,470), two under the AHB pins (x 1,021
+and 1,209, y 1,807), and one at the east end of the band's lowest row, where
+the stagger leaves the SRAM input registers of ``u_qmem1`` 160 um from a
+flop.
+
+Channel clusters
+~~~~~~~~~~~~~~~~
+
+The six channels between stacked macros hold the SRAM wrapper registers of
+the upper macro (DR-29), and no route crosses a macro to them. Each channel
+gets round(L / 200 um) small clusters spread evenly over the x span L of its
+registers, in the rows among them, clear of the channel mouths' blockages
+and the keep-out:
+
+.. list-table::
+   :header-rows: 1
+
+   * - channel
+     - registers
+     - clusters
+     - largest distance (um)
+   * - ``u_symbuf0`` / ``u_chraw0``
+     - 65
+     - 3
+     - 119.8
+   * - ``u_chraw0`` / ``u_sinrmem``
+     - 74
+     - 2
+     - 104.1
+   * - ``u_llrfifo0`` / ``u_qmem0``
+     - 39
+     - 3
+     - 119.3
+   * - ``u_qmem0`` / ``u_rmem``
+     - 234
+     - 4
+     - 100.8
+   * - ``u_chraw1`` / ``u_symbuf1``
+     - 65
+     - 3
+     - 119.5
+   * - ``u_qmem1`` / ``u_llrfifo1``
+     - 42
+     - 3
+     - 119.3
+
+Clock nets of the spare flops
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+A spare flop can serve only registers of its own clock net: ungated
+``core_clk``, ``front_clk`` or ``back_clk`` behind the root gates,
+``fft_clk`` or ``fabric_clk``. A gated spare can't serve logic that runs
+while its root gate is closed, and the register-level gates below a root
+gate count as that root's net, since a fix takes the cluster's multiplexer
+as hold path. The 44 registers behind the BIST's root gate count as ungated
+``core_clk``. Every register must have a spare flop of its clock net within
+150 um (channel registers one in their own channel, other registers one
+outside the channels), and every cluster with ungated core logic within reach
+has an ungated flop (DR-30).
+
+The first global placement leaves the registers far from where the layout
+puts them (in release 1.3's flow half of them moved more than 50 um between
+the first and second global placement), so the insertion places the
+pins and runs a trial global placement with the scan chains stitched, reads
+the registers' places from it, and undoes it. Each cluster then takes an
+ungated flop where ungated core registers lie within 175 um, an FFT or fabric
+flop where such registers lie within 175 um (they are few, and move most),
+and a greedy cover gives each register a flop of its clock net within
+125 um, with at most four flops a cluster, and finally within 145 um.
+After detailed placement a register beyond 145 um of every flop of its clock
+net takes the nearest core spare flop of another core clock net whose own
+registers keep a flop in reach: the core clock nets share the six core
+chains, so the chains stay as stitched. A cluster's last ungated flop is
+never taken. In the release 1.4 layout this moved two flops of the
+``u_llrfifo0`` / ``u_qmem0`` channel to ``back_clk``.
+
+Insertion
+~~~~~~~~~
+
+The spares are created in the hook after the first global placement, before
+the scan chains are stitched, as FIRM instances at their sites, as the SRAM
+registers and root clock gates are, so that the second global placement and
+every legalization leave them in place (DR-28). Gates, diodes and tie cells
+are dont_touch from their creation, flops once the tree is built (the tree
+builder reconnects their clock pins). The chains are stitched twice: once
+for the trial placement, and again with the spare flops, which join them by
+location like any flop. The insertion writes a record of every spare (name,
+cell, place, orientation, clock net).
+
+Figures
+~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - release 1.4 layout
+   * - clusters
+     - 113: 88 on the grid, 7 added, 18 in the channels
+   * - cells
+     - 2,320: 258 ``sdfrbpq_1``, 208 ``inv_2``, 208 ``nand2_1``, 208
+       ``nor2_1``, 95 ``nand3_1``, 95 ``a21oi_1``, 95 ``o21ai_1``, 95
+       ``xor2_1``, 113 ``mux2_1``, 208 ``buf_2``, 208 ``antennanp``, 416
+       ``tielo``, 113 ``tiehi``
+   * - spare flops by clock net
+     - ungated ``core_clk`` 48, ``front_clk`` 96, ``back_clk`` 85, ``fft_clk``
+       22, ``fabric_clk`` 7
+   * - area
+     - 33,786 um2
+   * - utilization without and with the spares
+     - 49.42% and 50.11% after detailed placement; 51.22% and 51.90% on the
+       final layout (limit 52%)
+   * - largest distance from a register to a spare flop of its clock net
+     - ``core_clk`` 137.3 um, ``front_clk`` 131.3, ``back_clk`` 137.7,
+       ``fft_clk`` 127.9, ``fabric_clk`` 119.6 (limit 150)
+   * - largest distance from a register outside the channels to a full
+       cluster
+     - 126.1 um
+   * - largest tie fanout
+     - 8
+
+The figures are those of the spare report (``make spare-report``) on the
+release 1.4 layout. The plan estimated about 90 full clusters and 28,000 um2
+for a utilization near 51.4%. The layout has more: the folded slope logic
+and repair leave the base at 51.22% where release 1.3 was at 50.8%, and the
+coverage rule took 7 added clusters and 32 flops beyond two a cluster, so the
+spares bring it to 51.90% of at most 52%.
+
+Power
+~~~~~
+
+Each spare flop's clock pin toggles every cycle of its clock and its data
+stays constant, which keeps the data pins timed in every mode. On the power
+virus all 258 clock pins toggle, with the tree leaves that drive them;
+while listening only the flops on ungated ``core_clk``, ``fft_clk`` and
+``fabric_clk`` (77) do. ``make power-groups`` gives the spares' own power
+(the unit ``spare``) in both runs; the release record gives the figures.
+
+How a metal-only fix uses them
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+A fix rewires spare cells with metal and vias only. A new register takes a
+spare flop of its clock net: its D pin is taken off the tie and joined to
+the new logic, and its Q off the scan chain only if the chain is rejoined
+round it. A register that needs an enable takes the cluster's multiplexer as
+hold path. A register that needs a reset takes its domain's reset net,
+through a spare buffer where that net's driver already drives eight loads. A
+new net longer than the kit's antenna ratio allows on one input (about
+240 um of minimum-width wire on a 0.24 um2 gate) takes the cluster's diode.
+No repair, tree or fill step may remove, resize or move a spare, and the
+spare report counts any that were.
+
+
+Release 1.5 through the spares
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Release 1.5 adds ``STATUS[4]`` (``SLOPE``, write 1 to clear), which tells the
+host that the slope reached its limit in a packet and that its LLRs from
+then on can't be trusted. The change is four flops and 13 gates, all taken
+from spare cells of the release 1.4 layout, with only metal and vias
+changed. It is walked here through the release 1.4 layout (make signoff build),
+using its final DEF, its final netlist and the spare record of the
+insertion. ``scripts/spare_walk.py`` reads the DEF and the record, checks
+every choice below and gives the figures in this section.
+
+The flag is set in the tracker and travels to the fabric as one more bit of
+the count snapshot, next to the 80 bits that the count transfer
+(``u_count_xfer``) already carries:
+
+#. The tracker's slope flag is set by any update of the slope register
+   (a gap step or the first loop cycle) that saturates, and is cleared at
+   the start of a packet's first data symbol (``trk_sym_start`` with
+   ``trk_pkt_first``). The clear wins. The flag is 1 from the cycle after
+   the saturating update.
+#. The transfer's source loads a hold bit from the flag whenever it loads
+   the other hold bits (``src_idle``), on ungated ``core_clk``.
+#. The destination loads a received bit from the hold bit at the
+   ``fabric_clk`` edge that takes the snapshot (``request_at_dst`` differs
+   from ``ack`` and no fabric clear), the edge that raises ``count_valid``.
+#. ``STATUS[4]`` is set at that same edge when the destination is primed,
+   the hold bit is 1 and the received bit is still 0, so a rise of the
+   received bit sets it and its level never does. A write to ``STATUS`` with
+   ``hwdata[4]`` at 1 clears it, and a set in the same cycle wins, as for
+   bits 0 to 3.
+
+The hold bit can't be sampled one cycle later, in the ``count_valid`` cycle,
+as the counters are: the acknowledge reaches the source through two
+``core_clk`` flops, and the source may reload its hold bits from 14.3 ns
+after the loading edge, before the next ``fabric_clk`` edge at 20 ns. So
+``STATUS[4]`` is set one ``fabric_clk`` edge before bits 0 to 3, which are
+set at the end of the ``count_valid`` cycle. Because read data is taken from
+the next value of ``STATUS``, a read whose address phase falls in the
+loading cycle already returns ``SLOPE`` at 1.
+
+For example, a host that clears ``SLOPE`` after a saturation at symbol 200
+of a long packet sees it stay clear for the rest of the packet, because
+every later snapshot shows 1 and the received bit is already 1. The next
+packet clears the flag at its first data symbol, the received bit returns
+to 0, and a saturation in that packet sets ``SLOPE`` again.
+
+Resets
+^^^^^^
+
+A core reset alone clears the flag, which takes the core reset. The hold
+bit has no reset, like the other hold bits of the transfer, and may keep a
+1 through the reset. It is never taken, because the destination takes a
+word only after the source toggles its request, and the source does that in
+the same cycle in which it reloads the hold bit with the cleared flag. The
+first snapshot after the reset shows 0, so ``SLOPE`` isn't set without a
+saturation.
+
+A fabric reset alone clears ``STATUS[4]`` and the primed state. The
+received bit has no reset and may keep a 1, but the first snapshot after
+the reset sets nothing, because the destination isn't primed, and it
+reloads the received bit. A saturation made before the reset therefore
+doesn't set ``SLOPE`` again from the second snapshot.
+
+Neither bit without a reset is seen before its first load: the received bit
+only reaches ``STATUS[4]`` once the destination is primed, and the hold bit
+only when the destination loads, so no four-state unknown reaches a port
+after reset.
+
+Flops
+^^^^^
+
+Every new flop takes a spare flop of its clock net. The clock column is
+traced through the clock tree in the DEF, not taken from the record. Each
+spare flop stays in its scan chain, so its Q drives the next chain element
+as before and the new logic as well, and its scan enable stays on
+``scan_en``.
+
+.. list-table:: New flops
+   :header-rows: 1
+
+   * - function
+     - spare
+     - clock
+     - reset
+     - from the logic it serves
+   * - slope flag
+     - ``spare_g07_05_flop3``
+     - ``back_clk``, as the tracker's slope register (behind
+       ``u_cg_back``)
+     - core reset (``net20265``)
+     - 108 um from ``u_trk.slope[30]``
+   * - hold bit
+     - ``spare_g08_05_flop0``
+     - ungated ``core_clk``
+     - none
+     - 78 um from ``u_count_xfer.request``
+   * - received bit
+     - ``spare_g08_05_flop2``
+     - ``fabric_clk``
+     - none
+     - 109 um from ``u_count_xfer.dst_valid``
+   * - ``STATUS[4]``
+     - ``spare_a03_flop1``
+     - ``fabric_clk``
+     - fabric reset (``net20235``)
+     - 123 um from ``u_ahb.status[0]``
+
+Each is the nearest spare flop of its clock net to its logic, except the
+received bit. The nearest ``fabric_clk`` spare to the destination is
+``spare_a03_flop1`` (69 um), which ``STATUS[4]`` needs, because it is also
+the only one near the AHB registers.
+
+Gates
+^^^^^
+
+The names in the logic column are the netlist nets of the release 1.4
+layout. New nets are named ``slope_*``, and a spare flop's output keeps the
+name of its chain net (``spare_..._scan_q``).
+
+.. list-table:: New gates
+   :header-rows: 1
+
+   * - spare
+     - inputs
+     - output
+   * - ``spare_g07_05_nor2_0``
+     - ``_031546_`` (update, active low), ``_064007_`` (saturation, active
+       low)
+     - ``slope_saturated``
+   * - ``spare_g07_05_o21ai``
+     - A1 flag, A2 ``slope_saturated``, B1 ``net22663`` (first data symbol,
+       active low)
+     - ``slope_flag_next_n``
+   * - ``spare_g07_05_inv0``
+     - ``slope_flag_next_n``
+     - ``slope_flag_next`` to the flag's D
+   * - ``spare_g08_05_mux2``
+     - A0 hold bit, A1 flag, S ``_002211_`` (``src_idle``)
+     - ``slope_hold_next`` to the hold bit's D
+   * - ``spare_g08_05_nand2_0``
+     - ``_001946_`` (load strobe), hold bit
+     - ``slope_take_n``
+   * - ``spare_g08_05_nand2_1``
+     - ``net21155`` (load strobe, active low), received bit
+     - ``slope_keep_n``
+   * - ``spare_g08_05_a21oi``
+     - A1 ``slope_take_n``, A2 ``slope_keep_n``, B1 on its tie (low)
+     - ``slope_received_next`` to the received bit's D
+   * - ``spare_a03_nand2_0``
+     - ``_002482_`` (``STATUS`` write strobe), ``net13868`` (``hwdata[4]``)
+     - ``slope_clear_n``
+   * - ``spare_a03_nand2_1``
+     - ``STATUS[4]``, ``slope_clear_n``
+     - ``slope_status_keep_n``
+   * - ``spare_a03_nand3``
+     - ``net15245`` (load strobe), ``u_ahb.primed``, hold bit
+     - ``slope_set_n``
+   * - ``spare_a03_o21ai``
+     - A1 ``slope_set_n``, A2 received bit, B1 ``slope_status_keep_n``
+     - ``slope_status_next`` to the D of ``STATUS[4]``
+   * - ``spare_a03_inv0``
+     - ``_027047_`` (bit 4 of ``ID``, ``LOOP``, ``DETECTED``, ``DROPPED``,
+       active low)
+     - ``slope_read_other``
+   * - ``spare_a03_a21oi``
+     - A1 ``_015423_`` (``STATUS`` addressed), A2 ``slope_status_next``, B1
+       ``slope_read_other``
+     - ``slope_read_n``, which takes the place of ``_027047_`` on input A of
+       ``_091733_``, the NOR that drives the D of ``ahb_hrdata[4]``
+
+The read path keeps ``_091733_``, whose other input is the address outside
+the map (``_015369_``), so ``ahb_hrdata[4]`` loads
+``STATUS[4]``'s next value when ``STATUS`` is read, and the other registers'
+bit 4 as before. The received bit's multiplexer is built from two NANDs and
+the cluster's ``a21oi`` (B1 low), because the cluster's one ``mux2_1`` holds
+the hold bit, and the destination's load strobe is already there in both
+senses.
+
+Tapped nets
+^^^^^^^^^^^
+
+The change adds loads to the following nets of the layout. The load count is
+the number of sink pins, and the fanout limit of the kit is 8. The distances
+are Manhattan distances between cell centres, from the net's driver and
+from its nearest present load to the new pin, and the new wire is the
+shorter of the two branches.
+
+.. list-table:: Nets the change taps
+   :header-rows: 1
+
+   * - net
+     - signal
+     - driver
+     - loads before, after
+     - new pin
+     - from driver, nearest load (um)
+     - new wire (um)
+   * - ``_031546_``
+     - slope update, active low
+     - ``_096231_`` (``a21oi_1``)
+     - 2, 3
+     - ``spare_g07_05_nor2_0/A``
+     - 96, 101
+     - 96
+   * - ``_064007_``
+     - saturation, active low
+     - ``_128692_`` (``inv_1``)
+     - 2, 3
+     - ``spare_g07_05_nor2_0/B``
+     - 118, 95
+     - 95
+   * - ``net22663``
+     - first data symbol, active low
+     - ``rebuffer22673`` (``inv_1``)
+     - 5, 6
+     - ``spare_g07_05_o21ai/B1``
+     - 81, 134
+     - 81
+   * - ``net20265``
+     - core reset (tracker)
+     - ``load_slew20275`` (``buf_2``)
+     - 6, 7
+     - ``spare_g07_05_flop3/RESET_B``
+     - 83, 43
+     - 43
+   * - ``_002211_``
+     - ``src_idle`` of the count transfer
+     - ``_066896_`` (``nor2_1``)
+     - 5, 6
+     - ``spare_g08_05_mux2/S``
+     - 97, 18
+     - 18
+   * - ``_001946_``
+     - destination load strobe
+     - ``_066631_`` (``and2_1``)
+     - 2, 3
+     - ``spare_g08_05_nand2_0/A``
+     - 62, 46
+     - 46
+   * - ``net21155``
+     - load strobe, active low
+     - ``rebuffer21165`` (``inv_1``)
+     - 5, 6
+     - ``spare_g08_05_nand2_1/A``
+     - 38, 41
+     - 38
+   * - ``net15245``
+     - load strobe, buffered
+     - ``load_slew15255`` (``buf_1``)
+     - 1, 2
+     - ``spare_a03_nand3/A``
+     - 102, 75
+     - 75
+   * - ``u_ahb.primed``
+     - primed
+     - ``u_ahb.primed`` (``sdfrbpq_1``)
+     - 3, 4
+     - ``spare_a03_nand3/B``
+     - 34, 34
+     - 34
+   * - ``_002482_``
+     - ``STATUS`` write strobe (byte 0)
+     - ``_067167_`` (``and4_1``)
+     - 4, 5
+     - ``spare_a03_nand2_0/A``
+     - 75, 87
+     - 75
+   * - ``net13868``
+     - ``hwdata[4]``
+     - ``input13878`` (``buf_1``)
+     - 1, 2
+     - ``spare_a03_nand2_0/B``
+     - 100, 107
+     - 100
+   * - ``net20235``
+     - fabric reset (AHB registers)
+     - ``load_slew20245`` (``buf_1``)
+     - 3, 4
+     - ``spare_a03_flop1/RESET_B``
+     - 63, 48
+     - 48
+   * - ``_015423_``
+     - ``STATUS`` addressed
+     - ``_080108_`` (``nor3_1``)
+     - 4, 5
+     - ``spare_a03_a21oi/A1``
+     - 56, 58
+     - 56
+   * - ``_027047_``
+     - bit 4 of the other registers, active low
+     - ``_091732_`` (``a221oi_1``)
+     - 1, 1
+     - ``spare_a03_inv0/A``, in place of ``_091733_/A``
+     - 57, none
+     - 57
+
+No tapped net reaches the limit, so no spare buffer is needed. Two nets were
+passed over because they are full or nearly so: the fabric reset nets next
+to ``spare_a03`` (``net20225`` and ``net20236``) already drive 8 loads, so
+``STATUS[4]`` takes ``net20235`` (48 um away), and the destination's
+buffered load strobe ``net21167`` drives 7, so the new loads take
+``_001946_`` and ``net15245``.
+
+New nets and diodes
+^^^^^^^^^^^^^^^^^^^
+
+A minimum-size input (0.24 um2) takes about 240 um of minimum-width wire
+under the kit's cumulative antenna ratio of 200. The lengths here are
+estimates between cell centres, and a routed net runs about 20% longer, so
+every net estimated above 200 um takes a spare diode at its far end. A
+metal-only change can't add one later.
+
+.. list-table:: New nets above 100 um
+   :header-rows: 1
+
+   * - net
+     - from, to
+     - new wire (um)
+     - diode
+   * - flag (``spare_g07_05_flop3_scan_q``)
+     - ``spare_g07_05``, ``spare_g08_05_mux2/A1``
+     - 313
+     - ``spare_g08_05_diode0``
+   * - hold bit (``spare_g08_05_flop0_scan_q``)
+     - ``spare_g08_05``, ``spare_a03_nand3/C``
+     - 233
+     - ``spare_a03_diode0``
+   * - received bit (``spare_g08_05_flop2_scan_q``)
+     - ``spare_g08_05``, ``spare_a03_o21ai/A2``
+     - 213
+     - ``spare_a03_diode1``
+
+The received bit's net is 200 um without its diode, at the limit, so it
+takes one as well. Every other new net stays inside its cluster and is at
+most 29 um long. The
+change adds about 1,870 um of wire in all, diode branches included.
+
+Clusters and clocks
+^^^^^^^^^^^^^^^^^^^
+
+The change uses three clusters, in a line from the tracker to the AHB
+registers:
+
+.. list-table:: Clusters used
+   :header-rows: 1
+
+   * - cluster
+     - where
+     - flops
+     - gates and diodes
+     - left free
+   * - ``spare_g07_05`` (grid)
+     - beside the tracker's loop filter
+     - ``flop3`` (``back_clk``)
+     - ``nor2_0``, ``o21ai``, ``inv0``
+     - flops on ``core_clk``, ``front_clk``, ``fabric_clk``, and the rest of
+       the gates
+   * - ``spare_g08_05`` (grid)
+     - by the count transfer, between both ends
+     - ``flop0`` (ungated ``core_clk``), ``flop2`` (``fabric_clk``)
+     - ``mux2``, ``nand2_0``, ``nand2_1``, ``a21oi``, ``diode0``
+     - the ``fft_clk`` flop, inverters, NORs, ``nand3``, ``o21ai``, ``xor2``,
+       buffers, ``diode1``
+   * - ``spare_a03`` (added)
+     - beside the AHB registers
+     - ``flop1`` (``fabric_clk``)
+     - ``nand2_0``, ``nand2_1``, ``nand3``, ``o21ai``, ``inv0``, ``a21oi``,
+       ``diode0``, ``diode1``
+     - the ``core_clk`` flop, ``mux2``, NORs, ``inv1``, ``xor2``, buffers
+
+Three clock nets are involved: ``back_clk`` (flag), ungated ``core_clk``
+(hold bit) and ``fabric_clk`` (received bit and ``STATUS[4]``). The flag to
+hold bit path is a ``core_clk`` path of one cycle across about 310 um. The
+hold bit reaches the received bit, ``STATUS[4]`` and ``ahb_hrdata[4]``
+through logic that the load strobe qualifies, as the destination's data
+registers take the other hold bits, within the core-to-fabric maximum delay
+of one core period.
+
+After the change the spares near the AHB registers are used up. The
+``fabric_clk`` spare flops fall from 7 to 5, and the largest distance from
+a ``fabric_clk`` register to a free one grows from 120 um to 189 um
+(``ahb_hrdata[3]``), beyond the 150 um of the coverage rule. A later fix in
+the AHB registers would need a long net to ``spare_g08_06``.
+
+Checks and what is open
+^^^^^^^^^^^^^^^^^^^^^^^
+
+On the release 1.4 layout ``scripts/spare_walk.py`` passes with the choices
+above. It fails when a tapped net is not in the DEF, a spare
+is missing from the layout or the record, a spare pin is already in use, a
+flop is on another clock net than its function needs (including a
+register-level gate in front of it), a tapped net would exceed 8 loads, or
+a net above 200 um of estimate names no diode. It was seen to fail with a
+spare name that doesn't exist (``spare_g07_05_flop3=spare_g07_05_flop9``
+on its command line: "spare_g07_05_flop9 is not in the layout") and with the
+hold bit on a ``back_clk`` spare, the case of DR-30
+(``spare_g08_05_flop0=spare_g08_06_flop1``: "spare_g08_06_flop1 is on
+back_clk, the snapshot hold bit needs core_clk"). It also fails when a
+tapped net's name is mistyped in its table.
+
+The edits themselves were not made, so none of the following has been run
+on a release 1.5 layout: timing, the antenna check on routed lengths, the
+crossing check, and the bench cases (a clear after a saturation, a fabric
+reset after a saturation, a core reset alone after a saturation). Two taps
+sit on timed paths of the tracker and must be checked first: ``_031546_``
+feeds the enable of the slope register's clock gate, and ``_064007_`` is
+one of the inverters of the slope saturation, on the loop filter's
+one-cycle path. Each gains one pin and about 95 um of wire.
+
+Using the spares lowers the coverage that is left for a later fix: with
+two of the seven ``fabric_clk`` spare flops taken, the farthest fabric
+register is 189 um from a free one (``ahb_hrdata[3]``), ungated ``core_clk``
+168 um and ``back_clk`` 208 um, and ``spare_a03`` has no diode left.
+
+
 Units
 -----
 

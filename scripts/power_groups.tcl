@@ -100,8 +100,11 @@ foreach library $libraries {
 # The unit is the first component of the flat name, up to a '.' or '/' that
 # is not escaped. Synthesis flattens the design and names only registers and
 # kept cells after their unit, so its gates and the router's buffers count as
-# top.
+# top. Spare cells count as the unit spare.
 proc unit_of {name} {
+    if {[string match spare_* $name]} {
+        return spare
+    }
     if {[regexp {^((?:[^./\\]|\\.)+)[./]} $name - unit]} {
         return [string map {\\ {}} $unit]
     }
