@@ -33,3 +33,9 @@ eco_cones_whole,GDS (ECO: cones replaced whole; frozen check only: 2414 rerouted
 eco_random_pairing,GDS (ECO: pairing on random words; equiv 30 registers differ; fanout 9 on one pin),-0.039,-0.04,0.066,,0,
 eco_record,GDS (ECO: proved pairing; signoff --record SIGNOFF PASS 31; 1656 rerouted nets; virus 74.541 mW),0.254,0.00,0.066,,0,
 release_1_3,GDS (clean checkout of 3d1156e; make signoff (mdet 30 and mdet_eco 32 passed) and signoff --release on mdet_eco),0.254,0.00,0.066,,0,
+spare_square_grid,GDS (spare cells on a square 14-column grid; spare report fails: 55 fabric registers beyond 150 um; utilization 51.99%),,,,,,
+spare_staggered_grid,GDS (staggered grid 13 and 12 columns; 3 u_qmem1 input registers 156 to 163 um from a flop; utilization 51.74%),,,,,,
+spare_release_layout,GDS (build of 0f0b500; make signoff: 29 passed and record to be written; spare report passed; utilization 51.90%),0.586,0.00,0.051,713,0,2547055
+spare_mouth_approach,global route (scratch: full clusters out of the channel-mouth approaches; spare report passed; utilization 51.83%),,,,499,,
+spare_mouth_channel,global route (scratch: channel clusters 30 um from the mouths as well; 2 registers 151 um from a back_clk flop),,,,169,,
+release_1_4,GDS (clean checkout of 67fde7f; make signoff SIGNOFF PASS 30 and own checks; signoff --release PASS 30 and --record PASS 29),0.586,0.00,0.051,713,0,2547055

@@ -18,70 +18,102 @@ nearest named register or SRAM that it feeds. `make layout-picture` draws it
 from the final DEF (`scripts/layout_pictures.py`), and `make grid-picture`
 draws the supply grid in [runs/mdet_supply_grid.png](runs/mdet_supply_grid.png).
 
-**Release 1.3: signed off.** Release 1.3 is commit 3d1156e: release 1.2
-with the pilot tracker's slope range widened by a functional ECO on the
-routed release 1.2 database. On a clean checkout of it, `make signoff
-THREADS=8` from an empty build folder (68 min 18 s: release 1.2
-rebuilt from its own sources and signed off again, then the ECO, its own
-sign-off and the tests of the change) ended with SIGNOFF PASS for both
-configurations (30 checks passed for `signoff/mdet.toml`, 32 for
-`signoff/mdet_eco.toml`) and every own check passing.
-`signoff run signoff/mdet_eco.toml --release -j 8` on that build then ended
-with SIGNOFF PASS, 32 checks passed, in about 30 min (the kit's extra DRC
-rules are left out of a release of over 10,000 cells). `signoff/pending` is empty. The record is
-[runs/release_1_3.rst](runs/release_1_3.rst).
+**Release 1.4: signed off.** Release 1.4 is commit 67fde7f, a new base:
+release 1.3's function with the slope range folded into the sources, laid
+out again through the release flow with spare cells for metal-only fixes.
+On a clean checkout of it, `make signoff THREADS=8` from an empty build
+folder (31 min 51 s) ended with SIGNOFF PASS (30 checks passed) and every own
+check passing, and `signoff run signoff/mdet.toml --release -j 7` and
+`--record` on that build both ended with SIGNOFF PASS. `signoff/pending` is
+empty. The record is [runs/release_1_4.rst](runs/release_1_4.rst), and the
+spare cells' runs are in [runs/spare_cells.rst](runs/spare_cells.rst).
 
-Release 1.2 saturated the slope at 2^-9 turn per tone, a quarter of a
-sample of FFT-window drift, which a long aggregated packet at an ordinary
-sampling offset passes within tens of symbols; the outer 64-QAM tones then
-fail. Release 1.3 holds the slope to plus or minus 1/4 turn per tone, one
-long guard interval of drift (Specification, Known limitations and
-Functional ECO of the slope range; design review DR-23 to DR-26):
+Spare cells (Specification, Spare cells; design review DR-27 to DR-32):
 
-| | release 1.2 | release 1.3 |
+- **What.** 2,320 cells in 113 clusters, 33,786 um2. A full cluster holds
+  two scan flops (`sg13g2_sdfrbpq_1`, up to four where a clock net needs
+  them), two each of `inv_2`, `nand2_1`, `nor2_1` and `buf_2`, one each of
+  `nand3_1`, `a21oi_1`, `o21ai_1`, `xor2_1` and `mux2_1`, two `antennanp`
+  diodes and the tie cells (no tie over eight pins); a channel cluster two
+  flops, a `mux2_1`, `nand2_1`, `nor2_1`, `inv_2`, `buf_2` and a diode.
+  Gate inputs are low, flops load a constant (D low, reset high, scan enable
+  on `scan_en`) and clock on the clock net of the registers around them:
+  258 flops, 48 on ungated `core_clk`, 96 on `front_clk`, 85 on `back_clk`,
+  22 on `fft_clk`, 7 on `fabric_clk`, all on the scan chains.
+- **Where.** 88 full clusters on a staggered grid over the standard-cell
+  area (rows 190 um apart and aligned to the core band's edges, columns
+  221.6 um apart), 7 added where registers were out of reach (under the AHB
+  pins, around the third north macro row, at the east end of the band), and
+  18 small clusters in the six channels between stacked SRAMs, among the
+  wrapper registers. Every register has a spare flop of its own clock net
+  within 137.7 um (rule 150 um), and each channel register a cluster of its
+  channel within 119.8 um. The spares are created FIRM after the first
+  global placement, before the chains are stitched; gates, diodes and ties
+  are dont_touch, flops from the clock tree on, and none was removed,
+  resized or moved (`make spare-report`, in CI after detailed placement and
+  under `make signoff` on the final layout).
+- **How a fix uses them.** A metal-only change rewires spares with metal
+  and vias alone: a new register takes a spare flop of its clock net, its
+  enable the cluster's multiplexer as hold path, its reset the domain's reset
+  net (through a spare buffer where that net already drives eight loads), and
+  a new net longer than one input's antenna ratio allows (about 240 um) the
+  cluster's diode. The specification walks the first such change, release
+  1.5's `STATUS[4]`, through the spares it would use.
+
+| | release 1.3 | release 1.4 |
 |---|---|---|
-| slope register / to the rotator | 24 bits / 16 bits | 31 bits / 23 bits |
-| slope limit | 2^-9 turn per tone (0.25 samples of drift) | 1/4 turn per tone (32 samples) |
-| 100 ppm, 60 symbols (`slope_100ppm`, sign-off bench) | accuracy rule broken from symbols 20 to 29 | every block of 10 symbols within the rule |
-| 60 ppm, 1,512 symbols, 5.484 ms (`make eco-long-check`) | 0 samples of drift with the rule held | 13.064 samples (all 1,512 symbols) |
-| tracker unit bench against the model, bit for bit | fails at symbol 18 | 4,704 symbols equal |
+| setup, slow / typical / fast | +0.254 / +2.567 / +2.974 ns | +0.586 / +2.584 / +2.982 ns |
+| hold, fast | +0.066 ns | +0.051 ns |
+| power on the virus (goal 78.1 mW) | 74.541 mW | 77.604 mW (spare cells 1.0, their tree leaves about 1.7) |
+| idle standard-cell power (limit 6.47 mW) | 3.837 mW | 4.825 mW (spare cells 0.31) |
+| static drop VDD / VSS | 0.294% / 0.242% | 0.317% / 0.259% |
+| core clock insertion / skew | 2.240 / 0.529 ns | 2.215 / 0.549 ns |
+| utilization (limit 52%) | 50.9% | 51.9% (51.2% without the spares) |
+| scan flops | 12,648 | 12,906 |
 
-- The release 1.2 sources (`rtl/`, constraints, flow, testbench) are
-  unchanged, and `make` rebuilds the release 1.2 database from them byte for
-  byte. The change is four patches in `eco/slope_range/` (RTL, model, unit
-  bench, test) that `make eco-source` applies to a copy under `build/eco/`.
-- The copy is synthesized with the release's script. `eco/cone_patch.py`
-  replaces the next-state logic of the 76 changed registers in the routed
-  netlist, keeping old logic that a simulation pairs with the new and a SAT
-  proof (yosys) confirms, and copying in only the rest; the product
-  registers take their cones whole. `eco/eco_layout.tcl` and
-  `eco/eco_route.tcl` place the new cells with every start cell locked,
-  give the seven new slope bits and the new product bit new
-  `sg13g2_slgcp_1` gates on their enables (test enable on `scan_en`), join
-  them to the nearest scan chain, repair setup on the new cones only and
-  route incrementally ([runs/eco_slope_range.rst](runs/eco_slope_range.rst)).
-- `signoff/mdet_eco.toml` signs off the ECO layout against the patched RTL
-  with the same locked limits, a frozen table (`signoff/mdet_eco_frozen.toml`,
-  generated) and the ECO's goals: no start cell moved (0), at most 1,813
-  rerouted nets (1,656: 812 cells added, 674 removed), and virus power at
-  most 78.1 mW (74.5 mW).
-- `make eco-release-fails` holds every test of the change to its failure on
-  release 1.2 ([runs/eco_slope_cases.rst](runs/eco_slope_cases.rst)).
+- The slope range is now in `rtl/`, the model, the bench, the tracker unit
+  bench and the case files, exactly as release 1.3's four patches had it;
+  the bench's default case folder is `tests/cases` again. The slope-range
+  ECO (its patches, sign-off configuration and make targets) left the build;
+  its records stay in `runs/`. Three of its scripts stay in `eco/` for the
+  metal-only ECO of release 1.5 (Specification, ECO scripts).
+- The full-length slope case is an own check of the base, `make
+  slope-long`, on `rtl/`: 13.064 samples of drift with the accuracy rule
+  held over every block of 100 symbols (fails below 13). The tracker unit
+  bench and `slope_100ppm` in the sign-off bench run as before.
+
+Closed in this release: the slope range is in the sources; spare cells for
+metal-only fixes; setup at the slow corner is back to +0.586 ns (release
+1.3's ECO path is gone with the new placement); the path excerpts name their
+run folder relative to the project root.
 
 Open in this release:
 
-- Setup at the slow corner fell from +0.420 to +0.254 ns. The worst path is
-  now the rotator's new 7 x 23 product (`u_issue.rot_in_tag[1]` to
-  `u_rot.enter_product[15]`), placed by the ECO around locked cells.
-- No mutant of the sign-off's draw falls in the changed slope and product
-  logic; deliberately wrong RTLs (saturation at 2^29, the old product bits,
-  a zero-extended operand) were caught by the tracker unit bench, and the
-  release 1.2 RTL by all three tests of the change.
-- The pairing's proof uses yosys, an open tool outside the four of the team;
-  the sign-off's own equivalence check then proves the layout as well.
-- The model's accuracy study on low-SNR and singular channels is worse with
-  the wider slope range (doc/model.rst), since release 1.2's limit had held
-  noisy slope estimates down.
+- Power on the virus is 77.604 mW of the 78.1 mW goal and utilization 51.9%
+  of 52%: the spares cost more than the plan's estimate (about 2.7 mW on the
+  virus and 1.0 mW idle, against 0.9 and 0.1; 33,786 um2 against 28,000),
+  because they are 113 clusters and 258 flops rather than about 90 and 190,
+  and each cluster's flops take tree leaves of their own.
+- Clock skew is 0.549 ns of 0.6 (release 1.3: 0.529).
+- Release 1.5's change is walked through the spares on paper only; no
+  metal-only ECO has been run on this base, and `eco/eco_route.tcl` in its
+  form without antenna repair and fill has not run.
+- Nothing holds the unit bench and `slope_100ppm` to failing on release 1.2
+  any longer (the ECO's `eco-release-fails` left with the ECO); their
+  failures are recorded in runs/eco_slope_cases.rst.
+- The slope's saturation branch is reached only by the tracker unit bench,
+  not by the sign-off bench, whose mutants cannot catch a fault there; the
+  one surviving mutant in the slope logic (a pilot-sum bit) is listed in
+  tb/README.rst.
+- The model's accuracy on low-SNR and singular channels is worse with the
+  wide slope range (doc/model.rst).
+
+**Release 1.3** (commit 3d1156e, [runs/release_1_3.rst](runs/release_1_3.rst))
+widened the tracker's slope range (1/4 turn per tone, one long guard interval
+of drift, against release 1.2's 2^-9) by a functional ECO on the routed
+release 1.2 database: 0 start cells moved, 1,656 nets routed again, signed
+off against the patched RTL ([runs/eco_slope_range.rst](runs/eco_slope_range.rst),
+[runs/eco_slope_cases.rst](runs/eco_slope_cases.rst)).
 
 **Release 1.2** (commit 99ee314, [runs/release_1_2.rst](runs/release_1_2.rst))
 gates registers at their own level to cut power, on the same
@@ -124,10 +156,10 @@ and the routed netlist's runs; its virus totals are 91.55 and 74.14 mW).
 
 Open since release 1.2:
 
-- Clock skew is 0.529 ns against the 0.6 ns limit. The SRAM clock pins hang
-  on copies of register leaf cells, and where that leaf drives register-level
-  gates they come a gate delay early (1.711 ns against 1.957 to 2.240 ns for
-  the registers).
+- Clock skew (0.549 ns in release 1.4) is near the 0.6 ns limit. The SRAM
+  clock pins hang on copies of register leaf cells, and where that leaf
+  drives register-level gates they come a gate delay early (release 1.4:
+  1.666 ns against 1.922 to 2.215 ns for the registers).
 - The enable of `u_chraw1.bist_dout` stuck at 1 (a new power enable) is set
   aside by the mutant check when its analysis finishes and survives when it
   does not; the fixed testbench cannot catch it (tb/README.rst).
@@ -145,34 +177,35 @@ Release 1.1 is commit 635d43a ([runs/release_1_1.rst](runs/release_1_1.rst))
 and release 1.0 is commit 5c35fcf ([runs/release_1_0.rst](runs/release_1_0.rst));
 each is rebuilt from its own commit.
 
-**RTL freeze** is declared at commit ed68aa4, the last change under `rtl/`:
-the read-register enables of the SRAM wrappers and the slot-valid enables of
-the equalizer's multipliers, both for power, from the power report by
-register (runs/power/release_1_1_groups_virus.csv). The freeze before it was
-commit 3213c79. Later RTL changes need a reason from a report, a review or a
-failing test. The outline and the supply taps that follow from it are in the
+**RTL freeze** is declared at commit ed68aa4: the read-register enables of
+the SRAM wrappers and the slot-valid enables of the equalizer's multipliers,
+both for power, from the power report by register
+(runs/power/release_1_1_groups_virus.csv). The freeze before it was commit
+3213c79. The one RTL change after the freeze is release 1.4's fold of the
+slope range (commit 3fbfb8e), whose reason is release 1.3's functional ECO
+(Specification, RTL freeze and releases). Later RTL changes need a reason
+from a report, a review or a failing test. The outline and the supply taps that follow from it are in the
 specification (doc/plan.rst, Outline and supply taps).
 
 Every figure below is from `make signoff` on a clean checkout of commit
-3d1156e (release 1.3, the ECO layout; "release" in the last column) unless
-its row names another; rows marked "release 1.2 layout" come from the
-release 1.2 records, for checks that the ECO's cells do not reach or that
-were not run again on it.
+67fde7f (release 1.4; "release" in the last column) unless its row names
+another; rows marked "release 1.2 layout" come from the release 1.2
+records, for checks that were not run again.
 
 | target (slow corner 1.08 V 125 C, 5% OCV) | goal | measured | run |
 |---|---|---|---|
-| setup, func / capture / mbist | >= 0 ns | +0.254 (slow), +2.567 (typical), +2.974 (fast) | release |
-| setup, shift at 25 MHz | >= 0 ns | +19.679 (slow) | release |
-| hold, every mode | >= 0 ns | +0.066 (fast), +0.135 (typical), +0.218 (slow) | release |
+| setup, func / capture / mbist | >= 0 ns | +0.586 (slow), +2.584 (typical), +2.982 (fast) | release |
+| setup, shift at 25 MHz | >= 0 ns | +19.712 (slow) | release |
+| hold, every mode | >= 0 ns | +0.051 (fast), +0.131 (typical), +0.220 (slow) | release |
 | clock-gating setup / hold at the register-level gates, every mode | >= 0 ns | +1.097 (slow) / +0.182 (fast); sign-off's slack check covers the gates in every run | `make gate-paths`, release 1.2 layout |
 | slew, capacitance, fanout | Liberty and SDC limits | no pin over | release |
-| core clock insertion / skew over all sinks | <= 3.0 / 0.6 ns | 2.240 / 0.529 ns | `make clock-report`, release |
-| power on the power virus (back-to-back one-symbol 64-QAM packets) | <= 78.1 mW (release 1.2 goal) | 74.5 mW (74.541) | release |
-| idle standard-cell power | <= 6.47 mW (release 1.2 aim) | 3.84 mW | `make power-idle`, release |
-| idle / virus standard-cell power | <= 15% | 5.99% (3.84 / 64.01 mW) | `make power-idle`, release |
-| static IR drop per rail at virus power, func, fed at the five taps | <= 1.6% | 0.294% (VDD, 3.18 mV), 0.242% (VSS, 2.62 mV) | release |
-| static IR drop at 1.25 times virus power (statement of work) | <= 2% | 0.367% (VDD), 0.303% (VSS) | the release figures scaled, not a run |
-| every tap carries its share of its rail's current | >= 8% | 14.9% to 25.6% | `make tap-check`, release |
+| core clock insertion / skew over all sinks | <= 3.0 / 0.6 ns | 2.215 / 0.549 ns | `make clock-report`, release |
+| power on the power virus (back-to-back one-symbol 64-QAM packets) | <= 78.1 mW (release 1.2 goal) | 77.6 mW (77.604; 1.0 of it the spare cells) | release |
+| idle standard-cell power | <= 6.47 mW (release 1.2 aim) | 4.83 mW (0.31 of it the spare cells) | `make power-idle`, release |
+| idle / virus standard-cell power | <= 15% | 7.19% (4.83 / 67.07 mW) | `make power-idle`, release |
+| static IR drop per rail at virus power, func, fed at the five taps | <= 1.6% | 0.317% (VDD, 3.42 mV), 0.259% (VSS, 2.79 mV) | release |
+| static IR drop at 1.25 times virus power (statement of work) | <= 2% | 0.396% (VDD), 0.323% (VSS) | the release figures scaled, not a run |
+| every tap carries its share of its rail's current | >= 8% | 15.1% to 25.8% | `make tap-check`, release |
 | supply pins reachable on TopMetal2 from the die edge | all ten | all ten | `make views-check`, release |
 | drop hot spots (rule in doc/floorplan.rst, Hot spots) | none | none on either rail | `scripts/ir_hot_spots.py` on the release 1.2 layout's maps |
 | power virus against other legal inputs | highest | 74.1 mW against 65.2 (3 symbols a packet), 60.9 (8), 74.1 (1 symbol with decoder stalls of 1 to 8 cycles) | `make power-lengths`, release 1.2 layout |
@@ -180,16 +213,16 @@ were not run again on it.
 | symbol latency (workload, `bench_symbol_latency_cycles`) | <= 504 cycles | 436 | release, testbench `+test=workload` |
 | tracking turnaround | <= 32 cycles | 11 | tracker unit bench |
 | die area, aspect | 5,180,000 to 5,190,000 um2, 1.49 to 1.51 | 5,184,713 um2, 1.499 (2787.84 x 1859.76 um) | release |
-| utilization | 52% | 50.9% | release |
-| cells (synthesis) | plan 32,000, size limit 96,000 | 78,151 (EQ_MULTS 3; release 1.2: 77,846) | release |
-| global routing over derated capacity | | 76 tracks on 68 gcell edges, none short of real tracks (release 1.1: 104) | flow log of the release 1.2 build |
+| utilization | 52% | 51.9% (51.2% without the spare cells) | release |
+| spare flop of each register's clock net within | 150 um | 137.7 um (largest, `back_clk`); channel registers to their channel's cluster 119.8 um | `make spare-report`, release |
+| spare cells removed, resized or moved after insertion; tie fanout | 0; 8 | 0; 8 | `make spare-report`, release |
+| cells (synthesis) | plan 32,000, size limit 96,000 | 78,151 (EQ_MULTS 3; release 1.2: 77,846), and 2,320 spare cells in the layout | release |
+| global routing over derated capacity | | 713 tracks on 388 gcell edges, none short of real tracks (release 1.2: 76 on 68) | flow log of the release build |
 | DRC, LVS, antennas, routing | clean | clean | release |
-| ECO: start cells moved / rerouted nets | 0 / <= 1,813 (2% of 90,656) | 0 / 1,656 (812 cells added, 674 removed) | release, frozen check |
-| ECO: equivalence of the layout with the patched RTL | proved | proved (equiv and rtl checks) | release |
-| slope limit, drift held within the accuracy rule over a 5.484 ms packet | >= 13 samples | 13.064 | `make eco-long-check`, release |
+| slope limit, drift held within the accuracy rule over a 5.484 ms packet | >= 13 samples | 13.064 | `make slope-long`, release |
 | testbench on RTL and netlists (12 runs with `slope_range`), coverage, mutants | pass | pass (lines 99.5%, branches 98.6%, mutants 27 of 30 and 18 of 20; survivors in [tb/README.rst](tb/README.rst)) | release |
 | BIST and TAP on the final netlist, ten macros | pass | pass from four start states, and the faulty-bit run flags `u_qmem1` | release, gate-level runs |
-| reset to known outputs, scan flush of 8 chains | pass | pass on RTL and final netlist | `make reset-x scan-flush`, release |
+| reset to known outputs, scan flush of 8 chains | pass | pass on RTL and final netlist (12,906 scan flops, 258 of them spare) | `make reset-x scan-flush`, release |
 | hand-off views against ports, pin plan, die and clocks | pass | pass | `make views-check`, release |
 
 ## Using it
@@ -198,24 +231,22 @@ The tools the project needs are the installed sign-off command `signoff`, the
 team's synthesis, place-and-route, simulation and equivalence tools (see
 [tools/README.rst](tools/README.rst) for names, versions and which one runs
 each step), OpenROAD-flow-scripts in `$FLOW_HOME`, the IHP SG13G2 PDK in
-`$PDK_ROOT`, Verilator and Python 3 with numpy, KLayout's Python module
-for the layout pictures, `patch` for the ECO's source copy, and yosys for the
-proof of the ECO's netlist edits.
+`$PDK_ROOT`, Verilator and Python 3 with numpy, and KLayout's Python module
+for the layout pictures.
 
 The test command, which CI runs, is:
 
     make ci
 
 It runs the reference model's self-test, the unit benches, the sign-off
-command's lock, design, bench, mutants and coverage checks, the flow through global placement
-with its checks (unconstrained endpoints, unmatched constraints, macro
-legality, supply connections, the floorplan check and equivalence of the placed
-netlist with the RTL), the early sign-off on the placed DEF, the four-state
-reset simulation and the scan flush, and on the ECO's patched copy the
-tracker unit bench and the sign-off command's design and bench checks.
-`make signoff` rebuilds the layout to GDS and the hand-off views, runs the
-whole sign-off and the project's own checks, and then does the same for the
-ECO of release 1.3.
+command's lock, design, bench, mutants and coverage checks, the flow through
+detailed placement with its checks (unconstrained endpoints, unmatched
+constraints, macro legality, supply connections, the floorplan check, the
+spare report and equivalence of the placed netlist with the RTL), the early
+sign-off on the placed DEF, the four-state reset simulation and the scan
+flush. `make signoff` rebuilds the layout to GDS and the hand-off views, and
+runs the whole sign-off and the project's own checks, the spare report and
+the full-length slope case among them.
 
 | target | what it does |
 |---|---|
@@ -228,12 +259,10 @@ ECO of release 1.3.
 | `make early` | `signoff --early` on the placed DEF |
 | `make route gds views` | clock tree, routing, GDS, hand-off views (LEF, Liberty per corner, netlist, SPEF, SDC) |
 | `make eco` | ECO on the routed database: checks capacitance, slew, fanout and hold, and repairs any miss into the flow variant `eco` (then `make signoff VARIANT=eco`) |
-| `make signoff` | the whole sign-off of release 1.2 and of release 1.3 (the ECO), the tap checks and the own checks |
-| `make eco-source` | the patched copy of the sources under `build/eco/src` |
-| `make eco-layout` | the ECO: synthesis of the copy, proved netlist edits, layout on the routed release 1.2 database, GDS |
-| `make eco-signoff` | sign-off of the ECO layout (`signoff/mdet_eco.toml`) with its views and own checks, and the tests of the change |
-| `make eco-unit eco-long-check eco-release-fails` | tracker unit bench, full-length case, and both with the short case on release 1.2 (must fail there) |
-| `make eco-frozen-table` | writes the ECO's frozen table and copies it to `signoff/mdet_eco_frozen.toml` |
+| `make signoff` | the whole sign-off of the layout, the tap checks and the own checks (floorplan, spare report, clock report, reset, scan flush, idle power, views, unit benches, full-length slope case) |
+| `make spare-report` | the spare cells against the plan and their insertion record, on the placed layout (`SPARE_LAYOUT=final`: the final one) |
+| `make spare-report-fault` | the spare report on a copy of the layout with one full cluster taken out (it must fail) |
+| `make slope-long` | the full-length slope case (60 ppm over 1,512 symbols) on `rtl/`: drift held within the accuracy rule, at least 13 samples |
 | `make tap-check` | each supply tap's feed point on its pin and its share of the rail's current, from the sign-off run's drop analysis |
 | `make tap-check-fault` | the tap check on the final layout with one VSS pin cut off (it must fail) |
 | `make path-excerpts` | the worst paths of the sign-off run's timing reports into runs/ |
