@@ -298,6 +298,9 @@ ci-steps:
 
 # own checks of what sign-off does not measure
 include mk/own_checks.mk
+include mk/eco.mk
+include mk/eco_unit.mk
+include mk/eco_cases.mk
 
 # worst-path excerpts of a sign-off run's timing reports, for runs/
 # Five worst setup paths of func at the slow corner, then each mode's worst
