@@ -90,8 +90,11 @@ SPARE_DEF = $(SPARE_DEF_$(SPARE_LAYOUT))
 SPARE_RECORD = $(FLOW_RESULTS)/spare_cells.csv
 SPARE_FAULT = $(BUILD)/spare_fault
 .PHONY: spare-report spare-report-fault
+# SPARE_EDITS names the ECO's edit table: the spares that it uses are listed,
+# and the reach rules count only the spares left.
+SPARE_EDITS ?=
 spare-report: $(if $(filter placed,$(SPARE_LAYOUT)),$(PLACED_DEF))
-	python3 scripts/spare_report.py $(SPARE_DEF) $(SPARE_RECORD) flow/config.mk
+	python3 scripts/spare_report.py $(SPARE_DEF) $(SPARE_RECORD) flow/config.mk $(SPARE_EDITS)
 
 # the report on a copy of the layout with one full cluster taken out; passes
 # when the report fails and names that cluster
@@ -110,6 +113,27 @@ spare-report-fault: $(if $(filter placed,$(SPARE_LAYOUT)),$(PLACED_DEF))
 	grep -q "^FAIL .*$$cluster " $(SPARE_FAULT)/report.log \
 		|| { echo "FAIL spare-report-fault: the report failed without naming $$cluster"; exit 1; }; \
 	echo "PASS spare-report-fault: the report failed and names $$cluster"
+
+# the report on a copy of the ECO layout with one edited spare pin put back
+# on its tie; passes when the report names that pin
+SPARE_USED_FAULT = $(BUILD)/spare_used_fault
+ECO_SPARE_DEF = $(FLOW_WORK)/results/ihp-sg13g2/mdet/status_slope/6_final.def
+.PHONY: spare-report-used-fault
+spare-report-used-fault:
+	rm -rf $(SPARE_USED_FAULT)
+	mkdir -p $(SPARE_USED_FAULT)
+	python3 tests/spares/used_fault.py $(ECO_SPARE_DEF) eco/status_slope/edits.csv $(SPARE_USED_FAULT)/layout.def \
+		> $(SPARE_USED_FAULT)/used_fault.log 2>&1 || { cat $(SPARE_USED_FAULT)/used_fault.log; exit 1; }
+	cat $(SPARE_USED_FAULT)/used_fault.log
+	pin=$$(sed -n 's/^used_fault: \(spare_[^ ]* [^ ]*\) moved .*/\1/p' $(SPARE_USED_FAULT)/used_fault.log); \
+	test -n "$$pin" || { echo "FAIL spare-report-used-fault: no edit undone"; exit 1; }; \
+	if python3 scripts/spare_report.py $(SPARE_USED_FAULT)/layout.def $(SPARE_RECORD) flow/config.mk eco/status_slope/edits.csv \
+		> $(SPARE_USED_FAULT)/report.log 2>&1; then \
+		echo "FAIL spare-report-used-fault: the report passed with $$pin undone"; exit 1; fi; \
+	grep '^FAIL' $(SPARE_USED_FAULT)/report.log; \
+	grep -q "^FAIL edited pin $$pin " $(SPARE_USED_FAULT)/report.log \
+		|| { echo "FAIL spare-report-used-fault: the report failed without naming $$pin"; exit 1; }; \
+	echo "PASS spare-report-used-fault: the report failed and names $$pin"
 
 MODES = func shift capture mbist
 timing: $(FLOW_RESULTS)/3_place.odb
@@ -301,6 +325,7 @@ include mk/own_checks.mk
 include mk/eco.mk
 include mk/eco_unit.mk
 include mk/eco_cases.mk
+include mk/eco_layout.mk
 
 # worst-path excerpts of a sign-off run's timing reports, for runs/
 # Five worst setup paths of func at the slow corner, then each mode's worst

@@ -1,7 +1,11 @@
 #!/usr/bin/env python3
 """Spare cells of the mdet layout against the spare plan and their insertion record.
 
-Usage: spare_report.py LAYOUT.def spare_cells.csv flow/config.mk
+Usage: spare_report.py LAYOUT.def spare_cells.csv flow/config.mk [EDITS.csv]
+
+EDITS.csv is a metal-only ECO's edit table (instance,pin,leaves,joins). The
+spares that it names are used: they are checked against the table, and only
+the spares left count for the reach of clock nets, clusters and channels.
 
 The registers behind the BIST's root clock gate (u_bist.u_cg_bist.u_cell)
 count as ungated core_clk registers. A fix there takes an ungated spare flop
@@ -38,6 +42,8 @@ CHANNEL_CLUSTER = {"sg13g2_mux2_1": 1, "sg13g2_nand2_1": 1, "sg13g2_nor2_1": 1, 
 FLOPS_PER_CLUSTER = {"grid": (2, 4), "channel": (2, 4)}
 NOT_PLACEMENT = ("sg13g2_fill", "sg13g2_decap")
 RECORD_HEADER = ["cluster", "kind", "channel", "instance", "master", "x", "y", "orient", "clock"]
+EDITS_HEADER = ["instance", "pin", "leaves", "joins"]
+SCAN_PINS = ("SCD", "SCE", "Q")
 ORIENTS = {"N", "S", "E", "W", "FN", "FS", "FE", "FW"}
 SHOWN = 5
 
@@ -104,6 +110,24 @@ def read_record(path):
     return rows
 
 
+def read_edits(path):
+    rows = []
+    with open(path, newline="") as lines:
+        reader = csv.reader(lines)
+        header = next(reader, None)
+        if header != EDITS_HEADER:
+            fail("edit table %s: header %s, expected %s" % (path, header, ",".join(EDITS_HEADER)))
+            return rows
+        for row in reader:
+            if len(row) != len(EDITS_HEADER) or not all(row):
+                fail("edit table line %d unparsed: %s" % (reader.line_num, ",".join(row)))
+                continue
+            rows.append(dict(zip(EDITS_HEADER, row)))
+    if not rows:
+        fail("edit table %s lists no edits" % path)
+    return rows
+
+
 def is_flop(cell):
     return re.match(r"sg13g2_s?df", cell) is not None
 
@@ -131,15 +155,17 @@ def nearest(points, targets):
 
 
 def main():
-    if len(sys.argv) != 4:
+    if len(sys.argv) not in (4, 5):
         raise SystemExit(__doc__)
-    layout, record_path, settings_path = sys.argv[1:]
+    layout, record_path, settings_path = sys.argv[1:4]
+    edits_path = sys.argv[4] if len(sys.argv) == 5 else None
     try:
         design = Def(layout)
         settings = read_settings(settings_path)
         sizes = lef_sizes()
         directions = lef_directions()
         record = read_record(record_path)
+        edits = read_edits(edits_path) if edits_path else None
     except (OSError, SystemExit, StopIteration, AttributeError) as error:
         print("FAIL spare report: cannot read its inputs: %s" % error)
         sys.exit(1)
@@ -226,6 +252,44 @@ def main():
         if net is None or net not in driver or driver[net][0] == "PIN":
             return None
         return master(driver[net][0])
+
+    def tie_fanout(name):
+        return len(loads.get(pins_of[name].get("L_LO", pins_of[name].get("L_HI")), []))
+
+    def scan_source(net):
+        """The flop or port that drives a scan input, through buffers,
+        inverters and delay cells."""
+        for _ in range(64):
+            if net is None or net not in driver:
+                return None
+            owner, pin = driver[net]
+            if owner == "PIN":
+                return "port " + pin
+            if is_flop(master(owner)) and pin == "Q":
+                return owner
+            if not re.match(r"sg13g2_(buf|inv|dlygate)", master(owner)):
+                return None
+            net = pins_of[owner].get("A")
+        return None
+
+    def scan_load(net, skipped):
+        """The next scan input that net leads to, where its one load besides
+        the skipped pins runs on through buffers, inverters, delay cells and
+        the scan-out gate to an SCD pin or a port."""
+        for _ in range(64):
+            rest = [load for load in loads.get(net, []) if load not in skipped]
+            if len(rest) != 1:
+                return None
+            owner, pin = rest[0]
+            if owner == "PIN":
+                return "port " + pin
+            if is_flop(master(owner)) and pin == "SCD":
+                return owner
+            if not re.match(r"sg13g2_(buf|inv|dlygate\w*|and2)_", master(owner)):
+                return None
+            net = pins_of[owner].get("X", pins_of[owner].get("Y"))
+            skipped = ()
+        return None
 
     # placement
     box = {name: cell_box(design, sizes, name) for name, (_, location) in design.components.items() if location}
@@ -319,7 +383,79 @@ def main():
     print("spare area: %.0f um2; utilization %.2f%% with spares, %.2f%% without"
           % (spare_area, 100 * cell_area / core_area, 100 * (cell_area - spare_area) / core_area))
 
-    # registers by clock
+    # spares used by the edit table
+    edited = defaultdict(dict)
+    findings = []
+    for row in edits or []:
+        name, pin = row["instance"], row["pin"]
+        if pin in edited[name]:
+            findings.append("edit table moves %s %s twice" % (name, pin))
+        edited[name][pin] = row["joins"]
+    used = {name for name in edited if name.startswith("spare_")}
+    findings += ["edit table uses %s, which is not a spare cell of the layout" % name
+                 for name in sorted(used - set(spares))]
+    fail_some("edit table findings", findings)
+    used &= set(spares)
+    left = [n for n in spares if n not in used]
+    serving = {cluster[n] for n in left if master(n) in GATES or is_flop(master(n))}
+
+    def serves(name):
+        """A used spare serves no other fix, nor does a cluster with no gate
+        or flop left."""
+        return name not in used and (cluster[name] is None or cluster[name] in serving)
+
+    def group_of(name):
+        cell = master(name)
+        if is_flop(cell):
+            return "flops"
+        if cell in GATES:
+            return "gates"
+        if cell == "sg13g2_antennanp":
+            return "diodes"
+        return "ties" if cell in ("sg13g2_tielo", "sg13g2_tiehi") else "others"
+
+    chain = {}
+    if edits is not None:
+        for name in used & set(flops):
+            joined = {(owner, pin) for owner, pins in edited.items() for pin, net in pins.items()
+                      if net == pins_of[name].get("Q")}
+            chain[name] = (scan_source(pins_of[name].get("SCD")), scan_load(pins_of[name].get("Q"), joined))
+        by_group = Counter(map(group_of, used))
+        print("spares used: %d of %d (%d flops, %d gates, %d diodes)"
+              % (len(used), len(spares), by_group["flops"], by_group["gates"], by_group["diodes"]))
+        for name in sorted(used):
+            clock = " on %s" % spare_clock[name] if name in spare_clock else ""
+            pins = " ".join("%s=%s" % (pin, net_of(name, pin)) for pin in sorted(edited[name]))
+            scan = " (scan from %s to %s)" % tuple(end or "nothing" for end in chain[name]) if name in chain else ""
+            print("spare used: %s %s%s: %s%s" % (name, master(name), clock, pins, scan))
+
+        # used and left by cluster
+        print("spares by cluster, used/left:")
+        print("  %-14s %7s %7s %7s %5s %9s" % ("cluster", "flops", "gates", "diodes", "ties", "tied pins"))
+        total = Counter()
+        for c, names in sorted(members.items()):
+            count = Counter()
+            for name in names:
+                count[group_of(name), name in used] += 1
+                if group_of(name) == "ties":
+                    count["tied pins"] += tie_fanout(name)
+            total.update(count)
+            print("  %-14s %7s %7s %7s %5d %9d"
+                  % ((c,) + tuple("%d/%d" % (count[g, True], count[g, False]) for g in ("flops", "gates", "diodes"))
+                     + (count["ties", False], count["tied pins"])))
+        print("  %-14s %7s %7s %7s %5d %9d"
+              % (("total",) + tuple("%d/%d" % (total[g, True], total[g, False]) for g in ("flops", "gates", "diodes"))
+                 + (total["ties", False], total["tied pins"])))
+
+        # used and left by clock net
+        print("spare flops by clock, used/left:")
+        print("  %-14s %5s %5s" % ("clock", "used", "left"))
+        count = Counter((spare_clock[n], n in used) for n in flops)
+        for clock in CLOCKS + sorted({c for c in spare_clock.values() if c not in CLOCKS}, key=str):
+            print("  %-14s %5d %5d" % (clock or "no clock", count[clock, True], count[clock, False]))
+        print("  %-14s %5d %5d" % ("total", len(used & set(flops)), len(flops) - len(used & set(flops))))
+
+    # registers by clock, not counting the used spares' own
     registers = [n for n, (cell, _) in design.components.items()
                  if is_flop(cell) and not n.startswith("spare_") and n in box]
     register_clock = {n: clock_of(n) for n in registers}
@@ -329,25 +465,28 @@ def main():
     register_channel = {n: channel_of(centre(n)) for n in registers}
     flop_channel = {n: channel_of(centre(n)) for n in flops if n in box}
 
-    # nearest spare flop of the same clock, in the register's own channel or
-    # outside every channel
+    # nearest spare flop left of the same clock, in the register's own
+    # channel or outside every channel
+    left_word = " left" if edits is not None else ""
     for clock in CLOCKS:
         mine = [n for n in registers if register_clock[n] == clock]
-        spare = [n for n in flops if spare_clock[n] == clock and n in box]
+        spare = [n for n in flops if spare_clock[n] == clock and n in box and n not in used]
         if not mine:
             fail("spare coverage %s: no registers on this clock" % clock)
             continue
         if not spare:
-            fail("spare coverage %s: %d registers and no spare flop on this clock" % (clock, len(mine)))
+            fail("spare coverage %s: %d registers and no spare flop%s on this clock" % (clock, len(mine), left_word))
             continue
         worst = (-1.0, None, None)
         beyond = []
-        for where in set(register_channel[n] for n in mine):
+        # in a fixed order, so that a tie for the largest distance always
+        # names the same register
+        for where in sorted(set(register_channel[n] for n in mine), key=lambda w: w or ""):
             group = [n for n in mine if register_channel[n] == where]
             targets = [n for n in spare if flop_channel[n] == where]
             if not targets:
-                fail("spare coverage %s: %d registers in %s and no spare flop of the clock there"
-                     % (clock, len(group), where or "the core band"))
+                fail("spare coverage %s: %d registers in %s and no spare flop of the clock%s there"
+                     % (clock, len(group), where or "the core band", left_word))
                 continue
             distances, indices = nearest([centre(n) for n in group], [centre(n) for n in targets])
             for n, distance, index in zip(group, distances, indices):
@@ -359,85 +498,128 @@ def main():
         note = " (%d behind the BIST gate)" % bist if clock == "core_clk" else ""
         if worst[1] is None:
             continue
-        print("spare coverage %s: %d registers%s, %d spare flops, largest distance %.1f um (%s to %s)"
-              % (clock, len(mine), note, len(spare), worst[0], worst[1], worst[2]))
+        print("spare coverage %s: %d registers%s, %d spare flops%s, largest distance %.1f um (%s to %s)"
+              % (clock, len(mine), note, len(spare), left_word, worst[0], worst[1], worst[2]))
         if beyond:
             beyond.sort(reverse=True)
-            fail("spare coverage %s: %d registers beyond %.0f um of a spare flop of their clock" % (clock, len(beyond), REACH))
-            fail_some("%s registers beyond reach" % clock, ["spare coverage %s: %s%s lies %.1f um from the nearest spare flop %s"
-                                                 % (clock, n, " in %s" % where if where else "", distance, target)
+            fail("spare coverage %s: %d registers beyond %.0f um of a spare flop of their clock%s"
+                 % (clock, len(beyond), REACH, left_word))
+            fail_some("%s registers beyond reach" % clock, ["spare coverage %s: %s%s lies %.1f um from the nearest spare flop%s %s"
+                                                 % (clock, n, " in %s" % where if where else "", distance, left_word, target)
                                                  for distance, n, target, where in beyond])
 
     # nearest full cluster from registers outside channels (a figure only)
-    grid_cells = [n for n in spares if n in box and cluster[n] and kind[cluster[n]] == "grid"]
+    grid_cells = [n for n in spares if n in box and cluster[n] and kind[cluster[n]] == "grid" and serves(n)]
     outside = [n for n in registers if register_channel[n] is None]
     distances, indices = nearest([centre(n) for n in outside], [centre(n) for n in grid_cells])
     if len(outside) and grid_cells:
         index = int(distances.argmax())
-        print("spare cluster reach outside channels: %d registers, largest distance to a full cluster %.1f um (%s to %s)"
-              % (len(outside), distances[index], outside[index], cluster[grid_cells[indices[index]]]))
+        print("spare cluster reach outside channels: %d registers, largest distance to a full cluster%s %.1f um (%s to %s)"
+              % (len(outside), " with spares left" if edits is not None else "", distances[index], outside[index],
+                 cluster[grid_cells[indices[index]]]))
     else:
         fail("spare cluster reach outside channels: %d registers, %d full cluster cells" % (len(outside), len(grid_cells)))
 
     # nearest cluster of its own channel from each channel register
     for name in sorted(channels):
         group = [n for n in registers if register_channel[n] == name]
-        cells = [n for n in spares if n in box and channel_of(centre(n)) == name]
+        cells = [n for n in spares if n in box and channel_of(centre(n)) == name and serves(n)]
         owners = sorted({cluster[n] for n in cells if cluster[n]})
         if not group:
             print("spare channel %s: no registers, %d clusters" % (name, len(owners)))
             continue
         if not cells:
-            fail("spare channel %s: %d registers and no cluster" % (name, len(group)))
+            fail("spare channel %s: %d registers and no cluster%s" % (name, len(group), left_word))
             continue
         distances, indices = nearest([centre(n) for n in group], [centre(n) for n in cells])
         index = int(distances.argmax())
         target = cluster[cells[indices[index]]]
-        print("spare channel %s: %d registers, %d clusters, largest distance to a cluster %.1f um (%s to %s)"
-              % (name, len(group), len(owners), distances[index], group[index], target))
+        print("spare channel %s: %d registers, %d clusters%s, largest distance to a cluster %.1f um (%s to %s)"
+              % (name, len(group), len(owners), left_word, distances[index], group[index], target))
         beyond = sorted(((d, n) for n, d in zip(group, distances) if d > REACH), reverse=True)
         if beyond:
-            fail("spare channel %s: %d registers beyond %.0f um of a cluster of the channel" % (name, len(beyond), REACH))
+            fail("spare channel %s: %d registers beyond %.0f um of a cluster of the channel%s"
+                 % (name, len(beyond), REACH, left_word))
             fail_some("registers of %s beyond reach" % name, ["spare channel %s: %s lies %.1f um from the nearest cluster"
                                                          % (name, n, d) for d, n in beyond])
 
     # tie fanout
     ties = [n for n in spares if master(n) in ("sg13g2_tielo", "sg13g2_tiehi")]
-    fanout = {n: len(loads.get(pins_of[n].get("L_LO", pins_of[n].get("L_HI")), [])) for n in ties}
+    fanout = {n: tie_fanout(n) for n in ties}
     if ties:
         top = max(ties, key=fanout.get)
         print("spare ties: %d cells, largest fanout %d (%s)" % (len(ties), fanout[top], top))
     fail_some("tie cells over their fanout", ["tie %s drives %d pins" % (n, fanout[n])
                                               for n in ties if fanout[n] > TIE_FANOUT])
 
-    # connections
-    findings = []
+    # connections of the spares left, and the pins that the edit table
+    # leaves alone on the spares used
+    findings, used_findings = [], []
     gates = [n for n in spares if master(n) in GATES]
     for name in gates:
+        found = used_findings if name in used else findings
         for pin, direction in sorted(directions[master(name)].items()):
+            if pin in edited.get(name, {}):
+                continue
             net = pins_of[name].get(pin)
             if direction == "INPUT" and tie_of(name, pin) != "sg13g2_tielo":
-                findings.append("spare gate %s: %s is on %s, not a tielo output" % (name, pin, net or "no net"))
+                found.append("spare gate %s: %s is on %s, not a tielo output" % (name, pin, net or "no net"))
             if direction == "OUTPUT" and net and loads.get(net):
-                findings.append("spare gate %s: %s drives %d pins" % (name, pin, len(loads[net])))
+                found.append("spare gate %s: %s drives %d pins" % (name, pin, len(loads[net])))
     for name in flops:
-        if tie_of(name, "D") != "sg13g2_tielo":
-            findings.append("spare flop %s: D is on %s, not a tielo output" % (name, net_of(name, "D")))
-        if tie_of(name, "RESET_B") != "sg13g2_tiehi":
-            findings.append("spare flop %s: RESET_B is on %s, not a tiehi output" % (name, net_of(name, "RESET_B")))
+        found = used_findings if name in used else findings
+        if "D" not in edited.get(name, {}) and tie_of(name, "D") != "sg13g2_tielo":
+            found.append("spare flop %s: D is on %s, not a tielo output" % (name, net_of(name, "D")))
+        if "RESET_B" not in edited.get(name, {}) and tie_of(name, "RESET_B") != "sg13g2_tiehi":
+            found.append("spare flop %s: RESET_B is on %s, not a tiehi output" % (name, net_of(name, "RESET_B")))
         if not from_port(pins_of[name].get("SCE"), "scan_en"):
-            findings.append("spare flop %s: SCE is on %s, not scan_en" % (name, net_of(name, "SCE")))
-        if pins_of[name].get("SCD") not in driver:
-            findings.append("spare flop %s: SCD is not on a scan chain" % name)
+            found.append("spare flop %s: SCE is on %s, not scan_en" % (name, net_of(name, "SCE")))
+        if name not in used and pins_of[name].get("SCD") not in driver:
+            found.append("spare flop %s: SCD is not on a scan chain" % name)
         if spare_clock[name] is None:
-            findings.append("spare flop %s: CLK is on %s, not a clock net" % (name, net_of(name, "CLK")))
+            found.append("spare flop %s: CLK is on %s, not a clock net" % (name, net_of(name, "CLK")))
+
+        # The insertion names each spare flop's output net after the flop,
+        # and the net keeps its one chain load beside the new logic.
+        if name in used:
+            if chain[name][0] is None:
+                found.append("spare flop %s: SCD is on %s, not driven by a scan chain" % (name, net_of(name, "SCD")))
+            if pins_of[name].get("Q") != name + "_scan_q":
+                found.append("spare flop %s: Q is on %s, not its chain net %s_scan_q" % (name, net_of(name, "Q"), name))
+            elif chain[name][1] is None:
+                found.append("spare flop %s: Q net %s has no single chain load besides the edit table's pins"
+                             % (name, net_of(name, "Q")))
     diodes = [n for n in spares if master(n) == "sg13g2_antennanp"]
     for name in diodes:
-        if pins_of[name]:
-            findings.append("spare diode %s: %s connected" % (name, ", ".join(sorted(pins_of[name]))))
-    print("spare connections: %d gates, %d flops, %d diodes checked, %d findings"
-          % (len(gates), len(flops), len(diodes), len(findings)))
+        found = used_findings if name in used else findings
+        connected = sorted(set(pins_of[name]) - set(edited.get(name, {})))
+        if connected:
+            found.append("spare diode %s: %s connected" % (name, ", ".join(connected)))
+    print("spare connections%s: %d gates, %d flops, %d diodes checked, %d findings"
+          % (" of the spares left" if edits is not None else "", sum(n not in used for n in gates),
+             sum(n not in used for n in flops), sum(n not in used for n in diodes), len(findings)))
     fail_some("connection findings", findings)
+
+    # the edit table against the layout
+    if edits is not None:
+        for row in edits:
+            name, pin = row["instance"], row["pin"]
+            if name not in design.components:
+                if not name.startswith("spare_"):
+                    used_findings.append("edit table moves %s %s, which is not in the layout" % (name, pin))
+                continue
+            if pin not in directions[master(name)]:
+                used_findings.append("edit table moves %s %s, a pin that %s does not have" % (name, pin, master(name)))
+                continue
+            if pins_of[name].get(pin) != row["joins"]:
+                used_findings.append("edited pin %s %s is on %s, the edit table joins it to %s"
+                                     % (name, pin, net_of(name, pin), row["joins"]))
+            if name in chain and pin in SCAN_PINS:
+                used_findings.append("edit table moves %s of spare flop %s, which must stay in its scan chain" % (pin, name))
+        print("spare connections of the spares used: %d cells, %d edited pins (%d on other cells), %d findings"
+              % (len(used), len(edits), sum(not row["instance"].startswith("spare_") for row in edits),
+                 len(used_findings)))
+        fail_some("findings on the spares used", used_findings)
 
     # the record against the layout
     recorded = {}
