@@ -179,11 +179,16 @@ views-check:
 # sign-off's power check takes its workload (not part of own-checks; it
 # judges nothing)
 # Entries are NAME:CASE:DATA_SYMBOLS:LONGEST_STALL.
+# No layout file is a prerequisite, so that FLOW_WORK and SIGNOFF_SPEF can
+# name another build's layout: through the flow's rules, a missing netlist
+# there would rebuild that build's flow folder from this one's synthesis.
 POWER_CASES = len1:virus_len1:8:0 len3:virus:12:0 len8:virus_len8:24:0 len1_stalls:virus_len1:8:8
 .PHONY: power-lengths
-power-lengths: $(CHECK_NETLIST) $(CHECK_DEF) $(CHECK_SPEF)
+power-lengths:
 	@$(if $(value SIM_ACTIVITY),true,echo "FAIL power-lengths: tools/tools.mk gives no SIM_ACTIVITY"; false)
 	@$(if $(CHECK_SPEF),true,echo "FAIL power-lengths: needs CHECK_LAYOUT=routed"; false)
+	@for file in $(CHECK_NETLIST) $(CHECK_DEF) $(CHECK_SPEF); do \
+		test -f $$file || { echo "FAIL power-lengths: no $$file"; exit 1; }; done
 	mkdir -p $(POWER_DIR)/lengths
 	rm -f $(POWER_DIR)/lengths/*
 	status=0; pids=; for entry in $(POWER_CASES); do \
@@ -209,15 +214,40 @@ power-lengths: $(CHECK_NETLIST) $(CHECK_DEF) $(CHECK_SPEF)
 GATE_PATHS_DIR = $(OWN_BUILD)/gate_paths
 GATE_PATHS_SPEF_DIR ?= $(dir $(SIGNOFF_SPEF))
 GATE_PATHS_DEF ?= $(FINAL).def
+GATE_PATHS_SDC_DIR ?= constraints
 GATE_PATH_RUNS = setup:slow_1p08V_125C hold:fast_1p32V_m40C
 .PHONY: gate-paths
 gate-paths:
 	mkdir -p $(GATE_PATHS_DIR)
 	failed=0; for mode in func shift capture mbist; do for run in $(GATE_PATH_RUNS); do \
 		check=$${run%%:*}; corner=$${run#*:}; \
-		MDET_DEF=$(GATE_PATHS_DEF) MDET_SDC=constraints/mdet_$$mode.sdc MDET_SPEF=$(GATE_PATHS_SPEF_DIR)$$corner.spef \
+		MDET_DEF=$(GATE_PATHS_DEF) MDET_SDC=$(GATE_PATHS_SDC_DIR)/mdet_$$mode.sdc MDET_SPEF=$(GATE_PATHS_SPEF_DIR)$$corner.spef \
 		MDET_CORNER=$$corner MDET_CHECK=$$check \
 		$(call own_run,$(POWER_RUN) scripts/gate_paths.tcl > $(GATE_PATHS_DIR)/$${mode}_$$check.rpt 2>&1,gate-paths $$mode $$check) \
 			|| failed=1; \
 		grep -E '^(gate paths|FAIL)' $(GATE_PATHS_DIR)/$${mode}_$$check.rpt | sed "s/^/$$mode: /"; \
 	done; done; exit $$failed
+
+# drop hot spots of both rails in a sign-off run's drop maps (doc/floorplan.rst,
+# Hot spots)
+.PHONY: hot-spots
+hot-spots:
+	status=0; \
+	$(PYTHON) scripts/ir_hot_spots.py $(IR_DIR)/VDD.voltage.csv --supply $(TAP_SUPPLY) || status=1; \
+	$(PYTHON) scripts/ir_hot_spots.py $(IR_DIR)/VSS.voltage.csv --supply $(TAP_SUPPLY) --ground || status=1; \
+	exit $$status
+
+# the drop hot spots, the enable paths into the gates and power against
+# packet length, on one routed layout and the sign-off run that judged it
+# The layout is the flow variant VARIANT in FLOW_WORK, which may be another
+# build's, and ROUTED_SIGNOFF is that run's folder (build/signoff/mdet_eco
+# for the ECO layout). All three run whatever fails.
+ROUTED_SIGNOFF ?= build/signoff/mdet
+ROUTED_SPEF = $(ROUTED_SIGNOFF)/parasitics/slow_1p08V_125C.spef
+.PHONY: routed-checks
+routed-checks:
+	status=0; \
+	$(MAKE) hot-spots IR_DIR=$(ROUTED_SIGNOFF)/ir || status=1; \
+	$(MAKE) gate-paths SIGNOFF_SPEF=$(ROUTED_SPEF) || status=1; \
+	$(MAKE) power-lengths CHECK_LAYOUT=routed SIGNOFF_SPEF=$(ROUTED_SPEF) || status=1; \
+	exit $$status
