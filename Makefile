@@ -264,8 +264,10 @@ grid-picture:
 	test -f $(FINAL).def || { echo "grid-picture: no final layout $(FINAL).def"; exit 1; }
 	$(PYTHON) scripts/layout_pictures.py grid $(FINAL).def $(GRID_PICTURE)
 
-# the whole sign-off: the command on the layout, then the project's own
-# checks of the targets that it does not measure, all run whatever fails
+# the whole sign-off: the command on the release 1.4 layout, then the
+# project's own checks of the targets that it does not measure, then the
+# release 1.5 ECO on that layout with its sign-off and own checks, all run
+# whatever fails
 .PHONY: signoff
 signoff: $(FLOW_RESULTS)/6_final.gds views
 	status=0; \
@@ -277,6 +279,10 @@ signoff: $(FLOW_RESULTS)/6_final.gds views
 	$(MAKE) own-checks CHECK_LAYOUT=routed || status=1; \
 	$(MAKE) unit || status=1; \
 	$(MAKE) slope-long || status=1; \
+	$(MAKE) routed-checks OWN_BUILD=build/own || status=1; \
+	$(MAKE) base-checksum || status=1; \
+	$(MAKE) eco-walk || status=1; \
+	$(MAKE) eco-signoff || status=1; \
 	exit $$status
 
 .PHONY: tool-versions
@@ -312,8 +318,15 @@ SIGNOFF_FUNCTION = lock,design,bench,mutants,coverage
 signoff-function:
 	signoff run signoff/mdet.toml --only $(SIGNOFF_FUNCTION) -j $(THREADS) --out build/signoff/function
 
+# the release 1.5 change in CI: the patched copy's tracker unit bench, and
+# sign-off's design and bench checks of the copy
+.PHONY: eco-function
+eco-function: eco-source
+	$(MAKE) eco-unit
+	signoff run signoff/mdet_eco.toml --only design,bench -j $(THREADS) --out build/signoff/eco_function
+
 # continuous integration: the README's test command
-CI_STEPS = model-check unit signoff-function ci-flow early reset-x scan-flush
+CI_STEPS = model-check unit signoff-function eco-function ci-flow early reset-x scan-flush
 .PHONY: ci ci-steps
 ci: $(CI_STEPS)
 
@@ -326,6 +339,7 @@ include mk/eco.mk
 include mk/eco_unit.mk
 include mk/eco_cases.mk
 include mk/eco_layout.mk
+include mk/mask_list.mk
 
 # worst-path excerpts of a sign-off run's timing reports, for runs/
 # Five worst setup paths of func at the slow corner, then each mode's worst

@@ -123,12 +123,29 @@ eco-signoff: $(ECO_FLOW_RESULTS)/6_final.gds eco-source eco-synth
 	$(MAKE) clock-report CLOCK_STAGE=final VARIANT=$(ECO_VARIANT) || status=1; \
 	$(PYTHON) scripts/check_floorplan.py $(ECO_FINAL).def flow/config.mk || status=1; \
 	$(MAKE) spare-report SPARE_LAYOUT=final VARIANT=$(ECO_VARIANT) SPARE_EDITS=$(ECO_EDIT_TABLE) || status=1; \
+	$(MAKE) spare-report-used-fault || status=1; \
 	$(MAKE) own-checks CHECK_LAYOUT=routed VARIANT=$(ECO_VARIANT) CHECK_RTL_FILES=$(ECO_FILES) OWN_BUILD=build/eco/own \
 		SIGNOFF_SPEF=$(ECO_SIGNOFF)/parasitics/slow_1p08V_125C.spef VIEWS=$(ECO_VIEWS) || status=1; \
 	$(MAKE) slope-long CHECK_RTL_FILES=$(ECO_FILES) OWN_BUILD=build/eco/own || status=1; \
 	$(MAKE) eco-unit || status=1; \
 	$(MAKE) eco-slope-flag-check || status=1; \
 	$(MAKE) eco-release-fails || status=1; \
-	$(MAKE) r18-checks VARIANT=$(ECO_VARIANT) R18_SIGNOFF=$(ECO_SIGNOFF) OWN_BUILD=build/eco/own || status=1; \
+	$(MAKE) routed-checks VARIANT=$(ECO_VARIANT) ROUTED_SIGNOFF=$(ECO_SIGNOFF) OWN_BUILD=build/eco/own || status=1; \
 	$(MAKE) mask-list || status=1; \
 	exit $$status
+
+# the walk on a copy of the edit table that also moves one reset load of the
+# tracker off net20265, a net with Metal5 wiring, so that the net would be
+# routed whole; passes when the walk fails on it
+.PHONY: eco-walk-fault
+eco-walk-fault:
+	test -f $(ECO_LAYOUT)/walk_fast.log || { echo "FAIL eco-walk-fault: run make eco-walk first"; exit 1; }
+	mkdir -p $(ECO_LAYOUT)/fault
+	{ cat $(ECO_EDIT_TABLE); echo 'u_trk.trk_done$$_DFF_PP0_,RESET_B,net20265,net25080'; } > $(ECO_LAYOUT)/fault/edits.csv
+	if python3 scripts/spare_walk.py $(BASE_FINAL).def $(SPARE_RECORD) $(ECO_LAYOUT)/fault/edits.csv \
+		$(ECO_LAYOUT)/walk_slow.log $(ECO_LAYOUT)/walk_fast.log $(ECO_LAYOUT)/walk_fast.log > $(ECO_LAYOUT)/fault/walk.log; then \
+		echo "FAIL eco-walk-fault: the walk passed a net with Metal5 wiring routed whole"; exit 1; fi; \
+	grep '^FAIL' $(ECO_LAYOUT)/fault/walk.log; \
+	grep -q '^FAIL net20265 has base wiring on .*Metal5.* and would be routed whole' $(ECO_LAYOUT)/fault/walk.log \
+		|| { echo "FAIL eco-walk-fault: the walk failed without naming the net"; exit 1; }; \
+	echo "PASS eco-walk-fault: the walk fails on a net with Metal5 wiring routed whole"
