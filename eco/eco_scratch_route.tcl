@@ -25,9 +25,9 @@ foreach name [split [string trim [read [open $::env(MDET_ECO_NETS)]]] "\n"] {
 }
 
 # A net that keeps its wiring gets its branch routed as a net of its own,
-# ending on a pin drawn over the net's wire on a routing layer nearest to the
-# new pins. Its other shapes on that layer that touch the pin are left out
-# of the held shapes, since they belong to the same net.
+# ending on a pin made of the net's shapes on the routing layer nearest to
+# the new pins. Those shapes are left out of the held ones, since they
+# belong to the same net.
 proc touches {a b} {
     lassign $a ax1 ay1 ax2 ay2
     lassign $b bx1 by1 bx2 by2
@@ -81,15 +81,60 @@ foreach line [split [string trim [read [open $::env(MDET_ECO_BRANCHES)]]] "\n"] 
         error "eco: $name has no wire on [join $::env(MDET_ECO_BRANCH_LAYERS) {, }] to branch from"
     }
     lassign $best distance layer pin_box
+
+    # The pin is every shape of the net on that layer that touches the wire,
+    # via enclosures too, so that the router sees the metal it joins.
+    set boxes_on_layer {}
+    $iterator begin [$net getWire]
+    while {[$iterator next $shape]} {
+        if {[$shape isVia]} {
+            set via [$shape getTechVia]
+            if {$via eq "NULL"} {
+                set via [$shape getVia]
+            }
+            set box [$via getBBox]
+            set x [expr {[$shape xMin] - [$box xMin]}]
+            set y [expr {[$shape yMin] - [$box yMin]}]
+            foreach via_box [$via getBoxes] {
+                if {[[$via_box getTechLayer] getName] eq $layer} {
+                    lappend boxes_on_layer [list [expr {[$via_box xMin] + $x}] [expr {[$via_box yMin] + $y}] \
+                                               [expr {[$via_box xMax] + $x}] [expr {[$via_box yMax] + $y}]]
+                }
+            }
+        } elseif {[[$shape getTechLayer] getName] eq $layer} {
+            lappend boxes_on_layer [list [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax]]
+        }
+    }
+    set pin_boxes [list $pin_box]
+    set grown 1
+    while {$grown} {
+        set grown 0
+        foreach box $boxes_on_layer {
+            if {[lsearch -exact $pin_boxes $box] >= 0} {
+                continue
+            }
+            foreach pin $pin_boxes {
+                if {[touches $box $pin]} {
+                    lappend pin_boxes $box
+                    set grown 1
+                    break
+                }
+            }
+        }
+    }
+
     set bterm [odb::dbBTerm_create $branch ${name}__branch]
     $bterm setSigType SIGNAL
     $bterm setIoType INPUT
     set bpin [odb::dbBPin_create $bterm]
-    odb::dbBox_create $bpin [$tech findLayer $layer] {*}$pin_box
+    foreach box $pin_boxes {
+        odb::dbBox_create $bpin [$tech findLayer $layer] {*}$box
+    }
     $bpin setPlacementStatus FIRM
-    dict set cut $name [list $layer $pin_box]
+    dict set cut $name [list $layer $pin_boxes]
     dict set changed ${name}__branch 1
-    puts "eco scratch: $name branches from $layer $pin_box, [expr {$distance / 1000.0}] um from its new pins"
+    puts "eco scratch: $name branches from [llength $pin_boxes] shapes on $layer around $pin_box,\
+        [expr {$distance / 1000.0}] um from its new pins"
 }
 
 # held nets
@@ -105,9 +150,9 @@ foreach net [$block getNets] {
     if {$wire ne "NULL"} {
         set swire [odb::dbSWire_create $net ROUTED]
         set cut_layer ""
-        set pin_box {}
+        set pin_boxes {}
         if {[dict exists $cut [$net getName]]} {
-            lassign [dict get $cut [$net getName]] cut_layer pin_box
+            lassign [dict get $cut [$net getName]] cut_layer pin_boxes
         }
         $iterator begin $wire
         while {[$iterator next $shape]} {
@@ -124,7 +169,7 @@ foreach net [$block getNets] {
                     foreach via_box [$via getBoxes] {
                         set rect [list [expr {[$via_box xMin] + $x}] [expr {[$via_box yMin] + $y}] \
                                       [expr {[$via_box xMax] + $x}] [expr {[$via_box yMax] + $y}]]
-                        if {[[$via_box getTechLayer] getName] eq $cut_layer && [touches $rect $pin_box]} {
+                        if {[[$via_box getTechLayer] getName] eq $cut_layer && [lsearch -exact $pin_boxes $rect] >= 0} {
                             set split 1
                         }
                     }
@@ -135,14 +180,14 @@ foreach net [$block getNets] {
                     foreach via_box [$via getBoxes] {
                         set rect [list [expr {[$via_box xMin] + $x}] [expr {[$via_box yMin] + $y}] \
                                       [expr {[$via_box xMax] + $x}] [expr {[$via_box yMax] + $y}]]
-                        if {[[$via_box getTechLayer] getName] ne $cut_layer} {
+                        if {[[$via_box getTechLayer] getName] ne $cut_layer || [lsearch -exact $pin_boxes $rect] < 0} {
                             odb::dbSBox_create $swire [$via_box getTechLayer] {*}$rect NONE
                         }
                     }
                 }
             } else {
                 set rect [list [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax]]
-                if {[[$shape getTechLayer] getName] eq $cut_layer && [touches $rect $pin_box]} {
+                if {[[$shape getTechLayer] getName] eq $cut_layer && [lsearch -exact $pin_boxes $rect] >= 0} {
                     continue
                 }
                 odb::dbSBox_create $swire [$shape getTechLayer] {*}$rect NONE

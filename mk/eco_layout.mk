@@ -131,6 +131,7 @@ eco-signoff: $(ECO_FLOW_RESULTS)/6_final.gds eco-source eco-synth
 	$(MAKE) eco-slope-flag-check || status=1; \
 	$(MAKE) eco-release-fails || status=1; \
 	$(MAKE) routed-checks VARIANT=$(ECO_VARIANT) ROUTED_SIGNOFF=$(ECO_SIGNOFF) OWN_BUILD=build/eco/own || status=1; \
+	$(MAKE) eco-paths || status=1; \
 	$(MAKE) mask-list || status=1; \
 	exit $$status
 
@@ -149,3 +150,19 @@ eco-walk-fault:
 	grep -q '^FAIL net20265 has base wiring on .*Metal5.* and would be routed whole' $(ECO_LAYOUT)/fault/walk.log \
 		|| { echo "FAIL eco-walk-fault: the walk failed without naming the net"; exit 1; }; \
 	echo "PASS eco-walk-fault: the walk fails on a net with Metal5 wiring routed whole"
+
+# worst setup and hold paths through the new logic in every mode, on the ECO
+# layout with the sign-off's parasitics
+ECO_PATHS_DIR = build/eco/paths
+ECO_FLOPS = spare_g08_07_flop0 spare_g06_05_flop0 spare_a03_flop0 spare_g08_04_flop2 spare_g08_05_flop2
+.PHONY: eco-paths
+eco-paths:
+	mkdir -p $(ECO_PATHS_DIR)
+	failed=0; for mode in func shift capture mbist; do for run in setup:slow_1p08V_125C hold:fast_1p32V_m40C; do \
+		check=$${run%%:*}; corner=$${run#*:}; \
+		MDET_DEF=$(ECO_FINAL).def MDET_SDC=constraints/mdet_$$mode.sdc MDET_SPEF=$(ECO_SIGNOFF)/parasitics/$$corner.spef \
+		MDET_CORNER=$$corner MDET_CHECK=$$check MDET_MODE=$$mode MDET_ECO_FLOPS='$(ECO_FLOPS)' \
+		$(call own_run,$(POWER_RUN) scripts/eco_paths.tcl > $(ECO_PATHS_DIR)/$${mode}_$$check.rpt 2>&1,eco-paths $$mode $$check) \
+			|| failed=1; \
+		grep -E '^(eco paths|FAIL)' $(ECO_PATHS_DIR)/$${mode}_$$check.rpt; \
+	done; done; exit $$failed
