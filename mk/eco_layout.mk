@@ -166,3 +166,20 @@ eco-paths:
 			|| failed=1; \
 		grep -E '^(eco paths|FAIL)' $(ECO_PATHS_DIR)/$${mode}_$$check.rpt; \
 	done; done; exit $$failed
+
+# the func setup run with the core clock at 4 ns in a copy of the
+# constraints; passes when the paths into the flag miss and the run fails
+.PHONY: eco-paths-fault
+eco-paths-fault:
+	mkdir -p $(ECO_PATHS_DIR)/fault/constraints
+	sed 's:constraints/mdet_common.sdc:$(ECO_PATHS_DIR)/fault/constraints/mdet_common.sdc:' constraints/mdet_func.sdc \
+		> $(ECO_PATHS_DIR)/fault/constraints/mdet_func.sdc
+	sed 's/set core_period 7.143/set core_period 4.0/' constraints/mdet_common.sdc > $(ECO_PATHS_DIR)/fault/constraints/mdet_common.sdc
+	if MDET_DEF=$(ECO_FINAL).def MDET_SDC=$(ECO_PATHS_DIR)/fault/constraints/mdet_func.sdc \
+		MDET_SPEF=$(ECO_SIGNOFF)/parasitics/slow_1p08V_125C.spef MDET_CORNER=slow_1p08V_125C MDET_CHECK=setup \
+		MDET_MODE=func MDET_ECO_FLOPS='$(ECO_FLOPS)' $(POWER_RUN) scripts/eco_paths.tcl > $(ECO_PATHS_DIR)/fault/func_setup.rpt 2>&1; then \
+		echo "FAIL eco-paths-fault: the paths met a 4 ns core clock"; exit 1; fi; \
+	grep '^eco paths' $(ECO_PATHS_DIR)/fault/func_setup.rpt; \
+	grep -q '^eco paths func setup slow_1p08V_125C into: .* worst slack -' $(ECO_PATHS_DIR)/fault/func_setup.rpt \
+		|| { echo "FAIL eco-paths-fault: the run failed without a missed path"; exit 1; }; \
+	echo "PASS eco-paths-fault: the paths into the new logic miss a 4 ns core clock"
