@@ -255,10 +255,12 @@ clock-report: $(CLOCK_ODB_$(CLOCK_STAGE))
 # FLOW_WORK can point at another build's flow folder.
 LAYOUT_PICTURE = runs/mdet_layout.png
 GRID_PICTURE = runs/mdet_supply_grid.png
+# PICTURE_EDITS names an ECO's edit table, whose spares the picture marks.
+PICTURE_EDITS ?=
 .PHONY: layout-picture grid-picture
 layout-picture:
 	test -f $(FINAL).def || { echo "layout-picture: no final layout $(FINAL).def"; exit 1; }
-	$(PYTHON) scripts/layout_pictures.py units $(FINAL).def $(LAYOUT_PICTURE)
+	$(PYTHON) scripts/layout_pictures.py units $(FINAL).def $(LAYOUT_PICTURE) $(if $(PICTURE_EDITS),--used $(PICTURE_EDITS))
 
 grid-picture:
 	test -f $(FINAL).def || { echo "grid-picture: no final layout $(FINAL).def"; exit 1; }

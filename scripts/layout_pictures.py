@@ -3,6 +3,7 @@
 
 import argparse
 import collections
+import csv
 import glob
 import os
 import re
@@ -41,6 +42,8 @@ PIN_LENGTH = 30000
 TAP_GROWTH = 5000
 GATE_GROWTH = 4000
 SPARE_GROWTH = 2000
+USED_GROWTH = 9000
+USED_COLOR = 0xFF8C00
 LEGEND_GAP = 110000
 LEGEND_ROW = 56000
 LEGEND_SPACE = 60000
@@ -346,7 +349,7 @@ def draw_pins(picture, design):
     return layer
 
 
-def units_picture(design, sizes, outputs, inputs, path, width):
+def units_picture(design, sizes, outputs, inputs, path, width, used=()):
     unit = assign_units(design, outputs, inputs)
     picture = Picture()
     die = db.Box(*design["die"])
@@ -369,17 +372,28 @@ def units_picture(design, sizes, outputs, inputs, path, width):
             counts[key] += 1
 
     # The register-level gates and the spare cells are a few microns wide, so
-    # they are drawn grown, on top of the units.
+    # they are drawn grown, on top of the units. Spares that an ECO uses are
+    # drawn larger still, in a colour of their own.
+    used_layer = picture.layer(USED_COLOR, 0x000000)
     for key, component, growth in grown:
         picture.add(layers[key], box_of(component, sizes).enlarged(growth, growth))
         counts[key] += 1
-    print("cells by unit: " + ", ".join("%s %d" % (key, counts[key]) for key, *_ in UNITS))
+    marked = 0
+    for component in design["components"]:
+        if component[0] in used:
+            picture.add(used_layer, box_of(component, sizes).enlarged(USED_GROWTH, USED_GROWTH))
+            marked += 1
+    if marked != len(used):
+        raise SystemExit("layout_pictures: %d of the %d used spares are not in the layout" % (len(used) - marked, len(used)))
+    print("cells by unit: " + ", ".join("%s %d" % (key, counts[key]) for key, *_ in UNITS)
+          + (", used spares %d" % marked if used else ""))
 
     # legend, the big units first
     entry = {key: (layers[key], words) for key, words, _, _ in UNITS}
     columns = [[entry[key] for key in ("chan", "qr", "trk", "rot", "issue", "eq")],
-               [entry[key] for key in ("dmap", "llr", "clock", "gate", "spare")] + [(macro_layer, "SRAM macro"),
-                                                                                  (pin_layer, "signal pins")],
+               [entry[key] for key in ("dmap", "llr", "clock", "gate", "spare")]
+               + ([(used_layer, "spare cells used by release 1.5")] if used else [])
+               + [(macro_layer, "SRAM macro"), (pin_layer, "signal pins")],
                taps + [entry[key] for key in ("control", "test", "wrapper", "top")]]
     bottom, right = draw_legend(picture, die, columns)
     right = max(right, die.right + MARGIN)
@@ -433,7 +447,14 @@ def main():
     parser.add_argument("def_file")
     parser.add_argument("picture")
     parser.add_argument("--width", type=int, default=1200)
+    parser.add_argument("--used", help="an ECO's edit table: the spares it uses are marked")
     arguments = parser.parse_args()
+    used = set()
+    if arguments.used:
+        with open(arguments.used) as table:
+            used = {row["instance"] for row in csv.DictReader(table) if row["instance"].startswith("spare_")}
+        if not used:
+            raise SystemExit("layout_pictures: no spare in %s" % arguments.used)
 
     lefs = [os.path.join(os.environ["FLOW_HOME"], "platforms/ihp-sg13g2/lef/sg13g2_stdcell.lef")]
     lefs += sorted(glob.glob(os.path.join(os.environ["PDK_ROOT"],
@@ -441,7 +462,7 @@ def main():
     sizes, outputs, inputs = read_lef(lefs)
     design = read_def(arguments.def_file, arguments.kind == "units")
     if arguments.kind == "units":
-        units_picture(design, sizes, outputs, inputs, arguments.picture, arguments.width)
+        units_picture(design, sizes, outputs, inputs, arguments.picture, arguments.width, used)
     else:
         grid_picture(design, sizes, arguments.picture, arguments.width)
 
