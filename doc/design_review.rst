@@ -482,8 +482,9 @@ net, and the power of the spare flops. It gave six findings.
        ``core_clk`` or reset by the core reset (Spare cells, Clock nets of the
        spare flops).
      - The spare report per clock net (largest distance 137.7 um of 150).
-       Release 1.5, not yet run: its bench case of a core reset alone after a
-       saturation.
+       Release 1.5 puts its hold and sent bits on ungated ``core_clk`` spares,
+       and its ``slope_flag`` run, with a core reset alone after a
+       saturation, passes on the patched RTL and the ECO's final netlist.
    * - DR-31
      - low
      - A metal-only change can't add an antenna diode, and the base flow
@@ -493,8 +494,9 @@ net, and the power of the spare flops. It gave six findings.
        hundred um.
      - Two ``antennanp`` cells in a full cluster and one in a channel
        cluster, pins open (Spare cells, Clusters).
-     - Release 1.5, not yet run: sign-off's antenna check on its layout. In
-       release 1.4 the spare report checks that every diode pin is open.
+     - In release 1.4 the spare report checks that every diode pin is open.
+       Release 1.5 uses no diode: sign-off's antenna check and the router's
+       pass on the ECO layout with every rerouted net judged whole.
    * - DR-32
      - low
      - The plan claimed 0.5 mW on the virus and nothing while listening.
@@ -505,3 +507,68 @@ net, and the power of the spare flops. It gave six findings.
        cells, Power).
      - Sign-off's power goal and the idle power check on the release 1.4
        layout; ``make power-groups`` gives the spares' own share.
+   * - DR-33
+     - high
+     - The release 1.5 walk took the wires off every net whose pins change
+       and routed them again, with the kept routing script running the
+       router on the database up to ``Metal5``. Release 1.4 routes signals on
+       ``Metal2`` to ``Metal5``, so a touched net with a ``Metal5`` segment
+       or a ``Via4`` loses it and ``[frozen]`` fails on a held layer, and the
+       router's moves of neighbours and clock trunks change more held wires
+       and push ``nets_rerouted`` over its goal. The walk never looked at a
+       net's base layers.
+     - The changed nets are routed only in a scratch session from the DEF
+       with every other net held as special wiring, on ``Metal2`` to
+       ``Metal4``, and spliced into the edited layout. The walk lists each
+       touched net's base layers and fails on a net with ``Metal5`` or
+       ``Via4`` wiring that it would route whole. Two spare outputs with such
+       wiring keep it and gain only a branch, and reset copies without it
+       are tapped (Spare cells, Release 1.5 through the spares, Nets).
+     - Sign-off's ``frozen`` check with the held layers, its
+       ``nets_rerouted`` goal and its antenna check on the ECO layout, and
+       the mask list (ECO record).
+   * - DR-34
+     - medium
+     - The plan's case saturated the slope "within a few symbols". Per data
+       symbol the slope grows by at most 2^23 plus 2^19 units against a
+       limit of 2^30, so the first saturation comes in data symbol 121 at
+       the earliest. Two saturating packets and the two reset cases take
+       about 485 symbols, eight times the 60-symbol case sized to the
+       bench's budget, which gate-level runs and mutants repeat.
+     - The bound stated in the plan. One run of about 260 data symbols
+       (``slope_flag``) covers both saturations, the clear, a fabric reset
+       alone, a core reset alone and a short packet, and is an own check on
+       the patched RTL and the final netlist. The sign-off bench keeps the
+       first saturation and its clear in its ``slope_range`` run.
+     - The sign-off bench on RTL and the final netlist, mutants, and
+       ``make eco-slope-flag-check``.
+   * - DR-35
+     - medium
+     - ``STATUS[4]`` loads ``ahb_hwdata[4]`` through the input buffer and
+       three gates, so its spare becomes a port register. Sign-off holds a
+       port register's clock arrival near the mean of the port registers and
+       times hold from a zero input delay, the tree is frozen, and the worst
+       fast-corner hold is +0.051 ns. A spare that clocks late misses hold,
+       and one far from the mean has no metal fix.
+     - The walk gives each spare flop's clock arrival at the slow and fast
+       corners and the new port path's hold slack before the edit (+0.312 ns
+       fast). ``STATUS[4]`` takes ``spare_g08_05_flop2``, the one
+       ``fabric_clk`` spare that clocks no later than ``u_ahb.status[0]``,
+       and ``ahb_hwdata[4]`` is tapped at its input buffer.
+     - Sign-off's clocks, port-budget and hold checks on the ECO layout; the
+       ECO record's worst new paths.
+   * - DR-36
+     - low
+     - The qualified scheme needs the capturing register's select, enable
+       or clock gate to follow from a listed synchronizer. The walk captured
+       the hold bit in three fabric registers through plain gates, none with
+       a strobe-driven select, so the crossings check finds them unqualified.
+     - One fabric register samples the hold bit, the received bit, through
+       its cluster's ``mux2_1`` with the select on the load strobe.
+       ``STATUS[4]`` is set from fabric registers only, from a one-snapshot
+       event sent by the core. The hold bit's load is built from NANDs. The
+       crossings check runs on the edited netlist before routing
+       (``make eco-crossings``), with the hold bit's spare in the
+       ``qualified`` entry.
+     - Sign-off's ``crossings`` check on the edited and the ECO netlist; the
+       ``slope_flag`` run.

@@ -680,6 +680,16 @@ A metal-only change (release 1.5 is the first) changes the layout, netlist,
 parasitics and timing models again, and the abstract, pins and supply taps
 not at all.
 
+Release 1.5 adds ``STATUS[4]`` (``SLOPE``) this way, with 5 spare flops and
+16 spare gates rewired on ``Metal2`` to ``Metal4`` and their vias. The chip
+team receives new masks for ``Metal2``, ``Metal3``, ``Metal4``, ``Via1``,
+``Via2`` and ``Via3`` only (runs/eco_status_slope.rst, Mask list), and new
+views (``build/eco/views``), in which the netlist, parasitics and timing
+models change and the abstract does not. The register, its reset and the
+host's use of ``SLOPE`` are in the interface description (Control
+registers). The scan chains keep their lengths, since the used spare flops
+stay on them.
+
 
 Open points and estimates
 -------------------------

@@ -385,7 +385,8 @@ whole word. Addresses not listed read as zero and ignore writes.
      - 0
      - sticky: [0] ``DROP`` a symbol was dropped, [1] ``TRUNC`` a symbol ended
        early, [2] ``LTFDROP`` an HT-LTF was dropped, [3] ``NOCHAN`` a data
-       symbol met an invalid channel
+       symbol met an invalid channel, [4] ``SLOPE`` the pilot tracker's slope
+       reached its limit in a packet (from release 1.5)
    * - 0x010
      - ``DETECTED``
      - RO
@@ -406,6 +407,22 @@ snapshot shows its counter advanced and is cleared by writing 1. If both meet
 in one cycle, the set wins. A fabric reset clears ``STATUS``, and the first
 snapshot after it sets no bit, so that counts made before the reset never set
 one.
+
+``SLOPE`` tells the host that the FFT window has left the guard interval and
+that the packet's LLRs from that symbol on can't be trusted. The tracker sets
+its slope flag in the cycle after a slope update that saturates, in either
+direction, and clears it at the start of the next packet's first data symbol,
+and the clear wins. The snapshot that follows a rise of the flag carries it as an
+event, once, and ``SLOPE`` is set at the end of the ``count_valid`` cycle of
+that snapshot, like bits 0 to 3. A ``STATUS`` read whose address phase falls in
+that cycle already returns it. ``SLOPE`` is never set from the flag's level, so
+a host that clears it after a saturation sees it stay clear for the rest of
+that packet. The next packet that saturates sets it again. A core reset clears
+the flag, and nothing is sent for a flag set before it. A fabric reset clears
+``SLOPE``, and an event in the first snapshot after it is lost, as a count
+advance is for bits 0 to 3. Per data symbol the slope grows by at most
+8,912,896 units against its limit of 2^30, so ``SLOPE`` can't be set before
+data symbol 121 of a packet.
 
 ``MOD`` and ``LOOP`` are taken into the core when a packet's HT-LTF1 is accepted
 and hold for that packet. A write that reaches the core while an HT-LTF1 is

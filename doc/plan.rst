@@ -674,9 +674,9 @@ removed.
 ECO scripts
 ~~~~~~~~~~~
 
-The next ECO (release 1.5) changes metal and vias only and rewires the spare
-cells of release 1.4. Three scripts of release 1.3's ECO serve it and stay in
-``eco/``:
+Release 1.5 changes metal and vias only and rewires the spare cells of
+release 1.4. Two scripts of release 1.3's ECO serve it, and four are its
+own, all in ``eco/``:
 
 .. list-table::
    :header-rows: 1
@@ -689,16 +689,24 @@ cells of release 1.4. Three scripts of release 1.3's ECO serve it and stay in
    * - ``eco_libraries.tcl``
      - reads the standard-cell and SRAM libraries of the slow and fast
        corners into a script on the routed database
-   * - ``eco_route.tcl``
-     - detailed routing of the nets that the edits left without wires, then
-       the fill-stage database for the flow's report and GDS stages. It adds
-       no cell, so an antenna violation stops it, and a long new net must
-       take a spare diode in the edits instead.
+   * - ``eco_edit.tcl``
+     - applies the edit table to the routed database, creating, removing,
+       resizing and moving no instance, and takes the wires off every net
+       whose pins change, except a net with wiring on a held layer that only
+       gains loads
+   * - ``eco_scratch_route.tcl``
+     - routes the changed nets, and the branches of the nets that keep their
+       wiring, on ``Metal2`` to ``Metal4`` in a session from the edited DEF
+       with every other net held as special wiring
+   * - ``eco_splice.py``
+     - puts that wiring into the edited DEF
+   * - ``eco_finish.tcl``
+     - reads the spliced DEF, stops on an antenna violation, and writes the
+       fill-stage database for the flow's report and GDS stages
 
-Release 1.5 writes its own edits, which connect spare cells, take the wires
-off every net whose pins change and route those nets globally. Release 1.3
-ran ``eco_route.tcl`` with antenna repair and fill, which add cells. Its
-form without them has not been run yet.
+The router run on the database itself (release 1.3's ``eco_route.tcl``)
+moves neighbours and clock trunks and routes up to ``Metal5``, which the
+ECO holds (DR-33), so it was removed.
 
 The netlist edit script, the layout script and the writer of the frozen
 table were removed, because each one adds, moves or removes cells. Note that
@@ -928,78 +936,80 @@ Release 1.5 through the spares
 
 Release 1.5 adds ``STATUS[4]`` (``SLOPE``, write 1 to clear), which tells the
 host that the slope reached its limit in a packet and that its LLRs from
-then on can't be trusted. The change is four flops and 13 gates, all taken
-from spare cells of the release 1.4 layout, with only metal and vias
-changed. It is walked here through the release 1.4 layout (make signoff build),
-using its final DEF, its final netlist and the spare record of the
-insertion. ``scripts/spare_walk.py`` reads the DEF and the record, checks
-every choice below and gives the figures in this section.
+then on can't be trusted. The change is five flops and 16 gates, all taken
+from spare cells of the release 1.4 layout, with only metal and vias below
+``Metal5`` changed. The edit is one table, ``eco/status_slope/edits.csv``,
+which moves 58 pins from the net each leaves (a tie, or no net for an
+output) to the net it joins. ``scripts/spare_walk.py`` reads the table, the
+release 1.4 DEF, the spare record and the clock arrivals of the base
+sign-off, checks every choice below and gives the figures in this section
+(``make eco-walk``). The figures are those of the release 1.5 run.
 
-The flag is set in the tracker and travels to the fabric as one more bit of
-the count snapshot, next to the 80 bits that the count transfer
-(``u_count_xfer``) already carries:
+The function
+^^^^^^^^^^^^
+
+The flag is set in the tracker, and the count transfer (``u_count_xfer``)
+carries its rise to the fabric as an event in one snapshot:
 
 #. The tracker's slope flag is set by any update of the slope register
    (a gap step or the first loop cycle) that saturates, and is cleared at
    the start of a packet's first data symbol (``trk_sym_start`` with
    ``trk_pkt_first``). The clear wins. The flag is 1 from the cycle after
    the saturating update.
-#. The transfer's source loads a hold bit from the flag whenever it loads
-   the other hold bits (``src_idle``), on ungated ``core_clk``.
-#. The destination loads a received bit from the hold bit at the
-   ``fabric_clk`` edge that takes the snapshot (``request_at_dst`` differs
-   from ``ack`` and no fabric clear), the edge that raises ``count_valid``.
-#. ``STATUS[4]`` is set at that same edge when the destination is primed,
-   the hold bit is 1 and the received bit is still 0, so a rise of the
-   received bit sets it and its level never does. A write to ``STATUS`` with
-   ``hwdata[4]`` at 1 clears it, and a set in the same cycle wins, as for
-   bits 0 to 3.
+#. Whenever the transfer's source loads its hold bits (``src_idle``), on
+   ungated ``core_clk``, a sent bit loads the flag and the event's hold bit
+   loads the flag and not the sent bit. So the hold bit is 1 in exactly one
+   snapshot after each rise of the flag.
+#. The destination's received bit loads the hold bit at the ``fabric_clk``
+   edge that takes the snapshot (``request_at_dst`` differs from ``ack`` and
+   no fabric clear), through a multiplexer whose select is that load strobe.
+#. ``STATUS[4]`` is set at the end of the ``count_valid`` cycle when the
+   registers are primed and the received bit is 1, like bits 0 to 3. A write
+   to ``STATUS`` with ``hwdata[4]`` at 1 clears it, and a set in the same
+   cycle wins.
 
-The hold bit can't be sampled one cycle later, in the ``count_valid`` cycle,
-as the counters are: the acknowledge reaches the source through two
-``core_clk`` flops, and the source may reload its hold bits from 14.3 ns
-after the loading edge, before the next ``fabric_clk`` edge at 20 ns. So
-``STATUS[4]`` is set one ``fabric_clk`` edge before bits 0 to 3, which are
-set at the end of the ``count_valid`` cycle. Because read data is taken from
-the next value of ``STATUS``, a read whose address phase falls in the
-loading cycle already returns ``SLOPE`` at 1.
+The plan allowed a fabric copy of the received bit's previous value in place
+of the sent bit. We took the event because it needs one ``fabric_clk`` flop
+fewer. The layout has only seven, all of them near the AHB registers and the
+transfer's destination, and each one used leaves fabric registers farther
+from a free one (see Coverage left). The core side has 48 ``core_clk`` spare
+flops, and two of them could be taken with no loss of coverage.
 
 For example, a host that clears ``SLOPE`` after a saturation at symbol 200
-of a long packet sees it stay clear for the rest of the packet, because
-every later snapshot shows 1 and the received bit is already 1. The next
-packet clears the flag at its first data symbol, the received bit returns
-to 0, and a saturation in that packet sets ``SLOPE`` again.
+of a long packet sees it stay clear for the rest of the packet, because the
+flag stays at 1 and no new event is sent. The next packet clears the flag at
+its first data symbol, the next snapshot loads the sent bit with 0, and a
+saturation in that packet sends a new event.
 
 Resets
 ^^^^^^
 
-A core reset alone clears the flag, which takes the core reset. The hold
-bit has no reset, like the other hold bits of the transfer, and may keep a
-1 through the reset. It is never taken, because the destination takes a
-word only after the source toggles its request, and the source does that in
-the same cycle in which it reloads the hold bit with the cleared flag. The
-first snapshot after the reset shows 0, so ``SLOPE`` isn't set without a
-saturation.
+A core reset alone clears the flag. The sent and hold bits have no reset,
+like the transfer's other hold bits. A sent bit left at 1 only masks an
+event, and the flag is 0 after the reset, so the first snapshot after it
+carries no event. A hold bit left at 1 is never taken, because the
+destination takes a word only after the source toggles its request, and the
+source reloads the hold bit in that same cycle.
 
-A fabric reset alone clears ``STATUS[4]`` and the primed state. The
-received bit has no reset and may keep a 1, but the first snapshot after
-the reset sets nothing, because the destination isn't primed, and it
-reloads the received bit. A saturation made before the reset therefore
-doesn't set ``SLOPE`` again from the second snapshot.
+A fabric reset alone clears ``STATUS[4]`` and the primed state. The received
+bit has no reset and may keep a 1, but the first snapshot after the reset
+sets nothing because the registers aren't primed, and it reloads the
+received bit. An event in that first snapshot is lost, as a count advance
+is for bits 0 to 3.
 
-Neither bit without a reset is seen before its first load: the received bit
-only reaches ``STATUS[4]`` once the destination is primed, and the hold bit
-only when the destination loads, so no four-state unknown reaches a port
-after reset.
+Neither bit without a reset reaches a port before its first load: the
+received bit only reaches ``STATUS[4]`` once the registers are primed, and
+the sent bit only masks the flag, which the core reset clears.
 
 Flops
 ^^^^^
 
 Every new flop takes a spare flop of its clock net. The clock column is
-traced through the clock tree in the DEF, not taken from the record. Each
-spare flop stays in its scan chain, so its Q drives the next chain element
-as before and the new logic as well, and its scan enable stays on
-``scan_en``.
+traced through the clock tree in the DEF. Each spare flop stays in its scan
+chain, so its Q drives the next chain element as before and the new logic
+as well, and its scan enable stays on ``scan_en``. Arrivals are the mean of
+the early and late clock arrival at the slow and fast corners of the base
+sign-off, one corner a session.
 
 .. list-table:: New flops
    :header-rows: 1
@@ -1008,40 +1018,61 @@ as before and the new logic as well, and its scan enable stays on
      - spare
      - clock
      - reset
-     - from the logic it serves
+     - arrival slow, fast (ns)
    * - slope flag
-     - ``spare_g07_05_flop3``
-     - ``back_clk``, as the tracker's slope register (behind
-       ``u_cg_back``)
-     - core reset (``net20265``)
-     - 108 um from ``u_trk.slope[30]``
-   * - hold bit
-     - ``spare_g08_05_flop0``
+     - ``spare_g08_07_flop0``
+     - ``back_clk``, as the tracker's slope register
+     - core reset (``net25080``)
+     - 2.1848, 0.9765
+   * - sent bit
+     - ``spare_g06_05_flop0``
      - ungated ``core_clk``
      - none
-     - 78 um from ``u_count_xfer.request``
+     - 2.1702, 0.9174
+   * - hold bit
+     - ``spare_a03_flop0``
+     - ungated ``core_clk``
+     - none
+     - 2.1573, 0.9231
    * - received bit
-     - ``spare_g08_05_flop2``
+     - ``spare_g08_04_flop2``
      - ``fabric_clk``
      - none
-     - 109 um from ``u_count_xfer.dst_valid``
+     - 0.7327, 0.3174
    * - ``STATUS[4]``
-     - ``spare_a03_flop1``
+     - ``spare_g08_05_flop2``
      - ``fabric_clk``
-     - fabric reset (``net20235``)
-     - 123 um from ``u_ahb.status[0]``
+     - fabric reset (``net20195``)
+     - 0.7067, 0.2978
 
-Each is the nearest spare flop of its clock net to its logic, except the
-received bit. The nearest ``fabric_clk`` spare to the destination is
-``spare_a03_flop1`` (69 um), which ``STATUS[4]`` needs, because it is also
-the only one near the AHB registers.
+``STATUS[4]`` loads ``ahb_hwdata[4]`` through its input buffer, a NAND, a
+NAND and an ``o21ai``, so its spare becomes a port register. Sign-off holds
+port registers within 300 ps of their mean and times hold from a zero input
+delay, and the base's worst fast-corner hold is +0.051 ns, so the spare must
+not clock later than the registers beside it. ``spare_g08_05_flop2`` is the
+only ``fabric_clk`` spare that clocks no later than ``u_ahb.status[0]``
+(0.7205 ns slow, 0.3070 ns fast). The others near the AHB registers clock 1
+to 12 ps later. The mean of the 60 ``fabric_clk`` port registers is
+0.7284 ns slow and 0.3127 ns fast, so the spare sits 22 and 15 ps before
+it. With the edits applied and the new nets estimated from placement, the
+new port path from ``ahb_hwdata[4]`` has +0.312 ns of hold slack at the fast
+corner before routing. ``ahb_hwdata[4]`` is tapped at the output of its
+input buffer (``net13868``), which has no hold delay on its existing branch.
+
+The flag and the sent bit take spares whose loss leaves every ``back_clk``
+and ``core_clk`` register within 150 um of a free flop of its clock net.
+The spares next to the tracker (``spare_g07_05_flop3``) and to the
+transfer's source (``spare_g08_05_flop0``) would leave 63 and 18 registers
+beyond it. The flag's spare is 379 um from ``u_trk.slope[30]``, and the
+flag to hold path, one ``core_clk`` cycle across about 600 um of new wire,
+had 4.53 ns of setup slack at the fast corner before routing.
 
 Gates
 ^^^^^
 
-The names in the logic column are the netlist nets of the release 1.4
-layout. New nets are named ``slope_*``, and a spare flop's output keeps the
-name of its chain net (``spare_..._scan_q``).
+The logic column names the nets of the release 1.4 layout. New nets are
+named ``slope_*``, and a spare flop's output keeps its chain net's name
+(``spare_..._scan_q``).
 
 .. list-table:: New gates
    :header-rows: 1
@@ -1061,28 +1092,38 @@ name of its chain net (``spare_..._scan_q``).
      - ``slope_flag_next_n``
      - ``slope_flag_next`` to the flag's D
    * - ``spare_g08_05_mux2``
-     - A0 hold bit, A1 flag, S ``_002211_`` (``src_idle``)
-     - ``slope_hold_next`` to the hold bit's D
+     - A0 sent bit, A1 flag, S ``_002211_`` (``src_idle``)
+     - ``slope_sent_next`` to the sent bit's D
+   * - ``spare_g08_05_inv1``
+     - sent bit
+     - ``slope_sent_n``
+   * - ``spare_g08_05_nand3``
+     - ``_002211_``, flag, ``slope_sent_n``
+     - ``slope_event_n``
+   * - ``spare_g08_05_inv0``
+     - ``_002211_``
+     - ``slope_idle_n``
    * - ``spare_g08_05_nand2_0``
-     - ``_001946_`` (load strobe), hold bit
-     - ``slope_take_n``
-   * - ``spare_g08_05_nand2_1``
-     - ``net21155`` (load strobe, active low), received bit
-     - ``slope_keep_n``
+     - ``slope_idle_n``, hold bit
+     - ``slope_hold_keep_n``
    * - ``spare_g08_05_a21oi``
-     - A1 ``slope_take_n``, A2 ``slope_keep_n``, B1 on its tie (low)
+     - A1 ``slope_event_n``, A2 ``slope_hold_keep_n``, B1 on its tie (low)
+     - ``slope_hold_next`` to the hold bit's D
+   * - ``spare_g08_04_mux2``
+     - A0 received bit, A1 hold bit, S ``_001946_`` (load strobe)
      - ``slope_received_next`` to the received bit's D
+   * - ``spare_a03_nand3``
+     - ``u_count_xfer.dst_valid`` (``count_valid``), ``u_ahb.primed``,
+       received bit
+     - ``slope_set_n``
    * - ``spare_a03_nand2_0``
      - ``_002482_`` (``STATUS`` write strobe), ``net13868`` (``hwdata[4]``)
      - ``slope_clear_n``
    * - ``spare_a03_nand2_1``
      - ``STATUS[4]``, ``slope_clear_n``
      - ``slope_status_keep_n``
-   * - ``spare_a03_nand3``
-     - ``net15245`` (load strobe), ``u_ahb.primed``, hold bit
-     - ``slope_set_n``
    * - ``spare_a03_o21ai``
-     - A1 ``slope_set_n``, A2 received bit, B1 ``slope_status_keep_n``
+     - A1 ``slope_set_n``, A2 on its tie (low), B1 ``slope_status_keep_n``
      - ``slope_status_next`` to the D of ``STATUS[4]``
    * - ``spare_a03_inv0``
      - ``_027047_`` (bit 4 of ``ID``, ``LOOP``, ``DETECTED``, ``DROPPED``,
@@ -1094,249 +1135,170 @@ name of its chain net (``spare_..._scan_q``).
      - ``slope_read_n``, which takes the place of ``_027047_`` on input A of
        ``_091733_``, the NOR that drives the D of ``ahb_hrdata[4]``
 
-The read path keeps ``_091733_``, whose other input is the address outside
-the map (``_015369_``), so ``ahb_hrdata[4]`` loads
-``STATUS[4]``'s next value when ``STATUS`` is read, and the other registers'
-bit 4 as before. The received bit's multiplexer is built from two NANDs and
-the cluster's ``a21oi`` (B1 low), because the cluster's one ``mux2_1`` holds
-the hold bit, and the destination's load strobe is already there in both
-senses.
+The hold bit's load stays inside ``core_clk`` and is built from the NANDs
+and the ``a21oi`` of its cluster. The one fabric register that samples the
+hold bit is the received bit, through ``spare_g08_04_mux2`` with its select
+on the destination's load strobe, which follows from the request's
+synchronizer, so the crossing is of the ``qualified`` scheme like the
+transfer's other hold bits (DR-36). ``STATUS[4]`` is set from fabric
+registers only. The read path keeps ``_091733_``, whose other input is the
+address outside the map (``_015369_``), so ``ahb_hrdata[4]`` loads
+``STATUS[4]``'s next value when ``STATUS`` is read and the other registers'
+bit 4 as before.
 
-Tapped nets
-^^^^^^^^^^^
+Nets
+^^^^
 
-The change adds loads to the following nets of the layout. The load count is
-the number of sink pins, and the fanout limit of the kit is 8. The distances
-are Manhattan distances between cell centres, from the net's driver and
-from its nearest present load to the new pin, and the new wire is the
-shorter of the two branches.
+The change touches 50 nets: 16 new ones, 14 nets of the layout that gain a
+load, 6 spare flop outputs and 14 tie nets that lose pins. The load count
+is the number of sink pins, and the fanout limit of the kit is 8. The
+distances are Manhattan distances between cell centres, from the net's
+driver and from its nearest present load to the new pin.
 
-.. list-table:: Nets the change taps
+.. list-table:: Nets of the layout that the change taps
    :header-rows: 1
 
    * - net
      - signal
-     - driver
      - loads before, after
-     - new pin
      - from driver, nearest load (um)
-     - new wire (um)
+     - release 1.4 layers
    * - ``_031546_``
      - slope update, active low
-     - ``_096231_`` (``a21oi_1``)
      - 2, 3
-     - ``spare_g07_05_nor2_0/A``
      - 96, 101
-     - 96
+     - Metal1 to Metal3
    * - ``_064007_``
      - saturation, active low
-     - ``_128692_`` (``inv_1``)
      - 2, 3
-     - ``spare_g07_05_nor2_0/B``
      - 118, 95
-     - 95
+     - Metal1 to Metal4
    * - ``net22663``
      - first data symbol, active low
-     - ``rebuffer22673`` (``inv_1``)
      - 5, 6
-     - ``spare_g07_05_o21ai/B1``
      - 81, 134
-     - 81
-   * - ``net20265``
-     - core reset (tracker)
-     - ``load_slew20275`` (``buf_2``)
+     - Metal1 to Metal4
+   * - ``net25080``
+     - core reset
      - 6, 7
-     - ``spare_g07_05_flop3/RESET_B``
-     - 83, 43
-     - 43
+     - 249, 203
+     - Metal1 to Metal3
    * - ``_002211_``
-     - ``src_idle`` of the count transfer
-     - ``_066896_`` (``nor2_1``)
-     - 5, 6
-     - ``spare_g08_05_mux2/S``
+     - ``src_idle``
+     - 5, 8
      - 97, 18
-     - 18
+     - Metal1 to Metal3
    * - ``_001946_``
-     - destination load strobe
-     - ``_066631_`` (``and2_1``)
+     - load strobe
      - 2, 3
-     - ``spare_g08_05_nand2_0/A``
-     - 62, 46
-     - 46
-   * - ``net21155``
-     - load strobe, active low
-     - ``rebuffer21165`` (``inv_1``)
-     - 5, 6
-     - ``spare_g08_05_nand2_1/A``
-     - 38, 41
-     - 38
-   * - ``net15245``
-     - load strobe, buffered
-     - ``load_slew15255`` (``buf_1``)
+     - 201, 184
+     - Metal1 to Metal3
+   * - ``u_count_xfer.dst_valid``
+     - ``count_valid``
      - 1, 2
-     - ``spare_a03_nand3/A``
-     - 102, 75
-     - 75
+     - 85, 75
+     - Metal1, Metal2
    * - ``u_ahb.primed``
      - primed
-     - ``u_ahb.primed`` (``sdfrbpq_1``)
      - 3, 4
-     - ``spare_a03_nand3/B``
      - 34, 34
-     - 34
+     - Metal1 to Metal3
    * - ``_002482_``
      - ``STATUS`` write strobe (byte 0)
-     - ``_067167_`` (``and4_1``)
      - 4, 5
-     - ``spare_a03_nand2_0/A``
      - 75, 87
-     - 75
+     - Metal1 to Metal3
    * - ``net13868``
      - ``hwdata[4]``
-     - ``input13878`` (``buf_1``)
      - 1, 2
-     - ``spare_a03_nand2_0/B``
      - 100, 107
-     - 100
-   * - ``net20235``
-     - fabric reset (AHB registers)
-     - ``load_slew20245`` (``buf_1``)
-     - 3, 4
-     - ``spare_a03_flop1/RESET_B``
-     - 63, 48
-     - 48
+     - Metal1 to Metal3
+   * - ``net20195``
+     - fabric reset
+     - 5, 6
+     - 49, 50
+     - Metal1 to Metal4
    * - ``_015423_``
      - ``STATUS`` addressed
-     - ``_080108_`` (``nor3_1``)
      - 4, 5
-     - ``spare_a03_a21oi/A1``
      - 56, 58
-     - 56
+     - Metal1 to Metal3
    * - ``_027047_``
-     - bit 4 of the other registers, active low
-     - ``_091732_`` (``a221oi_1``)
+     - other registers' bit 4
      - 1, 1
-     - ``spare_a03_inv0/A``, in place of ``_091733_/A``
-     - 57, none
-     - 57
+     - 57, 57
+     - Metal1, Metal2
+   * - ``slope_read_n`` (new)
+     - takes ``_091733_/A``
+     - 0, 1
+     - 27
+     - new
 
-No tapped net reaches the limit, so no spare buffer is needed. Two nets were
-passed over because they are full or nearly so: the fabric reset nets next
-to ``spare_a03`` (``net20225`` and ``net20236``) already drive 8 loads, so
-``STATUS[4]`` takes ``net20235`` (48 um away), and the destination's
-buffered load strobe ``net21167`` drives 7, so the new loads take
-``_001946_`` and ``net15245``.
+Release 1.4 routes signals on ``Metal2`` to ``Metal5``, and the ECO holds
+``Metal5`` and ``Via4`` (DR-33). Every net above has its wiring on
+``Metal4`` or below and is routed again whole. Two spare flop outputs have
+``Metal5`` and ``Via4`` in their chain wiring: the hold bit's
+(``spare_a03_flop0_scan_q``) and ``STATUS[4]``'s
+(``spare_g08_05_flop2_scan_q``). They keep their wiring as it is and gain
+only a branch to their new loads, which ends on their own ``Metal3`` wire.
+The walk fails on a net with ``Metal5`` or ``Via4`` wiring that would be
+routed whole, which is any such net that loses a pin or gains a driver.
+Other copies of the reset were taken for the same reason: the reset nets
+beside the tracker's cluster and beside ``spare_g08_05`` (``net20265``,
+``net20193``) have ``Metal5`` wiring.
 
-New nets and diodes
-^^^^^^^^^^^^^^^^^^^
+The long new nets are the flag's output to the three clusters (about
+680 um by estimate), the sent bit's loop (410 um each way), the flag's D
+(474 um), the hold bit's branch (390 um) and the received bit's output to
+``spare_a03`` (352 um). No diode is used: the antenna check of the router
+and the sign-off's antenna check on the routed ECO layout judge every
+rerouted net on its whole length, and the routed layout passes both without
+one. The diodes stay free for a later fix.
 
-A minimum-size input (0.24 um2) takes about 240 um of minimum-width wire
-under the kit's cumulative antenna ratio of 200. The lengths here are
-estimates between cell centres, and a routed net runs about 20% longer, so
-every net estimated above 200 um takes a spare diode at its far end. A
-metal-only change can't add one later.
-
-.. list-table:: New nets above 100 um
-   :header-rows: 1
-
-   * - net
-     - from, to
-     - new wire (um)
-     - diode
-   * - flag (``spare_g07_05_flop3_scan_q``)
-     - ``spare_g07_05``, ``spare_g08_05_mux2/A1``
-     - 313
-     - ``spare_g08_05_diode0``
-   * - hold bit (``spare_g08_05_flop0_scan_q``)
-     - ``spare_g08_05``, ``spare_a03_nand3/C``
-     - 233
-     - ``spare_a03_diode0``
-   * - received bit (``spare_g08_05_flop2_scan_q``)
-     - ``spare_g08_05``, ``spare_a03_o21ai/A2``
-     - 213
-     - ``spare_a03_diode1``
-
-The received bit's net is 200 um without its diode, at the limit, so it
-takes one as well. Every other new net stays inside its cluster and is at
-most 29 um long. The
-change adds about 1,870 um of wire in all, diode branches included.
-
-Clusters and clocks
-^^^^^^^^^^^^^^^^^^^
-
-The change uses three clusters, in a line from the tracker to the AHB
-registers:
+Clusters and coverage left
+^^^^^^^^^^^^^^^^^^^^^^^^^^
 
 .. list-table:: Clusters used
    :header-rows: 1
 
    * - cluster
      - where
-     - flops
-     - gates and diodes
-     - left free
+     - used
    * - ``spare_g07_05`` (grid)
      - beside the tracker's loop filter
-     - ``flop3`` (``back_clk``)
      - ``nor2_0``, ``o21ai``, ``inv0``
-     - flops on ``core_clk``, ``front_clk``, ``fabric_clk``, and the rest of
-       the gates
+   * - ``spare_g08_07`` (grid)
+     - east of the tracker
+     - ``flop0`` (``back_clk``)
+   * - ``spare_g06_05`` (grid)
+     - south of the count transfer's source
+     - ``flop0`` (ungated ``core_clk``)
    * - ``spare_g08_05`` (grid)
      - by the count transfer, between both ends
-     - ``flop0`` (ungated ``core_clk``), ``flop2`` (``fabric_clk``)
-     - ``mux2``, ``nand2_0``, ``nand2_1``, ``a21oi``, ``diode0``
-     - the ``fft_clk`` flop, inverters, NORs, ``nand3``, ``o21ai``, ``xor2``,
-       buffers, ``diode1``
+     - ``flop2`` (``fabric_clk``), ``mux2``, ``inv0``, ``inv1``, ``nand3``,
+       ``nand2_0``, ``a21oi``
+   * - ``spare_g08_04`` (grid)
+     - west of the transfer's destination
+     - ``flop2`` (``fabric_clk``), ``mux2``
    * - ``spare_a03`` (added)
      - beside the AHB registers
-     - ``flop1`` (``fabric_clk``)
-     - ``nand2_0``, ``nand2_1``, ``nand3``, ``o21ai``, ``inv0``, ``a21oi``,
-       ``diode0``, ``diode1``
-     - the ``core_clk`` flop, ``mux2``, NORs, ``inv1``, ``xor2``, buffers
+     - ``flop0`` (ungated ``core_clk``), ``nand3``, ``nand2_0``, ``nand2_1``,
+       ``o21ai``, ``inv0``, ``a21oi``
 
-Three clock nets are involved: ``back_clk`` (flag), ungated ``core_clk``
-(hold bit) and ``fabric_clk`` (received bit and ``STATUS[4]``). The flag to
-hold bit path is a ``core_clk`` path of one cycle across about 310 um. The
-hold bit reaches the received bit, ``STATUS[4]`` and ``ahb_hrdata[4]``
-through logic that the load strobe qualifies, as the destination's data
-registers take the other hold bits, within the core-to-fabric maximum delay
-of one core period.
-
-After the change the spares near the AHB registers are used up. The
-``fabric_clk`` spare flops fall from 7 to 5, and the largest distance from
-a ``fabric_clk`` register to a free one grows from 120 um to 189 um
-(``ahb_hrdata[3]``), beyond the 150 um of the coverage rule. A later fix in
-the AHB registers would need a long net to ``spare_g08_06``.
-
-Checks and what is open
-^^^^^^^^^^^^^^^^^^^^^^^
-
-On the release 1.4 layout ``scripts/spare_walk.py`` passes with the choices
-above. It fails when a tapped net is not in the DEF, a spare
-is missing from the layout or the record, a spare pin is already in use, a
-flop is on another clock net than its function needs (including a
-register-level gate in front of it), a tapped net would exceed 8 loads, or
-a net above 200 um of estimate names no diode. It was seen to fail with a
-spare name that doesn't exist (``spare_g07_05_flop3=spare_g07_05_flop9``
-on its command line: "spare_g07_05_flop9 is not in the layout") and with the
-hold bit on a ``back_clk`` spare, the case of DR-30
-(``spare_g08_05_flop0=spare_g08_06_flop1``: "spare_g08_06_flop1 is on
-back_clk, the snapshot hold bit needs core_clk"). It also fails when a
-tapped net's name is mistyped in its table.
-
-The edits themselves were not made, so none of the following has been run
-on a release 1.5 layout: timing, the antenna check on routed lengths, the
-crossing check, and the bench cases (a clear after a saturation, a fabric
-reset after a saturation, a core reset alone after a saturation). Two taps
-sit on timed paths of the tracker and must be checked first: ``_031546_``
-feeds the enable of the slope register's clock gate, and ``_064007_`` is
-one of the inverters of the slope saturation, on the loop filter's
-one-cycle path. Each gains one pin and about 95 um of wire.
-
-Using the spares lowers the coverage that is left for a later fix: with
-two of the seven ``fabric_clk`` spare flops taken, the farthest fabric
-register is 189 um from a free one (``ahb_hrdata[3]``), ungated ``core_clk``
-168 um and ``back_clk`` 208 um, and ``spare_a03`` has no diode left.
+Of the 258 spare flops 253 are left (``core_clk`` 46, ``front_clk`` 96,
+``back_clk`` 84, ``fft_clk`` 22, ``fabric_clk`` 5), and of the gates 1,311,
+with all 208 diodes. The spare report on the ECO layout
+(``make spare-report SPARE_EDITS=...``) counts only the spares left. Every
+``core_clk``, ``front_clk``, ``back_clk`` and ``fft_clk`` register keeps a
+free flop of its clock net within 150 um, and every channel register its
+channel's cluster. Three ``fabric_clk`` registers don't:
+``u_count_xfer.u_request_sync.q`` (169.8 um), ``u_count_xfer.u_request_sync.meta``
+(162.8 um) and ``u_count_xfer.dst_data[11]`` (152.1 um). All three come from
+``spare_g08_05_flop2`` alone, which ``STATUS[4]`` needs, so no choice of
+spares for this change keeps them within reach. The fabric copy of the plan
+would have left five. The release 1.4 spare grid gives the fabric logic one
+free flop within reach and not two, and the next base should give the
+clusters under the AHB pins a second ``fabric_clk`` flop.
 
 
 Units

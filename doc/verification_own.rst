@@ -592,3 +592,58 @@ reached the same 13.064 samples (record "Release 1.3"). The checks that its
 ECO layout needed in addition, and their results, are in the records
 "Functional ECO of the slope range: layout closure" and "Slope-range ECO:
 sampling-offset cases on release 1.2 and on the ECO".
+
+Release 1.5 checks
+------------------
+
+The metal-only ECO of release 1.5 adds checks of its own, all under ``make
+signoff`` after release 1.4's (mk/eco_layout.mk, mk/eco_cases.mk,
+mk/mask_list.mk). Each was seen to fail on a bad input, by the make target
+named in the last column.
+
+.. list-table::
+   :header-rows: 1
+
+   * - target
+     - checks
+     - seen to fail by
+   * - ``make base-checksum``
+     - the rebuilt release 1.4 final DEF has the release 1.4 sha256, before
+       the walk, the edit and the ECO's sign-off start from it
+     - ``make base-checksum-fault`` (one cell moved by a site)
+   * - ``make eco-walk``
+     - the edit table against the base DEF and the spare record, clocks,
+       resets, scan enables, fanout, the ``STATUS[4]`` spare's clock window,
+       the new port path's hold before routing, and no ``Metal5`` or
+       ``Via4`` net routed whole (Specification, Release 1.5 through the
+       spares)
+     - ``make eco-walk-fault`` (a table that also moves a load off
+       ``net20265``, which has ``Metal5`` wiring)
+   * - ``make spare-report SPARE_EDITS=eco/status_slope/edits.csv``
+     - on the ECO layout: spares used and left by cluster and clock net,
+       every edited pin on its net, used flops on their chains, reach with
+       the spares left
+     - ``make spare-report-used-fault`` (one edited pin put back on its tie)
+   * - ``make eco-slope-flag-check``
+     - the ``slope_flag`` run on the patched RTL and on the ECO's final
+       netlist
+     - ``make eco-release-fails`` (the run and the unit bench on release
+       1.4) and ``make eco-flag-faults`` (five broken RTL copies)
+   * - ``make eco-paths``
+     - setup and hold of the paths into and out of the new logic, every mode
+     - ``make eco-paths-fault`` (the func setup run with a 4 ns core clock)
+   * - ``make mask-list``
+     - layer by layer, the ECO stream against release 1.4's; no held layer
+       changes
+     - ``make mask-list-fault`` (an added ``Metal5`` rectangle, a stream cut
+       short)
+   * - ``make routed-checks``
+     - the drop hot spots, the enable paths into the clock gates and power
+       against packet length, on one routed layout and its sign-off run
+       (finding R18), for the base and the ECO
+     - the hot-spot rule fails on both layouts (runs/release_1_5.rst)
+
+The ECO's sign-off also runs the reset check, the scan flush, the idle-power
+check and the views check on the ECO layout, with the patched copy's RTL
+(``own-checks`` with ``VARIANT=status_slope``), and the full-length slope
+case on the patched RTL.

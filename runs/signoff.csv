@@ -17,17 +17,17 @@ mdet,timed_endpoints,115322
 mdet,wire_length_um,4.95902e+06
 mdet_eco,bench_symbol_latency_cycles,436
 mdet_eco,bench_tone_rate_mtps,46.666
-mdet_eco,cell_area_um2,1.5964e+06
+mdet_eco,cell_area_um2,1.6466e+06
 mdet_eco,core_area_um2,4.90728e+06
 mdet_eco,die_area_um2,5.18471e+06
 mdet_eco,die_aspect,1.49903
-mdet_eco,excepted_endpoints,6224
+mdet_eco,excepted_endpoints,6240
 mdet_eco,exceptions,21
-mdet_eco,hold_slack_ns,0.065815
+mdet_eco,hold_slack_ns,0.051487
 mdet_eco,max_delays_ns,79.643
 mdet_eco,period_ns,7.143
-mdet_eco,power_mw,74.541
-mdet_eco,setup_slack_ns,0.254105
-mdet_eco,synth_cells,78151
-mdet_eco,timed_endpoints,114294
-mdet_eco,wire_length_um,4.83178e+06
+mdet_eco,power_mw,77.609
+mdet_eco,setup_slack_ns,0.585677
+mdet_eco,synth_cells,78321
+mdet_eco,timed_endpoints,115350
+mdet_eco,wire_length_um,4.96346e+06
