@@ -685,10 +685,11 @@ Release 1.5 adds ``STATUS[4]`` (``SLOPE``) this way, with 5 spare flops and
 team receives new masks for ``Metal2``, ``Metal3``, ``Metal4``, ``Via1``,
 ``Via2`` and ``Via3`` only (runs/eco_status_slope.rst, Mask list), and new
 views (``build/eco/views``), in which the netlist, parasitics and timing
-models change and the abstract does not. The register, its reset and the
-host's use of ``SLOPE`` are in the interface description (Control
-registers). The scan chains keep their lengths, since the used spare flops
-stay on them.
+models change. The abstract has the same lines as release 1.4's, with the
+supply pins listed first, because the ECO database is read from a DEF. The
+register, its reset and the host's use of ``SLOPE`` are in the interface
+description (Control registers). The scan chains keep their lengths, since
+the used spare flops stay on them.
 
 
 Open points and estimates

@@ -231,7 +231,7 @@ by layer (flat, with the kit's layer names):
    * - Metal4.drawing
      - 50/0
      - yes
-     - 452.2
+     - 452.1
    * - Activ, GatPoly, Cont, pSD, NWell, Metal1 (drawing, pin, text),
        Metal2 to Metal4 pin, text and res, Via4, Metal5, TopVia1,
        TopMetal1, TopVia2, TopMetal2, SRAM, DigiBnd, Recog, prBoundary,

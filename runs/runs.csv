@@ -39,3 +39,5 @@ spare_release_layout,GDS (build of 0f0b500; make signoff: 29 passed and record t
 spare_mouth_approach,global route (scratch: full clusters out of the channel-mouth approaches; spare report passed; utilization 51.83%),,,,499,,
 spare_mouth_channel,global route (scratch: channel clusters 30 um from the mouths as well; 2 registers 151 um from a back_clk flop),,,,169,,
 release_1_4,GDS (clean checkout of 67fde7f; make signoff SIGNOFF PASS 30 and own checks; signoff --release PASS 30 and --record PASS 29),0.586,0.00,0.051,713,0,2547055
+eco_status_slope_first,GDS (first ECO layout of release 1.5; frozen equiv crossings slack pass; DRC 2 M3.b notches at a branch via),0.586,0.00,0.051,,2,2547055
+release_1_5,GDS (clean checkout of 0f628b6; base SIGNOFF PASS 30; ECO SIGNOFF PASS 31 and --release PASS 31; own checks pass but hot spots and spare reach),0.586,0.00,0.051,,0,2547055
