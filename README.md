@@ -8,24 +8,102 @@ pilots of every data symbol, equalizes every tone and sends max-log LLRs for
 two streams to the decoder. It is one flat block in IHP SG13G2 at 140 MHz with
 ten SRAM macros, memory BIST and a TAP.
 
-![signed-off layout, cells coloured by unit](runs/mdet_layout.png)
+![release 1.5 layout, cells coloured by unit, used spares in orange](runs/mdet_layout.png)
 
-The signed-off layout, with the standard cells coloured by unit among the ten
-SRAM macros, and the signal pins and the ten supply taps on the die edge.
-Synthesis flattens the design and keeps the unit only in the names of
+The release 1.5 layout, with the standard cells coloured by unit among the
+ten SRAM macros, the spare cells in violet and the 21 spares that release
+1.5 uses in orange, and the signal pins and the ten supply taps on the die
+edge. Synthesis flattens the design and keeps the unit only in the names of
 registers and clock gates, so every other cell is shown in the unit of the
 nearest named register or SRAM that it feeds. `make layout-picture` draws it
-from the final DEF (`scripts/layout_pictures.py`), and `make grid-picture`
-draws the supply grid in [runs/mdet_supply_grid.png](runs/mdet_supply_grid.png).
+from the final DEF (`scripts/layout_pictures.py`; with
+`VARIANT=status_slope PICTURE_EDITS=eco/status_slope/edits.csv` for the
+ECO), and `make grid-picture` draws the supply grid in
+[runs/mdet_supply_grid.png](runs/mdet_supply_grid.png).
 
-**Release 1.4: signed off.** Release 1.4 is commit 67fde7f, a new base:
+**Release 1.5: not signed off, two own checks open.** Release 1.5 adds
+`STATUS[4]` (`SLOPE`, write 1 to clear), which tells the host that the
+tracker's slope reached its limit and the packet's LLRs from then on can't
+be trusted, as a metal-only ECO on the release 1.4 masks (Specification,
+Metal-only ECO of the slope limit flag; design review DR-33 to DR-36). Release
+1.5 is commit 451f54a, whose build inputs are those of commit 0f628b6. On
+a clean checkout of 0f628b6, `make signoff
+THREADS=8` from an empty build folder rebuilt release 1.4, found its final
+DEF equal to the release 1.4 checksum, signed it off (SIGNOFF PASS, 30
+checks), made the ECO and signed it off: `signoff/mdet_eco.toml` ended with
+SIGNOFF PASS (31 checks, `frozen` among them), and `--release` and
+`--record` on that build ended with SIGNOFF PASS (31 and 30 checks passed). Two of the project's own
+checks fail and stand in `signoff/pending`: the drop hot-spot rule, on the
+release 1.4 layout as on the ECO's, and the spare report's reach with the
+spares left after the ECO. The record is
+[runs/release_1_5.rst](runs/release_1_5.rst), and the ECO's is
+[runs/eco_status_slope.rst](runs/eco_status_slope.rst).
+
+- **The change.** Five flops and 16 gates, all spare cells, rewired by one
+  edit table of 58 pins (`eco/status_slope/edits.csv`): the tracker's slope
+  flag (`back_clk`), a sent bit and the event's hold bit at the count
+  transfer's source (ungated `core_clk`), the received bit at its
+  destination (`fabric_clk`, through its cluster's multiplexer on the load
+  strobe) and `STATUS[4]` (`fabric_clk`). A saturating slope update sets the
+  flag, a packet's first data symbol clears it, and its rise sets `SLOPE`
+  once, so a host's clear holds for the rest of the packet. The RTL, model,
+  unit bench and top-level bench changes are patches in `eco/status_slope/`
+  on a copy under `build/eco/src`. The release 1.4 sources are locked and
+  unchanged.
+- **The layout.** No cell was added, removed, resized or moved. 50 nets
+  were routed again, on `Metal2` to `Metal4` only, in a scratch session with
+  every other net held, and two spare outputs with `Metal5` wiring kept it
+  and gained a branch. Six masks change (`Metal2`, `Metal3`, `Metal4`,
+  `Via1`, `Via2`, `Via3`), and `Metal1` with every layer below it, `Via4`,
+  `Metal5`, `TopVia1`, `TopMetal1`, `TopVia2` and `TopMetal2` don't
+  (`make mask-list`).
+- **The tests.** The tracker unit bench checks the flag bit for bit with the
+  model. The sign-off bench's `slope_range` run now saturates and clears
+  `SLOPE`, and every other run reads it as 0. The `slope_flag` run (about 266
+  data symbols: two saturations, a clear, a fabric reset alone, a core
+  reset alone, a short packet) is an own check on the patched RTL and the
+  ECO's final netlist. Each fails on the release 1.4 RTL
+  (`make eco-release-fails`).
+
+| | release 1.4 | release 1.5 |
+|---|---|---|
+| setup, slow / typical / fast | +0.586 / +2.584 / +2.982 ns | +0.586 / +2.584 / +2.982 ns |
+| hold, fast | +0.051 ns | +0.051 ns |
+| worst setup / hold through the new logic | | +0.859 ns (slow) / +0.205 ns (fast) |
+| power on the virus (goal 78.1 mW) | 77.604 mW | 77.609 mW |
+| idle standard-cell power (limit 6.47 mW) | 4.825 mW | 4.829 mW |
+| static drop VDD / VSS | 0.317% / 0.259% | 0.317% / 0.259% |
+| cells added, removed, resized, moved; nets routed again (goal 70) | | 0, 0, 0, 0; 50 |
+| spare flops left (of 258) | 258 | 253 (`fabric_clk` 5 of 7) |
+
+Closed in this release: `STATUS[4]` as a metal-only ECO. The three checks
+of finding R18 (drop hot spots, enable paths into the gates, power against
+packet length) now run on the release 1.4 and 1.5 layouts under `make
+signoff`, and the rebuilt base is held to its checksum.
+
+Open in this release:
+
+- The drop hot-spot rule of the floorplan (Hot spots) fails on the release
+  1.4 layout and so on the ECO's, whose grid is held: 2 VDD bins and 1 VSS
+  bin stand 11 to 15% over their surroundings, by at most 0.43 mV, while
+  the worst drop is 0.317% of the 1.6% limit. The check had last run on the
+  release 1.2 layout.
+- With the spares left, 3 `fabric_clk` registers of the count transfer's
+  destination lie 152 to 170 um from a free `fabric_clk` spare flop (rule
+  150 um). All three come from the spare that `STATUS[4]` had to take
+  (DR-35), so the next base needs a second fabric flop there.
+- No bench checks a set of `SLOPE` against a write-1 clear in the same
+  cycle, nor a slope that lands on its limit without overflowing; only the
+  model does.
+
+**Release 1.4** (commit 67fde7f, [runs/release_1_4.rst](runs/release_1_4.rst)) is a new base:
 release 1.3's function with the slope range folded into the sources, laid
 out again through the release flow with spare cells for metal-only fixes.
 On a clean checkout of it, `make signoff THREADS=8` from an empty build
 folder (31 min 51 s) ended with SIGNOFF PASS (30 checks passed) and every own
-check passing, and `signoff run signoff/mdet.toml --release -j 7` and
-`--record` on that build both ended with SIGNOFF PASS. `signoff/pending` is
-empty. The record is [runs/release_1_4.rst](runs/release_1_4.rst), and the
+check of the time passing, and `signoff run signoff/mdet.toml --release -j 7`
+and `--record` on that build both ended with SIGNOFF PASS. The drop hot-spot
+rule was not run on it then; run in release 1.5, it fails (see above). The
 spare cells' runs are in [runs/spare_cells.rst](runs/spare_cells.rst).
 
 Spare cells (Specification, Spare cells; design review DR-27 to DR-32):
@@ -57,8 +135,7 @@ Spare cells (Specification, Spare cells; design review DR-27 to DR-32):
   enable the cluster's multiplexer as hold path, its reset the domain's reset
   net (through a spare buffer where that net already drives eight loads), and
   a new net longer than one input's antenna ratio allows (about 240 um) the
-  cluster's diode. The specification walks the first such change, release
-  1.5's `STATUS[4]`, through the spares it would use.
+  cluster's diode. Release 1.5's `STATUS[4]` is the first such change.
 
 | | release 1.3 | release 1.4 |
 |---|---|---|
@@ -75,19 +152,19 @@ Spare cells (Specification, Spare cells; design review DR-27 to DR-32):
   bench and the case files, exactly as release 1.3's four patches had it;
   the bench's default case folder is `tests/cases` again. The slope-range
   ECO (its patches, sign-off configuration and make targets) left the build;
-  its records stay in `runs/`. Three of its scripts stay in `eco/` for the
-  metal-only ECO of release 1.5 (Specification, ECO scripts).
+  its records stay in `runs/`. Two of its scripts serve the metal-only ECO
+  of release 1.5 (Specification, ECO scripts).
 - The full-length slope case is an own check of the base, `make
   slope-long`, on `rtl/`: 13.064 samples of drift with the accuracy rule
   held over every block of 100 symbols (fails below 13). The tracker unit
   bench and `slope_100ppm` in the sign-off bench run as before.
 
-Closed in this release: the slope range is in the sources; spare cells for
+Closed in release 1.4: the slope range is in the sources; spare cells for
 metal-only fixes; setup at the slow corner is back to +0.586 ns (release
 1.3's ECO path is gone with the new placement); the path excerpts name their
 run folder relative to the project root.
 
-Open in this release:
+Open since release 1.4:
 
 - Power on the virus is 77.604 mW of the 78.1 mW goal and utilization 51.9%
   of 52%: the spares cost more than the plan's estimate (about 2.7 mW on the
@@ -95,9 +172,6 @@ Open in this release:
   because they are 113 clusters and 258 flops rather than about 90 and 190,
   and each cluster's flops take tree leaves of their own.
 - Clock skew is 0.549 ns of 0.6 (release 1.3: 0.529).
-- Release 1.5's change is walked through the spares on paper only; no
-  metal-only ECO has been run on this base, and `eco/eco_route.tcl` in its
-  form without antenna repair and fill has not run.
 - Nothing holds the unit bench and `slope_100ppm` to failing on release 1.2
   any longer (the ECO's `eco-release-fails` left with the ECO); their
   failures are recorded in runs/eco_slope_cases.rst.
@@ -173,7 +247,8 @@ Open since release 1.2:
 - Paths that cross the third north macro row swing by about 0.3 ns with
   small changes of the layout.
 
-Release 1.1 is commit 635d43a ([runs/release_1_1.rst](runs/release_1_1.rst))
+Release 1.4 is commit 67fde7f, release 1.3 commit 3d1156e and release 1.2
+commit 99ee314 (above). Release 1.1 is commit 635d43a ([runs/release_1_1.rst](runs/release_1_1.rst))
 and release 1.0 is commit 5c35fcf ([runs/release_1_0.rst](runs/release_1_0.rst));
 each is rebuilt from its own commit.
 
@@ -187,40 +262,42 @@ slope range (commit 3fbfb8e), whose reason is release 1.3's functional ECO
 from a report, a review or a failing test. The outline and the supply taps that follow from it are in the
 specification (doc/plan.rst, Outline and supply taps).
 
-Every figure below is from `make signoff` on a clean checkout of commit
-67fde7f (release 1.4; "release" in the last column) unless its row names
-another; rows marked "release 1.2 layout" come from the release 1.2
-records, for checks that were not run again.
+Every figure below is from the release 1.5 run: `make signoff` on a clean
+checkout of commit 0f628b6, on the ECO layout ("release" in the last
+column) unless its row names the rebuilt release 1.4 layout ("base"); the
+two agree wherever the ECO leaves a figure unchanged.
 
 | target (slow corner 1.08 V 125 C, 5% OCV) | goal | measured | run |
 |---|---|---|---|
 | setup, func / capture / mbist | >= 0 ns | +0.586 (slow), +2.584 (typical), +2.982 (fast) | release |
 | setup, shift at 25 MHz | >= 0 ns | +19.712 (slow) | release |
 | hold, every mode | >= 0 ns | +0.051 (fast), +0.131 (typical), +0.220 (slow) | release |
-| clock-gating setup / hold at the register-level gates, every mode | >= 0 ns | +1.097 (slow) / +0.182 (fast); sign-off's slack check covers the gates in every run | `make gate-paths`, release 1.2 layout |
+| clock-gating setup / hold at the register-level gates, every mode | >= 0 ns | +1.837 (slow) / +0.140 (fast), 805 gates; sign-off's slack check covers the gates in every run | `make gate-paths`, release and base |
 | slew, capacitance, fanout | Liberty and SDC limits | no pin over | release |
 | core clock insertion / skew over all sinks | <= 3.0 / 0.6 ns | 2.215 / 0.549 ns | `make clock-report`, release |
-| power on the power virus (back-to-back one-symbol 64-QAM packets) | <= 78.1 mW (release 1.2 goal) | 77.6 mW (77.604; 1.0 of it the spare cells) | release |
-| idle standard-cell power | <= 6.47 mW (release 1.2 aim) | 4.83 mW (0.31 of it the spare cells) | `make power-idle`, release |
-| idle / virus standard-cell power | <= 15% | 7.19% (4.83 / 67.07 mW) | `make power-idle`, release |
+| power on the power virus (back-to-back one-symbol 64-QAM packets) | <= 78.1 mW (release 1.2 goal) | 77.609 mW (base 77.604; 1.0 of it the spare cells) | release |
+| idle standard-cell power | <= 6.47 mW (release 1.2 aim) | 4.829 mW (base 4.825; 0.31 of it the spare cells) | `make power-idle`, release |
+| idle / virus standard-cell power | <= 15% | 7.20% (base 7.19%) | `make power-idle`, release |
 | static IR drop per rail at virus power, func, fed at the five taps | <= 1.6% | 0.317% (VDD, 3.42 mV), 0.259% (VSS, 2.79 mV) | release |
 | static IR drop at 1.25 times virus power (statement of work) | <= 2% | 0.396% (VDD), 0.323% (VSS) | the release figures scaled, not a run |
 | every tap carries its share of its rail's current | >= 8% | 15.1% to 25.8% | `make tap-check`, release |
 | supply pins reachable on TopMetal2 from the die edge | all ten | all ten | `make views-check`, release |
-| drop hot spots (rule in doc/floorplan.rst, Hot spots) | none | none on either rail | `scripts/ir_hot_spots.py` on the release 1.2 layout's maps |
-| power virus against other legal inputs | highest | 74.1 mW against 65.2 (3 symbols a packet), 60.9 (8), 74.1 (1 symbol with decoder stalls of 1 to 8 cycles) | `make power-lengths`, release 1.2 layout |
+| drop hot spots (rule in doc/floorplan.rst, Hot spots) | none | **miss**: 2 VDD bins and 1 VSS bin, 11 to 15% (at most 0.43 mV) over their surroundings | `make hot-spots`, release and base |
+| power virus against other legal inputs | highest | 77.2 mW against 67.8 (3 symbols a packet), 63.2 (8), 77.2 (1 symbol with decoder stalls of 1 to 8 cycles) | `make power-lengths`, release and base |
 | tone rate (workload) | >= 46.6 Mtones/s | 46.666 | release, testbench `+test=workload` |
 | symbol latency (workload, `bench_symbol_latency_cycles`) | <= 504 cycles | 436 | release, testbench `+test=workload` |
 | tracking turnaround | <= 32 cycles | 11 | tracker unit bench |
 | die area, aspect | 5,180,000 to 5,190,000 um2, 1.49 to 1.51 | 5,184,713 um2, 1.499 (2787.84 x 1859.76 um) | release |
 | utilization | 52% | 51.9% (51.2% without the spare cells) | release |
-| spare flop of each register's clock net within | 150 um | 137.7 um (largest, `back_clk`); channel registers to their channel's cluster 119.8 um | `make spare-report`, release |
+| spare flop of each register's clock net within | 150 um | base: 137.7 um (largest, `back_clk`), channel registers to their channel's cluster 119.8 um; release, with the spares left: **miss**, 3 `fabric_clk` registers at 152 to 170 um | `make spare-report`, release and base |
 | spare cells removed, resized or moved after insertion; tie fanout | 0; 8 | 0; 8 | `make spare-report`, release |
-| cells (synthesis) | plan 32,000, size limit 96,000 | 78,151 (EQ_MULTS 3; release 1.2: 77,846), and 2,320 spare cells in the layout | release |
-| global routing over derated capacity | | 713 tracks on 388 gcell edges, none short of real tracks (release 1.2: 76 on 68) | flow log of the release build |
+| cells (synthesis) | plan 32,000, size limit 96,000 | 78,321 for the patched copy (base 78,151; release 1.2: 77,846), and 2,320 spare cells in the layout, 21 of them used | release |
+| global routing over derated capacity | | 713 tracks on 388 gcell edges, none short of real tracks (release 1.2: 76 on 68) | flow log, base |
 | DRC, LVS, antennas, routing | clean | clean | release |
-| slope limit, drift held within the accuracy rule over a 5.484 ms packet | >= 13 samples | 13.064 | `make slope-long`, release |
-| testbench on RTL and netlists (12 runs with `slope_range`), coverage, mutants | pass | pass (lines 99.5%, branches 98.6%, mutants 27 of 30 and 18 of 20; survivors in [tb/README.rst](tb/README.rst)) | release |
+| slope limit, drift held within the accuracy rule over a 5.484 ms packet | >= 13 samples | 13.064 (patched copy and base) | `make slope-long`, release |
+| `SLOPE` set, cleared and held clear over two saturating packets and both resets | pass | pass on the patched RTL and the ECO's netlist; fails on release 1.4 | `make eco-slope-flag-check eco-release-fails`, release |
+| cells added, removed, resized, moved; nets routed again; held layers | 0; <= 70; unchanged | 0, 0, 0, 0; 50; unchanged | release (`frozen`, `make mask-list`) |
+| testbench on RTL and netlists (12 runs; `slope_range` saturates and clears `SLOPE`), coverage, mutants | pass | pass (lines 99.5%, branches 98.7%, mutants 27 of 30 and 18 of 20; survivors in [tb/README.rst](tb/README.rst), none in the new logic) | release |
 | BIST and TAP on the final netlist, ten macros | pass | pass from four start states, and the faulty-bit run flags `u_qmem1` | release, gate-level runs |
 | reset to known outputs, scan flush of 8 chains | pass | pass on RTL and final netlist (12,906 scan flops, 258 of them spare) | `make reset-x scan-flush`, release |
 | hand-off views against ports, pin plan, die and clocks | pass | pass | `make views-check`, release |
@@ -244,7 +321,8 @@ detailed placement with its checks (unconstrained endpoints, unmatched
 constraints, macro legality, supply connections, the floorplan check, the
 spare report and equivalence of the placed netlist with the RTL), the early
 sign-off on the placed DEF, the four-state reset simulation and the scan
-flush. `make signoff` rebuilds the layout to GDS and the hand-off views, and
+flush, and for release 1.5 the patched copy's tracker unit bench and the
+sign-off command's design and bench checks of the copy. `make signoff` rebuilds the layout to GDS and the hand-off views, and
 runs the whole sign-off and the project's own checks, the spare report and
 the full-length slope case among them.
 
@@ -259,7 +337,7 @@ the full-length slope case among them.
 | `make early` | `signoff --early` on the placed DEF |
 | `make route gds views` | clock tree, routing, GDS, hand-off views (LEF, Liberty per corner, netlist, SPEF, SDC) |
 | `make eco` | ECO on the routed database: checks capacitance, slew, fanout and hold, and repairs any miss into the flow variant `eco` (then `make signoff VARIANT=eco`) |
-| `make signoff` | the whole sign-off of the layout, the tap checks and the own checks (floorplan, spare report, clock report, reset, scan flush, idle power, views, unit benches, full-length slope case) |
+| `make signoff` | the whole sign-off of the release 1.4 layout, the tap checks and the own checks (floorplan, spare report, clock report, reset, scan flush, idle power, views, unit benches, full-length slope case, R18 checks), then the base checksum, the walk and the release 1.5 ECO with its sign-off and own checks |
 | `make spare-report` | the spare cells against the plan and their insertion record, on the placed layout (`SPARE_LAYOUT=final`: the final one) |
 | `make spare-report-fault` | the spare report on a copy of the layout with one full cluster taken out (it must fail) |
 | `make slope-long` | the full-length slope case (60 ppm over 1,512 symbols) on `rtl/`: drift held within the accuracy rule, at least 13 samples |
@@ -272,6 +350,15 @@ the full-length slope case among them.
 | `make power-groups CHECK_LAYOUT=routed` | power of the idle and virus runs by unit, by group (register clock pins and data, clock tree, clock gates, combinational, macros) and by register |
 | `make gate-paths` | worst enable paths into the register-level clock gates, setup at the slow and hold at the fast corner, in every mode |
 | `make layout-picture grid-picture` | the pictures of the final layout in runs/: cells by unit, and the supply grid |
+| `make eco-source eco-synth` | release 1.5: the sources with the patches of `eco/status_slope/` in `build/eco/src`, and their synthesis |
+| `make eco-unit eco-slope-flag-check eco-release-fails eco-flag-faults` | release 1.5's tests: the tracker unit bench with the flag, the `slope_flag` run on the patched RTL and the ECO's netlist, their failure on release 1.4, and five broken RTL copies that they catch |
+| `make base-checksum` | the rebuilt release 1.4 DEF against its sha256 (`base-checksum-fault`: it must fail on a moved cell) |
+| `make eco-walk` | the edit table walked through the release 1.4 layout: clocks, arrivals, resets, loads, layers (`eco-walk-fault`: it must fail) |
+| `make eco-edit eco-crossings eco-layout` | the edit on the routed base, sign-off's crossings check on the edited netlist, scratch routing, splice, report and GDS of the ECO |
+| `make eco-signoff` | sign-off of the ECO layout and its own checks (part of `make signoff`) |
+| `make eco-paths` | worst setup and hold paths through the new logic in every mode (`eco-paths-fault`: it must fail) |
+| `make mask-list` | each GDS layer of release 1.4 against the ECO's, changed or not; fails on a held layer (`mask-list-fault`) |
+| `make routed-checks` | drop hot spots, enable paths into the gates and power against packet length on one routed layout (`VARIANT=status_slope ROUTED_SIGNOFF=build/signoff/mdet_eco` for the ECO) |
 
 ## Documents
 
