@@ -26,11 +26,17 @@ class Case:
     seed: int
     packets: list
     drift: bool = False   # header states each packet's FFT window drift per data symbol
+    slope_flag: bool = False   # header states the data symbol whose update first sets the slope flag
 
 
 def sampling_offset(ppm):
     """Slope rate of a sampling-clock offset, in rad per tone per short-GI symbol."""
     return 2.0 * np.pi * ppm * 1e-6 * SHORT_GI_SAMPLES / FFT_SIZE
+
+
+# Pilot lead of the slope-flag cases: 1.2 rad at tone 53, where the weighted
+# pilot sum measures 1.5 times the slope fit's limit
+SLOPE_LEAD = 1.2 / 53
 
 
 def virus(name, seed, packets, symbols):
@@ -66,6 +72,15 @@ CASES = [
          [PacketSpec(3, 48, 30.0, "rician")]),
     Case("slope_100ppm", "sampling offset of 100 ppm over 60 short-GI 64-QAM symbols, 0.86 samples of drift", 1403,
          [PacketSpec(3, 60, 30.0, "rician", slope_rate=sampling_offset(100))], drift=True),
+    Case("slope_flag", "pilots ahead of the tracker's slope at the largest loop gains, 130 64-QAM symbols:"
+         " the slope saturates at its top limit in data symbol 120", 1405,
+         [PacketSpec(3, 130, 30.0, "rician", loop=0x0000, phase_rate=0.02, pilot_lead=SLOPE_LEAD)],
+         slope_flag=True),
+    Case("slope_flag_next", "a short packet that does not saturate, then the pilots' lead reversed over 124 symbols:"
+         " the slope saturates at its bottom limit in data symbol 120", 1406,
+         [PacketSpec(3, 6, 30.0, "rician"),
+          PacketSpec(3, 124, 30.0, "rician", loop=0x0000, phase_rate=-0.02, pilot_lead=-SLOPE_LEAD)],
+         slope_flag=True),
 ]
 
 # Written only when named with --case. The packet is 5.484 ms long, far
@@ -140,6 +155,9 @@ def build(case):
 
         result = detect_packet(packet.ltf1, packet.ltf2, kept, packet.noise_var, spec.modulation,
                                spec.loop, numbers)
+        if case.slope_flag:
+            setting = [number for number, flag in zip(numbers, result.slope_flags) if flag]
+            header.append(f"// slope_flag packet {index} set_at {setting[0] if setting else 'none'}")
         for row, number in enumerate(numbers):
             for tone in range(len(DATA_POSITIONS)):
                 last = int(tone == len(DATA_POSITIONS) - 1)

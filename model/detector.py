@@ -285,6 +285,10 @@ class SpecifiedTracker:
         self.patterns = PATTERN_START
         self.scrambler = SCRAMBLER_START
 
+        # A packet's first data symbol clears the flag ahead of its own steps,
+        # so each packet's tracker starts with it clear.
+        self.slope_flag = 0
+
     def polarity(self):
         return ((self.scrambler >> 6) ^ (self.scrambler >> 3)) & 1
 
@@ -294,9 +298,16 @@ class SpecifiedTracker:
         self.symbol = number
         for _ in range(gap):
             self.cpe = (self.cpe + self.frequency) % 2 ** CPE_BITS
-            self.slope = limit_signed(self.slope + self.slope_rate, SLOPE_BITS)
+            self.add_slope(self.slope_rate)
             self.patterns = tuple((pattern >> 1) | ((pattern & 1) << 5) for pattern in self.patterns)
             self.scrambler = ((self.scrambler << 1) | self.polarity()) & 0x7F
+
+    def add_slope(self, operand):
+        """Slope update that saturates, and sets the slope flag when it does."""
+        total = self.slope + operand
+        if total != limit_signed(total, SLOPE_BITS):
+            self.slope_flag = 1
+        self.slope = limit_signed(total, SLOPE_BITS)
 
     def pilot_values(self):
         """Pilot values [stream, pilot] of the current symbol."""
@@ -330,7 +341,7 @@ class SpecifiedTracker:
         s = self.shifts
         phase_term = phase_error << OUTPUT_SHIFT
         self.cpe = (self.cpe + (phase_term >> s["phase_p"])) % 2 ** CPE_BITS
-        self.slope = limit_signed(self.slope + (slope_error >> s["slope_p"]), SLOPE_BITS)
+        self.add_slope(slope_error >> s["slope_p"])
         self.frequency = (self.frequency + (phase_term >> s["phase_i"])) % 2 ** CPE_BITS
         self.slope_rate = limit_signed(self.slope_rate + (slope_error >> s["slope_i"]), SLOPE_RATE_BITS)
 
@@ -448,6 +459,7 @@ class Result:
     words: list            # [symbol][data tone]
     angles: np.ndarray     # [symbol, data tone], theta_k applied to the data tones
     equalized: np.ndarray  # [symbol, stream, data tone]
+    slope_flags: list = field(default_factory=list)  # [symbol], the tracker's slope flag after its update
 
 
 def detect_packet(ltf1, ltf2, data, noise_var, modulation, loop=DEFAULT_LOOP,
@@ -468,6 +480,7 @@ def detect_packet(ltf1, ltf2, data, noise_var, modulation, loop=DEFAULT_LOOP,
     angles = np.zeros((count, len(DATA_POSITIONS)))
     equalized = np.zeros((count, 2, len(DATA_POSITIONS)), dtype=complex)
     words = []
+    slope_flags = []
     bits = tables.MODULATIONS[modulation][1]
 
     for index, (samples, number) in enumerate(zip(data, symbol_numbers)):
@@ -476,6 +489,7 @@ def detect_packet(ltf1, ltf2, data, noise_var, modulation, loop=DEFAULT_LOOP,
         pilots = equalize(rotate(samples, tracking.angles(PILOT_POSITIONS), PILOT_POSITIONS, fixed),
                           factor, PILOT_POSITIONS, fixed)
         tracking.update(pilots)
+        slope_flags.append(getattr(tracking, "slope_flag", 0))
         angles[index] = tracking.angles(DATA_POSITIONS)
 
         x = equalize(rotate(samples, angles[index], DATA_POSITIONS, fixed), factor, DATA_POSITIONS, fixed)
@@ -490,4 +504,4 @@ def detect_packet(ltf1, ltf2, data, noise_var, modulation, loop=DEFAULT_LOOP,
             symbol_words.append(pack_word(codes[index, tone]))
         words.append(symbol_words)
 
-    return Result(factor, list(symbol_numbers), llr, codes, words, angles, equalized)
+    return Result(factor, list(symbol_numbers), llr, codes, words, angles, equalized, slope_flags)

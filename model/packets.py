@@ -5,7 +5,7 @@ from dataclasses import dataclass, field
 import numpy as np
 
 from model import tables
-from model.detector import DATA_POSITIONS, LTF, PILOT_POSITIONS, TONES
+from model.detector import DATA_POSITIONS, LTF, PILOT_INDICES, PILOT_POSITIONS, SLOPE_UNIT, TONES, SpecifiedTracker
 
 FULL_SCALE = 32767
 NOISE_VAR_MAX = 65535
@@ -33,6 +33,7 @@ class PacketSpec:
     slope_rate: float = None      # rad per tone per symbol; None draws a random one
     phase_noise: float = 0.003    # rad rms per symbol, random walk
     truncate: dict = field(default_factory=dict)  # data symbol -> samples sent
+    pilot_lead: float = None      # rad per tone by which the pilots' slope leads the tracker's
 
 
 @dataclass
@@ -132,6 +133,12 @@ def generate_packet(spec, rng):
     phase_offset = rng.uniform(-0.2, 0.2)
     walk = 0.0
 
+    # With a pilot lead, the pilots' slope stays a fixed tilt ahead of the
+    # slope that the specified tracker predicts, so that the slope measured on
+    # every symbol saturates and the slope runs to its limit as fast as it
+    # can. The data tones follow the tracker's corrected slope.
+    leading = None if spec.pilot_lead is None else SpecifiedTracker(spec.loop)
+
     bits = random_bits(rng, spec.data_symbols, spec.modulation)
     count = tables.MODULATIONS[spec.modulation][1]
     data, phases = [], []
@@ -145,7 +152,14 @@ def generate_packet(spec, rng):
         walk += spec.phase_noise * rng.standard_normal()
         phase = phase_offset + phase_rate * (n + 1) + walk
         slope = slope_rate * (n + 1)
-        received = np.einsum("kas,sk->ak", channel, symbols) * np.exp(1j * (phase + slope * TONES))
+        tone_slopes = np.full(len(TONES), slope)
+        if leading is not None:
+            leading.start(n)
+            tone_slopes[PILOT_POSITIONS] = leading.outputs()[1] * SLOPE_UNIT + spec.pilot_lead
+            leading.update(pilots * np.exp(1j * spec.pilot_lead * PILOT_INDICES))
+            slope = leading.outputs()[1] * SLOPE_UNIT
+            tone_slopes[DATA_POSITIONS] = slope
+        received = np.einsum("kas,sk->ak", channel, symbols) * np.exp(1j * (phase + tone_slopes * TONES))
         samples, clipped_now = to_samples(received, rng, noise_var, noiseless)
         clipped += clipped_now
         data.append(samples)

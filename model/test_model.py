@@ -12,7 +12,7 @@ sys.path.insert(0, str(ROOT))
 
 import numpy as np  # noqa: E402
 
-from model import cases, detector, tables  # noqa: E402
+from model import cases, detector, status, tables  # noqa: E402
 from model.packets import PacketSpec, generate_packet  # noqa: E402
 
 CASE_DIR = ROOT / "tests" / "cases"
@@ -262,6 +262,103 @@ def test_slope_saturates():
     assert tracker.slope_rate == 2 ** 19 - 1
 
 
+def test_slope_flag_set_by_a_saturating_update():
+    # a gap step past the top limit
+    tracker = detector.SpecifiedTracker(0x0000)
+    tracker.start(0)
+    tracker.slope = 2 ** 30 - 100
+    tracker.slope_rate = 99
+    tracker.start(1)
+    assert tracker.slope == 2 ** 30 - 1 and tracker.slope_flag == 0
+    tracker.start(2)
+    assert tracker.slope == 2 ** 30 - 1 and tracker.slope_flag == 1
+
+    # a proportional term past the bottom limit, and the flag stays set off the limit
+    tracker = detector.SpecifiedTracker(0x0000)
+    tracker.start(0)
+    tracker.slope = -2 ** 30 + 10
+    tilt = np.where(detector.PILOT_INDICES > 0, -1.0j, 1.0j)
+    tracker.update(tracker.pilot_values() * tilt)
+    assert tracker.slope == -2 ** 30 and tracker.slope_flag == 1
+    tracker.slope_rate = 2 ** 19 - 1
+    tracker.start(1)
+    assert tracker.slope > -2 ** 30 and tracker.slope_flag == 1
+
+    # a new packet's tracker starts clear
+    assert detector.SpecifiedTracker(0x0000).slope_flag == 0
+
+
+def test_slope_flag_bound():
+    # Saturated measurements at the largest gains: the slope grows by 2^23 - 1
+    # on each update and by the rate, 2^19 - 1 from the first update on, on
+    # each step. The first saturating update is that of data symbol 120,
+    # counted from 0, whatever the pilots.
+    assert (2 ** 30 - 2 ** 23) // (2 ** 23 + 2 ** 19) == 119
+    for sign in (1, -1):
+        tracker = detector.SpecifiedTracker(0x0000)
+        tilt = np.where(detector.PILOT_INDICES > 0, sign * 1.0j, -sign * 1.0j)
+        for number in range(125):
+            tracker.start(number)
+            assert tracker.slope_flag == int(number > 120), (sign, number)
+            tracker.update(tracker.pilot_values() * tilt)
+            assert tracker.slope_flag == int(number >= 120), (sign, number)
+
+
+def test_slope_status_rises_only():
+    # a saturation shows in the next primed snapshot, and a host clear holds
+    # while the flag stays 1
+    register = status.SlopeStatus()
+    register.snapshot()
+    register.snapshot()
+    register.saturate()
+    assert register.read() == 0
+    register.snapshot()
+    assert register.read() == 1
+    register.write(0x0F)
+    assert register.read() == 1
+    register.write(0x10)
+    for _ in range(4):
+        register.snapshot()
+        assert register.read() == 0
+
+    # a set wins over a clear in the same cycle
+    register.first_data_symbol()
+    register.snapshot()
+    register.saturate()
+    register.snapshot(clear=True)
+    assert register.read() == 1
+    register.write(0x10)
+
+    # a fabric reset alone: the first snapshot after it is not primed, and
+    # the flag's level sets nothing later
+    register.fabric_reset()
+    for _ in range(4):
+        register.snapshot()
+        assert register.read() == 0
+
+    # a core reset alone clears the flag, and only a new saturation sets SLOPE
+    register.core_reset()
+    for _ in range(4):
+        register.snapshot()
+        assert register.read() == 0
+    register.first_data_symbol()
+    register.snapshot()
+    assert register.read() == 0
+    register.saturate()
+    register.snapshot()
+    assert register.read() == 1
+
+
+def test_slope_status_after_power_up():
+    # The received bit is unknown until the first snapshot, which is never primed.
+    register = status.SlopeStatus()
+    register.saturate()
+    register.snapshot()
+    assert register.read() == 0
+    register.snapshot()
+    assert register.read() == 0
+
+
 def test_residual_slope_keeps_24_bits():
     # A tilt of a quarter turn across the pilots measures past 2^23 and is
     # held there, as the fit's own saturation does, whatever the slope width.
@@ -368,9 +465,10 @@ def test_case_files_are_current():
 
 
 def test_case_files_are_consistent():
-    # The bound is on the cases kept in the repository. The slope range case
-    # is written at build time and never committed.
-    total = sum(path.stat().st_size for path in CASE_DIR.iterdir() if not path.name.startswith("slope_100ppm."))
+    # The bound is on the cases kept in the repository. The slope range and
+    # slope flag cases are written at build time and never committed.
+    total = sum(path.stat().st_size for path in CASE_DIR.iterdir()
+                if not path.name.startswith(("slope_100ppm.", "slope_flag.", "slope_flag_next.")))
     assert total < 2 * 1024 * 1024, total
     for case in cases.CASES:
         stim_header, stimulus = read_case(CASE_DIR / f"{case.name}.stim")
