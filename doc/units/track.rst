@@ -533,6 +533,10 @@ file with ``tests/unit/track_vectors.py`` and passes it to the bench with
        is at a limit (2^30 - 1 and 2^22 - 1 at the top, -2^30 and -2^22 at
        the bottom), in at least two symbols at each limit
      - exact
+   * - the slope sum of the last update in each landing packet, and the
+       slope flag after it: the limit exactly with the flag clear, or one
+       unit past it with the flag set, once at each limit
+     - exact
    * - rotator tone angle with ``phase_slope`` at either limit and
        ``phase_cpe`` at 0x0000, 0x7fff, 0x9000 and 0xffff. Tone -58 is at
        ``phase_cpe`` plus 0x8000 at both limits, and tone 58 at ``phase_cpe``
@@ -577,6 +581,18 @@ saw.
      - a residual tilt of 0.5 radian at tone 53, which drives the slope to
        the top limit, then the opposite tilt to the bottom limit, then the
        first tilt off it
+   * - slope lands on the top limit, and passes it by one
+     - 34 each: 0 to 15, then every 127th number up to 2,174, then 2,191
+     - 0x8820
+     - pilot words built for a weighted sum of 2u, which adds exactly u to
+       the slope and to its rate. The rate is ramped up, long gaps carry the
+       slope toward 2^30 - 1, and one update aims the next gap steps into a
+       window of 32,000 units short of it. The last update then lands on the
+       limit exactly (no flag) or one unit past it (flag set).
+   * - slope lands on the bottom limit, and passes it by one
+     - 34 each, as above
+     - 0x8820
+     - the same toward -2^30
 
 .. list-table:: Unit testbench results, release 1.4 (``make unit``), simulator, seed 1
    :header-rows: 1

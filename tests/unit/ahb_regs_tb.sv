@@ -1,0 +1,239 @@
+// Unit testbench of the control registers: STATUS sets and W1C clears
+
+`timescale 1ns/1ps
+
+module ahb_regs_tb;
+
+  localparam logic [11:0] AddressStatus = 12'h00C;
+  localparam int StatusBits = 5;
+  localparam string BitName [StatusBits] = '{"DROP", "TRUNC", "LTFDROP", "NOCHAN", "SLOPE"};
+
+  // fabric clock
+  logic clk = 1'b0;
+  logic rst_n = 1'b0;
+
+  always #10 clk = !clk;
+
+  // design under test
+  logic        ahb_hsel = 1'b0;
+  logic [11:0] ahb_haddr = '0;
+  logic [1:0]  ahb_htrans = 2'b00;
+  logic        ahb_hwrite = 1'b0;
+  logic [2:0]  ahb_hsize = 3'd2;
+  logic [31:0] ahb_hwdata = '0;
+  logic        ahb_hready = 1'b1;
+  logic        ahb_hreadyout;
+  logic        ahb_hresp;
+  logic [31:0] ahb_hrdata;
+
+  logic        cfg_load;
+  logic [17:0] cfg_data;
+
+  logic        count_valid = 1'b0;
+  logic [79:0] count_data = '0;
+  logic        slope_event = 1'b0;
+
+  ahb_regs dut (
+    .clk(clk),
+    .rst_n(rst_n),
+    .ahb_hsel(ahb_hsel),
+    .ahb_haddr(ahb_haddr),
+    .ahb_htrans(ahb_htrans),
+    .ahb_hwrite(ahb_hwrite),
+    .ahb_hsize(ahb_hsize),
+    .ahb_hwdata(ahb_hwdata),
+    .ahb_hready(ahb_hready),
+    .ahb_hreadyout(ahb_hreadyout),
+    .ahb_hresp(ahb_hresp),
+    .ahb_hrdata(ahb_hrdata),
+    .cfg_clear(1'b0),
+    .cfg_load(cfg_load),
+    .cfg_idle(1'b1),
+    .cfg_data(cfg_data),
+    .count_valid(count_valid),
+    .count_data(count_data),
+    .slope_event(slope_event)
+  );
+
+  // bookkeeping
+  int errors = 0;
+  int checks = 0;
+  int collisions = 0;
+
+  task automatic fail(input string text);
+    errors++;
+    $display("ERROR %0t: %s", $time, text);
+  endtask
+
+  // A set and a write-1 clear of one bit in the same cycle, as the register
+  // itself sees them
+  always @(posedge clk) begin
+    if (rst_n && dut.write_status && count_valid && dut.primed && (dut.status_set & ahb_hwdata[4:0]) != 5'd0) begin
+      collisions++;
+    end
+  end
+
+  always @(negedge clk) begin
+    if (rst_n && (ahb_hreadyout !== 1'b1 || ahb_hresp !== 1'b0)) begin
+      fail($sformatf("HREADYOUT %b and HRESP %b, expected 1 and OKAY", ahb_hreadyout, ahb_hresp));
+    end
+  end
+
+  // AHB-Lite transfers, one at a time, inputs driven on the falling edge
+  task automatic address_phase(input logic write, input logic [11:0] address);
+    ahb_hsel = 1'b1;
+    ahb_htrans = 2'b10;
+    ahb_hwrite = write;
+    ahb_haddr = address;
+    ahb_hsize = 3'd2;
+  endtask
+
+  task automatic bus_idle();
+    ahb_hsel = 1'b0;
+    ahb_htrans = 2'b00;
+    ahb_hwrite = 1'b0;
+  endtask
+
+  task automatic read_status(output logic [31:0] value);
+    @(negedge clk);
+    address_phase(1'b0, AddressStatus);
+    @(negedge clk);
+    bus_idle();
+    value = ahb_hrdata;
+  endtask
+
+  task automatic check_status(input logic [4:0] expected, input string what);
+    logic [31:0] value;
+    read_status(value);
+    checks++;
+    if (value[4:0] !== expected) begin
+      fail($sformatf("%s: STATUS %02h, expected %02h", what, value[4:0], expected));
+    end
+  endtask
+
+  // Counter snapshots. The counters are kept here, and a set of bit 0 to 3
+  // is a snapshot in which that counter has advanced by one.
+  logic [15:0] dropped = '0;
+  logic [15:0] nochan = '0;
+  logic [7:0]  truncated = '0;
+  logic [7:0]  ltf_dropped = '0;
+
+  function automatic logic [79:0] snapshot_word();
+    return {ltf_dropped, truncated, nochan, dropped, 32'd0};
+  endfunction
+
+  // Drives the snapshot of the current falling edge; returns one cycle later
+  task automatic snapshot(input int set_index);
+    case (set_index)
+      0: dropped++;
+      1: truncated++;
+      2: ltf_dropped++;
+      3: nochan++;
+      default: ;
+    endcase
+    count_valid = 1'b1;
+    count_data = snapshot_word();
+    slope_event = set_index == 4;
+    @(negedge clk);
+    count_valid = 1'b0;
+    slope_event = 1'b0;
+  endtask
+
+  task automatic set_bit(input int index);
+    @(negedge clk);
+    snapshot(index);
+  endtask
+
+  // Write of value to STATUS. With set_index from 0 to 4, that bit's
+  // snapshot comes in the write's data phase, the cycle in which the clear
+  // acts.
+  task automatic write_status(input logic [31:0] value, input int set_index = -1);
+    @(negedge clk);
+    address_phase(1'b1, AddressStatus);
+    @(negedge clk);
+    bus_idle();
+    ahb_hwdata = value;
+    if (set_index >= 0) begin
+      snapshot(set_index);
+    end else begin
+      @(negedge clk);
+    end
+    ahb_hwdata = 32'hxxxxxxxx;
+  endtask
+
+  function automatic logic [4:0] only(input int index);
+    return 5'(1 << index);
+  endfunction
+
+  initial begin
+    logic [4:0] all;
+    all = '1;
+
+    repeat (3) @(negedge clk);
+    rst_n = 1'b1;
+    repeat (2) @(negedge clk);
+    check_status(5'd0, "after reset");
+
+    // The first snapshot after reset primes the register and sets nothing.
+    set_bit(0);
+    check_status(5'd0, "after the priming snapshot");
+
+    for (int index = 0; index < StatusBits; index++) begin
+      string name;
+      name = $sformatf("bit %0d (%s)", index, BitName[index]);
+
+      // plain set, then W1C of every other bit, then of the bit
+      set_bit(index);
+      check_status(only(index), {name, " after its set"});
+      write_status(32'(all & ~only(index)));
+      check_status(only(index), {name, " after writing 1 to every other bit"});
+      write_status(32'(only(index)));
+      check_status(5'd0, {name, " after writing 1 to it"});
+
+      // a snapshot with no advance sets nothing
+      set_bit(-1);
+      check_status(5'd0, {name, " after a snapshot without an advance"});
+
+      // set and clear in one cycle, from clear and from set: the set wins
+      write_status(32'(only(index)), index);
+      check_status(only(index), {name, " set and cleared in one cycle from 0"});
+      write_status(32'(only(index)), index);
+      check_status(only(index), {name, " set and cleared in one cycle from 1"});
+
+      // the same with a write of 1 to every bit: only this one stays
+      write_status(32'(all), index);
+      check_status(only(index), {name, " set while every bit is written 1 in one cycle"});
+
+      write_status(32'(only(index)));
+      check_status(5'd0, {name, " after writing 1 to it again"});
+    end
+
+    // every bit set, then a write of 1 to all clears them together
+    for (int index = 0; index < StatusBits; index++) begin
+      set_bit(index);
+    end
+    check_status(all, "after a set of every bit");
+    write_status(32'(all));
+    check_status(5'd0, "after writing 1 to every bit");
+
+    repeat (4) @(negedge clk);
+    $display("ahb_regs: %0d STATUS reads checked, %0d cycles with a set and a write-1 clear of one bit", checks, collisions);
+    if (collisions != 3 * StatusBits) begin
+      fail($sformatf("%0d cycles with a set and a write-1 clear of one bit, expected %0d", collisions, 3 * StatusBits));
+    end
+    if (errors == 0) begin
+      $display("BENCH PASS");
+    end else begin
+      $display("BENCH FAIL (%0d errors)", errors);
+    end
+    $finish;
+  end
+
+  initial begin
+    #1ms;
+    $display("ERROR watchdog expired");
+    $display("BENCH FAIL (watchdog)");
+    $finish;
+  end
+
+endmodule
