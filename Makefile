@@ -114,27 +114,6 @@ spare-report-fault: $(if $(filter placed,$(SPARE_LAYOUT)),$(PLACED_DEF))
 		|| { echo "FAIL spare-report-fault: the report failed without naming $$cluster"; exit 1; }; \
 	echo "PASS spare-report-fault: the report failed and names $$cluster"
 
-# the report on a copy of the ECO layout with one edited spare pin put back
-# on its tie; passes when the report names that pin
-SPARE_USED_FAULT = $(BUILD)/spare_used_fault
-ECO_SPARE_DEF = $(FLOW_WORK)/results/ihp-sg13g2/mdet/status_slope/6_final.def
-.PHONY: spare-report-used-fault
-spare-report-used-fault:
-	rm -rf $(SPARE_USED_FAULT)
-	mkdir -p $(SPARE_USED_FAULT)
-	python3 tests/spares/used_fault.py $(ECO_SPARE_DEF) eco/status_slope/edits.csv $(SPARE_USED_FAULT)/layout.def \
-		> $(SPARE_USED_FAULT)/used_fault.log 2>&1 || { cat $(SPARE_USED_FAULT)/used_fault.log; exit 1; }
-	cat $(SPARE_USED_FAULT)/used_fault.log
-	pin=$$(sed -n 's/^used_fault: \(spare_[^ ]* [^ ]*\) moved .*/\1/p' $(SPARE_USED_FAULT)/used_fault.log); \
-	test -n "$$pin" || { echo "FAIL spare-report-used-fault: no edit undone"; exit 1; }; \
-	if python3 scripts/spare_report.py $(SPARE_USED_FAULT)/layout.def $(SPARE_RECORD) flow/config.mk eco/status_slope/edits.csv \
-		> $(SPARE_USED_FAULT)/report.log 2>&1; then \
-		echo "FAIL spare-report-used-fault: the report passed with $$pin undone"; exit 1; fi; \
-	grep '^FAIL' $(SPARE_USED_FAULT)/report.log; \
-	grep -q "^FAIL edited pin $$pin " $(SPARE_USED_FAULT)/report.log \
-		|| { echo "FAIL spare-report-used-fault: the report failed without naming $$pin"; exit 1; }; \
-	echo "PASS spare-report-used-fault: the report failed and names $$pin"
-
 MODES = func shift capture mbist
 timing: $(FLOW_RESULTS)/3_place.odb
 	for mode in $(MODES); do \
@@ -180,8 +159,8 @@ $(FLOW_RESULTS)/6_final.gds: $(FLOW_RESULTS)/5_route.odb
 
 # hand-off views: GDS, LEF, Liberty at each corner, netlist, SPEF and SDC
 # The layout that the views, the clock report, the own checks and sign-off
-# read: the flow's own (VARIANT=base) or the one the ECO stage repaired
-# (VARIANT=eco).
+# read: the flow's own (VARIANT=base), the one the ECO stage repaired
+# (VARIANT=eco), or a metal-only change's (its ECO_NAME, mk/eco.mk).
 VARIANT ?= base
 BASE_FINAL = $(FLOW_RESULTS)/6_final
 FINAL = $(FLOW_WORK)/results/ihp-sg13g2/mdet/$(VARIANT)/6_final
@@ -266,10 +245,9 @@ grid-picture:
 	test -f $(FINAL).def || { echo "grid-picture: no final layout $(FINAL).def"; exit 1; }
 	$(PYTHON) scripts/layout_pictures.py grid $(FINAL).def $(GRID_PICTURE)
 
-# the whole sign-off: the command on the release 1.4 layout, then the
-# project's own checks of the targets that it does not measure, then the
-# release 1.5 ECO on that layout with its sign-off and own checks, all run
-# whatever fails
+# the whole sign-off: the command on the final layout, then the project's
+# own checks of the targets that it does not measure, all run whatever fails
+# (routed-checks holds the drop hot spots of the run's drop maps)
 .PHONY: signoff
 signoff: $(FLOW_RESULTS)/6_final.gds views
 	status=0; \
@@ -281,10 +259,8 @@ signoff: $(FLOW_RESULTS)/6_final.gds views
 	$(MAKE) own-checks CHECK_LAYOUT=routed || status=1; \
 	$(MAKE) unit || status=1; \
 	$(MAKE) slope-long || status=1; \
+	$(MAKE) slope-flag-check || status=1; \
 	$(MAKE) routed-checks OWN_BUILD=build/own || status=1; \
-	$(MAKE) base-checksum || status=1; \
-	$(MAKE) eco-walk || status=1; \
-	$(MAKE) eco-signoff || status=1; \
 	exit $$status
 
 .PHONY: tool-versions
@@ -320,15 +296,8 @@ SIGNOFF_FUNCTION = lock,design,bench,mutants,coverage
 signoff-function:
 	signoff run signoff/mdet.toml --only $(SIGNOFF_FUNCTION) -j $(THREADS) --out build/signoff/function
 
-# the release 1.5 change in CI: the patched copy's tracker unit bench, and
-# sign-off's design and bench checks of the copy
-.PHONY: eco-function
-eco-function: eco-source
-	$(MAKE) eco-unit
-	signoff run signoff/mdet_eco.toml --only design,bench -j $(THREADS) --out build/signoff/eco_function
-
 # continuous integration: the README's test command
-CI_STEPS = model-check unit signoff-function eco-function ci-flow early reset-x scan-flush
+CI_STEPS = model-check unit signoff-function ci-flow early reset-x scan-flush
 .PHONY: ci ci-steps
 ci: $(CI_STEPS)
 
@@ -337,11 +306,9 @@ ci-steps:
 
 # own checks of what sign-off does not measure
 include mk/own_checks.mk
+
+# metal-only ECO on the routed base layout
 include mk/eco.mk
-include mk/eco_unit.mk
-include mk/eco_cases.mk
-include mk/eco_layout.mk
-include mk/mask_list.mk
 
 # worst-path excerpts of a sign-off run's timing reports, for runs/
 # Five worst setup paths of func at the slow corner, then each mode's worst

@@ -1,5 +1,6 @@
 # Reset, scan, idle-power and hand-off view checks on the RTL, the layout's
-# netlist and the views, and the full-length slope case on the RTL
+# netlist and the views, the full-length slope case on the RTL, and the
+# slope flag run on the RTL and the final netlist
 
 OWN_BUILD = build/own
 OWN_TIMEOUT ?= 1800
@@ -75,11 +76,67 @@ slope-long: $(SLOPE_LONG_CASE).stim $(CHECK_RTL_FILES)
 		+min_drift=$(SLOPE_LONG_MIN_DRIFT),slope-long); }; \
 		status=$$?; grep -E '^(block|drift|ERROR)' $(SLOPE_LONG_DIR)/slope_long.log; exit $$status
 
+# run slope_flag of the top-level testbench, SLOPE over two saturating
+# packets and both resets, on the RTL and on the final netlist (not part of
+# own-checks; the run takes twice the sign-off bench's time)
+# No layout file is a prerequisite, so that FLOW_WORK can name another
+# build's flow folder; a missing netlist fails.
+SLOPE_FLAG_DIR = $(OWN_BUILD)/slope_flag
+SLOPE_FLAG_NETLIST ?= $(FINAL).v
+SLOPE_FLAG_LINES = '^ERROR|SLOPE set|STATUS 0 in|BENCH'
+.PHONY: slope-flag-check slope-flag-rtl slope-flag-netlist slope-flag-fault
+slope-flag-check:
+	status=0; \
+	$(MAKE) slope-flag-rtl || status=1; \
+	$(MAKE) slope-flag-netlist || status=1; \
+	exit $$status
+
+slope-flag-rtl: $(CHECK_RTL_FILES)
+	mkdir -p $(SLOPE_FLAG_DIR)
+	{ $(call own_run,$(SIM_UNIT) tests/slope_flag/rtl.f mdet_tb 1 $(SLOPE_FLAG_DIR)/rtl.log -f $(CHECK_RTL_FILES) \
+		$(SIM_THREADS) +test=slope_flag,slope-flag-rtl); }; \
+		status=$$?; grep -E $(SLOPE_FLAG_LINES) $(SLOPE_FLAG_DIR)/rtl.log | head -30; exit $$status
+
+slope-flag-netlist:
+	test -f $(SLOPE_FLAG_NETLIST) || { echo "FAIL slope-flag-netlist: no netlist $(SLOPE_FLAG_NETLIST)"; exit 1; }
+	mkdir -p $(SLOPE_FLAG_DIR)
+	{ $(call own_run,$(SIM_UNIT) tests/slope_flag/netlist.f mdet_tb 1 $(SLOPE_FLAG_DIR)/netlist.log $(SLOPE_FLAG_NETLIST) \
+		$(SIM_THREADS) +test=slope_flag,slope-flag-netlist); }; \
+		status=$$?; grep -E $(SLOPE_FLAG_LINES) $(SLOPE_FLAG_DIR)/netlist.log | head -30; exit $$status
+
+# the RTL run on a copy of rtl/ in which a saturation never sets the
+# tracker's flag; passes when the run fails at both saturations (data symbol
+# 120 of slope_flag and of the second packet of slope_flag_next) and nowhere
+# else
+SLOPE_FLAG_FAULT = $(SLOPE_FLAG_DIR)/fault
+slope-flag-fault:
+	rm -rf $(SLOPE_FLAG_FAULT)
+	mkdir -p $(SLOPE_FLAG_FAULT)
+	cp -r rtl $(SLOPE_FLAG_FAULT)/
+	sed -i "s/slope_flag <= 1'b1;/slope_flag <= 1'b0;/" $(SLOPE_FLAG_FAULT)/rtl/pilot_track.sv
+	test "$$(diff rtl/pilot_track.sv $(SLOPE_FLAG_FAULT)/rtl/pilot_track.sv | grep -c '^>')" = 1 \
+		|| { echo "FAIL slope-flag-fault: the edit does not change exactly one line of pilot_track.sv"; exit 1; }
+	sed 's:^rtl/:$(SLOPE_FLAG_FAULT)/rtl/:' $(RTL_FILES) > $(SLOPE_FLAG_FAULT)/files.f
+	if $(MAKE) slope-flag-rtl CHECK_RTL_FILES=$(SLOPE_FLAG_FAULT)/files.f SLOPE_FLAG_DIR=$(SLOPE_FLAG_FAULT) \
+		> $(SLOPE_FLAG_FAULT)/make.log 2>&1; then \
+		echo "FAIL slope-flag-fault: the run passed with the flag never set"; exit 1; fi; \
+	log=$(SLOPE_FLAG_FAULT)/rtl.log; \
+	grep '^ERROR' $$log; \
+	grep -q 'slope_flag.stim packet 0, after data symbol 120, which saturates: STATUS 0x0 ' $$log \
+		&& grep -q 'slope_flag_next.stim packet 1, after data symbol 120, which saturates: STATUS 0x0 ' $$log \
+		&& ! grep '^ERROR' $$log | grep -v -q 'data symbol 120' \
+		|| { echo "FAIL slope-flag-fault: the run did not fail at both saturations alone (see $$log)"; exit 1; }; \
+	echo "PASS slope-flag-fault: the run fails at both saturations with the flag never set"
+
 # idle against power-virus standard-cell power, from two runs of the netlist
 # The virus window is the whole run, as in the sign-off's power check.
 IDLE_LIMIT = 0.15
 # idle standard-cell power, release 1.2: 20% under release 1.1's 8.09 mW
 IDLE_MAX_MW = 6.47
+# spare cells with their clock tree share, release 1.6 aims (a miss is
+# reported, not failed)
+SPARE_VIRUS_AIM_MW = 1.5
+SPARE_IDLE_AIM_MW = 0.6
 IDLE_SETTLE_NS = 3000
 IDLE_WINDOW_NS = 10000
 VIRUS_FROM_PS = 0
@@ -102,9 +159,10 @@ power-idle: $(CHECK_NETLIST) $(CHECK_DEF) $(CHECK_SPEF)
 	MDET_DEF=$(CHECK_DEF) MDET_SPEF=$(CHECK_SPEF) MDET_SDC=constraints/mdet_func.sdc \
 		MDET_IDLE_SAIF=$(POWER_DIR)/idle.saif MDET_IDLE_SCOPE=idle_tb/dut \
 		MDET_VIRUS_SAIF=$(POWER_DIR)/virus.saif MDET_VIRUS_SCOPE=mdet_tb/dut MDET_IDLE_LIMIT=$(IDLE_LIMIT) \
-		MDET_IDLE_MAX_MW=$(IDLE_MAX_MW) \
+		MDET_IDLE_MAX_MW=$(IDLE_MAX_MW) MDET_SPARE_IDLE_AIM_MW=$(SPARE_IDLE_AIM_MW) \
+		MDET_SPARE_VIRUS_AIM_MW=$(SPARE_VIRUS_AIM_MW) \
 		$(call own_run,$(POWER_RUN) scripts/power_idle.tcl > $(POWER_DIR)/power.log 2>&1,power-idle power); \
-		status=$$?; grep -E '^(activity|parasitics|case|idle|virus|PASS|FAIL)' $(POWER_DIR)/power.log; \
+		status=$$?; grep -E '^(activity|parasitics|case|idle|virus|spare|MISS|PASS|FAIL)' $(POWER_DIR)/power.log; \
 		[ $$status -eq 0 ] && ! grep -q '^FAIL' $(POWER_DIR)/power.log
 
 # power by unit, cell group and register, on the idle and virus activity of
@@ -113,18 +171,20 @@ power-idle: $(CHECK_NETLIST) $(CHECK_DEF) $(CHECK_SPEF)
 # No layout file is a prerequisite, so that the target can be pointed at
 # another build's DEF, SPEF and POWER_DIR without starting the flow here, and
 # a missing input fails in the script.
+# Entries are NAME:SCOPE:SPARE_AIM_MW.
 POWER_GROUPS_DIR = $(OWN_BUILD)/power
-POWER_GROUPS_RUNS = idle:idle_tb/dut virus:mdet_tb/dut
+POWER_GROUPS_RUNS = idle:idle_tb/dut:$(SPARE_IDLE_AIM_MW) virus:mdet_tb/dut:$(SPARE_VIRUS_AIM_MW)
 .PHONY: power-groups
 power-groups:
 	if [ "$(POWER_DIR)" = "$(OWN_BUILD)/power" ] && \
 		{ [ ! -f $(POWER_DIR)/idle.saif ] || [ ! -f $(POWER_DIR)/virus.saif ]; }; then \
 		$(MAKE) power-idle || echo "power-groups: power-idle did not pass"; fi
 	mkdir -p $(POWER_GROUPS_DIR)
-	failed=0; for run in $(POWER_GROUPS_RUNS); do name=$${run%%:*}; \
+	failed=0; for run in $(POWER_GROUPS_RUNS); do name=$${run%%:*}; scope=$$(echo $$run | cut -d: -f2); \
 		rm -f $(POWER_GROUPS_DIR)/groups_$$name.csv; \
 		MDET_DEF=$(CHECK_DEF) MDET_SPEF=$(CHECK_SPEF) MDET_SDC=constraints/mdet_func.sdc \
-			MDET_SAIF=$(POWER_DIR)/$$name.saif MDET_SCOPE=$${run#*:} MDET_OUT=$(POWER_GROUPS_DIR)/groups_$$name.csv \
+			MDET_SAIF=$(POWER_DIR)/$$name.saif MDET_SCOPE=$$scope MDET_OUT=$(POWER_GROUPS_DIR)/groups_$$name.csv \
+			MDET_SPARE_AIM_MW=$${run##*:} \
 			$(call own_run,$(POWER_RUN) scripts/power_groups.tcl > $(POWER_GROUPS_DIR)/groups_$$name.log 2>&1,power-groups $$name) \
 			|| failed=1; \
 		echo "power-groups $$name:"; grep -v -E '^\[(INFO|WARNING)' $(POWER_GROUPS_DIR)/groups_$$name.log; \
@@ -240,8 +300,8 @@ hot-spots:
 # the drop hot spots, the enable paths into the gates and power against
 # packet length, on one routed layout and the sign-off run that judged it
 # The layout is the flow variant VARIANT in FLOW_WORK, which may be another
-# build's, and ROUTED_SIGNOFF is that run's folder (build/signoff/mdet_eco
-# for the ECO layout). All three run whatever fails.
+# build's, and ROUTED_SIGNOFF is that run's folder (build/signoff/mdet_NAME
+# for the layout of a metal-only change NAME). All three run whatever fails.
 ROUTED_SIGNOFF ?= build/signoff/mdet
 ROUTED_SPEF = $(ROUTED_SIGNOFF)/parasitics/slow_1p08V_125C.spef
 .PHONY: routed-checks

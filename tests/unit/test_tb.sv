@@ -43,6 +43,7 @@ module test_tb;
   logic [17:0] cfg_core_data;
   logic        count_valid = 1'b0;
   logic [79:0] count_data = 80'd0;
+  logic        slope_event = 1'b0;
 
   ahb_regs u_regs (
     .clk           (fabric_clk),
@@ -62,7 +63,8 @@ module test_tb;
     .cfg_idle      (cfg_idle),
     .cfg_data      (cfg_data),
     .count_valid   (count_valid),
-    .count_data    (count_data)
+    .count_data    (count_data),
+    .slope_event   (slope_event)
   );
 
   mdet_xfer #(

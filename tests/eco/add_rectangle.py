@@ -11,7 +11,7 @@ import sys
 
 import klayout.db as db
 
-sys.path.insert(0, os.path.join(os.path.dirname(os.path.abspath(__file__)), "..", "..", "scripts"))
+sys.path.insert(0, os.path.join(os.path.dirname(os.path.abspath(__file__)), "..", "..", "eco"))
 from mask_list import kit_layers  # noqa: E402
 
 
