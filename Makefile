@@ -256,11 +256,15 @@ signoff: $(FLOW_RESULTS)/6_final.gds views
 	$(MAKE) clock-report CLOCK_STAGE=final || status=1; \
 	$(PYTHON) scripts/check_floorplan.py $(FINAL).def flow/config.mk || status=1; \
 	$(MAKE) spare-report SPARE_LAYOUT=final || status=1; \
+	$(MAKE) spare-window SPARE_WINDOW_SPEF_slow=build/signoff/mdet/parasitics/slow_1p08V_125C.spef \
+		SPARE_WINDOW_SPEF_fast=build/signoff/mdet/parasitics/fast_1p32V_m40C.spef || status=1; \
 	$(MAKE) own-checks CHECK_LAYOUT=routed || status=1; \
 	$(MAKE) unit || status=1; \
 	$(MAKE) slope-long || status=1; \
 	$(MAKE) slope-flag-check || status=1; \
 	$(MAKE) routed-checks OWN_BUILD=build/own || status=1; \
+	$(MAKE) power-groups OWN_BUILD=build/own CHECK_LAYOUT=routed || status=1; \
+	$(MAKE) check-faults || status=1; \
 	exit $$status
 
 .PHONY: tool-versions
@@ -278,6 +282,7 @@ unit:
 	$(PYTHON) tests/unit/track_vectors.py --out $(TRACK_VECTORS)
 	$(SIM_UNIT) tests/unit/control.f control_tb 1 $(UNIT_LOGS)/control.log
 	$(SIM_UNIT) tests/unit/qr.f qr_tb 1 $(UNIT_LOGS)/qr.log
+	$(SIM_UNIT) tests/unit/ahb_regs.f ahb_regs_tb 1 $(UNIT_LOGS)/ahb_regs.log
 	$(SIM_UNIT) tests/unit/track.f track_tb 1 $(UNIT_LOGS)/track.log +vectors=$(TRACK_VECTORS)
 	$(SIM_UNIT) tests/unit/detect.f detect_tb 1 $(UNIT_LOGS)/detect3.log $(SIM_PARAM) EQ_MULTS=3 +seed=1
 	$(SIM_UNIT) tests/unit/detect.f detect_tb 2 $(UNIT_LOGS)/detect4.log $(SIM_PARAM) EQ_MULTS=4 +seed=2
@@ -297,7 +302,7 @@ signoff-function:
 	signoff run signoff/mdet.toml --only $(SIGNOFF_FUNCTION) -j $(THREADS) --out build/signoff/function
 
 # continuous integration: the README's test command
-CI_STEPS = model-check unit signoff-function ci-flow early reset-x scan-flush
+CI_STEPS = model-check unit unit-faults signoff-function ci-flow early reset-x scan-flush
 .PHONY: ci ci-steps
 ci: $(CI_STEPS)
 
@@ -309,6 +314,21 @@ include mk/own_checks.mk
 
 # metal-only ECO on the routed base layout
 include mk/eco.mk
+include mk/tests.mk
+include mk/spares.mk
+include mk/power_spares.mk
+
+# every own check's fault run, each seen to fail on a bad input, on the
+# final layout
+.PHONY: check-faults
+check-faults:
+	status=0; \
+	for target in spare-report-fault spare-reach2-fault spare-window-fault spare-gate-fault unit-faults \
+		slope-flag-fault tap-check-fault base-checksum-fault mask-list-fault power-groups-spare-fault; do \
+		$(MAKE) $$target SPARE_LAYOUT=final CHECK_LAYOUT=routed > build/fault_$$target.log 2>&1 \
+			&& echo "check-faults: $$target passed" \
+			|| { echo "FAIL check-faults: $$target (build/fault_$$target.log)"; status=1; }; \
+	done; exit $$status
 
 # worst-path excerpts of a sign-off run's timing reports, for runs/
 # Five worst setup paths of func at the slow corner, then each mode's worst

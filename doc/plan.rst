@@ -833,10 +833,34 @@ A spare flop can serve only registers of its own clock net: ungated
 while its root gate is closed, and the register-level gates below a root
 gate count as that root's net, since a fix takes the cluster's multiplexer
 as hold path. The 44 registers behind the BIST's root gate count as ungated
-``core_clk``. Every register must have a spare flop of its clock net within
-150 um (channel registers one in their own channel, other registers one
-outside the channels), and every cluster with ungated core logic within reach
-has an ungated flop (DR-30).
+``core_clk``. Every core register must have a spare flop of its clock net
+within 150 um (channel registers one in their own channel, other registers
+one outside the channels), and every cluster with ungated core logic within
+reach has an ungated flop (DR-30). An ``fft_clk`` or ``fabric_clk`` register
+must have two, so that it still has a flop in reach after a fix nearby has
+taken one (DR-37).
+
+Near the AHB registers at least two ``fabric_clk`` spare flops must be fit
+to become port registers (DR-37). Such a flop lies within 150 um of an AHB
+port register (one with a timed path from or to an ``ahb_*`` port), clocks
+inside sign-off's port-register window at the slow and the fast corner, and
+meets hold at the fast corner with its D pin on an ``ahb_hwdata`` input and
+the SDC's zero input delay. Sign-off holds port registers to the mean clock
+arrival of all registers of their clock, within 3% of the period or 500 ps,
+whichever is wider, because the design has macros. For the 20 ns fabric
+clock that is 0.6 ns either side of the mean. A DEF holds no clock
+arrivals, so ``make spare-window`` times the final layout one corner a
+session (``scripts/spare_window.tcl``) and ``scripts/spare_window.py``
+judges the flops. For the hold figure each flop's D pin is moved to the net
+of the nearest ``ahb_hwdata`` input, which gives the shortest wire, and only
+that net is estimated from placement.
+
+Spare flops hang on the clock leaves of the registers of their net around
+them, where load and skew allow, and no clock gate is added for them. The
+spare report counts the spare flops whose clock net drives spare flops only
+and fails when there are more than ``SPARE_OWN_LEAVES_MAX`` (0 unless set).
+It also fails on a clock gate that is a spare cell or drives spare flops
+only.
 
 The first global placement leaves the registers far from where the layout
 puts them (in release 1.3's flow half of them moved more than 50 um between

@@ -4,7 +4,7 @@ set sram $::env(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
 set macros {RM_IHPSG13_1P_256x64_c2_bm_bist RM_IHPSG13_1P_256x32_c2_bm_bist RM_IHPSG13_2P_256x32_c2_bm_bist}
 set groups {{register clock pins} {register data} {clock tree} {clock gates} combinational macros}
 
-foreach name {MDET_DEF MDET_SDC MDET_SAIF MDET_SCOPE MDET_OUT} {
+foreach name {MDET_DEF MDET_SDC MDET_SAIF MDET_SCOPE MDET_OUT MDET_SPARE_AIM_MW} {
     if {![info exists ::env($name)] || $::env($name) eq ""} {
         puts "FAIL power-groups: $name is not set"
         exit 1
@@ -15,6 +15,11 @@ foreach name {MDET_DEF MDET_SDC MDET_SAIF} {
         puts "FAIL power-groups: $name $::env($name) cannot be read"
         exit 1
     }
+}
+set spare_aim $::env(MDET_SPARE_AIM_MW)
+if {![string is double -strict $spare_aim]} {
+    puts "FAIL power-groups: MDET_SPARE_AIM_MW $spare_aim is not a number"
+    exit 1
 }
 set out $::env(MDET_OUT)
 if {![file writable [file dirname $out]]} {
@@ -169,6 +174,14 @@ foreach inst [sta::network_leaf_instances] {
     }
 }
 
+# spare cells with their clock tree share, before the flops' pins are held
+source [file join [file dirname [info script]] spare_power.tcl]
+set spare_pattern [expr {[info exists ::env(MDET_SPARE_PATTERN)] ? $::env(MDET_SPARE_PATTERN) : "spare_*"}]
+if {[catch {spare::power $spare_pattern $scene} spare]} {
+    puts "FAIL power-groups: $spare"
+    exit 1
+}
+
 # Clock-pin part of each flop: its power with every other pin held still.
 # The flop then draws only the internal power of its clock pin, at the
 # clock's real (gated) activity from the file. The data part is the rest,
@@ -259,6 +272,10 @@ foreach register $registers {
     puts $handle "register clock pins,$register_unit($register),$field,$width($register),[milliwatts $register_clock($register)]"
     puts $handle "register data,$register_unit($register),$field,$width($register),[milliwatts $register_data($register)]"
 }
+foreach part {own tree total} label {own {clock tree share} total} {
+    puts $handle "spare,spare,$label,,[milliwatts [dict get $spare $part]]"
+}
+puts $handle "spare,spare,aim,,,,,[format %.6f $spare_aim]"
 close $handle
 
 # unit by group (mW)
@@ -291,6 +308,8 @@ puts [format "design: total %.3f mW, sequential %.3f, combinational %.3f, clock 
     [expr {$design_total * 1e3}] [expr {[lindex $design 7] * 1e3}] [expr {[lindex $design 11] * 1e3}] \
     [expr {[lindex $design 15] * 1e3}] [expr {[lindex $design 19] * 1e3}] \
     [expr {($design_total - [lindex $design 19] - [lindex $design 23]) * 1e3}]]
+
+spare::report spare $spare $spare_aim
 
 # registers with the most clock-pin power
 puts [format "%-56s %6s %12s %12s" register bits "clock (mW)" "data (mW)"]

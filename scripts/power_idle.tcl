@@ -4,6 +4,14 @@ set sram $::env(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
 set macros {RM_IHPSG13_1P_256x64_c2_bm_bist RM_IHPSG13_1P_256x32_c2_bm_bist RM_IHPSG13_2P_256x32_c2_bm_bist}
 set limit $::env(MDET_IDLE_LIMIT)
 set idle_max_mw $::env(MDET_IDLE_MAX_MW)
+foreach name {MDET_SPARE_IDLE_AIM_MW MDET_SPARE_VIRUS_AIM_MW} {
+    if {![info exists ::env($name)] || ![string is double -strict $::env($name)]} {
+        puts "FAIL power: $name is not set to a number"
+        exit 1
+    }
+}
+source [file join [file dirname [info script]] spare_power.tcl]
+set spare_pattern [expr {[info exists ::env(MDET_SPARE_PATTERN)] ? $::env(MDET_SPARE_PATTERN) : "spare_*"}]
 
 foreach name {MDET_DEF MDET_SDC MDET_IDLE_SAIF MDET_VIRUS_SAIF} {
     if {![file readable $::env($name)]} {
@@ -75,12 +83,16 @@ proc cell_power {saif scope} {
     set total [lindex $power 3]
     set macro [lindex $power 19]
     set pad [lindex $power 23]
-    return [list [expr {$total - $macro - $pad}] $macro $total]
+    if {[catch {spare::power $::spare_pattern [sta::cmd_scene]} spare]} {
+        puts "FAIL power: $spare"
+        exit 1
+    }
+    return [list [expr {$total - $macro - $pad}] $macro $total $spare]
 }
 
-lassign [cell_power $::env(MDET_IDLE_SAIF) $::env(MDET_IDLE_SCOPE)] idle idle_macro idle_total
+lassign [cell_power $::env(MDET_IDLE_SAIF) $::env(MDET_IDLE_SCOPE)] idle idle_macro idle_total idle_spare
 report_power -digits 4
-lassign [cell_power $::env(MDET_VIRUS_SAIF) $::env(MDET_VIRUS_SCOPE)] virus virus_macro virus_total
+lassign [cell_power $::env(MDET_VIRUS_SAIF) $::env(MDET_VIRUS_SCOPE)] virus virus_macro virus_total virus_spare
 report_power -digits 4
 
 if {!($virus > 0.0)} {
@@ -92,6 +104,8 @@ puts "parasitics: $parasitics"
 puts [format "%-28s %12s %12s %12s" case "cells (mW)" "macros (mW)" "total (mW)"]
 puts [format "%-28s %12.3f %12.3f %12.3f" idle [expr {$idle * 1e3}] [expr {$idle_macro * 1e3}] [expr {$idle_total * 1e3}]]
 puts [format "%-28s %12.3f %12.3f %12.3f" virus [expr {$virus * 1e3}] [expr {$virus_macro * 1e3}] [expr {$virus_total * 1e3}]]
+spare::report "spare idle" $idle_spare $::env(MDET_SPARE_IDLE_AIM_MW)
+spare::report "spare virus" $virus_spare $::env(MDET_SPARE_VIRUS_AIM_MW)
 set verdict [expr {$ratio <= $limit ? "PASS" : "FAIL"}]
 puts [format "%s power idle/virus %.2f %% (limit %.0f %%)" $verdict [expr {$ratio * 100.0}] [expr {$limit * 100.0}]]
 set idle_verdict [expr {$idle * 1e3 <= $idle_max_mw ? "PASS" : "FAIL"}]

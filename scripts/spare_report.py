@@ -7,6 +7,9 @@ EDITS.csv is a metal-only ECO's edit table (instance,pin,leaves,joins). The
 spares that it names are used: they are checked against the table, and only
 the spares left count for the reach of clock nets, clusters and channels.
 
+SPARE_OWN_LEAVES_MAX in the environment (default 0) is the number of spare
+flops that may sit on clock nets that drive spare flops only.
+
 The registers behind the BIST's root clock gate (u_bist.u_cg_bist.u_cell)
 count as ungated core_clk registers. A fix there takes an ungated spare flop
 and uses the cluster's multiplexer as its hold path.
@@ -24,6 +27,9 @@ from check_floorplan import Def, cell_box, lef_sizes, read_settings
 
 # the plan's figures
 REACH = 150.0
+# spare flops in reach of each register, by clock net (1 elsewhere)
+DEPTH = {"fft_clk": 2, "fabric_clk": 2}
+ORDINAL = {1: "nearest", 2: "second-nearest"}
 TIE_FANOUT = 8
 CLOCKS = ["core_clk", "front_clk", "back_clk", "fft_clk", "fabric_clk"]
 DOMAIN = {"core_clk": "core", "front_clk": "core", "back_clk": "core", "fft_clk": "fft", "fabric_clk": "fabric"}
@@ -34,12 +40,13 @@ ROOT_GATES = {
 }
 BIST_GATE = "u_bist.u_cg_bist.u_cell"
 FLOP = "sg13g2_sdfrbpq_1"
+CLOCK_GATE = r"sg13g2_s?lgcp_"
 GATES = {"sg13g2_inv_2": 2, "sg13g2_nand2_1": 2, "sg13g2_nor2_1": 2, "sg13g2_nand3_1": 1, "sg13g2_a21oi_1": 1,
          "sg13g2_o21ai_1": 1, "sg13g2_xor2_1": 1, "sg13g2_mux2_1": 1, "sg13g2_buf_2": 2}
 FULL_CLUSTER = dict(GATES, sg13g2_antennanp=2, sg13g2_tielo=4, sg13g2_tiehi=1)
 CHANNEL_CLUSTER = {"sg13g2_mux2_1": 1, "sg13g2_nand2_1": 1, "sg13g2_nor2_1": 1, "sg13g2_inv_2": 1, "sg13g2_buf_2": 1,
                    "sg13g2_antennanp": 1, "sg13g2_tielo": 2, "sg13g2_tiehi": 1}
-FLOPS_PER_CLUSTER = {"grid": (2, 4), "channel": (2, 4)}
+FLOPS_PER_CLUSTER = {"grid": (2, 6), "channel": (2, 6)}
 NOT_PLACEMENT = ("sg13g2_fill", "sg13g2_decap")
 RECORD_HEADER = ["cluster", "kind", "channel", "instance", "master", "x", "y", "orient", "clock"]
 EDITS_HEADER = ["instance", "pin", "leaves", "joins"]
@@ -154,6 +161,28 @@ def nearest(points, targets):
     return np.concatenate(distances), np.concatenate(indices)
 
 
+def ranked(points, targets, count, reach):
+    """Distances from each point to its count nearest targets, nearest
+    first (inf where there are fewer targets), their indices, and how many
+    targets lie within reach."""
+    points, targets = np.asarray(points, dtype=float), np.asarray(targets, dtype=float)
+    distances = np.full((len(points), count), np.inf)
+    indices = np.zeros((len(points), count), dtype=int)
+    within = np.zeros(len(points), dtype=int)
+    if not len(targets) or not len(points):
+        return distances, indices, within
+    taken = min(count, len(targets))
+    for start in range(0, len(points), 2048):
+        block = points[start:start + 2048]
+        squares = ((block[:, None, :] - targets[None, :, :]) ** 2).sum(axis=2)
+        order = np.argsort(squares, axis=1, kind="stable")[:, :taken]
+        rows = np.arange(len(block))[:, None]
+        distances[start:start + len(block), :taken] = np.sqrt(squares[rows, order])
+        indices[start:start + len(block), :taken] = order
+        within[start:start + len(block)] = (squares <= reach * reach).sum(axis=1)
+    return distances, indices, within
+
+
 def main():
     if len(sys.argv) not in (4, 5):
         raise SystemExit(__doc__)
@@ -169,6 +198,11 @@ def main():
     except (OSError, SystemExit, StopIteration, AttributeError) as error:
         print("FAIL spare report: cannot read its inputs: %s" % error)
         sys.exit(1)
+    own_leaves_max = os.environ.get("SPARE_OWN_LEAVES_MAX", "0")
+    if not own_leaves_max.isdigit():
+        print("FAIL spare report: SPARE_OWN_LEAVES_MAX is %r, not a count" % own_leaves_max)
+        sys.exit(1)
+    own_leaves_max = int(own_leaves_max)
     for key in ("CORE_AREA", "MACRO_CHANNEL"):
         if key not in settings:
             print("FAIL spare report: the flow settings have no " + key)
@@ -465,10 +499,12 @@ def main():
     register_channel = {n: channel_of(centre(n)) for n in registers}
     flop_channel = {n: channel_of(centre(n)) for n in flops if n in box}
 
-    # nearest spare flop left of the same clock, in the register's own
+    # nearest spare flops left of the same clock, in the register's own
     # channel or outside every channel
     left_word = " left" if edits is not None else ""
     for clock in CLOCKS:
+        depth = DEPTH.get(clock, 1)
+        ordinal = ORDINAL[depth]
         mine = [n for n in registers if register_clock[n] == clock]
         spare = [n for n in flops if spare_clock[n] == clock and n in box and n not in used]
         if not mine:
@@ -477,8 +513,9 @@ def main():
         if not spare:
             fail("spare coverage %s: %d registers and no spare flop%s on this clock" % (clock, len(mine), left_word))
             continue
-        worst = (-1.0, None, None)
+        worst = [(-1.0, None, None)] * depth
         beyond = []
+        tightest = None
         # in a fixed order, so that a tie for the largest distance always
         # names the same register
         for where in sorted(set(register_channel[n] for n in mine), key=lambda w: w or ""):
@@ -488,25 +525,116 @@ def main():
                 fail("spare coverage %s: %d registers in %s and no spare flop of the clock%s there"
                      % (clock, len(group), where or "the core band", left_word))
                 continue
-            distances, indices = nearest([centre(n) for n in group], [centre(n) for n in targets])
-            for n, distance, index in zip(group, distances, indices):
-                target = targets[index]
-                if distance > worst[0]:
-                    worst = (distance, n, target)
+            distances, indices, within = ranked([centre(n) for n in group], [centre(n) for n in targets], depth, REACH)
+            for n, row, index, count in zip(group, distances, indices, within):
+                for rank in range(depth):
+                    if np.isfinite(row[rank]) and row[rank] > worst[rank][0]:
+                        worst[rank] = (row[rank], n, targets[index[rank]])
+                distance = row[depth - 1]
                 if distance > REACH:
-                    beyond.append((distance, n, target, where))
+                    target = targets[index[depth - 1]] if np.isfinite(distance) else None
+                    beyond.append((distance, n, target, where, row[0]))
+                elif depth > 1 and (tightest is None or (count, -distance) < tightest[:2]):
+                    tightest = (count, -distance, n, targets)
         note = " (%d behind the BIST gate)" % bist if clock == "core_clk" else ""
-        if worst[1] is None:
+        if worst[0][1] is None:
             continue
-        print("spare coverage %s: %d registers%s, %d spare flops%s, largest distance %.1f um (%s to %s)"
-              % (clock, len(mine), note, len(spare), left_word, worst[0], worst[1], worst[2]))
+        if depth == 1:
+            print("spare coverage %s: %d registers%s, %d spare flops%s, largest distance %.1f um (%s to %s)"
+                  % ((clock, len(mine), note, len(spare), left_word) + worst[0]))
+        else:
+            largest = ["largest %sdistance %.1f um, %s to %s" % ((ORDINAL[rank + 1] + " " if rank else "",) + worst[rank])
+                       for rank in range(depth) if worst[rank][1] is not None]
+            print("spare coverage %s: %d registers, %d spare flops%s, %s with %d within %.0f um (%s)"
+                  % (clock, len(mine), len(spare), left_word, "not every register" if beyond else "every register",
+                     depth, REACH, "; ".join(largest)))
+
+        # The fewest flops that a register with enough in reach has, and
+        # which: the flops whose loss first breaks the rule.
+        if tightest is not None:
+            count, _, n, targets = tightest
+            distances = [(float(np.hypot(*np.subtract(centre(t), centre(n)))), t) for t in targets]
+            near = [t for d, t in sorted(distances) if d <= REACH]
+            print("spare coverage %s: tightest register %s with %d spare flops%s within %.0f um: %s"
+                  % (clock, n, count, left_word, REACH, " ".join(near)))
         if beyond:
-            beyond.sort(reverse=True)
-            fail("spare coverage %s: %d registers beyond %.0f um of a spare flop of their clock%s"
-                 % (clock, len(beyond), REACH, left_word))
-            fail_some("%s registers beyond reach" % clock, ["spare coverage %s: %s%s lies %.1f um from the nearest spare flop%s %s"
-                                                 % (clock, n, " in %s" % where if where else "", distance, left_word, target)
-                                                 for distance, n, target, where in beyond])
+            beyond.sort(key=lambda item: (-item[0], item[1]))
+            if depth == 1:
+                fail("spare coverage %s: %d registers beyond %.0f um of a spare flop of their clock%s"
+                     % (clock, len(beyond), REACH, left_word))
+            else:
+                fail("spare coverage %s: %d registers with fewer than %d spare flops of their clock%s within %.0f um "
+                     "(%d with none)" % (clock, len(beyond), depth, left_word, REACH,
+                                         sum(first > REACH for *_, first in beyond)))
+            lines = []
+            for distance, n, target, where, _ in beyond:
+                place = " in %s" % where if where else ""
+                if target is None:
+                    lines.append("spare coverage %s: %s%s has fewer than %d spare flops of its clock%s there"
+                                 % (clock, n, place, depth, left_word))
+                else:
+                    lines.append("spare coverage %s: %s%s lies %.1f um from the %s spare flop%s %s"
+                                 % (clock, n, place, distance, ordinal, left_word, target))
+            fail_some("%s registers beyond reach" % clock, lines)
+
+    # clock leaves of the spare flops
+    # A spare flop hangs on a leaf of the registers around it. A leaf that
+    # drives spare flops only is counted, up to SPARE_OWN_LEAVES_MAX flops.
+    sharing, elsewhere = [], []
+    own_leaves = defaultdict(list)
+    for name in flops:
+        net = pins_of[name].get("CLK")
+        others = [owner for owner, pin in loads.get(net, []) if owner != name]
+        if net is None:
+            elsewhere.append(name)
+        elif any(owner != "PIN" and is_flop(master(owner)) and not owner.startswith("spare_") for owner in others):
+            sharing.append(name)
+        elif all(owner != "PIN" and is_flop(master(owner)) and owner.startswith("spare_") for owner in others):
+            own_leaves[net].append(name)
+        else:
+            elsewhere.append(name)
+    on_own = sum(len(names) for names in own_leaves.values())
+    by_clock = Counter(spare_clock[name] for names in own_leaves.values() for name in names)
+    print("spare clock leaves: %d spare flops share a clock net with registers, %d sit on %d nets of spare flops only "
+          "(at most %d%s), %d on other clock nets"
+          % (len(sharing), on_own, len(own_leaves), own_leaves_max,
+             "; " + ", ".join("%s %d" % (c, by_clock[c]) for c in CLOCKS if by_clock[c]) if on_own else "",
+             len(elsewhere)))
+    if on_own > own_leaves_max:
+        fail("spare clock leaves: %d spare flops on nets of spare flops only, more than %d" % (on_own, own_leaves_max))
+        fail_some("spare-only clock nets", ["spare clock leaf %s drives spare flops only: %s"
+                                            % (net, " ".join(sorted(names))) for net, names in sorted(own_leaves.items())])
+
+    def gated(gate):
+        """The flops and other sinks behind a clock gate, through buffers,
+        inverters and further gates."""
+        found = []
+        nets = [net for pin, net in pins_of[gate].items() if directions[master(gate)].get(pin) == "OUTPUT"]
+        seen = set(nets)
+        while nets:
+            for owner, pin in loads.get(nets.pop(), []):
+                cell = "PIN" if owner == "PIN" else master(owner)
+                if re.match(r"sg13g2_(buf|inv)_", cell) or re.match(CLOCK_GATE, cell):
+                    for out_pin, out_net in pins_of[owner].items():
+                        if directions[cell].get(out_pin) == "OUTPUT" and out_net not in seen:
+                            seen.add(out_net)
+                            nets.append(out_net)
+                else:
+                    found.append(owner)
+        return found
+
+    # No clock gate serves spare flops alone, and none is a spare cell.
+    spare_gates = []
+    for name, (cell, _) in sorted(design.components.items()):
+        if not re.match(CLOCK_GATE, cell):
+            continue
+        behind = gated(name)
+        if name.startswith("spare_"):
+            spare_gates.append("spare clock gate %s (%s)" % (name, cell))
+        elif behind and all(owner.startswith("spare_") and is_flop(master(owner)) for owner in behind):
+            spare_gates.append("clock gate %s drives spare flops only: %s" % (name, " ".join(sorted(behind))))
+    print("spare clock gates: %d" % len(spare_gates))
+    fail_some("spare clock gates", spare_gates)
 
     # nearest full cluster from registers outside channels (a figure only)
     grid_cells = [n for n in spares if n in box and cluster[n] and kind[cluster[n]] == "grid" and serves(n)]
