@@ -93,8 +93,8 @@ reason = "request and acknowledge toggles, half toggles, reset-handshake levels,
 
 [[crossing]]
 scheme = "qualified"
-from = ["u_status_xfer.hold", "u_ingress_count_xfer.hold", "u_count_xfer.hold", "u_config_xfer.hold", "u_ingress.half_type", "u_ingress.half_symnum", "u_ingress.half_noise_var", "u_ingress.half_ltf_dropped"]
-reason = "words held stable from the request toggle until the far side's acknowledge, and half metadata held from the half-full toggle until the core frees the half"
+from = ["u_status_xfer.hold", "u_ingress_count_xfer.hold", "u_count_xfer.hold", "u_config_xfer.hold", "u_ingress.half_type", "u_ingress.half_symnum", "u_ingress.half_noise_var", "u_ingress.half_ltf_dropped", "slope_hold"]
+reason = "words held stable from the request toggle until the far side's acknowledge, and half metadata held from the half-full toggle until the core frees the half; slope_hold is one more bit of the count snapshot, loaded with the count transfer's words when its source is idle and taken by slope_received on the destination's load strobe"
 
 # Synthesis builds the QR's one-hot slot rings and their operand selects for
 # the states that the rings can reach, so a register-by-register comparison
