@@ -323,7 +323,7 @@ include mk/power_spares.mk
 .PHONY: check-faults
 check-faults:
 	status=0; \
-	for target in spare-report-fault spare-reach2-fault spare-window-fault spare-gate-fault unit-faults \
+	for target in spare-report-fault spare-reach2-fault spare-leaf-fault spare-window-fault spare-gate-fault unit-faults \
 		slope-flag-fault tap-check-fault base-checksum-fault mask-list-fault power-groups-spare-fault; do \
 		$(MAKE) $$target SPARE_LAYOUT=final CHECK_LAYOUT=routed > build/fault_$$target.log 2>&1 \
 			&& echo "check-faults: $$target passed" \

@@ -1,9 +1,6 @@
 # Spare flops of release 1.6: two in reach on fabric_clk and fft_clk, the
 # port window of the fabric_clk spares, and the faults that prove both
 
-# spare flops allowed on clock nets that drive spare flops only
-SPARE_OWN_LEAVES_MAX ?= 0
-export SPARE_OWN_LEAVES_MAX
 
 # the report on a copy of the layout without the spare flops that the
 # tightest fabric_clk (else fft_clk) register needs for its two in reach;
@@ -91,3 +88,25 @@ spare-gate-fault: $(if $(filter placed,$(SPARE_LAYOUT)),$(PLACED_DEF))
 	grep -q '^FAIL clock gate cg_spare_fault drives spare flops only' $(SPARE_GATE_FAULT)/report.log \
 		|| { echo "FAIL spare-gate-fault: the report failed without naming cg_spare_fault"; exit 1; }; \
 	echo "PASS spare-gate-fault: the report failed and names cg_spare_fault"
+
+# the report on a copy of the layout with a spare flop of a leaf of its own
+# placed at a register of its nearest register leaf, which is given room;
+# passes when the report fails and names that flop
+SPARE_LEAF_FAULT = $(OWN_BUILD)/spare_leaf_fault
+.PHONY: spare-leaf-fault
+spare-leaf-fault: $(if $(filter placed,$(SPARE_LAYOUT)),$(PLACED_DEF))
+	rm -rf $(SPARE_LEAF_FAULT)
+	mkdir -p $(SPARE_LEAF_FAULT)
+	$(PYTHON) scripts/spare_report.py $(SPARE_DEF) $(SPARE_RECORD) flow/config.mk > $(SPARE_LEAF_FAULT)/before.log 2>&1; \
+		echo "spare-leaf-fault: the report on the layout as it is exits with $$?"
+	$(PYTHON) tests/spares/own_leaf.py $(SPARE_DEF) $(SPARE_LEAF_FAULT)/before.log $(SPARE_LEAF_FAULT)/layout.def \
+		> $(SPARE_LEAF_FAULT)/own_leaf.log 2>&1 || { cat $(SPARE_LEAF_FAULT)/own_leaf.log; exit 1; }
+	cat $(SPARE_LEAF_FAULT)/own_leaf.log
+	flop=$$(sed -n 's/^own_leaf: \(spare_[^ ]*\) .*/\1/p' $(SPARE_LEAF_FAULT)/own_leaf.log); \
+	test -n "$$flop" || { echo "FAIL spare-leaf-fault: no spare flop placed"; exit 1; }; \
+	if $(PYTHON) scripts/spare_report.py $(SPARE_LEAF_FAULT)/layout.def $(SPARE_RECORD) flow/config.mk \
+		> $(SPARE_LEAF_FAULT)/report.log 2>&1; then \
+		echo "FAIL spare-leaf-fault: the report passed with $$flop beside a register leaf with room"; exit 1; fi; \
+	grep "^FAIL spare clock leaf .* of $$flop:" $(SPARE_LEAF_FAULT)/report.log \
+		|| { echo "FAIL spare-leaf-fault: the report failed without naming $$flop"; exit 1; }; \
+	echo "PASS spare-leaf-fault: the report failed and names $$flop"

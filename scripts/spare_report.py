@@ -7,8 +7,8 @@ EDITS.csv is a metal-only ECO's edit table (instance,pin,leaves,joins). The
 spares that it names are used: they are checked against the table, and only
 the spares left count for the reach of clock nets, clusters and channels.
 
-SPARE_OWN_LEAVES_MAX in the environment (default 0) is the number of spare
-flops that may sit on clock nets that drive spare flops only.
+A spare flop on a clock net of spare flops only fails when a leaf of its
+net's registers with room under the fanout limit lies within LEAF_REACH.
 
 The registers behind the BIST's root clock gate (u_bist.u_cg_bist.u_cell)
 count as ungated core_clk registers. A fix there takes an ungated spare flop
@@ -27,6 +27,8 @@ from check_floorplan import Def, cell_box, lef_sizes, read_settings
 
 # the plan's figures
 REACH = 150.0
+LEAF_REACH = 110.0
+LEAF_FANOUT = 8
 # spare flops in reach of each register, by clock net (1 elsewhere)
 DEPTH = {"fft_clk": 2, "fabric_clk": 2}
 ORDINAL = {1: "nearest", 2: "second-nearest"}
@@ -198,11 +200,6 @@ def main():
     except (OSError, SystemExit, StopIteration, AttributeError) as error:
         print("FAIL spare report: cannot read its inputs: %s" % error)
         sys.exit(1)
-    own_leaves_max = os.environ.get("SPARE_OWN_LEAVES_MAX", "0")
-    if not own_leaves_max.isdigit():
-        print("FAIL spare report: SPARE_OWN_LEAVES_MAX is %r, not a count" % own_leaves_max)
-        sys.exit(1)
-    own_leaves_max = int(own_leaves_max)
     for key in ("CORE_AREA", "MACRO_CHANNEL"):
         if key not in settings:
             print("FAIL spare report: the flow settings have no " + key)
@@ -578,9 +575,36 @@ def main():
             fail_some("%s registers beyond reach" % clock, lines)
 
     # clock leaves of the spare flops
-    # A spare flop hangs on a leaf of the registers around it. A leaf that
-    # drives spare flops only is counted, up to SPARE_OWN_LEAVES_MAX flops.
-    sharing, elsewhere = [], []
+    # A spare flop hangs on a leaf of the registers of its net around it,
+    # where that leaf's load allows: one that sits on a net of spare flops
+    # only fails when a leaf of its net's registers, reached from the same
+    # root through buffers and inverters alone, has room under the fanout
+    # limit within LEAF_REACH of it. The flow moves flops to such leaves
+    # within 120 um before legalization, so the check keeps 10 um in hand.
+    def ungated_root(net):
+        for _ in range(100):
+            if net is None or net not in driver:
+                return None
+            owner, pin = driver[net]
+            if owner == "PIN":
+                return pin if pin in CLOCKS else None
+            if owner in ROOT_GATES:
+                return owner
+            if not re.match(r"sg13g2_(buf|inv)_", master(owner)):
+                return None
+            net = pins_of[owner].get("A")
+        return None
+
+    register_leaves = defaultdict(list)
+    for net, net_loads in loads.items():
+        registers_here = [owner for owner, pin in net_loads
+                          if owner != "PIN" and pin == "CLK" and is_flop(master(owner)) and not owner.startswith("spare_")]
+        if registers_here:
+            root = ungated_root(net)
+            if root is not None:
+                register_leaves[root].append((net, [centre(n) for n in registers_here], len(net_loads)))
+
+    sharing, elsewhere, crowded = [], [], []
     own_leaves = defaultdict(list)
     for name in flops:
         net = pins_of[name].get("CLK")
@@ -591,19 +615,30 @@ def main():
             sharing.append(name)
         elif all(owner != "PIN" and is_flop(master(owner)) and owner.startswith("spare_") for owner in others):
             own_leaves[net].append(name)
+            x, y = centre(name)
+            near = sorted((min(abs(rx - x) + abs(ry - y) for rx, ry in points), leaf, count)
+                          for leaf, points, count in register_leaves.get(ungated_root(net), []))
+            if near:
+                print("spare own leaf: %s on %s, nearest register leaf %s with %d loads at %.1f um"
+                      % (name, net, near[0][1], near[0][2], near[0][0]))
+            room = [item for item in near if item[0] <= LEAF_REACH and item[2] < LEAF_FANOUT]
+            if room:
+                crowded.append((name, net) + room[0][:2])
         else:
             elsewhere.append(name)
     on_own = sum(len(names) for names in own_leaves.values())
     by_clock = Counter(spare_clock[name] for names in own_leaves.values() for name in names)
-    print("spare clock leaves: %d spare flops share a clock net with registers, %d sit on %d nets of spare flops only "
-          "(at most %d%s), %d on other clock nets"
-          % (len(sharing), on_own, len(own_leaves), own_leaves_max,
-             "; " + ", ".join("%s %d" % (c, by_clock[c]) for c in CLOCKS if by_clock[c]) if on_own else "",
+    print("spare clock leaves: %d spare flops share a clock net with registers, %d sit on %d nets of spare flops only%s, "
+          "%d on other clock nets"
+          % (len(sharing), on_own, len(own_leaves),
+             " (" + ", ".join("%s %d" % (c, by_clock[c]) for c in CLOCKS if by_clock[c]) + ")" if on_own else "",
              len(elsewhere)))
-    if on_own > own_leaves_max:
-        fail("spare clock leaves: %d spare flops on nets of spare flops only, more than %d" % (on_own, own_leaves_max))
-        fail_some("spare-only clock nets", ["spare clock leaf %s drives spare flops only: %s"
-                                            % (net, " ".join(sorted(names))) for net, names in sorted(own_leaves.items())])
+    fail_some("spare flops on their own leaves with room on a register leaf",
+              ["spare clock leaf %s of %s: register leaf %s with room lies %.1f um away"
+               % (net, name, leaf, distance) for name, net, distance, leaf in crowded])
+    if own_leaves and not crowded:
+        print("spare clock leaves: no register leaf of their net with room within %.0f um of a flop on a net of spare "
+              "flops only" % LEAF_REACH)
 
     def gated(gate):
         """The flops and other sinks behind a clock gate, through buffers,
