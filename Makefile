@@ -229,6 +229,15 @@ clock-report: $(CLOCK_ODB_$(CLOCK_STAGE))
 		$(PNR_RUN) scripts/clock_report.tcl > $(BUILD)/clock_report_$(CLOCK_STAGE).log 2>&1; \
 		status=$$?; grep -E '^(clock|FAIL)' $(BUILD)/clock_report_$(CLOCK_STAGE).log; exit $$status
 
+# hold at the SRAM input pins at the fast corner, and the delay cells on
+# them, on the extracted final layout (a report for the records)
+SRAM_HOLD_SPEF ?= build/signoff/mdet/parasitics/fast_1p32V_m40C.spef
+.PHONY: sram-hold
+sram-hold:
+	MDET_DEF=$(FINAL).def MDET_SDC=constraints/mdet_func.sdc MDET_SPEF=$(SRAM_HOLD_SPEF) \
+		$(POWER_RUN) scripts/sram_hold.tcl > $(BUILD)/sram_hold.log 2>&1; \
+		status=$$?; grep -E '^(sram hold|FAIL)' $(BUILD)/sram_hold.log; exit $$status
+
 # pictures of the final layout: cells by unit for the README, and the supply grid
 # They read whatever final DEF is there and rebuild nothing, so that
 # FLOW_WORK can point at another build's flow folder.
@@ -254,6 +263,7 @@ signoff: $(FLOW_RESULTS)/6_final.gds views
 	signoff run signoff/mdet.toml -j $(THREADS) -D variant=$(VARIANT) --out build/signoff/mdet || status=1; \
 	$(MAKE) tap-check IR_DIR=build/signoff/mdet/ir || status=1; \
 	$(MAKE) clock-report CLOCK_STAGE=final || status=1; \
+	$(MAKE) sram-hold || status=1; \
 	$(PYTHON) scripts/check_floorplan.py $(FINAL).def flow/config.mk || status=1; \
 	$(MAKE) spare-report SPARE_LAYOUT=final || status=1; \
 	$(MAKE) spare-window SPARE_WINDOW_SPEF_slow=build/signoff/mdet/parasitics/slow_1p08V_125C.spef \
