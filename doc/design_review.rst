@@ -541,7 +541,8 @@ net, and the power of the spare flops. It gave six findings.
        the patched RTL and the final netlist. The sign-off bench keeps the
        first saturation and its clear in its ``slope_range`` run.
      - The sign-off bench on RTL and the final netlist, mutants, and
-       ``make eco-slope-flag-check``.
+       ``make eco-slope-flag-check`` (release 1.5), ``make slope-flag-check``
+       on the folded sources from release 1.6.
    * - DR-35
      - medium
      - ``STATUS[4]`` loads ``ahb_hwdata[4]`` through the input buffer and
@@ -571,4 +572,84 @@ net, and the power of the spare flops. It gave six findings.
        (``make eco-crossings``), with the hold bit's spare in the
        ``qualified`` entry.
      - Sign-off's ``crossings`` check on the edited and the ECO netlist; the
-       ``slope_flag`` run.
+       ``slope_flag`` run. From release 1.6 the hold bit is the register
+       ``slope_hold`` of the folded RTL, in the same ``qualified`` entry.
+
+Review of the new base (release 1.6)
+------------------------------------
+
+The plan for release 1.6 first gated the spare flops behind a clock gate per
+cluster and clock net, asked for two spare flops of every register's clock
+net in reach, and hung the SRAM clock pins at the depth of the gated
+registers. It was reviewed against the release 1.5 records, the spare
+report's figures and the cell library's areas, pin capacitances and internal
+energies. It gave five findings.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 8 34 30 20
+
+   * - id
+     - severity
+     - failing case
+     - fix
+     - covered by
+   * - DR-37
+     - high
+     - Release 1.4 left 4,907 um2 under 52.0% of the 4.907 mm2 core. One
+       ``sg13g2_slgcp_1`` (30.84 um2) per cluster and clock net is 160 to
+       190 gates, 4,930 to 5,860 um2. With grid sites about 220 um apart, a
+       register within 70 um of one cluster has no other in reach, so a
+       second flop (63.5 um2) for every net goes into 62 to 122 clusters.
+       Together that is 8,900 to 13,600 um2, or 52.08% to 52.18%.
+     - No spare clock gates. Two flops in reach only on ``fabric_clk`` and
+       ``fft_clk``, one on the core nets. The specification sums the fold,
+       the added flops, the SRAM clock change's delay cells and any spare
+       gates removed against the area left before layout, and a full cluster
+       keeps at least six gates.
+     - The floorplan check's utilization and the spare report on the final
+       layout.
+   * - DR-38
+     - medium
+     - Release 1.4's spares cost 2.7 mW on the virus: 1.0 mW at their clock
+       pins and 1.7 mW in the tree leaves that reach the clusters. A gate in
+       a cluster is clocked by the same leaf in every cycle, loads it more
+       than a flop (4.61 against 2.75 fF) and draws about 11.4 fJ a cycle
+       with its enable low, so gated spares would still cost at least
+       2.0 mW on the virus and 0.67 mW idle.
+     - Spare flops hang on the leaves of the registers of their net around
+       them, where load and skew allow, and not on leaves of their own. The
+       aims are under 1.5 mW on the virus and 0.6 mW idle, measured by
+       group.
+     - Sign-off's power goal, the idle power check and the spare group of
+       the two power runs on the new base.
+   * - DR-39
+     - medium
+     - With two candidate flops behind one gate, a change that gives the
+       gate's enable to a new register leaves the second flop clocking only
+       in those cycles, yet the spare report would count it as free.
+     - Removed with the spare clock gates (DR-37).
+     - Not applicable: no spare clock gate is added, and the spare report
+       fails on one.
+   * - DR-40
+     - medium
+     - SRAM clock pins at the gated registers' depth move from 1.666 ns to
+       about 2.0 to 2.2 ns at the slow corner and by 0.15 to 0.25 ns at the
+       fast one, which every SRAM input pin loses as hold slack against a
+       base worst of +0.051 ns. About 300 more ``dlygate4sd3_1`` (16.33 um2)
+       would use the whole area left.
+     - The SRAM clock pins get leaves of their own that arrive 0.12 to
+       0.25 ns ahead of the mean register arrival (1.80 to 1.92 ns against
+       release 1.4's tree), which keeps the skew within 0.45 ns and setup
+       into the SRAMs better than in release 1.4. The record gives the SRAM
+       input pins' worst hold slack and the delay cells added.
+     - Sign-off's hold check at the fast corner, the clock report and the
+       floorplan check's utilization.
+   * - DR-41
+     - low
+     - A spare cell made dont_touch when it is created can't be joined to a
+       leaf: release 1.4's first insertion stopped at "Attempt to connect
+       iterm of dont_touch instance".
+     - No spare gate is added. A spare cell type added later stays free
+       through the tree and becomes dont_touch in the step after it.
+     - The spare report's count of spares removed, resized or moved.

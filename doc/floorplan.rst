@@ -424,6 +424,26 @@ Each hot spot is fixed by its cause. Current crowding under a cluster of
 clock buffers calls for spreading them, and a long path to the taps for
 straps or vias.
 
+Strong clock cells are the usual cause of the first kind. Every Metal1 rail
+drains into the TopMetal1 straps 80 um apart, so the drop of one cell shows
+as a bump along its rail between two straps and one rail high, four bins
+long and one bin high in the map. Two strong cells on one rail segment add
+up, while two cells in rows that share no rail do not. The release 1.4
+layout had three hot bins, all where two or three strong tree cells shared a
+rail segment: 0.425 mV (15.0%) over their surroundings by a leaf buffer at
+(2200, 1100) um, 0.347 mV (11.3%) at the west root gates with the first
+buffers of their trees and of the ``fft_clk`` tree, and 0.239 mV (11.6%) on
+VSS by a level-2 buffer at (1950, 1370) um. Since release 1.6 the clock
+scripts keep the strong cells apart, with the distance taken from that
+bump: after the tree (``flow/scripts/post_cts.tcl``), a root gate, an
+upper-level tree buffer or inverter of drive 8 or 16, or a leaf of drive 16
+(repair gives those to the most loaded leaves) that shares a rail with a
+stronger one less than a strap pitch away along it moves to the nearest row,
+at most six rows off, where it shares none and has a strap via within
+30 um, before the cells are legalized. The root gates stand a strap pitch
+apart along the trunk (Clock tree, below). No strap or via was added for a
+hot spot.
+
 The mouths of the channels between the south macro rows are the typical
 case of the second kind. A channel has no TopMetal2 strap of its own rail,
 so it sits at the voltage of the TopMetal1 straps over the macros, which
@@ -455,13 +475,16 @@ all of them at the slow corner, with the SRAM clock pins balanced with the
 registers.
 
 The three root gates take ``core_clk`` straight from its port, so they are
-fixed at the core's west edge by the pin before global placement
-(``flow/scripts/clock_gates.tcl``), five rows apart at y = 888.30, 907.20 and
-926.10 um. Each gated tree then starts at the root, and the gates add only
-their own delay (about 0.2 ns at the slow corner) to the insertion. Side by
-side in one row, as in the layouts up to commit c873a31, they and the first
-buffers of their trees made the worst spot of the VDD drop map (record
-"Static drop hot spots on the power virus"). The register-level gates on
+fixed in the row of the pin before global placement
+(``flow/scripts/clock_gates.tcl``). Each gated tree then starts at the root,
+and the gates add only their own delay (about 0.2 ns at the slow corner) to
+the insertion. Since release 1.6 they stand along the trunk from the pin, one
+strap pitch (167 sites, 80.16 um) apart at x = 30.24, 110.40 and 190.56 um,
+each in a strap interval of its own (Hot spots, above). Side by side in one
+row, as in the layouts up to commit c873a31, and then five rows apart at the
+edge, as up to release 1.5, they and the first buffers of their trees made a
+hot spot of the VDD drop map (records "Static drop hot spots on the power
+virus" and "Release 1.6: drop hot spots"). The register-level gates on
 ``core_clk`` itself (for the sequencer, the LLR output side and the
 crossings) are left to placement, beside their registers.
 
@@ -480,11 +503,20 @@ reached the SRAMs up to 0.8 ns ahead of the registers. So the SRAM clock
 pins are taken off their nets before the tree is built
 (``flow/scripts/pre_cts.tcl``) and hung on it afterwards
 (``flow/scripts/sram_clocks.tcl``): each group of an SRAM's clock pins that
-shared a net gets a copy of the nearest register leaf cell of that net's
-tree, driven from the same parent net, whose fanout stays within 8. A leaf
-that drives register-level gates is a gate delay earlier than the registers
-behind them, so with gating the SRAM pins that took such a copy come early,
-and they now set the skew.
+shared a net gets a copy of a cell of that net's tree, driven from the same
+parent net, whose fanout stays within 8. The SRAM read paths bind, so the
+pins should arrive a little ahead of the registers, but in release 1.4 a
+copy of a leaf that drives register-level gates came a gate delay early
+(1.666 ns against 1.922 to 2.215 ns for the registers) and set the skew at
+0.549 ns. Since release 1.6 the copy is chosen, with its repeaters, to
+arrive 0.12 to 0.25 ns ahead of the mean register arrival of its clock at
+the slow corner on placement parasitics, and a branch that still arrives
+earlier gets ``buf_4`` stages at its pin edge until it is inside (DR-40).
+
+The spare flops hang on the register leaves of their net (Specification,
+Spare cells, Clock nets of the spare flops). A flop that the tree builder
+left on a leaf of its own or on a leaf of register-level gates is moved to a
+register leaf with room after the tree (``flow/scripts/spare_leaves.tcl``).
 
 A tree buffer or inverter of drive 8 or 16 whose Metal1 rails reach no strap
 via within 30 um along its row is moved towards the nearest via before the

@@ -691,6 +691,11 @@ register, its reset and the host's use of ``SLOPE`` are in the interface
 description (Control registers). The scan chains keep their lengths, since
 the used spare flops stay on them.
 
+Release 1.6 folds ``STATUS[4]`` into the sources and is a new base: every
+mask and every view is new, the pins, supply taps and port budgets are
+those of release 1.5, and the scan chains are longer by the new spare flops
+(``make scan-flush`` gives their lengths).
+
 
 Open points and estimates
 -------------------------

@@ -620,12 +620,17 @@ RTL freeze and releases
 
 The RTL was frozen at commit ed68aa4, whose last change gave the SRAM
 wrappers' read registers and the equalizer's multiplier stages their enables
-for power (release 1.2). The one RTL change after the freeze is the wider slope of release 1.4
-(Slope range). Its reason is release 1.3's functional ECO, which made the
-same change on the frozen layout of release 1.2 because that release's slope
-saturated within a long packet. Release 1.4 is a new base that is laid out
-again, so the change now lives in the sources. Any further change to the RTL
-needs a reason of the same kind, from a report, a review or a failing test.
+for power (release 1.2). Two RTL changes came after the freeze. The first is
+the wider slope of release 1.4 (Slope range). Its reason is release 1.3's
+functional ECO, which made the same change on the frozen layout of release
+1.2 because that release's slope saturated within a long packet. The second
+is the slope limit flag ``STATUS[4]`` of release 1.6. Its reason is release
+1.5's metal-only ECO, which added the flag to the layout of release 1.4
+through its spare cells (Spare cells, Release 1.5 through the spares).
+Release 1.6 is a new base that is laid out again, so the flag now lives in
+the sources, exactly as release 1.5's RTL patch wrote it. Any further change
+to the RTL needs a reason of the same kind, from a report, a review or a
+failing test.
 
 .. list-table:: Releases
    :header-rows: 1
@@ -641,8 +646,16 @@ needs a reason of the same kind, from a report, a review or a failing test.
      - the slope range, as a functional ECO on the routed database of
        release 1.2
    * - 1.4
-     - this base
+     - 67fde7f
      - the slope range folded into the sources, laid out again
+   * - 1.5
+     - 451f54a
+     - the slope limit flag as a metal-only ECO on the routed database of
+       release 1.4
+   * - 1.6
+     - this base
+     - the slope limit flag folded into the sources; drop hot spots, spare
+       reach and the spares' clock cost fixed in a new layout
 
 Release 1.3: the functional ECO
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -856,11 +869,25 @@ of the nearest ``ahb_hwdata`` input, which gives the shortest wire, and only
 that net is estimated from placement.
 
 Spare flops hang on the clock leaves of the registers of their net around
-them, where load and skew allow, and no clock gate is added for them. The
-spare report counts the spare flops whose clock net drives spare flops only
-and fails when there are more than ``SPARE_OWN_LEAVES_MAX`` (0 unless set).
-It also fails on a clock gate that is a spare cell or drives spare flops
-only.
+them, where load and skew allow, and no clock gate is added for them
+(DR-38, DR-39). The tree builder clusters most of them with the registers
+nearby. Where the register leaves nearby are full it gives a cluster's flops
+a leaf of their own, often through a chain of single-load buffers that
+balance it, and it hangs some on leaves that drive only register-level
+gates, which arrive a gate delay ahead of the registers. After the tree
+(``flow/scripts/spare_leaves.tcl``) each flop on a leaf without registers,
+or arriving more than 0.2 ns ahead of its clock's mean register arrival,
+moves to the register leaf of its tree with room under the fanout limit of 8
+whose nearest register is closest, within 120 um. Failing that it takes the
+register leaf at the top of its own balancing chain, or the net above the
+buffer of a register leaf, if that arrives no more than 0.3 ns ahead. A leaf
+left without loads is removed with the buffers above it. Moves further than
+120 um were tried: at 250 um a flop at the end of a long leaf wire made the
+latest sink of the tree and raised the skew to 0.598 ns. The spare report
+fails on a spare flop on a net of spare flops only when a register leaf of
+its tree with room lies within 110 um of it, and lists each such flop with
+its nearest register leaf. It also fails on a clock gate that is a spare
+cell or drives spare flops only.
 
 The first global placement leaves the registers far from where the layout
 puts them (in release 1.3's flow half of them moved more than 50 um between
@@ -870,7 +897,12 @@ the registers' places from it, and undoes it. Each cluster then takes an
 ungated flop where ungated core registers lie within 175 um, an FFT or fabric
 flop where such registers lie within 175 um (they are few, and move most),
 and a greedy cover gives each register a flop of its clock net within
-125 um, with at most four flops a cluster, and finally within 145 um.
+125 um, with at most four flops a cluster, and finally within 145 um. A
+second greedy cover then gives every ``fft_clk`` and ``fabric_clk`` register
+a second flop of its net within 90 um, with at most two flops of one net
+and six in all in a cluster. A cluster site within 175 um of such registers
+is sized for six flops, and a full cluster is added where one of them lies
+beyond 120 um of every cluster.
 After detailed placement a register beyond 145 um of every flop of its clock
 net takes the nearest core spare flop of another core clock net whose own
 registers keep a flop in reach: the core clock nets share the six core
@@ -899,32 +931,50 @@ Figures
 
    * - figure
      - release 1.4 layout
+     - release 1.6 layout
    * - clusters
      - 113: 88 on the grid, 7 added, 18 in the channels
+     - 115: 88 on the grid, 9 added, 18 in the channels
    * - cells
      - 2,320: 258 ``sdfrbpq_1``, 208 ``inv_2``, 208 ``nand2_1``, 208
        ``nor2_1``, 95 ``nand3_1``, 95 ``a21oi_1``, 95 ``o21ai_1``, 95
        ``xor2_1``, 113 ``mux2_1``, 208 ``buf_2``, 208 ``antennanp``, 416
        ``tielo``, 113 ``tiehi``
+     - 2,380: 278 ``sdfrbpq_1``, 212 ``inv_2``, 212 ``nand2_1``, 212
+       ``nor2_1``, 97 ``nand3_1``, 97 ``a21oi_1``, 97 ``o21ai_1``, 97
+       ``xor2_1``, 115 ``mux2_1``, 212 ``buf_2``, 212 ``antennanp``, 424
+       ``tielo``, 115 ``tiehi``
    * - spare flops by clock net
      - ungated ``core_clk`` 48, ``front_clk`` 96, ``back_clk`` 85, ``fft_clk``
        22, ``fabric_clk`` 7
+     - ungated ``core_clk`` 46, ``front_clk`` 89, ``back_clk`` 91, ``fft_clk``
+       37, ``fabric_clk`` 15
    * - area
      - 33,786 um2
+     - 35,394 um2
    * - utilization without and with the spares
      - 49.42% and 50.11% after detailed placement; 51.22% and 51.90% on the
+       final layout (limit 52%)
+     - 49.45% and 50.17% after detailed placement; 51.20% and 51.92% on the
        final layout (limit 52%)
    * - largest distance from a register to a spare flop of its clock net
      - ``core_clk`` 137.3 um, ``front_clk`` 131.3, ``back_clk`` 137.7,
        ``fft_clk`` 127.9, ``fabric_clk`` 119.6 (limit 150)
+     - ``core_clk`` 137.5 um, ``front_clk`` 147.0, ``back_clk`` 137.7,
+       ``fft_clk`` 144.5, ``fabric_clk`` 111.1 (limit 150)
+   * - largest distance to the second spare flop of the net
+     - not planned (``fft_clk`` 358.6 um, ``fabric_clk`` 192.4)
+     - ``fft_clk`` 144.7 um, ``fabric_clk`` 117.6 (limit 150)
    * - largest distance from a register outside the channels to a full
        cluster
      - 126.1 um
+     - 119.6 um
    * - largest tie fanout
+     - 8
      - 8
 
 The figures are those of the spare report (``make spare-report``) on the
-release 1.4 layout. The plan estimated about 90 full clusters and 28,000 um2
+release 1.4 and 1.6 layouts. The plan estimated about 90 full clusters and 28,000 um2
 for a utilization near 51.4%. The layout has more: the folded slope logic
 and repair leave the base at 51.22% where release 1.3 was at 50.8%, and the
 coverage rule took 7 added clusters and 32 flops beyond two a cluster, so the
@@ -935,10 +985,17 @@ Power
 
 Each spare flop's clock pin toggles every cycle of its clock and its data
 stays constant, which keeps the data pins timed in every mode. On the power
-virus all 258 clock pins toggle, with the tree leaves that drive them;
-while listening only the flops on ungated ``core_clk``, ``fft_clk`` and
-``fabric_clk`` (77) do. ``make power-groups`` gives the spares' own power
-(the unit ``spare``) in both runs; the release record gives the figures.
+virus every spare flop's clock pin toggles, with the part of the tree that
+drives it; while listening only the flops on ungated ``core_clk``,
+``fft_clk`` and ``fabric_clk`` do. ``make power-groups`` and the idle run
+give the spares' power as a group (``scripts/spare_power.tcl``): their own
+power, plus the whole power of the tree cells whose nets reach spare flops
+only, plus on a leaf shared with registers the part of its driver's
+switching power that the spare pins and their share of the wire load. The
+aims are 1.5 mW on the virus and 0.6 mW idle (DR-38). On that rule release
+1.4's 258 spares cost 1.596 and 0.622 mW, and release 1.6's 278 cost 1.584
+and 0.638 mW, both over the aims (record "Release 1.6: spare cells and
+clock skew").
 
 How a metal-only fix uses them
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -1323,6 +1380,87 @@ spares for this change keeps them within reach. The fabric copy of the plan
 would have left five. The release 1.4 spare grid gives the fabric logic one
 free flop within reach and not two, and the next base should give the
 clusters under the AHB pins a second ``fabric_clk`` flop.
+
+
+New base (release 1.6)
+----------------------
+
+Release 1.6 folds release 1.5's change into the sources (RTL freeze and
+releases) and lays the block out again, for three faults that sit in the
+base masks: the drop hot spots of the release 1.4 placement, the spare
+reach that release 1.5 used up, and the spares' clock cost together with
+the skew. Function, ports, registers and the locked limits are those of
+release 1.5.
+
+Hot spots
+~~~~~~~~~
+
+The three hot bins of the release 1.4 layout all lay where two or three
+strong clock cells shared a Metal1 rail segment between two TopMetal1
+straps. The fix is made at that cause in the clock scripts, and no strap or
+via is added: the root gates stand along the trunk from the pin, one strap
+pitch apart, and no strong tree cell shares a rail segment with a stronger
+one (mdet floorplan, power grid and clock plan, Hot spots).
+
+SRAM clocks
+~~~~~~~~~~~
+
+The SRAM clock pins keep branches of their own, set to arrive 0.12 to
+0.25 ns ahead of the mean register arrival of their clock at the slow
+corner. Against release 1.4's tree (registers at 1.922 to 2.215 ns) that is
+1.80 to 1.92 ns, a skew of 0.30 to 0.42 ns, with setup into the SRAMs still
+better than in release 1.4 and their read paths, which bind, little worse
+(DR-40).
+
+Area
+~~~~
+
+Utilization must stay at most 52.0% of the 4.907 mm2 core with the spares.
+Release 1.4 stood at 51.90%, which left 4,907 um2. The change was summed
+against that before the layout was run:
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - estimate
+     - basis
+   * - the fold: five registers and the gates that release 1.5 took from
+       spares
+     - 400 um2
+     - five scan flops and about 20 gates of release 1.5's edit table
+   * - ``fft_clk`` and ``fabric_clk`` spare flops for two in reach
+     - 1,400 um2
+     - 22 flops of 63.5 um2 over release 1.4's 29, from the insertion's
+       cover on the trial placement
+   * - full clusters added where such registers lie beyond 120 um of one
+     - 630 um2
+     - two more than release 1.4's seven, each two flops and 16 gates and
+       ties
+   * - delay cells at the SRAM inputs for their later clock
+     - 1,630 um2
+     - 100 ``dlygate4sd3_1`` (16.33 um2), the upper end of DR-40's 0.06 to
+       0.12 ns of hold lost at the fast corner on the worst SRAM inputs
+   * - spare gates trimmed
+     - 0
+     - none is in surplus: release 1.5 used six gates in each of two
+       clusters, and a full cluster has 16
+   * - total
+     - 4,060 um2
+     - against 4,907 um2 left
+
+The figures of the layout are in the release record.
+
+Tests
+~~~~~
+
+Two unit testbenches cover what only the model checked in release 1.5. The
+register block's testbench sets each ``STATUS`` bit and clears it with a
+write of 1 in the same cycle, and the set wins (interface specification,
+Control registers). The tracker's testbench lands a slope update exactly on
+each limit without overflowing, which sets no flag, and one unit past it,
+which does, bit for bit with the model. Each fails on an RTL copy with the
+fault it is written for.
 
 
 Units

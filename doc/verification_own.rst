@@ -412,7 +412,8 @@ outside the channels. Distances are taken between cell centres.
 
 The report fails when:
 
-* a register lies more than 150 um from every spare flop of its clock;
+* a register lies more than 150 um from every spare flop of its clock, or an
+  ``fft_clk`` or ``fabric_clk`` register from its second (DR-37);
 * a channel register lies more than 150 um from every cluster of its
   channel (the largest distance from a register outside the channels to a
   full cluster is only reported, because the plan gives it no limit);
@@ -421,8 +422,11 @@ The report fails when:
   a ``tielo`` output, RESET_B off a ``tiehi`` output, SCE off ``scan_en``
   (directly or through buffers), SCD open or CLK on none of the five clocks,
   a spare gate output drives a pin, or an antenna diode pin is connected;
-* a cluster holds other cells than the plan gives it (two to four flops), a
+* a cluster holds other cells than the plan gives it (two to six flops), a
   full cluster lies in a channel, or a channel cluster outside its channel;
+* a spare flop sits on a clock net of spare flops only while a register leaf
+  of its tree with room under the fanout limit lies within 110 um of it, or
+  a clock gate is a spare cell or drives spare flops only (DR-38, DR-39);
 * a recorded spare is missing from the layout (removed), has another master
   (resized) or another location or orientation (moved), a spare flop has
   left the clock domain of its record (core, FFT or fabric), or a spare in
@@ -593,13 +597,13 @@ ECO layout needed in addition, and their results, are in the records
 "Functional ECO of the slope range: layout closure" and "Slope-range ECO:
 sampling-offset cases on release 1.2 and on the ECO".
 
-Release 1.5 checks
+Release 1.6 checks
 ------------------
 
-The metal-only ECO of release 1.5 adds checks of its own, all under ``make
-signoff`` after release 1.4's (mk/eco_layout.mk, mk/eco_cases.mk,
-mk/mask_list.mk). Each was seen to fail on a bad input, by the make target
-named in the last column.
+The new base of release 1.6 adds the checks below to ``make signoff``, each
+on the final layout, and ``make check-faults`` runs every fault target of the
+project's own checks on that layout. Each check was seen to fail on a bad
+input, by the target in the last column.
 
 .. list-table::
    :header-rows: 1
@@ -607,43 +611,48 @@ named in the last column.
    * - target
      - checks
      - seen to fail by
-   * - ``make base-checksum``
-     - the rebuilt release 1.4 final DEF has the release 1.4 sha256, before
-       the walk, the edit and the ECO's sign-off start from it
-     - ``make base-checksum-fault`` (one cell moved by a site)
-   * - ``make eco-walk``
-     - the edit table against the base DEF and the spare record, clocks,
-       resets, scan enables, fanout, the ``STATUS[4]`` spare's clock window,
-       the new port path's hold before routing, and no ``Metal5`` or
-       ``Via4`` net routed whole (Specification, Release 1.5 through the
-       spares)
-     - ``make eco-walk-fault`` (a table that also moves a load off
-       ``net20265``, which has ``Metal5`` wiring)
-   * - ``make spare-report SPARE_EDITS=eco/status_slope/edits.csv``
-     - on the ECO layout: spares used and left by cluster and clock net,
-       every edited pin on its net, used flops on their chains, reach with
-       the spares left
-     - ``make spare-report-used-fault`` (one edited pin put back on its tie)
-   * - ``make eco-slope-flag-check``
-     - the ``slope_flag`` run on the patched RTL and on the ECO's final
-       netlist
-     - ``make eco-release-fails`` (the run and the unit bench on release
-       1.4) and ``make eco-flag-faults`` (five broken RTL copies)
-   * - ``make eco-paths``
-     - setup and hold of the paths into and out of the new logic, every mode
-     - ``make eco-paths-fault`` (the func setup run with a 4 ns core clock)
-   * - ``make mask-list``
-     - layer by layer, the ECO stream against release 1.4's; no held layer
-       changes
-     - ``make mask-list-fault`` (an added ``Metal5`` rectangle, a stream cut
-       short)
+   * - ``make spare-report``
+     - two spare flops within 150 um for every ``fft_clk`` and ``fabric_clk``
+       register; spare flops on register leaves where one has room; no
+       spare clock gate
+     - ``make spare-reach2-fault`` (the flops that the tightest register
+       needs taken out), ``make spare-leaf-fault`` (a flop of a leaf of its
+       own placed at a register leaf given room), ``make spare-gate-fault``
+       (a clock gate put before a spare flop)
+   * - ``make spare-window``
+     - at least two ``fabric_clk`` spare flops within 150 um of the AHB port
+       registers clock inside sign-off's port window at the slow and fast
+       corners and meet hold at the fast corner from a zero input delay on
+       ``ahb_hwdata``
+     - ``make spare-window-fault`` (all qualifying flops but one taken)
+   * - ``make power-groups`` and ``make power-idle``
+     - the spares' own power and their share of the clock tree, on the virus
+       and idle, against the aims of 1.5 and 0.6 mW; a missed aim prints
+       ``MISS``, and a figure that can't be computed fails
+     - ``make power-groups-spare-fault`` (no cell matches the spare pattern)
+   * - ``make slope-flag-check``
+     - the ``slope_flag`` run on the RTL and on the final netlist
+     - ``make slope-flag-fault`` (the flag's set tied off in an RTL copy)
+   * - ``make unit``
+     - the register block's unit testbench: a set and a write-1 clear of
+       the same ``STATUS`` bit in one cycle, every bit, the set wins; the
+       tracker unit testbench: a slope update exactly on the limit sets no
+       flag, one unit past it does
+     - ``make unit-faults`` (a clear that wins, a flag at the limit, and the
+       pilot-sum mutant, each on a patched RTL copy)
    * - ``make routed-checks``
      - the drop hot spots, the enable paths into the clock gates and power
-       against packet length, on one routed layout and its sign-off run
-       (finding R18), for the base and the ECO
-     - the hot-spot rule fails on both layouts (runs/release_1_5.rst)
+       against packet length, on the final layout and its sign-off run
+     - the hot-spot rule failed on the release 1.4 layout
+       (runs/release_1_5.rst)
+   * - ``make sram-hold``
+     - a report, not a check: the worst hold slack at the SRAM inputs at
+       the fast corner and the delay cells in their fan-in
+     - fails only when no SRAM input is timed
 
-The ECO's sign-off also runs the reset check, the scan flush, the idle-power
-check and the views check on the ECO layout, with the patched copy's RTL
-(``own-checks`` with ``VARIANT=status_slope``), and the full-length slope
-case on the patched RTL.
+Release 1.5's own checks of its ECO (the walk, the ECO's paths, the spare
+report with an edit table and the ECO's slope checks) left with its make
+targets. The base checksum and the mask list stay with the metal-only
+scripts in ``eco/`` for the next change, and their fault targets
+(``make base-checksum-fault``, ``make mask-list-fault``) run on the base
+under ``make check-faults``.

@@ -41,3 +41,5 @@ spare_mouth_channel,global route (scratch: channel clusters 30 um from the mouth
 release_1_4,GDS (clean checkout of 67fde7f; make signoff SIGNOFF PASS 30 and own checks; signoff --release PASS 30 and --record PASS 29),0.586,0.00,0.051,713,0,2547055
 eco_status_slope_first,GDS (first ECO layout of release 1.5; frozen equiv crossings slack pass; DRC 2 M3.b notches at a branch via),0.586,0.00,0.051,,2,2547055
 release_1_5,GDS (clean checkout of 0f628b6; base SIGNOFF PASS 30; ECO SIGNOFF PASS 31 and --release PASS 31; own checks pass but hot spots and spare reach),0.586,0.00,0.051,,0,2547055
+release_1_6_first,GDS (clean checkout of 9b5cda6; make signoff SIGNOFF FAIL on record only (excepted_endpoints 6240 against 6224); own checks pass but one VDD hot spot; --record PASS 29),0.541,0.00,0.061,25,0,2547978
+release_1_6,GDS (clean checkout of e5876a7; make signoff SIGNOFF PASS 30; own checks pass but one VDD hot spot; signoff --release PASS 30),0.541,0.00,0.061,25,0,2547978

@@ -8,93 +8,110 @@ pilots of every data symbol, equalizes every tone and sends max-log LLRs for
 two streams to the decoder. It is one flat block in IHP SG13G2 at 140 MHz with
 ten SRAM macros, memory BIST and a TAP.
 
-![release 1.5 layout, cells coloured by unit, used spares in orange](runs/mdet_layout.png)
+![release 1.6 layout, cells coloured by unit, spare cells in violet](runs/mdet_layout.png)
 
-The release 1.5 layout, with the standard cells coloured by unit among the
-ten SRAM macros, the spare cells in violet and the 21 spares that release
-1.5 uses in orange, and the signal pins and the ten supply taps on the die
-edge. Synthesis flattens the design and keeps the unit only in the names of
-registers and clock gates, so every other cell is shown in the unit of the
-nearest named register or SRAM that it feeds. `make layout-picture` draws it
-from the final DEF (`scripts/layout_pictures.py`; with
-`VARIANT=status_slope PICTURE_EDITS=eco/status_slope/edits.csv` for the
-ECO), and `make grid-picture` draws the supply grid in
-[runs/mdet_supply_grid.png](runs/mdet_supply_grid.png).
+The release 1.6 layout, with the standard cells coloured by unit among the
+ten SRAM macros, the spare cells in violet, and the signal pins and the ten
+supply taps on the die edge. Synthesis flattens the design and keeps the
+unit only in the names of registers and clock gates, so every other cell is
+shown in the unit of the nearest named register or SRAM that it feeds.
+`make layout-picture` draws it from the final DEF
+(`scripts/layout_pictures.py`), and `make grid-picture` draws the supply
+grid in [runs/mdet_supply_grid.png](runs/mdet_supply_grid.png).
 
-**Release 1.5: not signed off, two own checks open.** Release 1.5 adds
-`STATUS[4]` (`SLOPE`, write 1 to clear), which tells the host that the
-tracker's slope reached its limit and the packet's LLRs from then on can't
-be trusted, as a metal-only ECO on the release 1.4 masks (Specification,
-Metal-only ECO of the slope limit flag; design review DR-33 to DR-36). Release
-1.5 is commit 451f54a, whose build inputs are those of commit 0f628b6. On
-a clean checkout of 0f628b6, `make signoff
-THREADS=8` from an empty build folder rebuilt release 1.4, found its final
-DEF equal to the release 1.4 checksum, signed it off (SIGNOFF PASS, 30
-checks), made the ECO and signed it off: `signoff/mdet_eco.toml` ended with
-SIGNOFF PASS (31 checks, `frozen` among them), and `--release` and
-`--record` on that build ended with SIGNOFF PASS (31 and 30 checks passed). Two of the project's own
-checks fail and stand in `signoff/pending`: the drop hot-spot rule, on the
-release 1.4 layout as on the ECO's, and the spare report's reach with the
-spares left after the ECO. The record is
-[runs/release_1_5.rst](runs/release_1_5.rst), and the ECO's is
-[runs/eco_status_slope.rst](runs/eco_status_slope.rst).
+**Release 1.6: not signed off, one own check open.** Release 1.6 is a new base: release 1.5's
+slope limit flag `STATUS[4]` folded into the sources, laid out again to
+clear the drop hot spots, restore the spare reach and cut the spares'
+clock cost and the skew (Specification, New base (release 1.6); design
+review DR-37 to DR-41). Its build inputs are those of commit e5876a7. On a
+clean checkout of it, `make signoff THREADS=8` from an empty build folder
+ended with SIGNOFF PASS (30 checks) and ran every own check on the
+final layout; it exited 1 on one of them, the drop hot-spot rule, which
+stands in `signoff/pending` with the spares' missed power aims. `signoff
+run signoff/mdet.toml --release` on that build ended with SIGNOFF PASS (30
+checks), and the `--record` rows in `runs/signoff.csv` come from a first
+clean build with the same final DEF. CI on a fresh clone passed. The record is
+[runs/release_1_6.rst](runs/release_1_6.rst), with
+[runs/release_1_6_hot_spots.rst](runs/release_1_6_hot_spots.rst) and
+[runs/release_1_6_spares_skew.rst](runs/release_1_6_spares_skew.rst).
 
-- **The change.** Five flops and 16 gates, all spare cells, rewired by one
-  edit table of 58 pins (`eco/status_slope/edits.csv`): the tracker's slope
-  flag (`back_clk`), a sent bit and the event's hold bit at the count
-  transfer's source (ungated `core_clk`), the received bit at its
-  destination (`fabric_clk`, through its cluster's multiplexer on the load
-  strobe) and `STATUS[4]` (`fabric_clk`). A saturating slope update sets the
-  flag, a packet's first data symbol clears it, and its rise sets `SLOPE`
-  once, so a host's clear holds for the rest of the packet. The RTL, model,
-  unit bench and top-level bench changes are patches in `eco/status_slope/`
-  on a copy under `build/eco/src`. The release 1.4 sources are locked and
-  unchanged.
-- **The layout.** No cell was added, removed, resized or moved. 50 nets
-  were routed again, on `Metal2` to `Metal4` only, in a scratch session with
-  every other net held, and two spare outputs with `Metal5` wiring kept it
-  and gained a branch. Six masks change (`Metal2`, `Metal3`, `Metal4`,
-  `Via1`, `Via2`, `Via3`), and `Metal1` with every layer below it, `Via4`,
-  `Metal5`, `TopVia1`, `TopMetal1`, `TopVia2` and `TopMetal2` don't
-  (`make mask-list`).
-- **The tests.** The tracker unit bench checks the flag bit for bit with the
-  model. The sign-off bench's `slope_range` run now saturates and clears
-  `SLOPE`, and every other run reads it as 0. The `slope_flag` run (about 266
-  data symbols: two saturations, a clear, a fabric reset alone, a core
-  reset alone, a short packet) is an own check on the patched RTL and the
-  ECO's final netlist. Each fails on the release 1.4 RTL
-  (`make eco-release-fails`).
+- **The fold.** `rtl/` holds release 1.5's RTL patch exactly, and the model,
+  the tracker unit bench and the top-level bench hold its other patches;
+  the model writes the `slope_flag` and `slope_flag_next` cases into
+  `tests/cases`. The `slope_flag` run is an own check on the RTL and the
+  final netlist (`make slope-flag-check`). Release 1.5's patches, edit
+  table, ECO sign-off configuration and make targets left the build; the
+  metal-only scripts stay in `eco/` for the next change
+  ([eco/README.rst](eco/README.rst)). Release 1.5 rebuilds from its own
+  commit.
+- **Hot spots.** All three hot bins of release 1.4 lay where strong clock
+  cells shared a `Metal1` rail segment between two `TopMetal1` straps. The
+  root gates now stand along the trunk one strap pitch apart, and no strong
+  tree cell shares a rail segment with a stronger one. No strap or via was
+  added. Those bins are gone and the VSS map has none, but the VDD map has
+  a new one: 0.276 mV (13.4%) over its
+  surroundings by a lone `buf_16` leaf in the north-east macro channel,
+  which the rule for strong cells sharing a rail does not judge.
+- **Spares.** Every `fft_clk` and `fabric_clk` register has two spare flops
+  of its net within 150 um (largest second 144.7 um), and eight
+  `fabric_clk` spares near the AHB port registers clock inside sign-off's
+  port window with hold met from a zero input delay. Spare flops hang on
+  register leaves where one has room within 120 um: 41 of 278 still sit on
+  31 nets of spare flops only. No spare clock gate was added.
+- **Skew.** The SRAM clock branches arrive 0.12 to 0.25 ns ahead of their
+  clock's mean register arrival: skew 0.374 ns (aim 0.45, limit 0.6) at an
+  insertion of 2.342 ns.
+- **Tests.** A unit bench of the register block sets and clears each
+  `STATUS` bit in one cycle (the set wins); the tracker unit bench lands
+  the slope exactly on each limit (no flag) and one unit past (flag). Each
+  fails on an RTL copy with its fault (`make unit-faults`), and so does the
+  pilot-sum mutant that no sign-off run catches.
 
-| | release 1.4 | release 1.5 |
+| | release 1.5 | release 1.6 |
 |---|---|---|
-| setup, slow / typical / fast | +0.586 / +2.584 / +2.982 ns | +0.586 / +2.584 / +2.982 ns |
-| hold, fast | +0.051 ns | +0.051 ns |
-| worst setup / hold through the new logic | | +0.859 ns (slow) / +0.205 ns (fast) |
-| power on the virus (goal 78.1 mW) | 77.604 mW | 77.609 mW |
-| idle standard-cell power (limit 6.47 mW) | 4.825 mW | 4.829 mW |
-| static drop VDD / VSS | 0.317% / 0.259% | 0.317% / 0.259% |
-| cells added, removed, resized, moved; nets routed again (goal 70) | | 0, 0, 0, 0; 50 |
-| spare flops left (of 258) | 258 | 253 (`fabric_clk` 5 of 7) |
+| setup, slow / typical / fast | +0.586 / +2.584 / +2.982 ns | +0.541 / +2.551 / +2.987 ns |
+| hold, fast | +0.051 ns | +0.061 ns |
+| power on the virus (goal 78.1 mW) | 77.609 mW | 77.773 mW |
+| idle standard-cell power (limit 6.47 mW) | 4.829 mW | 4.689 mW |
+| spares' power, virus / idle (aims 1.5 / 0.6 mW) | 1.596 / 0.622 mW (release 1.4 layout) | 1.584 / 0.638 mW |
+| static drop VDD / VSS | 0.317% / 0.259% | 0.315% / 0.258% |
+| drop hot spots VDD / VSS | 2 / 1 | 1 / 0 |
+| clock insertion / skew | 2.215 / 0.549 ns | 2.342 / 0.374 ns |
+| utilization (limit 52.0%) | 51.90% | 51.92% |
+| spare flops (`fft_clk`, `fabric_clk`) | 258 (22, 7), 253 left after the ECO | 278 (37, 15) |
+| `fft_clk` / `fabric_clk` registers without two spare flops within 150 um | 65 / 33 (release 1.4 layout) | 0 / 0 |
+| worst hold at an SRAM input; delay cells | +0.051 ns; 1,218 | +0.061 ns; 1,173 |
 
-Closed in this release: `STATUS[4]` as a metal-only ECO. The three checks
-of finding R18 (drop hot spots, enable paths into the gates, power against
-packet length) now run on the release 1.4 and 1.5 layouts under `make
-signoff`, and the rebuilt base is held to its checksum.
+Closed in this release: the three drop hot spots of release 1.4, the spare reach of the small
+domains (two flops in reach, two port-window candidates), the bench checks
+of a set against a clear in one cycle and of the slope exactly at its limit,
+and the skew aim.
 
 Open in this release:
 
-- The drop hot-spot rule of the floorplan (Hot spots) fails on the release
-  1.4 layout and so on the ECO's, whose grid is held: 2 VDD bins and 1 VSS
-  bin stand 11 to 15% over their surroundings, by at most 0.43 mV, while
-  the worst drop is 0.317% of the 1.6% limit. The check had last run on the
-  release 1.2 layout.
-- With the spares left, 3 `fabric_clk` registers of the count transfer's
-  destination lie 152 to 170 um from a free `fabric_clk` spare flop (rule
-  150 um). All three come from the spare that `STATUS[4]` had to take
-  (DR-35), so the next base needs a second fabric flop there.
-- No bench checks a set of `SLOPE` against a write-1 clear in the same
-  cycle, nor a slope that lands on its limit without overflowing; only the
-  model does.
+- The drop hot-spot rule fails on one VDD bin of the release layout
+  (above, record [runs/release_1_6_hot_spots.rst](runs/release_1_6_hot_spots.rst)).
+  A `TopMetal1` strap over the macro channels, or a limit on the drive of
+  tree cells in a channel, would answer it in the next base.
+- The spares' power misses its aims by 0.084 mW on the virus and
+  0.038 mW idle: 20 more spare flops than release 1.4, and 36 tree cells
+  that still serve 31 nets of spare flops only, each more than 120 um from
+  a register leaf with room. Moves up to 250 um cost skew (0.598 ns).
+- Five mutants survive the sign-off bench, as in release 1.5. The pilot-sum
+  mutant of the slope fit is caught only by the tracker unit bench
+  (`make unit-faults`), since no run at the ports shows it
+  ([tb/README.rst](tb/README.rst)).
+- The sign-off bench's runs take 61 s against the 40 s that sign-off
+  notes, and the stricter copy of the kit's antenna deck was not run on the
+  release GDS.
+
+**Release 1.5** (commit 451f54a, [runs/release_1_5.rst](runs/release_1_5.rst))
+added `STATUS[4]` as a metal-only ECO on the release 1.4 masks: five spare
+flops and 16 spare gates rewired on `Metal2` to `Metal4`
+([runs/eco_status_slope.rst](runs/eco_status_slope.rst)). It signed off
+with SIGNOFF PASS but was not signed off as a whole: the drop hot-spot rule
+failed on the release 1.4 placement that it kept, and three `fabric_clk`
+registers were left out of a spare flop's reach.
 
 **Release 1.4** (commit 67fde7f, [runs/release_1_4.rst](runs/release_1_4.rst)) is a new base:
 release 1.3's function with the slope range folded into the sources, laid
@@ -256,51 +273,55 @@ each is rebuilt from its own commit.
 the SRAM wrappers and the slot-valid enables of the equalizer's multipliers,
 both for power, from the power report by register
 (runs/power/release_1_1_groups_virus.csv). The freeze before it was commit
-3213c79. The one RTL change after the freeze is release 1.4's fold of the
-slope range (commit 3fbfb8e), whose reason is release 1.3's functional ECO
-(Specification, RTL freeze and releases). Later RTL changes need a reason
-from a report, a review or a failing test. The outline and the supply taps that follow from it are in the
+3213c79. Two RTL changes came after the freeze: release 1.4's fold of the
+slope range (commit 3fbfb8e), whose reason is release 1.3's functional ECO,
+and release 1.6's fold of the slope limit flag (commit 02a3edd), whose
+reason is release 1.5's metal-only ECO (Specification, RTL freeze and
+releases). Later RTL changes need a reason from a report, a review or a
+failing test. The outline and the supply taps that follow from it are in the
 specification (doc/plan.rst, Outline and supply taps).
 
-Every figure below is from the release 1.5 run: `make signoff` on a clean
-checkout of commit 0f628b6, on the ECO layout ("release" in the last
-column) unless its row names the rebuilt release 1.4 layout ("base"); the
-two agree wherever the ECO leaves a figure unchanged.
+Every figure below is from the release 1.6 run: `make signoff` on a clean
+checkout of e5876a7, sign-off's figures and the
+own checks on the final layout.
 
 | target (slow corner 1.08 V 125 C, 5% OCV) | goal | measured | run |
 |---|---|---|---|
-| setup, func / capture / mbist | >= 0 ns | +0.586 (slow), +2.584 (typical), +2.982 (fast) | release |
-| setup, shift at 25 MHz | >= 0 ns | +19.712 (slow) | release |
-| hold, every mode | >= 0 ns | +0.051 (fast), +0.131 (typical), +0.220 (slow) | release |
-| clock-gating setup / hold at the register-level gates, every mode | >= 0 ns | +1.837 (slow) / +0.140 (fast), 805 gates; sign-off's slack check covers the gates in every run | `make gate-paths`, release and base |
-| slew, capacitance, fanout | Liberty and SDC limits | no pin over | release |
-| core clock insertion / skew over all sinks | <= 3.0 / 0.6 ns | 2.215 / 0.549 ns | `make clock-report`, release |
-| power on the power virus (back-to-back one-symbol 64-QAM packets) | <= 78.1 mW (release 1.2 goal) | 77.609 mW (base 77.604; 1.0 of it the spare cells) | release |
-| idle standard-cell power | <= 6.47 mW (release 1.2 aim) | 4.829 mW (base 4.825; 0.31 of it the spare cells) | `make power-idle`, release |
-| idle / virus standard-cell power | <= 15% | 7.20% (base 7.19%) | `make power-idle`, release |
-| static IR drop per rail at virus power, func, fed at the five taps | <= 1.6% | 0.317% (VDD, 3.42 mV), 0.259% (VSS, 2.79 mV) | release |
-| static IR drop at 1.25 times virus power (statement of work) | <= 2% | 0.396% (VDD), 0.323% (VSS) | the release figures scaled, not a run |
-| every tap carries its share of its rail's current | >= 8% | 15.1% to 25.8% | `make tap-check`, release |
-| supply pins reachable on TopMetal2 from the die edge | all ten | all ten | `make views-check`, release |
-| drop hot spots (rule in doc/floorplan.rst, Hot spots) | none | **miss**: 2 VDD bins and 1 VSS bin, 11 to 15% (at most 0.43 mV) over their surroundings | `make hot-spots`, release and base |
-| power virus against other legal inputs | highest | 77.2 mW against 67.8 (3 symbols a packet), 63.2 (8), 77.2 (1 symbol with decoder stalls of 1 to 8 cycles) | `make power-lengths`, release and base |
-| tone rate (workload) | >= 46.6 Mtones/s | 46.666 | release, testbench `+test=workload` |
-| symbol latency (workload, `bench_symbol_latency_cycles`) | <= 504 cycles | 436 | release, testbench `+test=workload` |
-| tracking turnaround | <= 32 cycles | 11 | tracker unit bench |
-| die area, aspect | 5,180,000 to 5,190,000 um2, 1.49 to 1.51 | 5,184,713 um2, 1.499 (2787.84 x 1859.76 um) | release |
-| utilization | 52% | 51.9% (51.2% without the spare cells) | release |
-| spare flop of each register's clock net within | 150 um | base: 137.7 um (largest, `back_clk`), channel registers to their channel's cluster 119.8 um; release, with the spares left: **miss**, 3 `fabric_clk` registers at 152 to 170 um | `make spare-report`, release and base |
-| spare cells removed, resized or moved after insertion; tie fanout | 0; 8 | 0; 8 | `make spare-report`, release |
-| cells (synthesis) | plan 32,000, size limit 96,000 | 78,321 for the patched copy (base 78,151; release 1.2: 77,846), and 2,320 spare cells in the layout, 21 of them used | release |
-| global routing over derated capacity | | 713 tracks on 388 gcell edges, none short of real tracks (release 1.2: 76 on 68) | flow log, base |
-| DRC, LVS, antennas, routing | clean | clean | release |
-| slope limit, drift held within the accuracy rule over a 5.484 ms packet | >= 13 samples | 13.064 (patched copy and base) | `make slope-long`, release |
-| `SLOPE` set, cleared and held clear over two saturating packets and both resets | pass | pass on the patched RTL and the ECO's netlist; fails on release 1.4 | `make eco-slope-flag-check eco-release-fails`, release |
-| cells added, removed, resized, moved; nets routed again; held layers | 0; <= 70; unchanged | 0, 0, 0, 0; 50; unchanged | release (`frozen`, `make mask-list`) |
-| testbench on RTL and netlists (12 runs; `slope_range` saturates and clears `SLOPE`), coverage, mutants | pass | pass (lines 99.5%, branches 98.7%, mutants 27 of 30 and 18 of 20; survivors in [tb/README.rst](tb/README.rst), none in the new logic) | release |
-| BIST and TAP on the final netlist, ten macros | pass | pass from four start states, and the faulty-bit run flags `u_qmem1` | release, gate-level runs |
-| reset to known outputs, scan flush of 8 chains | pass | pass on RTL and final netlist (12,906 scan flops, 258 of them spare) | `make reset-x scan-flush`, release |
-| hand-off views against ports, pin plan, die and clocks | pass | pass | `make views-check`, release |
+| setup, func / capture / mbist | >= 0 ns | +0.541 (slow), +2.551 (typical), +2.987 (fast) | sign-off |
+| setup, shift at 25 MHz | >= 0 ns | +19.573 (slow) | sign-off |
+| hold, every mode | >= 0 ns | +0.061 (fast), +0.099 (typical), +0.168 (slow) | sign-off |
+| clock-gating setup / hold at the register-level gates, every mode | >= 0 ns | +1.739 (slow) / +0.222 (fast), 806 gates | `make gate-paths` |
+| slew, capacitance, fanout | Liberty and SDC limits | no pin over | sign-off |
+| core clock insertion / skew over all sinks | <= 3.0 / 0.6 ns (skew aim 0.45) | 2.342 / 0.374 ns | `make clock-report` |
+| SRAM clock pins against the registers | 0.12 to 0.25 ns ahead of the mean | 1.967 to 2.100 ns against registers at 2.031 to 2.342 ns | `make clock-report` |
+| worst hold at an SRAM input, fast corner | >= 0 ns | +0.061 ns; 1,173 delay cells, 941 of them on SRAM inputs (release 1.4: +0.051, 1,218, 974) | `make sram-hold` |
+| power on the power virus (back-to-back one-symbol 64-QAM packets) | <= 78.1 mW (release 1.2 goal) | 77.773 mW (release 1.5: 77.609) | sign-off |
+| idle standard-cell power | <= 6.47 mW (release 1.2 aim) | 4.689 mW (release 1.5: 4.829) | `make power-idle` |
+| idle / virus standard-cell power | <= 15% | 6.97% | `make power-idle` |
+| the spares' power, own and their clock-tree share | aims 1.5 mW virus, 0.6 mW idle | **miss**: 1.584 mW and 0.638 mW (release 1.4 on the same rule: 1.596 and 0.622) | `make power-groups power-idle` |
+| static IR drop per rail at virus power, func, fed at the five taps | <= 1.6% | 0.315% (VDD, 3.41 mV), 0.258% (VSS, 2.78 mV) | sign-off |
+| static IR drop at 1.25 times virus power (statement of work) | <= 2% | 0.394% (VDD), 0.322% (VSS) | the figures above scaled, not a run |
+| every tap carries its share of its rail's current | >= 8% | 14.9% to 25.7% | `make tap-check` |
+| drop hot spots (rule in doc/floorplan.rst, Hot spots) | none | **miss**: 1 VDD bin, 0.276 mV (13.4%) over its surroundings, by a lone `buf_16` leaf in the north macro channel; VSS none (release 1.5: 2 VDD and 1 VSS) | `make hot-spots` |
+| power virus against other legal inputs | highest | 77.4 mW against 68.0 (3 symbols a packet), 63.4 (8), 77.4 (1 symbol with decoder stalls of 1 to 8 cycles) | `make power-lengths` |
+| tone rate (workload) | >= 46.6 Mtones/s | 46.666 | sign-off, testbench `+test=workload` |
+| symbol latency (workload, `bench_symbol_latency_cycles`) | <= 504 cycles | 436 | sign-off, testbench `+test=workload` |
+| die area, aspect | 5,180,000 to 5,190,000 um2, 1.49 to 1.51 | 5,184,713 um2, 1.499 (2787.84 x 1859.76 um) | sign-off |
+| utilization | <= 52.0% | 51.92% (51.20% without the spare cells) | sign-off, floorplan check |
+| spare flops of each register's clock net within 150 um | one (core nets), two (`fft_clk`, `fabric_clk`) | largest 147.0 um (`front_clk`); second flop 144.7 um (`fft_clk`), 117.6 um (`fabric_clk`) | `make spare-report` |
+| `fabric_clk` spares near the AHB port registers inside the port window, hold met | >= 2 | 8 | `make spare-window` |
+| spare flops on nets of spare flops only while a register leaf with room lies within 110 um | 0 | 0 (41 of 278 on 31 such nets, none with a register leaf in reach) | `make spare-report` |
+| spare cells removed, resized or moved after insertion; tie fanout | 0; 8 | 0; 8 | `make spare-report` |
+| cells (synthesis) | plan 32,000, size limit 96,000 | 78,321 (release 1.4: 78,151), and 2,380 spare cells in the layout | sign-off |
+| global routing over derated capacity | | 25 tracks on 24 gcell edges, none short of real tracks (release 1.4: 713 on 388) | flow log |
+| DRC, LVS, antennas, routing | clean | clean | sign-off |
+| slope limit, drift held within the accuracy rule over a 5.484 ms packet | >= 13 samples | 13.064 | `make slope-long` |
+| `SLOPE` set, cleared and held clear over two saturating packets and both resets | pass | pass on the RTL and the final netlist | `make slope-flag-check` |
+| testbench on RTL and netlists (12 runs), coverage, mutants | pass | pass (lines 99.5%, branches 98.7%, mutants 27 of 30 and 18 of 20; survivors in [tb/README.rst](tb/README.rst)); the runs take 61 s against the 40 s that sign-off notes | sign-off |
+| BIST and TAP on the final netlist, ten macros | pass | pass | sign-off, gate-level runs |
+| reset to known outputs, scan flush of 8 chains | pass | pass on RTL and final netlist | `make reset-x scan-flush` |
+| hand-off views against ports, pin plan, die and clocks | pass | pass | `make views-check` |
+| every own check's fault run | each fails its check | all 11 fault targets pass (each check failed on its bad input) | `make check-faults` |
 
 ## Using it
 
@@ -315,16 +336,16 @@ The test command, which CI runs, is:
 
     make ci
 
-It runs the reference model's self-test, the unit benches, the sign-off
-command's lock, design, bench, mutants and coverage checks, the flow through
-detailed placement with its checks (unconstrained endpoints, unmatched
-constraints, macro legality, supply connections, the floorplan check, the
-spare report and equivalence of the placed netlist with the RTL), the early
-sign-off on the placed DEF, the four-state reset simulation and the scan
-flush, and for release 1.5 the patched copy's tracker unit bench and the
-sign-off command's design and bench checks of the copy. `make signoff` rebuilds the layout to GDS and the hand-off views, and
-runs the whole sign-off and the project's own checks, the spare report and
-the full-length slope case among them.
+It runs the reference model's self-test, the unit benches and their fault
+runs on broken RTL copies, the sign-off command's lock, design, bench,
+mutants and coverage checks, the flow through detailed placement with its
+checks (unconstrained endpoints, unmatched constraints, macro legality,
+supply connections, the floorplan check, the spare report and equivalence of
+the placed netlist with the RTL), the early sign-off on the placed DEF, the
+four-state reset simulation and the scan flush. `make signoff` rebuilds the
+layout to GDS and the hand-off views, and runs the whole sign-off and the
+project's own checks on the final layout, then every own check's fault run
+(`make check-faults`).
 
 | target | what it does |
 |---|---|
@@ -337,7 +358,7 @@ the full-length slope case among them.
 | `make early` | `signoff --early` on the placed DEF |
 | `make route gds views` | clock tree, routing, GDS, hand-off views (LEF, Liberty per corner, netlist, SPEF, SDC) |
 | `make eco` | ECO on the routed database: checks capacitance, slew, fanout and hold, and repairs any miss into the flow variant `eco` (then `make signoff VARIANT=eco`) |
-| `make signoff` | the whole sign-off of the release 1.4 layout, the tap checks and the own checks (floorplan, spare report, clock report, reset, scan flush, idle power, views, unit benches, full-length slope case, R18 checks), then the base checksum, the walk and the release 1.5 ECO with its sign-off and own checks |
+| `make signoff` | the whole sign-off, the tap checks and the own checks on the final layout (floorplan, spare report and port window, clock report, SRAM input hold, reset, scan flush, idle power, views, unit benches, full-length slope case, `slope_flag` run, drop hot spots, enable paths, power against packet length, power by group), then `make check-faults` |
 | `make spare-report` | the spare cells against the plan and their insertion record, on the placed layout (`SPARE_LAYOUT=final`: the final one) |
 | `make spare-report-fault` | the spare report on a copy of the layout with one full cluster taken out (it must fail) |
 | `make slope-long` | the full-length slope case (60 ppm over 1,512 symbols) on `rtl/`: drift held within the accuracy rule, at least 13 samples |
@@ -350,15 +371,12 @@ the full-length slope case among them.
 | `make power-groups CHECK_LAYOUT=routed` | power of the idle and virus runs by unit, by group (register clock pins and data, clock tree, clock gates, combinational, macros) and by register |
 | `make gate-paths` | worst enable paths into the register-level clock gates, setup at the slow and hold at the fast corner, in every mode |
 | `make layout-picture grid-picture` | the pictures of the final layout in runs/: cells by unit, and the supply grid |
-| `make eco-source eco-synth` | release 1.5: the sources with the patches of `eco/status_slope/` in `build/eco/src`, and their synthesis |
-| `make eco-unit eco-slope-flag-check eco-release-fails eco-flag-faults` | release 1.5's tests: the tracker unit bench with the flag, the `slope_flag` run on the patched RTL and the ECO's netlist, their failure on release 1.4, and five broken RTL copies that they catch |
-| `make base-checksum` | the rebuilt release 1.4 DEF against its sha256 (`base-checksum-fault`: it must fail on a moved cell) |
-| `make eco-walk` | the edit table walked through the release 1.4 layout: clocks, arrivals, resets, loads, layers (`eco-walk-fault`: it must fail) |
-| `make eco-edit eco-crossings eco-layout` | the edit on the routed base, sign-off's crossings check on the edited netlist, scratch routing, splice, report and GDS of the ECO |
-| `make eco-signoff` | sign-off of the ECO layout and its own checks (part of `make signoff`) |
-| `make eco-paths` | worst setup and hold paths through the new logic in every mode (`eco-paths-fault`: it must fail) |
-| `make mask-list` | each GDS layer of release 1.4 against the ECO's, changed or not; fails on a held layer (`mask-list-fault`) |
-| `make routed-checks` | drop hot spots, enable paths into the gates and power against packet length on one routed layout (`VARIANT=status_slope ROUTED_SIGNOFF=build/signoff/mdet_eco` for the ECO) |
+| `make spare-window` | the `fabric_clk` spare flops near the AHB port registers against sign-off's port window and fast-corner hold from a zero input delay |
+| `make slope-flag-check` | the `slope_flag` run on the RTL and the final netlist (`slope-flag-fault`: it must fail with the flag's set tied off) |
+| `make sram-hold` | worst hold slack at the SRAM inputs at the fast corner, and the delay cells in their fan-in |
+| `make check-faults` | every own check's fault run on the final layout: spare report (a cluster, the flops of a register's two, a leaf of its own, a spare clock gate), port window, unit benches, `slope_flag`, tap check, base checksum, mask list, spare power |
+| `make base-checksum mask-list` | the metal-only ECO kit in `eco/` (see [eco/README.rst](eco/README.rst)): a rebuilt base against its sha256, and the ECO stream against the base layer by layer |
+| `make routed-checks` | drop hot spots, enable paths into the gates and power against packet length on one routed layout and its sign-off run |
 
 ## Documents
 
