@@ -23,7 +23,8 @@ grid in [runs/mdet_supply_grid.png](runs/mdet_supply_grid.png).
 slope limit flag `STATUS[4]` folded into the sources, laid out again to
 clear the drop hot spots, restore the spare reach and cut the spares'
 clock cost and the skew (Specification, New base (release 1.6); design
-review DR-37 to DR-41). Its build inputs are those of commit e5876a7. On a
+review DR-37 to DR-41). Release 1.6 is commit f5100d8, whose build inputs
+are those of commit e5876a7. On a
 clean checkout of it, `make signoff THREADS=8` from an empty build folder
 ended with SIGNOFF PASS (30 checks) and ran every own check on the
 final layout; it exited 1 on one of them, the drop hot-spot rule, which
