@@ -444,6 +444,122 @@ at most six rows off, where it shares none and has a strap via within
 apart along the trunk (Clock tree, below). No strap or via was added for a
 hot spot.
 
+Rail segments
+^^^^^^^^^^^^^
+
+Each Metal1 rail joins the grid through a via stack at every TopMetal1 strap
+of its own net, so it is cut into segments 80 um long, with shorter pieces at
+the rail ends by the macros and the ring. A cell drawing a current I at a
+distance d from one via of a segment of length L raises its rail by about
+I r d(L - d)/L, where r is the rail's resistance per um. With the kit's
+Metal1 sheet resistance of 0.135 ohm a square and the 0.44 um rail, r is
+0.307 ohm/um. The bump does not depend on the row, because every row has its
+vias at the same x. The ``VDD`` and ``VSS`` vias of a row stand 40 um apart,
+and every cell draws its current from both rails.
+
+``make rail-segments`` predicts the worst bump of every segment from the
+cells' currents (``scripts/rail_currents.tcl``, ``scripts/rail_segments.py``).
+A cell's current is its power at the slow corner over 1.08 V, with the net
+activity of the project's own power-virus run of the netlist, the run that
+``make power-idle`` also makes. A tree cell's current so follows from its
+load and from its clock, and a gated clock runs at its enable's duty. After
+the tree, where there is no netlist to simulate yet, every net off the clock
+networks toggles 0.1 times a cycle. The activity that the timing engine
+propagates from its default input rate is not used, because it reaches tens
+of transitions a cycle at the multipliers' register inputs and totals
+442 mW against the virus's 78 mW.
+
+Each segment is compared with its surroundings the way the hot-spot rule
+compares bins. Every segment's bump is evaluated at the supply pin of each
+cell on it, and each 20 um bin keeps its largest value per net. A segment's
+reference is the median of the bins in the 400 um square around the bin of
+its worst point, with that bin and its eight neighbours left out. The margin
+comes from the rule. A bin is hot at 0.2 mV and 10% over its surroundings,
+and the 10% term binds only where the surroundings exceed 2 mV (at the
+2.06 mV of the north-east channel it adds 0.006 mV), so we work from 0.2 mV.
+Half of that is held in hand for the grid's own slope, the via stacks'
+resistance and the error of the currents, which leaves a margin of 0.1 mV.
+
+A cell of current I alone stays under a margin m within a distance
+d = (L - sqrt(L^2 - 4 L m / (I r)))/2 of a via. The ``buf_16`` leaf of the
+release 1.6 hot bin draws 0.0477 mA. On its 80 um segment it would have to
+stand within 7.5 um of a via for the margin, and within 18.2 um for the
+rule's 0.206 mV. At its place, 35.8 um from the nearer via, the predicted
+bump is 0.290 mV against the 0.276 mV excess in sign-off's map.
+
+.. list-table:: Distance to a via within which one cell clears 0.1 mV (L = 80 um)
+   :header-rows: 1
+
+   * - current (mA)
+     - distance (um)
+     - bump midway between a VDD and a VSS via (mV)
+   * - 0.0477
+     - 7.5
+     - 0.22
+   * - 0.030
+     - 13.0
+     - 0.14
+   * - 0.024
+     - 17.3
+     - 0.11
+   * - 0.020
+     - 22.8
+     - 0.09
+
+Within 7.5 um of a ``VDD`` via a cell is at least 32.5 um from a ``VSS``
+via, where it raises ``VSS`` as much as it raised ``VDD`` before. A leaf as
+strong as the release 1.6 one can't clear both rails by moving along its
+row, and two leaves of half the drive, each midway between a ``VDD`` and a
+``VSS`` via, can.
+
+The predictor was calibrated on the release 1.4 and 1.6 final layouts
+(``make rail-calibration``). Every hot bin that the hot-spot check found
+there lies on a segment over the margin:
+
+.. list-table:: Predicted and sign-off excess at the hot bins
+   :header-rows: 1
+
+   * - layout
+     - hot bin (um)
+     - sign-off excess (mV)
+     - predicted excess (mV)
+     - leading cell
+   * - release 1.4
+     - VDD (20, 900) to (60, 920)
+     - 0.347
+     - 0.255
+     - ``clkbuf_0__000662_``
+   * - release 1.4
+     - VDD (2200, 1100) to (2260, 1120)
+     - 0.425
+     - 0.197
+     - ``clkbuf_leaf_583__000662_``
+   * - release 1.4
+     - VSS (1920, 1360) to (1980, 1380)
+     - 0.239
+     - 0.299
+     - ``clkbuf_leaf_4__000662_``
+   * - release 1.6
+     - VDD (2200, 1640) to (2240, 1660)
+     - 0.276
+     - 0.276
+     - ``clkbuf_leaf_15_core_clk``
+
+The margin also flags 128 other segments on release 1.4 and 150 on release
+1.6, nearly all led by clock buffers, where sign-off's map holds no hot bin.
+Sign-off's map itself has 215 bins more than 0.1 mV over their
+surroundings on release 1.6, so these are real bumps under the rule, not
+faults of the estimate. Clearing 150 segments on a routed database is out of
+reach, so the check and the repair stage act at the rule's level. The check
+fails when a segment stands more than 0.2 mV over its surroundings and
+reports the count over the margin. The repair stage repairs every segment
+over 0.2 mV, and places that bring a segment under the margin are tried
+first. At 0.2 mV the predictor flags 5 segments of release 1.6, the hot bin
+among them, and 11 of release 1.4, and it puts one hot bin of release 1.4
+(0.425 mV in sign-off's map) at 0.197 mV, under the check's level. The
+check is therefore no proof that the rule holds, and the hot-spot check on
+sign-off's maps stays the judge of the release.
+
 The mouths of the channels between the south macro rows are the typical
 case of the second kind. A channel has no TopMetal2 strap of its own rail,
 so it sits at the voltage of the TopMetal1 straps over the macros, which
