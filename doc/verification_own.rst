@@ -362,18 +362,25 @@ It was seen to fail four ways (record "Supply taps the chip can reach"):
 * the VSS currents of the layout with the edge-strap bridges, with the two
   segments that leave the west south VSS pin scaled to a fifth: 6.1%, under
   the floor;
-* ``make tap-check-fault``, the final layout with the west south VSS pin cut
-  back to the VDD band and its wire removed: the sign-off command's ir check
+* up to release 1.6, the final layout with the west south VSS pin cut back
+  to the VDD band and its wire removed: the sign-off command's ir check
   refused it ("VSS is not in one piece") and wrote no VSS analysis, and the
-  tap check failed for want of it;
+  tap check failed for want of it, which showed nothing of the floor;
 * the second whole run's files (commit 0393e46): the two south VDD taps were
   not local lows (5.155 against 5.171 mV mean drop at x = 929.28 um), and
   ``--joins 0,11`` found 44 VDD straps joined to the south edge strap only
   through their full length.
 
-The floor was not seen to fail on a layout that the sign-off command
-accepts, because the only loose-pin layout tried was refused by the command
-first.
+Since release 1.7, ``make tap-check-fault`` (``tests/taps/one_cut.tcl``)
+cuts the edge strap 2 um either side of the west south VDD pin at
+(929.28, 6.24) um and joins the pin to the VDD strap at x = 910.24 um by a
+TopMetal1 stub and a single TopVia2 cut. The south VSS pins lie on the edge
+ring with no via between them to cut, so the fault takes the VDD tap. The
+sign-off command's power and ir groups pass on that layout and write both
+rails' maps. The tap's share falls from 24.9% (17.91 mA) to 2.4% (1.74 mA),
+the other taps stay over the floor, and the fault passes only when the tap
+check fails naming that tap (two runs on the release 1.6 layout, 14 and 15
+minutes, with equal figures).
 
 
 Spare cells
@@ -649,6 +656,58 @@ input, by the target in the last column.
      - a report, not a check: the worst hold slack at the SRAM inputs at
        the fast corner and the delay cells in their fan-in
      - fails only when no SRAM input is timed
+
+Release 1.7 checks
+------------------
+
+Release 1.7 adds the checks below. Each was seen to fail on a bad input, by
+the target or the layout in the last column. ``make rail-calibration`` and
+its fault run by hand, with ``RAIL_CAL_14`` and ``RAIL_CAL_16`` naming the
+flow results of builds of releases 1.4 and 1.6, which a clean checkout does
+not have. ``make antenna-strict-fault``, ``make own-build-fault`` and
+``make tap-check-fault`` run under ``make check-faults``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - target
+     - checks
+     - seen to fail by
+   * - ``make rail-segments`` (``RAIL_LAYOUT=final``, in ``make signoff``)
+     - the rail-segment predictor on the final layout, with the currents of
+       the power-virus run of its netlist: no Metal1 rail segment stands more
+       than 0.2 mV over the median of the 20 um bins of the bump map around
+       it, and the count over the 0.1 mV margin is reported
+     - the release 1.6 layout (``make rail-calibration``)
+   * - ``make rail-calibration``
+     - the predictor on the release 1.4 and 1.6 final layouts: every hot bin
+       that the hot-spot check found there (``tests/rail/hot_bins.csv``) lies
+       on a segment over the margin
+     - ``make rail-calibration-fault`` (a hot bin at (1000, 1000) um on the
+       release 1.6 layout, where no segment stands out)
+   * - ``make eco`` (the repair stage)
+     - each candidate change: the predictor on its segment, the electrical
+       check (capacitance, slew, fanout, hold), hold at the fast corner in
+       the four modes, the clock report (skew 0.45 ns, insertion 3.0 ns), the
+       antenna check of its routed nets and the spare report
+     - rejected candidates in the stage's record
+   * - ``make antenna-strict`` (in ``make signoff``)
+     - the kit's antenna deck made stricter at run time, so that a driver
+       joined only through a higher metal no longer counts as a diode, on
+       the final GDS; a ratio up to 220 against the limit of 200 is accepted
+       only where the report gives it, and named
+     - ``make antenna-strict-fault`` (one gate on a 1,000 um Metal2 wire
+       without a diode, ratio 1,540)
+   * - ``make own-build-fault``
+     - an own check pointed at another build's flow folder reads its files
+       and never starts that build's flow: a copy with the final netlist
+       removed and every file dated 2000 fails ``scan-flush`` naming the
+       netlist, and the copy's listing is unchanged after the run
+     - the target itself is the fault run
+   * - ``make tap-check-fault``
+     - the tap check on the final layout with one VDD tap joined by a single
+       via (Supply taps, above)
+     - the tap check fails naming that tap at 2.4%
 
 Release 1.5's own checks of its ECO (the walk, the ECO's paths, the spare
 report with an edit table and the ECO's slope checks) left with its make

@@ -2,6 +2,10 @@
 # netlist and the views, the full-length slope case on the RTL, and the
 # slope flag run on the RTL and the final netlist
 
+ifeq ($(value require_files),)
+$(error mk/layout_inputs.mk is not included ahead of mk/own_checks.mk)
+endif
+
 OWN_BUILD = build/own
 OWN_TIMEOUT ?= 1800
 
@@ -15,8 +19,7 @@ ifeq ($(CHECK_LAYOUT),routed)
 CHECK_NETLIST = $(FINAL).v
 CHECK_DEF = $(FINAL).def
 CHECK_SPEF = $(SIGNOFF_SPEF)
-$(CHECK_NETLIST) $(CHECK_DEF): $(FLOW_RESULTS)/6_final.gds ;
-# a missing SPEF fails in the power scripts, not here
+$(CHECK_NETLIST) $(CHECK_DEF): $(call own_layout,$(FINAL_TARGET)) ;
 $(CHECK_SPEF): ;
 else
 CHECK_NETLIST = $(PLACED_NETLIST)
@@ -38,7 +41,8 @@ own-checks: reset-x scan-flush power-idle views-check
 # CHECK_RTL_FILES names another RTL (an older release's, say) without making
 # it the flow's.
 CHECK_RTL_FILES ?= $(RTL_FILES)
-reset-x: $(CHECK_RTL_FILES) $(CHECK_NETLIST)
+reset-x: $(CHECK_RTL_FILES) $(call own_layout,$(CHECK_NETLIST))
+	@$(call require_files,reset-x,$(CHECK_NETLIST))
 	mkdir -p $(OWN_BUILD)/reset_x
 	status=0; \
 	{ $(call own_run,$(SIM_UNIT) tests/reset_x/rtl.f reset_x_tb 1 $(OWN_BUILD)/reset_x/rtl.log -f $(CHECK_RTL_FILES),reset-x rtl); } || status=1; \
@@ -48,7 +52,8 @@ reset-x: $(CHECK_RTL_FILES) $(CHECK_NETLIST)
 
 # a pattern shifted through every scan chain, lengths read from the netlist
 SCAN_ARGS = $(OWN_BUILD)/scan/chains.args
-scan-flush: $(CHECK_NETLIST)
+scan-flush: $(call own_layout,$(CHECK_NETLIST))
+	@$(call require_files,scan-flush,$(CHECK_NETLIST))
 	mkdir -p $(OWN_BUILD)/scan
 	rm -f $(SCAN_ARGS)
 	$(PYTHON) tests/scan/chains.py $(CHECK_NETLIST) --args $(SCAN_ARGS)
@@ -145,8 +150,9 @@ POWER_DIR = $(OWN_BUILD)/power
 # place-and-route tool's own report weighs the scan flops' state-dependent
 # clock-pin power differently and gave a third less sequential power.
 POWER_RUN = openroad -exit -no_splash -threads $(THREADS)
-power-idle: $(CHECK_NETLIST) $(CHECK_DEF) $(CHECK_SPEF)
+power-idle: $(call own_layout,$(CHECK_NETLIST) $(CHECK_DEF) $(CHECK_SPEF))
 	@$(if $(value SIM_ACTIVITY),true,echo "FAIL power-idle: tools/tools.mk gives no SIM_ACTIVITY"; false)
+	@$(call require_files,power-idle,$(CHECK_NETLIST) $(CHECK_DEF) $(CHECK_SPEF))
 	mkdir -p $(POWER_DIR)
 	rm -f $(POWER_DIR)/*.saif
 	$(call own_run,$(SIM_UNIT) tests/power/idle.f idle_tb 1 $(POWER_DIR)/idle.log $(CHECK_NETLIST) \
@@ -206,24 +212,71 @@ tap-check:
 	$(TAP_RUN) --net VSS --ground $(IR_DIR)/VSS.voltage.csv --currents $(IR_DIR)/VSS.current.csv || status=1; \
 	exit $$status
 
-# the tap check on its bad input: the final layout with the west south VSS
-# pin cut off from its rail (tests/taps/remove_join.tcl), judged by sign-off's
-# power and ir groups; passes when the tap check fails there (not part of
+# the tap check on its bad input: the judged layout with the west south VDD
+# tap joined to the grid by a single cut (tests/taps/one_cut.tcl), judged by
+# sign-off's power and ir groups; passes only when the analysis wrote both
+# rails' maps and the tap check fails on that tap's share alone (not part of
 # own-checks)
 TAP_FAULT = $(FLOW_WORK)/results/ihp-sg13g2/mdet/tapfault
+TAP_FAULT_SIGNOFF = build/signoff/tapfault
 tap-check-fault:
-	test -f $(BASE_FINAL).odb || { echo "tap-check-fault: no routed database $(BASE_FINAL).odb"; exit 1; }
-	rm -rf $(TAP_FAULT)
+	@$(call require_files,tap-check-fault,$(FINAL).odb $(FINAL).gds)
+	rm -rf $(TAP_FAULT) $(TAP_FAULT_SIGNOFF)
 	mkdir -p $(TAP_FAULT)
-	MDET_ODB=$(BASE_FINAL).odb MDET_DEF=$(TAP_FAULT)/6_final.def $(PNR_RUN) tests/taps/remove_join.tcl \
-		> $(TAP_FAULT)/remove_join.log 2>&1 || { tail -20 $(TAP_FAULT)/remove_join.log; exit 1; }
-	grep '^remove_join' $(TAP_FAULT)/remove_join.log
-	cp $(BASE_FINAL).gds $(TAP_FAULT)/6_final.gds
-	signoff run signoff/mdet.toml --only power,ir -j $(THREADS) -D variant=tapfault --out build/signoff/tapfault \
+	MDET_ODB=$(FINAL).odb MDET_DEF=$(TAP_FAULT)/6_final.def $(PNR_RUN) tests/taps/one_cut.tcl \
+		> $(TAP_FAULT)/one_cut.log 2>&1 || { tail -20 $(TAP_FAULT)/one_cut.log; exit 1; }
+	grep '^one_cut' $(TAP_FAULT)/one_cut.log
+	cp $(FINAL).gds $(TAP_FAULT)/6_final.gds
+	signoff run signoff/mdet.toml --only power,ir -j $(THREADS) -D variant=tapfault --out $(TAP_FAULT_SIGNOFF) \
 		|| echo "tap-check-fault: sign-off's power and ir groups did not pass on the fault layout"
-	if $(MAKE) tap-check IR_DIR=build/signoff/tapfault/ir TAP_DEF=$(TAP_FAULT)/6_final.def; then \
-		echo "FAIL tap-check-fault: the tap check passed with a VSS pin cut off"; exit 1; \
-	else echo "PASS tap-check-fault: the tap check failed with a VSS pin cut off"; fi
+	for net in VDD VSS; do for map in voltage current; do \
+		test -s $(TAP_FAULT_SIGNOFF)/ir/$$net.$$map.csv \
+			|| { echo "FAIL tap-check-fault: the drop analysis wrote no $$net.$$map.csv"; exit 1; }; \
+	done; done
+	tap=$$(sed -n 's/^one_cut: .*, tap \(([0-9.]*, [0-9.]*)\)$$/\1/p' $(TAP_FAULT)/one_cut.log); \
+	test -n "$$tap" || { echo "FAIL tap-check-fault: no tap named in $(TAP_FAULT)/one_cut.log"; exit 1; }; \
+	if $(MAKE) tap-check IR_DIR=$(TAP_FAULT_SIGNOFF)/ir TAP_DEF=$(TAP_FAULT)/6_final.def \
+		> $(TAP_FAULT_SIGNOFF)/tap_check.log 2>&1; then \
+		echo "FAIL tap-check-fault: the tap check passed with the tap $$tap on one cut"; exit 1; fi; \
+	grep -E '^(feed|FAIL) tap .* of the taps' $(TAP_FAULT_SIGNOFF)/tap_check.log; \
+	floor='% of the taps.* current, under the floor of $(TAP_FLOOR)%'; \
+	grep -q "^FAIL tap $$tap: .*$$floor" $(TAP_FAULT_SIGNOFF)/tap_check.log \
+		|| { echo "FAIL tap-check-fault: the tap check did not fail on the share of the tap $$tap"; exit 1; }; \
+	if grep "^FAIL tap .*$$floor" $(TAP_FAULT_SIGNOFF)/tap_check.log | grep -v -q -F "FAIL tap $$tap:"; then \
+		echo "FAIL tap-check-fault: another tap fell under the floor too"; exit 1; fi; \
+	echo "PASS tap-check-fault: the tap check fails on the share of the tap $$tap, fed through one cut"
+
+# an own check pointed at another build's flow folder: a copy of this build's
+# results without the final netlist and with every file dated 2000, so that
+# make would judge all of them out of date; passes when scan-flush fails
+# naming the netlist and leaves the copy exactly as it was (not part of
+# own-checks)
+# The copy is a plain one, because a hard link shares its date with this
+# build's file. It is removed once the fault passes.
+BUILD_FAULT = $(OWN_BUILD)/build_fault
+BUILD_FAULT_WORK = $(abspath $(BUILD_FAULT)/orfs)
+BUILD_FAULT_NETLIST = $(BUILD_FAULT_WORK)/results/ihp-sg13g2/mdet/$(VARIANT)/6_final.v
+BUILD_FAULT_LIST = find $(BUILD_FAULT_WORK) -printf '%p %y %s %T@\n' | sort
+.PHONY: own-build-fault
+own-build-fault:
+	@$(call require_files,own-build-fault,$(FINAL).v)
+	rm -rf $(BUILD_FAULT)
+	mkdir -p $(BUILD_FAULT_WORK)/results/ihp-sg13g2/mdet
+	for variant in $(sort base $(VARIANT)); do \
+		cp -r $(FLOW_WORK)/results/ihp-sg13g2/mdet/$$variant $(BUILD_FAULT_WORK)/results/ihp-sg13g2/mdet/ || exit 1; done
+	rm $(BUILD_FAULT_NETLIST)
+	find $(BUILD_FAULT_WORK) -exec touch -h -d 2000-01-01 {} +
+	$(BUILD_FAULT_LIST) > $(BUILD_FAULT)/before.txt
+	if timeout $(OWN_TIMEOUT) $(MAKE) scan-flush CHECK_LAYOUT=routed FLOW_WORK=$(BUILD_FAULT_WORK) \
+		OWN_BUILD=$(BUILD_FAULT)/own > $(BUILD_FAULT)/make.log 2>&1; then \
+		echo "FAIL own-build-fault: scan-flush passed without $(BUILD_FAULT_NETLIST)"; exit 1; fi
+	$(BUILD_FAULT_LIST) > $(BUILD_FAULT)/after.txt
+	diff $(BUILD_FAULT)/before.txt $(BUILD_FAULT)/after.txt > $(BUILD_FAULT)/changed.txt \
+		|| { head -20 $(BUILD_FAULT)/changed.txt; echo "FAIL own-build-fault: the run changed the copy"; exit 1; }
+	grep -x -F "FAIL scan-flush: no $(BUILD_FAULT_NETLIST)" $(BUILD_FAULT)/make.log \
+		|| { tail -20 $(BUILD_FAULT)/make.log; echo "FAIL own-build-fault: scan-flush failed without naming the netlist"; exit 1; }
+	echo "PASS own-build-fault: scan-flush fails on the missing netlist and leaves the other build's $$(wc -l < $(BUILD_FAULT)/before.txt) files and folders as they were"
+	rm -rf $(BUILD_FAULT_WORK)
 
 # hand-off views against the netlist's ports, the pin plan, the die and the
 # constraints' clocks
@@ -231,6 +284,7 @@ tap-check-fault:
 # starting the layout flow.
 VIEWS_DEF ?= $(FINAL).def
 views-check:
+	@$(call require_files,views-check,$(VIEWS_DEF))
 	$(call own_run,$(PYTHON) scripts/check_views.py $(VIEWS) $(VIEWS_DEF) flow/config.mk,views-check)
 
 # power against packet length and decoder stalls: the workload run on the
