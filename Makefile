@@ -1,5 +1,6 @@
 # mdet build
 include tools/tools.mk
+include mk/layout_inputs.mk
 
 THREADS ?= 6
 FLOW_HOME ?= /opt/orfs/flow
@@ -93,12 +94,14 @@ SPARE_FAULT = $(BUILD)/spare_fault
 # SPARE_EDITS names the ECO's edit table: the spares that it uses are listed,
 # and the reach rules count only the spares left.
 SPARE_EDITS ?=
-spare-report: $(if $(filter placed,$(SPARE_LAYOUT)),$(PLACED_DEF))
+spare-report: $(call own_layout,$(if $(filter placed,$(SPARE_LAYOUT)),$(PLACED_DEF)))
+	@$(call require_files,spare-report,$(SPARE_DEF) $(SPARE_RECORD))
 	python3 scripts/spare_report.py $(SPARE_DEF) $(SPARE_RECORD) flow/config.mk $(SPARE_EDITS)
 
 # the report on a copy of the layout with one full cluster taken out; passes
 # when the report fails and names that cluster
-spare-report-fault: $(if $(filter placed,$(SPARE_LAYOUT)),$(PLACED_DEF))
+spare-report-fault: $(call own_layout,$(if $(filter placed,$(SPARE_LAYOUT)),$(PLACED_DEF)))
+	@$(call require_files,spare-report-fault,$(SPARE_DEF) $(SPARE_RECORD))
 	rm -rf $(SPARE_FAULT)
 	mkdir -p $(SPARE_FAULT)
 	python3 tests/spares/remove_cluster.py $(SPARE_DEF) $(SPARE_RECORD) $(SPARE_FAULT)/layout.def \
@@ -139,16 +142,21 @@ clean-flow:
 
 # later stages, outside CI
 .PHONY: cts groute route gds
-cts: $(FLOW_RESULTS)/3_place.odb
-	$(FLOW) cts
+cts: $(FLOW_RESULTS)/4_cts.odb
 
 groute: $(FLOW_RESULTS)/3_place.odb
 	$(FLOW) grt
 
+# the clock tree, with the rail-segment report on it (a report only: it
+# moves nothing)
+$(FLOW_RESULTS)/4_cts.odb: $(FLOW_RESULTS)/3_place.odb
+	$(FLOW) cts
+	$(MAKE) rail-segments RAIL_LAYOUT=cts
+
 # detailed routing and fill cells
 route: $(FLOW_RESULTS)/5_route.odb
 
-$(FLOW_RESULTS)/5_route.odb: $(FLOW_RESULTS)/3_place.odb
+$(FLOW_RESULTS)/5_route.odb: $(FLOW_RESULTS)/4_cts.odb
 	$(FLOW) route
 
 # final database, DEF, netlist, SPEF and the merged GDS
@@ -159,54 +167,103 @@ $(FLOW_RESULTS)/6_final.gds: $(FLOW_RESULTS)/5_route.odb
 
 # hand-off views: GDS, LEF, Liberty at each corner, netlist, SPEF and SDC
 # The layout that the views, the clock report, the own checks and sign-off
-# read: the flow's own (VARIANT=base), the one the ECO stage repaired
-# (VARIANT=eco), or a metal-only change's (its ECO_NAME, mk/eco.mk).
-VARIANT ?= base
+# read: the one that the repair stage wrote (VARIANT=eco, the default), the
+# flow's own (VARIANT=base), or a metal-only change's (its ECO_NAME,
+# mk/eco.mk). FINAL_TARGET is the file whose rule builds it.
+VARIANT ?= eco
 BASE_FINAL = $(FLOW_RESULTS)/6_final
 FINAL = $(FLOW_WORK)/results/ihp-sg13g2/mdet/$(VARIANT)/6_final
+FINAL_TARGET = $(FINAL).gds
+$(FINAL).odb $(FINAL).spef: $(call own_layout,$(FINAL_TARGET)) ;
 
-# ECO on the routed database (flow/eco/eco.tcl). With no capacitance,
-# slew, fanout or hold miss it only reports; with misses it repairs them into
-# the flow variant "eco", whose report and GDS stages the stock flow then
-# runs; 'make signoff VARIANT=eco' (with the views removed) judges that.
+# repair stage on the routed database
+# The electrical repair (flow/eco/eco.tcl) and the rail-segment repair
+# (flow/eco/segment_repair.py) both run, and the stage always writes the
+# variant "eco", unchanged when neither finds anything to repair. Changed
+# nets are routed in a scratch session and spliced, never by detailed
+# routing of the whole database. The routed base must be release 1.6's.
+REPAIR_BASE_SHA256 ?= 4867ef9119c39d84845f48ec582ea9252057c13711e1d5f6ccef1ed79e5797a9
 ECO_DIR = $(BUILD)/eco
 ECO_RESULTS = $(FLOW_WORK)/results/ihp-sg13g2/mdet/eco
+ELECTRICAL_RESULTS = $(FLOW_WORK)/results/ihp-sg13g2/mdet/eco_electrical
 FLOW_SETTING = $(shell sed -n 's/^export $(1) = //p' flow/config.mk)
+REPAIR_SCRIPTS = $(wildcard flow/eco/*) eco/eco_scratch_route.tcl eco/eco_splice.py eco/eco_finish.tcl \
+	eco/eco_libraries.tcl scripts/rail_currents.tcl scripts/rail_segments.py scripts/spare_report.py \
+	scripts/clock_report.tcl
+REPAIR_SRAM_MACROS = RM_IHPSG13_1P_256x64_c2_bm_bist RM_IHPSG13_1P_256x32_c2_bm_bist RM_IHPSG13_2P_256x32_c2_bm_bist
+REPAIR_ENV = FLOW_HOME=$(FLOW_HOME) PDK_ROOT=$(PDK_ROOT) MDET_SRAM_MACROS="$(REPAIR_SRAM_MACROS)" \
+	FILL_CELLS="$(call FLOW_SETTING,FILL_CELLS)" MDET_PNR_RUN="$(PNR_RUN)" MDET_PYTHON=$(PYTHON) \
+	MDET_FLOW="$(FLOW)" MDET_RESULTS=$(FLOW_WORK)/results/ihp-sg13g2/mdet \
+	MDET_BASE_SDC=$(BASE_FINAL).sdc MDET_SPARE_RECORD=$(SPARE_RECORD) MDET_POWER_RUN="$(POWER_RUN)" \
+	MDET_RAIL_ACTIVITY=$(RAIL_ACTIVITY) MDET_RAIL_OPTIONS="$(RAIL_LEFS)" MDET_RAIL_MARGIN=$(RAIL_MARGIN) \
+	MDET_REPAIR_LEVEL=$(RAIL_LIMIT) MDET_RAIL_SAIF=$(abspath $(ECO_DIR)/virus/virus.saif)
+REPAIR_ROUTING = MDET_ECO_BOTTOM_LAYER=Metal2 MDET_ECO_TOP_LAYER=Metal4 MDET_ECO_BRANCH_LAYERS="Metal2 Metal3 Metal4"
 .PHONY: eco
-eco:
-	test -f $(BASE_FINAL).odb || { echo "eco: no routed database $(BASE_FINAL).odb"; exit 1; }
-	rm -rf $(ECO_DIR) $(ECO_RESULTS)
-	mkdir -p $(ECO_DIR) $(ECO_RESULTS)
-	MDET_ODB=$(BASE_FINAL).odb MDET_SPEF=$(BASE_FINAL).spef MDET_SDC=constraints/mdet_flow.sdc \
-		MDET_ECO_ODB=$(ECO_RESULTS)/6_1_fill.odb MDET_ECO_SDC=$(ECO_RESULTS)/6_1_fill.sdc \
-		MIN_ROUTING_LAYER="$(call FLOW_SETTING,MIN_ROUTING_LAYER)" \
-		MAX_ROUTING_LAYER="$(call FLOW_SETTING,MAX_ROUTING_LAYER)" \
-		FILL_CELLS="$(call FLOW_SETTING,FILL_CELLS)" \
-		$(PNR_RUN) flow/eco/eco.tcl > $(ECO_DIR)/eco.log 2>&1 \
-		|| { tail -20 $(ECO_DIR)/eco.log; exit 1; }
-	grep '^eco' $(ECO_DIR)/eco.log
-	if test -f $(ECO_RESULTS)/6_1_fill.odb; then $(FLOW) FLOW_VARIANT=eco do-6_report do-gds; fi
+eco: $(ECO_RESULTS)/6_final.gds
+
+$(ECO_RESULTS)/6_final.gds: $(FLOW_RESULTS)/6_final.gds $(REPAIR_SCRIPTS) constraints/mdet_flow.sdc
+	@$(call def_checksum,$(BASE_FINAL).def,$(REPAIR_BASE_SHA256))
+	rm -rf $(ECO_DIR) $(ECO_RESULTS) $(ELECTRICAL_RESULTS) $(FLOW_WORK)/results/ihp-sg13g2/mdet/eco_try*
+	mkdir -p $(ECO_DIR)/electrical $(ECO_RESULTS)
+	$(REPAIR_ENV) MDET_ODB=$(BASE_FINAL).odb MDET_SPEF=$(BASE_FINAL).spef MDET_SDC=constraints/mdet_flow.sdc \
+		MDET_ECO_DEF=$(ECO_DIR)/electrical/repaired.def MDET_ECO_NETS=$(ECO_DIR)/electrical/nets.txt \
+		$(PNR_RUN) flow/eco/eco.tcl > $(ECO_DIR)/electrical/eco.log 2>&1 \
+		|| { tail -20 $(ECO_DIR)/electrical/eco.log; exit 1; }
+	grep '^eco' $(ECO_DIR)/electrical/eco.log
+	set -e; dir=$(ECO_DIR)/electrical; \
+	if [ -s $$dir/nets.txt ]; then \
+		: > $$dir/branches.txt; \
+		$(REPAIR_ENV) $(REPAIR_ROUTING) MDET_ECO_DIR=$$dir MDET_ECO_DEF=$$dir/repaired.def MDET_ECO_NETS=$$dir/nets.txt \
+			MDET_ECO_BRANCHES=$$dir/branches.txt MDET_ECO_ROUTED_DEF=$$dir/scratch.def \
+			$(PNR_RUN) eco/eco_scratch_route.tcl > $$dir/scratch.log 2>&1 || { tail -5 $$dir/scratch.log; exit 1; }; \
+		grep '^eco' $$dir/scratch.log; \
+		$(PYTHON) eco/eco_splice.py $$dir/repaired.def $$dir/scratch.def $$dir/nets.txt $$dir/branches.txt $$dir/spliced.def; \
+		mkdir -p $(ELECTRICAL_RESULTS); \
+		$(REPAIR_ENV) MDET_ECO_DEF=$$dir/spliced.def MDET_ECO_ODB=$(ELECTRICAL_RESULTS)/6_1_fill.odb MDET_ECO_DIR=$$dir \
+			$(PNR_RUN) eco/eco_finish.tcl > $$dir/finish.log 2>&1 || { tail -5 $$dir/finish.log; exit 1; }; \
+		cp $(BASE_FINAL).sdc $(ELECTRICAL_RESULTS)/6_1_fill.sdc; \
+		$(FLOW) FLOW_VARIANT=eco_electrical do-6_report > $$dir/report.log 2>&1 || { tail -5 $$dir/report.log; exit 1; }; \
+		echo "$(ELECTRICAL_RESULTS)/6_final $$dir/spliced.def" > $$dir/start.txt; \
+	else \
+		echo "$(BASE_FINAL) $(BASE_FINAL).def" > $$dir/start.txt; \
+	fi
+	$(call rail_virus,$(BASE_FINAL).v,$(ECO_DIR)/virus)
+	read stem start_def < $(ECO_DIR)/electrical/start.txt; \
+	$(REPAIR_ENV) MDET_START_DEF=$$start_def $(PYTHON) flow/eco/segment_repair.py $(ECO_DIR)/segments $$stem \
+		$(ECO_DIR)/segment_repair.csv > $(ECO_DIR)/segment_repair.log 2>&1 || { tail -20 $(ECO_DIR)/segment_repair.log; exit 1; }
+	grep '^\(segment repair\|FAIL\)' $(ECO_DIR)/segment_repair.log || true
+	spliced=$$(sed -n 2p $(ECO_DIR)/segments/kept/layout.txt); \
+	$(REPAIR_ENV) MDET_ECO_DEF=$$spliced MDET_ECO_ODB=$(ECO_RESULTS)/6_1_fill.odb MDET_ECO_DIR=$(ECO_DIR) \
+		$(PNR_RUN) eco/eco_finish.tcl > $(ECO_DIR)/finish.log 2>&1 || { tail -5 $(ECO_DIR)/finish.log; exit 1; }; \
+	if cmp -s $$spliced $(BASE_FINAL).def; then \
+		echo "eco: nothing repaired, the variant eco is the routed base layout unchanged"; \
+	else echo "eco: the variant eco is written from $$spliced"; fi
+	grep '^eco' $(ECO_DIR)/finish.log
+	cp $(BASE_FINAL).sdc $(ECO_RESULTS)/6_1_fill.sdc
+	$(FLOW) FLOW_VARIANT=eco do-6_report do-gds
+	rm -rf $(ELECTRICAL_RESULTS) $(FLOW_WORK)/results/ihp-sg13g2/mdet/eco_try*
+
 VIEWS = $(BUILD)/views
 VIEW_CORNERS = slow typ fast
 VIEW_RUN = MDET_ODB=$(FINAL).odb MDET_SPEF=$(FINAL).spef $(PNR_RUN) flow/scripts/views.tcl
 .PHONY: views
 views: $(addprefix $(VIEWS)/mdet,.gds .lef .v .spef .sdc $(foreach corner,$(VIEW_CORNERS),_$(corner).lib))
 
-$(VIEWS)/mdet.gds $(VIEWS)/mdet.v $(VIEWS)/mdet.spef: $(VIEWS)/mdet.%: $(FLOW_RESULTS)/6_final.gds
+$(VIEWS)/mdet.gds $(VIEWS)/mdet.v $(VIEWS)/mdet.spef: $(VIEWS)/mdet.%: $(FINAL_TARGET)
 	mkdir -p $(VIEWS)
 	cp $(FINAL).$* $@
 
-$(VIEWS)/mdet_%.lib: $(FLOW_RESULTS)/6_final.gds constraints/mdet_views.sdc flow/scripts/views.tcl
+$(VIEWS)/mdet_%.lib: $(FINAL_TARGET) constraints/mdet_views.sdc flow/scripts/views.tcl
 	mkdir -p $(VIEWS)
 	MDET_CORNER=$* MDET_SDC=constraints/mdet_views.sdc MDET_LIB=$@ $(VIEW_RUN) > $(VIEWS)/mdet_$*.log 2>&1 \
 		|| (tail -20 $(VIEWS)/mdet_$*.log; exit 1)
 
-$(VIEWS)/mdet.lef: $(FLOW_RESULTS)/6_final.gds flow/scripts/views.tcl
+$(VIEWS)/mdet.lef: $(FINAL_TARGET) flow/scripts/views.tcl
 	mkdir -p $(VIEWS)
 	MDET_CORNER=slow MDET_SDC=constraints/mdet_views.sdc MDET_LEF=$@ $(VIEW_RUN) > $(VIEWS)/mdet_lef.log 2>&1 \
 		|| (tail -20 $(VIEWS)/mdet_lef.log; exit 1)
 
-$(VIEWS)/mdet.sdc: $(FLOW_RESULTS)/6_final.gds $(wildcard constraints/*.sdc) flow/scripts/views.tcl
+$(VIEWS)/mdet.sdc: $(FINAL_TARGET) $(wildcard constraints/*.sdc) flow/scripts/views.tcl
 	mkdir -p $(VIEWS)
 	MDET_CORNER=slow MDET_SDC=constraints/mdet_func.sdc MDET_SDC_OUT=$@ $(VIEW_RUN) > $(VIEWS)/mdet_sdc.log 2>&1 \
 		|| (tail -20 $(VIEWS)/mdet_sdc.log; exit 1)
@@ -224,8 +281,9 @@ CLOCK_ODB_cts = $(FLOW_RESULTS)/4_cts.odb
 CLOCK_ODB_final = $(FINAL).odb
 CLOCK_SPEF_final = $(FINAL).spef
 .PHONY: clock-report
-clock-report: $(CLOCK_ODB_$(CLOCK_STAGE))
-	MDET_ODB=$< MDET_SPEF=$(CLOCK_SPEF_$(CLOCK_STAGE)) MDET_SDC=constraints/mdet_func.sdc \
+clock-report: $(call own_layout,$(CLOCK_ODB_$(CLOCK_STAGE)))
+	@$(call require_files,clock-report,$(CLOCK_ODB_$(CLOCK_STAGE)) $(CLOCK_SPEF_$(CLOCK_STAGE)))
+	MDET_ODB=$(CLOCK_ODB_$(CLOCK_STAGE)) MDET_SPEF=$(CLOCK_SPEF_$(CLOCK_STAGE)) MDET_SDC=constraints/mdet_func.sdc \
 		$(PNR_RUN) scripts/clock_report.tcl > $(BUILD)/clock_report_$(CLOCK_STAGE).log 2>&1; \
 		status=$$?; grep -E '^(clock|FAIL)' $(BUILD)/clock_report_$(CLOCK_STAGE).log; exit $$status
 
@@ -258,8 +316,10 @@ grid-picture:
 # own checks of the targets that it does not measure, all run whatever fails
 # (routed-checks holds the drop hot spots of the run's drop maps)
 .PHONY: signoff
-signoff: $(FLOW_RESULTS)/6_final.gds views
+signoff: $(FINAL_TARGET) views
 	status=0; \
+	mkdir -p build/antenna; \
+	$(MAKE) antenna-strict > build/antenna/make.log 2>&1 & antenna=$$!; \
 	signoff run signoff/mdet.toml -j $(THREADS) -D variant=$(VARIANT) --out build/signoff/mdet || status=1; \
 	$(MAKE) tap-check IR_DIR=build/signoff/mdet/ir || status=1; \
 	$(MAKE) clock-report CLOCK_STAGE=final || status=1; \
@@ -274,6 +334,9 @@ signoff: $(FLOW_RESULTS)/6_final.gds views
 	$(MAKE) slope-flag-check || status=1; \
 	$(MAKE) routed-checks OWN_BUILD=build/own || status=1; \
 	$(MAKE) power-groups OWN_BUILD=build/own CHECK_LAYOUT=routed || status=1; \
+	$(MAKE) rail-segments RAIL_LAYOUT=final || status=1; \
+	wait $$antenna || status=1; \
+	grep -E '^(antenna|ACCEPTED|PASS|FAIL)' build/antenna/make.log; \
 	$(MAKE) check-faults || status=1; \
 	exit $$status
 
@@ -321,6 +384,8 @@ ci-steps:
 
 # own checks of what sign-off does not measure
 include mk/own_checks.mk
+include mk/antenna.mk
+include mk/rail.mk
 
 # metal-only ECO on the routed base layout
 include mk/eco.mk
@@ -334,7 +399,8 @@ include mk/power_spares.mk
 check-faults:
 	status=0; \
 	for target in spare-report-fault spare-reach2-fault spare-leaf-fault spare-window-fault spare-gate-fault unit-faults \
-		slope-flag-fault tap-check-fault base-checksum-fault mask-list-fault power-groups-spare-fault; do \
+		slope-flag-fault tap-check-fault base-checksum-fault mask-list-fault power-groups-spare-fault own-build-fault \
+		antenna-strict-fault; do \
 		$(MAKE) $$target SPARE_LAYOUT=final CHECK_LAYOUT=routed > build/fault_$$target.log 2>&1 \
 			&& echo "check-faults: $$target passed" \
 			|| { echo "FAIL check-faults: $$target (build/fault_$$target.log)"; status=1; }; \

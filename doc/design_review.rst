@@ -240,8 +240,9 @@ review of that change, by reading and recomputation, gave these cases.
        analysis, and the feed points must lie on the pins' shapes.
      - ``make tap-check`` in ``make signoff``: each feed point of the limits
        on its pin in the abstract, each of the ten taps at 8% or more of its
-       rail's current. ``make tap-check-fault`` cuts the west south VSS pin
-       off its rail and sees the check fail.
+       rail's current. ``make tap-check-fault`` joins the west south VDD pin
+       to its strap by one via alone, so that the drop analysis still runs
+       and that tap's share falls to about 2%, and sees the check fail.
 
 Review of register-level clock gating
 -------------------------------------
@@ -653,3 +654,77 @@ energies. It gave five findings.
      - No spare gate is added. A spare cell type added later stays free
        through the tree and becomes dont_touch in the step after it.
      - The spare report's count of spares removed, resized or moved.
+
+Review of the hot-spot repair on the routed database (release 1.7)
+------------------------------------------------------------------
+
+The plan for release 1.7 repaired the last hot bin of release 1.6 on the
+routed database with the existing repair stage. It was reviewed against the
+release 1.6 records, the floorplan document's power grid and hot-spot
+sections, the grid, post-tree and repair-stage scripts, the Makefile and the
+spare report. It gave five findings.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 8 34 30 20
+
+   * - id
+     - severity
+     - failing case
+     - fix
+     - covered by
+   * - DR-42
+     - high
+     - The repair stage printed "nothing to repair" and wrote no layout when
+       capacitance, slew, fanout and hold were clean, as in release 1.6, so
+       a segment repair added after that exit would never run and
+       ``make signoff`` would judge the base layout again.
+     - The stage always writes the variant ``eco``, unchanged and saying so
+       when there is nothing to repair. The segment repair runs whatever the
+       electrical repair finds, and the variant is a file prerequisite of the
+       views, sign-off and the own checks, which read it by default.
+     - The clean-checkout ``make signoff`` of the release and the stage's
+       log line "nothing to repair, the routed database is written
+       unchanged" (release record).
+   * - DR-43
+     - high
+     - The leaf sat near the middle of an 80 um ``VDD`` segment. A move to
+       another row keeps the same via positions and the same bump, and a
+       move that only meets timing stops the remedy order there.
+     - A candidate is kept only when the predictor clears its segment. A
+       move to another row is no remedy, and the floorplan document derives
+       the distance to a via from the cell's current and the margin.
+     - The predictor and the hot-spot check on the repaired layout.
+   * - DR-44
+     - medium
+     - A via stack from the nearest strap has no ``VDD`` metal to land on:
+       the only TopMetal1 over a segment's middle is a ``VSS`` strap, and a
+       Metal5 bridge breaks the floorplan check's rule for Metal5 supply away
+       from the macros.
+     - No via or strap is added. A segment that moving and splitting can't
+       clear stays listed, and the next base acts before routing.
+     - Not applicable, the floorplan check holds the grid as it is.
+   * - DR-45
+     - medium
+     - The stage took the wires off every net of a moved cell and routed the
+       whole database again, which moves neighbours and clock trunks, and
+       judged timing on parasitics that no longer described the wires. It
+       had no antenna check, with skew at 0.374 ns against 0.45 ns and SRAM
+       input hold at +0.061 ns.
+     - Only the changed nets are routed, in a scratch session with every
+       other net held, and spliced. Each candidate is extracted again and
+       judged by the clock report, fast-corner hold in all four modes, the
+       electrical check, the antenna check and the spare report.
+     - Sign-off's hold, antenna and routing checks and the clock report on
+       the repaired layout.
+   * - DR-46
+     - medium
+     - A split leaves both halves with room, and a spare flop on a net of
+       spare flops only within 110 um of a split register leaf would fail the
+       spare report's leaf rule.
+     - The plan moves such a flop's clock pin onto the new leaf and removes
+       emptied spare-only tree cells. The stage runs the spare report on every
+       candidate and rejects one that fails it. It does not move spare clock
+       pins, since the leaf that release 1.7 splits drives clock gates and
+       buffers only and is no register leaf.
+     - The spare report on every candidate and on the repaired layout.

@@ -1462,6 +1462,90 @@ each limit without overflowing, which sets no flag, and one unit past it,
 which does, bit for bit with the model. Each fails on an RTL copy with the
 fault it is written for.
 
+Hot-spot repair on the routed database (release 1.7)
+----------------------------------------------------
+
+Release 1.6 passed sign-off and every own check but the drop hot-spot rule,
+which found one VDD bin 0.276 mV (13.4%) over its surroundings at
+(2200, 1640) um, in the channel between the north-east macro rows. It held
+one strong cell, the ``buf_16`` leaf ``clkbuf_leaf_15_core_clk`` with eight
+loads, which the release 1.6 rule did not judge because no stronger cell
+shared its rail. Release 1.7 clears that bin on the routed release 1.6
+database and changes nothing else. The RTL, constraints, limits and the flow
+up to the routed DEF stay as they are, and the repair stage checks the
+routed DEF against release 1.6's sha256 before it starts.
+
+Rail-segment predictor
+~~~~~~~~~~~~~~~~~~~~~~
+
+The predictor computes the worst local bump of every Metal1 rail segment
+between two grid vias from the current of each cell on it and where it sits
+(mdet floorplan, power grid and clock plan, Rail segments). Tree cells take
+their current from their load and clock, the other cells from the flow's own
+activity estimate, and nothing is read from sign-off's output. It runs as a
+report after the tree on every layout, and as a check on the final layout
+under ``make signoff``.
+
+Repair stage
+~~~~~~~~~~~~
+
+``make eco`` is the repair stage on the routed database and always writes
+the layout variant ``eco``, which the views, sign-off and the own checks
+read by default and have as a file prerequisite. The electrical repair
+(capacitance, slew, fanout, hold) runs first and says so when it has nothing
+to do. The segment repair then runs on the result whatever that found.
+
+Every change is routed in a scratch session in which all other nets are held
+as special wiring, and spliced into the layout, with the metal-only scripts
+of ``eco/``. The whole database is never routed again, so neighbours and
+clock trunks keep their wires. Each candidate is extracted again by the
+flow's report stage and kept only when the predictor puts its segment under
+the margin with no other segment newly over it, and the checks below all
+pass:
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - limit
+   * - clock report, ``core_clk`` at the slow corner
+     - skew at most 0.45 ns, insertion at most 3.0 ns
+   * - hold at the fast corner in ``func``, ``shift``, ``capture`` and
+       ``mbist``, one corner loaded
+     - no negative slack
+   * - capacitance, slew and fanout at the slow corner
+     - no miss
+   * - antenna check of the scratch-routed nets
+     - no net over the ratio
+   * - spare report
+     - passes
+
+The remedies are tried in this order:
+
+1. The strong cell moves along its row to within the distance of a via at
+   which it clears the margin. A move to another row alone leaves the bump
+   as it is, because every row has its vias at the same x, and is not a
+   remedy.
+2. A buffer leaf is split into two of half the drive that share its loads,
+   each placed midway between a ``VDD`` and a ``VSS`` via on segments of
+   its own, and each load goes to the nearer one.
+
+A split leaf that drives registers would be a register leaf with room, and
+a spare flop on a net of spare flops only within 110 um of it would then
+fail the spare report's leaf rule (DR-46). The plan moves such a flop's clock
+pin onto the new leaf. The stage does not do that yet: a split candidate
+that fails the spare report is rejected, and the split of release 1.7 is of
+a leaf that drives clock gates and buffers only.
+
+A segment that neither clears stays in ``signoff/pending`` with its figure
+and cause. No via or strap is added, since both ends of a ``VDD`` segment
+have their stacks from Metal1 to TopMetal1 already, the only TopMetal1 over
+a segment's middle is a ``VSS`` strap, and a new ``VDD`` strap piece over a
+channel would take Metal2 to Metal5 positions of the SRAM buses.
+
+The record of the release names each cell moved or split, with the drop
+maps and figures before and after.
+
 
 Units
 -----

@@ -1,12 +1,12 @@
 include = "signoff/mdet.limits.toml"
 design = "design.json"
 
-# The layout under judgement: the release build by default, another build
-# folder of the same flow with -D build=FOLDER, and the layout that the ECO
-# stage repaired with -D variant=eco.
+# The layout under judgement: the release build's repaired layout by
+# default, another build folder of the same flow with -D build=FOLDER, and
+# the flow's own routed layout with -D variant=base.
 [vars]
 build = "build/flow"
-variant = "base"
+variant = "eco"
 
 [files]
 synth = "$build/synth/mdet.v"
