@@ -8,6 +8,30 @@ foreach macro $::env(MDET_SRAM_MACROS) {
 source [file dirname [info script]]/eco_libraries.tcl
 read_def $::env(MDET_ECO_DEF)
 
+# Cells placed in an edit session (fillers, the second half of a split leaf)
+# come without their supply pins joined, since that session has no global
+# connection rules.
+set block [ord::get_db_block]
+set joined 0
+foreach inst [$block getInsts] {
+    foreach iterm [$inst getITerms] {
+        if {[$iterm getNet] ne "NULL"} {
+            continue
+        }
+        switch [[$iterm getMTerm] getSigType] {
+            POWER {
+                $iterm connect [$block findNet VDD]
+                incr joined
+            }
+            GROUND {
+                $iterm connect [$block findNet VSS]
+                incr joined
+            }
+        }
+    }
+}
+puts "eco supply: $joined supply pins joined to VDD and VSS"
+
 # No diode can be added without new base layers, so a long new net must take
 # its cluster's spare diode in the edit table.
 set antenna_nets [check_antennas -report_file $::env(MDET_ECO_DIR)/antenna.rpt]
