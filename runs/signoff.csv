@@ -7,14 +7,14 @@ mdet,die_area_um2,5.18471e+06
 mdet,die_aspect,1.49903
 mdet,excepted_endpoints,6240
 mdet,exceptions,21
-mdet,hold_slack_ns,0.06075
+mdet,hold_slack_ns,0.060168
 mdet,max_delays_ns,79.643
 mdet,period_ns,7.143
-mdet,power_mw,77.7726
-mdet,setup_slack_ns,0.541324
+mdet,power_mw,77.8154
+mdet,setup_slack_ns,0.542636
 mdet,synth_cells,78321
 mdet,timed_endpoints,115454
-mdet,wire_length_um,4.89192e+06
+mdet,wire_length_um,4.89204e+06
 mdet_eco,bench_symbol_latency_cycles,436
 mdet_eco,bench_tone_rate_mtps,46.666
 mdet_eco,cell_area_um2,1.6466e+06
