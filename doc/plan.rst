@@ -1495,13 +1495,20 @@ read by default and have as a file prerequisite. The electrical repair
 (capacitance, slew, fanout, hold) runs first and says so when it has nothing
 to do. The segment repair then runs on the result whatever that found.
 
+The segment repair takes every segment that the predictor puts more than
+0.2 mV over its surroundings, the rule's own level, largest first. At the
+plan's 0.1 mV margin the predictor flags about 150 segments of release 1.6,
+where sign-off's map holds one hot bin, and that many can't be cleared on a
+routed database (mdet floorplan, power grid and clock plan, Rail segments).
+Places that bring a segment under the margin are tried before those that
+only bring it under the level.
+
 Every change is routed in a scratch session in which all other nets are held
 as special wiring, and spliced into the layout, with the metal-only scripts
 of ``eco/``. The whole database is never routed again, so neighbours and
 clock trunks keep their wires. Each candidate is extracted again by the
 flow's report stage and kept only when the predictor puts its segment under
-the margin with no other segment newly over it, and the checks below all
-pass:
+0.2 mV with no other segment newly over it, and the checks below all pass:
 
 .. list-table::
    :header-rows: 1
@@ -1522,13 +1529,14 @@ pass:
 
 The remedies are tried in this order:
 
-1. The strong cell moves along its row to within the distance of a via at
-   which it clears the margin. A move to another row alone leaves the bump
-   as it is, because every row has its vias at the same x, and is not a
-   remedy.
+1. The strong cell moves along its row, to within the distance of a via at
+   which it clears the margin or to the middle between a ``VDD`` and a
+   ``VSS`` via, up to 200 um away. A move to another row alone leaves the
+   bump as it is, because every row has its vias at the same x, and is not
+   a remedy.
 2. A buffer leaf is split into two of half the drive that share its loads,
    each placed midway between a ``VDD`` and a ``VSS`` via on segments of
-   its own, and each load goes to the nearer one.
+   its own within 80 um of its loads, and each load goes to the nearer one.
 
 A split leaf that drives registers would be a register leaf with room, and
 a spare flop on a net of spare flops only within 110 um of it would then

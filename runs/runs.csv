@@ -43,3 +43,5 @@ eco_status_slope_first,GDS (first ECO layout of release 1.5; frozen equiv crossi
 release_1_5,GDS (clean checkout of 0f628b6; base SIGNOFF PASS 30; ECO SIGNOFF PASS 31 and --release PASS 31; own checks pass but hot spots and spare reach),0.586,0.00,0.051,,0,2547055
 release_1_6_first,GDS (clean checkout of 9b5cda6; make signoff SIGNOFF FAIL on record only (excepted_endpoints 6240 against 6224); own checks pass but one VDD hot spot; --record PASS 29),0.541,0.00,0.061,25,0,2547978
 release_1_6,GDS (clean checkout of e5876a7; make signoff SIGNOFF PASS 30; own checks pass but one VDD hot spot; signoff --release PASS 30),0.541,0.00,0.061,25,0,2547978
+release_1_7_record,GDS (development build of 1e9e465; repair stage on the routed release 1.6 DEF kept a leaf split and three moves; signoff --record PASS 29),0.543,0.00,0.060,25,0,2547980
+release_1_7,GDS (clean checkout of 1783459; make signoff SIGNOFF PASS 29; own checks pass but rail-segments (one VSS segment 0.213 mV); hot-spot rule passes; 13 fault targets pass; signoff --release PASS 29),0.543,0.00,0.060,25,0,2547980
