@@ -18,7 +18,7 @@ README.
      - what it changed
      - record in runs/
    * - 1.7
-     - the README's status names it (build inputs of 1e9e465)
+     - e5eca06 (build inputs of 1e9e465)
      - the last drop hot spot repaired on the routed release 1.6 database
        by the rail-segment predictor and the repair stage
      - "Release 1.7"

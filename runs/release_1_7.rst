@@ -35,8 +35,9 @@ Runs
   lock`` and ``signoff run signoff/mdet.toml --only lock`` in the workspace
   at the same sources: LOCK PASS, 80 of 80 locked files unchanged.
 * ``.ci/run`` on a fresh clone of commit 1e9e465 with HOME unset: 8 passed,
-  0 failed, 19 min 38 s, under the load of a development run. CI on the
-  release commit is in the run table.
+  0 failed, 19 min 38 s, under the load of a development run; on a fresh
+  clone of the release commit e5eca06 with HOME unset: 8 passed, 0 failed,
+  13 min 56 s.
 
 The repaired DEF of the clean build has the same sha256 as the development
 build's, so the stage repeats exactly at 8 threads.

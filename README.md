@@ -32,7 +32,7 @@ cell along its row or splits a leaf into two of lower drive, and it routes
 only the nets that it changed (Specification, Hot-spot repair on the routed
 database (release 1.7); design review DR-42 to DR-46).
 
-Release 1.7's build inputs are those of commit
+Release 1.7 is commit e5eca06, whose build inputs are those of commit
 1e9e465 (repaired DEF sha256 `78040567...`). On a fresh clone of commit
 1783459 (those inputs and the release's record rows), `make signoff
 THREADS=8` from an empty build folder and an empty HOME took 133 min: `SIGNOFF
@@ -40,9 +40,8 @@ PASS mdet: 29 passed` (record 18 of 18), every own check on the final layout
 passed but `make rail-segments`, and all 13 fault targets saw their checks
 fail. `signoff run signoff/mdet.toml --release` on that build gave `SIGNOFF
 PASS mdet: 29 passed` in 55 min, every bar met; the lock, not applicable in
-that clone, passed in the working checkout (80 of 80 files). CI on a fresh clone
-of 1e9e465 passed 8 of 8 steps in 19 min 38 s under the load of a
-development run.
+that clone, passed in the working checkout (80 of 80 files). CI (`.ci/run`, HOME unset)
+on a fresh clone of e5eca06 passed 8 of 8 steps in 13 min 56 s.
 The records are [runs/release_1_7.rst](runs/release_1_7.rst) and
 [runs/release_1_7_hot_spot_repair.rst](runs/release_1_7_hot_spot_repair.rst).
 
