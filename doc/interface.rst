@@ -222,6 +222,10 @@ All inputs are sampled on the rising edge of their clock, and all outputs change
 after it. Every port is driven from or into a register in the block except the
 scan and test pins.
 
+``fabric_clk`` may stop low. The registers and the TAP resume where they
+stopped, and after a core reset the core takes ``MOD`` and ``LOOP`` again only
+once ``fabric_clk`` runs.
+
 
 FFT samples
 -----------
@@ -230,7 +234,9 @@ A symbol is 114 valid samples, tones -58 to -2 and then 2 to 58 in rising
 order, at most one per ``fft_clk`` cycle, with any gaps between them. The type
 is taken from the symbol's first sample (tone -58), and the noise variance from
 the last sample of an HT-LTF1. The last samples of two consecutive symbols are
-at least 288 ``fft_clk`` cycles apart. There is no ready signal: the block
+at least 288 ``fft_clk`` cycles apart. The HT-LTF1 of a packet ends at least
+576 ``fft_clk`` cycles after the HT-LTF2 of the packet before, as the SIFS and
+preamble of every HT-mixed packet ensure. There is no ready signal: the block
 never stalls the FFT.
 
 .. list-table:: Ingress outcomes
@@ -263,10 +269,12 @@ never stalls the FFT.
    * - ``fft_rst_n`` or ``core_rst_n`` asserted
      - samples are ignored until both domains are out of reset and their
        handshake has completed. The symbol in progress is dropped and not
-       counted.
+       counted. Samples are taken again from the 12th ``fft_clk`` cycle after
+       the later release.
    * - BIST running
      - samples are ignored from the ingress's acknowledge of the hold request
-       until BIST ends. Symbols in that time are dropped and counted.
+       until BIST ends. A symbol in progress at the acknowledge, and one that
+       starts before BIST ends, is dropped and counted.
 
 A half is held from the last sample of its symbol until the core releases it.
 The core releases a data symbol's half after its last tone has been read, about
@@ -281,7 +289,10 @@ Every accepted data symbol whose packet has a valid channel gives exactly 108
 LLR words, one per data tone in rising tone order, with ``llr_last`` on the
 last. Pilots give none. A word transfers in a cycle in which ``llr_valid`` and
 ``llr_ready`` are both high. While ``llr_valid`` is high and ``llr_ready`` is
-low, ``llr_data`` and ``llr_last`` hold. ``llr_valid`` is low while
+low, ``llr_data`` and ``llr_last`` hold. ``llr_valid`` stays high until the
+word is taken. Only a core reset or a BIST run withdraws it, and the decoder
+then drops the words of a symbol that it received without ``llr_last``.
+``llr_valid`` is low while
 ``core_rst_n`` is asserted and until its handshake has completed.
 
 Stream s uses ``llr_data[30*s+29 : 30*s]``. Its bit i (b_i of the constellation
@@ -325,10 +336,12 @@ distance to the nearest constellation point whose bit is b. The output is
 round(2 * LLR) saturated to -15 to +15 (the code -16 is never used).
 
 Accuracy. At an SNR of 30 dB or more with a well-conditioned channel, the sign
-of every used LLR gives the transmitted bit. Against the floating-point
+of every used LLR whose reference value, divided by the stream's SINR, is at
+least 0.03 in magnitude gives the transmitted bit. Against the floating-point
 reference detector of the same packet (the reference model in ``model/``), the
 mean absolute LLR difference over a packet is at most 1.0, and at most 1% of
-the LLRs differ by more than 4. A sampling-clock offset drifts the FFT window
+the LLRs differ by more than 4. The rule holds for channel entries of 100
+sample units RMS or more. A sampling-clock offset drifts the FFT window
 through a packet, and the pilot tracker follows that drift up to 32 samples
 (one long guard interval at 40 MHz) either way. For a packet with such an
 offset the rule also holds over every block of ten data symbols (0 to 9, 10
@@ -352,7 +365,9 @@ Control registers
 AHB-Lite slave on ``fabric_clk``, zero wait states (``ahb_hreadyout`` is always
 1) and always OKAY. Addresses are byte addresses of 32-bit words. Writes of
 8 or 16 bits update only the addressed bytes. Reads of any size return the
-whole word. Addresses not listed read as zero and ignore writes.
+whole word. Addresses not listed read as zero and ignore writes. After ``fabric_rst_n``
+rises the host starts no transfer before the third ``fabric_clk`` edge.
+Earlier ones are answered OKAY and ignored.
 
 .. list-table:: Registers
    :header-rows: 1
@@ -391,7 +406,8 @@ whole word. Addresses not listed read as zero and ignore writes.
      - ``DETECTED``
      - RO
      - 0
-     - [15:0] data symbols detected, [31:16] packets whose HT-LTF2 was accepted
+     - [15:0] data symbols detected, [31:16] packets whose HT-LTF2 was
+       accepted. An HT-LTF2 with no HT-LTF1 before it is not counted.
    * - 0x014
      - ``DROPPED``
      - RO
@@ -402,7 +418,9 @@ whole word. Addresses not listed read as zero and ignore writes.
 Counters wrap at 65535 and are cleared only by the reset of the domain that
 counts them (the FFT reset for the ingress's drops, the core reset for the
 rest). They reach the registers as a snapshot that is at most 16
-``fabric_clk`` cycles old. A ``STATUS`` bit is set in the cycle in which a new
+``fabric_clk`` cycles old. After a fabric reset, ``DETECTED`` and ``DROPPED``
+read 0 until the first snapshot, at most 16 ``fabric_clk`` cycles later. A
+``STATUS`` bit is set in the cycle in which a new
 snapshot shows its counter advanced and is cleared by writing 1. If both meet
 in one cycle, the set wins. A fabric reset clears ``STATUS``, and the first
 snapshot after it sets no bit, so that counts made before the reset never set
@@ -427,8 +445,9 @@ data symbol 121 of a packet.
 ``MOD`` and ``LOOP`` are taken into the core when a packet's HT-LTF1 is accepted
 and hold for that packet. A write that reaches the core while an HT-LTF1 is
 being accepted applies either wholly to that packet or wholly to the next; the
-two fields are never mixed. A write in mid-packet changes nothing in the
-packet in progress.
+two fields are never mixed. A write whose data phase ends at least 10
+``fabric_clk`` cycles before the last sample of a packet's HT-LTF1 applies to
+that packet. A write in mid-packet changes nothing in the packet in progress.
 
 
 Test access port
@@ -462,7 +481,8 @@ in Test-Logic-Reset.
 The fail flags are in the order ``u_symbuf0``, ``u_symbuf1``, ``u_chraw0``,
 ``u_chraw1``, ``u_qmem0``, ``u_qmem1``, ``u_rmem``, ``u_sinrmem``,
 ``u_llrfifo0``, ``u_llrfifo1`` (bit 2 is ``u_symbuf0``). BIST_STATUS is a
-snapshot of the core's status taken at Capture-DR.
+snapshot of the core's status taken at Capture-DR. Its reset value is 0x000,
+to which a core reset returns it, and ``done`` falls when a run starts.
 
 A BIST run holds the ingress, flushes the core, clears both channel-valid bits
 and the LLR FIFOs, runs March C- on all ten macros at the core clock, and then

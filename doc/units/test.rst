@@ -120,8 +120,7 @@ G is the sequencer's time from ``bist_req`` to ``bist_grant`` (the ingress
 hold handshake and the four-cycle flush, about 15 cycles). ``BIST_EN`` is high
 for 2,563 cycles and ``bist_req`` for 2,568 + G, so a run takes about 2,590
 core cycles (18.5 us) from the start request to ``done``. The unit bench
-measures 2,563 and 2,572 with G = 4. The interface specification's figure of
-25,000 cycles is ten times too large.
+measures 2,563 and 2,572 with G = 4.
 
 ``BIST_EN`` changes only with two idle cycles before it rises and one idle
 cycle after the last access before it falls, so no macro sees an access at a
