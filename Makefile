@@ -167,81 +167,13 @@ $(FLOW_RESULTS)/6_final.gds: $(FLOW_RESULTS)/5_route.odb
 
 # hand-off views: GDS, LEF, Liberty at each corner, netlist, SPEF and SDC
 # The layout that the views, the clock report, the own checks and sign-off
-# read: the one that the repair stage wrote (VARIANT=eco, the default), the
-# flow's own (VARIANT=base), or a metal-only change's (its ECO_NAME,
-# mk/eco.mk). FINAL_TARGET is the file whose rule builds it.
-VARIANT ?= eco
+# read: the flow's own (VARIANT=base, the default) or a metal-only change's
+# (its ECO_NAME, mk/eco.mk). FINAL_TARGET is the file whose rule builds it.
+VARIANT ?= base
 BASE_FINAL = $(FLOW_RESULTS)/6_final
 FINAL = $(FLOW_WORK)/results/ihp-sg13g2/mdet/$(VARIANT)/6_final
 FINAL_TARGET = $(FINAL).gds
 $(FINAL).odb $(FINAL).spef: $(call own_layout,$(FINAL_TARGET)) ;
-
-# repair stage on the routed database
-# The electrical repair (flow/eco/eco.tcl) and the rail-segment repair
-# (flow/eco/segment_repair.py) both run, and the stage always writes the
-# variant "eco", unchanged when neither finds anything to repair. Changed
-# nets are routed in a scratch session and spliced, never by detailed
-# routing of the whole database. The routed base must be release 1.6's.
-REPAIR_BASE_SHA256 ?= 4867ef9119c39d84845f48ec582ea9252057c13711e1d5f6ccef1ed79e5797a9
-ECO_DIR = $(BUILD)/eco
-ECO_RESULTS = $(FLOW_WORK)/results/ihp-sg13g2/mdet/eco
-ELECTRICAL_RESULTS = $(FLOW_WORK)/results/ihp-sg13g2/mdet/eco_electrical
-FLOW_SETTING = $(shell sed -n 's/^export $(1) = //p' flow/config.mk)
-REPAIR_SCRIPTS = $(wildcard flow/eco/*) eco/eco_scratch_route.tcl eco/eco_splice.py eco/eco_finish.tcl \
-	eco/eco_libraries.tcl scripts/rail_currents.tcl scripts/rail_segments.py scripts/spare_report.py \
-	scripts/clock_report.tcl
-REPAIR_SRAM_MACROS = RM_IHPSG13_1P_256x64_c2_bm_bist RM_IHPSG13_1P_256x32_c2_bm_bist RM_IHPSG13_2P_256x32_c2_bm_bist
-REPAIR_ENV = FLOW_HOME=$(FLOW_HOME) PDK_ROOT=$(PDK_ROOT) MDET_SRAM_MACROS="$(REPAIR_SRAM_MACROS)" \
-	FILL_CELLS="$(call FLOW_SETTING,FILL_CELLS)" MDET_PNR_RUN="$(PNR_RUN)" MDET_PYTHON=$(PYTHON) \
-	MDET_FLOW="$(FLOW)" MDET_RESULTS=$(FLOW_WORK)/results/ihp-sg13g2/mdet \
-	MDET_BASE_SDC=$(BASE_FINAL).sdc MDET_SPARE_RECORD=$(SPARE_RECORD) MDET_POWER_RUN="$(POWER_RUN)" \
-	MDET_RAIL_ACTIVITY=$(RAIL_ACTIVITY) MDET_RAIL_OPTIONS="$(RAIL_LEFS)" MDET_RAIL_MARGIN=$(RAIL_MARGIN) \
-	MDET_REPAIR_LEVEL=$(RAIL_LIMIT) MDET_RAIL_SAIF=$(abspath $(ECO_DIR)/virus/virus.saif)
-REPAIR_ROUTING = MDET_ECO_BOTTOM_LAYER=Metal2 MDET_ECO_TOP_LAYER=Metal4 MDET_ECO_BRANCH_LAYERS="Metal2 Metal3 Metal4"
-.PHONY: eco
-eco: $(ECO_RESULTS)/6_final.gds
-
-$(ECO_RESULTS)/6_final.gds: $(FLOW_RESULTS)/6_final.gds $(REPAIR_SCRIPTS) constraints/mdet_flow.sdc
-	@$(call def_checksum,$(BASE_FINAL).def,$(REPAIR_BASE_SHA256))
-	rm -rf $(ECO_DIR) $(ECO_RESULTS) $(ELECTRICAL_RESULTS) $(FLOW_WORK)/results/ihp-sg13g2/mdet/eco_try*
-	mkdir -p $(ECO_DIR)/electrical $(ECO_RESULTS)
-	$(REPAIR_ENV) MDET_ODB=$(BASE_FINAL).odb MDET_SPEF=$(BASE_FINAL).spef MDET_SDC=constraints/mdet_flow.sdc \
-		MDET_ECO_DEF=$(ECO_DIR)/electrical/repaired.def MDET_ECO_NETS=$(ECO_DIR)/electrical/nets.txt \
-		$(PNR_RUN) flow/eco/eco.tcl > $(ECO_DIR)/electrical/eco.log 2>&1 \
-		|| { tail -20 $(ECO_DIR)/electrical/eco.log; exit 1; }
-	grep '^eco' $(ECO_DIR)/electrical/eco.log
-	set -e; dir=$(ECO_DIR)/electrical; \
-	if [ -s $$dir/nets.txt ]; then \
-		: > $$dir/branches.txt; \
-		$(REPAIR_ENV) $(REPAIR_ROUTING) MDET_ECO_DIR=$$dir MDET_ECO_DEF=$$dir/repaired.def MDET_ECO_NETS=$$dir/nets.txt \
-			MDET_ECO_BRANCHES=$$dir/branches.txt MDET_ECO_ROUTED_DEF=$$dir/scratch.def \
-			$(PNR_RUN) eco/eco_scratch_route.tcl > $$dir/scratch.log 2>&1 || { tail -5 $$dir/scratch.log; exit 1; }; \
-		grep '^eco' $$dir/scratch.log; \
-		$(PYTHON) eco/eco_splice.py $$dir/repaired.def $$dir/scratch.def $$dir/nets.txt $$dir/branches.txt $$dir/spliced.def; \
-		mkdir -p $(ELECTRICAL_RESULTS); \
-		$(REPAIR_ENV) MDET_ECO_DEF=$$dir/spliced.def MDET_ECO_ODB=$(ELECTRICAL_RESULTS)/6_1_fill.odb MDET_ECO_DIR=$$dir \
-			$(PNR_RUN) eco/eco_finish.tcl > $$dir/finish.log 2>&1 || { tail -5 $$dir/finish.log; exit 1; }; \
-		cp $(BASE_FINAL).sdc $(ELECTRICAL_RESULTS)/6_1_fill.sdc; \
-		$(FLOW) FLOW_VARIANT=eco_electrical do-6_report > $$dir/report.log 2>&1 || { tail -5 $$dir/report.log; exit 1; }; \
-		echo "$(ELECTRICAL_RESULTS)/6_final $$dir/spliced.def" > $$dir/start.txt; \
-	else \
-		echo "$(BASE_FINAL) $(BASE_FINAL).def" > $$dir/start.txt; \
-	fi
-	$(call rail_virus,$(BASE_FINAL).v,$(ECO_DIR)/virus)
-	read stem start_def < $(ECO_DIR)/electrical/start.txt; \
-	$(REPAIR_ENV) MDET_START_DEF=$$start_def $(PYTHON) flow/eco/segment_repair.py $(ECO_DIR)/segments $$stem \
-		$(ECO_DIR)/segment_repair.csv > $(ECO_DIR)/segment_repair.log 2>&1 || { tail -20 $(ECO_DIR)/segment_repair.log; exit 1; }
-	grep '^\(segment repair\|FAIL\)' $(ECO_DIR)/segment_repair.log || true
-	spliced=$$(sed -n 2p $(ECO_DIR)/segments/kept/layout.txt); \
-	$(REPAIR_ENV) MDET_ECO_DEF=$$spliced MDET_ECO_ODB=$(ECO_RESULTS)/6_1_fill.odb MDET_ECO_DIR=$(ECO_DIR) \
-		$(PNR_RUN) eco/eco_finish.tcl > $(ECO_DIR)/finish.log 2>&1 || { tail -5 $(ECO_DIR)/finish.log; exit 1; }; \
-	if cmp -s $$spliced $(BASE_FINAL).def; then \
-		echo "eco: nothing repaired, the variant eco is the routed base layout unchanged"; \
-	else echo "eco: the variant eco is written from $$spliced"; fi
-	grep '^eco' $(ECO_DIR)/finish.log
-	cp $(BASE_FINAL).sdc $(ECO_RESULTS)/6_1_fill.sdc
-	$(FLOW) FLOW_VARIANT=eco do-6_report do-gds
-	rm -rf $(ELECTRICAL_RESULTS) $(FLOW_WORK)/results/ihp-sg13g2/mdet/eco_try*
 
 VIEWS = $(BUILD)/views
 VIEW_CORNERS = slow typ fast

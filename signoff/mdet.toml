@@ -1,12 +1,12 @@
 include = "signoff/mdet.limits.toml"
 design = "design.json"
 
-# The layout under judgement: the release build's repaired layout by
-# default, another build folder of the same flow with -D build=FOLDER, and
-# the flow's own routed layout with -D variant=base.
+# The layout under judgement: the release build's final layout by default,
+# another build folder of the same flow with -D build=FOLDER, and a
+# metal-only change's layout with -D variant=NAME.
 [vars]
 build = "build/flow"
-variant = "eco"
+variant = "base"
 
 [files]
 synth = "$build/synth/mdet.v"
