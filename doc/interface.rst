@@ -258,6 +258,10 @@ never stalls the FFT.
      - data symbols are numbered from 0 after each HT-LTF2, dropped ones
        included, so the pilot pattern and polarity of a symbol that arrives
        after a dropped one are still right.
+   * - HT-LTF2 with no HT-LTF1 accepted since the last HT-LTF2
+     - starts no packet. The channel becomes invalid, and data symbols are
+       released without LLRs (``NOCHAN``) until a complete HT-LTF1 and
+       HT-LTF2 have been accepted.
    * - symbol of type 0
      - accepted and released without any processing.
    * - ``fft_rst_n`` or ``core_rst_n`` asserted
@@ -283,6 +287,12 @@ last. Pilots give none. A word transfers in a cycle in which ``llr_valid`` and
 ``llr_ready`` are both high. While ``llr_valid`` is high and ``llr_ready`` is
 low, ``llr_data`` and ``llr_last`` hold. ``llr_valid`` is low while
 ``core_rst_n`` is asserted and until its handshake has completed.
+
+An FFT reset alone leaves every word already produced for the decoder. A data
+symbol whose pass it cuts gives either no words, when the cut comes before
+its first word, or 108 words: its LLRs up to the cut, then zero words (every
+field 0) with ``llr_last`` on the 108th. A decoder takes the zeros as
+erasures. Only the words before the cut are held to the accuracy rule below.
 
 Stream s uses ``llr_data[30*s+29 : 30*s]``. Its bit i (b_i of the constellation
 mapper of IEEE 802.11-2020, clause 17.3.5.8, where b_0 is sent first) is a

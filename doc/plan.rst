@@ -197,7 +197,8 @@ time. Reads and writes of one packet bank do meet in time. Their order is kept b
 timing.
 
 While ``block`` is high a wrapper forces every functional enable low. The
-sequencer raises it around BIST and during a flush.
+sequencer raises it around BIST and during a flush, except on the two LLR
+FIFOs, whose blocks rise for BIST alone.
 
 
 Tone count and channel-valid bits
@@ -214,8 +215,9 @@ Each bank has a channel-valid bit in the sequencer. It is cleared when the
 bank's HT-LTF1 is accepted and set when the matching HT-LTF2 is accepted, so a
 packet's first data symbol is never lost to the QR's latency; the tone count
 alone orders its reads. Both bits are cleared by a core reset, an FFT reset,
-a BIST run, and an HT-LTF that was dropped at the ingress. A data symbol that
-meets an invalid bank is released at once, counted, and gives no LLRs.
+a BIST run, an HT-LTF that was dropped at the ingress, and an HT-LTF2 with no
+HT-LTF1 accepted since the last HT-LTF2. A data symbol that meets an invalid
+bank is released at once, counted, and gives no LLRs.
 
 Modulation and loop-filter gains are taken from the registers when a bank's
 HT-LTF1 is accepted and are stored with the bank. Every tone carries its bank,
@@ -318,9 +320,16 @@ This is a four-phase handshake, so either order of release is safe.
 What each reset does on its own:
 
 * ``fft_rst_n``: the ingress drops the symbol in progress and frees both halves.
-  The core abandons any half it holds (the pass in progress is flushed and no
-  more LLRs of that symbol are written), clears both channel-valid bits, and
-  accepts data again only after a complete HT-LTF1 and HT-LTF2.
+  The core abandons any half it holds, flushes the pass in progress, clears
+  both channel-valid bits, and accepts data again only after a complete
+  HT-LTF1 and HT-LTF2. The LLR FIFOs keep their words, and the word on offer
+  stays until the decoder takes it. The decoder is not reset with the FFT and
+  frames symbols by ``llr_last``, so a data symbol cut after its first LLR
+  word was written is finished with zero words up to its 108th, which carries
+  ``llr_last``. A decoder takes the zeros as erasures. A symbol cut before its
+  first word gives none. We finish the symbol rather than hold every symbol
+  back until its last word, because that would add about 108 cycles to the
+  symbol latency and take it past its limit.
 * ``core_rst_n``: every core unit, the LLR FIFOs' pointers and both
   channel-valid bits are cleared. The ingress frees both halves and drops
   samples until the handshake completes, so the symbol in progress is dropped.

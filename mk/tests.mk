@@ -54,3 +54,32 @@ unit-fault-slope-sum:
 	mkdir -p $(TESTS_LOGS)
 	$(PYTHON) tests/unit/track_vectors.py --out $(TESTS_VECTORS)
 	@$(call fault_run,slope_sum_bit3,tests/unit/faults/pilot_track_sum_bit3.patch,tests/unit/track.f,track_tb,^ERROR .* corrected phase cpe .* model,+vectors=$(TESTS_VECTORS))
+
+# Top-level runs of the FFT reset's effect on the LLR port and of an HT-LTF2
+# without its HT-LTF1, on the sources and in fault runs on a copy
+TOP_RESETS_LIST = $(FAULTS)/top_bench.f
+
+$(TOP_RESETS_LIST): tests/slope_flag/rtl.f rtl/files.f
+	mkdir -p $(FAULTS)
+	cat $^ > $@
+
+.PHONY: top-resets
+top-resets: $(TOP_RESETS_LIST)
+	mkdir -p $(TESTS_LOGS)
+	$(SIM_UNIT) $(TOP_RESETS_LIST) mdet_tb 1 $(TESTS_LOGS)/fft_reset_llr.log $(SIM_THREADS) +test=fft_reset_llr
+	$(SIM_UNIT) $(TOP_RESETS_LIST) mdet_tb 1 $(TESTS_LOGS)/ltf2_alone.log $(SIM_THREADS) +test=ltf2_alone
+
+.PHONY: unit-fault-llr-flush unit-fault-cut-symbol unit-fault-ltf2-alone
+unit-faults: unit-fault-llr-flush unit-fault-cut-symbol unit-fault-ltf2-alone
+
+# LLR FIFOs and their macros' blocks on the flush of an FFT reset
+unit-fault-llr-flush: $(TOP_RESETS_LIST)
+	@$(call fault_run,llr_flush_on_fft_reset,tests/unit/faults/mdet_llr_flush_on_fft_reset.patch,$(TOP_RESETS_LIST),mdet_tb,^ERROR .* an LLR word that was not taken changed or was withdrawn,$(SIM_THREADS) +test=fft_reset_llr)
+
+# A symbol cut by an FFT reset left without its remaining words and llr_last
+unit-fault-cut-symbol: $(TOP_RESETS_LIST)
+	@$(call fault_run,cut_symbol_unfinished,tests/unit/faults/mdet_cut_symbol_unfinished.patch,$(TOP_RESETS_LIST),mdet_tb,^ERROR .* FFT reset in mid-symbol: [0-9]* LLR words without llr_last,$(SIM_THREADS) +test=fft_reset_llr)
+
+# An HT-LTF2 with no HT-LTF1 before it leaving the old channel valid
+unit-fault-ltf2-alone: $(TOP_RESETS_LIST)
+	@$(call fault_run,ltf2_keeps_channel,tests/unit/faults/sequencer_ltf2_keeps_channel.patch,$(TOP_RESETS_LIST),mdet_tb,^ERROR .* with no data symbol outstanding,$(SIM_THREADS) +test=ltf2_alone)

@@ -89,13 +89,17 @@ them. Its main state machine has four states.
    "0", "none", "release the half"
    "1 (HT-LTF1)", "``chan_est``, ``qr_unit`` and ``tone_issue`` idle", "flip the bank, clear the channel-valid bit, take ``MOD`` and ``LOOP``, start the copy"
    "2 (HT-LTF2)", "HT-LTF1 of this bank seen, all three units idle", "set the channel-valid bit, count a packet, start the combine and the QR"
-   "2 (HT-LTF2)", "no HT-LTF1 seen", "release the half"
+   "2 (HT-LTF2)", "no HT-LTF1 seen", "clear the channel-valid bit, release the half"
    "3 (data)", "channel valid, ``chan_est`` and ``tone_issue`` idle", "count a detected symbol, start ``tone_issue``"
    "3 (data)", "channel not valid", "count ``NOCHAN`` and release the half"
 
 A half that carries the dropped-LTF flag clears the channel-valid bit and the
 HT-LTF1-seen bit before its own type is looked at, so the data symbol or
 HT-LTF2 that follows a lost HT-LTF is never processed with an old channel.
+An HT-LTF2 with no HT-LTF1 seen since the last HT-LTF2 clears the bit as
+well, because the ingress numbers the data symbols from 0 again after every
+HT-LTF2 and the tracker would then step to a wrong pilot pattern on the old
+channel. It counts no packet.
 
 The channel-valid bit is set when the HT-LTF2 is accepted, not when the QR
 ends, so the first data symbol of a packet starts while the QR is still
@@ -243,7 +247,24 @@ It stays low until the handshake ends, long after ``BIST_EN`` fell.
 
 ``flush`` is a registered output, high during the BIST flush and run and while
 the FFT side is in reset or its handshake. It is also the ``block`` input of
-every core-side wrapper.
+every core-side wrapper except the LLR FIFOs. ``llr_flush``, registered
+alongside it, is high during the BIST flush and run only. It clears
+``llr_fifo`` and is the ``block`` input of ``u_llrfifo0`` and ``u_llrfifo1``,
+so an FFT reset leaves the words queued for the decoder and the word on
+offer in place.
+
+An FFT reset can cut a data symbol after some of its LLR words are written.
+The decoder is not reset with the FFT and frames symbols by ``llr_last``, so
+``mdet`` finishes such a symbol between the demapper and ``llr_fifo``. It
+counts the words of the current symbol as they are written (0 to 107, back
+to 0 on the word with ``llr_last``). A cycle of ``flush`` without
+``llr_flush`` while the count is not zero sets a fill flag, and the fill
+then writes an all-zero word in every cycle with no demapper word and with
+``llr_space_ok`` high, up to the 108th, which carries ``llr_last``. The flag
+is ORed into the sequencer's ``issue_busy``, so the back gate stays open for
+the writes and no pass starts until the symbol is complete. A symbol cut
+before its first word leaves nothing to finish. ``llr_flush`` clears the count
+and the flag.
 
 Counters
 ^^^^^^^^
@@ -382,9 +403,10 @@ Ports
    "``qr_start``, ``qr_bank``", "out", "1", "``qr_unit`` start"
    "``qr_busy``", "in", "1", "from ``qr_unit``"
    "``issue_start``, ``issue_half``, ``issue_bank``, ``issue_symnum``, ``issue_pkt_first``, ``issue_mod``, ``issue_gains``", "out", "", "``tone_issue`` start and arguments"
-   "``issue_busy``, ``issue_reads_done``", "in", "1", "from ``tone_issue``"
+   "``issue_busy``, ``issue_reads_done``", "in", "1", "from ``tone_issue``, ``issue_busy`` ORed with the fill flag"
    "``front_enable``, ``back_enable``", "out", "1", "registered clock-gate enables"
    "``flush``", "out", "1", "synchronous clear of the core units and SRAM block"
+   "``llr_flush``", "out", "1", "synchronous clear of ``llr_fifo`` and block of the LLR FIFO macros, BIST only"
    "``bist_req``", "in", "1", "from ``mbist``"
    "``bist_grant``", "out", "1", "to ``mbist``"
    "``bist_hold``", "out", "1", "to the ingress"
