@@ -54,3 +54,30 @@ unit-fault-slope-sum:
 	mkdir -p $(TESTS_LOGS)
 	$(PYTHON) tests/unit/track_vectors.py --out $(TESTS_VECTORS)
 	@$(call fault_run,slope_sum_bit3,tests/unit/faults/pilot_track_sum_bit3.patch,tests/unit/track.f,track_tb,^ERROR .* corrected phase cpe .* model,+vectors=$(TESTS_VECTORS))
+
+# Counters across resets: the core's copy of the ingress counts sent as
+# current after a core reset, the FFT reset's restart mark left out, the
+# pending mark cleared by a core reset, and a core counter compared with its
+# value before the core reset
+COUNTER_FAULT_LIST = $(FAULTS)/counter_resets.f
+
+.PHONY: unit-fault-counters unit-fault-counts-stale unit-fault-counts-restart unit-fault-counts-pending
+.PHONY: unit-fault-core-restart
+unit-faults: unit-fault-counters
+unit-fault-counters: unit-fault-counts-stale unit-fault-counts-restart unit-fault-counts-pending unit-fault-core-restart
+
+$(COUNTER_FAULT_LIST): tests/counter_resets/bench.f $(RTL_FILES)
+	mkdir -p $(FAULTS)
+	cat tests/counter_resets/bench.f $(RTL_FILES) > $@
+
+unit-fault-counts-stale: $(COUNTER_FAULT_LIST)
+	@$(call fault_run,counts_stale,tests/unit/faults/mdet_counts_stale.patch,$(COUNTER_FAULT_LIST),mdet_tb,^ERROR .* core reset alone: DROPPED\[15:0\] reads 0,+test=counter_resets)
+
+unit-fault-counts-restart: $(COUNTER_FAULT_LIST)
+	@$(call fault_run,counts_restart,tests/unit/faults/mdet_counts_restart.patch,$(COUNTER_FAULT_LIST),mdet_tb,^ERROR .* FFT reset alone at 203 drops: STATUS 0x6,+test=counter_resets)
+
+unit-fault-counts-pending: $(COUNTER_FAULT_LIST)
+	@$(call fault_run,counts_pending,tests/unit/faults/mdet_counts_pending_reset.patch,$(COUNTER_FAULT_LIST),mdet_tb,^ERROR .* FFT reset. then a core reset [0-9]* ns after its end: STATUS 0x6,+test=counter_resets)
+
+unit-fault-core-restart:
+	@$(call fault_run,core_restart,tests/unit/faults/ahb_regs_core_restart.patch,tests/unit/ahb_regs.f,ahb_regs_tb,^ERROR .* core reset at the top of the range: STATUS 08)

@@ -201,9 +201,11 @@ handshake takes about three cycles of each clock after the later release.
    "``mdet_xfer`` source", "destination side", "clears the request toggle"
    "``mdet_xfer`` destination", "source side", "clears the acknowledge and returns the word to its reset value"
 
-So after a core reset the fabric side reads zero counters and the BIST status
-reset value until the next snapshot, and after a fabric reset the core uses the
-reset values of ``MOD`` and ``LOOP`` until ``ahb_regs`` sends its own again.
+So after a core reset the fabric side reads the BIST status reset value until
+the next snapshot, and after a fabric reset the core uses the reset values of
+``MOD`` and ``LOOP`` until ``ahb_regs`` sends its own again. The counters
+follow their own rules (Counters below), because the ingress counts pass
+through the core on their way to the registers.
 The minimum length of every reset is 60 ns. The handshake itself does not
 depend on the pulse length, because ``busy`` stays high until the partner has
 acknowledged it.
@@ -251,12 +253,12 @@ Counters
 The ingress counts on ``fft_clk`` and is cleared by the FFT reset alone. The
 sequencer counts on the core clock and is cleared by the core reset alone.
 The ingress counts reach the core through ``u_ingress_count_xfer``, and the
-sequencer puts both into one 80-bit word for ``ahb_regs``
-(``u_count_xfer``). Both transfers repeat as soon as the previous word has
-been taken. A transfer and the return of its acknowledge take about three
-cycles of each clock, so the sequencer's counters reach the registers at most
-about eight ``fabric_clk`` cycles old and the ingress's about fourteen, within
-the sixteen of the interface specification.
+sequencer puts both into one word for ``ahb_regs`` (``u_count_xfer``). Both
+transfers repeat as soon as the previous word has been taken. A transfer and
+the return of its acknowledge take about three cycles of each clock, so the
+sequencer's counters reach the registers at most about eight ``fabric_clk``
+cycles old and the ingress's about fourteen, within the sixteen of the
+interface specification.
 
 .. csv-table:: Counter word to ``ahb_regs``
    :header: "bits", "counter", "kept by"
@@ -268,6 +270,39 @@ the sixteen of the interface specification.
    "[63:48]", "data symbols without a valid channel (``DROPPED`` [31:16])", "sequencer"
    "[71:64]", "symbols that ended early", "ingress"
    "[79:72]", "dropped HT-LTF1 or HT-LTF2 symbols", "ingress"
+   "[80]", "stale: the ingress counts in this word are not current", "``mdet``, core side"
+   "[81]", "restart: the ingress counts have restarted from zero", "``mdet``, core side"
+
+The registers must tell a counter's return to zero by its own domain's reset
+from a step, and a reset of one domain must not disturb the counts of
+another. Both marks serve that.
+
+A core reset clears the core's copy of the ingress counts, so the word
+carries bit 80 until a word from the ingress has arrived after the reset.
+``ahb_regs`` then keeps the ingress counts it holds, and ``DROPPED`` [15:0]
+reads them throughout. The handshake of an FFT reset clears the copy as
+well and sets bit 80 in the same way. The sequencer's counters in the word are simply
+zero after a core reset, and ``ahb_regs`` learns of the reset from its own
+end of the handshake.
+
+An FFT reset sets a restart flag in ``mdet`` on ``fft_clk``. It travels as
+bit 32 of the ingress word until a word that carries it has been
+acknowledged. The core side then holds it as pending and sends it as bit 81
+in exactly one count word, clearing it when that word's acknowledge returns.
+``ahb_regs`` compares a restarted counter with zero instead of its last
+value, so the reset sets nothing, at any value, while counts made after the
+reset still set their bits. The pending flag has no reset. A core reset
+between taking the flag from the ingress and handing it on would otherwise
+lose it, and the next word would compare the new counts with the old ones.
+It is read only together with a current ingress copy, and after power-up the
+first ingress word carries the flag, so no unknown reaches ``ahb_regs``.
+
+For example, with 203 truncated symbols counted (8 bits, past half the
+range), an FFT reset gives one word with bit 81 set and the counts at zero,
+and no bit of ``STATUS`` is set. With the ingress counts at 3 and a core
+reset alone, the words carry bit 80 until the core's handshake with the FFT
+side has ended and an ingress word has arrived, and ``DROPPED`` [15:0] reads
+3 all the time.
 
 Crossing primitives
 ^^^^^^^^^^^^^^^^^^^
@@ -284,8 +319,8 @@ about three source cycles later.
    :header: "instance", "width", "from", "to", "source"
    :widths: 30, 10, 15, 15, 30
 
-   "``u_ingress_count_xfer``", "32", "FFT", "core", "ingress counters, loaded continuously"
-   "``u_count_xfer``", "80", "core", "fabric", "sequencer counter word, loaded continuously"
+   "``u_ingress_count_xfer``", "33", "FFT", "core", "ingress counters and restart flag, loaded continuously"
+   "``u_count_xfer``", "82", "core", "fabric", "counter word with its two marks, loaded continuously"
    "``u_config_xfer``", "18", "fabric", "core", "``ahb_regs`` ``{LOOP, MOD}``, reset value ``{0x3020, 3}``"
    "``u_status_xfer``", "12", "core", "fabric", "``mbist`` status for the TAP"
 

@@ -41,23 +41,25 @@ Configuration to the core
   after a core reset, which loses the core's copy.
 
 Counter snapshots
-  ``count_data`` is the 80-bit counter word of ``u_count_xfer`` (layout under
+  ``count_data`` is the 82-bit counter word of ``u_count_xfer`` (layout under
   "Counters" in the control unit's section). The crossing holds it between
-  transfers, so ``DETECTED`` and ``DROPPED`` read it directly. For each sticky
-  bit we keep the last value of its counter: symbols dropped for ``DROP``,
-  symbols that ended early for ``TRUNC``, dropped HT-LTFs for ``LTFDROP`` and
-  data symbols without a channel for ``NOCHAN``. When ``count_valid`` brings a
-  new word, a bit is set if its counter advanced, which we take to mean that the
-  difference new minus old, modulo the counter's range, is nonzero and below
-  half the range. A counter that returns to zero after a reset of its domain
-  therefore sets nothing. The first word after a fabric reset only loads the
-  kept values, because they start at zero while the core's counters may not.
-  If a set and a clear meet in one cycle, the set wins.
-
-A counter that falls back to zero from half its range or more (32,768 for the
-16-bit drop count, 128 for the 8-bit ones) looks like an advance and sets its
-bit. With legal traffic the 8-bit counters reach that only after 128 truncated
-symbols or dropped HT-LTFs without a reset in between.
+  transfers, so ``DETECTED`` and ``DROPPED`` [31:16] read it directly.
+  ``DROPPED`` [15:0] reads our own copy of the ingress's drop count, which a
+  word with the stale bit (80) leaves as it is. For each sticky bit we keep
+  the last value of its counter: symbols dropped for ``DROP``, symbols that
+  ended early for ``TRUNC``, dropped HT-LTFs for ``LTFDROP`` and data symbols
+  without a channel for ``NOCHAN``. The three ingress counts are kept only
+  from words without the stale bit. When ``count_valid`` brings a new word, a
+  bit is set if its counter advanced, which we take to mean that the
+  difference new minus base, modulo the counter's range, is nonzero and below
+  half the range. The base is the kept value, or zero for a counter whose
+  domain has been reset since the last word: the ingress counts in a word with
+  the restart bit (81), and the sequencer's ``NOCHAN`` count in the first word
+  after ``cfg_clear``. A reset therefore sets nothing at any value, and counts
+  made after it set their bits. The first word after a fabric reset only loads
+  the kept values, because they start at zero while the counters may not, and
+  the ingress counts are loaded from the first word without the stale bit. If
+  a set and a clear meet in one cycle, the set wins.
 
 .. csv-table:: ``ahb_regs`` ports
    :header: "port", "dir", "width", "meaning"
@@ -73,7 +75,7 @@ symbols or dropped HT-LTFs without a reset in between.
    "``cfg_idle``", "in", "1", "from ``src_idle`` of ``u_config_xfer``"
    "``cfg_data``", "out", "18", "``{LOOP[15:0], MOD[1:0]}`` to ``src_data``"
    "``count_valid``", "in", "1", "``dst_valid`` of ``u_count_xfer``"
-   "``count_data``", "in", "80", "``dst_data`` of ``u_count_xfer``, held between transfers"
+   "``count_data``", "in", "82", "``dst_data`` of ``u_count_xfer``, held between transfers"
 
 Memory BIST
 ^^^^^^^^^^^

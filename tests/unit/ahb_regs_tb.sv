@@ -1,10 +1,11 @@
-// Unit testbench of the control registers: STATUS sets and W1C clears
+// Unit testbench of the control registers: STATUS sets, W1C clears and counters across resets
 
 `timescale 1ns/1ps
 
 module ahb_regs_tb;
 
   localparam logic [11:0] AddressStatus = 12'h00C;
+  localparam logic [11:0] AddressDropped = 12'h014;
   localparam int StatusBits = 5;
   localparam string BitName [StatusBits] = '{"DROP", "TRUNC", "LTFDROP", "NOCHAN", "SLOPE"};
 
@@ -30,8 +31,9 @@ module ahb_regs_tb;
   logic [17:0] cfg_data;
 
   logic        count_valid = 1'b0;
-  logic [79:0] count_data = '0;
+  logic [81:0] count_data = '0;
   logic        slope_event = 1'b0;
+  logic        core_clear = 1'b0;
 
   ahb_regs dut (
     .clk(clk),
@@ -46,7 +48,7 @@ module ahb_regs_tb;
     .ahb_hreadyout(ahb_hreadyout),
     .ahb_hresp(ahb_hresp),
     .ahb_hrdata(ahb_hrdata),
-    .cfg_clear(1'b0),
+    .cfg_clear(core_clear),
     .cfg_load(cfg_load),
     .cfg_idle(1'b1),
     .cfg_data(cfg_data),
@@ -94,12 +96,25 @@ module ahb_regs_tb;
     ahb_hwrite = 1'b0;
   endtask
 
-  task automatic read_status(output logic [31:0] value);
+  task automatic read_register(input logic [11:0] address, output logic [31:0] value);
     @(negedge clk);
-    address_phase(1'b0, AddressStatus);
+    address_phase(1'b0, address);
     @(negedge clk);
     bus_idle();
     value = ahb_hrdata;
+  endtask
+
+  task automatic read_status(output logic [31:0] value);
+    read_register(AddressStatus, value);
+  endtask
+
+  task automatic check_dropped(input logic [31:0] expected, input string what);
+    logic [31:0] value;
+    read_register(AddressDropped, value);
+    checks++;
+    if (value !== expected) begin
+      fail($sformatf("%s: DROPPED %08h, expected %08h", what, value, expected));
+    end
   endtask
 
   task automatic check_status(input logic [4:0] expected, input string what);
@@ -118,9 +133,34 @@ module ahb_regs_tb;
   logic [7:0]  truncated = '0;
   logic [7:0]  ltf_dropped = '0;
 
-  function automatic logic [79:0] snapshot_word();
-    return {ltf_dropped, truncated, nochan, dropped, 32'd0};
+  // Bit 80 marks the ingress counts stale and bit 81 restarted
+  function automatic logic [81:0] snapshot_word(input logic stale = 1'b0, input logic restarted = 1'b0);
+    return {restarted, stale, ltf_dropped, truncated, nochan, dropped, 32'd0};
   endfunction
+
+  task automatic send_word(input logic stale, input logic restarted);
+    @(negedge clk);
+    count_valid = 1'b1;
+    count_data = snapshot_word(stale, restarted);
+    @(negedge clk);
+    count_valid = 1'b0;
+  endtask
+
+  task automatic set_counters(input int new_dropped, input int new_nochan, input int new_truncated,
+                              input int new_ltf_dropped);
+    dropped = 16'(new_dropped);
+    nochan = 16'(new_nochan);
+    truncated = 8'(new_truncated);
+    ltf_dropped = 8'(new_ltf_dropped);
+  endtask
+
+  // A core reset as the fabric end of its handshake sees it
+  task automatic core_handshake();
+    @(negedge clk);
+    core_clear = 1'b1;
+    repeat (6) @(negedge clk);
+    core_clear = 1'b0;
+  endtask
 
   // Drives the snapshot of the current falling edge; returns one cycle later
   task automatic snapshot(input int set_index);
@@ -215,6 +255,72 @@ module ahb_regs_tb;
     check_status(all, "after a set of every bit");
     write_status(32'(all));
     check_status(5'd0, "after writing 1 to every bit");
+
+    // A stale word, as the core sends after its own reset, leaves the
+    // ingress counts as they were.
+    set_counters(3, 0, 3, 2);
+    send_word(1'b0, 1'b0);
+    write_status(32'(all));
+    check_dropped(32'd3, "before a core reset");
+    core_handshake();
+    set_counters(0, 0, 0, 0);
+    send_word(1'b1, 1'b0);
+    check_dropped(32'd3, "after a stale word");
+    check_status(5'd0, "after a stale word");
+    set_counters(3, 0, 3, 2);
+    send_word(1'b0, 1'b0);
+    check_status(5'd0, "after the ingress counts come back unchanged");
+    set_counters(4, 0, 3, 2);
+    send_word(1'b0, 1'b0);
+    check_status(only(0), "after a drop that follows a core reset");
+    write_status(32'(all));
+
+    // Each counter at half its range and more, then its own domain's reset
+    for (int step = 0; step < 2; step++) begin
+      string name;
+      name = step == 0 ? "just over half the range" : "the top of the range";
+      set_counters(step == 0 ? 32769 : 65535, step == 0 ? 32769 : 65535, step == 0 ? 129 : 255,
+                   step == 0 ? 129 : 255);
+      send_word(1'b0, 1'b0);
+      write_status(32'(all));
+      set_counters(0, step == 0 ? 32769 : 65535, 0, 0);
+      send_word(1'b0, 1'b1);
+      check_status(5'd0, {"FFT reset at ", name});
+      check_dropped({16'(step == 0 ? 32769 : 65535), 16'd0}, {"FFT reset at ", name});
+      core_handshake();
+      set_counters(0, 0, 0, 0);
+      send_word(1'b0, 1'b0);
+      check_status(5'd0, {"core reset at ", name});
+    end
+
+    // Counts made after a reset, before the first word, still set their bits.
+    set_counters(2, 0, 1, 1);
+    send_word(1'b0, 1'b1);
+    check_status(5'b00111, "after counts made behind an FFT reset");
+    core_handshake();
+    set_counters(2, 1, 1, 1);
+    send_word(1'b0, 1'b0);
+    check_status(5'b01111, "after counts made behind a core reset");
+    write_status(32'(all));
+
+    // After a fabric reset, DROPPED reads 0 until a word with current ingress
+    // counts arrives, and the first such word sets nothing.
+    set_counters(9, 4, 9, 1);
+    send_word(1'b0, 1'b0);
+    @(negedge clk);
+    rst_n = 1'b0;
+    count_data = '0;
+    repeat (3) @(negedge clk);
+    rst_n = 1'b1;
+    check_dropped(32'd0, "after a fabric reset");
+    send_word(1'b1, 1'b0);
+    check_dropped({16'd4, 16'd0}, "after a fabric reset and a stale word");
+    send_word(1'b0, 1'b0);
+    check_dropped({16'd4, 16'd9}, "after a fabric reset and a current word");
+    check_status(5'd0, "after a fabric reset and a current word");
+    set_counters(10, 4, 9, 1);
+    send_word(1'b0, 1'b0);
+    check_status(only(0), "after a drop that follows a fabric reset");
 
     repeat (4) @(negedge clk);
     $display("ahb_regs: %0d STATUS reads checked, %0d cycles with a set and a write-1 clear of one bit", checks, collisions);
