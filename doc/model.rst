@@ -91,7 +91,7 @@ p_(n+3) Psi_s((n + j) mod 6).
 
 The model's tracker (``SpecifiedTracker``) is the pilot tracker of the
 specification (section "Pilot tracking and phase rotation") in its integer
-formats, step for step. It advances over the gap in symbol numbers modulo 128,
+formats, step for step. It advances over the gap in symbol numbers modulo 2,048,
 keeps the pilot pattern as two rotating 6-bit registers and the polarity as
 the scrambler state, strips the pilots into the sums S and T, takes the
 residual phase from the vectoring CORDIC on S / 8 iteration by iteration and
@@ -871,7 +871,7 @@ data tones take each symbol's own slope, so the wider slope (release 1.3
 on) keeps to the accuracy rule from the first block on. Release 1.2
 saturates after about 17 symbols at 100 ppm and 29 at 60 ppm, and breaks the
 rule from the block of symbols 20 to 29 of ``slope_100ppm`` on. ``slope_long`` is far beyond the
-top-level testbench's case reader (172,596 stimulus lines against 16,384)
+top-level testbench's case reader (172,596 stimulus lines against 32,768)
 and its watchdog, so a bench of its own runs it (Slope range), and its
 symbol fields hold the data symbol number modulo 256.
 

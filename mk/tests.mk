@@ -54,3 +54,26 @@ unit-fault-slope-sum:
 	mkdir -p $(TESTS_LOGS)
 	$(PYTHON) tests/unit/track_vectors.py --out $(TESTS_VECTORS)
 	@$(call fault_run,slope_sum_bit3,tests/unit/faults/pilot_track_sum_bit3.patch,tests/unit/track.f,track_tb,^ERROR .* corrected phase cpe .* model,+vectors=$(TESTS_VECTORS))
+
+# Tracker gap taken modulo 128, so stalls of 128 or more symbols step the
+# pilot pattern and polarity short
+.PHONY: unit-fault-gap
+unit-faults: unit-fault-gap
+unit-fault-gap:
+	mkdir -p $(TESTS_LOGS)
+	$(PYTHON) tests/unit/track_vectors.py --out $(TESTS_VECTORS)
+	@$(call fault_run,gap_modulo_128,tests/unit/faults/pilot_track_gap_modulo_128.patch,tests/unit/track.f,track_tb,^ERROR .* symbol 148 corrected phase off,+vectors=$(TESTS_VECTORS))
+
+# The same at the ports: a decoder stall that drops 129 data symbols in a row
+.PHONY: unit-fault-long-stall
+unit-faults: unit-fault-long-stall
+unit-fault-long-stall:
+	@$(call fault_run,long_stall_gap_modulo_128,tests/unit/faults/pilot_track_gap_modulo_128.patch,rtl/files.f,mdet_tb,^ERROR .* data symbol [0-9]* of tests/tracking/long_stall.stim .* but bit,-f tests/tracking/bench.f $(SIM_THREADS) +test=long_stall)
+
+# Top-level run of the long stall, after a check that its case files match
+# their generator
+.PHONY: bench-long-stall
+bench-long-stall:
+	mkdir -p $(TESTS_LOGS)
+	$(PYTHON) -m model.cases_tracking --out tests/tracking --check
+	$(SIM_UNIT) rtl/files.f mdet_tb 1 $(TESTS_LOGS)/long_stall.log -f tests/tracking/bench.f $(SIM_THREADS) +test=long_stall

@@ -223,7 +223,7 @@ SLOPE_RATE_BITS = 20
 RESIDUAL_SLOPE_BITS = 24
 OUTPUT_SHIFT = 8
 ANGLE_BITS = 16
-SYMBOL_MODULO = 128
+SYMBOL_MODULO = 2048
 
 # Slope fit weights by tone magnitude, and the shift from T to 2^-32 turn per tone
 FIT_WEIGHT = {53: 5, 25: 2, 11: 1}

@@ -43,8 +43,9 @@ next symbol tries half 0 again.
 Data symbols are numbered at the ingress. The first sample of an HT-LTF2 sets
 the next number to 0, and every data symbol takes a number when it starts,
 whether it is then written or dropped, so the tracker can step its pilot
-polarity over a lost symbol. The number is 7 bits and wraps at 128, and the
-tracker only uses differences.
+polarity over a lost symbol. The number has 11 bits and wraps at 2,048, more
+than the 1,512 data symbols of the longest HT packet. The tracker only uses
+differences, so its gap is exact after a stall of any length within a packet.
 
 The noise variance of a half is the value on ``fft_noise_var`` with its last
 sample. Only an HT-LTF1's value is used.
@@ -361,7 +362,7 @@ Ports
    "``half_free_toggle``", "in", "2", "from the sequencer, synchronized here"
    "``half_type``", "out", "2 x 2", "symbol type per half"
    "``half_noise_var``", "out", "2 x 16", "noise variance with the last sample, per half"
-   "``half_symnum``", "out", "2 x 7", "data symbol number per half"
+   "``half_symnum``", "out", "2 x 11", "data symbol number per half"
    "``half_ltf_dropped``", "out", "2", "an HT-LTF was dropped before this half"
    "``bist_hold``", "in", "1", "from the sequencer, synchronized here"
    "``bist_hold_ack``", "out", "1", "hold taken, no more writes"

@@ -68,7 +68,7 @@ write of the last word.
      - symbol-buffer half and Q/R bank of the symbol
    * - ``symnum``, ``pkt_first``, ``mod``, ``gains``
      - in
-     - 7, 1, 2, 16
+     - 11, 1, 2, 16
      - passed to the tracker, ``mod`` also into every tag
    * - ``reads_done``
      - out
@@ -92,7 +92,7 @@ write of the last word.
      - QR tone count
    * - ``trk_sym_start``, ``trk_symnum``, ``trk_pkt_first``, ``trk_gains``
      - out
-     - 1, 7, 1, 16
+     - 1, 11, 1, 16
      - tracker start pulse with the symbol's values, held until the next start
    * - ``trk_phase_ready``, ``trk_done``
      - in

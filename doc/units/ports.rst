@@ -65,7 +65,7 @@ Sequencer to passes
 
    chan_est:   start, ltf2, half, bank, noise_var[15:0]  ->  busy, done
    qr_unit:    start, bank (sigma comes from chan_est)   ->  qr_busy, qr_bank, qr_count[6:0], done
-   tone_issue: start, half, bank, symnum[6:0], pkt_first, mod[1:0], gains[15:0]
+   tone_issue: start, half, bank, symnum[10:0], pkt_first, mod[1:0], gains[15:0]
                ->  reads_done (pulse: the half may be released), busy
 
 ``start`` is a one-cycle pulse with its arguments valid in the same cycle.
@@ -99,7 +99,7 @@ Detection pipeline
                             eq_out_valid, eq_out_x0[31:0], eq_out_x1[31:0], eq_out_tag
                             (x0 is stream 1, x1 stream 2, Q3.12 per real part)
    tone_issue -> pilot_track:
-                            trk_sym_start, trk_symnum[6:0], trk_pkt_first, trk_gains[15:0]
+                            trk_sym_start, trk_symnum[10:0], trk_pkt_first, trk_gains[15:0]
    pilot_track -> tone_issue:
                             trk_phase_ready (level), trk_done (pulse: corrected phase loaded)
    demapper -> llr_fifo:    llr_wr_valid, llr_wr_data[59:0], llr_wr_last

@@ -223,8 +223,8 @@ Pilot tracker
      - pulse: a data symbol starts, with the three inputs below
    * - ``trk_symnum``
      - in
-     - 7
-     - data symbol number, counted from 0 after HT-LTF2, dropped symbols included, modulo 128
+     - 11
+     - data symbol number, counted from 0 after HT-LTF2, dropped symbols included, modulo 2,048
    * - ``trk_pkt_first``
      - in
      - 1
@@ -267,7 +267,7 @@ Symbol start
 
 On ``trk_sym_start`` in cycle s the tracker stores the gains and the symbol
 number, takes the gap g as the difference of this and the last symbol number
-modulo 128, and drops ``trk_phase_ready`` from cycle s+1. It then advances
+modulo 2,048, and drops ``trk_phase_ready`` from cycle s+1. It then advances
 one symbol per cycle g times. Each step adds ``frequency`` to ``cpe`` and
 ``slope_rate`` to ``slope``, rotates the pilot pattern by one pilot and steps
 the polarity scrambler by one. ``trk_phase_ready`` is high again from cycle
@@ -276,11 +276,27 @@ s + 1 + max(g, 1), which is s+2 for consecutive symbols. With
 start at data symbol 0 and advance by ``trk_symnum``, so the first symbol's
 prediction is zero.
 
-Because only differences of symbol numbers are used, a packet may be longer
-than 128 symbols, and the pattern and polarity stay right as long as fewer
-than 128 symbols in a row are dropped. The phase outputs do not change from
+Only differences of symbol numbers are used. The 11-bit numbers cover the
+1,512 data symbols of the longest HT packet, so the gap, the pattern and the
+polarity are exact after a stall of any length within a packet. The steps
+take one cycle each, so after a stall of 1,000 symbols the pilots wait 1,000
+cycles (two symbol times) for the prediction, and the ingress may drop the
+symbols that arrive meanwhile. The phase outputs do not change from
 ``trk_done`` until the next ``trk_sym_start``, so the data tones of a symbol
 that are still in flight keep the phase they sampled.
+
+Over a gap the prediction carries the error of the rates g times. The first
+symbol of a packet is predicted at zero, and with the default gains
+``frequency`` takes a quarter of the packet's initial phase from it and then
+settles by 0.75 a symbol. A stall of a hundred symbols or more in the first
+few symbols of a packet therefore leaves a residual phase of any size. The
+phase is measured whatever its size, but the slope fit's gain cos(phi) falls
+to zero and below beyond a quarter turn (Measurement), so the first symbols
+after such a stall can miss the accuracy rule until the loop makes it up. In
+the model, with the random drift of the case generator and 133 symbols
+dropped, the first symbol after the stall misses the rule on its own in 7 of
+10 packets when the stall follows data symbol 1, in 1 of 10 after data symbol
+9, and in none after data symbol 14.
 
 Pilot values and polarity
 ^^^^^^^^^^^^^^^^^^^^^^^^^
@@ -510,7 +526,8 @@ file with ``tests/unit/track_vectors.py`` and passes it to the bench with
        fourth symbol of a packet (eighth with LOOP = 0x3121)
      - 5 degrees
    * - predicted phase, from twice that symbol on, including the symbols after
-       dropped ones and after symbol 127
+       dropped ones and after symbol 127, and again from twice that symbol
+       after a gap of more than 8 symbols
      - 6 degrees
    * - phase outputs constant from ``trk_done`` to the next symbol start
      - exact
@@ -544,8 +561,9 @@ file with ``tests/unit/track_vectors.py`` and passes it to the bench with
      - exact
 
 The packets cover the default gains, LOOP = 0x3121, a packet that starts at
-symbol 1, a packet with symbols 12, 13 and 17 dropped, and a packet of 140
-symbols in which the symbol number wraps.
+symbol 1, a packet with symbols 12, 13 and 17 dropped, a packet of 140
+symbols, one with symbols 10 to 147 dropped, and one whose first symbol is
+300.
 
 The vector packets come from ``tests/unit/track_vectors.py`` (seed 7), which
 runs the model's tracker (Reference model) and writes, for every symbol, the
@@ -581,6 +599,16 @@ saw.
      - a residual tilt of 0.5 radian at tone 53, which drives the slope to
        the top limit, then the opposite tilt to the bottom limit, then the
        first tilt off it
+   * - first symbol after 300 dropped
+     - 300 to 305 and 436 to 441
+     - 0x3020
+     - pattern and polarity stepped 300 times from data symbol 0, then a gap
+       of 131 symbols
+   * - gaps of 138 and 1,516 symbols
+     - 0 to 9, 147 to 156 and 1,672 to 1,679
+     - 0x3020
+     - prediction, pattern and polarity across stalls longer than 127
+       symbols, up to about the longest packet
    * - slope lands on the top limit, and passes it by one
      - 34 each: 0 to 15, then every 127th number up to 2,174, then 2,191
      - 0x8820

@@ -65,7 +65,7 @@ module control_tb;
   logic [1:0]  full_toggle, free_toggle;
   logic [1:0][1:0]  half_type;
   logic [1:0][15:0] half_noise_var;
-  logic [1:0][6:0]  half_symnum;
+  logic [1:0][10:0] half_symnum;
   logic [1:0]  half_ltf_dropped;
   logic        bist_hold, bist_hold_ack, bist_grant;
   logic [15:0] ingress_dropped;
@@ -78,7 +78,7 @@ module control_tb;
   logic [15:0] chan_noise_var;
   logic        qr_start, qr_bank, qr_busy;
   logic        issue_start, issue_half, issue_bank, issue_pkt_first, issue_busy, issue_reads_done;
-  logic [6:0]  issue_symnum;
+  logic [10:0] issue_symnum;
   logic [1:0]  issue_mod;
   logic [15:0] issue_gains;
 
@@ -154,7 +154,7 @@ module control_tb;
     logic [1:0]  kind;
     logic [7:0]  id;
     logic        bank;
-    logic [6:0]  symnum;
+    logic [10:0] symnum;
     logic        first;
     logic [1:0]  mod;
   } pass_t;
@@ -359,7 +359,7 @@ module control_tb;
 
   task automatic expect_pass(input logic [1:0] kind, input logic [7:0] id, input logic bank,
                              input int symnum = 0, input logic first = 1'b0, input logic [1:0] mod = 2'd0);
-    expected.push_back('{kind: kind, id: id, bank: bank, symnum: 7'(symnum), first: first, mod: mod});
+    expected.push_back('{kind: kind, id: id, bank: bank, symnum: 11'(symnum), first: first, mod: mod});
   endtask
 
   task automatic settle();

@@ -32,7 +32,7 @@ module detect_tb #(
   logic        start = 1'b0;
   logic        half = 1'b0;
   logic        bank = 1'b0;
-  logic [6:0]  symnum = '0;
+  logic [10:0] symnum = '0;
   logic        pkt_first = 1'b0;
   logic [1:0]  mod = '0;
   logic [15:0] gains = 16'h3020;
@@ -46,7 +46,7 @@ module detect_tb #(
   logic        qr_bank = 1'b0;
   logic [6:0]  qr_count = '0;
   logic        trk_sym_start;
-  logic [6:0]  trk_symnum;
+  logic [10:0] trk_symnum;
   logic        trk_pkt_first;
   logic [15:0] trk_gains;
   logic        trk_phase_ready = 1'b1;
@@ -1104,7 +1104,7 @@ module detect_tb #(
     gains <= 16'(16'h3020 + started);
     half <= slot[0];
     bank <= slot_bank[slot][0];
-    symnum <= 7'(number);
+    symnum <= 11'(number);
     pkt_first <= first;
     mod <= 2'(slot_mod[slot]);
     slot_start_cycle[slot] = cycle;
