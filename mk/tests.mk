@@ -35,8 +35,8 @@ fault_run = \
 		|| { echo "FAIL $(1): the bench failed without the error '$(5)'"; exit 1; }; \
 	echo "PASS $(1): the bench fails on the faulty copy ($(FAULTS)/$(1)/bench.log)"
 
-.PHONY: unit-faults unit-fault-status unit-fault-slope unit-fault-slope-sum
-unit-faults: unit-fault-status unit-fault-slope unit-fault-slope-sum
+.PHONY: unit-faults unit-fault-status unit-fault-slope unit-fault-slope-sum unit-fault-conditioning
+unit-faults: unit-fault-status unit-fault-slope unit-fault-slope-sum unit-fault-conditioning
 
 # STATUS with the write-1 clear winning over a set in the same cycle
 unit-fault-status:
@@ -54,3 +54,19 @@ unit-fault-slope-sum:
 	mkdir -p $(TESTS_LOGS)
 	$(PYTHON) tests/unit/track_vectors.py --out $(TESTS_VECTORS)
 	@$(call fault_run,slope_sum_bit3,tests/unit/faults/pilot_track_sum_bit3.patch,tests/unit/track.f,track_tb,^ERROR .* corrected phase cpe .* model,+vectors=$(TESTS_VECTORS))
+
+# Ill-conditioned channels at high SNR in the top-level testbench, with the
+# case files of their own generator
+CONDITIONING = tests/conditioning
+CONDITIONING_RUN = -f $(CONDITIONING)/bench.f $(SIM_THREADS) +test=conditioning +cases=$(CONDITIONING)
+
+.PHONY: bench-conditioning
+bench-conditioning:
+	mkdir -p $(TESTS_LOGS)
+	$(PYTHON) -m model.cases_conditioning --out $(CONDITIONING) --check
+	$(SIM_UNIT) rtl/files.f mdet_tb 1 $(TESTS_LOGS)/conditioning.log $(CONDITIONING_RUN)
+
+# The QR's CORDIC with twelve micro-rotations and four fraction bits, and r12
+# at two, which leaves too much of Q1's first column in its second
+unit-fault-conditioning:
+	@$(call fault_run,qr_coarse_r12,tests/unit/faults/qr_coarse_r12.patch,rtl/files.f,mdet_tb,^ERROR .* packet 0: mean LLR difference .* is over 1.0,$(CONDITIONING_RUN))

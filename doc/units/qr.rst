@@ -321,8 +321,8 @@ slot with its step. A result that is needed more than six cycles after it
 appears moves down a chain of registers, one per six cycles. Latencies are 8
 cycles for a vectoring pass and 9 for the values it rotates, 10 for the
 divider, 4 for a real product and 5 for a complex product, each counting the
-scaling register after the unit. A rotation takes its operands one cycle
-after the vectoring operands of the same pass.
+scaling register after the unit. A rotation takes its operands in the cycle
+of the vectoring operands of the same pass.
 
 .. list-table:: Operations by slot (step in parentheses)
    :header-rows: 1
@@ -446,10 +446,10 @@ memory words. Inside, the formats are as follows.
    * - sigma from ``chan_est``
      - 16 bits unsigned, 8 fraction bits
    * - CORDIC datapath, all passes
-     - 22 bits signed, 4 fraction bits, sample units; 17 integer bits hold
+     - 26 bits signed, 8 fraction bits, sample units; 17 integer bits hold
        the norm of [h; sigma] times the CORDIC gain
    * - r12 for q1 r12
-     - 20 bits signed, 2 fraction bits
+     - 22 bits signed, 4 fraction bits
    * - d11, d22 and every quotient
      - 16-bit mantissa in [1, 2) and 8-bit exponent
    * - rho11, rho22, k3, kb
@@ -457,18 +457,20 @@ memory words. Inside, the formats are as follows.
    * - squares, beta1, beta2, 1 - beta1
      - 25 bits unsigned, 24 fraction bits
    * - abs(w) and b into multiplier Y
-     - 18 bits, shifted by the exponent of d22 so that r22 would fill them
+     - 18 bits, taken at four fraction bits and shifted by the exponent of
+       d22 so that r22 would fill them
    * - q1 for q1 r12
      - 18 bits signed, Q1.16, rounded
    * - q1 r12 and h2 - q1 r12
-     - 20 bits signed, 2 fraction bits, rounded
+     - 22 bits signed, 4 fraction bits, rounded
    * - real multiplier operands
      - 19 bits signed
    * - complex multiplier operands
-     - 20 and 18 bits signed
+     - 22 and 18 bits signed
 
 The gain of the CORDIC (1.6468 for 12 iterations) is taken out at the output
-of every CORDIC with 2^-1 + 2^-3 - 2^-6 - 2^-9 - 2^-13 - 2^-14, which is
+of a vectoring CORDIC and behind the operand register of a rotation CORDIC,
+with 2^-1 + 2^-3 - 2^-6 - 2^-9 - 2^-13 - 2^-14, which is
 2.3e-5 low. Five terms would be 7.7e-5 high, and r22 goes through four passes
 in series, so we spend the sixth term.
 
@@ -476,18 +478,41 @@ in series, so we spend the sixth term.
 CORDIC iterations
 ^^^^^^^^^^^^^^^^^
 
-Each CORDIC does 12 micro-rotations, two a pipeline stage. A vectoring
-CORDIC leaves its angle off by up to the last micro-rotation,
-atan(2^-11) = 4.9e-4 rad. A turned vector then has an error of 4.9e-4 of its
-length (-66 dB), and over the four rotations in series that column 2 sees,
-about -55 dB. That is far below the 64-QAM EVM limit of -28 dB, so for Q1
-alone ten iterations would do. The number is set by P5 instead. There the
-angle is atan(sigma / a), about 0.03 rad at 30 dB SNR and 0.01 rad at
-40 dB, and w = -u sin(angle) carries the angle's absolute error. With 12
-iterations abs(w), and with it the SINR of stream 1, stays within about 2%
-at 30 dB, where ten would give 7%. Fourteen would cost two more adders in
-each of 12 columns per engine for little gain, because SINR above 1000
-mostly saturates the LLRs.
+Each CORDIC does 12 micro-rotations, two a pipeline stage, and a rotation
+CORDIC does four more in its last cycle. The number is set by Q1's second
+column. We form q2 = (h2 - q1 r12) d22, so an error dr12 of r12 stays in q2
+as q1 dr12 / r22, along the first column, and the equalizer's stream 2
+picks up stream 1 times dr12 r11 / r22^2. For example, at abs(H) = 4,000
+with singular values 40 apart, a tone with r11 = 3,464 has r22 = 115, and
+every sample unit of dr12 moves x2 by 0.26, against 64-QAM points 0.31
+apart. r12 must therefore hold to about 0.1 sample units, which is 5e-5
+of abs(h2) on that tone.
+
+After 12 micro-rotations a vectoring CORDIC leaves its angle off by up to
+atan(2^-11) = 4.9e-4 rad, and P1 and P2 turn h12 and h22 by that error,
+which is worth about one sample unit of r12. Past the 12th micro-rotation
+the angle left is below 2^-11 rad, so further micro-rotations turn by 2^-i
+to within 2^-36 and leave x as it is. The vectoring CORDIC finds the
+directions of micro-rotations 12 to 15 beside its gain stage, as the digits
+of y / x (three subtractions on a 13-bit slice of y). The rotation CORDIC
+applies them in one step, adding m y 2^-15 to x and taking m x 2^-15 from y
+with m = +-8 +-4 +-2 +-1, rounded once. Its gain stage sits behind the
+operand register for that reason, which keeps both latencies. A turned
+vector is then off by at most atan(2^-15) = 3.1e-5 rad. The magnitudes need
+no fine steps, as their error is second order in the angle.
+
+With four fraction bits the truncation in the micro-rotations and gain
+terms, and r12 rounded to two fraction bits, cost about as much as the
+angle. The datapath therefore carries eight fraction bits, and r12,
+q1 r12 and h2 - q1 r12 carry four. On the top-level run ``conditioning``
+(see below) the worst packet then has a mean LLR difference of 0.26 and no
+LLR off by more than 4. With six fraction bits the same packet, at
+condition 70 and 39 dB, gives 0.63 and 0.51% over 4.
+
+The fine steps serve P5 as well. There the angle is atan(sigma / a), about
+0.03 rad at 30 dB SNR and 0.01 rad at 40 dB, and w = -u sin(angle)
+carries the angle's absolute error, so abs(w), and with it the SINR of
+stream 1, holds to 0.3% at 40 dB.
 
 
 Latency and rate
@@ -582,13 +607,13 @@ other values (P1, P2, P3 and P5) moved by 4.88e-4 rad, takes the largest
 change of each result over the sixteen corners and allows twice that, for
 the magnitude passes and the gain compensation that this model leaves out.
 To that it adds the changes that 0.75 sample unit on every real part of H,
-and on every CORDIC magnitude, cause (the resolution of four fraction bits
-lost over the passes), and a rounding allowance per word: 2^-11 for Q1, plus
+and on every CORDIC magnitude, cause (a wide allowance for the rounding
+over the passes), and a rounding allowance per word: 2^-11 for Q1, plus
 (0.36 + 2^-16 abs(r12)) / r22 for column 2, 0.2% and one unit for
 beta2 r12, 1% for the reciprocals, and 1% plus 0.002 for the SINR. A scale
 word may be saturated or zero only where the reference, with its tolerance,
-lies beyond the format. Over 60 random seeds in Verilator the largest error
-was 0.89 of its tolerance, in Q1.
+lies beyond the format. Over 12 random seeds in the simulator the largest error
+was 0.72 of its tolerance, in a SINR word.
 
 The bench was seen to fail on five bad inputs, each in a copy of the files:
 a reference SINR2 5% too high (160 errors), one sign flipped in the RTL's
@@ -602,6 +627,26 @@ after the push (1,838 errors, and the buffer assertion failed). With
 and in Verilator.
 
 
+Run on ill-conditioned channels
+^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^
+
+The unit bench's tolerance grows with the conditioning of a tone, so it
+cannot hold Q1's second column as tightly as ill-conditioned channels need.
+The top-level testbench's run ``conditioning`` does that at the ports. Its
+13 packets of three data symbols come from ``model/cases_conditioning.py``
+into ``tests/conditioning``: 64-QAM on data tones H = U diag(s1, s2) V^H
+with random unitary U and V, abs(H) = 4,000 and s1 / s2 from 20 to 70, at
+35 to 42 dB (39 dB is a noise variance of 1,007), QPSK at condition 40,
+and two random multipath channels at 39 dB. The pilot tones of the
+conditioned packets are well conditioned and free of noise. Every packet is
+held to the accuracy rule of the interface specification (section "LLRs"),
+and the run checks the counters as the workload does. ``make
+bench-conditioning`` checks the case files against their generator and runs
+it. ``make unit-fault-conditioning`` runs it on a copy of the RTL with the
+22-bit datapath (``tests/unit/faults/qr_coarse_r12.patch``), where it must
+fail with the mean LLR difference of packet 0 over 1.0.
+
+
 Size and timing
 ^^^^^^^^^^^^^^^
 
@@ -609,13 +654,10 @@ Cell counts come from synthesis of ``qr_unit`` with the settings of the
 block's synthesis script (registers kept, the same cell restrictions) and a
 7.143 ns clock with the block's 0.2143 ns uncertainty and 5% derating, at the
 slow corner (1.08 V, 125 C). The module counts come from a second run with
-the hierarchy kept. Slacks in the unit come from static timing of the flat
-netlist with the slow library, ideal clocks and no wires. Slacks after
-placement come from ``make place`` and ``make timing`` for the whole block in
-functional mode, whose worst path lay in the QR in both runs below, and the
-endpoint counts from a report of the same placed database limited to the
-QR's registers. The earlier design, with the slot decoded from a three-bit
-count, is given for comparison.
+the hierarchy kept. Slacks in the unit come from the same synthesis, with
+ideal clocks and wires estimated from the area. Slacks after placement come
+from ``make place`` for the whole block and a report of the placed database
+in functional mode at the slow corner, limited to the QR's registers.
 
 .. list-table:: Synthesis of ``qr_unit``
    :header-rows: 1
@@ -624,91 +666,98 @@ count, is given for comparison.
      - cells
      - registers
    * - ``cordic_vector``, engine A
-     - 3,521
-     - 285
+     - 4,664
+     - 337
    * - ``cordic_vector``, engine B
-     - 2,805
-     - 285
+     - 3,915
+     - 354
    * - ``cordic_rotate``
-     - 3,768
-     - 319
+     - 7,108
+     - 430
    * - ``cordic_gain``, four stages
-     - 1,482
-     - 86
+     - 2,167
+     - 102
    * - ``qr_complex_multiplier``
-     - 6,991
-     - 498
+     - 7,595
+     - 513
    * - ``qr_multiplier``, X and Y
-     - 3,769
+     - 3,924
      - 248
    * - ``qr_divider``
-     - 3,085
+     - 3,201
      - 458
    * - own logic of ``qr_unit``
-     - 11,138
-     - 2,430
+     - 7,454
+     - 2,495
    * - ``qr_unit`` flat
-     - 36,697
-     - 4,609
+     - 39,936
+     - 4,937
 
-.. list-table:: Before and after
+The precision of the CORDIC datapath costs the following, against a 22-bit
+datapath with four fraction bits, twelve micro-rotations and r12 at two
+fraction bits, which misses the accuracy rule on ill-conditioned channels.
+
+.. list-table:: Cost of the datapath precision
    :header-rows: 1
 
    * - figure
-     - decoded slot
-     - slot rings
-   * - cells, flat
-     - 37,139
-     - 36,697
-   * - registers
-     - 4,717
+     - 22 bits, 12 steps
+     - 26 bits, 12 + 4 steps
+   * - cells of ``qr_unit``, flat
+     - 33,816
+     - 39,936
+   * - registers of ``qr_unit``
      - 4,609
-   * - area
-     - 556,701 um^2
-     - 533,906 um^2
-   * - latency to the first count
-     - 108 cycles
-     - 107 cycles
-   * - worst slack in the unit, QR's own logic
-     - 1.40 ns
-     - 1.46 ns
-   * - worst slack in the unit, arithmetic stages
-     - 1.07 ns
-     - 1.04 ns
-   * - QR endpoints below 0 after placement
-     - 267
-     - 2
-   * - QR endpoints below 0.5 ns after placement
-     - 569
-     - 94
+     - 4,937
+   * - cells of the block
+     - 78,331
+     - 84,335
+   * - worst slack in the unit
+     - 0.13 ns
+     - 0.13 ns
    * - worst QR slack after placement
-     - -2.05 ns
-     - -0.10 ns
+     - -0.03 ns
+     - 0.02 ns
+   * - QR endpoints below 0.5 ns after placement
+     - 9
+     - 4
+   * - worst packet of run ``conditioning``: mean, share over 4
+     - 2.20, 15.0%
+     - 0.26, 0%
 
-The unit figures did not show the fault. After placement the decoders of the
-slot count reached hundreds of multiplexer inputs across the QR, and the
-paths from the slot through the shifts of the scaled products lost more than
-2 ns in buffer trees and long wires. Now no path decodes the slot, and the
-worst QR paths after placement are single pipeline stages of the CORDIC
-engines and multipliers, within 0.2 ns of zero from one netlist to the next.
-Synthesis sizes every adder to its own estimate of the layout, so these
-stages show 1.0 to 1.5 ns in the unit whatever their depth. A stage with a
-single 22-bit addition shows the same, so further pipelining would only add
-registers. A margin in synthesis does raise them: with the clock taken
-0.9 ns shorter for synthesis alone, every register-to-register path of the
-unit showed at least 1.75 ns, for 2% more cells.
+Most of the growth lies in ``cordic_rotate``, whose fine step adds two
+sums of five terms and whose gain stage needs an operand register of its
+own. The paths that decide the QR's timing after placement are single
+pipeline stages of the CORDIC engines and multipliers. Synthesis sizes every
+adder to its own estimate of the layout, so these stages show about the
+same slack in the unit whatever their width. The scaled magnitudes for
+multiplier Y are an exception: the shifter behind the divider's exponent
+grew with the eight fraction bits and lost 1.1 ns after placement, so it
+takes four fraction bits only.
 
-The QR is three times the 11,000 cells of the plan's size estimate. The
-estimate's parts do not hold at this precision: three 22-bit CORDICs with
-their gain stages take 11,600, and a complex multiplier for 20 by 18 bits
-takes 7,000. Most of the own logic's registers carry results across the
-schedule for as long as their last user needs them, r12 and 1/r11 above all,
-whose users wait for r22 at the end of engine B's four passes.
+The slot rings replace a three-bit slot count whose decoders reached
+hundreds of multiplexer inputs across the QR. On the 22-bit datapath, in a
+synthesis whose counts ran higher than the ones above, they took the worst
+QR slack after placement from -2.05 ns to -0.10 ns and the QR endpoints
+below 0.5 ns from 569 to 94, for 442 fewer cells. The unit figures did not
+show that fault, as the paths from the slot through the shifts of the scaled
+products lost their time in buffer trees and long wires. A margin in
+synthesis does raise the unit figures: with the clock taken 0.9 ns shorter
+for synthesis alone, every register-to-register path of the unit showed at
+least 1.75 ns, for 2% more cells.
+
+The QR is more than three times the 11,000 cells of the plan's size
+estimate. The estimate's parts do not hold at this precision: three 26-bit
+CORDICs with their gain and fine stages take 17,900, and a complex
+multiplier for 22 by 18 bits takes 7,600. Most of the own logic's registers
+carry results across the schedule for as long as their last user needs
+them, r12 and 1/r11 above all, whose users wait for r22 at the end of
+engine B's four passes.
 
 Known limits
 ^^^^^^^^^^^^
 
-Precision follows the CORDIC angle step and the four fraction bits. Near a
+Precision follows the CORDIC angle step and the eight fraction bits. Near a
 rank-one channel at very high SNR the SINR of the weaker stream rests on a
 small residual that the angle step blurs. With columns exactly parallel,
 abs(h) near 600 and sigma 2 (about 50 dB), SINR1 came out several times too
