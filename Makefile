@@ -264,6 +264,7 @@ signoff: $(FINAL_TARGET) views
 	$(MAKE) unit || status=1; \
 	$(MAKE) slope-long || status=1; \
 	$(MAKE) slope-flag-check || status=1; \
+	$(MAKE) top-runs top-runs-netlist || status=1; \
 	$(MAKE) routed-checks OWN_BUILD=build/own || status=1; \
 	$(MAKE) power-groups OWN_BUILD=build/own CHECK_LAYOUT=routed || status=1; \
 	$(MAKE) rail-segments RAIL_LAYOUT=final || status=1; \
@@ -299,6 +300,8 @@ PYTHON ?= python3
 model-check:
 	$(PYTHON) model/test_model.py
 	$(PYTHON) -m model.cases --out tests/cases --check
+	$(PYTHON) -m model.cases_tracking --out tests/tracking --check
+	$(PYTHON) -m model.cases_conditioning --out tests/conditioning --check
 
 # sign-off groups that need only the sources
 SIGNOFF_FUNCTION = lock,design,bench,mutants,coverage
@@ -307,7 +310,7 @@ signoff-function:
 	signoff run signoff/mdet.toml --only $(SIGNOFF_FUNCTION) -j $(THREADS) --out build/signoff/function
 
 # continuous integration: the README's test command
-CI_STEPS = model-check unit unit-faults signoff-function ci-flow early reset-x scan-flush
+CI_STEPS = model-check unit unit-faults top-runs signoff-function ci-flow early reset-x scan-flush
 .PHONY: ci ci-steps
 ci: $(CI_STEPS)
 

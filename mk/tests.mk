@@ -55,19 +55,12 @@ unit-fault-slope-sum:
 	$(PYTHON) tests/unit/track_vectors.py --out $(TESTS_VECTORS)
 	@$(call fault_run,slope_sum_bit3,tests/unit/faults/pilot_track_sum_bit3.patch,tests/unit/track.f,track_tb,^ERROR .* corrected phase cpe .* model,+vectors=$(TESTS_VECTORS))
 
-# Top-level runs of the FFT reset's effect on the LLR port and of an HT-LTF2
-# without its HT-LTF1, on the sources and in fault runs on a copy
+# file list of the top-level bench on the sources, for the fault runs below
 TOP_RESETS_LIST = $(FAULTS)/top_bench.f
 
 $(TOP_RESETS_LIST): tests/slope_flag/rtl.f rtl/files.f
 	mkdir -p $(FAULTS)
 	cat $^ > $@
-
-.PHONY: top-resets
-top-resets: $(TOP_RESETS_LIST)
-	mkdir -p $(TESTS_LOGS)
-	$(SIM_UNIT) $(TOP_RESETS_LIST) mdet_tb 1 $(TESTS_LOGS)/fft_reset_llr.log $(SIM_THREADS) +test=fft_reset_llr
-	$(SIM_UNIT) $(TOP_RESETS_LIST) mdet_tb 1 $(TESTS_LOGS)/ltf2_alone.log $(SIM_THREADS) +test=ltf2_alone
 
 .PHONY: unit-fault-llr-flush unit-fault-cut-symbol unit-fault-ltf2-alone
 unit-faults: unit-fault-llr-flush unit-fault-cut-symbol unit-fault-ltf2-alone
@@ -126,26 +119,34 @@ unit-faults: unit-fault-long-stall
 unit-fault-long-stall:
 	@$(call fault_run,long_stall_gap_modulo_128,tests/unit/faults/pilot_track_gap_modulo_128.patch,rtl/files.f,mdet_tb,^ERROR .* data symbol [0-9]* of tests/tracking/long_stall.stim .* but bit,-f tests/tracking/bench.f $(SIM_THREADS) +test=long_stall)
 
-# Top-level run of the long stall, after a check that its case files match
-# their generator
-.PHONY: bench-long-stall
-bench-long-stall:
-	mkdir -p $(TESTS_LOGS)
-	$(PYTHON) -m model.cases_tracking --out tests/tracking --check
-	$(SIM_UNIT) rtl/files.f mdet_tb 1 $(TESTS_LOGS)/long_stall.log -f tests/tracking/bench.f $(SIM_THREADS) +test=long_stall
-
-# Ill-conditioned channels at high SNR in the top-level testbench, with the
-# case files of their own generator
+# the conditioning packets, for the fault run below
 CONDITIONING = tests/conditioning
 CONDITIONING_RUN = -f $(CONDITIONING)/bench.f $(SIM_THREADS) +test=conditioning +cases=$(CONDITIONING)
-
-.PHONY: bench-conditioning
-bench-conditioning:
-	mkdir -p $(TESTS_LOGS)
-	$(PYTHON) -m model.cases_conditioning --out $(CONDITIONING) --check
-	$(SIM_UNIT) rtl/files.f mdet_tb 1 $(TESTS_LOGS)/conditioning.log $(CONDITIONING_RUN)
 
 # The QR's CORDIC with twelve micro-rotations and four fraction bits, and r12
 # at two, which leaves too much of Q1's first column in its second
 unit-fault-conditioning:
 	@$(call fault_run,qr_coarse_r12,tests/unit/faults/qr_coarse_r12.patch,rtl/files.f,mdet_tb,^ERROR .* packet 0: mean LLR difference .* is over 1.0,$(CONDITIONING_RUN))
+
+# top-level runs outside the sign-off bench
+# Sign-off's bench takes at most twelve runs, so these run here: on the RTL
+# in CI, and on the final netlist under make signoff.
+TOP_RUNS = fft_reset_llr ltf2_alone counter_resets long_stall conditioning
+TOP_RUNS_DIR = $(OWN_BUILD)/top_runs
+TOP_RUNS_NETLIST ?= $(FINAL).v
+
+.PHONY: top-runs top-runs-netlist
+top-runs: $(CHECK_RTL_FILES)
+	mkdir -p $(TOP_RUNS_DIR)
+	status=0; for run in $(TOP_RUNS); do \
+		{ $(call own_run,$(SIM_UNIT) tests/slope_flag/rtl.f mdet_tb 1 $(TOP_RUNS_DIR)/rtl_$$run.log \
+			-f $(CHECK_RTL_FILES) $(SIM_THREADS) +test=$$run,top-runs $$run); } || status=1; \
+	done; exit $$status
+
+top-runs-netlist:
+	test -f $(TOP_RUNS_NETLIST) || { echo "FAIL top-runs-netlist: no netlist $(TOP_RUNS_NETLIST)"; exit 1; }
+	mkdir -p $(TOP_RUNS_DIR)
+	status=0; for run in $(TOP_RUNS); do \
+		{ $(call own_run,$(SIM_UNIT) tests/slope_flag/netlist.f mdet_tb 1 $(TOP_RUNS_DIR)/netlist_$$run.log \
+			$(TOP_RUNS_NETLIST) $(SIM_THREADS) +test=$$run,top-runs-netlist $$run); } || status=1; \
+	done; exit $$status

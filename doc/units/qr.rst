@@ -640,8 +640,8 @@ with random unitary U and V, abs(H) = 4,000 and s1 / s2 from 20 to 70, at
 and two random multipath channels at 39 dB. The pilot tones of the
 conditioned packets are well conditioned and free of noise. Every packet is
 held to the accuracy rule of the interface specification (section "LLRs"),
-and the run checks the counters as the workload does. ``make
-bench-conditioning`` checks the case files against their generator and runs
+and the run checks the counters as the workload does. ``make model-check``
+checks the case files against their generator, and ``make top-runs`` runs
 it. ``make unit-fault-conditioning`` runs it on a copy of the RTL with the
 22-bit datapath (``tests/unit/faults/qr_coarse_r12.patch``), where it must
 fail with the mean LLR difference of packet 0 over 1.0.
