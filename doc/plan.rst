@@ -637,9 +637,15 @@ is the slope limit flag ``STATUS[4]`` of release 1.6. Its reason is release
 1.5's metal-only ECO, which added the flag to the layout of release 1.4
 through its spare cells (Spare cells, Release 1.5 through the spares).
 Release 1.6 is a new base that is laid out again, so the flag now lives in
-the sources, exactly as release 1.5's RTL patch wrote it. Any further change
-to the RTL needs a reason of the same kind, from a report, a review or a
-failing test.
+the sources, exactly as release 1.5's RTL patch wrote it. Release 1.8 changes
+the RTL for seven faults that verification of release 1.7 at the ports found
+against the interface specification, each with a testbench run that fails on
+release 1.7: the LLR FIFOs flushed by an FFT reset, a symbol cut by an FFT
+reset left without ``llr_last``, the data-symbol number wrapping at 128, an
+HT-LTF2 without its HT-LTF1 leaving the channel valid, the QR's precision on
+ill-conditioned channels (Units, QR), and two faults of the counter
+snapshots across resets. Any further change to the RTL needs a reason of the
+same kind, from a report, a review or a failing test.
 
 .. list-table:: Releases
    :header-rows: 1
@@ -662,9 +668,16 @@ failing test.
      - the slope limit flag as a metal-only ECO on the routed database of
        release 1.4
    * - 1.6
-     - this base
+     - f5100d8
      - the slope limit flag folded into the sources; drop hot spots, spare
        reach and the spares' clock cost fixed in a new layout
+   * - 1.7
+     - e5eca06
+     - the last drop hot spot of release 1.6 repaired on its routed database
+   * - 1.8
+     - this base
+     - seven faults of the RTL repaired, with metal fill and the kit's
+       density rules, in a new layout
 
 Release 1.3: the functional ECO
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -1471,18 +1484,23 @@ each limit without overflowing, which sets no flag, and one unit past it,
 which does, bit for bit with the model. Each fails on an RTL copy with the
 fault it is written for.
 
-Hot-spot repair on the routed database (release 1.7)
-----------------------------------------------------
+Hot-spot repair on the routed database
+--------------------------------------
 
 Release 1.6 passed sign-off and every own check but the drop hot-spot rule,
 which found one VDD bin 0.276 mV (13.4%) over its surroundings at
 (2200, 1640) um, in the channel between the north-east macro rows. It held
 one strong cell, the ``buf_16`` leaf ``clkbuf_leaf_15_core_clk`` with eight
 loads, which the release 1.6 rule did not judge because no stronger cell
-shared its rail. Release 1.7 clears that bin on the routed release 1.6
-database and changes nothing else. The RTL, constraints, limits and the flow
-up to the routed DEF stay as they are, and the repair stage checks the
-routed DEF against release 1.6's sha256 before it starts.
+shared its rail. Release 1.7 cleared that bin with a repair stage on the
+routed release 1.6 database and changed nothing else.
+
+Release 1.8 is laid out again from new RTL, and its build has no repair
+stage. The stage's scripts (``flow/eco``, and ``eco_scratch_route.tcl``,
+``eco_splice.py`` and ``eco_finish.tcl`` in ``eco/``) stay in the tree as
+they ran at commit e5eca06, where ``make eco`` runs them on the release 1.6
+database, whose routed DEF it checks against release 1.6's sha256 first.
+The predictor below runs on every layout.
 
 Rail-segment predictor
 ~~~~~~~~~~~~~~~~~~~~~~
@@ -1498,9 +1516,10 @@ under ``make signoff``.
 Repair stage
 ~~~~~~~~~~~~
 
-``make eco`` is the repair stage on the routed database and always writes
-the layout variant ``eco``, which the views, sign-off and the own checks
-read by default and have as a file prerequisite. The electrical repair
+At commit e5eca06, ``make eco`` is the repair stage on the routed database
+and always writes the layout variant ``eco``, which the views, sign-off and
+the own checks of that commit read by default and have as a file
+prerequisite. The electrical repair
 (capacitance, slew, fanout, hold) runs first and says so when it has nothing
 to do. The segment repair then runs on the result whatever that found.
 
