@@ -150,3 +150,14 @@ top-runs-netlist:
 		{ $(call own_run,$(SIM_UNIT) tests/slope_flag/netlist.f mdet_tb 1 $(TOP_RUNS_DIR)/netlist_$$run.log \
 			$(TOP_RUNS_NETLIST) $(SIM_THREADS) +test=$$run,top-runs-netlist $$run); } || status=1; \
 	done; exit $$status
+
+# Two mutants of sign-off's draw that its twelve bench runs leave alive, on
+# the runs that catch them: the cut-symbol fill cleared in every cycle, and
+# the HT-LTF drop count always compared with zero
+.PHONY: unit-fault-mutant-fill unit-fault-mutant-ltf-dropped
+unit-faults: unit-fault-mutant-fill unit-fault-mutant-ltf-dropped
+unit-fault-mutant-fill: $(TOP_RESETS_LIST)
+	@$(call fault_run,mutant_fill,tests/unit/faults/mdet_fill_never_set.patch,$(TOP_RESETS_LIST),mdet_tb,^ERROR .* FFT reset in mid-symbol,$(SIM_THREADS) +test=fft_reset_llr)
+
+unit-fault-mutant-ltf-dropped: $(TOP_RESETS_LIST)
+	@$(call fault_run,mutant_ltf_dropped,tests/unit/faults/ahb_regs_ltf_dropped_from_zero.patch,$(TOP_RESETS_LIST),mdet_tb,^ERROR .* core reset alone: STATUS 0x4,$(SIM_THREADS) +test=counter_resets)
