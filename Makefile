@@ -206,6 +206,16 @@ pin-table:
 	$(PYTHON) scripts/pin_table.py $(VIEWS)/mdet.lef > doc/integration_pins.rst.new
 	mv doc/integration_pins.rst.new doc/integration_pins.rst
 
+# clock figures of the integration notes, from the hand-off views, the
+# sign-off run and the clock report of the final layout
+CLOCK_TABLE_RUN ?= the release build
+.PHONY: clock-table
+clock-table:
+	$(PYTHON) scripts/clock_table.py --views $(VIEWS) --report build/signoff/mdet/report.json \
+		--clock-log $(BUILD)/clock_report_final.log --def $(FINAL).def --run "$(CLOCK_TABLE_RUN)" \
+		--floorplan-log $(BUILD)/floorplan_final.log --spares $(SPARE_RECORD) \
+		--clocks-out doc/integration_clocks.rst --budget-out doc/integration_budget.rst
+
 # core clock insertion and skew, after the tree (CLOCK_STAGE=cts) or on the
 # extracted final layout
 CLOCK_STAGE ?= final
@@ -256,7 +266,8 @@ signoff: $(FINAL_TARGET) views
 	$(MAKE) tap-check IR_DIR=build/signoff/mdet/ir || status=1; \
 	$(MAKE) clock-report CLOCK_STAGE=final || status=1; \
 	$(MAKE) sram-hold || status=1; \
-	$(PYTHON) scripts/check_floorplan.py $(FINAL).def flow/config.mk || status=1; \
+	$(PYTHON) scripts/check_floorplan.py $(FINAL).def flow/config.mk > $(BUILD)/floorplan_final.log || status=1; \
+	cat $(BUILD)/floorplan_final.log; \
 	$(MAKE) spare-report SPARE_LAYOUT=final || status=1; \
 	$(MAKE) spare-window SPARE_WINDOW_SPEF_slow=build/signoff/mdet/parasitics/slow_1p08V_125C.spef \
 		SPARE_WINDOW_SPEF_fast=build/signoff/mdet/parasitics/fast_1p32V_m40C.spef || status=1; \

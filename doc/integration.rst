@@ -239,30 +239,26 @@ as asynchronous and time no path between them through the block.
      - frequency
      - edge
      - pin centre (um)
-     - flops
    * - ``core_clk``
      - 140 MHz
      - west
      - y 907.62
-     - 12,336 (229 of them spare), and 26 SRAM clock pins
    * - ``fft_clk``
      - 80 MHz
      - west
      - y 908.46
-     - 277 (22 spare)
    * - ``fabric_clk``
      - 50 MHz, also TCK
      - north
      - x 1,338.72
-     - 293 (7 spare)
 
 ``core_clk`` reaches the three root clock gates first, and then a tree over
-the whole die, with 804 register-level gates at its leaves (mdet floorplan,
-power grid and clock plan, section Clock tree). The gates stand beside its pin at the west edge, at x 30.24 um and
-five rows apart (y 888.30, 907.20 and 926.10 um), so that the first buffers
-of the three trees do not crowd one spot of the supply grid. ``fft_clk`` and
-``fabric_clk`` serve only the logic near the west edge and near the north
-and south pins.
+the whole die, with the register-level gates at its leaves (mdet floorplan,
+power grid and clock plan, section Clock tree). The root gates stand in the
+row of the pin at the west edge, 80 um apart, so that each sits in a strap
+interval of its own and the first buffers of the three trees do not crowd
+one spot of the supply grid. ``fft_clk`` and ``fabric_clk`` serve only the
+logic near the west edge and near the north and south pins.
 
 The chip balances its clock tree against the block's insertion delay. Two
 figures are given for each clock and corner.
@@ -273,59 +269,9 @@ figures are given for each clock and corner.
   points (hand-off timing views of the same layout).
 * The sign-off measured the mean arrival at the block's registers, with each
   clock pin driven by a ``sg13g2_buf_2``. The port budgets below count from
-  this mean. The buffer adds its own delay, so these figures lie above the
-  models' latest arrival, by 0.10 to 0.19 ns at the slow corner and 0.02 to
-  0.12 ns at the others.
+  this mean, which includes the buffer's own delay.
 
-.. list-table:: Insertion delay (ns)
-   :header-rows: 1
-
-   * - clock
-     - corner
-     - model, earliest to latest
-     - sign-off mean arrival
-   * - ``core_clk``
-     - slow
-     - 1.591 to 1.780
-     - 1.935
-   * - ``core_clk``
-     - typical
-     - 1.043 to 1.185
-     - 1.281
-   * - ``core_clk``
-     - fast
-     - 0.720 to 0.841
-     - 0.906
-   * - ``fft_clk``
-     - slow
-     - 0.785 to 0.825
-     - 1.012
-   * - ``fft_clk``
-     - typical
-     - 0.528 to 0.553
-     - 0.670
-   * - ``fft_clk``
-     - fast
-     - 0.380 to 0.399
-     - 0.478
-   * - ``fabric_clk``
-     - slow
-     - 0.467 to 0.474
-     - 0.577
-   * - ``fabric_clk``
-     - typical
-     - 0.315 to 0.321
-     - 0.371
-   * - ``fabric_clk``
-     - fast
-     - 0.223 to 0.228
-     - 0.252
-
-``make clock-report`` on the same layout measured ``core_clk`` at the slow
-corner on the extracted layout, driven as in the sign-off: 12,099 sinks
-(SRAM clock pins included) from 1.720 to 1.909 ns, a skew of 0.189 ns against
-the specification's 3.0 ns and 0.6 ns. The registers behind the ports stay
-within 0.075 ns of their clock's mean arrival at every corner.
+.. include:: integration_clocks.rst
 
 
 Port budgets
@@ -335,10 +281,11 @@ Each input delay is the time that the chip's logic outside the block may
 take after the clock edge, and each output delay the time that it needs
 before the next edge. Both count from the clock edge as it arrives at the
 block's registers, which is the mean arrival above, not from the edge at the
-clock pin. For example, an FFT sample launched by a chip flop on ``fft_clk``
-must reach its pin within 5.0 ns of the ``fft_clk`` edge as the block's
-registers see it, 1.012 ns after the edge at the pin at the slow corner. The
-minimum delays are 0, so the chip must also hold each input until that edge
+clock pin.
+
+.. include:: integration_budget.rst
+
+The minimum delays are 0, so the chip must also hold each input until that edge
 has passed. The figures are those of the block's constraints in the
 functional, capture and mbist modes.
 
