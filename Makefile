@@ -160,10 +160,21 @@ $(FLOW_RESULTS)/5_route.odb: $(FLOW_RESULTS)/4_cts.odb
 	$(FLOW) route
 
 # final database, DEF, netlist, SPEF and the merged GDS
+# Metal fill is drawn in the database by the flow's fill step. Activ fill goes
+# into the merged GDS alone, because the database has no Activ layer.
+FILL_RULES = $(abspath flow/fill.json)
+ACTIV_FILL = $(PYTHON) flow/scripts/activ_fill.py
+# $(call unfilled_base,DIR): the routed base without its metal fill, as
+# DIR/6_final.def and DIR/6_final.odb. An edit starts from it, since the fill
+# left where fill cells stood blocks the pins of a cell placed there.
+unfilled_base = mkdir -p $(1) && sed '/^FILLS /,/^END FILLS/d' $(BASE_FINAL).def > $(1)/6_final.def && \
+	{ MDET_ODB=$(BASE_FINAL).odb MDET_OUT_ODB=$(1)/6_final.odb $(PNR_RUN) flow/scripts/fill_strip.tcl \
+		> $(1)/strip.log 2>&1 || { tail -5 $(1)/strip.log; exit 1; }; }
 gds: $(FLOW_RESULTS)/6_final.gds
 
-$(FLOW_RESULTS)/6_final.gds: $(FLOW_RESULTS)/5_route.odb
+$(FLOW_RESULTS)/6_final.gds: $(FLOW_RESULTS)/5_route.odb $(FILL_RULES) flow/scripts/activ_fill.py
 	$(FLOW) finish
+	$(ACTIV_FILL) $(FLOW_RESULTS)/6_1_merged.gds $@
 
 # hand-off views: GDS, LEF, Liberty at each corner, netlist, SPEF and SDC
 # The layout that the views, the clock report, the own checks and sign-off
@@ -181,8 +192,13 @@ $(FINAL).odb $(FINAL).spef: $(call own_layout,$(FINAL_TARGET)) ;
 # (flow/eco/segment_repair.py) both run, and the stage always writes the
 # variant "eco", unchanged when neither finds anything to repair. Changed
 # nets are routed in a scratch session and spliced, never by detailed
-# routing of the whole database. The routed base must be release 1.6's.
+# routing of the whole database. The stage starts from the routed base
+# without its metal fill, which must be release 1.6's, and draws the fill
+# again at its end.
 REPAIR_BASE_SHA256 ?= 4867ef9119c39d84845f48ec582ea9252057c13711e1d5f6ccef1ed79e5797a9
+REPAIR_START = $(ECO_DIR)/base
+REPAIR_FILL_SCRIPTS = flow/scripts/fill_strip.tcl flow/scripts/refill.tcl flow/scripts/fill_keep_out.tcl \
+	flow/scripts/fill_done.tcl flow/scripts/activ_fill.py
 ECO_DIR = $(BUILD)/eco
 ECO_RESULTS = $(FLOW_WORK)/results/ihp-sg13g2/mdet/eco
 ELECTRICAL_RESULTS = $(FLOW_WORK)/results/ihp-sg13g2/mdet/eco_electrical
@@ -201,11 +217,12 @@ REPAIR_ROUTING = MDET_ECO_BOTTOM_LAYER=Metal2 MDET_ECO_TOP_LAYER=Metal4 MDET_ECO
 .PHONY: eco
 eco: $(ECO_RESULTS)/6_final.gds
 
-$(ECO_RESULTS)/6_final.gds: $(FLOW_RESULTS)/6_final.gds $(REPAIR_SCRIPTS) constraints/mdet_flow.sdc
-	@$(call def_checksum,$(BASE_FINAL).def,$(REPAIR_BASE_SHA256))
+$(ECO_RESULTS)/6_final.gds: $(FLOW_RESULTS)/6_final.gds $(REPAIR_SCRIPTS) $(REPAIR_FILL_SCRIPTS) constraints/mdet_flow.sdc
 	rm -rf $(ECO_DIR) $(ECO_RESULTS) $(ELECTRICAL_RESULTS) $(FLOW_WORK)/results/ihp-sg13g2/mdet/eco_try*
 	mkdir -p $(ECO_DIR)/electrical $(ECO_RESULTS)
-	$(REPAIR_ENV) MDET_ODB=$(BASE_FINAL).odb MDET_SPEF=$(BASE_FINAL).spef MDET_SDC=constraints/mdet_flow.sdc \
+	$(call unfilled_base,$(REPAIR_START))
+	@$(call def_checksum,$(REPAIR_START)/6_final.def,$(REPAIR_BASE_SHA256))
+	$(REPAIR_ENV) MDET_ODB=$(REPAIR_START)/6_final.odb MDET_SPEF=$(BASE_FINAL).spef MDET_SDC=constraints/mdet_flow.sdc \
 		MDET_ECO_DEF=$(ECO_DIR)/electrical/repaired.def MDET_ECO_NETS=$(ECO_DIR)/electrical/nets.txt \
 		$(PNR_RUN) flow/eco/eco.tcl > $(ECO_DIR)/electrical/eco.log 2>&1 \
 		|| { tail -20 $(ECO_DIR)/electrical/eco.log; exit 1; }
@@ -225,7 +242,7 @@ $(ECO_RESULTS)/6_final.gds: $(FLOW_RESULTS)/6_final.gds $(REPAIR_SCRIPTS) constr
 		$(FLOW) FLOW_VARIANT=eco_electrical do-6_report > $$dir/report.log 2>&1 || { tail -5 $$dir/report.log; exit 1; }; \
 		echo "$(ELECTRICAL_RESULTS)/6_final $$dir/spliced.def" > $$dir/start.txt; \
 	else \
-		echo "$(BASE_FINAL) $(BASE_FINAL).def" > $$dir/start.txt; \
+		echo "$(BASE_FINAL) $(REPAIR_START)/6_final.def" > $$dir/start.txt; \
 	fi
 	$(call rail_virus,$(BASE_FINAL).v,$(ECO_DIR)/virus)
 	read stem start_def < $(ECO_DIR)/electrical/start.txt; \
@@ -235,12 +252,16 @@ $(ECO_RESULTS)/6_final.gds: $(FLOW_RESULTS)/6_final.gds $(REPAIR_SCRIPTS) constr
 	spliced=$$(sed -n 2p $(ECO_DIR)/segments/kept/layout.txt); \
 	$(REPAIR_ENV) MDET_ECO_DEF=$$spliced MDET_ECO_ODB=$(ECO_RESULTS)/6_1_fill.odb MDET_ECO_DIR=$(ECO_DIR) \
 		$(PNR_RUN) eco/eco_finish.tcl > $(ECO_DIR)/finish.log 2>&1 || { tail -5 $(ECO_DIR)/finish.log; exit 1; }; \
-	if cmp -s $$spliced $(BASE_FINAL).def; then \
+	if cmp -s $$spliced $(REPAIR_START)/6_final.def; then \
 		echo "eco: nothing repaired, the variant eco is the routed base layout unchanged"; \
 	else echo "eco: the variant eco is written from $$spliced"; fi
 	grep '^eco' $(ECO_DIR)/finish.log
+	RESULTS_DIR=$(ECO_RESULTS) MDET_SCRIPTS=$(abspath flow/scripts) FILL_CONFIG=$(FILL_RULES) \
+		$(PNR_RUN) flow/scripts/refill.tcl > $(ECO_DIR)/refill.log 2>&1 || { tail -5 $(ECO_DIR)/refill.log; exit 1; }
+	grep '^fill' $(ECO_DIR)/refill.log
 	cp $(BASE_FINAL).sdc $(ECO_RESULTS)/6_1_fill.sdc
 	$(FLOW) FLOW_VARIANT=eco do-6_report do-gds
+	$(ACTIV_FILL) $(ECO_RESULTS)/6_1_merged.gds $(ECO_RESULTS)/6_final.gds
 	rm -rf $(ELECTRICAL_RESULTS) $(FLOW_WORK)/results/ihp-sg13g2/mdet/eco_try*
 
 VIEWS = $(BUILD)/views
@@ -296,6 +317,38 @@ sram-hold:
 		$(POWER_RUN) scripts/sram_hold.tcl > $(BUILD)/sram_hold.log 2>&1; \
 		status=$$?; grep -E '^(sram hold|FAIL)' $(BUILD)/sram_hold.log; exit $$status
 
+# setup and hold of every mode with the metal fill extracted, which sign-off's
+# extraction leaves out
+FILL_TIMING = $(BUILD)/fill_timing
+FILL_TIMING_RUN = FLOW_HOME=$(FLOW_HOME) PDK_ROOT=$(PDK_ROOT) MDET_ODB=$(FINAL).odb $(PNR_RUN) scripts/fill_timing.tcl
+.PHONY: fill-timing fill-timing-fault
+fill-timing: $(call own_layout,$(FINAL_TARGET))
+	@$(call require_files,fill-timing,$(FINAL).odb)
+	rm -rf $(FILL_TIMING)
+	mkdir -p $(FILL_TIMING)
+	status=0; \
+	for mode in $(MODES); do \
+		MDET_SDC=constraints/mdet_$$mode.sdc MDET_OUT=$(FILL_TIMING) $(FILL_TIMING_RUN) \
+			> $(FILL_TIMING)/$$mode.log 2>&1 || status=1; \
+		grep -E '^(fill timing|FAIL)|Error' $(FILL_TIMING)/$$mode.log || echo "FAIL fill timing $$mode: no result"; \
+	done; exit $$status
+
+# the check on a core clock with 1 ns of setup uncertainty; passes when the
+# check fails on it
+fill-timing-fault: $(call own_layout,$(FINAL_TARGET))
+	@$(call require_files,fill-timing-fault,$(FINAL).odb)
+	rm -rf $(FILL_TIMING)_fault
+	mkdir -p $(FILL_TIMING)_fault
+	printf 'source constraints/mdet_func.sdc\nset_clock_uncertainty -setup 1.0 [get_clocks core_clk]\n' \
+		> $(FILL_TIMING)_fault/mdet_tight.sdc
+	if MDET_SDC=$(FILL_TIMING)_fault/mdet_tight.sdc MDET_OUT=$(FILL_TIMING)_fault $(FILL_TIMING_RUN) \
+		> $(FILL_TIMING)_fault/tight.log 2>&1; then \
+		echo "FAIL fill-timing-fault: the check passed a core clock with 1 ns of uncertainty"; exit 1; fi
+	grep -E '^(fill timing|FAIL)' $(FILL_TIMING)_fault/tight.log
+	grep -q '^FAIL fill timing tight' $(FILL_TIMING)_fault/tight.log \
+		|| { echo "FAIL fill-timing-fault: the check failed without a slack"; exit 1; }
+	echo "PASS fill-timing-fault: the check failed on negative slack"
+
 # pictures of the final layout: cells by unit for the README, and the supply grid
 # They read whatever final DEF is there and rebuild nothing, so that
 # FLOW_WORK can point at another build's flow folder.
@@ -324,6 +377,7 @@ signoff: $(FINAL_TARGET) views
 	$(MAKE) tap-check IR_DIR=build/signoff/mdet/ir || status=1; \
 	$(MAKE) clock-report CLOCK_STAGE=final || status=1; \
 	$(MAKE) sram-hold || status=1; \
+	$(MAKE) fill-timing || status=1; \
 	$(PYTHON) scripts/check_floorplan.py $(FINAL).def flow/config.mk || status=1; \
 	$(MAKE) spare-report SPARE_LAYOUT=final || status=1; \
 	$(MAKE) spare-window SPARE_WINDOW_SPEF_slow=build/signoff/mdet/parasitics/slow_1p08V_125C.spef \
@@ -400,7 +454,7 @@ check-faults:
 	status=0; \
 	for target in spare-report-fault spare-reach2-fault spare-leaf-fault spare-window-fault spare-gate-fault unit-faults \
 		slope-flag-fault tap-check-fault base-checksum-fault mask-list-fault power-groups-spare-fault own-build-fault \
-		antenna-strict-fault; do \
+		antenna-strict-fault fill-timing-fault; do \
 		$(MAKE) $$target SPARE_LAYOUT=final CHECK_LAYOUT=routed > build/fault_$$target.log 2>&1 \
 			&& echo "check-faults: $$target passed" \
 			|| { echo "FAIL check-faults: $$target (build/fault_$$target.log)"; status=1; }; \

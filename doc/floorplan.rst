@@ -716,8 +716,9 @@ Routing and fill
 Signals route on Metal2 to Metal5 (see Routing layers below), first in
 global routing with derated capacities, then in detailed routing, with antenna diodes inserted
 after each. Fill cells (``sg13g2_fill_1`` to ``_8``, no decap cells) close
-the rows before the final database, DEF, netlist and SPEF are written and
-the GDS is merged with the cells' and SRAMs' layouts. On the signed-off run
+the rows, and metal fill is drawn (below) before the final database, DEF,
+netlist and SPEF are written and the GDS is merged with the cells' and
+SRAMs' layouts. On the signed-off run
 the global router left no edge short of tracks, but 169 tracks on 147 edges
 over the derated capacity: in the 30 um die margin east of the north macro
 column, where ``u_qmem0``'s and ``u_llrfifo0``'s read data leave their
@@ -731,7 +732,100 @@ derated capacity" gives the runs, and why the rest stays. Detailed routing ends 
 The merged GDS holds each pin on its layer's pin datatype (2) with a label on
 the text datatype (25), which the kit's decks read. The routed run's GDS
 passed the kit's DRC, extra rules included, and LVS against the database.
-No metal fill is drawn, and the density rules have not been checked.
+
+The kit's density rules are checked over the whole die: 35 to 60% on each
+of Metal1 to Metal5 and 25 to 75% in every 800 um window (stepped by
+400 um), 25 to 70% on TopMetal1 and TopMetal2, 35 to 55% of Activ (25 to
+65% per window) and at least 15% of GatPoly. Without fill the block is far
+below them. Metal2 to Metal4 stand at 12 to 14%, about half of it inside
+the SRAMs, and Metal5, with the SRAM straps and the signal wiring, at 9.5%.
+Activ reaches 32.4% in the cells and macros. GatPoly passes at 23.3%,
+because every fill cell carries Activ and GatPoly of its own (37% and 36%
+of an ``sg13g2_fill_8``).
+
+Metal fill is drawn in the database by the flow's fill step (``USE_FILL``,
+``density_fill`` with the rules in ``flow/fill.json``), so the DEF and the
+GDS (datatype 22) carry it and the extraction sees it. On Metal1 to Metal5
+it places 5 x 2 um rectangles along the layer's direction, then 2 x 1 and
+1 x 1 um ones in what is left, 0.6 um apart and 0.5 um from any other metal
+(the kit asks 0.42 um for both). On TopMetal1 and TopMetal2 the rectangles
+are 10 x 5 um, 3 um apart and 4.9 um from other metal. Before the step,
+``fill_keep_out.tcl`` puts a temporary net over each SRAM on Metal1 to
+Metal4 and over every pin, stretched to its die edge, and ``fill_done.tcl``
+removes it again. Fill therefore stays off the macros, whose own layouts are
+37 to 47% full on those layers, and leaves the chip's way in to every pin
+open, including the TopMetal2 openings of the abstract (see Views). The
+repair stage and a metal-only ECO start from the routed base with its metal
+fill taken out (``flow/scripts/fill_strip.tcl``), because the fill that is
+left where fill cells stood blocks the pins of a cell placed there, and
+draw the fill again once their wiring is spliced in
+(``flow/scripts/refill.tcl``). The repair stage holds the unfilled base to
+release 1.6's checksum.
+
+Activ fill may only lie outside the cells, and the rows cover the whole
+core, so what is left is the 30 um die margin, about 0.2 mm2.
+``flow/scripts/activ_fill.py`` draws squares of 5, 2 and 1 um there, 0.6 um
+apart and 1.2 um from every cell's outline and from the die edge, into the
+top cell of the merged GDS alone. ``make gds``, the repair stage and a
+metal-only ECO run it after the merge. On the release 1.7 layout it adds
+256,000 um2, 4.95% of the die. GatPoly needs no fill.
+
+.. list-table:: Density on the routed base of release 1.7, whole die and worst 800 um window (%)
+   :header-rows: 1
+
+   * - layer
+     - rule
+     - without fill
+     - with fill
+   * - Activ
+     - 35 to 55, windows 25 to 65
+     - 32.4, 31.3 to 36.2
+     - 37.3, 34.9 to 39.5
+   * - GatPoly
+     - at least 15
+     - 23.3
+     - 23.3
+   * - Metal1
+     - 35 to 60, windows 25 to 75
+     - 24.9, 21.0 to 28.5
+     - 44.6, 41.4 to 48.1
+   * - Metal2
+     - 35 to 60, windows 25 to 75
+     - 11.7, 5.9 to 19.8
+     - 37.9, 33.2 to 41.3
+   * - Metal3
+     - 35 to 60, windows 25 to 75
+     - 14.4, 7.4 to 24.1
+     - 37.3, 33.0 to 40.7
+   * - Metal4
+     - 35 to 60, windows 25 to 75
+     - 13.6, 5.3 to 23.7
+     - 43.3, 38.8 to 46.8
+   * - Metal5
+     - 35 to 60, windows 25 to 75
+     - 9.5, 4.7 to 15.9
+     - 47.5, 44.1 to 50.0
+   * - TopMetal1
+     - 25 to 70
+     - 26.2
+     - 45.5
+   * - TopMetal2
+     - 25 to 70
+     - 23.9
+     - 46.8
+
+Metal2 and Metal3 have the least room, 2.9 and 2.3 points over the global
+minimum, because the signal wiring leaves them the fewest gaps wide enough
+for a 1 um square. On the routed base of release 1.7 with fill, sign-off's
+DRC with the density rules passed (590 rules, no marker, 32 minutes), and
+so did its routing and LVS checks. They have not been run on the repaired
+layout with fill.
+
+The flow's extraction counts the floating fill: on the routed base of
+release 1.7 it adds 9.6% to the total net capacitance (725.5 to 795.1 pF).
+Sign-off extracts with OpenROAD, which leaves fill out, so ``make
+fill-timing`` times every mode again with the fill (see the integration
+notes, Open points and estimates).
 
 
 Views

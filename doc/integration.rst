@@ -44,7 +44,7 @@ Hand-off views
      - contents
    * - layout
      - ``mdet.gds``
-     - merged GDS with the cells and SRAMs, pins on each layer's pin
+     - merged GDS with the cells, SRAMs and fill, pins on each layer's pin
        datatype with a label
    * - abstract
      - ``mdet.lef``
@@ -67,7 +67,10 @@ The abstract obstructs every layer from Metal1 to TopMetal2 over the whole
 block, with one exception. On TopMetal2 it leaves open each supply pin and
 the strip from the pin to its die edge, as wide as the pin, so that the
 chip's supply straps can land (see Supply taps). No other chip wiring may
-cross the block. The timing models are written without a driving cell on
+cross the block. The block carries its own fill on Activ and on every metal
+from Metal1 to TopMetal2, and meets the kit's density rules on its own die,
+so the chip must draw no fill over it, and the obstruction keeps the chip's
+fill off. The timing models are written without a driving cell on
 the inputs, so the chip's own drivers set the transition at each pin. The
 views cover the functional mode only, and the budgets of the test modes are
 given under Port budgets below. ``make views-check`` holds the views to the netlist, the pin plan, the die
@@ -710,7 +713,33 @@ Open points and estimates
   constraints these are the bounds between its clocks, and every port arc of
   the models stays within one clock (the view check holds this), so we
   expect no effect. Where there is one, the model is tighter than the block.
-* No metal fill is drawn, and the density rules have not been checked on the
-  block. The chip's fill must respect the block's obstruction.
+* The block's fill is drawn by its own flow (mdet floorplan, power grid and
+  clock plan, section Routing and fill). Metal fill is in the database, the
+  DEF, the SPEF and the GDS. Activ fill, which lies in the 30 um die margin,
+  is in the GDS alone. Fill keeps 0.5 um (TopMetal1 and TopMetal2: 4.9 um)
+  from every pin, on the way from the pin to its die edge too, and Activ
+  fill keeps 1.2 um from the die edge. A density window that straddles the
+  block edge passes wherever the chip's part of it does.
+* Sign-off extracts the layout with OpenROAD, which leaves the floating fill
+  out, so its timing figures are those of the block without fill.
+  ``make fill-timing`` extracts the final layout with the router's own
+  extraction, which counts the fill, using sign-off's rules and its 12%
+  corner spread on capacitance, and times every mode with and without the
+  fill. On the release 1.7 layout the fill costs 0.175 ns of setup slack
+  at the slow corner in the functional, capture and BIST modes (0.555 to
+  0.380 ns) and 0.25 ns in scan shift, and leaves hold at the fast corner
+  at 0.075 ns (0.069 ns without). With the same fill drawn as grounded
+  metal, the router's nominal extraction put setup 0.08 ns lower than with
+  floating fill, which would still leave about 0.3 ns.
+* Sign-off's power figure leaves the fill out for the same reason. With the
+  router's extraction at the slow corner and the virus activity, the fill
+  adds 1.8% to the block's power (66.2 to 67.4 mW, mostly in the clock tree
+  and the logic). Applied to sign-off's 77.8 mW of release 1.7, that is an
+  estimated 79.2 mW, over the goal of 78.1 mW.
+* Activ is the tightest density rule: the fill brings it to 37.3% of the
+  die against 35%, and the die margin is the only place where Activ fill
+  may go. Logic cells carry more Activ than fill cells (44 to 63% of their
+  area against 24 to 37%), so the figure falls only where a new layout has
+  less logic or more of the narrow fill cells.
 * The scan chain lengths and the pin positions belong to this layout. A new
   layout must be followed by ``make views pin-table`` and a new scan flush.

@@ -125,11 +125,12 @@ ECO_EDITED = $(ECO_LAYOUT)/edited
 .PHONY: eco-edit eco-crossings
 eco-edit: $(ECO_EDITED)/6_final.def
 
-$(ECO_EDITED)/6_final.def: $(FLOW_RESULTS)/6_final.gds $(ECO_EDITS) eco/eco_edit.tcl
+$(ECO_EDITED)/6_final.def: $(FLOW_RESULTS)/6_final.gds $(ECO_EDITS) eco/eco_edit.tcl flow/scripts/fill_strip.tcl
 	@$(call def_checksum,$(BASE_FINAL).def,$(BASE_DEF_SHA256))
 	rm -rf $(ECO_EDITED)
 	mkdir -p $(ECO_EDITED)
-	MDET_ODB=$(BASE_FINAL).odb MDET_ECO_EDITS=$(ECO_EDITS) MDET_ECO_HELD_LAYERS=$(ECO_HELD_LAYERS) \
+	$(call unfilled_base,$(ECO_LAYOUT)/base)
+	MDET_ODB=$(ECO_LAYOUT)/base/6_final.odb MDET_ECO_EDITS=$(ECO_EDITS) MDET_ECO_HELD_LAYERS=$(ECO_HELD_LAYERS) \
 		MDET_ECO_NETS=$(ECO_EDITED)/nets.txt MDET_ECO_BRANCHES=$(ECO_EDITED)/branches.txt \
 		MDET_ECO_EDITED_DEF=$@.new MDET_ECO_EDITED_V=$(ECO_EDITED)/6_final.v \
 		$(PNR_RUN) eco/eco_edit.tcl > $(ECO_EDITED)/edit.log 2>&1 || { tail -5 $(ECO_EDITED)/edit.log; exit 1; }
@@ -150,7 +151,8 @@ ECO_ROUTING = MDET_SRAM_MACROS="$(ECO_SRAM_MACROS)" MDET_ECO_BOTTOM_LAYER=Metal2
 .PHONY: eco-layout
 eco-layout: $(ECO_FINAL).gds
 
-$(ECO_FINAL).gds: $(ECO_EDITED)/6_final.def eco/eco_scratch_route.tcl eco/eco_splice.py eco/eco_finish.tcl
+$(ECO_FINAL).gds: $(ECO_EDITED)/6_final.def eco/eco_scratch_route.tcl eco/eco_splice.py eco/eco_finish.tcl \
+	flow/scripts/refill.tcl flow/scripts/activ_fill.py
 	rm -rf $(ECO_ROUTE) $(ECO_FLOW_RESULTS)
 	mkdir -p $(ECO_ROUTE) $(ECO_FLOW_RESULTS)
 	$(ECO_ROUTING) MDET_ECO_DEF=$(ECO_EDITED)/6_final.def MDET_ECO_NETS=$(ECO_EDITED)/nets.txt \
@@ -162,8 +164,12 @@ $(ECO_FINAL).gds: $(ECO_EDITED)/6_final.def eco/eco_scratch_route.tcl eco/eco_sp
 	$(ECO_ROUTING) MDET_ECO_DEF=$(ECO_ROUTE)/spliced.def MDET_ECO_ODB=$(ECO_FLOW_RESULTS)/6_1_fill.odb \
 		$(PNR_RUN) eco/eco_finish.tcl > $(ECO_ROUTE)/finish.log 2>&1 || { tail -5 $(ECO_ROUTE)/finish.log; exit 1; }
 	grep '^eco' $(ECO_ROUTE)/finish.log
+	RESULTS_DIR=$(ECO_FLOW_RESULTS) MDET_SCRIPTS=$(abspath flow/scripts) FILL_CONFIG=$(FILL_RULES) \
+		$(PNR_RUN) flow/scripts/refill.tcl > $(ECO_ROUTE)/refill.log 2>&1 || { tail -5 $(ECO_ROUTE)/refill.log; exit 1; }
+	grep '^fill' $(ECO_ROUTE)/refill.log
 	cp $(BASE_FINAL).sdc $(ECO_FLOW_RESULTS)/6_1_fill.sdc
 	$(FLOW) FLOW_VARIANT=$(ECO_NAME) do-6_report do-gds
+	$(ACTIV_FILL) $(ECO_FLOW_RESULTS)/6_1_merged.gds $(ECO_FINAL).gds
 
 # hand-off views of the ECO layout
 ECO_VIEWS = $(ECO_BUILD)/views

@@ -58,6 +58,7 @@ reason = "the flow swaps every flop for a scan flop after the floorplan and stit
 # The kit's extra DRC rules run on one core and take hours on a die of this
 # size; a release of over 10,000 cells leaves them out as well.
 [decks]
+density = true
 extra_rules = false
 
 # structure
