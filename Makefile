@@ -160,10 +160,21 @@ $(FLOW_RESULTS)/5_route.odb: $(FLOW_RESULTS)/4_cts.odb
 	$(FLOW) route
 
 # final database, DEF, netlist, SPEF and the merged GDS
+# Metal fill is drawn in the database by the flow's fill step. Activ fill goes
+# into the merged GDS alone, because the database has no Activ layer.
+FILL_RULES = $(abspath flow/fill.json)
+ACTIV_FILL = $(PYTHON) flow/scripts/activ_fill.py
+# $(call unfilled_base,DIR): the routed base without its metal fill, as
+# DIR/6_final.def and DIR/6_final.odb. An edit starts from it, since the fill
+# left where fill cells stood blocks the pins of a cell placed there.
+unfilled_base = mkdir -p $(1) && sed '/^FILLS /,/^END FILLS/d' $(BASE_FINAL).def > $(1)/6_final.def && \
+	{ MDET_ODB=$(BASE_FINAL).odb MDET_OUT_ODB=$(1)/6_final.odb $(PNR_RUN) flow/scripts/fill_strip.tcl \
+		> $(1)/strip.log 2>&1 || { tail -5 $(1)/strip.log; exit 1; }; }
 gds: $(FLOW_RESULTS)/6_final.gds
 
-$(FLOW_RESULTS)/6_final.gds: $(FLOW_RESULTS)/5_route.odb
+$(FLOW_RESULTS)/6_final.gds: $(FLOW_RESULTS)/5_route.odb $(FILL_RULES) flow/scripts/activ_fill.py
 	$(FLOW) finish
+	$(ACTIV_FILL) $(FLOW_RESULTS)/6_1_merged.gds $@
 
 # hand-off views: GDS, LEF, Liberty at each corner, netlist, SPEF and SDC
 # The layout that the views, the clock report, the own checks and sign-off
@@ -238,6 +249,38 @@ sram-hold:
 		$(POWER_RUN) scripts/sram_hold.tcl > $(BUILD)/sram_hold.log 2>&1; \
 		status=$$?; grep -E '^(sram hold|FAIL)' $(BUILD)/sram_hold.log; exit $$status
 
+# setup and hold of every mode with the metal fill extracted, which sign-off's
+# extraction leaves out
+FILL_TIMING = $(BUILD)/fill_timing
+FILL_TIMING_RUN = FLOW_HOME=$(FLOW_HOME) PDK_ROOT=$(PDK_ROOT) MDET_ODB=$(FINAL).odb $(PNR_RUN) scripts/fill_timing.tcl
+.PHONY: fill-timing fill-timing-fault
+fill-timing: $(call own_layout,$(FINAL_TARGET))
+	@$(call require_files,fill-timing,$(FINAL).odb)
+	rm -rf $(FILL_TIMING)
+	mkdir -p $(FILL_TIMING)
+	status=0; \
+	for mode in $(MODES); do \
+		MDET_SDC=constraints/mdet_$$mode.sdc MDET_OUT=$(FILL_TIMING) $(FILL_TIMING_RUN) \
+			> $(FILL_TIMING)/$$mode.log 2>&1 || status=1; \
+		grep -E '^(fill timing|FAIL)|Error' $(FILL_TIMING)/$$mode.log || echo "FAIL fill timing $$mode: no result"; \
+	done; exit $$status
+
+# the check on a core clock with 1 ns of setup uncertainty; passes when the
+# check fails on it
+fill-timing-fault: $(call own_layout,$(FINAL_TARGET))
+	@$(call require_files,fill-timing-fault,$(FINAL).odb)
+	rm -rf $(FILL_TIMING)_fault
+	mkdir -p $(FILL_TIMING)_fault
+	printf 'source constraints/mdet_func.sdc\nset_clock_uncertainty -setup 1.0 [get_clocks core_clk]\n' \
+		> $(FILL_TIMING)_fault/mdet_tight.sdc
+	if MDET_SDC=$(FILL_TIMING)_fault/mdet_tight.sdc MDET_OUT=$(FILL_TIMING)_fault $(FILL_TIMING_RUN) \
+		> $(FILL_TIMING)_fault/tight.log 2>&1; then \
+		echo "FAIL fill-timing-fault: the check passed a core clock with 1 ns of uncertainty"; exit 1; fi
+	grep -E '^(fill timing|FAIL)' $(FILL_TIMING)_fault/tight.log
+	grep -q '^FAIL fill timing tight' $(FILL_TIMING)_fault/tight.log \
+		|| { echo "FAIL fill-timing-fault: the check failed without a slack"; exit 1; }
+	echo "PASS fill-timing-fault: the check failed on negative slack"
+
 # pictures of the final layout: cells by unit for the README, and the supply grid
 # They read whatever final DEF is there and rebuild nothing, so that
 # FLOW_WORK can point at another build's flow folder.
@@ -266,6 +309,7 @@ signoff: $(FINAL_TARGET) views
 	$(MAKE) tap-check IR_DIR=build/signoff/mdet/ir || status=1; \
 	$(MAKE) clock-report CLOCK_STAGE=final || status=1; \
 	$(MAKE) sram-hold || status=1; \
+	$(MAKE) fill-timing || status=1; \
 	$(PYTHON) scripts/check_floorplan.py $(FINAL).def flow/config.mk > $(BUILD)/floorplan_final.log || status=1; \
 	cat $(BUILD)/floorplan_final.log; \
 	$(MAKE) spare-report SPARE_LAYOUT=final || status=1; \
@@ -346,7 +390,7 @@ check-faults:
 	status=0; \
 	for target in spare-report-fault spare-reach2-fault spare-leaf-fault spare-window-fault spare-gate-fault unit-faults \
 		slope-flag-fault tap-check-fault base-checksum-fault mask-list-fault power-groups-spare-fault own-build-fault \
-		antenna-strict-fault; do \
+		antenna-strict-fault fill-timing-fault; do \
 		$(MAKE) $$target SPARE_LAYOUT=final CHECK_LAYOUT=routed > build/fault_$$target.log 2>&1 \
 			&& echo "check-faults: $$target passed" \
 			|| { echo "FAIL check-faults: $$target (build/fault_$$target.log)"; status=1; }; \
