@@ -550,11 +550,10 @@ The margin also flags 128 other segments on release 1.4 and 150 on release
 Sign-off's map itself has 215 bins more than 0.1 mV over their
 surroundings on release 1.6, so these are real bumps under the rule, not
 faults of the estimate. Clearing 150 segments on a routed database is out of
-reach, so the check and the repair stage act at the rule's level. The check
-fails when a segment stands more than 0.2 mV over its surroundings and
-reports the count over the margin. The repair stage repairs every segment
-over 0.2 mV, and places that bring a segment under the margin are tried
-first. At 0.2 mV the predictor flags 5 segments of release 1.6, the hot bin
+reach, so the check acts at the rule's level. It fails when a segment stands
+more than 0.2 mV over its surroundings and reports the count over the
+margin. The repair stage of release 1.7 repaired every segment over 0.2 mV
+(Specification, Hot-spot repair on the routed database). At 0.2 mV the predictor flags 5 segments of release 1.6, the hot bin
 among them, and 11 of release 1.4, and it puts one hot bin of release 1.4
 (0.425 mV in sign-off's map) at 0.197 mV, under the check's level. The
 check is therefore no proof that the rule holds, and the hot-spot check on
@@ -702,10 +701,8 @@ slew (``set_max_transition`` in the flow's constraints only, kept through
 global routing), and the tree step's repairs may not use ``sg13g2_buf_1``.
 The tree is built before either takes effect.
 
-The routed database then goes through the ECO stage
-(``make eco``, ``flow/eco/eco.tcl``), which repairs any capacitance, slew,
-fanout or hold miss that is left and routes the touched nets again; on the
-signed-off run it found none. The router's noise cures, which
+No repair stage follows routing. Sign-off's electrical check and hold at the
+fast corner pass on the routed layout as it stands. The router's noise cures, which
 buffer nets against crosstalk that no limit of this block asks for, are off
 (``tools/pnr_settings.tcl``).
 
@@ -754,20 +751,18 @@ are 10 x 5 um, 3 um apart and 4.9 um from other metal. Before the step,
 Metal4 and over every pin, stretched to its die edge, and ``fill_done.tcl``
 removes it again. Fill therefore stays off the macros, whose own layouts are
 37 to 47% full on those layers, and leaves the chip's way in to every pin
-open, including the TopMetal2 openings of the abstract (see Views). The
-repair stage and a metal-only ECO start from the routed base with its metal
-fill taken out (``flow/scripts/fill_strip.tcl``), because the fill that is
-left where fill cells stood blocks the pins of a cell placed there, and
-draw the fill again once their wiring is spliced in
-(``flow/scripts/refill.tcl``). The repair stage holds the unfilled base to
-release 1.6's checksum.
+open, including the TopMetal2 openings of the abstract (see Views). A
+metal-only ECO starts from the routed base with its metal fill taken out
+(``flow/scripts/fill_strip.tcl``), because the fill that is left where fill
+cells stood blocks the pins of a cell placed there, and draws the fill again
+once its wiring is spliced in (``flow/scripts/refill.tcl``).
 
 Activ fill may only lie outside the cells, and the rows cover the whole
 core, so what is left is the 30 um die margin, about 0.2 mm2.
 ``flow/scripts/activ_fill.py`` draws squares of 5, 2 and 1 um there, 0.6 um
 apart and 1.2 um from every cell's outline and from the die edge, into the
-top cell of the merged GDS alone. ``make gds``, the repair stage and a
-metal-only ECO run it after the merge. On the release 1.7 layout it adds
+top cell of the merged GDS alone. ``make gds`` and a metal-only ECO run it
+after the merge. On the release 1.7 layout it adds
 256,000 um2, 4.95% of the die. GatPoly needs no fill.
 
 .. list-table:: Density on the routed base of release 1.7, whole die and worst 800 um window (%)

@@ -745,9 +745,9 @@ ECO holds (DR-33), so it was removed.
 
 The netlist edit script, the layout script and the writer of the frozen
 table were removed, because each one adds, moves or removes cells. Note that
-the flow's own ECO stage (``make eco``, ``flow/eco/eco.tcl``) is a different
-step. It repairs capacitance, slew, fanout and hold on the routed database
-without a change of function, and it stays.
+the repair stage on the routed database (``flow/eco/eco.tcl``, Hot-spot
+repair on the routed database) is a different step. It repairs capacitance,
+slew, fanout and hold on the routed database without a change of function.
 
 
 Spare cells

@@ -685,7 +685,7 @@ not have. ``make antenna-strict-fault``, ``make own-build-fault`` and
        on a segment over the margin
      - ``make rail-calibration-fault`` (a hot bin at (1000, 1000) um on the
        release 1.6 layout, where no segment stands out)
-   * - ``make eco`` (the repair stage)
+   * - ``make eco`` (the repair stage, at commit e5eca06 only)
      - each candidate change: the predictor on its segment, the electrical
        check (capacitance, slew, fanout, hold), hold at the fast corner in
        the four modes, the clock report (skew 0.45 ns, insertion 3.0 ns), the

@@ -14,7 +14,8 @@ now part of the sources, so its patches, edit table, sign-off configuration
 and make targets have left the build. The scripts below stay for the next
 change, and ``mk/eco.mk`` runs them.
 
-The repair stage on the routed database (``make eco``, ``flow/eco/``) uses
+The repair stage on the routed database (``make eco`` at commit e5eca06,
+``flow/eco/``; not part of the build since) uses
 the scratch routing, the splice and the finish scripts too: a cell that it
 moves or splits has its nets routed in a session of their own and spliced
 into the layout, with no detailed routing of the whole database.
