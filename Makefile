@@ -265,6 +265,25 @@ fill-timing: $(call own_layout,$(FINAL_TARGET))
 		grep -E '^(fill timing|FAIL)|Error' $(FILL_TIMING)/$$mode.log || echo "FAIL fill timing $$mode: no result"; \
 	done; exit $$status
 
+# virus power with and without the metal fill extracted, on the fill timing
+# check's parasitics and the rail-segment check's virus activity, and their
+# ratio applied to sign-off's figure (a report for the records)
+FILL_POWER_RUN = FLOW_HOME=$(FLOW_HOME) PDK_ROOT=$(PDK_ROOT) MDET_ODB=$(FINAL).odb \
+	MDET_SAIF=$(RAIL_DIR)/final/virus.saif $(PNR_RUN) scripts/fill_power.tcl
+.PHONY: fill-power
+fill-power:
+	@$(call require_files,fill-power,$(FINAL).odb $(RAIL_DIR)/final/virus.saif $(FILL_TIMING)/with_fill_slow.spef \
+		$(FILL_TIMING)/without_fill_slow.spef build/signoff/mdet/report.json)
+	for case in with_fill without_fill; do \
+		MDET_CASE=$$case MDET_SPEF=$(FILL_TIMING)/$${case}_slow.spef $(FILL_POWER_RUN) > $(FILL_TIMING)/power_$$case.log 2>&1; \
+		grep -q '^fill power' $(FILL_TIMING)/power_$$case.log || { echo "FAIL fill-power: no result for $$case"; exit 1; }; \
+	done
+	$(PYTHON) -c 'import json, re, sys; \
+		power = {case: float(re.search(r"^fill power \S+: ([0-9.]+) mW", open("$(FILL_TIMING)/power_%s.log" % case).read(), re.M).group(1)) for case in ("with_fill", "without_fill")}; \
+		signoff = json.load(open("build/signoff/mdet/report.json"))["figures"]["power_mw"]; \
+		ratio = power["with_fill"] / power["without_fill"]; \
+		print("fill power: %.3f mW with fill, %.3f mW without (+%.2f%%); sign-off %.3f mW without fill, estimate with fill %.3f mW" % (power["with_fill"], power["without_fill"], 100 * (ratio - 1), signoff, signoff * ratio))'
+
 # the check on a core clock with 1 ns of setup uncertainty; passes when the
 # check fails on it
 fill-timing-fault: $(call own_layout,$(FINAL_TARGET))
@@ -323,6 +342,7 @@ signoff: $(FINAL_TARGET) views
 	$(MAKE) routed-checks OWN_BUILD=build/own || status=1; \
 	$(MAKE) power-groups OWN_BUILD=build/own CHECK_LAYOUT=routed || status=1; \
 	$(MAKE) rail-segments RAIL_LAYOUT=final || status=1; \
+	$(MAKE) fill-power || status=1; \
 	wait $$antenna || status=1; \
 	grep -E '^(antenna|ACCEPTED|PASS|FAIL)' build/antenna/make.log; \
 	$(MAKE) check-faults || status=1; \

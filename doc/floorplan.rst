@@ -765,51 +765,53 @@ top cell of the merged GDS alone. ``make gds`` and a metal-only ECO run it
 after the merge. On the release 1.7 layout it adds
 256,000 um2, 4.95% of the die. GatPoly needs no fill.
 
-.. list-table:: Density on the routed base of release 1.7, whole die and worst 800 um window (%)
+.. list-table:: Density over the whole die, and the lowest to the highest 800 um window (%)
    :header-rows: 1
 
    * - layer
      - rule
-     - without fill
-     - with fill
+     - release 1.7 base, no fill
+     - release 1.8, with fill
    * - Activ
      - 35 to 55, windows 25 to 65
      - 32.4, 31.3 to 36.2
-     - 37.3, 34.9 to 39.5
+     - 37.5, 35.2 to 39.5
    * - GatPoly
      - at least 15
      - 23.3
-     - 23.3
+     - 22.9, 19.1 to 26.5
    * - Metal1
      - 35 to 60, windows 25 to 75
      - 24.9, 21.0 to 28.5
-     - 44.6, 41.4 to 48.1
+     - 44.1, 41.3 to 47.1
    * - Metal2
      - 35 to 60, windows 25 to 75
      - 11.7, 5.9 to 19.8
-     - 37.9, 33.2 to 41.3
+     - 36.7, 33.1 to 39.5
    * - Metal3
      - 35 to 60, windows 25 to 75
      - 14.4, 7.4 to 24.1
-     - 37.3, 33.0 to 40.7
+     - 36.6, 33.0 to 39.2
    * - Metal4
      - 35 to 60, windows 25 to 75
      - 13.6, 5.3 to 23.7
-     - 43.3, 38.8 to 46.8
+     - 42.0, 36.6 to 44.8
    * - Metal5
      - 35 to 60, windows 25 to 75
      - 9.5, 4.7 to 15.9
-     - 47.5, 44.1 to 50.0
+     - 46.2, 41.8 to 48.7
    * - TopMetal1
      - 25 to 70
      - 26.2
-     - 45.5
+     - 45.5, 43.5 to 48.8
    * - TopMetal2
      - 25 to 70
      - 23.9
-     - 46.8
+     - 46.8, 44.4 to 49.0
 
-Metal2 and Metal3 have the least room, 2.9 and 2.3 points over the global
+The release 1.8 figures are from ``scripts/density_report.py`` on the final
+GDS of the development build that made the sign-off record of release 1.8
+(the clean build's layout is the same). Metal2 and Metal3 have the least room, 2.9 and 2.3 points over the global
 minimum, because the signal wiring leaves them the fewest gaps wide enough
 for a 1 um square. On the routed base of release 1.7 with fill, sign-off's
 DRC with the density rules passed (590 rules, no marker, 32 minutes), and
