@@ -811,12 +811,11 @@ after the merge. On the release 1.7 layout it adds
 
 The release 1.8 figures are from ``scripts/density_report.py`` on the final
 GDS of the development build that made the sign-off record of release 1.8
-(the clean build's layout is the same). Metal2 and Metal3 have the least room, 2.9 and 2.3 points over the global
-minimum, because the signal wiring leaves them the fewest gaps wide enough
-for a 1 um square. On the routed base of release 1.7 with fill, sign-off's
-DRC with the density rules passed (590 rules, no marker, 32 minutes), and
-so did its routing and LVS checks. They have not been run on the repaired
-layout with fill.
+(the clean build's layout is the same). Metal2 and Metal3 have the least
+room, 1.7 and 1.6 points over the global minimum, because the signal wiring
+leaves them the fewest gaps wide enough for a 1 um square. On the clean
+build of release 1.8, sign-off's DRC with the density rules passed with no
+marker, and so did its routing and LVS checks.
 
 The flow's extraction counts the floating fill: on the routed base of
 release 1.7 it adds 9.6% to the total net capacitance (725.5 to 795.1 pF).

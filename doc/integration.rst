@@ -668,23 +668,21 @@ Open points and estimates
   fill keeps 1.2 um from the die edge. A density window that straddles the
   block edge passes wherever the chip's part of it does.
 * Sign-off extracts the layout with OpenROAD, which leaves the floating fill
-  out, so its timing figures are those of the block without fill.
+  out, so its timing and power figures are those of the block without fill.
   ``make fill-timing`` extracts the final layout with the router's own
   extraction, which counts the fill, using sign-off's rules and its 12%
   corner spread on capacitance, and times every mode with and without the
-  fill. On the release 1.7 layout the fill costs 0.175 ns of setup slack
-  at the slow corner in the functional, capture and BIST modes (0.555 to
-  0.380 ns) and 0.25 ns in scan shift, and leaves hold at the fast corner
-  at 0.075 ns (0.069 ns without). With the same fill drawn as grounded
-  metal, the router's nominal extraction put setup 0.08 ns lower than with
-  floating fill, which would still leave about 0.3 ns.
-* Sign-off's power figure leaves the fill out for the same reason. With the
-  router's extraction at the slow corner and the virus activity, the fill
-  adds 1.8% to the block's power (66.2 to 67.4 mW, mostly in the clock tree
-  and the logic). Applied to sign-off's 77.8 mW of release 1.7, that is an
-  estimated 79.2 mW, over the goal of 78.1 mW.
-* Activ is the tightest density rule: the fill brings it to 37.3% of the
-  die against 35%, and the die margin is the only place where Activ fill
+  fill. On the release 1.8 layout the fill costs 0.069 ns of setup slack at
+  the slow corner in the functional, capture and BIST modes (0.532 to
+  0.463 ns) and 0.17 ns in scan shift, and leaves hold at the fast corner
+  at 0.044 ns (0.037 ns without). On the release 1.7 layout the same fill
+  drawn as grounded metal put setup 0.08 ns lower than floating fill.
+* ``make fill-power`` runs the virus activity on the same two extractions:
+  the fill adds 1.79% (69.257 to 70.500 mW in that estimate). Applied to
+  sign-off's 81.339 mW of release 1.8, that is about 82.8 mW, over the goal
+  of 78.1 mW, which the block misses without fill too.
+* Activ is among the tightest density rules: the fill brings it to 37.5% of
+  the die against 35%, and the die margin is the only place where Activ fill
   may go. Logic cells carry more Activ than fill cells (44 to 63% of their
   area against 24 to 37%), so the figure falls only where a new layout has
   less logic or more of the narrow fill cells.

@@ -7,7 +7,8 @@ own commit, never from a later one. Releases 1.0 to 1.2 are layouts of the
 flow. Releases 1.3 and 1.5 are ECOs on the routed database of the release
 before them, and releases 1.4 and 1.6 are new bases that fold the ECO before
 them into the sources and lay the block out again. Release 1.7 repairs the
-release 1.6 layout on its routed database, and its status is in the
+release 1.6 layout on its routed database. Release 1.8 repairs faults of the
+RTL, draws metal fill and lays the block out again, and its status is in the
 README.
 
 .. list-table::
@@ -17,6 +18,11 @@ README.
      - commit
      - what it changed
      - record in runs/
+   * - 1.8
+     - the README names it (build inputs of 9038e10)
+     - seven faults of the RTL repaired, metal and Activ fill, the kit's
+       density rules in sign-off, laid out again
+     - "Release 1.8"
    * - 1.7
      - e5eca06 (build inputs of 1e9e465)
      - the last drop hot spot repaired on the routed release 1.6 database
@@ -52,6 +58,29 @@ README.
      - 5c35fcf
      - first release, root clock gates spread
      - "Release 1.0"
+
+
+Release 1.7
+-----------
+
+Release 1.7 passed sign-off, with one own check open, the rail-segment
+predictor. It clears the last drop hot spot of release 1.6 on its routed
+database and leaves everything else of release 1.6 as it is. The build checks
+the routed DEF against release 1.6's checksum, and a repair stage moves a
+strong clock cell along its row or splits a leaf into two of lower drive,
+decided by a predictor of the drop bump on every Metal1 rail segment, and
+routes only the nets that it changed (Specification, Hot-spot repair on the
+routed database; design review DR-42 to DR-46).
+
+Release 1.7 is commit e5eca06, whose build inputs are those of commit
+1e9e465. On a fresh clone of commit 1783459, ``make signoff THREADS=8`` from
+an empty build folder and an empty HOME took 133 min and ended with SIGNOFF
+PASS (29 checks, record 18 of 18). Every own check on the final layout passed
+but ``make rail-segments`` (one VSS segment 0.213 mV over its surroundings),
+and all 13 fault targets saw their checks fail. ``signoff run --release`` on
+that build gave SIGNOFF PASS in 55 min. CI on a fresh clone of e5eca06
+passed 8 of 8 steps. The records are "Release 1.7" and "Release 1.7: the
+hot-spot repair on the routed database".
 
 
 Release 1.6
