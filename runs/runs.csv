@@ -45,3 +45,5 @@ release_1_6_first,GDS (clean checkout of 9b5cda6; make signoff SIGNOFF FAIL on r
 release_1_6,GDS (clean checkout of e5876a7; make signoff SIGNOFF PASS 30; own checks pass but one VDD hot spot; signoff --release PASS 30),0.541,0.00,0.061,25,0,2547978
 release_1_7_record,GDS (development build of 1e9e465; repair stage on the routed release 1.6 DEF kept a leaf split and three moves; signoff --record PASS 29),0.543,0.00,0.060,25,0,2547980
 release_1_7,GDS (clean checkout of 1783459; make signoff SIGNOFF PASS 29; own checks pass but rail-segments (one VSS segment 0.213 mV); hot-spot rule passes; 13 fault targets pass; signoff --release PASS 29),0.543,0.00,0.060,25,0,2547980
+release_1_8_development,GDS (development build of bf5161c: six RTL repairs before the QR's; no fill; signoff 29 passed and record failed),0.696,0.00,0.073,,0,2549666
+release_1_8,GDS (fresh clone of 9038e10 with metal and Activ fill; make signoff: SIGNOFF FAIL on goals (power 81.339 mW) and mutants (25 of 30) and record (old rows); density DRC passes; own checks miss utilization 53.65% and one VSS hot spot and 9 rail segments),0.626,0.00,0.047,255,0,2632931
