@@ -709,6 +709,40 @@ not have. ``make antenna-strict-fault``, ``make own-build-fault`` and
        via (Supply taps, above)
      - the tap check fails naming that tap at 2.4%
 
+Release 1.8 checks
+------------------
+
+Release 1.8 adds the checks below. ``make fill-timing-fault`` runs under
+``make check-faults``, and the fault runs of the top-level runs under ``make
+unit-faults``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - target
+     - checks
+     - seen to fail by
+   * - ``make top-runs`` (in CI), ``make top-runs-netlist`` (in ``make
+       signoff``)
+     - the five top-level runs that sign-off's bench, at most twelve runs,
+       leaves out (``fft_reset_llr``, ``ltf2_alone``, ``counter_resets``,
+       ``long_stall``, ``conditioning``) on the RTL and on the final netlist
+     - a fault run for each repaired fault of release 1.7 on a copy of the
+       RTL with its cause put back, and two of sign-off's mutants (``make
+       unit-faults``)
+   * - ``make fill-timing`` (in ``make signoff``)
+     - setup and hold of every mode with the metal fill extracted by the
+       router's extraction with sign-off's rules and corner spread, which
+       sign-off's own extraction leaves out: no negative slack, and the
+       layout must carry fill
+     - ``make fill-timing-fault`` (1 ns of setup uncertainty on
+       ``core_clk``), and the release 1.7 layout without fill ("the layout
+       has no metal fill")
+   * - ``make fill-power`` (in ``make signoff``)
+     - a report, not a check: the virus power with and without the fill
+       extracted, and their ratio applied to sign-off's figure
+     - fails only when a run gives no figure
+
 Release 1.5's own checks of its ECO (the walk, the ECO's paths, the spare
 report with an edit table and the ECO's slope checks) left with its make
 targets. The base checksum and the mask list stay with the metal-only
