@@ -19,7 +19,7 @@ README.
      - what it changed
      - record in runs/
    * - 1.8
-     - the README names it (build inputs of 9038e10)
+     - 21421dd (build inputs of 9038e10)
      - seven faults of the RTL repaired, metal and Activ fill, the kit's
        density rules in sign-off, laid out again
      - "Release 1.8"

@@ -44,7 +44,8 @@ Runs
   (not signed off): 27 passed; open: mutants, goals``, record 18 of 18.
 * ``.ci/run`` on a fresh clone of commit 7e28772 with HOME unset: passed in
   11 min 23 s (sign-off's function groups end PARTIAL, with the mutant score
-  open on the pending list).
+  open on the pending list); on a fresh clone of the release commit 21421dd
+  with HOME unset: passed in 10 min 7 s.
 
 .. code-block:: text
 

@@ -61,7 +61,9 @@ release 1.8) with an empty build folder and an empty HOME, `make signoff
 THREADS=8` (68 min), the sign-off record run on that build and a last
 sign-off run on it with the record rows and the pending list of commit
 50fdb00, which gave the verdict above
-([runs/release_1_8.rst](runs/release_1_8.rst)). The release history is in
+([runs/release_1_8.rst](runs/release_1_8.rst)). Release 1.8 is commit
+21421dd. CI (`.ci/run`, HOME unset) on a fresh clone of it passed in
+10 min 7 s. The release history is in
 [doc/releases.rst](doc/releases.rst).
 
 ## Fill
