@@ -28,6 +28,8 @@ CHECK_SPEF =
 endif
 
 # a run that exceeds its time limit fails
+# It sets the shell variable status, so a recipe that gathers the result of
+# several runs keeps its own flag under another name.
 define own_run
 timeout $(OWN_TIMEOUT) $(1); status=$$?; \
 	if [ $$status -eq 124 ]; then echo "FAIL $(2): no result after $(OWN_TIMEOUT) s"; fi; \
@@ -44,11 +46,11 @@ CHECK_RTL_FILES ?= $(RTL_FILES)
 reset-x: $(CHECK_RTL_FILES) $(call own_layout,$(CHECK_NETLIST))
 	@$(call require_files,reset-x,$(CHECK_NETLIST))
 	mkdir -p $(OWN_BUILD)/reset_x
-	status=0; \
-	{ $(call own_run,$(SIM_UNIT) tests/reset_x/rtl.f reset_x_tb 1 $(OWN_BUILD)/reset_x/rtl.log -f $(CHECK_RTL_FILES),reset-x rtl); } || status=1; \
+	failed=0; \
+	{ $(call own_run,$(SIM_UNIT) tests/reset_x/rtl.f reset_x_tb 1 $(OWN_BUILD)/reset_x/rtl.log -f $(CHECK_RTL_FILES),reset-x rtl); } || failed=1; \
 	{ $(call own_run,$(SIM_UNIT) tests/reset_x/netlist.f reset_x_tb 1 $(OWN_BUILD)/reset_x/netlist.log \
-		$(CHECK_NETLIST),reset-x netlist); } || status=1; \
-	exit $$status
+		$(CHECK_NETLIST),reset-x netlist); } || failed=1; \
+	exit $$failed
 
 # a pattern shifted through every scan chain, lengths read from the netlist
 SCAN_ARGS = $(OWN_BUILD)/scan/chains.args

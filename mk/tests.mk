@@ -138,18 +138,18 @@ TOP_RUNS_NETLIST ?= $(FINAL).v
 .PHONY: top-runs top-runs-netlist
 top-runs: $(CHECK_RTL_FILES)
 	mkdir -p $(TOP_RUNS_DIR)
-	status=0; for run in $(TOP_RUNS); do \
+	failed=0; for run in $(TOP_RUNS); do \
 		{ $(call own_run,$(SIM_UNIT) tests/slope_flag/rtl.f mdet_tb 1 $(TOP_RUNS_DIR)/rtl_$$run.log \
-			-f $(CHECK_RTL_FILES) $(SIM_THREADS) +test=$$run,top-runs $$run); } || status=1; \
-	done; exit $$status
+			-f $(CHECK_RTL_FILES) $(SIM_THREADS) +test=$$run,top-runs $$run); } || failed=1; \
+	done; exit $$failed
 
 top-runs-netlist:
 	test -f $(TOP_RUNS_NETLIST) || { echo "FAIL top-runs-netlist: no netlist $(TOP_RUNS_NETLIST)"; exit 1; }
 	mkdir -p $(TOP_RUNS_DIR)
-	status=0; for run in $(TOP_RUNS); do \
+	failed=0; for run in $(TOP_RUNS); do \
 		{ $(call own_run,$(SIM_UNIT) tests/slope_flag/netlist.f mdet_tb 1 $(TOP_RUNS_DIR)/netlist_$$run.log \
-			$(TOP_RUNS_NETLIST) $(SIM_THREADS) +test=$$run,top-runs-netlist $$run); } || status=1; \
-	done; exit $$status
+			$(TOP_RUNS_NETLIST) $(SIM_THREADS) +test=$$run,top-runs-netlist $$run); } || failed=1; \
+	done; exit $$failed
 
 # Two mutants of sign-off's draw that its twelve bench runs leave alive, on
 # the runs that catch them: the cut-symbol fill cleared in every cycle, and
@@ -161,3 +161,17 @@ unit-fault-mutant-fill: $(TOP_RESETS_LIST)
 
 unit-fault-mutant-ltf-dropped: $(TOP_RESETS_LIST)
 	@$(call fault_run,mutant_ltf_dropped,tests/unit/faults/ahb_regs_ltf_dropped_from_zero.patch,$(TOP_RESETS_LIST),mdet_tb,^ERROR .* core reset alone: STATUS 0x4,$(SIM_THREADS) +test=counter_resets)
+
+# counter_resets at twenty start delays, which move every reset of the run
+# against the phases of the three clocks (not in CI: it fails at some of
+# them, a miss listed in signoff/pending)
+COUNTER_PHASE_DELAYS = 0 3700 11300 23900 37100 52300 68900 81700 97100 113300 127900 141100 155500 \
+	169280 183700 199100 211300 229700 241900 257300
+.PHONY: counter-resets-phases
+counter-resets-phases: $(CHECK_RTL_FILES)
+	mkdir -p $(TOP_RUNS_DIR)
+	failed=0; for delay in $(COUNTER_PHASE_DELAYS); do \
+		{ $(call own_run,$(SIM_UNIT) tests/slope_flag/rtl.f mdet_tb 1 $(TOP_RUNS_DIR)/counter_resets_$$delay.log \
+			-f $(CHECK_RTL_FILES) $(SIM_THREADS) +test=counter_resets +start_delay_ns=$$delay,counter-resets-phases $$delay); } \
+			|| failed=1; \
+	done; exit $$failed
