@@ -161,3 +161,18 @@ Not run or open
   with the stall after data symbol 14 or later (tracker unit notes, Symbol
   start). ``long_stall`` starts its stall at data symbol 30.
 * The kit's extra DRC rules were not run (a design of over 10,000 cells).
+* The counter repair misses at some clock phases. Chained after other runs
+  in one simulation, ``counter_resets`` failed; with the same stimulus and a
+  start delay alone (``+start_delay_ns``) it fails at 9 of 20 delays
+  (52.3 to 169.3 us), always at the step "FFT reset, then a core reset
+  110 ns after its end" (``STATUS 0x6``, TRUNC and LTFDROP), so the FFT
+  reset's restart mark is lost when the core reset follows closely at those
+  phases. The run without a delay passes on the RTL and the final netlist.
+  ``make counter-resets-phases`` keeps the twenty runs, outside CI, and the
+  miss stands in ``signoff/pending``. The RTL was not changed for it, since
+  a change would need a new layout and sign-off.
+* The own checks ``top-runs``, ``top-runs-netlist`` and ``reset-x`` gathered
+  their runs' results in a shell variable that each run overwrote, so a
+  failing run could be hidden by a later passing one. They were mended after
+  the release build (commit 7491b81); the release build's logs show every one
+  of their runs passing.

@@ -26,7 +26,11 @@ mutants, goals`). Sign-off misses two items, both listed in
 `signoff/pending`: the power goal (81.339 mW on the power virus against
 78.1 mW) and the mutant score (25 of 30, at least 85%). Four own checks miss
 as well: the final utilization (53.65% against 52%), one drop hot spot, the
-rail-segment predictor and the spares' power aims. Every other sign-off
+rail-segment predictor and the spares' power aims. The counter repair is
+incomplete: `make counter-resets-phases`, which runs `counter_resets` at
+twenty start delays, fails at 9 of them, where a core reset 110 ns after an
+FFT reset sets `STATUS` (listed in `signoff/pending`; the RTL of release 1.8
+is not changed for it). Every other sign-off
 check passes, DRC with the kit's density rules included.
 
 Release 1.8 repairs seven faults of the RTL that verification at the ports
@@ -120,6 +124,7 @@ sign-off run and the own checks on its final layout
 | testbench on RTL and netlists (12 runs), coverage | pass | pass | pass | sign-off |
 | mutants | at least 85% | **miss**: 25 of 30 (83.3%); three survivors in new logic, two of them caught by `make top-runs` | 27 of 30 | sign-off |
 | top-level runs outside the sign-off bench (5 runs), RTL and final netlist | pass | pass | not present | `make top-runs top-runs-netlist` |
+| `counter_resets` at twenty start delays (clock phases) | pass | **miss**: fails at 9 of 20 (a core reset 110 ns after an FFT reset sets `STATUS` 0x6) | not present | `make counter-resets-phases` |
 | BIST and TAP on the final netlist, ten macros | pass | pass | pass | sign-off, gate-level runs |
 | reset to known outputs, scan flush of 8 chains | pass | pass on RTL and final netlist | pass on RTL and final netlist | `make reset-x scan-flush` |
 | every own check's fault run | each fails its check | all 14 fault targets pass (each check failed on its bad input) | all 13 fault targets pass | `make check-faults` |
@@ -183,7 +188,8 @@ described, with what each one passes on, in
 `signoff/pending` lists every miss of the current release, one line each
 with its figure and cause: the power goal and the mutant score of sign-off,
 the utilization, the hot spot, the rail segments and the spares' power of
-the own checks, and a `tool:` row for the metal fill that sign-off's
+the own checks, the counter repair's miss at some clock phases, and a
+`tool:` row for the metal fill that sign-off's
 extraction leaves out, for which `make fill-timing` and `make fill-power`
 stand in.
 
