@@ -45,7 +45,9 @@ Runs
 * ``.ci/run`` on a fresh clone of commit 7e28772 with HOME unset: passed in
   11 min 23 s (sign-off's function groups end PARTIAL, with the mutant score
   open on the pending list); on a fresh clone of the release commit 21421dd
-  with HOME unset: passed in 10 min 7 s.
+  with HOME unset: passed in 10 min 7 s; on a fresh clone of commit ce70f6b
+  (the mended own checks and the counter miss's records after the release):
+  passed in 11 min 20 s.
 
 .. code-block:: text
 
