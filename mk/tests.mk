@@ -128,9 +128,11 @@ CONDITIONING_RUN = -f $(CONDITIONING)/bench.f $(SIM_THREADS) +test=conditioning 
 unit-fault-conditioning:
 	@$(call fault_run,qr_coarse_r12,tests/unit/faults/qr_coarse_r12.patch,rtl/files.f,mdet_tb,^ERROR .* packet 0: mean LLR difference .* is over 1.0,$(CONDITIONING_RUN))
 
-# top-level runs outside the sign-off bench
-# Sign-off's bench takes at most twelve runs, so these run here: on the RTL
-# in CI, and on the final netlist under make signoff.
+# top-level runs alone
+# Sign-off's bench takes at most twelve entries, so these run alone here: on
+# the RTL in CI, and on the final netlist under make signoff. fft_reset_llr
+# and counter_resets also run in sign-off's bench, chained after reset_alone
+# and reset_all.
 TOP_RUNS = fft_reset_llr ltf2_alone counter_resets long_stall conditioning
 TOP_RUNS_DIR = $(OWN_BUILD)/top_runs
 TOP_RUNS_NETLIST ?= $(FINAL).v
@@ -151,16 +153,18 @@ top-runs-netlist:
 			$(TOP_RUNS_NETLIST) $(SIM_THREADS) +test=$$run,top-runs-netlist $$run); } || failed=1; \
 	done; exit $$failed
 
-# Two mutants of sign-off's draw that its twelve bench runs leave alive, on
-# the runs that catch them: the cut-symbol fill cleared in every cycle, and
-# the HT-LTF drop count always compared with zero
+comma := ,
+
+# Two mutants of sign-off's draw, on the chained entries of the sign-off
+# bench that catch them: the cut-symbol fill cleared in every cycle, and the
+# HT-LTF drop count always compared with zero
 .PHONY: unit-fault-mutant-fill unit-fault-mutant-ltf-dropped
 unit-faults: unit-fault-mutant-fill unit-fault-mutant-ltf-dropped
 unit-fault-mutant-fill: $(TOP_RESETS_LIST)
-	@$(call fault_run,mutant_fill,tests/unit/faults/mdet_fill_never_set.patch,$(TOP_RESETS_LIST),mdet_tb,^ERROR .* FFT reset in mid-symbol,$(SIM_THREADS) +test=fft_reset_llr)
+	@$(call fault_run,mutant_fill,tests/unit/faults/mdet_fill_never_set.patch,$(TOP_RESETS_LIST),mdet_tb,^ERROR .* FFT reset in mid-symbol,$(SIM_THREADS) +test=reset_alone$(comma)fft_reset_llr)
 
 unit-fault-mutant-ltf-dropped: $(TOP_RESETS_LIST)
-	@$(call fault_run,mutant_ltf_dropped,tests/unit/faults/ahb_regs_ltf_dropped_from_zero.patch,$(TOP_RESETS_LIST),mdet_tb,^ERROR .* core reset alone: STATUS 0x4,$(SIM_THREADS) +test=counter_resets)
+	@$(call fault_run,mutant_ltf_dropped,tests/unit/faults/ahb_regs_ltf_dropped_from_zero.patch,$(TOP_RESETS_LIST),mdet_tb,^ERROR .* core reset alone: STATUS 0x4,$(SIM_THREADS) +test=reset_all$(comma)counter_resets)
 
 # counter_resets at twenty start delays, which move every reset of the run
 # against the phases of the three clocks (not in CI: it fails at some of
