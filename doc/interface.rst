@@ -432,9 +432,11 @@ rest). They reach the registers as a snapshot that is at most 16
 read 0 until the first snapshot, at most 16 ``fabric_clk`` cycles later. A
 ``STATUS`` bit is set in the cycle in which a new
 snapshot shows its counter advanced and is cleared by writing 1. If both meet
-in one cycle, the set wins. A fabric reset clears ``STATUS``, and the first
-snapshot after it sets no bit, so that counts made before the reset never set
-one.
+in one cycle, the set wins. A counter returned to 0 by its own domain's reset
+has not advanced, whatever it held before and whenever other resets come, so
+that reset sets no bit. Counts made after it set their bits as usual. A fabric
+reset clears ``STATUS``, and the first snapshot after it sets no bit, so that
+counts made before the reset never set one.
 
 ``SLOPE`` tells the host that the FFT window has left the guard interval and
 that the packet's LLRs from that symbol on can't be trusted. The tracker sets

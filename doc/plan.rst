@@ -270,8 +270,8 @@ held stable until the far side has taken it (qualified data).
      - ``half_free_toggle[1:0]``
      - toggle
    * - FFT
-     - core
-     - ingress counters (dropped, truncated)
+     - fabric
+     - ingress counters (dropped, truncated, dropped HT-LTFs)
      - request/acknowledge snapshot
    * - fabric
      - core
@@ -279,7 +279,7 @@ held stable until the far side has taken it (qualified data).
      - request/acknowledge, data held
    * - core
      - fabric
-     - status snapshot
+     - core counters (detected, packets, no channel) and the slope event
      - request/acknowledge, data held
    * - core
      - FFT

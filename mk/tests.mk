@@ -77,29 +77,30 @@ unit-fault-cut-symbol: $(TOP_RESETS_LIST)
 unit-fault-ltf2-alone: $(TOP_RESETS_LIST)
 	@$(call fault_run,ltf2_keeps_channel,tests/unit/faults/sequencer_ltf2_keeps_channel.patch,$(TOP_RESETS_LIST),mdet_tb,^ERROR .* with no data symbol outstanding,$(SIM_THREADS) +test=ltf2_alone)
 
-# Counters across resets: the core's copy of the ingress counts sent as
-# current after a core reset, the FFT reset's restart mark left out, the
-# pending mark cleared by a core reset, and a core counter compared with its
-# value before the core reset
+# Counters across resets: the ingress counts carried through the core as
+# in release 1.8, the ingress crossing's fabric end cleared by a core reset,
+# the registers' kept ingress counts left over an FFT reset, and the kept
+# NOCHAN count left over a core reset
 COUNTER_FAULT_LIST = $(FAULTS)/counter_resets.f
 
-.PHONY: unit-fault-counters unit-fault-counts-stale unit-fault-counts-restart unit-fault-counts-pending
+.PHONY: unit-fault-counters unit-fault-counts-through-core unit-fault-counts-core-clear unit-fault-counts-kept
 .PHONY: unit-fault-core-restart
 unit-faults: unit-fault-counters
-unit-fault-counters: unit-fault-counts-stale unit-fault-counts-restart unit-fault-counts-pending unit-fault-core-restart
+unit-fault-counters: unit-fault-counts-through-core unit-fault-counts-core-clear unit-fault-counts-kept \
+	unit-fault-core-restart
 
 $(COUNTER_FAULT_LIST): tests/counter_resets/bench.f $(RTL_FILES)
 	mkdir -p $(FAULTS)
 	cat tests/counter_resets/bench.f $(RTL_FILES) > $@
 
-unit-fault-counts-stale: $(COUNTER_FAULT_LIST)
-	@$(call fault_run,counts_stale,tests/unit/faults/mdet_counts_stale.patch,$(COUNTER_FAULT_LIST),mdet_tb,^ERROR .* core reset alone: DROPPED\[15:0\] reads 0,+test=counter_resets)
+unit-fault-counts-through-core: $(COUNTER_FAULT_LIST)
+	@$(call fault_run,counts_through_core,tests/unit/faults/mdet_counts_through_core.patch,$(COUNTER_FAULT_LIST),mdet_tb,^ERROR .* FFT reset. then a core reset [0-9.]* ns after its start: STATUS 0x6,$(SIM_THREADS) +test=counter_resets)
 
-unit-fault-counts-restart: $(COUNTER_FAULT_LIST)
-	@$(call fault_run,counts_restart,tests/unit/faults/mdet_counts_restart.patch,$(COUNTER_FAULT_LIST),mdet_tb,^ERROR .* FFT reset alone at 203 drops: STATUS 0x6,+test=counter_resets)
+unit-fault-counts-core-clear: $(COUNTER_FAULT_LIST)
+	@$(call fault_run,counts_core_clear,tests/unit/faults/mdet_counts_core_clear.patch,$(COUNTER_FAULT_LIST),mdet_tb,^ERROR .* core reset alone: DROPPED\[15:0\] reads 0,$(SIM_THREADS) +test=counter_resets)
 
-unit-fault-counts-pending: $(COUNTER_FAULT_LIST)
-	@$(call fault_run,counts_pending,tests/unit/faults/mdet_counts_pending_reset.patch,$(COUNTER_FAULT_LIST),mdet_tb,^ERROR .* FFT reset. then a core reset [0-9]* ns after its end: STATUS 0x6,+test=counter_resets)
+unit-fault-counts-kept: $(COUNTER_FAULT_LIST)
+	@$(call fault_run,counts_kept,tests/unit/faults/ahb_regs_ingress_kept.patch,$(COUNTER_FAULT_LIST),mdet_tb,^ERROR .* FFT reset alone at 203 drops: STATUS 0x6,$(SIM_THREADS) +test=counter_resets)
 
 unit-fault-core-restart:
 	@$(call fault_run,core_restart,tests/unit/faults/ahb_regs_core_restart.patch,tests/unit/ahb_regs.f,ahb_regs_tb,^ERROR .* core reset at the top of the range: STATUS 08)
@@ -162,16 +163,22 @@ unit-fault-mutant-fill: $(TOP_RESETS_LIST)
 unit-fault-mutant-ltf-dropped: $(TOP_RESETS_LIST)
 	@$(call fault_run,mutant_ltf_dropped,tests/unit/faults/ahb_regs_ltf_dropped_from_zero.patch,$(TOP_RESETS_LIST),mdet_tb,^ERROR .* core reset alone: STATUS 0x4,$(SIM_THREADS) +test=counter_resets)
 
-# counter_resets at twenty start delays, which move every reset of the run
-# against the phases of the three clocks (not in CI: it fails at some of
-# them, a miss listed in signoff/pending)
-COUNTER_PHASE_DELAYS = 0 3700 11300 23900 37100 52300 68900 81700 97100 113300 127900 141100 155500 \
-	169280 183700 199100 211300 229700 241900 257300
-.PHONY: counter-resets-phases
-counter-resets-phases: $(CHECK_RTL_FILES)
+# counter_resets at forty start delays, k times 6,437.3 ns for k from 0 to
+# 39. They put the run at phases 37.3 ns apart modulo the 100 ns in which
+# fft_clk and fabric_clk repeat, and the bench's core period of 7.143 ns
+# drifts about 5 ns against them over the whole span. The CI set is every
+# fifth of them.
+COUNTER_PHASE_DELAYS = 0.0 6437.3 12874.6 19311.9 25749.2 32186.5 38623.8 45061.1 51498.4 57935.7 \
+	64373.0 70810.3 77247.6 83684.9 90122.2 96559.5 102996.8 109434.1 115871.4 122308.7 128746.0 \
+	135183.3 141620.6 148057.9 154495.2 160932.5 167369.8 173807.1 180244.4 186681.7 193119.0 199556.3 \
+	205993.6 212430.9 218868.2 225305.5 231742.8 238180.1 244617.4 251054.7
+COUNTER_PHASE_DELAYS_CI = 0.0 32186.5 64373.0 96559.5 128746.0 160932.5 193119.0 225305.5
+
+.PHONY: counter-resets-phases counter-resets-phases-ci
+counter-resets-phases: $(addprefix counter-resets-phase-,$(COUNTER_PHASE_DELAYS))
+counter-resets-phases-ci: $(addprefix counter-resets-phase-,$(COUNTER_PHASE_DELAYS_CI))
+
+counter-resets-phase-%: $(CHECK_RTL_FILES)
 	mkdir -p $(TOP_RUNS_DIR)
-	failed=0; for delay in $(COUNTER_PHASE_DELAYS); do \
-		{ $(call own_run,$(SIM_UNIT) tests/slope_flag/rtl.f mdet_tb 1 $(TOP_RUNS_DIR)/counter_resets_$$delay.log \
-			-f $(CHECK_RTL_FILES) $(SIM_THREADS) +test=counter_resets +start_delay_ns=$$delay,counter-resets-phases $$delay); } \
-			|| failed=1; \
-	done; exit $$failed
+	@$(call own_run,$(SIM_UNIT) tests/slope_flag/rtl.f mdet_tb 1 $(TOP_RUNS_DIR)/counter_resets_$*.log \
+		-f $(CHECK_RTL_FILES) $(SIM_THREADS) +test=counter_resets +start_delay_ns=$*,counter-resets-phases $*)

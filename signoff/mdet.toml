@@ -89,7 +89,7 @@ reason = "each reset is asserted asynchronously and released through its domain'
 
 [[crossing]]
 scheme = "synchroniser"
-from = ["u_config_xfer.ack", "u_config_xfer.request", "u_count_xfer.ack", "u_count_xfer.request", "u_ingress.bist_hold_ack", "u_ingress.half_full_toggle", "u_ingress_count_xfer.ack", "u_ingress_count_xfer.request", "u_link_core_fabric.ack", "u_link_core_fabric.busy", "u_link_core_fft.ack", "u_link_core_fft.busy", "u_link_fabric.ack", "u_link_fabric.busy", "u_link_fft.ack", "u_link_fft.busy", "u_seq.bist_hold", "u_seq.half_free_toggle", "u_status_xfer.ack", "u_status_xfer.request", "u_tap.bist_start"]
+from = ["u_config_xfer.ack", "u_config_xfer.request", "u_count_xfer.ack", "u_count_xfer.request", "u_ingress.bist_hold_ack", "u_ingress.half_full_toggle", "u_ingress_count_xfer.ack", "u_ingress_count_xfer.request", "u_link_core_fabric.ack", "u_link_core_fabric.busy", "u_link_core_fft.ack", "u_link_core_fft.busy", "u_link_fabric.ack", "u_link_fabric.busy", "u_link_fabric_fft.ack", "u_link_fabric_fft.busy", "u_link_fft.ack", "u_link_fft.busy", "u_link_fft_fabric.ack", "u_link_fft_fabric.busy", "u_seq.bist_hold", "u_seq.half_free_toggle", "u_status_xfer.ack", "u_status_xfer.request", "u_tap.bist_start"]
 reason = "request and acknowledge toggles, half toggles, reset-handshake levels, the BIST hold level and the BIST start pulse, each into a two-flop synchronizer"
 
 [[crossing]]

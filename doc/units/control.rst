@@ -159,8 +159,9 @@ pin drives the domain's reset directly.
 
 Every pair of domains that shares a crossing has a reset handshake, one
 ``mdet_reset_link`` on each side: FFT and core (``u_link_fft``,
-``u_link_core_fft``) and core and fabric (``u_link_core_fabric``,
-``u_link_fabric``). Each side has a ``busy`` flop that its own reset sets, and
+``u_link_core_fft``), core and fabric (``u_link_core_fabric``,
+``u_link_fabric``), and FFT and fabric (``u_link_fft_fabric``,
+``u_link_fabric_fft``). Each side has a ``busy`` flop that its own reset sets, and
 an ``ack`` flop that echoes the partner's synchronized ``busy``. A side drops
 its ``busy`` once its reset is released and the partner's ``ack`` has been
 seen low and then high, so an acknowledge left over from an earlier handshake
@@ -208,9 +209,8 @@ handshake takes about three cycles of each clock after the later release.
 
 So after a core reset the fabric side reads the BIST status reset value until
 the next snapshot, and after a fabric reset the core uses the reset values of
-``MOD`` and ``LOOP`` until ``ahb_regs`` sends its own again. The counters
-follow their own rules (Counters below), because the ingress counts pass
-through the core on their way to the registers.
+``MOD`` and ``LOOP`` until ``ahb_regs`` sends its own again. The FFT and
+fabric handshake clears only the ingress counts' transfer (Counters below).
 The minimum length of every reset is 60 ns. The handshake itself does not
 depend on the pulse length, because ``busy`` stays high until the partner has
 acknowledged it.
@@ -274,57 +274,51 @@ Counters
 
 The ingress counts on ``fft_clk`` and is cleared by the FFT reset alone. The
 sequencer counts on the core clock and is cleared by the core reset alone.
-The ingress counts reach the core through ``u_ingress_count_xfer``, and the
-sequencer puts both into one word for ``ahb_regs`` (``u_count_xfer``). Both
-transfers repeat as soon as the previous word has been taken. A transfer and
-the return of its acknowledge take about three cycles of each clock, so the
-sequencer's counters reach the registers at most about eight ``fabric_clk``
-cycles old and the ingress's about fourteen, within the sixteen of the
-interface specification.
+Each domain sends its own counts to ``ahb_regs`` on its own transfer, so a
+reset of one domain never touches the counts of another. The ingress counts
+go straight from ``fft_clk`` to ``fabric_clk`` (``u_ingress_count_xfer``) and
+the sequencer's counts from the core clock (``u_count_xfer``). Both transfers
+repeat as soon as the previous word has been taken. A transfer and the return
+of its acknowledge take about three cycles of each clock, so both words reach
+the registers at most about eight ``fabric_clk`` cycles old, within the
+sixteen of the interface specification.
 
-.. csv-table:: Counter word to ``ahb_regs``
-   :header: "bits", "counter", "kept by"
-   :widths: 15, 55, 30
+.. csv-table:: Ingress word (``u_ingress_count_xfer``)
+   :header: "bits", "counter"
+   :widths: 15, 85
 
-   "[15:0]", "data symbols started (``DETECTED`` [15:0])", "sequencer"
-   "[31:16]", "HT-LTF2s accepted (``DETECTED`` [31:16])", "sequencer"
-   "[47:32]", "symbols dropped (``DROPPED`` [15:0])", "ingress"
-   "[63:48]", "data symbols without a valid channel (``DROPPED`` [31:16])", "sequencer"
-   "[71:64]", "symbols that ended early", "ingress"
-   "[79:72]", "dropped HT-LTF1 or HT-LTF2 symbols", "ingress"
-   "[80]", "stale: the ingress counts in this word are not current", "``mdet``, core side"
-   "[81]", "restart: the ingress counts have restarted from zero", "``mdet``, core side"
+   "[15:0]", "symbols dropped (``DROPPED`` [15:0])"
+   "[23:16]", "symbols that ended early"
+   "[31:24]", "dropped HT-LTF1 or HT-LTF2 symbols"
+
+.. csv-table:: Core word (``u_count_xfer``)
+   :header: "bits", "counter"
+   :widths: 15, 85
+
+   "[15:0]", "data symbols started (``DETECTED`` [15:0])"
+   "[31:16]", "HT-LTF2s accepted (``DETECTED`` [31:16])"
+   "[47:32]", "data symbols without a valid channel (``DROPPED`` [31:16])"
+
+The sequencer still builds an 80-bit word with room for the ingress counts.
+The top ties its ingress inputs to zero and sends only the three core fields.
 
 The registers must tell a counter's return to zero by its own domain's reset
-from a step, and a reset of one domain must not disturb the counts of
-another. Both marks serve that.
-
-A core reset clears the core's copy of the ingress counts, so the word
-carries bit 80 until a word from the ingress has arrived after the reset.
-``ahb_regs`` then keeps the ingress counts it holds, and ``DROPPED`` [15:0]
-reads them throughout. The handshake of an FFT reset clears the copy as
-well and sets bit 80 in the same way. The sequencer's counters in the word are simply
-zero after a core reset, and ``ahb_regs`` learns of the reset from its own
-end of the handshake.
-
-An FFT reset sets a restart flag in ``mdet`` on ``fft_clk``. It travels as
-bit 32 of the ingress word until a word that carries it has been
-acknowledged. The core side then holds it as pending and sends it as bit 81
-in exactly one count word, clearing it when that word's acknowledge returns.
-``ahb_regs`` compares a restarted counter with zero instead of its last
-value, so the reset sets nothing, at any value, while counts made after the
-reset still set their bits. The pending flag has no reset. A core reset
-between taking the flag from the ingress and handing it on would otherwise
-lose it, and the next word would compare the new counts with the old ones.
-It is read only together with a current ingress copy, and after power-up the
-first ingress word carries the flag, so no unknown reaches ``ahb_regs``.
+from a step. They learn of the reset from their own end of that domain's
+handshake, not from the word. While the fabric side of a handshake is in
+clear, the transfer's destination is cleared and takes no word, and the
+source loads none until the resetting side has left its own clear. A word
+that arrives after the fabric's clear therefore always carries counts made
+after the reset, and one that arrived before it carries counts made before.
+``ahb_regs`` sets its kept copy of those counters to zero under the same
+clear, so the first new word is compared with zero. This argument rests only
+on the order of the handshake's steps, never on how long a step takes.
 
 For example, with 203 truncated symbols counted (8 bits, past half the
-range), an FFT reset gives one word with bit 81 set and the counts at zero,
-and no bit of ``STATUS`` is set. With the ingress counts at 3 and a core
-reset alone, the words carry bit 80 until the core's handshake with the FFT
-side has ended and an ingress word has arrived, and ``DROPPED`` [15:0] reads
-3 all the time.
+range), an FFT reset clears the ingress word's fabric end and the kept
+ingress counts. The first word after the handshake carries zeros, and no bit
+of ``STATUS`` is set. A core reset at any time, before, during or after that
+handshake, clears only the core word and the kept ``NOCHAN`` count, and
+``DROPPED`` [15:0] reads the ingress counts throughout.
 
 Crossing primitives
 ^^^^^^^^^^^^^^^^^^^
@@ -341,8 +335,8 @@ about three source cycles later.
    :header: "instance", "width", "from", "to", "source"
    :widths: 30, 10, 15, 15, 30
 
-   "``u_ingress_count_xfer``", "33", "FFT", "core", "ingress counters and restart flag, loaded continuously"
-   "``u_count_xfer``", "82", "core", "fabric", "counter word with its two marks, loaded continuously"
+   "``u_ingress_count_xfer``", "32", "FFT", "fabric", "ingress counters, loaded continuously"
+   "``u_count_xfer``", "48", "core", "fabric", "core counters, loaded continuously"
    "``u_config_xfer``", "18", "fabric", "core", "``ahb_regs`` ``{LOOP, MOD}``, reset value ``{0x3020, 3}``"
    "``u_status_xfer``", "12", "core", "fabric", "``mbist`` status for the TAP"
 
@@ -447,8 +441,8 @@ Ports
    "``bist_grant``", "out", "1", "to ``mbist``"
    "``bist_hold``", "out", "1", "to the ingress"
    "``bist_hold_ack``", "in", "1", "from the ingress, synchronized here"
-   "``ingress_dropped``, ``ingress_truncated``, ``ingress_ltf_dropped``", "in", "16, 8, 8", "from ``u_ingress_count_xfer``"
-   "``counts``", "out", "80", "counter word"
+   "``ingress_dropped``, ``ingress_truncated``, ``ingress_ltf_dropped``", "in", "16, 8, 8", "tied to zero in the top"
+   "``counts``", "out", "80", "counter word, of which the top sends bits [31:0] and [63:48]"
 
 .. csv-table:: Primitives
    :header: "module", "ports"

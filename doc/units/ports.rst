@@ -128,8 +128,8 @@ Test and control
    tap -> mbist:            start toggle (fabric to core, synchronized in mbist)
    mbist -> tap:            status[11:0] through an mdet_xfer snapshot
    ahb_regs <-> sequencer:  configuration {loop[15:0], mod[1:0]} through mdet_xfer,
-                            counters {detected, packets, dropped, nochan, truncated}
-                            through mdet_xfer
+                            counters {detected, packets, nochan} through mdet_xfer
+   ingress -> ahb_regs:     counters {dropped, truncated, ltf_dropped} through mdet_xfer
 
 ``mdet_xfer #(WIDTH)`` moves a word between clocks with a request toggle and
 an acknowledge toggle. The source loads a holding register only when the

@@ -41,25 +41,23 @@ Configuration to the core
   after a core reset, which loses the core's copy.
 
 Counter snapshots
-  ``count_data`` is the 82-bit counter word of ``u_count_xfer`` (layout under
-  "Counters" in the control unit's section). The crossing holds it between
-  transfers, so ``DETECTED`` and ``DROPPED`` [31:16] read it directly.
-  ``DROPPED`` [15:0] reads our own copy of the ingress's drop count, which a
-  word with the stale bit (80) leaves as it is. For each sticky bit we keep
-  the last value of its counter: symbols dropped for ``DROP``, symbols that
-  ended early for ``TRUNC``, dropped HT-LTFs for ``LTFDROP`` and data symbols
-  without a channel for ``NOCHAN``. The three ingress counts are kept only
-  from words without the stale bit. When ``count_valid`` brings a new word, a
-  bit is set if its counter advanced, which we take to mean that the
-  difference new minus base, modulo the counter's range, is nonzero and below
-  half the range. The base is the kept value, or zero for a counter whose
-  domain has been reset since the last word: the ingress counts in a word with
-  the restart bit (81), and the sequencer's ``NOCHAN`` count in the first word
-  after ``cfg_clear``. A reset therefore sets nothing at any value, and counts
-  made after it set their bits. The first word after a fabric reset only loads
-  the kept values, because they start at zero while the counters may not, and
-  the ingress counts are loaded from the first word without the stale bit. If
-  a set and a clear meet in one cycle, the set wins.
+  Two words arrive, each held by its transfer between words: ``count_data``
+  from the core (``u_count_xfer``) and ``ingress_data`` from the ingress
+  (``u_ingress_count_xfer``), with the layouts under "Counters" in the
+  control unit's section. ``DETECTED`` and ``DROPPED`` read them directly.
+  For each sticky bit we keep the last value of its counter: symbols dropped
+  for ``DROP``, symbols that ended early for ``TRUNC``, dropped HT-LTFs for
+  ``LTFDROP`` and data symbols without a channel for ``NOCHAN``. When a word
+  arrives (``count_valid`` or ``ingress_valid``), a bit is set if its counter
+  advanced, which we take to mean that the difference new minus kept, modulo
+  the counter's range, is nonzero and below half the range. The fabric end's
+  clear of a domain's reset handshake sets that domain's kept values to zero
+  (``ingress_clear`` for the three ingress counts, ``cfg_clear`` for
+  ``NOCHAN``), because the counters themselves are zero after that reset. A
+  reset therefore sets nothing at any value, and counts made after it set
+  their bits. The first word of each kind after a fabric reset only loads the
+  kept values, because they start at zero while the counters may not. If a
+  set and a clear meet in one cycle, the set wins.
 
 .. csv-table:: ``ahb_regs`` ports
    :header: "port", "dir", "width", "meaning"
@@ -70,12 +68,16 @@ Counter snapshots
    "``ahb_hsel`` to ``ahb_hready``", "in", "", "AHB-Lite slave inputs, as the top's ports"
    "``ahb_hreadyout``, ``ahb_hresp``", "out", "1", "tied to 1 and 0"
    "``ahb_hrdata``", "out", "32", "read data, registered"
-   "``cfg_clear``", "in", "1", "fabric end's clear of the core reset handshake"
+   "``cfg_clear``", "in", "1", "fabric end's clear of the core and fabric reset handshake"
    "``cfg_load``", "out", "1", "to ``src_load`` of ``u_config_xfer``"
    "``cfg_idle``", "in", "1", "from ``src_idle`` of ``u_config_xfer``"
    "``cfg_data``", "out", "18", "``{LOOP[15:0], MOD[1:0]}`` to ``src_data``"
    "``count_valid``", "in", "1", "``dst_valid`` of ``u_count_xfer``"
-   "``count_data``", "in", "82", "``dst_data`` of ``u_count_xfer``, held between transfers"
+   "``count_data``", "in", "48", "``dst_data`` of ``u_count_xfer``, held between transfers"
+   "``slope_event``", "in", "1", "rise of the tracker's slope flag, carried with the core word"
+   "``ingress_clear``", "in", "1", "fabric end's clear of the FFT and fabric reset handshake"
+   "``ingress_valid``", "in", "1", "``dst_valid`` of ``u_ingress_count_xfer``"
+   "``ingress_data``", "in", "32", "``dst_data`` of ``u_ingress_count_xfer``, held between transfers"
 
 Memory BIST
 ^^^^^^^^^^^

@@ -31,9 +31,12 @@ module ahb_regs_tb;
   logic [17:0] cfg_data;
 
   logic        count_valid = 1'b0;
-  logic [81:0] count_data = '0;
+  logic [47:0] count_data = '0;
   logic        slope_event = 1'b0;
   logic        core_clear = 1'b0;
+  logic        ingress_valid = 1'b0;
+  logic [31:0] ingress_data = '0;
+  logic        ingress_clear = 1'b0;
 
   ahb_regs dut (
     .clk(clk),
@@ -54,7 +57,10 @@ module ahb_regs_tb;
     .cfg_data(cfg_data),
     .count_valid(count_valid),
     .count_data(count_data),
-    .slope_event(slope_event)
+    .slope_event(slope_event),
+    .ingress_clear(ingress_clear),
+    .ingress_valid(ingress_valid),
+    .ingress_data(ingress_data)
   );
 
   // bookkeeping
@@ -70,7 +76,7 @@ module ahb_regs_tb;
   // A set and a write-1 clear of one bit in the same cycle, as the register
   // itself sees them
   always @(posedge clk) begin
-    if (rst_n && dut.write_status && count_valid && dut.primed && (dut.status_set & ahb_hwdata[4:0]) != 5'd0) begin
+    if (rst_n && dut.write_status && (dut.status_set & ahb_hwdata[4:0]) != 5'd0) begin
       collisions++;
     end
   end
@@ -127,23 +133,30 @@ module ahb_regs_tb;
   endtask
 
   // Counter snapshots. The counters are kept here, and a set of bit 0 to 3
-  // is a snapshot in which that counter has advanced by one.
+  // is a snapshot in which that counter has advanced by one. Every snapshot
+  // brings the core's word and the ingress's word together.
   logic [15:0] dropped = '0;
   logic [15:0] nochan = '0;
   logic [7:0]  truncated = '0;
   logic [7:0]  ltf_dropped = '0;
 
-  // Bit 80 marks the ingress counts stale and bit 81 restarted
-  function automatic logic [81:0] snapshot_word(input logic stale = 1'b0, input logic restarted = 1'b0);
-    return {restarted, stale, ltf_dropped, truncated, nochan, dropped, 32'd0};
-  endfunction
-
-  task automatic send_word(input logic stale, input logic restarted);
-    @(negedge clk);
+  task automatic drive_words();
     count_valid = 1'b1;
-    count_data = snapshot_word(stale, restarted);
-    @(negedge clk);
+    count_data = {nochan, 32'd0};
+    ingress_valid = 1'b1;
+    ingress_data = {ltf_dropped, truncated, dropped};
+  endtask
+
+  task automatic end_words();
     count_valid = 1'b0;
+    ingress_valid = 1'b0;
+  endtask
+
+  task automatic send_words();
+    @(negedge clk);
+    drive_words();
+    @(negedge clk);
+    end_words();
   endtask
 
   task automatic set_counters(input int new_dropped, input int new_nochan, input int new_truncated,
@@ -154,12 +167,22 @@ module ahb_regs_tb;
     ltf_dropped = 8'(new_ltf_dropped);
   endtask
 
-  // A core reset as the fabric end of its handshake sees it
+  // A reset of the core or of the FFT side as the fabric end of its
+  // handshake sees it. The crossing's end returns to zero under the clear.
   task automatic core_handshake();
     @(negedge clk);
     core_clear = 1'b1;
+    count_data = '0;
     repeat (6) @(negedge clk);
     core_clear = 1'b0;
+  endtask
+
+  task automatic ingress_handshake();
+    @(negedge clk);
+    ingress_clear = 1'b1;
+    ingress_data = '0;
+    repeat (6) @(negedge clk);
+    ingress_clear = 1'b0;
   endtask
 
   // Drives the snapshot of the current falling edge; returns one cycle later
@@ -171,11 +194,10 @@ module ahb_regs_tb;
       3: nochan++;
       default: ;
     endcase
-    count_valid = 1'b1;
-    count_data = snapshot_word();
+    drive_words();
     slope_event = set_index == 4;
     @(negedge clk);
-    count_valid = 1'b0;
+    end_words();
     slope_event = 1'b0;
   endtask
 
@@ -256,22 +278,18 @@ module ahb_regs_tb;
     write_status(32'(all));
     check_status(5'd0, "after writing 1 to every bit");
 
-    // A stale word, as the core sends after its own reset, leaves the
-    // ingress counts as they were.
+    // A core reset leaves the ingress counts and their bits alone.
     set_counters(3, 0, 3, 2);
-    send_word(1'b0, 1'b0);
+    send_words();
     write_status(32'(all));
     check_dropped(32'd3, "before a core reset");
     core_handshake();
-    set_counters(0, 0, 0, 0);
-    send_word(1'b1, 1'b0);
-    check_dropped(32'd3, "after a stale word");
-    check_status(5'd0, "after a stale word");
-    set_counters(3, 0, 3, 2);
-    send_word(1'b0, 1'b0);
-    check_status(5'd0, "after the ingress counts come back unchanged");
+    check_dropped(32'd3, "in a core reset");
+    send_words();
+    check_dropped(32'd3, "after a core reset");
+    check_status(5'd0, "after a core reset");
     set_counters(4, 0, 3, 2);
-    send_word(1'b0, 1'b0);
+    send_words();
     check_status(only(0), "after a drop that follows a core reset");
     write_status(32'(all));
 
@@ -281,45 +299,46 @@ module ahb_regs_tb;
       name = step == 0 ? "just over half the range" : "the top of the range";
       set_counters(step == 0 ? 32769 : 65535, step == 0 ? 32769 : 65535, step == 0 ? 129 : 255,
                    step == 0 ? 129 : 255);
-      send_word(1'b0, 1'b0);
+      send_words();
       write_status(32'(all));
+      ingress_handshake();
       set_counters(0, step == 0 ? 32769 : 65535, 0, 0);
-      send_word(1'b0, 1'b1);
+      send_words();
       check_status(5'd0, {"FFT reset at ", name});
       check_dropped({16'(step == 0 ? 32769 : 65535), 16'd0}, {"FFT reset at ", name});
       core_handshake();
       set_counters(0, 0, 0, 0);
-      send_word(1'b0, 1'b0);
+      send_words();
       check_status(5'd0, {"core reset at ", name});
     end
 
     // Counts made after a reset, before the first word, still set their bits.
+    ingress_handshake();
     set_counters(2, 0, 1, 1);
-    send_word(1'b0, 1'b1);
+    send_words();
     check_status(5'b00111, "after counts made behind an FFT reset");
     core_handshake();
     set_counters(2, 1, 1, 1);
-    send_word(1'b0, 1'b0);
+    send_words();
     check_status(5'b01111, "after counts made behind a core reset");
     write_status(32'(all));
 
-    // After a fabric reset, DROPPED reads 0 until a word with current ingress
-    // counts arrives, and the first such word sets nothing.
+    // After a fabric reset, DROPPED reads 0 until the first words, and they
+    // set nothing.
     set_counters(9, 4, 9, 1);
-    send_word(1'b0, 1'b0);
+    send_words();
     @(negedge clk);
     rst_n = 1'b0;
     count_data = '0;
+    ingress_data = '0;
     repeat (3) @(negedge clk);
     rst_n = 1'b1;
     check_dropped(32'd0, "after a fabric reset");
-    send_word(1'b1, 1'b0);
-    check_dropped({16'd4, 16'd0}, "after a fabric reset and a stale word");
-    send_word(1'b0, 1'b0);
-    check_dropped({16'd4, 16'd9}, "after a fabric reset and a current word");
-    check_status(5'd0, "after a fabric reset and a current word");
+    send_words();
+    check_dropped({16'd4, 16'd9}, "after a fabric reset and the first words");
+    check_status(5'd0, "after a fabric reset and the first words");
     set_counters(10, 4, 9, 1);
-    send_word(1'b0, 1'b0);
+    send_words();
     check_status(only(0), "after a drop that follows a fabric reset");
 
     repeat (4) @(negedge clk);

@@ -63,8 +63,11 @@ module test_tb;
     .cfg_idle      (cfg_idle),
     .cfg_data      (cfg_data),
     .count_valid   (count_valid),
-    .count_data    (count_data),
-    .slope_event   (slope_event)
+    .count_data    ({count_data[63:48], count_data[31:0]}),
+    .slope_event   (slope_event),
+    .ingress_clear (1'b0),
+    .ingress_valid (count_valid),
+    .ingress_data  ({count_data[79:64], count_data[47:32]})
   );
 
   mdet_xfer #(

@@ -124,7 +124,7 @@ sign-off run and the own checks on its final layout
 | testbench on RTL and netlists (12 runs), coverage | pass | pass | pass | sign-off |
 | mutants | at least 85% | **miss**: 25 of 30 (83.3%); three survivors in new logic, two of them caught by `make top-runs` | 27 of 30 | sign-off |
 | top-level runs outside the sign-off bench (5 runs), RTL and final netlist | pass | pass | not present | `make top-runs top-runs-netlist` |
-| `counter_resets` at twenty start delays (clock phases) | pass | **miss**: fails at 9 of 20 (a core reset 110 ns after an FFT reset sets `STATUS` 0x6) | not present | `make counter-resets-phases` |
+| `counter_resets` at forty start delays (clock phases), each ordered pair of domain resets 4 to 360 ns apart | pass | **miss** at 9 of its own 20 delays (a core reset 110 ns after an FFT reset sets `STATUS` 0x6) and at all 40 of this run; the current sources pass at 40 of 40 | not present | `make counter-resets-phases` |
 | BIST and TAP on the final netlist, ten macros | pass | pass | pass | sign-off, gate-level runs |
 | reset to known outputs, scan flush of 8 chains | pass | pass on RTL and final netlist | pass on RTL and final netlist | `make reset-x scan-flush` |
 | every own check's fault run | each fails its check | all 14 fault targets pass (each check failed on its bad input) | all 13 fault targets pass | `make check-faults` |
