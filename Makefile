@@ -339,6 +339,7 @@ signoff: $(FINAL_TARGET) views
 	$(MAKE) slope-long || status=1; \
 	$(MAKE) slope-flag-check || status=1; \
 	$(MAKE) top-runs top-runs-netlist || status=1; \
+	$(MAKE) -j $(THREADS) counter-resets-phases THREADS=1 || status=1; \
 	$(MAKE) routed-checks OWN_BUILD=build/own || status=1; \
 	$(MAKE) power-groups OWN_BUILD=build/own CHECK_LAYOUT=routed || status=1; \
 	$(MAKE) rail-segments RAIL_LAYOUT=final || status=1; \
@@ -385,7 +386,7 @@ signoff-function:
 	signoff run signoff/mdet.toml --only $(SIGNOFF_FUNCTION) -j $(THREADS) --out build/signoff/function
 
 # continuous integration: the README's test command
-CI_STEPS = model-check unit unit-faults top-runs signoff-function ci-flow early reset-x scan-flush
+CI_STEPS = model-check unit unit-faults top-runs counter-resets-phases-ci signoff-function ci-flow early reset-x scan-flush
 .PHONY: ci ci-steps
 ci: $(CI_STEPS)
 

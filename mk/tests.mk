@@ -165,7 +165,7 @@ unit-fault-mutant-fill: $(TOP_RESETS_LIST)
 	@$(call fault_run,mutant_fill,tests/unit/faults/mdet_fill_never_set.patch,$(TOP_RESETS_LIST),mdet_tb,^ERROR .* FFT reset in mid-symbol,$(SIM_THREADS) +test=reset_alone$(comma)fft_reset_llr)
 
 unit-fault-mutant-ltf-dropped: $(TOP_RESETS_LIST)
-	@$(call fault_run,mutant_ltf_dropped,tests/unit/faults/ahb_regs_ltf_dropped_from_zero.patch,$(TOP_RESETS_LIST),mdet_tb,^ERROR .* core reset alone: STATUS 0x4,$(SIM_THREADS) +test=reset_all$(comma)counter_resets)
+	@$(call fault_run,mutant_ltf_dropped,tests/unit/faults/ahb_regs_ltf_dropped_from_zero.patch,$(TOP_RESETS_LIST),mdet_tb,^ERROR .* core reset alone: STATUS 0x4,$(SIM_THREADS) +test=reset_all$(comma)counter_resets +pair_step_ns=89.3)
 
 # counter_resets at forty start delays, k times 6,437.3 ns for k from 0 to
 # 39. They put the run at phases 37.3 ns apart modulo the 100 ns in which
