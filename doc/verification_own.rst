@@ -724,12 +724,22 @@ unit-faults``.
      - seen to fail by
    * - ``make top-runs`` (in CI), ``make top-runs-netlist`` (in ``make
        signoff``)
-     - the five top-level runs that sign-off's bench, at most twelve runs,
-       leaves out (``fft_reset_llr``, ``ltf2_alone``, ``counter_resets``,
-       ``long_stall``, ``conditioning``) on the RTL and on the final netlist
+     - five top-level runs alone (``fft_reset_llr``, ``ltf2_alone``,
+       ``counter_resets``, ``long_stall``, ``conditioning``) on the RTL and
+       on the final netlist. Sign-off's bench takes at most twelve entries,
+       so three of them run only here, and ``fft_reset_llr`` and
+       ``counter_resets`` also run chained in its entries.
      - a fault run for each repaired fault of release 1.7 on a copy of the
-       RTL with its cause put back, and two of sign-off's mutants (``make
-       unit-faults``)
+       RTL with its cause put back, and two mutant-like faults on the
+       chained entries (``make unit-faults``)
+   * - ``make counter-resets-phases`` (in ``make signoff``),
+       ``make counter-resets-phases-ci`` (in CI)
+     - ``counter_resets`` at forty start delays, 6,437.3 ns apart, which
+       step the run through the phases of the three clocks (eight of them
+       in CI)
+     - fault runs with the ingress counts carried through the core, the
+       ingress crossing cleared by a core reset, and kept counts left over
+       an FFT reset (``make unit-fault-counters``)
    * - ``make fill-timing`` (in ``make signoff``)
      - setup and hold of every mode with the metal fill extracted by the
        router's extraction with sign-off's rules and corner spread, which
