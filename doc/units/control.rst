@@ -299,9 +299,6 @@ sixteen of the interface specification.
    "[31:16]", "HT-LTF2s accepted (``DETECTED`` [31:16])"
    "[47:32]", "data symbols without a valid channel (``DROPPED`` [31:16])"
 
-The sequencer still builds an 80-bit word with room for the ingress counts.
-The top ties its ingress inputs to zero and sends only the three core fields.
-
 The registers must tell a counter's return to zero by its own domain's reset
 from a step. They learn of the reset from their own end of that domain's
 handshake, not from the word. While the fabric side of a handshake is in
@@ -441,8 +438,7 @@ Ports
    "``bist_grant``", "out", "1", "to ``mbist``"
    "``bist_hold``", "out", "1", "to the ingress"
    "``bist_hold_ack``", "in", "1", "from the ingress, synchronized here"
-   "``ingress_dropped``, ``ingress_truncated``, ``ingress_ltf_dropped``", "in", "16, 8, 8", "tied to zero in the top"
-   "``counts``", "out", "80", "counter word, of which the top sends bits [31:0] and [63:48]"
+   "``counts``", "out", "48", "core word of the counters (Counters above)"
 
 .. csv-table:: Primitives
    :header: "module", "ports"

@@ -70,8 +70,8 @@ module control_tb;
   logic        bist_hold, bist_hold_ack, bist_grant;
   logic [15:0] ingress_dropped;
   logic [7:0]  ingress_truncated, ingress_ltf_dropped;
-  logic [31:0] ingress_counts_core;
-  logic [79:0] counts, counts_fabric;
+  logic [31:0] ingress_counts_fabric;
+  logic [47:0] counts, counts_fabric;
   logic [17:0] config_core;
 
   logic        chan_start, chan_ltf2, chan_half, chan_bank, chan_busy, chan_done;
@@ -118,8 +118,8 @@ module control_tb;
   mdet_xfer #(.WIDTH(32)) u_ingress_count_xfer (
     .src_clk(fft_clk), .src_rst_n(fft_rst_n), .src_clear(fft_clear), .src_load(1'b1),
     .src_data({ingress_ltf_dropped, ingress_truncated, ingress_dropped}), .src_idle(),
-    .dst_clk(core_clk), .dst_rst_n(core_rst_n), .dst_clear(core_fft_clear), .dst_valid(),
-    .dst_data(ingress_counts_core));
+    .dst_clk(fabric_clk), .dst_rst_n(fabric_rst_n), .dst_clear(1'b0), .dst_valid(),
+    .dst_data(ingress_counts_fabric));
 
   mdet_xfer #(.WIDTH(18), .RESET_VALUE({16'h3020, 2'd3})) u_config_xfer (
     .src_clk(fabric_clk), .src_rst_n(fabric_rst_n), .src_clear(fabric_clear), .src_load(1'b1),
@@ -127,7 +127,7 @@ module control_tb;
     .dst_clk(core_clk), .dst_rst_n(core_rst_n), .dst_clear(core_fabric_clear), .dst_valid(),
     .dst_data(config_core));
 
-  mdet_xfer #(.WIDTH(80)) u_count_xfer (
+  mdet_xfer #(.WIDTH(48)) u_count_xfer (
     .src_clk(core_clk), .src_rst_n(core_rst_n), .src_clear(core_fabric_clear), .src_load(1'b1),
     .src_data(counts), .src_idle(),
     .dst_clk(fabric_clk), .dst_rst_n(fabric_rst_n), .dst_clear(fabric_clear), .dst_valid(),
@@ -146,8 +146,7 @@ module control_tb;
     .issue_gains(issue_gains), .issue_busy(issue_busy), .issue_reads_done(issue_reads_done),
     .front_enable(front_enable), .back_enable(back_enable), .flush(flush),
     .bist_req(bist_req), .bist_grant(bist_grant), .bist_hold(bist_hold), .bist_hold_ack(bist_hold_ack),
-    .ingress_dropped(ingress_counts_core[15:0]), .ingress_truncated(ingress_counts_core[23:16]),
-    .ingress_ltf_dropped(ingress_counts_core[31:24]), .counts(counts));
+    .counts(counts));
 
   // scoreboard
   typedef struct packed {
@@ -390,10 +389,12 @@ module control_tb;
   task automatic check_counts(input string name, input int detected, input int packets,
                               input int dropped, input int nochan, input int truncated, input int ltf_dropped);
     logic [79:0] want;
+    logic [79:0] seen;
     want = {8'(ltf_dropped), 8'(truncated), 16'(nochan), 16'(dropped), 16'(packets), 16'(detected)};
     repeat (20) @(posedge fabric_clk);
-    if (counts_fabric != want) begin
-      fail($sformatf("%s: counts %h, expected %h", name, counts_fabric, want));
+    seen = {ingress_counts_fabric[31:16], counts_fabric[47:32], ingress_counts_fabric[15:0], counts_fabric[31:0]};
+    if (seen != want) begin
+      fail($sformatf("%s: counts %h, expected %h", name, seen, want));
     end
   endtask
 
