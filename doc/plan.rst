@@ -298,6 +298,16 @@ held stable until the far side has taken it (qualified data).
      - reset in progress
      - level, four-phase handshake (see Resets)
 
+The constraints bound each crossing with the core by one period of the
+faster clock and drop its hold check. They name no exception between
+``fft_clk`` and ``fabric_clk``, so the ingress counts' crossing and its reset
+handshake are timed as synchronous paths, on the closest pair of edges of
+the two clocks (2.5 ns apart, since 12.5 ns and 20 ns repeat every 100 ns),
+with hold checked as well. That is tighter than the crossing needs, never
+looser, and the flow repairs it like any other path. The constraint files
+are frozen, so the bound stays until they are next opened, when the pair
+should get the same one-period bound as the others.
+
 
 Resets
 ------
