@@ -385,20 +385,32 @@ the run that matters for it: below the root gates the power virus, where they
 are high 14% (front) and 4% (back) of the time, and outside them the idle run,
 where almost none is ever high.
 
-Two groups that loaded in every cycle got enables in release 1.2, where the
-power report by register showed the gain (record "Power recovery by
-register-level clock gating"):
+Beyond the enables of the function, these registers load only when their
+data is used (record "Power recovery by register-level clock gating" for the
+first two):
 
 * each SRAM wrapper's two read registers load one and two cycles after a
   read, or in every cycle while BIST runs (``bist_en``), because BIST reads
   through the macro's BIST port with the functional strobes low;
 * each stage of the equalizer's complex multipliers loads only in the cycle
-  that its slot carries an operation.
+  that its slot carries an operation;
+* every other stage of the equalizer and the demapper loads only when it
+  receives a valid tone or stream, from the units' valid lines, and as tones
+  arrive at least two cycles apart, their delay lines keep one register for
+  every two stages;
+* the stages of the QR's two CORDIC engines, its divider and its three
+  multipliers load only with a valid operation, whose valid bit the QR
+  takes from the tone's ``stage_valid`` in the operation's slot, and the
+  QR's registers that serve two slots load in those slots only.
 
-Neither changes a port value, since DOUT holds between reads and the
-equalizer reads a product only in its own slot.
+None of these changes a value that is used, and no port value changes in
+any cycle: DOUT holds between reads, and every other such register is read
+only while its stage holds valid data. On the power virus the QR's units
+hold valid data in 29% to 43% of the core cycles against 68% in which the
+front clock runs, and the equalizer and the demapper in 7% and 14% against
+80% for the back clock.
 
-.. list-table:: Register-level gates by unit (release 1.2)
+.. list-table:: Register-level gates by unit (synthesized netlist)
    :header-rows: 1
 
    * - unit
@@ -406,17 +418,17 @@ equalizer reads a product only in its own slot.
      - gated bits
      - bits
    * - ``qr_unit``
-     - 274
-     - 2,112
-     - 4,608
+     - 629
+     - 4,763
+     - 4,974
    * - ``equalizer``
-     - 131
-     - 1,024
-     - 2,721
+     - 268
+     - 2,080
+     - 2,113
    * - ``tone_issue``, ``rotator``, ``pilot_track``, ``demapper``
-     - 131
-     - 1,000
-     - 2,620
+     - 231
+     - 1,753
+     - 2,507
    * - ``chan_est``
      - 48
      - 375
@@ -427,16 +439,16 @@ equalizer reads a product only in its own slot.
      - 973
    * - ``llr_fifo``, ``sequencer``
      - 67
-     - 478
-     - 518
+     - 486
+     - 527
    * - ingress, AHB, TAP, crossings, resets, BIST
-     - 33
-     - 244
-     - 768
+     - 39
+     - 268
+     - 810
    * - all
-     - 804
-     - 6,186
-     - 12,640
+     - 1,402
+     - 10,678
+     - 12,336
 
 The eight register bits of the wider slope (Slope range) are gated by
 synthesis like any others from release 1.4 on. In release 1.3 its ECO gave

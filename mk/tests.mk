@@ -128,6 +128,16 @@ CONDITIONING_RUN = -f $(CONDITIONING)/bench.f $(SIM_THREADS) +test=conditioning 
 unit-fault-conditioning:
 	@$(call fault_run,qr_coarse_r12,tests/unit/faults/qr_coarse_r12.patch,rtl/files.f,mdet_tb,^ERROR .* packet 0: mean LLR difference .* is over 1.0,$(CONDITIONING_RUN))
 
+# Registers that load only with valid data: the equalizer's x2 line loading
+# in every cycle, although each register must hold its tone for two cycles,
+# and the valid of engine B's last pass taken from the tone before
+.PHONY: unit-fault-eq-line unit-fault-qr-valid
+unit-faults: unit-fault-eq-line unit-fault-qr-valid
+unit-fault-eq-line:
+	@$(call fault_run,eq_x2_line,tests/unit/faults/equalizer_x2_line_every_cycle.patch,tests/unit/detect.f,detect_tb,x mismatch symbol)
+unit-fault-qr-valid:
+	@$(call fault_run,qr_engine_b_valid,tests/unit/faults/qr_engine_b_valid_early.patch,tests/unit/qr.f,qr_tb,^ERROR .* q12 re: expected)
+
 # top-level runs outside the sign-off bench
 # Sign-off's bench takes at most twelve runs, so these run here: on the RTL
 # in CI, and on the final netlist under make signoff.

@@ -143,6 +143,20 @@ meet on one multiplier. Each multiplier registers the flags of its own
 operations a cycle ahead from the tone's valid line, and an assertion checks
 that at most one is set.
 
+Every register of the equalizer loads only with valid data: the products,
+sums and outputs in the cycle that their tone's result appears, and the
+delay lines (samples, R fields, z1, x2 and the tag) when their tone moves
+on. Tones arrive at least two cycles apart, so a line register keeps its
+tone for two cycles, and a line has one register for every two stages. For
+example, x2 appears in cycle 11 and is read as ``eq_out_x1`` in cycle 19,
+and its line has four registers, which hold it in cycles 12 and 13, 14 and
+15, 16 and 17, and 18 and 19. Every user reads a line register only in a
+cycle in which the valid line says that its tone is there, so the values
+that reach the multipliers and ``eq_out_*`` with ``eq_out_valid`` are
+unchanged, and between tones the lines stand still. On the power virus a
+tone enters in 7% of the core cycles, against 80% in which the back clock
+runs.
+
 .. list-table:: Operation schedule (cycle after the tone arrives)
    :header-rows: 1
 
@@ -331,7 +345,11 @@ The SINR word is read when the tone arrives and returns in cycle 4. Stream 0
 products, P and Q, their multiples 12P, 3Q, 5Q and 6Q, the bit values kP - oQ,
 the rounded and saturated codes, and the word) and stream 1 follows a cycle
 behind, which the two-cycle tone spacing allows. Each stage holds one adder
-or product at most. The codes are registered before the word because the
+or product at most, and it loads only when it receives a tone or a stream
+(the tone line on ``take``, later stages on the valid of the stage before).
+As in the equalizer, each register of the tone line holds its tone for two
+cycles, so the line has two entries for both streams and a third for
+stream 1 alone. The codes are registered before the word because the
 word sits at the LLR FIFO's write port. The word is written in cycle 12 with
 ``llr_wr_last`` from the tag. Pilots are
 not demapped. Against max-log LLRs computed in floating point from the
@@ -504,6 +522,11 @@ stall, BPSK at 5 dB, 64-QAM on a channel whose first tones are zero or of
 rank 1, and after the flush 16-QAM on channel gains near 40, which puts the
 reciprocal exponents near 0.
 
+``make unit-fault-eq-line`` runs the bench on a copy in which the
+equalizer's x2 line loads in every cycle, so that each of its registers keeps
+a tone for one cycle instead of two. ``eq_out_x1`` then comes from the
+wrong tone, and the run must end with x mismatches.
+
 
 Size and timing
 ^^^^^^^^^^^^^^^
@@ -539,9 +562,9 @@ hierarchy for the equalizer. The counts below include the registers.
 
 The equalizer is well above the 7,000 cells first estimated for it. A
 complex multiplier of three 17 by 17 bit products comes to about 4,500 cells
-in this kit, which has no full adder, 274 of them registers, and about 1,870
+in this kit, which has no full adder, 274 of them registers, and about 1,280
 more registers carry the samples, the Q and R fields, z1 and x2 through the
-19-cycle schedule.
+19-cycle schedule, one register for every two stages of a line.
 
 The netlists of the same synthesis without the kept hierarchy were timed with
 OpenSTA at the slow corner with ideal clocks, 0.214 ns uncertainty, a 5% late

@@ -427,10 +427,47 @@ register:
 * every part of a memory word goes into its buffer from a register of its
   own, because the buffers lie next to the memories.
 
-Values that are used only in the cycle after they appear share one register
-without an enable: r11 and r22 for the divider, the real parts of v and w for
-engine B, rho22 and rho11, k3 and kb, q12 and q22, and every quotient in each
-of the two scale-word formats.
+Values that are used only in the cycle after they appear share one register,
+which loads in the slots of its two users only: r11 and r22 for the divider,
+the real parts of v and w for engine B, rho22 and rho11, k3 and kb, q12 and
+q22, and the SINR and reciprocal words of the quotients.
+
+Valid operations
+^^^^^^^^^^^^^^^^
+
+Each CORDIC engine, the divider and the three multipliers take a valid bit
+with their operands, and the bit moves down the unit's stages beside the
+data. A stage loads only when the data that enters it is valid, so synthesis
+puts each stage behind a clock gate. An operation at step s belongs to the
+tone of ``stage_valid[s / 6]`` (for example P5 at step 25 reads
+``stage_valid[4]``), and its valid bit is that stage's bit in the
+operation's slot. Engine B's two idle slots and multiplier Y's one never set
+it.
+
+The stages therefore stand still while no QR runs, in the slots of tones
+whose H was not written in time, and while the pipeline fills and drains.
+Nothing reads a stage in those cycles, so every value that a valid operation
+uses is the same as with stages that load in every cycle. The rotation
+CORDIC's direction register still loads in every cycle, because its bits
+belong to six operations at once.
+
+On the power virus the front clock runs in 68% of the core cycles and a
+valid operation enters the units in these shares of them:
+
+.. list-table:: Valid operations on the power virus (share of core cycles)
+   :header-rows: 1
+
+   * - unit
+     - valid
+   * - a tone in its first six steps (``stage_valid[0]``)
+     - 43%
+   * - engine A (vectoring and rotation), divider, multiplier X, complex
+       multiplier
+     - 43%
+   * - multiplier Y
+     - 36%
+   * - engine B
+     - 29%
 
 Fixed-point formats
 ^^^^^^^^^^^^^^^^^^^
@@ -625,6 +662,11 @@ after the push (1,838 errors, and the buffer assertion failed). With
 ``ce_count`` held at zero the watchdog ended the run. Each run ended with
 ``BENCH FAIL`` or the failed assertion and a non-zero exit in the simulator
 and in Verilator.
+
+``make unit-fault-qr-valid`` runs the bench on a copy in which engine B's
+last pass (P10) takes its valid bit from the tone after it. A tone whose
+next slot is empty, such as the last tone of a packet, then gets a stale
+r22, and the run must end with errors in q12 and q22 (48 errors).
 
 
 Run on ill-conditioned channels
