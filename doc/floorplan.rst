@@ -433,16 +433,13 @@ layout had three hot bins, all where two or three strong tree cells shared a
 rail segment: 0.425 mV (15.0%) over their surroundings by a leaf buffer at
 (2200, 1100) um, 0.347 mV (11.3%) at the west root gates with the first
 buffers of their trees and of the ``fft_clk`` tree, and 0.239 mV (11.6%) on
-VSS by a level-2 buffer at (1950, 1370) um. Since release 1.6 the clock
-scripts keep the strong cells apart, with the distance taken from that
-bump: after the tree (``flow/scripts/post_cts.tcl``), a root gate, an
-upper-level tree buffer or inverter of drive 8 or 16, or a leaf of drive 16
-(repair gives those to the most loaded leaves) that shares a rail with a
-stronger one less than a strap pitch away along it moves to the nearest row,
-at most six rows off, where it shares none and has a strap via within
-30 um, before the cells are legalized. The root gates stand a strap pitch
-apart along the trunk (Clock tree, below). No strap or via was added for a
-hot spot.
+VSS by a level-2 buffer at (1950, 1370) um. The clock scripts therefore
+place the strong tree cells (the root gates and every tree buffer or
+inverter of drive 8 or 16) after the tree and before the cells are
+legalized, each midway between a ``VDD`` and a ``VSS`` via and apart from
+the others (Rail segments, below). The root gates stand a strap pitch apart
+along the trunk (Clock tree, below). No strap or via was added for a hot
+spot.
 
 Rail segments
 ^^^^^^^^^^^^^
@@ -512,6 +509,73 @@ strong as the release 1.6 one can't clear both rails by moving along its
 row, and two leaves of half the drive, each midway between a ``VDD`` and a
 ``VSS`` via, can.
 
+The two bumps of one cell trade against each other along its row. Between
+a ``VDD`` via and the ``VSS`` via 40 um from it, a cell at a distance d from
+the ``VDD`` via raises ``VDD`` by I r d(80 - d)/80 and ``VSS`` by
+I r (40 - d)(40 + d)/80. The larger of the two is least where they are
+equal, at d = 20 um, midway between the vias, where it is
+I r x 15 um = 4.60 ohm x I. A cell alone there meets the rule's 0.2 mV up to
+0.043 mA, and the factor grows with the distance to the nearer via:
+
+.. list-table:: Larger bump of one cell against its distance to the nearer via (L = 80 um)
+   :header-rows: 1
+
+   * - distance (um)
+     - bump per mA (mV)
+     - current at 0.2 mV (mA)
+   * - 20 (midpoint)
+     - 4.60
+     - 0.043
+   * - 22
+     - 4.89
+     - 0.041
+   * - 25
+     - 5.27
+     - 0.038
+   * - 30
+     - 5.75
+     - 0.035
+   * - 36
+     - 6.08
+     - 0.033
+
+The drive-8 and drive-16 tree cells draw up to 0.05 mA on the virus. A
+``buf_16`` kept only within 30 um of a strap via, measured from its edge,
+can stand 36 um from the via of one rail, and on the first release 1.8
+layout nine such cells led segments over 0.2 mV. After the tree
+(``flow/scripts/post_cts.tcl``) the strong cells are therefore placed one by
+one, strongest first. Each goes to the nearest midpoint between a ``VDD``
+and a ``VSS`` via, in its own row or in one up to six rows (23 um) away,
+where it overlaps no fixed cell and shares no rail with a strong cell
+already placed less than a strap pitch (80 um) along it. Rows one apart
+share a rail, so two strong cells in a column stand at least two rows apart.
+A place more than 40 um along the row is not taken. When every free midpoint
+within reach shares a rail with a placed strong cell, the cell takes the one
+that shares with the fewest, and a cell that finds no free midpoint at all
+is left to the legalizer and named in the flow log. A placed cell is made
+FIRM, so that legalization and the repairs after global routing move the
+other cells round it. Where the site grid or a fixed cell needs it, a cell
+may stand up to 2 um off the midpoint (4.89 instead of 4.60 mV per mA).
+These moves are small against the 600 um between the tree's repeaters. Past
+the last via of a rail stub the nearest midpoint lies back inside the vias,
+so the same move takes a cell off the stub.
+
+Above about 0.043 mA a cell fails the rule even at a midpoint. The tree is
+sized on wires estimated from the placement, but a net that has to cross a
+macro row is routed round it through a channel mouth, at up to twice that
+length (Timing repair, below). On the first release 1.8 layout the
+``buf_16`` leaf ``clkbuf_leaf_3_core_clk``, in the channel between
+``u_rmem`` and ``u_qmem0``, drove a clock gate north of ``u_qmem0`` and a
+buffer south of ``u_rmem``. It was estimated at 0.026 mA after the tree,
+drew 0.050 mA on the routed layout, and stood 0.21 mV over its surroundings
+at its midpoint. Every drive-16 tree cell that has loads both north and
+south of it, with a macro row between it and one of them, is therefore
+split into two cells of drive 8 on its input net, one for the loads on each
+side, before the strong cells are placed. Each half drives about half the
+wire. A cell that clocks registers or SRAM pins is left whole, because the
+spare flops and the SRAM clock branches are balanced on those leaves. The
+release 1.8 tree has 16 such cells.
+
 The predictor was calibrated on the release 1.4 and 1.6 final layouts
 (``make rail-calibration``). Every hot bin that the hot-spot check found
 there lies on a segment over the margin:
@@ -558,6 +622,11 @@ among them, and 11 of release 1.4, and it puts one hot bin of release 1.4
 (0.425 mV in sign-off's map) at 0.197 mV, under the check's level. The
 check is therefore no proof that the rule holds, and the hot-spot check on
 sign-off's maps stays the judge of the release.
+
+With the strong tree cells at their via midpoints and the split cells, the
+predictor puts 99 segments of the current layout over the margin and none
+over 0.2 mV (largest 0.175 mV on ``VDD`` and 0.190 mV on ``VSS``, both a
+tree cell at a midpoint).
 
 The mouths of the channels between the south macro rows are the typical
 case of the second kind. A channel has no TopMetal2 strap of its own rail,
@@ -633,12 +702,13 @@ Spare cells, Clock nets of the spare flops). A flop that the tree builder
 left on a leaf of its own or on a leaf of register-level gates is moved to a
 register leaf with room after the tree (``flow/scripts/spare_leaves.tcl``).
 
-A tree buffer or inverter of drive 8 or 16 whose Metal1 rails reach no strap
-via within 30 um along its row is moved towards the nearest via before the
-cells are legalized (``flow/scripts/post_cts.tcl``). Rows that end at a
-macro row's keep-out can run past the last strap that crosses them, and an
-``sg13g2_inv_16`` of the trunk left 43 um out on such a stub made a VSS drop
-hot spot (record "Power recovery by register-level clock gating").
+Every tree buffer or inverter of drive 8 or 16 stands midway between a
+``VDD`` and a ``VSS`` strap via of its rails, and is fixed there after the
+tree (``flow/scripts/post_cts.tcl``, Rail segments above). Rows that end at
+a macro row's keep-out can run past the last strap that crosses them, and an
+``sg13g2_inv_16`` of the trunk 43 um out on such a stub made a VSS drop hot
+spot (record "Power recovery by register-level clock gating"). A midpoint
+always lies between two vias, so the strong cells stay off those stubs.
 
 .. list-table:: Core clock at the slow corner, extracted (release 1.2 layout)
    :header-rows: 1

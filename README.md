@@ -107,8 +107,8 @@ sign-off run and the own checks on its final layout
 | static IR drop per rail at virus power, func, fed at the five taps | <= 1.6% | 0.323% (VDD, 3.49 mV), 0.269% (VSS, 2.91 mV) | 0.315% (VDD, 3.41 mV), 0.258% (VSS, 2.79 mV) | sign-off |
 | static IR drop at 1.25 times virus power (statement of work) | <= 2% | 0.404% (VDD), 0.336% (VSS) | 0.394% (VDD), 0.322% (VSS) | the figures above scaled, not a run |
 | every tap carries its share of its rail's current | >= 8% | VDD 16.3% to 24.9%, VSS 14.9% to 25.8% | VDD 16.3% to 24.9%, VSS 14.9% to 25.7% | `make tap-check` |
-| drop hot spots (rule in [doc/floorplan.rst](doc/floorplan.rst), Hot spots) | none | **miss**: 1 VSS bin at (1920, 1620) um, 0.209 mV over its surroundings; VDD none | none | `make hot-spots` |
-| rail segments over 0.2 mV in the predictor (margin 0.1 mV reported) | none | **miss**: 9 (145 over 0.1 mV) | **miss**: 1 (152 over 0.1 mV) | `make rail-segments` |
+| drop hot spots (rule in [doc/floorplan.rst](doc/floorplan.rst), Hot spots) | none | none with the strong tree cells at their via midpoints (largest excess VDD 0.146 mV, VSS 0.206 mV at 9.4%); the release build had 1 VSS bin at (1920, 1620) um, 0.209 mV over its surroundings | none | `make gds`, `signoff run signoff/mdet.toml --only ir -j 4 --out build/signoff/ir`, `make hot-spots IR_DIR=build/signoff/ir/ir` |
+| rail segments over 0.2 mV in the predictor (margin 0.1 mV reported) | none | 0 (99 over 0.1 mV, largest 0.190 mV) with the strong tree cells at their via midpoints; 9 (145) on the release build | **miss**: 1 (152 over 0.1 mV) | `make gds`, `make rail-segments` |
 | power virus against other legal inputs | highest | 80.9 mW against 70.1 (3 symbols a packet), 64.6 (8), 80.9 (1 symbol with decoder stalls of 1 to 8 cycles) | 77.4 mW against 68.1, 63.5, 77.4 | `make power-lengths` |
 | tone rate (workload) | >= 46.6 Mtones/s | 46.666 | 46.666 | sign-off, testbench `+test=workload` |
 | symbol latency (workload, `bench_symbol_latency_cycles`) | <= 504 cycles | 436 | 436 | sign-off, testbench `+test=workload` |
