@@ -238,4 +238,38 @@ while {[llength $queue]} {
 }
 puts "spare flops moved to register leaves: $spare_moved, tree cells removed: $spare_removed"
 puts "spare flops left off register leaves or early: [llength $spare_kept] {$spare_kept}"
+
+# drive-1 leaves stretched by spare flops
+# A spare flop hung on a drive-1 leaf can stretch the leaf's net across a
+# channel. At 200 um such a leaf reached 180 ps of slew at the typical
+# corner against the 150 ps limit, so a drive-1 leaf whose pins span more
+# than 100 um (half perimeter) with a spare flop on it takes drive 2.
+set spare_leaf_span 100.0
+set spare_upsized {}
+foreach inst $::mdet_spare_flops {
+    set net [[$inst findITerm CLK] getNet]
+    set driver [spare_tree_driver $net]
+    if {$driver eq "NULL"} {
+        continue
+    }
+    set cell [$driver getInst]
+    if {![regexp {^sg13g2_(buf|inv)_1$} [[$cell getMaster] getName] - kind] || [$cell getName] in $spare_upsized} {
+        continue
+    }
+    set xs {}
+    set ys {}
+    foreach iterm [$net getITerms] {
+        set box [[$iterm getInst] getBBox]
+        lappend xs [expr {([$box xMin] + [$box xMax]) / 2}]
+        lappend ys [expr {([$box yMin] + [$box yMax]) / 2}]
+    }
+    set width [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
+    set height [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+    set span [expr {($width + $height) / double($dbu)}]
+    if {$span > $spare_leaf_span} {
+        $cell swapMaster [[ord::get_db] findMaster sg13g2_${kind}_2]
+        lappend spare_upsized [$cell getName]
+    }
+}
+puts "spare leaves upsized to drive 2: [llength $spare_upsized] {$spare_upsized}"
 estimate_parasitics -placement
