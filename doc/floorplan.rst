@@ -574,7 +574,7 @@ split into two cells of drive 8 on its input net, one for the loads on each
 side, before the strong cells are placed. Each half drives about half the
 wire. A cell that clocks registers or SRAM pins is left whole, because the
 spare flops and the SRAM clock branches are balanced on those leaves. The
-release 1.8 tree has 16 such cells.
+release 1.8.1 tree has 14 such cells.
 
 The predictor was calibrated on the release 1.4 and 1.6 final layouts
 (``make rail-calibration``). Every hot bin that the hot-spot check found

@@ -672,15 +672,15 @@ Open points and estimates
   ``make fill-timing`` extracts the final layout with the router's own
   extraction, which counts the fill, using sign-off's rules and its 12%
   corner spread on capacitance, and times every mode with and without the
-  fill. On the release 1.8 layout the fill costs 0.069 ns of setup slack at
-  the slow corner in the functional, capture and BIST modes (0.532 to
-  0.463 ns) and 0.17 ns in scan shift, and leaves hold at the fast corner
-  at 0.044 ns (0.037 ns without). On the release 1.7 layout the same fill
+  fill. On the release 1.8.1 layout the fill costs 0.030 ns of setup slack
+  at the slow corner in the functional, capture and BIST modes (0.408 to
+  0.378 ns) and 0.13 ns in scan shift, and leaves hold at the fast corner
+  at 0.076 ns (0.064 ns without). On the release 1.7 layout the same fill
   drawn as grounded metal put setup 0.08 ns lower than floating fill.
 * ``make fill-power`` runs the virus activity on the same two extractions:
-  the fill adds 1.79% (69.257 to 70.500 mW in that estimate). Applied to
-  sign-off's 81.339 mW of release 1.8, that is about 82.8 mW, over the goal
-  of 78.1 mW, which the block misses without fill too.
+  the fill adds 1.99% (54.093 to 55.172 mW in that estimate). Applied to
+  sign-off's 61.935 mW of release 1.8.1, that is about 63.2 mW, within the
+  goal of 78.1 mW.
 * Activ is among the tightest density rules: the fill brings it to 37.5% of
   the die against 35%, and the die margin is the only place where Activ fill
   may go. Logic cells carry more Activ than fill cells (44 to 63% of their

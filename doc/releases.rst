@@ -8,8 +8,9 @@ flow. Releases 1.3 and 1.5 are ECOs on the routed database of the release
 before them, and releases 1.4 and 1.6 are new bases that fold the ECO before
 them into the sources and lay the block out again. Release 1.7 repairs the
 release 1.6 layout on its routed database. Release 1.8 repairs faults of the
-RTL, draws metal fill and lays the block out again, and its status is in the
-README.
+RTL, draws metal fill and lays the block out again. Release 1.8.1 completes
+its counter repair, recovers the virus power and lays the block out again,
+and its status is in the README.
 
 .. list-table::
    :header-rows: 1
@@ -18,6 +19,13 @@ README.
      - commit
      - what it changed
      - record in runs/
+   * - 1.8.1
+     - build inputs of 6cf62bf
+     - ingress counts on their own crossing to the registers, registers of
+       the QR, equalizer and demapper loaded only with valid data, chained
+       sign-off bench entries, strong tree cells at via midpoints, spare
+       planning of the small domains, laid out again
+     - "Release 1.8.1"
    * - 1.8
      - 21421dd (build inputs of 9038e10)
      - seven faults of the RTL repaired, metal and Activ fill, the kit's

@@ -47,3 +47,4 @@ release_1_7_record,GDS (development build of 1e9e465; repair stage on the routed
 release_1_7,GDS (clean checkout of 1783459; make signoff SIGNOFF PASS 29; own checks pass but rail-segments (one VSS segment 0.213 mV); hot-spot rule passes; 13 fault targets pass; signoff --release PASS 29),0.543,0.00,0.060,25,0,2547980
 release_1_8_development,GDS (development build of bf5161c: six RTL repairs before the QR's; no fill; signoff 29 passed and record failed),0.696,0.00,0.073,,0,2549666
 release_1_8,GDS (fresh clone of 9038e10 with metal and Activ fill; make signoff: SIGNOFF FAIL on goals (power 81.339 mW) and mutants (25 of 30) and record (old rows); density DRC passes; own checks miss utilization 53.65% and one VSS hot spot and 9 rail segments),0.626,0.00,0.047,255,0,2632931
+release_1_8_1,GDS (fresh clone of 6cf62bf; make signoff: sign-off 28 passed and record failed on release 1.8 rows; own checks miss utilization 53.1% and one VDD hot spot; 14 fault targets pass),0.382,0.00,0.062,114,0,2606052

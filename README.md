@@ -10,7 +10,7 @@ ten SRAM macros, memory BIST and a TAP.
 
 ![mdet layout, cells coloured by unit, spare cells in violet](runs/mdet_layout.png)
 
-The release 1.8 layout,
+The release 1.8.1 layout,
 with the standard cells coloured by unit among the ten SRAM macros, the spare
 cells in violet, and the signal pins and the ten supply taps on the die edge.
 Synthesis flattens the design and keeps the unit only in the names of
@@ -21,54 +21,47 @@ from the final DEF, and `make grid-picture` draws the supply grid in
 
 ## Status
 
-**Release 1.8: not signed off** (`SIGNOFF OPEN mdet: 27 passed; open:
-mutants, goals`). Sign-off misses two items, both listed in
-`signoff/pending`: the power goal (81.339 mW on the power virus against
-78.1 mW) and the mutant score (25 of 30, at least 85%). Four own checks miss
-as well: the final utilization (53.65% against 52%), one drop hot spot, the
-rail-segment predictor and the spares' power aims. The counter repair is
-incomplete: `make counter-resets-phases`, which runs `counter_resets` at
-twenty start delays, fails at 9 of them, where a core reset 110 ns after an
-FFT reset sets `STATUS` (listed in `signoff/pending`; the RTL of release 1.8
-is not changed for it). Every other sign-off
-check passes, DRC with the kit's density rules included.
+**Release 1.8.1: signed off** (`SIGNOFF PASS mdet: 28 passed` in the
+sign-off record run of the clean build). Own checks miss on three items,
+listed in `signoff/pending`: the final utilization (53.1% against 52%), one
+VDD drop hot spot (0.280 mV over its surroundings) and the spares' power on
+the virus (1.777 mW against the aim of 1.5 mW). Sign-off's extraction
+leaves the floating metal fill out, so `make fill-timing` and
+`make fill-power` stand in for it (a `tool:` row).
 
-Release 1.8 repairs seven faults of the RTL that verification at the ports
-found in release 1.7, each with a testbench run that fails on release 1.7:
+Release 1.8.1 completes the repairs of release 1.8 and lays the block out
+again:
 
-- an FFT reset alone no longer empties the LLR FIFOs or withdraws the word on
-  offer, and a symbol that it cuts is finished with zero words up to its
-  108th, which carries `llr_last` (interface specification, LLRs);
-- data symbols are numbered in 11 bits, so that a decoder stall of 128 or
-  more symbols keeps the pilot pattern;
-- an HT-LTF2 without its HT-LTF1 invalidates the channel, so its data is
-  counted as `NOCHAN`;
-- the QR carries eight fraction bits and four fine CORDIC steps, so that
-  ill-conditioned channels at high SNR meet the accuracy rule;
-- the counters keep their values over a reset of another domain, and a
-  counter cleared by its own domain's reset sets no `STATUS` bit.
+- the ingress counts (`DROPPED[15:0]`, truncations, dropped HT-LTFs) cross
+  from `fft_clk` straight to the registers on `fabric_clk`, cleared only by
+  an FFT and fabric reset handshake, so that no reset of another domain and
+  no clock phase can make a counter's own reset look like an advance
+  (`make counter-resets-phases`: every ordered pair of domain resets 4 to
+  360 ns apart, at forty start delays);
+- the registers of the QR, the equalizer and the demapper load only with
+  valid data, and the equalizer's and demapper's delay lines keep one
+  register for every two stages: the power virus falls from 81.339 to
+  61.935 mW with every port value unchanged;
+- sign-off's bench chains `fft_reset_llr` after `reset_alone` and
+  `counter_resets` after `reset_all` in its twelve entries, so the mutant
+  score is 27 of 30;
+- the strong clock-tree cells stand midway between a VDD and a VSS strap via,
+  and drive-16 tree cells with loads on both sides of a macro row are split;
+- the spare flops of `fft_clk` and `fabric_clk` are planned closer to their
+  registers, and a drive-1 clock leaf that spare flops stretch takes drive 2.
 
-The QR's repair costs about 6,000 cells and 3.9 mW, which the power goal and
-the utilization target do not allow for. The block is laid out again, once,
-with metal fill drawn by the flow and Activ fill in the GDS, and the kit's
-density rules now run in sign-off's DRC and pass. Sign-off's extraction
-leaves the floating fill out, so `make fill-timing` and `make fill-power`
-extract the layout with the fill and stand in for it (a `tool:` row in
-`signoff/pending`): the fill costs 0.07 ns of setup (+0.463 ns left at the
-slow corner) and adds 1.79% of power. The repair stage on the routed
-database of release 1.7 is not part of this build. Its scripts stay in
-`flow/eco/` and `eco/` and run at commit e5eca06, on release 1.6's routed
-database.
+The constraint files are frozen and bound only the crossings with the core,
+so the new crossing from `fft_clk` to `fabric_clk` is timed as a synchronous
+path on the closest pair of edges (2.5 ns). It is the worst setup path of
+the block (+0.382 ns at the slow corner; the core's own worst path has
++0.603 ns) and is tighter than the crossing needs
+([doc/plan.rst](doc/plan.rst), Clocks and crossings).
 
-The figures come from a fresh clone of commit 9038e10 (the build inputs of
-release 1.8) with an empty build folder and an empty HOME, `make signoff
-THREADS=8` (68 min), the sign-off record run on that build and a last
-sign-off run on it with the record rows and the pending list of commit
-50fdb00, which gave the verdict above
-([runs/release_1_8.rst](runs/release_1_8.rst)). Release 1.8 is commit
-21421dd. CI (`.ci/run`, HOME unset) on a fresh clone of it passed in
-10 min 7 s. The release history is in
-[doc/releases.rst](doc/releases.rst).
+The figures come from a fresh clone of commit 6cf62bf (the build inputs of
+release 1.8.1) with an empty build folder and an empty HOME, `make signoff
+THREADS=8`, and the sign-off record run on that build
+([runs/release_1_8_1.rst](runs/release_1_8_1.rst)). The release history is
+in [doc/releases.rst](doc/releases.rst).
 
 ## Fill
 
@@ -84,50 +77,50 @@ every layer, and the integration notes how the chip treats the block.
 
 ## Targets against results
 
-The release 1.8 figures come from the clean build of commit 9038e10, its
+The release 1.8.1 figures come from the clean build of commit 6cf62bf, its
 sign-off run and the own checks on its final layout
-([runs/release_1_8.rst](runs/release_1_8.rst)); the release 1.7 figures from
-[runs/release_1_7.rst](runs/release_1_7.rst).
+([runs/release_1_8_1.rst](runs/release_1_8_1.rst)); the release 1.8 figures
+from [runs/release_1_8.rst](runs/release_1_8.rst).
 
-| target (slow corner 1.08 V 125 C, 5% OCV) | goal | release 1.8 | release 1.7 | check |
+| target (slow corner 1.08 V 125 C, 5% OCV) | goal | release 1.8.1 | release 1.8 | check |
 |---|---|---|---|---|
-| setup, func / capture / mbist | >= 0 ns | +0.626 (slow), +2.457 (typical), +2.919 (fast) | +0.543 (slow), +2.551 (typical), +2.988 (fast) | sign-off |
-| setup with the metal fill extracted, func | >= 0 ns | +0.463 (slow; +0.532 in the same extraction without fill) | not drawn | `make fill-timing` |
-| setup, shift at 25 MHz | >= 0 ns | +20.051 (slow) | +19.573 (slow) | sign-off |
-| hold, every mode | >= 0 ns | +0.047 (fast), +0.077 (typical), +0.120 (slow); +0.044 (fast) with the fill extracted | +0.060 (fast), +0.099 (typical), +0.167 (slow) | sign-off, `make fill-timing` |
-| clock-gating setup / hold at the register-level gates, every mode | >= 0 ns | +1.547 (slow) / +0.211 (fast), 821 gates | +1.728 (slow) / +0.222 (fast), 806 gates | `make gate-paths` |
+| setup, func / capture / mbist | >= 0 ns | +0.382 (slow; the FFT-to-fabric crossing, core paths +0.603), +0.935 (typical), +1.262 (fast) | +0.626 (slow), +2.457 (typical), +2.919 (fast) | sign-off |
+| setup with the metal fill extracted, func | >= 0 ns | +0.378 (slow; +0.408 in the same extraction without fill) | +0.463 (slow; +0.532 in the same extraction without fill) | `make fill-timing` |
+| setup, shift at 25 MHz | >= 0 ns | +19.446 (slow) | +20.051 (slow) | sign-off |
+| hold, every mode | >= 0 ns | +0.062 (fast), +0.117 (typical), +0.204 (slow); +0.076 (fast) with the fill extracted | +0.047 (fast), +0.077 (typical), +0.120 (slow); +0.044 (fast) with the fill extracted | sign-off, `make fill-timing` |
+| clock-gating setup / hold at the register-level gates, every mode | >= 0 ns | +1.906 (slow) / +0.152 (fast), 1,392 gates | +1.547 (slow) / +0.211 (fast), 821 gates | `make gate-paths` |
 | slew, capacitance, fanout | Liberty and SDC limits | no pin over | no pin over | sign-off |
-| core clock insertion / skew over all sinks | <= 3.0 / 0.6 ns (skew aim 0.45) | 2.425 / 0.384 ns | 2.391 / 0.417 ns | `make clock-report` |
-| SRAM clock pins against the registers | 0.12 to 0.25 ns ahead of the mean | 2.041 to 2.142 ns against registers at 2.055 to 2.425 ns | 1.974 to 2.191 ns against registers at 2.031 to 2.391 ns | `make clock-report` |
-| worst hold at an SRAM input, fast corner | >= 0 ns | +0.058 ns, 1,195 delay cells, 991 of them on SRAM inputs | +0.060 ns, 1,173 delay cells, 941 of them on SRAM inputs | `make sram-hold` |
-| power on the power virus (back-to-back one-symbol 64-QAM packets) | <= 78.1 mW (release 1.2 goal) | **miss**: 81.339 mW without fill (about 82.8 mW with it) | 77.815 mW | sign-off, `make fill-power` |
-| idle standard-cell power | <= 6.47 mW (release 1.2 aim) | 4.861 mW | 4.712 mW | `make power-idle` |
-| idle / virus standard-cell power | <= 15% | 5.98% | 7.00% | `make power-idle` |
-| the spares' power, own and their clock-tree share | aims 1.5 mW virus, 0.6 mW idle | **miss**: 1.638 mW and 0.671 mW | **miss**: 1.592 mW and 0.643 mW | `make power-groups power-idle` |
-| static IR drop per rail at virus power, func, fed at the five taps | <= 1.6% | 0.323% (VDD, 3.49 mV), 0.269% (VSS, 2.91 mV) | 0.315% (VDD, 3.41 mV), 0.258% (VSS, 2.79 mV) | sign-off |
-| static IR drop at 1.25 times virus power (statement of work) | <= 2% | 0.404% (VDD), 0.336% (VSS) | 0.394% (VDD), 0.322% (VSS) | the figures above scaled, not a run |
-| every tap carries its share of its rail's current | >= 8% | VDD 16.3% to 24.9%, VSS 14.9% to 25.8% | VDD 16.3% to 24.9%, VSS 14.9% to 25.7% | `make tap-check` |
-| drop hot spots (rule in [doc/floorplan.rst](doc/floorplan.rst), Hot spots) | none | none with the strong tree cells at their via midpoints (largest excess VDD 0.146 mV, VSS 0.206 mV at 9.4%); the release build had 1 VSS bin at (1920, 1620) um, 0.209 mV over its surroundings | none | `make gds`, `signoff run signoff/mdet.toml --only ir -j 4 --out build/signoff/ir`, `make hot-spots IR_DIR=build/signoff/ir/ir` |
-| rail segments over 0.2 mV in the predictor (margin 0.1 mV reported) | none | 0 (99 over 0.1 mV, largest 0.190 mV) with the strong tree cells at their via midpoints; 9 (145) on the release build | **miss**: 1 (152 over 0.1 mV) | `make gds`, `make rail-segments` |
-| power virus against other legal inputs | highest | 80.9 mW against 70.1 (3 symbols a packet), 64.6 (8), 80.9 (1 symbol with decoder stalls of 1 to 8 cycles) | 77.4 mW against 68.1, 63.5, 77.4 | `make power-lengths` |
+| core clock insertion / skew over all sinks | <= 3.0 / 0.6 ns (skew aim 0.45) | 2.482 / 0.368 ns | 2.425 / 0.384 ns | `make clock-report` |
+| SRAM clock pins against the registers | 0.12 to 0.25 ns ahead of the mean | 2.115 to 2.227 ns against registers at 2.163 to 2.482 ns | 2.041 to 2.142 ns against registers at 2.055 to 2.425 ns | `make clock-report` |
+| worst hold at an SRAM input, fast corner | >= 0 ns | +0.062 ns, 1,274 delay cells, 939 of them on SRAM inputs | +0.058 ns, 1,195 delay cells, 991 of them on SRAM inputs | `make sram-hold` |
+| power on the power virus (back-to-back one-symbol 64-QAM packets) | <= 78.1 mW (release 1.2 goal) | 61.935 mW without fill (about 63.2 mW with it) | **miss**: 81.339 mW without fill (about 82.8 mW with it) | sign-off, `make fill-power` |
+| idle standard-cell power | <= 6.47 mW (release 1.2 aim) | 4.743 mW | 4.861 mW | `make power-idle` |
+| idle / virus standard-cell power | <= 15% | 9.20% | 5.98% | `make power-idle` |
+| the spares' power, own and their clock-tree share | aims 1.5 mW virus, 0.6 mW idle | **miss**: 1.777 mW and 0.665 mW | **miss**: 1.638 mW and 0.671 mW | `make power-groups power-idle` |
+| static IR drop per rail at virus power, func, fed at the five taps | <= 1.6% | 0.249% (VDD, 2.69 mV), 0.209% (VSS, 2.26 mV) | 0.323% (VDD, 3.49 mV), 0.269% (VSS, 2.91 mV) | sign-off |
+| static IR drop at 1.25 times virus power (statement of work) | <= 2% | 0.312% (VDD), 0.262% (VSS) | 0.404% (VDD), 0.336% (VSS) | the figures above scaled, not a run |
+| every tap carries its share of its rail's current | >= 8% | VDD 16.2% to 24.9%, VSS 14.8% to 25.7% | VDD 16.3% to 24.9%, VSS 14.9% to 25.8% | `make tap-check` |
+| drop hot spots (rule in [doc/floorplan.rst](doc/floorplan.rst), Hot spots) | none | **miss**: 1 VDD bin at (1500, 940) um, 0.280 mV over its surroundings; VSS none | none with the strong tree cells at their via midpoints (largest excess VDD 0.146 mV, VSS 0.206 mV at 9.4%); the release build had 1 VSS bin at (1920, 1620) um, 0.209 mV over its surroundings | `make gds`, `signoff run signoff/mdet.toml --only ir -j 4 --out build/signoff/ir`, `make hot-spots IR_DIR=build/signoff/ir/ir` |
+| rail segments over 0.2 mV in the predictor (margin 0.1 mV reported) | none | none (77 over 0.1 mV) | 0 (99 over 0.1 mV, largest 0.190 mV) with the strong tree cells at their via midpoints; 9 (145) on the release build | `make gds`, `make rail-segments` |
+| power virus against other legal inputs | highest | 61.7 mW against 54.8 (3 symbols a packet), 51.3 (8), 61.7 (1 symbol with decoder stalls of 1 to 8 cycles) | 80.9 mW against 70.1 (3 symbols a packet), 64.6 (8), 80.9 (1 symbol with decoder stalls of 1 to 8 cycles) | `make power-lengths` |
 | tone rate (workload) | >= 46.6 Mtones/s | 46.666 | 46.666 | sign-off, testbench `+test=workload` |
 | symbol latency (workload, `bench_symbol_latency_cycles`) | <= 504 cycles | 436 | 436 | sign-off, testbench `+test=workload` |
-| die area, aspect | 5,180,000 to 5,190,000 um2, 1.49 to 1.51 | 5,184,713 um2, 1.499 (2787.84 x 1859.76 um) | the same | sign-off |
-| utilization | <= 52.0% | **miss**: 53.65% (51.96% placed) | 51.92% | sign-off, floorplan check |
-| density of every layer, whole die and 800 um windows | the kit's rules | pass, lowest Metal3 36.6% (windows 33.0%) | not checked | sign-off (`[decks] density`) |
-| spare flops of each register's clock net within 150 um | one (core nets), two (`fft_clk`, `fabric_clk`) | pass | pass | `make spare-report` |
-| `fabric_clk` spares near the AHB port registers inside the port window, hold met | >= 2 | 8 | 8 | `make spare-window` |
-| cells (synthesis) | plan 32,000, size limit 96,000 | 84,726, and 2,437 spare cells in the layout | 78,321, and 2,380 spare cells in the layout | sign-off |
-| global routing over derated capacity | | 255 tracks on 186 gcell edges, none short of real tracks | 25 tracks on 24 gcell edges | flow log |
-| DRC (density included), LVS, antennas, routing | clean | clean | clean (density not checked) | sign-off |
+| die area, aspect | 5,180,000 to 5,190,000 um2, 1.49 to 1.51 | 5,184,713 um2, 1.499 (2787.84 x 1859.76 um) | 5,184,713 um2, 1.499 (2787.84 x 1859.76 um) | sign-off |
+| utilization | <= 52.0% | **miss**: 53.1% (51.4% placed) | **miss**: 53.65% (51.96% placed) | sign-off, floorplan check |
+| density of every layer, whole die and 800 um windows | the kit's rules | pass (sign-off DRC with density) | pass, lowest Metal3 36.6% (windows 33.0%) | sign-off (`[decks] density`) |
+| spare flops of each register's clock net within 150 um | one (core nets), two (`fft_clk`, `fabric_clk`) | pass (second-nearest at most 144.7 um for `fft_clk`) | pass | `make spare-report` |
+| `fabric_clk` spares near the AHB port registers inside the port window, hold met | >= 2 | 11 | 8 | `make spare-window` |
+| cells (synthesis) | plan 32,000, size limit 96,000 | 84,719, and 2,474 spare cells in the layout | 84,726, and 2,437 spare cells in the layout | sign-off |
+| global routing over derated capacity | | 114 tracks on 80 gcell edges, none short of real tracks | 255 tracks on 186 gcell edges | flow log |
+| DRC (density included), LVS, antennas, routing | clean | clean | clean | sign-off |
 | slope limit, drift held within the accuracy rule over a 5.484 ms packet | >= 13 samples | 13.064 | 13.064 | `make slope-long` |
-| testbench on RTL and netlists (12 runs), coverage | pass | pass | pass | sign-off |
-| mutants | at least 85% | **miss**: 25 of 30 (83.3%); three survivors in new logic, two of them caught by `make top-runs` | 27 of 30 | sign-off |
-| top-level runs outside the sign-off bench (5 runs), RTL and final netlist | pass | pass | not present | `make top-runs top-runs-netlist` |
-| `counter_resets` at forty start delays (clock phases), each ordered pair of domain resets 4 to 360 ns apart | pass | **miss** at 9 of its own 20 delays (a core reset 110 ns after an FFT reset sets `STATUS` 0x6) and at all 40 of this run; the current sources pass at 40 of 40 | not present | `make counter-resets-phases` |
+| testbench on RTL and netlists (12 runs), coverage | pass | pass; 99.56% of lines, 98.85% of branches | pass | sign-off |
+| mutants | at least 85% | 27 of 30 (90%), 18 of 20 in control logic | **miss**: 25 of 30 (83.3%); three survivors in new logic, two of them caught by `make top-runs` | sign-off |
+| top-level runs alone (5 runs), RTL and final netlist | pass | pass | pass | `make top-runs top-runs-netlist` |
+| `counter_resets` at forty start delays (clock phases), each ordered pair of domain resets 4 to 360 ns apart | pass | pass, 40 of 40 | **miss** (the release 1.8 RTL fails at all 40; its own twenty-delay run failed at 9) | `make counter-resets-phases` |
 | BIST and TAP on the final netlist, ten macros | pass | pass | pass | sign-off, gate-level runs |
 | reset to known outputs, scan flush of 8 chains | pass | pass on RTL and final netlist | pass on RTL and final netlist | `make reset-x scan-flush` |
-| every own check's fault run | each fails its check | all 14 fault targets pass (each check failed on its bad input) | all 13 fault targets pass | `make check-faults` |
+| every own check's fault run | each fails its check | all 14 fault targets pass (each check failed on its bad input) | all 14 fault targets pass (each check failed on its bad input) | `make check-faults` |
 
 ## Building and checking
 
@@ -143,8 +136,8 @@ The test command, which CI runs, is:
     make ci
 
 It runs the reference model's self-test, the unit benches and their fault
-runs on broken RTL copies, the top-level runs outside the sign-off bench
-(`make top-runs`), the sign-off command's lock, design, bench,
+runs on broken RTL copies, the top-level runs alone (`make top-runs`) and
+`counter_resets` at eight start delays (`make counter-resets-phases-ci`), the sign-off command's lock, design, bench,
 mutants and coverage checks, the flow through detailed placement with its
 checks (unconstrained endpoints, unmatched constraints, macro legality,
 supply connections, the floorplan check, the spare report and equivalence of
@@ -167,7 +160,8 @@ on the final layout, then every own check's fault run (`make check-faults`).
 | `make signoff-function` | the `signoff` lock, design, bench, mutants and coverage groups |
 | `make early` | `signoff --early` on the placed DEF |
 | `make gds` | clock tree, routing, metal fill, the final database and the merged GDS with its Activ fill |
-| `make top-runs`, `make top-runs-netlist` | the top-level runs that sign-off's bench (at most twelve runs) leaves out, on the RTL and on the final netlist |
+| `make top-runs`, `make top-runs-netlist` | five top-level runs alone, three of which sign-off's bench (at most twelve entries) leaves out, on the RTL and on the final netlist |
+| `make counter-resets-phases` | `counter_resets` at forty start delays (eight in CI with `-ci`) |
 | `make fill-timing`, `make fill-power` | setup and hold of every mode, and the virus power, with the metal fill extracted, which sign-off's extraction leaves out |
 | `make rail-segments` | the rail-segment predictor, as a report after the tree (`RAIL_LAYOUT=cts`) or a check on the final layout |
 | `make views` | hand-off views (GDS, LEF, Liberty per corner, netlist, SPEF, SDC) |
@@ -186,12 +180,10 @@ described, with what each one passes on, in
 ## Pending
 
 `signoff/pending` lists every miss of the current release, one line each
-with its figure and cause: the power goal and the mutant score of sign-off,
-the utilization, the hot spot, the rail segments and the spares' power of
-the own checks, the counter repair's miss at some clock phases, and a
-`tool:` row for the metal fill that sign-off's
-extraction leaves out, for which `make fill-timing` and `make fill-power`
-stand in.
+with its figure and cause: the utilization, the VDD hot spot and the spares'
+power of the own checks, and a `tool:` row for the metal fill that
+sign-off's extraction leaves out, for which `make fill-timing` and `make
+fill-power` stand in.
 
 ## Documents
 
@@ -207,7 +199,7 @@ stand in.
   team (pins, supply taps, clocks, port budgets, resets, test modes, power).
 - [doc/verification_own.rst](doc/verification_own.rst): the project's own
   checks of what sign-off does not measure, and their results.
-- [doc/releases.rst](doc/releases.rst): releases 1.0 to 1.8, with their
+- [doc/releases.rst](doc/releases.rst): releases 1.0 to 1.8.1, with their
   commits, figures and what each left open, and the RTL freeze.
 - [tools/README.rst](tools/README.rst): the installed tools, their versions
   and the step each one runs.
