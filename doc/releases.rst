@@ -20,7 +20,7 @@ and its status is in the README.
      - what it changed
      - record in runs/
    * - 1.8.1
-     - build inputs of 6cf62bf
+     - d699ab7 (build inputs of 6cf62bf)
      - ingress counts on their own crossing to the registers, registers of
        the QR, equalizer and demapper loaded only with valid data, chained
        sign-off bench entries, strong tree cells at via midpoints, spare

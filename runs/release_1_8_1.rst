@@ -60,8 +60,14 @@ Runs
   rows of ``runs/signoff.csv``: ``SIGNOFF PASS mdet: 28 passed; not
   applicable: lock, frozen, rebuilt, levels, faults, record``, with the
   figures of the run above.
+* ``signoff run signoff/mdet.toml -j 6`` on the same build after a
+  fast-forward of its checkout to the release commit d699ab7 (the record
+  rows, documents and the pending list; no input of the layout changed):
+  ``SIGNOFF PASS mdet: 29 passed; not applicable: lock, frozen, rebuilt,
+  levels, faults``, record 18 of 18.
 * ``.ci/run`` with HOME unset on a fresh clone of commit 361dfbc passed in
-  12 min 51 s.
+  12 min 51 s, and on a fresh clone of the release commit d699ab7 in
+  13 min 26 s.
 
 .. code-block:: text
 

@@ -48,3 +48,4 @@ release_1_7,GDS (clean checkout of 1783459; make signoff SIGNOFF PASS 29; own ch
 release_1_8_development,GDS (development build of bf5161c: six RTL repairs before the QR's; no fill; signoff 29 passed and record failed),0.696,0.00,0.073,,0,2549666
 release_1_8,GDS (fresh clone of 9038e10 with metal and Activ fill; make signoff: SIGNOFF FAIL on goals (power 81.339 mW) and mutants (25 of 30) and record (old rows); density DRC passes; own checks miss utilization 53.65% and one VSS hot spot and 9 rail segments),0.626,0.00,0.047,255,0,2632931
 release_1_8_1,GDS (fresh clone of 6cf62bf; make signoff: sign-off 28 passed and record failed on release 1.8 rows; own checks miss utilization 53.1% and one VDD hot spot; 14 fault targets pass),0.382,0.00,0.062,114,0,2606052
+release_1_8_1_final,GDS (the clean build of 6cf62bf after a fast-forward to the release commit d699ab7; signoff PASS 29 with record 18 of 18),0.382,0.00,0.062,114,0,2606052

@@ -21,8 +21,8 @@ from the final DEF, and `make grid-picture` draws the supply grid in
 
 ## Status
 
-**Release 1.8.1: signed off** (`SIGNOFF PASS mdet: 28 passed` in the
-sign-off record run of the clean build). Own checks miss on three items,
+**Release 1.8.1: signed off** (`SIGNOFF PASS mdet: 29 passed`, record 18
+of 18, on the clean build after its record rows). Own checks miss on three items,
 listed in `signoff/pending`: the final utilization (53.1% against 52%), one
 VDD drop hot spot (0.280 mV over its surroundings) and the spares' power on
 the virus (1.777 mW against the aim of 1.5 mW). Sign-off's extraction
@@ -59,9 +59,11 @@ the block (+0.382 ns at the slow corner; the core's own worst path has
 
 The figures come from a fresh clone of commit 6cf62bf (the build inputs of
 release 1.8.1) with an empty build folder and an empty HOME, `make signoff
-THREADS=8`, and the sign-off record run on that build
-([runs/release_1_8_1.rst](runs/release_1_8_1.rst)). The release history is
-in [doc/releases.rst](doc/releases.rst).
+THREADS=8`, the sign-off record run on that build, and a last sign-off run
+on it with the rows of the release commit
+([runs/release_1_8_1.rst](runs/release_1_8_1.rst)). Release 1.8.1 is
+commit d699ab7. CI (`.ci/run`, HOME unset) on a fresh clone of it passed in
+13 min 26 s. The release history is in [doc/releases.rst](doc/releases.rst).
 
 ## Fill
 
