@@ -345,24 +345,23 @@ of the stream on that tone: LLR = SINR * (d0^2 - d1^2), where d_b is the
 distance to the nearest constellation point whose bit is b. The output is
 round(2 * LLR) saturated to -15 to +15 (the code -16 is never used).
 
-Accuracy. At an SNR of 30 dB or more with a well-conditioned channel, the sign
-of every used LLR whose reference value, divided by the stream's SINR, is at
-least 0.03 in magnitude gives the transmitted bit. Against the floating-point
-reference detector of the same packet (the reference model in ``model/``), the
-mean absolute LLR difference over a packet is at most 1.0, and at most 1% of
-the LLRs differ by more than 4. The rule holds for channel entries of 100
-sample units RMS or more. A sampling-clock offset drifts the FFT window
-through a packet, and the pilot tracker follows that drift up to 32 samples
-(one long guard interval at 40 MHz) either way. For a packet with such an
-offset the rule also holds over every block of ten data symbols (0 to 9, 10
-to 19 and so on), so that a loss of tracking late in a long packet is not
-averaged away by the symbols before it. Release 1.2 followed the drift only
-up to a quarter of a sample. Release 1.3 widened the range by an ECO, and
-from release 1.4 it is part of the sources. A singular channel (a zero
-column, or rank 1) is held only to the rule that its LLRs are finite, never
-wrapped, and zero for a stream whose SINR is zero, because the pilot tracker
-then combines pilots of very different quality and small differences in
-phase move the LLRs.
+Accuracy. Against the floating-point reference detector of the same packet
+(the reference model in ``model/``), the mean absolute LLR difference over a
+packet is at most 1.0, and at most 1% of the LLRs differ by more than 4. At an
+SNR of 30 dB or more with a well-conditioned channel, every used LLR whose
+reference value, divided by the stream's SINR, is at least 0.03 in magnitude
+has the sign of that reference value. The rule holds for channel entries of
+100 sample units RMS or more with a noise variance (``fft_noise_var``) of
+1,000 or more, up to an SNR of 40 dB for 16-QAM and 64-QAM and 38 dB for BPSK
+and QPSK. A sampling-clock offset drifts the FFT window through a packet, and
+the pilot tracker follows that drift up to 32 samples (one long guard interval
+at 40 MHz) either way. For a packet with such an offset the rule also holds
+over every block of ten data symbols (0 to 9, 10 to 19 and so on), so that a
+loss of tracking late in a long packet is not averaged away by the symbols
+before it. A singular channel (a zero column, or rank 1) is held only to the
+rule that its LLRs are finite, never wrapped, and zero for a stream whose SINR
+is zero, because the pilot tracker then combines pilots of very different
+quality and small differences in phase move the LLRs.
 
 Backpressure. When the LLR FIFOs come within the pipeline depth of full, the
 data pass stalls. A decoder that stalls for longer than about a symbol makes the

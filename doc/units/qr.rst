@@ -682,11 +682,13 @@ with random unitary U and V, abs(H) = 4,000 and s1 / s2 from 20 to 70, at
 and two random multipath channels at 39 dB. The pilot tones of the
 conditioned packets are well conditioned and free of noise. Every packet is
 held to the accuracy rule of the interface specification (section "LLRs"),
-and the run checks the counters as the workload does. ``make model-check``
-checks the case files against their generator, and ``make top-runs`` runs
-it. ``make unit-fault-conditioning`` runs it on a copy of the RTL with the
-22-bit datapath (``tests/unit/faults/qr_coarse_r12.patch``), where it must
-fail with the mean LLR difference of packet 0 over 1.0.
+the one at 42 dB (noise variance 505) too, though it lies outside the
+rule's domain, and the run checks the counters as the workload does.
+``make model-check`` checks the case files against their generator, and
+``make top-runs`` runs it. ``make unit-fault-conditioning`` runs it on a
+copy of the RTL with the 22-bit datapath
+(``tests/unit/faults/qr_coarse_r12.patch``), where it must fail with the
+mean LLR difference of packet 0 over 1.0.
 
 
 Size and timing
@@ -799,11 +801,20 @@ engine B's four passes.
 Known limits
 ^^^^^^^^^^^^
 
-Precision follows the CORDIC angle step and the eight fraction bits. Near a
-rank-one channel at very high SNR the SINR of the weaker stream rests on a
-small residual that the angle step blurs. With columns exactly parallel,
-abs(h) near 600 and sigma 2 (about 50 dB), SINR1 came out several times too
-large in the bench, so the bench keeps its rank-one packets at sigma 20. The
-model's rank-one case at 30 dB lies well inside the range that passes.
-Channels below about 100 sample units lose precision against the datapath
-resolution in the same way, which the bench's tolerance shows.
+Precision is fixed in sample units: r12 carries four fraction bits and the
+CORDICs turn a vector to within their last angle step (CORDIC iterations), so
+the error dr12 of r12 has a floor in sample units. It moves x2 by dr12 r11 /
+r22^2, and with SINR2 near r22^2 / sigma^2 it moves an LLR by about dr12 r11 /
+sigma^2. Ill-conditioned channels at a small noise variance therefore miss the
+accuracy rule, which the interface specification (section "LLRs") states for
+channel entries of 100 sample units RMS or more with a noise variance of 1,000
+or more, up to an SNR of 40 dB for 16-QAM and 64-QAM and 38 dB for BPSK and
+QPSK. An FFT output near a quarter of full scale keeps the noise variance
+above 1,000 up to about 45 dB. Near a rank-one channel at very high SNR the
+SINR of the weaker stream rests on a small residual that the angle step blurs.
+With columns exactly parallel, abs(h) near 600 and sigma 2 (about 50 dB),
+SINR1 came out several times too large in the bench, so the bench keeps its
+rank-one packets at sigma 20. The model's rank-one case at 30 dB lies well
+inside the range that passes. Channels below about 100 sample units lose
+precision against the datapath resolution in the same way, which the bench's
+tolerance shows.

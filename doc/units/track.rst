@@ -292,10 +292,11 @@ settles by 0.75 a symbol. A stall of a hundred symbols or more in the first
 few symbols of a packet therefore leaves a residual phase of any size. The
 phase is measured whatever its size, but the slope fit's gain cos(phi) falls
 to zero and below beyond a quarter turn (Measurement), so the first symbols
-after such a stall can miss the accuracy rule until the loop makes it up. In
-the model, with the random drift of the case generator and 133 symbols
-dropped, the first symbol after the stall misses the rule on its own in 7 of
-10 packets when the stall follows data symbol 1, in 1 of 10 after data symbol
+after such a stall can give wrong signs, in the reference detector as in the
+block, until the loop makes it up. In the model, with the random drift of the
+case generator and 133 symbols dropped, the first symbol after the stall
+gives a wrong sign on an LLR of at least 0.03 SINR in magnitude in 7 of 10
+packets when the stall follows data symbol 1, in 1 of 10 after data symbol
 9, and in none after data symbol 14.
 
 Pilot values and polarity
