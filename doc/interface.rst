@@ -348,9 +348,10 @@ round(2 * LLR) saturated to -15 to +15 (the code -16 is never used).
 Accuracy. Against the floating-point reference detector of the same packet
 (the reference model in ``model/``), the mean absolute LLR difference over a
 packet is at most 1.0, and at most 1% of the LLRs differ by more than 4. At an
-SNR of 30 dB or more with a well-conditioned channel, every used LLR whose
-reference value, divided by the stream's SINR, is at least 0.03 in magnitude
-has the sign of that reference value. The rule holds for channel entries of
+SNR (the signal power received at each antenna over the noise variance) of
+30 dB or more with a well-conditioned channel, every used LLR whose reference
+value, divided by the stream's SINR, is at least 0.03 in magnitude has the
+sign of that reference value. The rule holds for channel entries of
 100 sample units RMS or more with a noise variance (``fft_noise_var``) of
 1,000 or more, up to an SNR of 40 dB for 16-QAM and 64-QAM and 38 dB for BPSK
 and QPSK. A sampling-clock offset drifts the FFT window through a packet, and
@@ -358,10 +359,15 @@ the pilot tracker follows that drift up to 32 samples (one long guard interval
 at 40 MHz) either way. For a packet with such an offset the rule also holds
 over every block of ten data symbols (0 to 9, 10 to 19 and so on), so that a
 loss of tracking late in a long packet is not averaged away by the symbols
-before it. A singular channel (a zero column, or rank 1) is held only to the
-rule that its LLRs are finite, never wrapped, and zero for a stream whose SINR
-is zero, because the pilot tracker then combines pilots of very different
-quality and small differences in phase move the LLRs.
+before it. The rule covers a packet's data symbols up to its first gap of more
+than four in their numbers (data symbols dropped while the decoder stalls).
+Over a gap of g symbols the block and the reference each predict the phase g
+symbols ahead from their own rates, so the small differences between their
+trackers grow g times and the two can part for many symbols. A singular
+channel (a zero column, or rank 1) is held only to the rule that its LLRs are
+finite, never wrapped, and zero for a stream whose SINR is zero, because the
+pilot tracker then combines pilots of very different quality and small
+differences in phase move the LLRs.
 
 Backpressure. When the LLR FIFOs come within the pipeline depth of full, the
 data pass stalls. A decoder that stalls for longer than about a symbol makes the

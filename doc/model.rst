@@ -705,8 +705,9 @@ Packet generator
      - data symbols in the packet
      -
    * - ``snr_db``
-     - signal to noise ratio per receive antenna and stream; ``None`` sends
-       noiseless samples with ``fft_noise_var`` 0
+     - signal to noise ratio per receive antenna and stream, 3 dB below the
+       interface specification's SNR (both streams at an antenna) on average;
+       ``None`` sends noiseless samples with ``fft_noise_var`` 0
      - 30
    * - ``channel``
      - ``rayleigh``, ``rician``, ``zero``, ``rank1`` or ``column``

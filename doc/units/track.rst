@@ -285,7 +285,12 @@ symbols that arrive meanwhile. The phase outputs do not change from
 ``trk_done`` until the next ``trk_sym_start``, so the data tones of a symbol
 that are still in flight keep the phase they sampled.
 
-Over a gap the prediction carries the error of the rates g times. The first
+Over a gap the prediction carries the error of the rates g times. The
+reference detector predicts from its own rates in the same way, so the small
+differences between the two trackers grow g times too, and after a long gap
+the block and the reference can part for many symbols. The interface
+specification (section "LLRs", Accuracy) therefore holds a packet to the
+accuracy rule only up to its first gap of more than four. The first
 symbol of a packet is predicted at zero, and with the default gains
 ``frequency`` takes a quarter of the packet's initial phase from it and then
 settles by 0.75 a symbol. A stall of a hundred symbols or more in the first
